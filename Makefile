@@ -1,0 +1,119 @@
+#==============================================================================
+# Makefile
+# Lint, tests, synthesis, packing and full-size runs
+#==============================================================================
+
+SHELL       := /bin/bash
+BUILD       := build
+SYN         := $(BUILD)/syn
+PNR         := $(BUILD)/pnr
+YOSYS       := yosys -q
+NEXTPNR     := nextpnr-ecp5 --85k --package CABGA381 --speed 8
+LPF         := constraints/ashcroft.lpf
+SEEDS       ?= 1 2 3 4
+SEED        ?= 1
+
+PKG_SRC     := rtl/ashcroft_pkg.sv rtl/generated/ashcroft_coeffs_pkg.sv
+SHELL_SRC   := $(PKG_SRC) $(sort $(wildcard rtl/shell/*.sv))
+CORE_SRC    := $(PKG_SRC) $(sort $(wildcard rtl/core/*.sv))
+TOP_SRC     := $(SHELL_SRC) $(sort $(wildcard rtl/core/*.sv)) rtl/ashcroft_top.sv
+ROM_FILES   := $(sort $(wildcard rtl/generated/*.hex))
+SIM_MODELS  := $(sort $(wildcard sim/ecp5/*.sv))
+
+# Variant name, OFDMA channels, ATDMA channels
+OFDMA_A := 4
+ATDMA_A := 4
+OFDMA_B := 2
+ATDMA_B := 10
+OFDMA_A5 := 4
+ATDMA_A5 := 5
+
+.PHONY: all ci lint model-test unit sim synth pack mutation full ooc clean FORCE
+all: ci
+
+ci: lint model-test unit sim synth pack mutation
+
+# ---- Lint ----------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-PINCONNECTEMPTY -Wno-GENUNNAMED --timing --top-module ashcroft_top \
+	  -GNUM_OFDMA=4 -GNUM_ATDMA=4 $(SIM_MODELS) $(TOP_SRC)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Wno-PINCONNECTEMPTY -Wno-GENUNNAMED --timing --top-module ashcroft_top \
+	  -GNUM_OFDMA=2 -GNUM_ATDMA=10 $(SIM_MODELS) $(TOP_SRC)
+
+# ---- Tests -------------------------------------------------------------------------
+
+model-test:
+	PYTHONPATH=model python3 -m pytest -q tests/model tests/tb_selftest
+
+unit:
+	@for script in $(sort $(wildcard tests/unit/*/run.sh)); do \
+	  echo "== $$script"; bash $$script || exit 1; done
+
+sim:
+	python3 -m pytest -q tests/test_top.py
+
+# ---- Synthesis: shell once, core per variant, netlist-level link --------------------
+
+$(SYN)/shell.stamp: FORCE
+	@flow/content_stamp.sh $@ $(SHELL_SRC) $(ROM_FILES) Makefile
+
+$(SYN)/shell.json: $(SYN)/shell.stamp
+	$(YOSYS) -l $(SYN)/shell.log -p "read_slang --top ashcroft_shell $(SHELL_SRC); \
+	  synth_ecp5 -nowidelut -top ashcroft_shell; write_json $@"
+
+$(SYN)/core_%.stamp: FORCE
+	@flow/content_stamp.sh $@ $(CORE_SRC) $(ROM_FILES) Makefile
+
+$(SYN)/core_%.json: $(SYN)/core_%.stamp
+	$(YOSYS) -l $(SYN)/core_$*.log -p "read_slang --top ashcroft_core \
+	  -G NUM_OFDMA=$(OFDMA_$*) -G NUM_ATDMA=$(ATDMA_$*) $(CORE_SRC); \
+	  synth_ecp5 -nowidelut -top ashcroft_core; write_json $@"
+
+$(SYN)/top_%.json: $(SYN)/shell.json $(SYN)/core_%.json flow/link_top.py
+	python3 flow/link_top.py --shell $(SYN)/shell.json --core $(SYN)/core_$*.json \
+	  --ofdma $(OFDMA_$*) --atdma $(ATDMA_$*) --out $(SYN)/link_$*.v
+	$(YOSYS) -l $(SYN)/top_$*.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	  read_verilog -lib +/ecp5/cells_sim.v; read_json $(SYN)/shell.json; \
+	  read_json $(SYN)/core_$*.json; read_verilog $(SYN)/link_$*.v; \
+	  hierarchy -top ashcroft_top; flatten; stat; write_json $@"
+
+synth: $(SYN)/top_A.json $(SYN)/top_B.json
+
+# ---- Packing (CI) ------------------------------------------------------------------
+
+$(PNR)/pack_%.json: $(SYN)/top_%.json $(LPF)
+	@mkdir -p $(PNR)
+	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only --report $@ -l $(PNR)/pack_$*.log
+	python3 flow/utilization.py $@ --variant $*
+
+pack: $(PNR)/pack_A.json $(PNR)/pack_B.json
+
+# ---- Planted faults ------------------------------------------------------------------
+
+mutation:
+	python3 tests/mutation/run_mutants.py
+
+# ---- Full-size place and route (outside CI) -----------------------------------------
+
+$(PNR)/%/seed$(SEED)/report.json: $(SYN)/top_%.json $(LPF)
+	@mkdir -p $(dir $@)
+	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
+	  --report $@ --textcfg $(dir $@)/top.config --placed-svg $(dir $@)/placed.svg \
+	  -l $(dir $@)/nextpnr.log || true
+	python3 flow/timing_check.py $@ --log $(dir $@)/nextpnr.log
+
+full:
+	$(MAKE) synth
+	for variant in $(VARIANTS); do for seed in $(SEEDS); do \
+	  $(MAKE) $(PNR)/$$variant/seed$$seed/report.json SEED=$$seed & \
+	done; done; wait
+
+VARIANTS ?= A
+
+clean:
+	rm -rf $(BUILD)/syn $(BUILD)/pnr
+
+FORCE:

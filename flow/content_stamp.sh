@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+#==============================================================================
+# content_stamp.sh
+# Rewrite a stamp only when its inputs' content changes
+#==============================================================================
+set -euo pipefail
+
+stamp=$1
+shift
+
+mkdir -p "$(dirname "$stamp")"
+for file in "$@"; do
+  [ -f "$file" ] || { echo "content_stamp: missing input $file" >&2; exit 1; }
+done
+digest=$(sha256sum "$@" | sha256sum | cut -d' ' -f1)
+
+if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
+  echo "$digest" > "$stamp"
+fi

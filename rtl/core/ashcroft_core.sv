@@ -1,0 +1,153 @@
+//==============================================================================
+// ashcroft_core.sv
+// Channelizers, symbol buffers and shared FFT
+//==============================================================================
+
+module ashcroft_core #(
+  parameter int NUM_OFDMA = 4,
+  parameter int NUM_ATDMA = 4
+) (
+  input  logic                              clk_sample,
+  input  logic                              rst_sample,
+
+  input  logic                              adc_valid,
+  input  logic [47:0]                       adc_count,
+  input  logic signed [11:0]                adc_sample0,
+  input  logic signed [11:0]                adc_sample1,
+  input  logic                              slip_pulse,
+
+  input  logic [3:0]                        ofdma_enable,
+  input  logic [3:0][12:0]                  ofdma_nco_m,
+
+  input  logic [3:0]                        desc_valid,
+  output logic [3:0]                        desc_ready,
+  input  ashcroft_pkg::symbol_desc_t [3:0]  desc_data,
+
+  output logic                              bin_valid,
+  input  logic                              bin_ready,
+  output logic                              bin_first,
+  output logic                              bin_last,
+  output logic [1:0][31:0]                  bin_data,
+  output ashcroft_pkg::symbol_hdr_t         bin_header,
+
+  input  logic [15:0]                       atdma_enable,
+  input  logic [15:0][31:0]                 atdma_nco_step,
+  output logic                              atdma_valid,
+  output logic [31:0]                       atdma_tick,
+  output logic [15:0][23:0]                 atdma_data,
+
+  output ashcroft_pkg::core_status_t        core_status
+);
+
+  import ashcroft_pkg::*;
+
+  // ---- OFDMA channels -------------------------------------------------------------
+
+  logic [NUM_OFDMA-1:0]                 sym_done;
+  symbol_info_t [NUM_OFDMA-1:0]         sym_info;
+  logic [NUM_OFDMA-1:0]                 sym_release;
+  logic [NUM_OFDMA-1:0]                 buf_rd_en;
+  logic [7:0][8:0]                      buf_rd_addr;
+  logic [NUM_OFDMA-1:0][7:0][35:0]      buf_rd_data;
+  logic [NUM_OFDMA-1:0][15:0]           channel_dropped;
+
+  for (genvar channel = 0; channel < NUM_OFDMA; channel++) begin : g_ofdma
+    logic                z_valid;
+    logic [44:0]         z_label;
+    logic signed [17:0]  z_i;
+    logic signed [17:0]  z_q;
+
+    ofdma_channelizer u_channelizer (
+      .clk         (clk_sample),
+      .rst         (rst_sample),
+      .adc_valid   (adc_valid),
+      .adc_count   (adc_count),
+      .adc_sample0 (adc_sample0),
+      .adc_sample1 (adc_sample1),
+      .nco_m       (ofdma_nco_m[channel]),
+      .z_valid     (z_valid),
+      .z_label     (z_label),
+      .z_i         (z_i),
+      .z_q         (z_q)
+    );
+
+    symbol_window u_window (
+      .clk          (clk_sample),
+      .rst          (rst_sample),
+      .enable       (ofdma_enable[channel]),
+      .z_valid      (z_valid),
+      .z_label      (z_label),
+      .z_i          (z_i),
+      .z_q          (z_q),
+      .slip_pulse   (slip_pulse),
+      .desc_valid   (desc_valid[channel]),
+      .desc_ready   (desc_ready[channel]),
+      .desc_data    (desc_data[channel]),
+      .sym_done     (sym_done[channel]),
+      .sym_info     (sym_info[channel]),
+      .buf_rd_en    (buf_rd_en[channel]),
+      .buf_rd_addr  (buf_rd_addr),
+      .buf_rd_data  (buf_rd_data[channel]),
+      .sym_release  (sym_release[channel]),
+      .dropped      (channel_dropped[channel])
+    );
+  end
+
+  // Channels the variant leaves out drain their descriptors.
+  for (genvar channel = NUM_OFDMA; channel < 4; channel++) begin : g_unused
+    assign desc_ready[channel] = 1'b1;
+  end
+
+  // ---- Shared FFT -------------------------------------------------------------------
+
+  logic [15:0] fft_cycles_last;
+  logic [15:0] fft_backlog_max;
+  logic [15:0] fft_overflow_count;
+
+  fft_engine #(
+    .NUM_CH (NUM_OFDMA)
+  ) u_fft (
+    .clk                (clk_sample),
+    .rst                (rst_sample),
+    .sym_done           (sym_done),
+    .sym_info           (sym_info),
+    .sym_release        (sym_release),
+    .buf_rd_en          (buf_rd_en),
+    .buf_rd_addr        (buf_rd_addr),
+    .buf_rd_data        (buf_rd_data),
+    .bin_valid          (bin_valid),
+    .bin_ready          (bin_ready),
+    .bin_first          (bin_first),
+    .bin_last           (bin_last),
+    .bin_data           (bin_data),
+    .bin_header         (bin_header),
+    .fft_cycles_last    (fft_cycles_last),
+    .fft_backlog_max    (fft_backlog_max),
+    .fft_overflow_count (fft_overflow_count)
+  );
+
+  // ---- Status ---------------------------------------------------------------------
+
+  logic [15:0] dropped_total;
+
+  always_comb begin
+    dropped_total = '0;
+    for (int channel = 0; channel < NUM_OFDMA; channel++)
+      dropped_total = dropped_total + channel_dropped[channel];
+  end
+
+  always_ff @(posedge clk_sample) begin
+    core_status.fft_cycles_last    <= fft_cycles_last;
+    core_status.fft_backlog_max    <= fft_backlog_max;
+    core_status.fft_overflow_count <= fft_overflow_count;
+    core_status.symbols_dropped    <= dropped_total;
+  end
+
+  // ---- ATDMA ------------------------------------------------------------------------
+
+  // The ATDMA channelizers are not built yet, so their strobe stays idle.
+  assign atdma_valid = 1'b0;
+  assign atdma_tick  = '0;
+  assign atdma_data  = '0;
+
+endmodule
