@@ -28,6 +28,8 @@ ATDMA_B := 10
 OFDMA_A5 := 4
 ATDMA_A5 := 5
 
+.SECONDEXPANSION:
+
 .PHONY: all ci lint model-test unit sim synth pack mutation full ooc clean FORCE
 all: ci
 
@@ -57,20 +59,23 @@ sim:
 
 # ---- Synthesis: shell once, core per variant, netlist-level link --------------------
 
+SHELL_SYNTH := synth_ecp5 -nowidelut -top ashcroft_shell
+CORE_SYNTH  := synth_ecp5 -nowidelut -top ashcroft_core
+
 $(SYN)/shell.stamp: FORCE
-	@flow/content_stamp.sh $@ $(SHELL_SRC) $(ROM_FILES) Makefile
+	@flow/content_stamp.sh $@ "$(SHELL_SYNTH)" $(SHELL_SRC) $(ROM_FILES)
 
 $(SYN)/shell.json: $(SYN)/shell.stamp
 	$(YOSYS) -l $(SYN)/shell.log -p "read_slang --top ashcroft_shell $(SHELL_SRC); \
-	  synth_ecp5 -nowidelut -top ashcroft_shell; write_json $@"
+	  $(SHELL_SYNTH); write_json $@"
 
 $(SYN)/core_%.stamp: FORCE
-	@flow/content_stamp.sh $@ $(CORE_SRC) $(ROM_FILES) Makefile
+	@flow/content_stamp.sh $@ "$(CORE_SYNTH) $(OFDMA_$*) $(ATDMA_$*)" $(CORE_SRC) $(ROM_FILES)
 
 $(SYN)/core_%.json: $(SYN)/core_%.stamp
 	$(YOSYS) -l $(SYN)/core_$*.log -p "read_slang --top ashcroft_core \
 	  -G NUM_OFDMA=$(OFDMA_$*) -G NUM_ATDMA=$(ATDMA_$*) $(CORE_SRC); \
-	  synth_ecp5 -nowidelut -top ashcroft_core; write_json $@"
+	  $(CORE_SYNTH); write_json $@"
 
 $(SYN)/top_%.json: $(SYN)/shell.json $(SYN)/core_%.json flow/link_top.py
 	python3 flow/link_top.py --shell $(SYN)/shell.json --core $(SYN)/core_$*.json \
@@ -98,20 +103,26 @@ mutation:
 
 # ---- Full-size place and route (outside CI) -----------------------------------------
 
-$(PNR)/%/seed$(SEED)/report.json: $(SYN)/top_%.json $(LPF)
-	@mkdir -p $(dir $@)
-	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
-	  --report $@ --textcfg $(dir $@)/top.config --placed-svg $(dir $@)/placed.svg \
-	  -l $(dir $@)/nextpnr.log || true
-	python3 flow/timing_check.py $@ --log $(dir $@)/nextpnr.log
+VARIANTS ?= A B
+FULL_RUNS := $(foreach v,$(VARIANTS),$(foreach s,$(SEEDS),$(PNR)/$(v)/seed$(s)/timing.txt))
+
+# nextpnr's exit status is kept, and the timing check reads the report either way.
+$(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF)
+	@mkdir -p $(PNR)/$*
+	$(NEXTPNR) --json $< --lpf $(LPF) --placer static \
+	  --seed $(subst seed,,$(lastword $(subst /, ,$*))) \
+	  --report $(PNR)/$*/report.json --write $(PNR)/$*/routed.json \
+	  --textcfg $(PNR)/$*/top.config -l $(PNR)/$*/nextpnr.log; \
+	  echo $$? > $(PNR)/$*/nextpnr.status
+	python3 flow/timing_check.py $(PNR)/$*/report.json --log $(PNR)/$*/nextpnr.log \
+	  > $@ || true
+	python3 flow/placement_png.py $(PNR)/$*/routed.json $(PNR)/$*/placement.png
+	ecppack --compress $(PNR)/$*/top.config $(PNR)/$*/top.bit
 
 full:
 	$(MAKE) synth
-	for variant in $(VARIANTS); do for seed in $(SEEDS); do \
-	  $(MAKE) $(PNR)/$$variant/seed$$seed/report.json SEED=$$seed & \
-	done; done; wait
-
-VARIANTS ?= A
+	$(MAKE) -k -j$(words $(FULL_RUNS)) $(FULL_RUNS)
+	python3 flow/summarize_runs.py $(FULL_RUNS)
 
 clean:
 	rm -rf $(BUILD)/syn $(BUILD)/pnr

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# summarize_runs.py
+# Tabulate full-size runs across variants and seeds
+# ==============================================================================
+"""Prints one block per run: nextpnr status, every clock and the utilization.
+
+Exits non-zero unless every run finished and met every clock. A run folder with a
+missing report or status counts as failed.
+"""
+
+import json
+import sys
+from pathlib import Path
+
+CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO"]
+
+
+def main():
+    failures = 0
+    for timing in sys.argv[1:]:
+        folder = Path(timing).parent
+        name = "/".join(folder.parts[-2:])
+        try:
+            status = int((folder / "nextpnr.status").read_text().strip())
+            report = json.loads((folder / "report.json").read_text())
+        except (OSError, ValueError) as error:
+            print(f"{name}: incomplete ({error})")
+            failures += 1
+            continue
+        print(f"== {name}  nextpnr exit {status}")
+        met = status == 0
+        for clock, entry in sorted(report.get("fmax", {}).items()):
+            achieved, required = entry.get("achieved", 0.0), entry.get("constraint", 0.0)
+            met &= achieved >= required
+            print(f"   {clock:44s} {achieved:8.2f} MHz of {required:8.2f}")
+        usage = report.get("utilization", {})
+        print("   " + "  ".join(f"{cell} {usage[cell]['used']}/{usage[cell]['available']}"
+                                for cell in CELLS if cell in usage))
+        failures += 0 if met and report.get("fmax") else 1
+    print(f"runs: {len(sys.argv) - 1 - failures} passed, {failures} failed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
