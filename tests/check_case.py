@@ -1,0 +1,844 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_case.py
+# Link decoder and model comparison for one case
+# ==============================================================================
+
+import argparse
+import importlib
+import json
+import math
+import os
+import re
+import sys
+import traceback
+
+import numpy as np
+
+# ---- Link format -----------------------------------------------------------------
+
+WORD_PS = 1.0e6 / 120.0
+SUPERFRAME_WORDS = 375
+FRAME_WORDS = 75
+FRAMES = 5
+TICKS_PER_SUPERFRAME = 32
+ATDMA_DELAY = 8
+ATDMA_PAIRS = 16
+
+TYPE_IDLE = 0
+TYPE_HDR0 = 1
+TYPE_HDR1 = 2
+TYPE_ATDMA = 3
+TYPE_SYM0 = 4
+TYPE_SYM1 = 5
+TYPE_DATA = 6
+TYPE_LAST = 7
+
+VARIANTS = {"A": (4, 4), "B": (2, 10), "A5": (4, 5)}
+
+# ---- Limits ----------------------------------------------------------------------
+
+OFDMA_LATENCY_PS = 100.0e6
+FLAG_LATENCY_PS = 2.0e6
+RESUME_LIMIT_PS = 1.0e9
+FFT_BACKLOG_LIMIT = 4192
+ADC_RATE = 204.8e6
+
+
+class CheckError(Exception):
+    pass
+
+
+# ---- Result book-keeping ---------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.results = []
+
+    def add(self, name, state, detail=""):
+        self.results.append((name, state, detail))
+        print(f"{state:8s} {name}" + (f": {detail}" if detail else ""))
+
+    def passed(self, name, detail=""):
+        self.add(name, "PASS", detail)
+
+    def failed(self, name, detail=""):
+        self.add(name, "FAIL", detail)
+
+    def not_run(self, name, detail=""):
+        self.add(name, "NOT RUN", detail)
+
+    def info(self, name, detail):
+        print(f"{'INFO':8s} {name}: {detail}")
+
+    def check(self, name, ok, detail=""):
+        if ok:
+            self.passed(name, detail)
+        else:
+            self.failed(name, detail)
+        return ok
+
+    def count(self, state):
+        return sum(1 for _, s, _ in self.results if s == state)
+
+
+# ---- File readers ----------------------------------------------------------------
+
+def need_file(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing file {path}")
+    return path
+
+
+def read_lines(path):
+    with open(need_file(path)) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if text and not text.startswith("#"):
+                yield number, text
+
+
+LINK_LINE = re.compile(r"^(\d+) ([0-7]) ([0-9a-f]{12})$")
+
+
+def read_link_words(path):
+    times, types, words = [], [], []
+    for number, text in read_lines(path):
+        match = LINK_LINE.match(text)
+        if not match:
+            raise CheckError(f"{os.path.basename(path)} line {number}: unparsed: {text!r}")
+        times.append(int(match.group(1)))
+        types.append(int(match.group(2)))
+        words.append(int(match.group(3), 16))
+    return times, types, words
+
+
+ADC_LOG_LINE = re.compile(r"^c ([0-9a-f]{12}) ([0-9a-f]{3}) ([0-9a-f]{3})$")
+
+
+def read_adc_log(path):
+    """Segments of contiguous samples, split at resets and count jumps."""
+    segments = []
+    resets = []
+    current = None
+    for number, text in read_lines(path):
+        if text == "r":
+            resets.append(current[-1][0] + 1 if current else None)
+            current = None
+            continue
+        match = ADC_LOG_LINE.match(text)
+        if not match:
+            raise CheckError(f"adc_log.txt line {number}: unparsed: {text!r}")
+        count = int(match.group(1), 16)
+        s0 = signed(int(match.group(2), 16), 12)
+        s1 = signed(int(match.group(3), 16), 12)
+        if count % 2:
+            raise CheckError(f"adc_log.txt line {number}: odd count {count:x}")
+        if current is None or count != current[-1][0] + 2:
+            current = []
+            segments.append(current)
+        current.append((count, s0, s1))
+    return segments, resets
+
+
+def read_adc_drive(path):
+    drive = []
+    for number, text in read_lines(path):
+        fields = text.split()
+        try:
+            if len(fields) != 3:
+                raise ValueError
+            drive.append((int(fields[0]), float(fields[1]), float(fields[2]) / 1000.0))
+        except ValueError:
+            raise CheckError(f"adc_drive.txt line {number}: unparsed: {text!r}")
+    if not drive:
+        raise CheckError("adc_drive.txt is empty")
+    return drive
+
+
+def read_status(path):
+    status = {}
+    for number, text in read_lines(path):
+        fields = text.split()
+        if len(fields) != 2:
+            raise CheckError(f"status.txt line {number}: unparsed: {text!r}")
+        try:
+            status[fields[0]] = int(fields[1])
+        except ValueError:
+            raise CheckError(f"status.txt line {number}: unparsed: {text!r}")
+    return status
+
+
+def read_events(path):
+    stops, end = [], None
+    for number, text in read_lines(path):
+        fields = text.split()
+        try:
+            if len(fields) == 3 and fields[1] == "adc_stop":
+                stops.append((float(fields[0]) * 1000.0, float(fields[2]) * 1000.0))
+            elif len(fields) == 2 and fields[1] in ("sync_pulse", "end"):
+                float(fields[0])
+            else:
+                raise ValueError
+        except ValueError:
+            raise CheckError(f"events.txt line {number}: unparsed: {text!r}")
+    return sorted(stops)
+
+
+SPI_LOG_LINE = re.compile(r"^\d+\.\d+ [RW] [0-9a-f]{3,4} [0-9a-f]{8}$")
+
+
+def read_spi_log(path):
+    reads = []
+    for number, text in read_lines(path):
+        if not SPI_LOG_LINE.match(text):
+            raise CheckError(f"spi_log.txt line {number}: unparsed: {text!r}")
+        t_us, kind, addr, data = text.split()
+        if kind == "R":
+            reads.append((float(t_us), int(addr, 16), int(data, 16)))
+    return reads
+
+
+def read_adc_hex(path):
+    values = []
+    for number, text in read_lines(path):
+        if not re.match(r"^[0-9a-fA-F]{1,3}$", text):
+            raise CheckError(f"adc.hex line {number}: unparsed: {text!r}")
+        values.append(signed(int(text, 16), 12))
+    return np.array(values, dtype=np.int32)
+
+
+def signed(value, width):
+    return value - (1 << width) if value & (1 << (width - 1)) else value
+
+
+# ---- CRC ---------------------------------------------------------------------------
+
+def crc16_words(words):
+    crc = 0xFFFF
+    for word in words:
+        for bit in range(47, -1, -1):
+            feedback = ((crc >> 15) & 1) ^ ((word >> bit) & 1)
+            crc = (crc << 1) & 0xFFFF
+            if feedback:
+                crc ^= 0x1021
+    return crc
+
+
+# ---- ATDMA slot map ----------------------------------------------------------------
+
+def atdma_slot_map(num_atdma):
+    """Word position in the superframe -> (pair, channel)."""
+    slots = {}
+    for pair in range(ATDMA_PAIRS):
+        position = pair * SUPERFRAME_WORDS // ATDMA_PAIRS
+        for channel in range(num_atdma):
+            while position % FRAME_WORDS < 2 or position in slots:
+                position += 1
+            slots[position] = (pair, channel)
+    return slots
+
+
+# ---- Frame decoder -----------------------------------------------------------------
+
+class Link:
+    """Link words split into contiguous runs and aligned to superframes."""
+
+    def __init__(self, times, types, words, num_atdma, report):
+        self.times = times
+        self.types = types
+        self.words = words
+        self.report = report
+        self.slots = atdma_slot_map(num_atdma)
+        self.errors = []
+        self.frame_headers = []      # (time_ps of header 1, tick, header 1 word)
+        self.atdma = {}              # (channel, tick) -> (i, q)
+        self.role = [None] * len(words)
+        self.runs = self.split_runs()
+        self.frames_checked = 0
+        self.crc_checked = 0
+        self.crc_errors = []
+        self.atdma_words = 0
+        for start, end in self.runs:
+            self.decode_run(start, end)
+
+    def split_runs(self):
+        runs = []
+        start = 0
+        for index in range(1, len(self.times) + 1):
+            if index == len(self.times) or self.times[index] - self.times[index - 1] > 1.5 * WORD_PS:
+                if index > start:
+                    runs.append((start, index))
+                start = index
+        return runs
+
+    def error(self, message):
+        self.errors.append(message)
+
+    def decode_run(self, start, end):
+        types, words, times = self.types, self.words, self.times
+        first = next((i for i in range(start, end) if types[i] == TYPE_HDR0), None)
+        if first is None:
+            if end - start > 2 * FRAME_WORDS:
+                self.error(f"run of {end - start} words at {times[start]} ps has no frame header")
+            return
+        first_frame = (words[first] >> 32) & 0x7
+        first_tick = words[first] & 0xFFFFFFFF
+        if first_frame >= FRAMES:
+            self.error(f"word {first}: frame number {first_frame}")
+            return
+
+        # Every word's place follows from the first header of the run
+        for index in range(start, end):
+            position = first_frame * FRAME_WORDS + index - first
+            superframe, offset = divmod(position, SUPERFRAME_WORDS)
+            tick = (first_tick + TICKS_PER_SUPERFRAME * superframe) & 0xFFFFFFFF
+            kind, word = types[index], words[index]
+
+            if offset % FRAME_WORDS == 0:
+                self.role[index] = "header"
+                if kind != TYPE_HDR0:
+                    self.error(f"word {index} at {times[index]} ps: frame header 0 expected, type {kind}")
+                    continue
+                frame = (word >> 32) & 0x7
+                if word >> 35 or frame != offset // FRAME_WORDS or (word & 0xFFFFFFFF) != tick:
+                    self.error(f"word {index} at {times[index]} ps: frame {frame} tick {word & 0xFFFFFFFF}, "
+                               f"expected frame {offset // FRAME_WORDS} tick {tick}")
+                if offset == 0 and tick % TICKS_PER_SUPERFRAME:
+                    self.error(f"word {index}: superframe tick {tick} not a multiple of 32")
+                self.frames_checked += 1
+                continue
+
+            if offset % FRAME_WORDS == 1:
+                self.role[index] = "header"
+                if kind != TYPE_HDR1:
+                    self.error(f"word {index} at {times[index]} ps: frame header 1 expected, type {kind}")
+                    continue
+                self.frame_headers.append((times[index], tick, word))
+                if index - 1 - FRAME_WORDS >= start:
+                    crc = word >> 32
+                    want = crc16_words(words[index - 1 - FRAME_WORDS:index - 1])
+                    self.crc_checked += 1
+                    if crc != want:
+                        self.crc_errors.append(f"header at {times[index]} ps: CRC {crc:04x}, "
+                                               f"computed {want:04x}")
+                continue
+
+            slot = self.slots.get(offset)
+            if slot is None:
+                self.role[index] = "stream"
+                if kind in (TYPE_HDR0, TYPE_HDR1, TYPE_ATDMA):
+                    self.error(f"word {index} at {times[index]} ps: type {kind} at stream position {offset}")
+                continue
+
+            self.role[index] = "atdma"
+            if kind != TYPE_ATDMA:
+                self.error(f"word {index} at {times[index]} ps: ATDMA slot {offset} holds type {kind}")
+                continue
+            self.atdma_words += 1
+            pair, channel = slot
+            base_tick = (tick + 2 * pair - ATDMA_DELAY) & 0xFFFFFFFF
+            for half, sample in ((0, word >> 24), (1, word & 0xFFFFFF)):
+                key = (channel, (base_tick + half) & 0xFFFFFFFF)
+                if key in self.atdma:
+                    self.error(f"ATDMA channel {channel} tick {key[1]} sent twice")
+                self.atdma[key] = (signed(sample >> 12, 12), signed(sample & 0xFFF, 12))
+
+
+# ---- OFDMA symbols -------------------------------------------------------------------
+
+def data_words(bin_count):
+    return -(-32 * bin_count // 48)
+
+
+class Symbol:
+    def __init__(self, hdr0, hdr1, first_time):
+        self.channel = (hdr0 >> 44) & 0x3
+        self.overflow = (hdr0 >> 43) & 1
+        self.slip = (hdr0 >> 42) & 1
+        self.bin_start = signed((hdr0 >> 32) & 0x3FF, 10)
+        self.symbol = hdr0 & 0xFFFFFFFF
+        self.bin_count = (hdr1 >> 37) & 0x7FF
+        self.timestamp = hdr1 & 0xFFFFFFFF
+        self.first_time = first_time
+        self.last_time = None
+        self.payload = []
+        self.idle_inside = 0
+        self.reserved = (hdr0 >> 46) | ((hdr1 >> 32) & 0x1F)
+
+    @property
+    def key(self):
+        return (self.channel, self.symbol)
+
+    def bins(self):
+        bits = 0
+        for word in self.payload:
+            bits = (bits << 48) | word
+        total = 48 * len(self.payload)
+        result = []
+        for k in range(self.bin_count):
+            value = (bits >> (total - 32 * (k + 1))) & 0xFFFFFFFF
+            result.append((signed(value >> 16, 16), signed(value & 0xFFFF, 16)))
+        padding = bits & ((1 << (total - 32 * self.bin_count)) - 1)
+        return result, padding
+
+
+def decode_symbols(link):
+    symbols, errors = [], []
+    current = None
+    expect = None
+    for index, role in enumerate(link.role):
+        if role != "stream":
+            if role is None and current is not None:
+                errors.append(f"symbol {current.key} cut by a link restart at {link.times[index - 1]} ps")
+                current = None
+            continue
+        kind, word, time = link.types[index], link.words[index], link.times[index]
+        if kind == TYPE_IDLE:
+            if word:
+                errors.append(f"idle word {index} carries data {word:012x}")
+            if current is not None:
+                current.idle_inside += 1
+            continue
+        if kind == TYPE_SYM0:
+            if current is not None:
+                errors.append(f"symbol {current.key} cut short by a new header at word {index}")
+            current = ("header", word, time)
+            continue
+        if isinstance(current, tuple):
+            if kind != TYPE_SYM1:
+                errors.append(f"word {index}: symbol header 1 expected, type {kind}")
+                current = None
+                continue
+            current = Symbol(current[1], word, current[2])
+            expect = data_words(current.bin_count)
+            if current.reserved:
+                errors.append(f"symbol {current.key}: reserved header bits set")
+            if current.bin_count < 2 or current.bin_count > 960 or current.bin_count % 2:
+                errors.append(f"symbol {current.key}: bin count {current.bin_count}")
+                current = None
+            continue
+        if kind in (TYPE_DATA, TYPE_LAST):
+            if current is None:
+                errors.append(f"word {index}: OFDMA data outside a symbol")
+                continue
+            current.payload.append(word)
+            last = len(current.payload) == expect
+            if (kind == TYPE_LAST) != last:
+                errors.append(f"symbol {current.key}: type {kind} on data word "
+                              f"{len(current.payload)} of {expect}")
+                current = None
+                continue
+            if last:
+                current.last_time = time
+                symbols.append(current)
+                current = None
+            continue
+        errors.append(f"word {index}: type {kind} in the OFDMA stream")
+    if current is not None and not isinstance(current, tuple):
+        link.report.info("OFDMA", f"symbol {current.key} still leaving at the end of the run")
+    return symbols, errors
+
+
+# ---- Sample time base ----------------------------------------------------------------
+
+class TimeBase:
+    """Maps a boundary sample count to the time the sample was driven at the pins."""
+
+    WINDOW = 32
+
+    def __init__(self, segments, drive, adc):
+        self.drive = drive
+        self.adc = adc
+        self.maps = []               # (first count, last count, stream offset)
+        self.unmapped = 0
+        for segment in segments:
+            offset = self.locate(segment)
+            if offset is None:
+                self.unmapped += 1
+                continue
+            self.maps.append((segment[0][0], segment[-1][0] + 1, offset))
+
+    def locate(self, segment):
+        samples = np.array([s for _, s0, s1 in segment for s in (s0, s1)], dtype=np.int32)
+        adc = self.adc
+        for start in range(0, max(1, len(samples) - self.WINDOW), self.WINDOW):
+            window = samples[start:start + self.WINDOW]
+            if len(window) < self.WINDOW or len(set(window.tolist())) < 8:
+                continue
+            candidates = np.nonzero(adc[:len(adc) - self.WINDOW + 1] == window[0])[0]
+            found = [c for c in candidates if np.array_equal(adc[c:c + self.WINDOW], window)]
+            if len(found) == 1:
+                index = int(found[0])
+                count = segment[0][0] + start
+                return count - index
+        return None
+
+    def index_of(self, count):
+        for first, last, offset in self.maps:
+            if first <= count <= last:
+                return count - offset
+        return None
+
+    def pin_time(self, count):
+        index = self.index_of(count)
+        if index is None:
+            return None
+        base = None
+        for entry in self.drive:
+            if entry[0] <= index:
+                base = entry
+        if base is None:
+            return None
+        return base[1] + (index - base[0]) * base[2]
+
+    def count_time(self, count):
+        """Pin time of a count, nearest mapped segment, for coarse event ordering."""
+        exact = self.pin_time(count)
+        if exact is not None:
+            return exact
+        best = None
+        for first, last, offset in self.maps:
+            distance = min(abs(count - first), abs(count - last))
+            if best is None or distance < best[0]:
+                best = (distance, first if abs(count - first) < abs(count - last) else last)
+        if best is None:
+            return None
+        anchor_time = self.pin_time(best[1])
+        return anchor_time + (count - best[1]) * 1.0e12 / ADC_RATE
+
+
+# ---- Model access --------------------------------------------------------------------
+
+def load_model(model_dir):
+    sys.path.insert(0, os.path.abspath(model_dir))
+    try:
+        return importlib.import_module("ashcroft_model")
+    except Exception as exc:
+        raise CheckError(f"cannot import ashcroft_model from {model_dir}: {exc}")
+
+
+def field(record, name, default=None):
+    if isinstance(record, dict):
+        return record.get(name, default)
+    return getattr(record, name, default)
+
+
+def normalise_bins(values):
+    result = []
+    for value in values:
+        if isinstance(value, complex) or np.iscomplexobj(value):
+            result.append((int(value.real), int(value.imag)))
+        else:
+            result.append((int(value[0]), int(value[1])))
+    return result
+
+
+def expected_symbols(model, adc_log, case_json):
+    function = getattr(model, "expected_ofdma", None)
+    if function is None:
+        raise CheckError("the model provides no expected_ofdma")
+    expected = {}
+    for record in function(adc_log, case_json):
+        key = (int(field(record, "channel")), int(field(record, "symbol")))
+        if key in expected:
+            raise CheckError(f"the model gives symbol {key} twice")
+        last_count = field(record, "last_count")
+        if last_count is None and field(record, "start") is not None:
+            last_count = 8 * (int(field(record, "start")) + int(field(record, "ncp")) + 1023)
+        expected[key] = {
+            "timestamp": field(record, "timestamp"),
+            "bin_start": field(record, "bin_start"),
+            "bin_count": field(record, "bin_count"),
+            "overflow": field(record, "overflow"),
+            "slip": field(record, "slip"),
+            "bins": normalise_bins(field(record, "bins")),
+            "last_count": None if last_count is None else int(last_count),
+        }
+    return expected
+
+
+# ---- Checks --------------------------------------------------------------------------
+
+def check_frames(report, link):
+    report.check("link words", len(link.words) > 0, f"{len(link.words)} words in {len(link.runs)} runs")
+    report.check("frame structure", link.frames_checked > 0 and not link.errors,
+                 f"{link.frames_checked} frames" + (f", first error: {link.errors[0]}" if link.errors else ""))
+    report.check("frame CRC", link.crc_checked > 0 and not link.crc_errors,
+                 f"{link.crc_checked} checked" + (f", {len(link.crc_errors)} bad, first: {link.crc_errors[0]}"
+                                                 if link.crc_errors else ""))
+
+
+def check_atdma(report, model, args, link):
+    report.check("ATDMA slot positions", link.atdma_words > 0 and not any("ATDMA" in e for e in link.errors),
+                 f"{link.atdma_words} slot words")
+    function = getattr(model, "expected_atdma", None)
+    if function is None:
+        report.not_run("ATDMA sample values", "the model provides no expected_atdma")
+        return
+    expected = {}
+    for key, value in dict(function(args.adc_log, args.case_json)).items():
+        expected[(int(key[0]), int(key[1]) & 0xFFFFFFFF)] = (int(value[0]), int(value[1]))
+    compared, wrong = 0, []
+    for key, value in link.atdma.items():
+        if key in expected:
+            compared += 1
+            if value != expected[key]:
+                wrong.append(f"channel {key[0]} tick {key[1]}: {value}, model {expected[key]}")
+    report.check("ATDMA sample values", compared > 0 and not wrong,
+                 f"{compared} samples compared" + (f", {len(wrong)} wrong, first: {wrong[0]}" if wrong else ""))
+
+
+def check_ofdma(report, link, expected, timebase, events, sim_end_ps):
+    symbols, errors = decode_symbols(link)
+    report.check("OFDMA symbol framing", not errors,
+                 f"{len(symbols)} symbols" + (f", {len(errors)} errors, first: {errors[0]}" if errors else ""))
+    idle = sum(s.idle_inside for s in symbols)
+    if idle:
+        report.info("OFDMA", f"{idle} idle words inside symbols")
+
+    # Bit-exact comparison
+    seen, wrong, unexpected, duplicated = {}, [], [], []
+    for symbol in symbols:
+        if symbol.key in seen:
+            duplicated.append(symbol.key)
+            continue
+        seen[symbol.key] = symbol
+        model = expected.get(symbol.key)
+        if model is None:
+            unexpected.append(symbol.key)
+            continue
+        bins, padding = symbol.bins()
+        problems = []
+        for name in ("timestamp", "bin_start", "bin_count", "overflow", "slip"):
+            want = model[name]
+            if want is not None and int(want) != getattr(symbol, name):
+                problems.append(f"{name} {getattr(symbol, name)} model {int(want)}")
+        if padding:
+            problems.append("padding bits set")
+        differing = [k for k, (got, want) in enumerate(zip(bins, model["bins"])) if got != want]
+        if len(model["bins"]) != len(bins):
+            problems.append(f"{len(bins)} bins, model {len(model['bins'])}")
+        if differing:
+            k = differing[0]
+            problems.append(f"{len(differing)} bins differ, first bin {k}: {bins[k]} model {model['bins'][k]}")
+        if problems:
+            wrong.append(f"symbol {symbol.key}: " + "; ".join(problems))
+    report.check("OFDMA bins bit-exact", len(seen) > 0 and not wrong,
+                 f"{len(seen) - len(unexpected)} symbols compared"
+                 + (f", {len(wrong)} wrong, first: {wrong[0]}" if wrong else ""))
+    report.check("OFDMA unexpected symbols", not unexpected and not duplicated,
+                 (f"unexpected {unexpected[:4]}" if unexpected else "") +
+                 (f" repeated {duplicated[:4]}" if duplicated else ""))
+
+    # Missing symbols, excused only by a reset between completion and deadline
+    missing, excused, pending = [], [], []
+    for key, model in sorted(expected.items(), key=lambda item: (item[1]["last_count"] or 0, item[0])):
+        if key in seen:
+            continue
+        if model["last_count"] is None:
+            missing.append(key)
+            continue
+        done = timebase.count_time(model["last_count"])
+        if done is None:
+            missing.append(key)
+            continue
+        deadline = done + OFDMA_LATENCY_PS
+        if deadline > sim_end_ps:
+            pending.append(key)
+        elif any(done - WORD_PS <= t <= deadline for t in events):
+            excused.append(key)
+        else:
+            missing.append(key)
+    report.check("OFDMA missing symbols", not missing,
+                 f"{len(missing)} missing {missing[:6]}, {len(excused)} lost to a reset, "
+                 f"{len(pending)} still due at the end")
+
+    # Completion order
+    order_errors = []
+    previous = None
+    for symbol in symbols:
+        model = expected.get(symbol.key)
+        if model is None or model["last_count"] is None:
+            continue
+        rank = (model["last_count"], symbol.channel)
+        if previous is not None and rank < previous[0]:
+            order_errors.append(f"{symbol.key} after {previous[1]}")
+        previous = (rank, symbol.key)
+    report.check("OFDMA completion order", not order_errors,
+                 order_errors[0] if order_errors else f"{len(symbols)} symbols in order")
+
+    # Latency, last sample at the ADC pins to last word at the link pins
+    worst, unmapped = None, []
+    for symbol in symbols:
+        model = expected.get(symbol.key)
+        if model is None:
+            continue
+        start = timebase.pin_time(model["last_count"]) if model["last_count"] is not None else None
+        if start is None:
+            unmapped.append(symbol.key)
+            continue
+        latency = symbol.last_time - start
+        if worst is None or latency > worst[0]:
+            worst = (latency, symbol.key)
+    if worst is None:
+        report.failed("OFDMA latency", "no symbol could be timed")
+    else:
+        report.check("OFDMA latency", worst[0] <= OFDMA_LATENCY_PS and not unmapped,
+                     f"worst {worst[0] / 1e6:.3f} us on symbol {worst[1]}, limit 100 us"
+                     + (f", {len(unmapped)} symbols not timed" if unmapped else ""))
+    return symbols
+
+
+def check_clock_loss(report, link, stops, drive, symbols, sim_end_ps):
+    headers = link.frame_headers
+    if not headers:
+        report.failed("ADC clock loss flag", "no frame headers")
+        return
+
+    # Flag must come within 2 us of the last DCO edge
+    excused = []
+    for number, (t_stop, duration) in enumerate(stops):
+        before = [entry for entry in drive if entry[1] < t_stop]
+        if not before:
+            report.failed(f"stop {number} flag", "no ADC drive before the stop")
+            continue
+        index, time, period = before[-1]
+        samples = math.ceil((t_stop - time) / period)
+        last_edge = time + (samples - 1) * period + period / 2.0
+        restart = next((entry for entry in drive if entry[1] >= t_stop + duration - period), None)
+
+        flagged = [t for t, _, hdr1 in headers if t >= last_edge and (hdr1 >> 11) & 1]
+        first_flag = flagged[0] if flagged else None
+        report.check(f"stop {number} flag within 2 us",
+                     first_flag is not None and first_flag - last_edge <= FLAG_LATENCY_PS,
+                     f"flag {((first_flag - last_edge) / 1e6):.3f} us after the last edge"
+                     if first_flag is not None else "never flagged")
+
+        if restart is None:
+            report.failed(f"stop {number} resume", "the clock never returned")
+            continue
+        return_time = restart[1]
+        clear = [t for t, _, hdr1 in headers if t > return_time and not (hdr1 >> 11) & 1]
+        channels_before = {s.channel for s in symbols if s.last_time < last_edge}
+        resumed = {}
+        for symbol in symbols:
+            if symbol.last_time > return_time and symbol.channel not in resumed:
+                resumed[symbol.channel] = symbol.last_time
+        late = [c for c in channels_before if c not in resumed or resumed[c] - return_time > RESUME_LIMIT_PS]
+        ok = bool(clear) and clear[0] - return_time <= RESUME_LIMIT_PS and not late
+        if not ok and return_time + RESUME_LIMIT_PS > sim_end_ps and (not clear or late):
+            report.failed(f"stop {number} resume within 1 ms",
+                          "the run ends before reception resumed")
+        else:
+            worst = max([resumed[c] - return_time for c in channels_before if c in resumed] or [0.0])
+            report.check(f"stop {number} resume within 1 ms", ok,
+                         (f"flag clear {(clear[0] - return_time) / 1e6:.1f} us, " if clear else "flag never clear, ")
+                         + f"last channel back {worst / 1e6:.1f} us after the clock"
+                         + (f", channels {sorted(late)} not back" if late else ""))
+        excused.append((last_edge, (clear[0] if clear else sim_end_ps) + FLAG_LATENCY_PS))
+
+    # No flag outside a stop, once the start-up loss has cleared
+    first_clear = next((t for t, _, hdr1 in headers if not (hdr1 >> 11) & 1), None)
+    spurious = [t for t, _, hdr1 in headers
+                if first_clear is not None and t > first_clear and (hdr1 >> 11) & 1
+                and not any(a <= t <= b for a, b in excused)]
+    report.check("no spurious clock loss flag", first_clear is not None and not spurious,
+                 "flag never clear" if first_clear is None else
+                 (f"{len(spurious)} headers flagged, first at {spurious[0] / 1e6:.3f} us" if spurious else ""))
+
+
+def check_status(report, status, spi_reads):
+    for key in ("assert_failures", "fft_bank_conflicts", "fft_cycles_last", "fft_backlog_max", "sim_end_ps"):
+        if key not in status:
+            raise CheckError(f"status.txt has no {key}")
+    report.check("testbench assertions", status["assert_failures"] == 0, f"{status['assert_failures']} failures")
+    report.check("FFT bank conflicts", status["fft_bank_conflicts"] == 0, f"{status['fft_bank_conflicts']}")
+    backlog = status["fft_backlog_max"]
+    for _, address, data in spi_reads:
+        if address == 0x008:
+            backlog = max(backlog, data >> 16)
+    report.check("FFT backlog", backlog <= FFT_BACKLOG_LIMIT,
+                 f"fft_cycles_last {status['fft_cycles_last']}, fft_backlog_max {backlog}, "
+                 f"limit {FFT_BACKLOG_LIMIT}")
+
+
+# ---- Main ----------------------------------------------------------------------------
+
+def run(args, report):
+    case_json = need_file(os.path.join(args.case_dir, "case.json"))
+    args.case_json = case_json
+    args.adc_log = need_file(os.path.join(args.run_dir, "adc_log.txt"))
+    num_ofdma, num_atdma = VARIANTS[args.variant]
+
+    status = read_status(os.path.join(args.run_dir, "status.txt"))
+    spi_reads = read_spi_log(os.path.join(args.run_dir, "spi_log.txt"))
+    times, types, words = read_link_words(os.path.join(args.run_dir, "link_words.txt"))
+    segments, resets = read_adc_log(args.adc_log)
+    drive = read_adc_drive(os.path.join(args.run_dir, "adc_drive.txt"))
+    stops = read_events(os.path.join(args.case_dir, "events.txt"))
+    adc = read_adc_hex(os.path.join(args.case_dir, "adc.hex"))
+    with open(case_json) as handle:
+        json.load(handle)
+    sim_end_ps = status["sim_end_ps"]
+
+    check_status(report, status, spi_reads)
+
+    link = Link(times, types, words, num_atdma, report)
+    check_frames(report, link)
+
+    timebase = TimeBase(segments, drive, adc)
+    report.check("sample time base", timebase.maps and not timebase.unmapped,
+                 f"{len(timebase.maps)} segments mapped to the ADC stream, {timebase.unmapped} not")
+
+    model = load_model(args.model)
+    check_atdma(report, model, args, link)
+
+    # Reset instants at the pins, and link restarts, excuse symbols in flight
+    events = []
+    for count in resets:
+        if count is not None:
+            t = timebase.count_time(count)
+            if t is not None:
+                events.append(t)
+    for start, _ in link.runs[1:]:
+        events.append(times[start])
+
+    try:
+        expected = expected_symbols(model, args.adc_log, case_json)
+    except CheckError:
+        raise
+    except Exception as exc:
+        raise CheckError(f"expected_ofdma failed: {exc!r}")
+    channels = {key[0] for key in expected}
+    if any(c >= num_ofdma for c in channels):
+        report.failed("OFDMA channels", f"model channels {sorted(channels)} exceed variant {args.variant}")
+    symbols = check_ofdma(report, link, expected, timebase, events, sim_end_ps)
+
+    check_clock_loss(report, link, stops, drive, symbols, sim_end_ps)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check one simulated case against the model")
+    parser.add_argument("--case-dir", required=True)
+    parser.add_argument("--run-dir", required=True)
+    parser.add_argument("--variant", default="A", choices=sorted(VARIANTS))
+    parser.add_argument("--model", default=os.path.join(os.path.dirname(__file__), "..", "model"))
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        run(args, report)
+    except CheckError as exc:
+        report.failed("case", str(exc))
+    except Exception:
+        traceback.print_exc()
+        report.failed("case", "checker crashed")
+
+    passed, failed, skipped = report.count("PASS"), report.count("FAIL"), report.count("NOT RUN")
+    print(f"{passed} passed, {failed} failed" + (f", {skipped} not run" if skipped else ""))
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# run_case.py
+# Generate, build, simulate and check one case
+# ==============================================================================
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+
+VARIANTS = {"A": (4, 4), "B": (2, 10), "A5": (4, 5)}
+
+VERILATOR_FLAGS = [
+    "--binary", "--timing", "--timescale", "1ps/1fs",
+    "-O3", "--x-assign", "fast", "--x-initial", "fast",
+    "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    "-CFLAGS", "-O2", "--top-module", "tb_top",
+]
+
+
+class Stage:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def result(self, name, ok, detail=""):
+        print(f"{'PASS' if ok else 'FAIL':8s} {name}" + (f": {detail}" if detail else ""), flush=True)
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        return ok
+
+
+# ---- Sources ---------------------------------------------------------------------
+
+def source_files(roots):
+    """Packages first, then every other SystemVerilog file, in a stable order."""
+    found = []
+    for root in roots:
+        if os.path.isfile(root):
+            found.append(root)
+            continue
+        for folder, _, names in os.walk(root):
+            for name in names:
+                if name.endswith(".sv"):
+                    found.append(os.path.join(folder, name))
+    found = sorted(set(found))
+    packages = [f for f in found if f.endswith("_pkg.sv")]
+    packages.sort(key=lambda f: (os.path.basename(f) != "ashcroft_pkg.sv", f))
+    others = [f for f in found if not f.endswith("_pkg.sv")]
+    return packages + others
+
+
+def content_hash(files, flags):
+    digest = hashlib.sha256()
+    for path in files:
+        digest.update(os.path.relpath(path, ROOT).encode())
+        with open(path, "rb") as handle:
+            digest.update(hashlib.sha256(handle.read()).digest())
+    digest.update(" ".join(flags).encode())
+    version = subprocess.run(["verilator", "--version"], capture_output=True, text=True)
+    digest.update(version.stdout.encode())
+    return digest.hexdigest()[:16]
+
+
+# ---- Steps -----------------------------------------------------------------------
+
+def generate(case_json, case_dir, model_dir):
+    env = dict(os.environ, PYTHONPATH=os.path.abspath(model_dir))
+    if os.path.isdir(case_dir):
+        shutil.rmtree(case_dir)
+    command = [sys.executable, "-m", "ashcroft_model.gen_case", case_json, "--out", case_dir]
+    result = subprocess.run(command, cwd=ROOT, env=env, capture_output=True, text=True)
+    sys.stdout.write(result.stdout)
+    sys.stdout.write(result.stderr)
+    missing = [name for name in ("adc.hex", "spi.txt", "events.txt", "tb.cfg", "case.json")
+               if not os.path.isfile(os.path.join(case_dir, name))]
+    return result.returncode == 0 and not missing, missing
+
+
+def build(variant, build_dir, roots):
+    num_ofdma, num_atdma = VARIANTS[variant]
+    files = source_files(roots) + [os.path.join(ROOT, "sim", "tb", "tb_top.sv")]
+    flags = VERILATOR_FLAGS + [f"-GNUM_OFDMA={num_ofdma}", f"-GNUM_ATDMA={num_atdma}"]
+    stamp = content_hash(files, flags)
+    object_dir = os.path.join(build_dir, f"obj_{variant}_{stamp}")
+    binary = os.path.join(object_dir, "tb_sim")
+    if os.path.isfile(binary):
+        return binary, "cached"
+
+    # Only the newest build of each variant is kept
+    if os.path.isdir(build_dir):
+        for name in os.listdir(build_dir):
+            if name.startswith(f"obj_{variant}_"):
+                shutil.rmtree(os.path.join(build_dir, name), ignore_errors=True)
+    os.makedirs(object_dir, exist_ok=True)
+    command = ["verilator"] + flags + ["--Mdir", object_dir, "-o", "tb_sim"] + files
+    start = time.time()
+    with open(os.path.join(object_dir, "build.log"), "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.isfile(binary):
+        with open(os.path.join(object_dir, "build.log")) as log:
+            errors = [line for line in log if "%Error" in line]
+        sys.stdout.write("".join(errors[:20]))
+        return None, f"Verilator failed, see {object_dir}/build.log"
+    return binary, f"built in {time.time() - start:.0f} s"
+
+
+def simulate(binary, case_dir, run_dir, timeout):
+    if os.path.isdir(run_dir):
+        shutil.rmtree(run_dir)
+    os.makedirs(run_dir)
+    command = [binary, f"+case_dir={case_dir}", f"+run_dir={run_dir}"]
+    start = time.time()
+    with open(os.path.join(run_dir, "sim.log"), "w") as log:
+        try:
+            result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return False, f"time-out after {timeout} s"
+    with open(os.path.join(run_dir, "sim.log")) as log:
+        lines = log.readlines()
+    errors = [line.rstrip() for line in lines if "ERROR" in line or "%Error" in line or "%Fatal" in line]
+    for line in errors[:20]:
+        print(f"         {line}")
+    ok = result.returncode == 0 and not errors
+    return ok, f"exit {result.returncode}, {time.time() - start:.0f} s"
+
+
+def check(case_dir, run_dir, variant, model_dir):
+    command = [sys.executable, os.path.join(ROOT, "tests", "check_case.py"), "--case-dir", case_dir,
+               "--run-dir", run_dir, "--variant", variant, "--model", model_dir]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    for line in lines[:-1]:
+        print(line)
+    sys.stdout.write(result.stderr)
+    match = re.match(r"^(\d+) passed, (\d+) failed", lines[-1]) if lines else None
+    if not match:
+        return 0, 1
+    passed, failed = int(match.group(1)), int(match.group(2))
+    if result.returncode != 0 and failed == 0:
+        failed = 1
+    return passed, failed
+
+
+# ---- Main ------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Run one top-level case")
+    parser.add_argument("case", help="case name in tests/cases, or a path to its JSON")
+    parser.add_argument("--variant", default="A", choices=sorted(VARIANTS))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "tb"))
+    parser.add_argument("--cases-out", default=os.path.join(ROOT, "build", "cases"))
+    parser.add_argument("--model", default=os.path.join(ROOT, "model"))
+    parser.add_argument("--source", action="append",
+                        help="source folder or file replacing rtl and sim/ecp5 (repeatable)")
+    parser.add_argument("--timeout", type=float, default=1200.0, help="simulation limit in seconds")
+    args = parser.parse_args()
+
+    if args.case.endswith(".json"):
+        case_json = os.path.abspath(args.case)
+    else:
+        case_json = os.path.join(ROOT, "tests", "cases", f"{args.case}.json")
+    name = os.path.splitext(os.path.basename(case_json))[0]
+    case_dir = os.path.abspath(os.path.join(args.cases_out, name))
+    run_dir = os.path.abspath(os.path.join(args.build, "runs", f"{name}_{args.variant}"))
+    roots = args.source or [os.path.join(ROOT, "rtl"), os.path.join(ROOT, "sim", "ecp5")]
+    stage = Stage()
+
+    if not stage.result("case file", os.path.isfile(case_json), case_json):
+        return finish(stage, 0, 0)
+
+    ok, missing = generate(case_json, case_dir, args.model)
+    if not stage.result("generate", ok, case_dir if ok else f"missing {missing}"):
+        return finish(stage, 0, 0)
+
+    binary, detail = build(args.variant, os.path.abspath(args.build), [os.path.abspath(r) for r in roots])
+    if not stage.result(f"build variant {args.variant}", binary is not None, detail):
+        return finish(stage, 0, 0)
+
+    ok, detail = simulate(binary, case_dir, run_dir, args.timeout)
+    stage.result("simulate", ok, f"{detail}, outputs in {run_dir}")
+
+    # The checker runs even after a failed simulation, so its report shows what went wrong
+    passed, failed = check(case_dir, run_dir, args.variant, os.path.abspath(args.model))
+    return finish(stage, passed, failed)
+
+
+def finish(stage, passed, failed):
+    passed += stage.passed
+    failed += stage.failed
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
