@@ -631,7 +631,12 @@ def check_ofdma(report, link, expected, timebase, events, sim_end_ps):
                  (f"unexpected {unexpected[:4]}" if unexpected else "") +
                  (f" repeated {duplicated[:4]}" if duplicated else ""))
 
-    # Missing symbols, excused only by a reset between completion and deadline
+    # Missing symbols, excused only by a reset between completion and deadline.
+    # Symbols leave in completion order, so one that completed before a symbol
+    # already seen is missing even when its deadline lies past the end.
+    ranks = [(model["last_count"], key[0]) for key, model in expected.items()
+             if key in seen and model["last_count"] is not None]
+    latest_seen = max(ranks) if ranks else None
     missing, excused, pending = [], [], []
     for key, model in sorted(expected.items(), key=lambda item: (item[1]["last_count"] or 0, item[0])):
         if key in seen:
@@ -644,7 +649,8 @@ def check_ofdma(report, link, expected, timebase, events, sim_end_ps):
             missing.append(key)
             continue
         deadline = done + OFDMA_LATENCY_PS
-        if deadline > sim_end_ps:
+        overtaken = latest_seen is not None and (model["last_count"], key[0]) < latest_seen
+        if deadline > sim_end_ps and not overtaken:
             pending.append(key)
         elif any(done - WORD_PS <= t <= deadline for t in events):
             excused.append(key)

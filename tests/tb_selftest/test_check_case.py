@@ -1,0 +1,144 @@
+# ==============================================================================
+# test_check_case.py
+# Planted faults the link checker must catch
+# ==============================================================================
+
+import copy
+import os
+import subprocess
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(__file__))
+from link_writer import Run  # noqa: E402
+
+CHECKER = os.path.join(os.path.dirname(__file__), "..", "check_case.py")
+
+
+@pytest.fixture(scope="module")
+def clean_run():
+    return Run()
+
+
+def check(folder, run, **options):
+    case_dir, run_dir, model_dir = run.write(str(folder), **options)
+    result = subprocess.run([sys.executable, CHECKER, "--case-dir", case_dir, "--run-dir", run_dir,
+                             "--model", model_dir, "--variant", "A"],
+                            capture_output=True, text=True, timeout=300)
+    failed = [line.split(":")[0][9:].strip() for line in result.stdout.splitlines()
+              if line.startswith("FAIL")]
+    return result, failed
+
+
+def edit_words(run, change):
+    damaged = copy.deepcopy(run)
+    change(damaged.words)
+    return damaged
+
+
+# ---- Clean run ---------------------------------------------------------------------
+
+def test_clean_run_passes(tmp_path, clean_run):
+    result, failed = check(tmp_path, clean_run)
+    assert result.returncode == 0, result.stdout
+    assert failed == []
+    assert "ATDMA sample values" in result.stdout
+    assert " 0 failed" in result.stdout.splitlines()[-1]
+
+
+# ---- Link faults -------------------------------------------------------------------
+
+def test_flipped_bin(tmp_path, clean_run):
+    def flip(words):
+        index = next(i for i, w in enumerate(words) if w[1] == 6)
+        words[index][2] ^= 1 << 20
+    result, failed = check(tmp_path, edit_words(clean_run, flip))
+    assert result.returncode != 0
+    assert "OFDMA bins bit-exact" in failed
+
+
+def test_broken_crc(tmp_path, clean_run):
+    def corrupt(words):
+        index = [i for i, w in enumerate(words) if w[1] == 2][10]
+        words[index][2] ^= 1 << 40
+    result, failed = check(tmp_path, edit_words(clean_run, corrupt))
+    assert result.returncode != 0
+    assert failed == ["frame CRC"]
+
+
+def test_missing_symbol(tmp_path, clean_run):
+    def remove(words):
+        first = [i for i, w in enumerate(words) if w[1] == 4][3]
+        index = first
+        while words[index][1] != 7:
+            if words[index][1] in (4, 5, 6):
+                words[index][1:] = [0, 0]
+            index += 1
+        words[index][1:] = [0, 0]
+        recompute_crc(words)
+    result, failed = check(tmp_path, edit_words(clean_run, remove))
+    assert result.returncode != 0
+    assert failed == ["OFDMA missing symbols"]
+
+
+def test_moved_atdma_slot(tmp_path, clean_run):
+    def move(words):
+        slot = [i for i, w in enumerate(words) if w[1] == 3][50]
+        idle = next(i for i in range(slot + 1, len(words)) if words[i][1] == 0)
+        words[idle][1:], words[slot][1:] = words[slot][1:], [0, 0]
+        recompute_crc(words)
+    result, failed = check(tmp_path, edit_words(clean_run, move))
+    assert result.returncode != 0
+    assert "ATDMA slot positions" in failed
+
+
+def test_model_bin_changed(tmp_path, clean_run):
+    symbols = copy.deepcopy(clean_run.symbols)
+    i, q = symbols[5]["bins"][7]
+    symbols[5]["bins"][7] = (i, q + 1)
+    result, failed = check(tmp_path, clean_run, model_symbols=symbols)
+    assert result.returncode != 0
+    assert failed == ["OFDMA bins bit-exact"]
+
+
+# ---- Checks that cannot run --------------------------------------------------------
+
+def test_model_without_expected_ofdma(tmp_path, clean_run):
+    result, failed = check(tmp_path, clean_run, drop_model=True)
+    assert result.returncode != 0
+    assert "case" in failed
+
+
+def test_unparsed_link_line(tmp_path, clean_run):
+    case_dir, run_dir, model_dir = clean_run.write(str(tmp_path))
+    with open(os.path.join(run_dir, "link_words.txt"), "a") as handle:
+        handle.write("123 9 zz\n")
+    result = subprocess.run([sys.executable, CHECKER, "--case-dir", case_dir, "--run-dir", run_dir,
+                             "--model", model_dir], capture_output=True, text=True, timeout=300)
+    assert result.returncode != 0
+    assert "unparsed" in result.stdout
+
+
+def test_missing_status_file(tmp_path, clean_run):
+    case_dir, run_dir, model_dir = clean_run.write(str(tmp_path))
+    os.remove(os.path.join(run_dir, "status.txt"))
+    result = subprocess.run([sys.executable, CHECKER, "--case-dir", case_dir, "--run-dir", run_dir,
+                             "--model", model_dir], capture_output=True, text=True, timeout=300)
+    assert result.returncode != 0
+    assert "missing file" in result.stdout
+
+
+def test_backlog_over_budget(tmp_path, clean_run):
+    result, failed = check(tmp_path, clean_run, status={"fft_backlog_max": 4193})
+    assert result.returncode != 0
+    assert failed == ["FFT backlog"]
+
+
+def recompute_crc(words):
+    """Keeps the CRC valid after an edit, so only the planted fault is seen."""
+    from link_writer import crc16
+    headers = [i for i, w in enumerate(words) if w[1] == 1]
+    for previous, current in zip(headers, headers[1:]):
+        crc = crc16([w[2] for w in words[previous:current]])
+        words[current + 1][2] = (crc << 32) | (words[current + 1][2] & 0xFFFFFFFF)
