@@ -1,0 +1,151 @@
+//==============================================================================
+// adc_timebase.sv
+// Sample count, snapshot comparison and slip control
+//==============================================================================
+
+module adc_timebase #(
+  parameter int COMPENSATION = 0,
+  parameter int DEAD_BAND    = 8,
+  parameter int JUMP_LIMIT   = 8
+) (
+  input  logic        clk_sample,
+  input  logic        rst_sample,
+
+  input  logic        snap_toggle,
+  input  logic [47:0] snap_count,
+
+  output logic [47:0] count,
+  output logic        loaded,
+  output logic        slip_pulse,
+  output logic        slip_dir,
+  output logic        timing_lost
+);
+
+  // ---- Snapshot crossing -------------------------------------------------------
+
+  // snap_count has been stable for two sample cycles when the toggle edge leaves
+  // the synchronizer, and stays so for the rest of the 0.5 us period. The first
+  // three cycles after reset only fill the synchronizer, because a toggle level
+  // seen then is not an edge.
+  logic [2:0] snap_sync;
+  logic [1:0] prime_count;
+  logic       primed;
+  logic       snap_event;
+
+  always_ff @(posedge clk_sample or posedge rst_sample)
+    if (rst_sample) begin
+      snap_sync   <= '0;
+      prime_count <= '0;
+      primed      <= 1'b0;
+    end else begin
+      snap_sync <= {snap_sync[1:0], snap_toggle};
+      if (!primed) begin
+        prime_count <= prime_count + 1'b1;
+        primed      <= prime_count == 2'd3;
+      end
+    end
+
+  assign snap_event = primed && (snap_sync[2] ^ snap_sync[1]);
+
+  // ---- Reference and error -----------------------------------------------------
+
+  // The reference for the cycle of the event is snap_count + COMPENSATION, which
+  // covers the synchronizer and the capture pipeline.
+  localparam logic [47:0] COMP = 48'(COMPENSATION);
+
+  logic [47:0]        snap_hold;
+  logic [47:0]        count_hold;
+  logic [47:0]        difference;
+  logic signed [15:0] error;
+  logic               hold_valid;
+  logic               difference_valid;
+  logic               error_valid;
+
+  always_ff @(posedge clk_sample) begin
+    if (snap_event) begin
+      snap_hold  <= snap_count;
+      count_hold <= count;
+    end
+    difference <= count_hold - snap_hold - COMP;
+    if ($signed(difference) > 48'sd32767)
+      error <= 16'sd32767;
+    else if ($signed(difference) < -48'sd32768)
+      error <= -16'sd32768;
+    else
+      error <= 16'(difference);
+  end
+
+  always_ff @(posedge clk_sample or posedge rst_sample)
+    if (rst_sample) begin
+      hold_valid       <= 1'b0;
+      difference_valid <= 1'b0;
+      error_valid      <= 1'b0;
+    end else begin
+      hold_valid       <= snap_event;
+      difference_valid <= hold_valid && loaded;
+      error_valid      <= difference_valid;
+    end
+
+  // ---- Decisions -----------------------------------------------------------------
+
+  logic signed [15:0] error_prev;
+  logic               error_prev_valid;
+  logic               outside_prev;
+  logic               outside;
+  logic               jump;
+  logic signed [16:0] error_change;
+
+  assign outside      = error > 16'(DEAD_BAND) || error < -16'(DEAD_BAND);
+  assign error_change = 17'(error) - 17'(error_prev);
+  assign jump         = error_prev_valid &&
+                        (error_change > 17'(JUMP_LIMIT) || error_change < -17'(JUMP_LIMIT));
+
+  // ---- Count ---------------------------------------------------------------------
+
+  // The count is loaded two cycles after the event, rounded up to even, and
+  // moves by 2 each cycle. A slip applies 0 or 4 in one cycle.
+  logic [47:0] load_value;
+
+  assign load_value = snap_hold + COMP + 48'd5;
+
+  always_ff @(posedge clk_sample or posedge rst_sample)
+    if (rst_sample) begin
+      count            <= '0;
+      loaded           <= 1'b0;
+      error_prev       <= '0;
+      error_prev_valid <= 1'b0;
+      outside_prev     <= 1'b0;
+      slip_pulse       <= 1'b0;
+      slip_dir         <= 1'b0;
+      timing_lost      <= 1'b0;
+    end else begin
+      slip_pulse  <= 1'b0;
+      timing_lost <= 1'b0;
+
+      if (!loaded) begin
+        if (hold_valid) begin
+          count  <= {load_value[47:1], 1'b0};
+          loaded <= 1'b1;
+        end
+      end else if (error_valid && !jump && outside && outside_prev) begin
+        count      <= error > 0 ? count : count + 48'd4;
+        slip_pulse <= 1'b1;
+        slip_dir   <= error > 0;
+      end else
+        count <= count + 48'd2;
+
+      if (error_valid) begin
+        error_prev_valid <= 1'b1;
+        if (jump)
+          timing_lost <= 1'b1;
+        if (outside && outside_prev && !jump) begin
+          error_prev   <= error > 0 ? error - 16'sd2 : error + 16'sd2;
+          outside_prev <= 1'b0;
+        end else begin
+          error_prev   <= error;
+          outside_prev <= outside;
+        end
+      end
+    end
+
+endmodule
