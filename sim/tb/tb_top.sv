@@ -5,8 +5,19 @@
 
 `timescale 1ps/1fs
 
+// ---- Probes inside the design ----------------------------------------------
+
 `ifndef TB_FFT_CONFLICTS
-  `define TB_FFT_CONFLICTS dut.u_core.u_fft.bank_conflict_count
+  `define TB_FFT_CONFLICTS dut.u_core.u_fft.bank_conflicts
+`endif
+`ifndef TB_RST_CTRL
+  `define TB_RST_CTRL dut.u_shell.rst_ctrl
+`endif
+`ifndef TB_RST_LINK
+  `define TB_RST_LINK dut.u_shell.rst_link
+`endif
+`ifndef TB_RST_MEM
+  `define TB_RST_MEM dut.u_shell.rst_mem
 `endif
 
 module tb_top #(
@@ -22,6 +33,7 @@ module tb_top #(
   localparam real SYNC_WIDTH_PS   = 200000.0;
   localparam real SPI_KHZ_MAX     = 5000.0;
   localparam int  LINK_LOCK_WORDS = 32;
+  localparam real RESET_WAIT_PS   = 2.0e9;
 
   // ---- Pins --------------------------------------------------------------------
 
@@ -183,6 +195,7 @@ module tb_top #(
     logic [14:0] addr;
     logic [31:0] data;
     logic [31:0] mask;
+    string       after;
     int          line_number;
   } spi_cmd_t;
 
@@ -293,6 +306,16 @@ module tb_top #(
           || (n > 4 && !is_hex(words[4]))) begin
         fail({"spi.txt: unparsed line: ", line});
         continue;
+      end
+      // Optional last word after=<domain>: start in the first cycle after that reset ends
+      cmd.after = "";
+      if (n > 4 && words[n-1].len() > 6 && words[n-1].substr(0, 5) == "after=") begin
+        cmd.after = words[n-1].substr(6, words[n-1].len() - 1);
+        n--;
+        if (!(cmd.after inside {"sample", "link", "mem", "ctrl"})) begin
+          fail({"spi.txt: unknown reset domain: ", line});
+          continue;
+        end
       end
       time_text = words[0];
       kind      = words[1];
@@ -430,6 +453,26 @@ module tb_top #(
 
   // ---- SPI master --------------------------------------------------------------
 
+  function automatic logic reset_level(input string domain);
+    case (domain)
+      "sample": return dut.u_core.rst_sample;
+      "link":   return `TB_RST_LINK;
+      "mem":    return `TB_RST_MEM;
+      default:  return `TB_RST_CTRL;
+    endcase
+  endfunction
+
+  // Polled in 0.5 ns steps, so CS_N falls well inside the first 20 ns control cycle
+  task automatic wait_reset_release(input string domain, input int line_number);
+    real limit;
+    limit = $realtime + RESET_WAIT_PS;
+    while (reset_level(domain) !== 1'b1 && $realtime < limit) #(500.0);
+    while (reset_level(domain) !== 1'b0 && $realtime < limit) #(500.0);
+    if ($realtime >= limit)
+      fail($sformatf("time-out: spi.txt line %0d waited 2 ms for the %s reset to pass",
+                     line_number, domain));
+  endtask
+
   initial begin : spi_master
     real         half, start_ps, ready_ps;
     logic [47:0] frame, received;
@@ -443,6 +486,10 @@ module tb_top #(
       cmd = spi_cmds[i];
       start_ps = (cmd.t_ps > ready_ps) ? cmd.t_ps : ready_ps;
       wait_until(start_ps);
+      if (cmd.after != "") begin
+        wait_reset_release(cmd.after, cmd.line_number);
+        start_ps = $realtime;
+      end
       frame = {cmd.read, cmd.addr, cmd.read ? 32'd0 : cmd.data};
 
       spi_cs_n = 1'b0;
