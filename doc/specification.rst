@@ -1,0 +1,890 @@
+..
+   =============================================================================
+   specification.rst
+   Functional specification of the receiver front end
+   =============================================================================
+
+==============================================
+Upstream Receiver Front End: Specification
+==============================================
+
+1 Design
+========
+
+The receiver front end takes the digitized upstream spectrum of a cable plant
+from one 12-bit ADC at 204.8 MS/s, extracts its OFDMA and ATDMA channels and
+sends them to the MAC over a twelve-lane LVDS link. It is built from one
+SystemVerilog source for the LFE5U-85F-8BG381 in the variants listed below.
+
+.. table:: Variants
+
+   =======  ===============  ===============  ===================================
+   Variant  OFDMA channels   ATDMA channels   Use
+   =======  ===============  ===============  ===================================
+   A        4                4                plants that have moved to OFDMA
+   B        2                10               plants that have not
+   A5       4                5                variant A with one more ATDMA
+                                              channel, built after the first
+                                              release
+   =======  ===============  ===============  ===================================
+
+The design is split into a shell and a core. The shell holds every I/O cell,
+the clocks and resets, the ADC capture, the host register bus, the timestamp,
+the symbol trackers, the output framer with its link and the capture with its
+SDRAM controller. It is synthesized once for the superset of four OFDMA and
+sixteen ATDMA channels and placed once, and every variant links the same
+netlist at the same locations. Values that differ between variants reach the
+shell as port values, never as parameters. The core holds the channelizers,
+the prefix and window units with their symbol buffers, the shared FFT and the
+ATDMA channels. It is sized by the parameters ``NUM_OFDMA`` and
+``NUM_ATDMA``.
+
+The data path is shown below as the order of units a sample passes through.
+
+.. table:: Data path
+
+   ====  ==============================  =======  ===========================
+   Step  Unit                            Part     Rate out
+   ====  ==============================  =======  ===========================
+   1     ADC capture and alignment       shell    204.8 MS/s, two per cycle
+   2     OFDMA channelizer               core     25.6 MS/s complex
+   3     Prefix strip, window, buffer    core     1,024 samples per symbol
+   4     Shared 1,024-point FFT          core     up to 960 bins per symbol
+   5     ATDMA channelizer and filter    core     10.24 MS/s complex
+   6     Output buffer and framer        shell    48 bits at 120 MHz
+   7     Link serializer                 shell    12 lanes at 480 Mb/s
+   ====  ==============================  =======  ===========================
+
+Rounding and saturation are the same everywhere. ``rnd(x, s)`` is
+``(x + 2**(s-1)) >>> s`` with an arithmetic shift, and ``rnd(x, 0) = x``.
+``satW(x)`` clamps to ``[-2**(W-1), 2**(W-1)-1]``. Every saturation sets the
+overflow flag of the unit that owns it.
+
+2 Time Base
+===========
+
+2.1 Counts and Ticks
+--------------------
+
+The sample count is a 48-bit count of ADC samples. The timestamp tick runs at
+10.24 MHz and spans 20 samples, so ``tick = floor(count / 20) mod 2**32``. The
+OFDMA sample index ``q`` at 25.6 MS/s is ``count / 8``, and symbol start
+times are given in ``q``.
+
+The master count is kept in the control domain from the 25 MHz reference. It
+holds a 48-bit integer and a fraction modulo 125. Every control cycle adds 4
+samples and 12/125, and the carry of the fraction adds one more sample, so
+1,250 control cycles (625 reference cycles) add exactly 5,120 samples, which
+is 256 ticks. A rising edge on ``ts_sync`` loads the count with
+``TS_SYNC_VALUE * 20`` and clears the fraction. The master tick register
+``TS_NOW`` reads ``floor(count / 20)``.
+
+2.2 Sample Count and Snapshot
+-----------------------------
+
+The sample domain keeps its own count, two samples per cycle. The count of
+``adc_sample0`` is always even. The master sends its integer count to the
+sample domain every 25 control cycles (0.5 µs) through a toggle handshake, and
+the sample domain compares it, after a fixed latency compensation, with its
+own count. The difference is the error ``e``. At every release of the
+sample-domain reset the count is loaded from the next snapshot, rounded to
+even.
+
+The crossing is uncertain by one sample-domain cycle (2 samples) plus the
+dropped fraction (under one sample). The comparison therefore has a dead band
+of ±8 samples, which is still well under one ATDMA output sample (20 samples).
+The rules are listed in the following table, evaluated at every snapshot.
+
+.. table:: Snapshot rules
+
+   ======================================  ======================================
+   Condition                               Action
+   ======================================  ======================================
+   ``|e| <= 8``                            none
+   ``|e| > 8`` on two snapshots in a row   slip of 2 samples toward zero error,
+                                           applied at once
+   ``e`` changes by more than 8 between    ADC clock loss, taken at once through
+   two consecutive snapshots               the loss path of section 9
+   ======================================  ======================================
+
+A slip is counted in ``SLIP_COUNT``, marked in the next frame header and in
+the header of every OFDMA symbol whose samples span it. A timing step inside a
+symbol rotates every bin in proportion to its subcarrier index (FPGA
+Implementation of a 5G-NR DU Rx Uplink Chain, section 3.7.2), so the MAC must
+know which symbols it touched. The testbench reports
+every slip to the model, which applies the same label change. Slow drift is
+corrected by slips only, never by the loss path. At the 100 ppm drift the
+testbench applies, the error grows by 20.5 samples per millisecond, so a slip
+falls about every 98 µs. On the board the ADC clock is locked to the
+reference and no slip is expected.
+
+Note that a clock stop shorter than 8 samples (39 ns) moves the error by less
+than the dead band. It is neither flagged nor corrected at once, and shows
+only as a later slip if the error leaves the dead band.
+
+2.3 Symbol Tracker
+------------------
+
+Symbol timing is owned by the control domain, so a sample-domain reset loses
+none of it. Each OFDMA channel has a tracker that follows the master count. It
+holds the next symbol index ``k``, its start ``Q_k``, the prefix in force and
+at most one pending prefix change. Symbol ``k`` occupies
+``z[Q_k .. Q_k + Ncp_k + 1023]`` and ``Q_{k+1} = Q_k + 1024 + Ncp_k``.
+
+The master's current symbol ``j`` of a channel is the one with
+``Q_j <= q < Q_{j+1}`` for the master ``q``. The tracker publishes descriptor
+``k`` into the channel's crossing FIFO (depth 4) when the master enters
+symbol ``k - 1``, a full symbol ahead. When a channel is enabled with an anchor
+``Q_0`` in the past, the tracker advances one symbol per control cycle until
+it reaches the present. The descriptor carries the fields of
+``symbol_desc_t``, including the derotation values of section 3.5 and the
+timestamp ``floor(8 * Q_k / 20) mod 2**32``.
+
+A prefix change is written ahead with the index ``k'`` of the first symbol
+that uses the new prefix. It is accepted only if ``k' >= j + 2``, because
+descriptor ``j + 1`` is already published. A later request, or a second
+request while one is pending, is refused and flagged in ``CHANNEL_STATUS``.
+An accepted change is applied exactly at symbol ``k'``. The trackers and their
+pending changes are outside the control-domain soft reset, like the timestamp
+master and the clock monitor. After a sample-domain reset both sides of the
+crossing FIFOs are cleared through the reset handshake of section 8.3, and the
+tracker publishes again from its own state.
+
+2.4 Superframe Alignment
+------------------------
+
+The timestamp master toggles ``sf_toggle`` when the master tick passes a
+multiple of 32 and holds that tick in ``sf_tick``. The framer aligns its
+375-cycle superframe counter to the first toggle after a link reset and
+checks every later toggle. A phase error of more than one link cycle realigns
+the counter and is counted.
+
+3 OFDMA Channel
+===============
+
+Every filter is a FIR over its input sequence in arrival order, with zero state
+after a sample-domain reset. A decimating stage produces an output on every
+input whose label is a multiple of its factor, and the output label is the
+input label divided by the factor. Labels come from the sample count, so the
+decimation phase of every channel is fixed by the timestamp.
+
+3.1 NCO
+-------
+
+Each channel has a 13-bit frequency word ``m`` (0 to 4,095) and mixes with
+``m * 25 kHz``. The phase of ADC sample ``n`` is ``phi(n) = (m * n) mod 8192``,
+a function of the timestamp, so it is known at every symbol. The cosine and
+sine come from two 1,024-entry quarter-wave tables ``C[k]`` and ``S[k]`` with
+``C[k] = round(131071 * cos(2*pi*k/8192))`` and ``S[k]`` the same with sine.
+With octant ``o = phi[12:10]``, ``r = phi[9:0]`` and ``k' = 1024 - r``, the
+values are read as follows.
+
+.. table:: NCO octant mapping
+
+   ===  ===========  ===========
+   o    cos          sin
+   ===  ===========  ===========
+   0    ``C[r]``     ``S[r]``
+   1    ``S[k']``    ``C[k']``
+   2    ``-S[r]``    ``C[r]``
+   3    ``-C[k']``   ``S[k']``
+   4    ``-C[r]``    ``-S[r]``
+   5    ``-S[k']``   ``-C[k']``
+   6    ``S[r]``     ``-C[r]``
+   7    ``C[k']``    ``-S[k']``
+   ===  ===========  ===========
+
+For odd ``o`` with ``r = 0`` both reads are replaced by
+``D45 = round(131071 / sqrt(2)) = 92681``. Two phases are computed per cycle.
+
+3.2 Mixer
+---------
+
+The mixer output is ``y[n] = (sat18(rnd(x*cos, 11)), sat18(rnd(-x*sin, 11)))``
+for I and Q. With a 12-bit input and table values below 2**17 the result
+always fits, so the saturation never fires.
+
+3.3 Half-Band Decimators
+------------------------
+
+Three half-band stages decimate by 8. Each computes
+``u[j] = sat18(rnd(sum_i H[i] * y[2j - i], S))`` with ``i = 0`` the newest
+input. Every tap set is a half-band with every second tap zero except the
+centre, the centre equal to ``2**(S-1)`` and the sum equal to ``2**S``. The
+taps and shifts come from the coefficient package written by the model's
+generator. The stages of the committed package are listed below.
+
+.. table:: Half-band stages
+
+   =====  ====================  ======  =====  ===============  ===============
+   Stage  Rate in to out        Taps    Shift  Length limit     Multipliers
+   =====  ====================  ======  =====  ===============  ===============
+   HB1    204.8 to 102.4 MS/s   7       5      at most 15       none
+   HB2    102.4 to 51.2 MS/s    11      9      at most 23       none
+   HB3    51.2 to 25.6 MS/s     111     17     exactly 111      14
+   =====  ====================  ======  =====  ===============  ===============
+
+HB1 and HB2 are built from shifts and adds. HB3 passes ±12.0 MHz and its
+stopband starts at 13.6 MHz, so that no alias lands on an active subcarrier.
+It has 28 symmetric pairs and a centre per I and Q. One output is due every
+four cycles, so the 56 pair products need 14 multipliers. The committed taps
+are a windowed placeholder with the final shape. The stopband figure of the
+final set (near 63 dB) is confirmed by the EVM run of section 13.
+
+The channelizer output ``z[q]`` has 18-bit I and Q at label ``q = n / 8``, one
+sample every four cycles.
+
+3.4 Prefix Strip and Receive Window
+-----------------------------------
+
+The window unit counts ``z`` labels against the descriptor at the front of its
+FIFO. Its prefix ``Ncp`` is any integer from 24 to 160. The roll-off ``Nrp``
+is one of 0, 8, 16, 24, 32, 40, 48 and 56 and at most ``Ncp``. A larger value
+is clamped to ``Ncp`` rounded down to a multiple of 8.
+
+The body is ``b[i] = z[Q_k + Ncp + i]`` for ``i = 0 .. 1023``, and the prefix
+tail is ``p[j] = z[Q_k + Ncp - Nrp + j]`` for ``j = 0 .. Nrp-1``. The taper is
+``R[j] = round(131072 * 0.5 * (1 - cos(pi * (j + 0.5) / Nrp)))``, an 18-bit
+unsigned value. The seven tables for ``Nrp`` = 8 to 56 are held in one ROM,
+table ``Nrp`` starting at line ``8*k*(k-1)/2`` with ``k = Nrp/8``.
+
+For ``i = 1024 - Nrp + j`` the prefix is folded onto the tail of the body.
+
+::
+
+   d = p[j] - b[i]                      (19 bits)
+   t = sat18(b[i] + rnd(R[j] * d, 17))
+
+Every other sample passes as ``t = b[i]``.
+
+3.5 Derotation
+--------------
+
+A free-running NCO would rotate symbol ``k`` of a channel at ``m * 25 kHz`` by
+``2*pi*m*Ncp/1024`` relative to symbol ``k - 1``. The rotation is removed at
+the body start. The control domain computes
+``phi_b = (m * 8 * (Q_k + Ncp)) mod 8192``, looks up ``(Cb, Sb)`` with the
+procedure of section 3.1 from its own copy of the tables, and sends both in
+the descriptor. The window unit writes the following to the symbol buffer.
+
+::
+
+   w[i] = ( sat18(rnd(tI*Cb - tQ*Sb, 17)), sat18(rnd(tI*Sb + tQ*Cb, 17)) )
+
+The taper (two products) and the derotation (four products) make six products
+per sample. One sample arrives every four cycles, so two multipliers suffice.
+
+3.6 Symbol Buffer
+-----------------
+
+Each channel has eight banks of 512 x 36 bits, I in bits 35:18 and Q in bits
+17:0, holding four symbol slots. Sample ``i`` of slot ``s`` sits in bank
+``(i + 2*(i >> 8)) mod 8`` at address ``s*128 + (i >> 3)``. The first FFT pass
+reads ``n``, ``n+256``, ``n+512`` and ``n+768`` for two butterflies ``n`` and
+``n+1`` with ``n`` even. Under this mapping they fall in banks ``n``,
+``n+2``, ``n+4``, ``n+6`` and ``n+1``, ``n+3``, ``n+5``, ``n+7`` (mod 8), so
+one cycle reads all eight. The plain mapping ``i mod 8`` puts all four points
+of a butterfly in one bank.
+
+A slot is freed when the FFT has read it. The window unit never overwrites a
+slot that is not free. If all four slots are busy when a symbol would start,
+that symbol is dropped and counted.
+
+3.7 Descriptor Rule
+-------------------
+
+The core holds at most one descriptor per channel at the front of its FIFO.
+It processes symbol ``k`` when descriptor ``k`` is at the front at the time
+label ``Q_k`` is produced and the sample domain stays out of reset through
+label ``Q_k + Ncp + 1023``. A descriptor whose ``Q_k`` has already passed when
+it reaches the front is dropped and counted in ``SYMBOLS_DROPPED``.
+
+4 Shared FFT
+============
+
+4.1 Arithmetic
+--------------
+
+The FFT is an in-place radix-4 decimation in frequency over stages
+``s = 0 .. 4``. For ``L = 1024 >> (2s)`` and ``Lq = L/4``, every block base
+``B`` (a multiple of ``L``) and ``j = 0 .. Lq-1`` take the points
+``x_r = a[B + j + r*Lq]``.
+
+::
+
+   t0 = x0 + x2    t1 = x0 - x2    t2 = x1 + x3    t3 = x1 - x3
+   y0 = t0 + t2    y1 = t1 - j*t3  y2 = t0 - t2    y3 = t1 + j*t3
+   v_r = sat18(rnd(y_r, FFT_SHIFT[s]))          for I and Q
+
+   stages 0 to 3   out_0 = v_0, out_r = cmul(v_r, W(r * j * 4**s)) for r = 1, 2, 3
+   stage 4         out_r = v_r
+
+   cmul((a,b), (c,d)) = ( sat18(rnd(a*c - b*d, 17)), sat18(rnd(a*d + b*c, 17)) )
+   W(e) = ( round(131071*cos(2*pi*e/1024)), round(-131071*sin(2*pi*e/1024)) )
+
+``j*(a + jb)`` is ``-b + ja``. Note that ``W(0) = (131071, 0)`` is not an exact
+identity after rounding and is applied in stages 0 to 3 like every other
+twiddle. After stage 4 bin ``k`` sits at position ``digitrev4(k)`` (five
+base-4 digits reversed). The output is ``X16[k] = sat16(rnd(X18[k],
+FFT_OUT_SHIFT))``.
+
+The scaling is fixed per pass. The committed package sets ``FFT_SHIFT`` to
+2, 2, 2, 1, 1 for stages 0 to 4 and ``FFT_OUT_SHIFT`` to 0, 8 bits against the
+10 bits of growth of a 1,024-point transform. A symbol's overflow flag is set
+when any saturation happens in any of its stages or at the output. It is sent
+in the symbol header and counted in ``FFT_OVERFLOWS``.
+
+4.2 Memory and Passes
+---------------------
+
+Two radix-4 butterflies run per cycle, each with three complex multipliers of
+four real multipliers, which is 24 multipliers. Eight points are read and
+eight written per cycle, so a pass over 1,024 points takes 128 cycles. Stage 0
+reads straight from the channel's symbol buffer (section 3.6) and writes the
+eight working banks. Stages 1 to 3 work in place in the working banks, which
+then use every read and write port on every cycle. Stage 4 therefore writes
+into a separate set of eight unload banks, and unloading one symbol overlaps
+computing the next. The FFT owns 22 EBR: 8 working, 8 unload and 6 for the
+twiddles. The bank mapping of the working and unload banks is chosen by the
+FFT unit. It must be free of conflicts in every pass and in the unload, and a
+simulation assertion counts every cycle in which a bank port is used twice.
+
+4.3 Request Order
+-----------------
+
+A channel requests the FFT when a symbol is complete in its buffer. Requests
+are served in the order of completion, and requests that complete on the same
+cycle are served in channel order, lowest first. Because no channel completes
+a second symbol within 4,192 cycles (section 12.1), no channel has more than
+one symbol waiting while the FFT meets its budget.
+
+4.4 Unload
+----------
+
+The unload reads only the active bins, ``bin_count`` of them (even, 2 to 960)
+from ``bin_start`` (signed, -512 to 511), in natural subcarrier order with the
+lowest frequency first. Subcarrier ``s`` is bin ``s mod 1024``. Two bins of
+16-bit I and Q leave per cycle, the lower subcarrier in ``bin_data[0]``. Bins
+of one symbol leave without a gap in the bin stream. ``bin_ready`` low stalls
+the unload and each stalled cycle is counted. It is never low while the link
+meets its budget.
+
+5 ATDMA Channel
+===============
+
+Each ATDMA channel mixes with its own NCO (a 32-bit phase step per ADC sample),
+decimates by 10 in a CIC to 20.48 MS/s and then applies one FIR that combines
+the droop compensation with the root-raised-cosine matched filter (roll-off
+0.25) and decimates by 2. The output is 12-bit I and Q at 10.24 MS/s.
+
+The decimation phase is locked to the tick. The CIC produces outputs on input
+labels that are multiples of 10, and the FIR on CIC labels that are even, so
+the output carrying tick ``T`` is computed from inputs up to label ``20 * T``.
+Every output sample belongs to exactly one tick, in every channel, in both
+variants and after every restart. A slip moves labels by 2 samples and cannot
+split a tick.
+
+The bit widths, tap set and rounding of the ATDMA chain are fixed by the
+model's ATDMA arithmetic. They are not yet final, and this section gives the
+structure only until they are.
+
+6 Output Link
+=============
+
+6.1 Framing
+-----------
+
+The link carries one 48-bit word per 120 MHz link cycle on twelve lanes, with
+a frame lane and a forwarded clock. A superframe is 375 link cycles, exactly
+3.125 µs or 32 ticks, and starts when the master tick is a multiple of 32. It
+holds five frames of 75 words, and the first two words of every frame are its
+header. ATDMA samples take fixed slots indexed by tick, two 24-bit samples a
+word. The sample of tick ``T`` leaves in the slot of tick ``T + D`` with
+``D = 8`` for every channel and variant. OFDMA symbols fill the remaining
+words in FFT completion order, each led by two header words. Unused words are
+idle. The word layouts and the slot rule are given in the interface
+specification, section 5.
+
+6.2 Load
+--------
+
+The load counts every overhead at the shortest symbol (1,048 samples,
+40.9375 µs) with all 960 bins on every OFDMA channel. A symbol of 960 bins is
+2 header words and ``ceil(32 * 960 / 48) = 640`` data words, 642 in all. A
+superframe has 10 frame-header words and 16 words for each ATDMA channel. The
+resulting load is given in the following table against the limit of 90%.
+
+.. table:: Link load per superframe of 375 words
+
+   =======  =======  =====  ==============  =========  =======  ==========
+   Variant  Headers  ATDMA  OFDMA (mean)    Free for   Load     Payload
+                                            OFDMA                Gb/s
+   =======  =======  =====  ==============  =========  =======  ==========
+   A        10       64     196.0           301        72.0%    3.00 + 0.98
+   B        10       160    98.0            205        71.5%    1.50 + 2.46
+   A5       10       80     196.0           285        76.3%    3.00 + 1.23
+   =======  =======  =====  ==============  =========  =======  ==========
+
+Every variant stays under 90%. A 960-bin symbol takes 6.67 µs of link time in
+variant A, 9.79 µs in B and 7.04 µs in A5, at the OFDMA share of each word
+stream.
+
+6.3 Output Buffer
+-----------------
+
+The output buffer sits between the FFT (sample domain) and the framer (link
+domain). It holds at least five symbols of 960 bins, so four coincident
+symbols and the one behind them never stall the FFT. Five symbols are
+2,400 words of 64 bits, which is 10 EBR at 512 x 72. A symbol is committed
+when its last bin is written and the framer forwards only committed symbols,
+whole and in order.
+
+7 Clocks
+========
+
+The design has four fabric clock domains, two edge clocks and the reference
+input. They are listed in the following table.
+
+.. table:: Clock domains
+
+   ============  ===========  ==================================  =========================
+   Domain        Frequency    Source                              Used by
+   ============  ===========  ==================================  =========================
+   sample        102.4 MHz    ``adc_dco`` through ECLKSYNCB and   ADC capture, core
+                              CLKDIVF divide by 2, no PLL
+   ADC edge      204.8 MHz    ``adc_dco`` through ECLKSYNCB       IDDRX2F only
+   link          120 MHz      link PLL, ECLKBRIDGECS, ECLKSYNCB,  framer, output buffer
+                              CLKDIVF divide by 2                 read side, serializer
+   link edge     240 MHz      link PLL CLKOP                      ODDRX2F only
+   memory        125 MHz      memory PLL CLKOP                    SDRAM controller, capture
+   memory read   125 MHz      memory PLL CLKOS, +90°              SDRAM read capture
+   control       50 MHz       memory PLL CLKOS2                   SPI, registers, timestamp,
+                                                                  trackers, clock monitor
+   reference     25 MHz       ``ref_clk`` pin                     PLL inputs, control soft
+                                                                  reset timer
+   ============  ===========  ==================================  =========================
+
+The sample domain runs straight from the ADC clock, so it stops when that
+clock stops and returns without a PLL relock. The other domains run from the
+MAC reference and stay up when the ADC clock is lost. The ADC clock is
+frequency-locked to the reference on the board, and the design tolerates a
+drift of 100 ppm between them.
+
+The PLL settings are given in the following table. The link PLL settings are
+those ``ecppll`` returns for 25 MHz to 240 MHz. For the memory PLL ``ecppll``
+picks a 625 MHz VCO for the 125 MHz output, on which 50 MHz cannot be
+reached (it returns 52.08 MHz), so its settings are set by hand on a 500 MHz
+VCO with the same rules. Both VCOs lie within 400 to 800 MHz and both phase
+detectors run at or above 5 MHz.
+
+.. table:: PLL settings (EHXPLLL)
+
+   ================  ===========  ===============================
+   Setting           Link PLL     Memory PLL
+   ================  ===========  ===============================
+   CLKI              25 MHz       25 MHz
+   CLKI_DIV          5            1
+   Phase detector    5 MHz        25 MHz
+   FEEDBK_PATH       CLKOP        CLKOP
+   CLKFB_DIV         48           5
+   VCO               480 MHz      500 MHz
+   CLKOP_DIV         2 (240 MHz)  4 (125 MHz)
+   CLKOS_DIV         unused       4 (125 MHz, +90°, 2.0 ns)
+   CLKOS2_DIV        unused       10 (50 MHz)
+   ================  ===========  ===============================
+
+The link edge clock reaches banks 2 and 3 through ECLKBRIDGECS, and one
+CLKDIVF makes the link clock, so every lane shares one edge clock and one
+divided-clock phase. The PLL output drives the bridge and the bridge drives the
+ECLKSYNCB, which is the order that the dedicated edge-clock routing supports.
+nextpnr derives every generated clock from
+these settings. The constraints name only ``ref_clk`` at 25 MHz and
+``adc_dco`` at 204.8 MHz.
+
+8 Resets
+========
+
+8.1 Sources
+-----------
+
+Every domain has its own active-high reset, asserted asynchronously and
+released synchronously in its own clock. Datapath registers have no reset.
+The sources of each reset are listed in the following table.
+
+.. table:: Reset sources
+
+   ======================  ==========================================================
+   Reset                   Sources
+   ======================  ==========================================================
+   ``rst_ctrl_core``       power-on, memory PLL unlocked
+   ``rst_ctrl``            ``rst_ctrl_core``, control soft reset
+   ``rst_mem``             power-on, memory PLL unlocked, memory soft reset
+   ``rst_link``            power-on, link PLL unlocked, link soft reset
+   ``rst_sample``          power-on, ADC clock loss (heartbeat or timing), sample
+                           soft reset, held until the ADC clock has been steady
+                           for 10 µs
+   ======================  ==========================================================
+
+``rst_ctrl_core`` keeps the configuration registers, the timestamp master, the
+symbol trackers with their pending changes, the clock monitor, the soft-reset
+timer and ``CLOCK_LOSS_COUNT``. Configuration therefore survives every reset
+except power-on and a loss of the memory PLL lock, which stops the control
+clock itself. ``rst_ctrl`` covers the SPI slave, the read path, the status
+crossings into the control domain and the refused flags.
+
+8.2 Soft Resets
+---------------
+
+The bits of ``SOFT_RESET`` clear themselves. A write of 1 to a bit resets its
+domain once, and a write of 0 has no effect. Bits written together act in the
+same control cycle, each on its own domain, as if written alone, so their
+order is free. The control soft reset is a pulse of 32 reference cycles
+(1.28 µs) timed on ``ref_clk`` by a counter outside ``rst_ctrl``, so the SPI
+slave is usable again when the pulse ends. An SPI frame that starts while
+``rst_ctrl`` is asserted is ignored. A frame whose ``spi_cs_n`` falls in the
+first control cycle after the release is served. The sample, link and memory
+soft resets assert their reset within 1 µs of the end of the SPI write and
+release it within a further 2 µs.
+
+8.3 Effect of a Reset
+---------------------
+
+A reset of one domain alone affects the others only through the crossings
+listed in section 8.4. Its effects on every other domain and port are given
+in the following table.
+
+.. table:: Effect of a reset of one domain alone
+
+   =========  ============================================  ============================================
+   Reset      In its own domain                             Seen by the other domains and ports
+   =========  ============================================  ============================================
+   sample     ADC capture realigns on FCO, the count is     Descriptor FIFOs close and clear on both
+              reloaded from the next snapshot, filters      sides, trackers publish again when they open.
+              start from zero state, symbol buffers are     Output buffer closes and clears, and whole
+              emptied, the FFT abandons its work, sample    symbols not yet sent are dropped and
+              counters restart at zero.                     counted. ATDMA slots are sent as zero and
+                                                            counted. Frame headers mark every enabled
+                                                            channel as not delivering. ``STATUS[1]``
+                                                            reads 1. Sample status registers hold their
+                                                            last value until the first refresh after the
+                                                            release.
+   link       Framer realigns to the next superframe,       Lanes send idle words. The output buffer and
+              output buffer read side and ATDMA buffer      ATDMA buffer close, and the sample side drops
+              read side clear.                              and counts whole symbols and samples until
+                                                            both sides have seen the release. The FFT is
+                                                            never stalled by it.
+   memory     SDRAM controller and capture write side       SDRAM pins go idle. Capture readback is
+              reset.                                        refused until the release.
+   control    SPI slave, read path, status crossings and    No other domain is reset. Configuration,
+              refused flags reset for 1.28 µs.              timestamp, trackers, pending changes and the
+                                                            clock monitor run on. Link, sample and memory
+                                                            traffic continue.
+   =========  ============================================  ============================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+descriptor FIFO write side refuses while closed and the tracker holds its
+state. The output buffer and ATDMA buffer write sides discard and count while
+closed, so the core is never held. The link sends idle words while ``rst_link``
+is asserted. The SPI slave ignores frames while ``rst_ctrl`` is asserted.
+
+A crossing buffer's two pointers are only ever cleared together. When either
+side enters reset, the other side is told through a two-way handshake, closes
+its port, and opens it again only after both sides have seen the release.
+Nothing written before the reset is delivered after it.
+
+8.4 Clock-Domain Crossings
+--------------------------
+
+Every crossing and its synchronizer are listed in the following table. The
+bound is the routed-delay condition that closure must check on the routed
+design. ``Tdst`` is the period of the destination clock.
+
+.. table:: Clock-domain crossings
+
+   ====  ==================  ============================  =========================  ====================================
+   No.   From, to            Signals                       Synchronizer               Routed-delay bound
+   ====  ==================  ============================  =========================  ====================================
+   C1    control, sample     snapshot count (48 bits)      toggle, 2 flops, data      data skew to toggle below 1 Tdst
+                                                           stable 25 cycles           (9.77 ns)
+   C2    control, sample     channel configuration         four-phase handshake,      data skew to request below 1 Tdst
+                                                           2 flops                    (9.77 ns)
+   C3    control, sample     descriptors, 4 FIFOs of 4     gray pointers, 2 flops,    pointer bit skew below 1 Tdst both
+                                                           reset handshake            ways (9.77 ns, 20 ns), RAM read
+                                                                                      below 1 Tdst (9.77 ns)
+   C4    control, sample     sample soft reset             toggle pulse, 2 flops      none, single bit
+   C5    sample, control     heartbeat                     2 flops                    none, single bit
+   C6    sample, control     timing loss                   toggle pulse, 2 flops      none, single bit
+   C7    sample, control     status counters, aligned,     four-phase handshake,      data skew to request below 1 Tdst
+                             reset level                   2 flops                    (20 ns)
+   C8    sample, link        OFDMA bins                    gray pointers, 2 flops,    pointer bit skew below 1 Tdst both
+                                                           reset handshake            ways (8.33 ns, 9.77 ns)
+   C9    sample, link        ATDMA samples                 gray pointers, 2 flops,    pointer bit skew below 1 Tdst both
+                                                           reset handshake            ways (8.33 ns, 9.77 ns)
+   C10   sample, link        slip pulse, reset level       toggle pulse and 2 flops   none, single bits
+   C11   control, link       superframe tick               toggle, 2 flops, data      data skew to toggle below 1 Tdst
+                                                           stable 3.125 µs            (8.33 ns)
+   C12   control, link       clock lost, channel enables   2 flops per bit            none, each bit independent
+   C13   link, control       link counters                 four-phase handshake       data skew to request below 1 Tdst
+                                                                                      (20 ns)
+   C14   control, reference  control soft reset request    toggle, 2 flops            none, single bit
+   C15   control, memory     link and memory soft resets   toggle pulse, 2 flops      none, single bit
+         and link
+   C16   PLL lock, control   lock levels                   2 flops                    none, single bits
+   C17   pins, control       ``spi_sclk``, ``spi_cs_n``,   2 flops each, sampled      ``spi_sclk`` to ``spi_mosi`` input
+                             ``spi_mosi``                  together                   skew below 5 ns
+   C18   pin, control        ``ts_sync``                   2 flops, rising edge       none, single bit
+   C19   memory, memory      SDRAM read data from          same PLL, timed by         nextpnr timing, not a crossing
+         read                the +90° clock                nextpnr
+   ====  ==================  ============================  =========================  ====================================
+
+The gray-pointer bound keeps at most one pointer bit in flight, so the
+receiving side never sees a pointer that was not written. The edge clocks and
+their divided clocks are related by CLKDIVF and are timed by nextpnr as
+ordinary paths. Capture crossings between the memory and control domains are
+added with the capture unit.
+
+9 ADC Clock Loss and Restart
+============================
+
+9.1 Detection
+-------------
+
+A free-running divider on the sample clock, outside every reset, toggles a
+heartbeat every 16 sample cycles (156 ns). The clock monitor in the control
+domain declares loss when no heartbeat edge has arrived for 16 control cycles
+(320 ns), about two heartbeat half-periods. A stop too short for that is caught
+by the jump rule of section 2.2. Loss holds the sample domain in reset, sets
+``STATUS[0]``, raises ``spi_irq_n``, sets the channel flags of the next frame
+header, and makes the framer drop partial symbols and send only what is whole.
+
+The time from the last ADC clock edge to the flag at the link pins is
+estimated in the following table against the 2 µs of the requirement.
+
+.. table:: Loss flag budget, derived
+
+   ============================================  =========
+   Step                                          Worst
+   ============================================  =========
+   Monitor timeout after the last heartbeat      0.32 µs
+   Synchronizer and loss decision                0.06 µs
+   Crossing into the link domain                 0.03 µs
+   Wait for the next frame header                0.63 µs
+   Header word to the pins                       0.03 µs
+   Total                                         1.07 µs
+   ============================================  =========
+
+The last heartbeat edge is never later than the last clock edge, so the
+timeout bounds the time from the stop.
+
+A stop of 0.2 µs can end before the monitor times out. It costs 41 samples,
+so at the next snapshot the error jumps by more than 8 and the loss path is
+taken at once. The worst case is then the stop (0.32 µs at most, or the
+heartbeat catches it) plus one snapshot interval, the comparison, the header
+wait and the pins: 0.32 + 0.5 + 0.05 + 0.03 + 0.63 + 0.03 = 1.56 µs.
+
+9.2 Restart
+-----------
+
+When the heartbeat has been steady for 10 µs, the monitor restarts the edge
+clock and its divider and releases the sample reset. The capture then aligns
+on FCO, the sample count is loaded from the next snapshot, and the filters
+start from zero state. Each OFDMA channel resumes at the first symbol whose
+descriptor reaches the front before its start, and each ATDMA channel at the
+next tick. The restart time is estimated in the following table against the
+1 ms of the requirement. No host action is needed.
+
+.. table:: Restart budget, derived
+
+   ============================================  =========
+   Step                                          Worst
+   ============================================  =========
+   Heartbeat steady                              10 µs
+   Edge clock restart and reset release          1 µs
+   FCO alignment (4 bit-slip positions)          2 µs
+   Snapshot load                                 0.5 µs
+   Descriptor FIFOs reopen, trackers publish     1 µs
+   Wait for a symbol whose start is ahead        92.5 µs
+   Total                                         107 µs
+   ============================================  =========
+
+The longest wait is two symbols at prefix 160 (2 x 1,184 samples at
+25.6 MS/s), because the next symbol may already have started when the
+descriptors are published again. ATDMA resumes within the filter flush, a few
+microseconds.
+
+10 Capture
+==========
+
+The capture unit is not built yet. The SDRAM pins are driven idle (``sdram_cs_n``,
+``sdram_ras_n``, ``sdram_cas_n`` and ``sdram_we_n`` high, ``sdram_cke`` low,
+``sdram_dq`` released) and no capture register exists in this release. The
+intended function is described here so that the shell's pins, clocks and
+budgets are fixed now.
+
+The capture records one channel, selected by the core's capture select, into
+the 32 MiB SDRAM as a ring. OFDMA samples (25.6 MS/s) and ATDMA samples
+(10.24 MS/s) are 32 bits each. A trigger is a timestamp tick. The capture
+keeps a programmed number of samples before the trigger and stops a
+programmed number after it. The ring is read back through a register window
+over SPI. A readback is refused while a capture runs, and a capture start is
+refused while a readback is in progress.
+
+11 Resources
+============
+
+The resources per unit are the estimates of the requirements, with the
+multiplier figures of the filter design in section 3.3. They are listed in
+the following table per copy.
+
+.. table:: Resources per unit, estimates
+
+   ==========================================  =====  =====  ===  ====  ===========
+   Unit                                        Part   LUTs   EBR  Mult  Copies
+                                                                        A / B / A5
+   ==========================================  =====  =====  ===  ====  ===========
+   ADC capture and alignment                   shell  1,500  2    0     1 / 1 / 1
+   Host register bus, counters, clock monitor  shell  2,500  4    0     1 / 1 / 1
+   Timestamp, trackers and scheduler           shell  2,000  6    0     1 / 1 / 1
+   Output framer and LVDS link                 shell  3,500  22   0     1 / 1 / 1
+   Capture and SDRAM controller                shell  3,200  16   0     1 / 1 / 1
+   OFDMA channelizer                           core   3,200  2    18    4 / 2 / 4
+   Prefix strip, window, symbol buffer         core   1,400  8    2     4 / 2 / 4
+   Shared 1,024-point FFT                      core   7,000  22   24    1 / 1 / 1
+   ATDMA channelizer and matched filter        core   1,800  2    8     4 / 10 / 5
+   ==========================================  =====  =====  ===  ====  ===========
+
+The channelizer's 18 multipliers are 4 for the mixer (two samples a cycle, I
+and Q) and 14 for HB3. The ATDMA channel's 8 multipliers are 4 for its mixer
+and 4 for its filter, whose tap count the ATDMA arithmetic fixes. The totals
+per variant are given in the following table against the device.
+
+.. table:: Resources per variant, estimates
+
+   =======  ================  ============  =============  ========
+   Variant  LUTs (of 83,640)  EBR (of 208)  Mult (of 156)  Core EBR
+   =======  ================  ============  =============  ========
+   A        45,300            120           136            70
+   B        46,900            112           144            62
+   A5       47,100            122           144            72
+   =======  ================  ============  =============  ========
+
+The shell uses 12,700 LUTs, 50 EBR and no multiplier in every variant.
+Multipliers are the tightest resource, with 12 spare in variants B and A5.
+The figures achieved come from the synthesis and place-and-route runs of each
+variant and are recorded with those runs.
+
+12 Derived Budgets
+==================
+
+12.1 FFT Cycles
+---------------
+
+The shortest symbol is 1,048 samples, 40.9375 µs or 4,192 sample cycles, and
+at times all four OFDMA symbols complete on one cycle. The FFT must then finish
+all four within 4,192 cycles, so its budget is 1,048 cycles a symbol with all
+overhead. The design target is 900.
+
+Each pass takes 128 cycles plus its pipeline, about 12 cycles (two for the
+buffer read, the butterfly, the complex multiply and the write), because a pass
+cannot start before the previous one is written. Five passes take about 700
+cycles, and the 480-cycle unload overlaps the next symbol. The fourth of four
+coincident symbols is then unloaded about ``4 * 700 + 480 = 3,280`` cycles
+after the requests, against 4,192. These are derived estimates. The measured
+cycles per symbol (``FFT_CYCLES[15:0]``) and the worst backlog
+(``FFT_CYCLES[31:16]``) come from the coincident-boundary case at prefix 24 on
+four channels.
+
+12.2 OFDMA Latency
+------------------
+
+The requirement allows 100 µs from the last sample of a symbol at the ADC pins
+to its last bin at the link pins. The worst case is the fourth of four
+coincident symbols in variant A5, whose link is the slowest for four channels.
+The estimate is given in the following table.
+
+.. table:: OFDMA latency, derived
+
+   ============================================  ===========  ===========
+   Step                                          At estimate  At budget
+   ============================================  ===========  ===========
+   Capture and channelizer group delay           1.3 µs       1.3 µs
+   FFT queue and compute, fourth symbol          32.0 µs      40.9 µs
+   Link drain behind earlier symbols             7.7 µs       7.1 µs
+   Serializer and pins                           0.1 µs       0.1 µs
+   Total                                         41 µs        49 µs
+   ============================================  ===========  ===========
+
+The group delay counts HB1 and HB2 at their length limits and HB3 at 55
+samples of 51.2 MS/s. In A5 the link drains a symbol in 7.04 µs against one
+FFT result every 6.8 µs, so the queue grows by under one symbol across the
+four. The measured figure comes from the checker's latency report on the
+coincident-boundary case.
+
+12.3 ATDMA Latency
+------------------
+
+The sample of tick ``T`` leaves in the slot of tick ``T + D`` with ``D = 8``
+ticks (781 ns). Pair window ``p`` of the superframe that starts at tick ``S``
+begins at the time of tick ``S + 2p`` and carries ticks ``S + 2p - D`` and
+``S + 2p + 1 - D``. The later of the two must therefore reach the link domain
+within ``D - 1`` ticks (684 ns) of its own tick, and a word offset inside the
+window only adds time. The sample count may trail the master by up to 8
+samples (39 ns). The filter pipeline and the crossing are estimated at 350 ns,
+which leaves a margin of about 295 ns.
+
+Across channels the slot of one tick differs only by its word offset, at most
+5 words (42 ns) in A, 11 words (92 ns) in B and 6 words (50 ns) in A5, all
+under one output sample (97.66 ns). The offset of a channel is the same in
+every variant because the frame headers sit at the same words.
+
+12.4 SPI Clock
+--------------
+
+The SPI slave oversamples ``spi_sclk`` in the control domain through two
+flops, so ``spi_miso`` changes at most 3 control cycles (60 ns) after a falling
+edge at the pin. With 7 ns for the output buffer and board (assumed) and a host
+setup time of 10 ns (assumed), the low time of ``spi_sclk`` must be at least
+``60 + 7 + 10 = 77 ns``. For a read, the register value reaches the shift
+register 4 control cycles after the 16th rising edge is seen, and the first
+data bit leaves on the next falling edge, so the high time that follows the
+16th rising edge must be at least 80 ns. At a 45/55 duty cycle (assumed) the
+tighter of the two allows ``80 / 0.45 = 178 ns``, 5.6 MHz. The limit is set at
+5 MHz.
+
+12.5 SDRAM
+----------
+
+The SDRAM is 16 bits wide at 125 MHz, 2.0 Gb/s peak. With a row opened for each
+burst of 8 words and closed after it, and refresh every 7.8 µs, a burst costs
+about 11.5 cycles, so about 1.4 Gb/s is usable. An OFDMA capture writes
+0.82 Gb/s (25.6 MS/s at 32 bits), 59% of that, and an ATDMA capture
+0.33 Gb/s. The 32 MiB hold 0.328 s of OFDMA or 0.819 s of ATDMA samples. A
+readback at 5 MHz moves one 32-bit word per 48-bit frame, about 100,000 words
+per second.
+
+13 EVM Budget
+=============
+
+Recovered 1024-QAM subcarriers must reach -45 dB EVM or better with a
+neighboring channel 10 dB stronger. The budget is the power sum of the
+independent terms below, each measured on the model by switching the others
+off.
+
+.. table:: EVM terms
+
+   ============================================  ===================================
+   Term                                          Source
+   ============================================  ===================================
+   ADC quantization (12 bits)                    model, ideal filters
+   Neighbor alias through HB3                    model, neighbor 10 dB stronger
+   HB3 passband ripple                           model
+   Mixer and table rounding                      model
+   Window and derotation rounding                model
+   FFT rounding and scaling                      model
+   ============================================  ===================================
+
+The figures of each term and the total come from the EVM run on the model and
+are pending that run. By estimate, an HB3 of 95 taps (about 55 dB) would let
+the neighbor's alias alone reach -45.4 dB on the worst subcarriers and leave
+no room for the other terms. The 111-tap filter near 63 dB is chosen for that
+reason.
