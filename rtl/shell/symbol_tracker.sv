@@ -117,6 +117,7 @@ module symbol_tracker (
       .rd_ready (desc_ready[c]),
       .rd_data  (read_data),
       .rd_open  (),
+      .rd_level (),
       .rd_hold  (1'b0)
     );
 
