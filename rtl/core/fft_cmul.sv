@@ -1,0 +1,120 @@
+//==============================================================================
+// fft_cmul.sv
+// Twiddle multiply and output conversion of one point
+//==============================================================================
+
+module fft_cmul #(
+  parameter bit MULTIPLY  = 1'b1,
+  parameter int OUT_SHIFT = 0
+) (
+  input  logic               clk,
+  input  logic [35:0]        v,            // {I, Q}
+  input  logic signed [17:0] tw_cos,
+  input  logic signed [17:0] tw_sin,
+  input  logic               use_mul,
+  input  logic               last_pass,
+  output logic [35:0]        out,
+  output logic               overflow
+);
+
+  logic signed [17:0] v_i, v_q;
+
+  assign v_i = v[35:18];
+  assign v_q = v[17:0];
+
+  // ---- Bypass and output conversion -----------------------------------------
+
+  localparam logic signed [18:0] OUT_ROUND = (OUT_SHIFT == 0) ? 19'sd0 : 19'sd1 <<< (OUT_SHIFT - 1);
+
+  logic [35:0]        v_1, v_2, v_3;
+  logic [2:0]         use_mul_d, last_pass_d;
+  logic signed [18:0] last_i, last_q;
+  logic signed [18:0] last_shift_i, last_shift_q;
+
+  always_ff @(posedge clk) begin
+    v_1          <= v;
+    v_2          <= v_1;
+    v_3          <= v_2;
+    use_mul_d    <= {use_mul_d[1:0], use_mul};
+    last_pass_d  <= {last_pass_d[1:0], last_pass};
+    last_i       <= $signed(v_1[35:18]) + OUT_ROUND;
+    last_q       <= $signed(v_1[17:0]) + OUT_ROUND;
+    last_shift_i <= last_i >>> OUT_SHIFT;
+    last_shift_q <= last_q >>> OUT_SHIFT;
+  end
+
+  function automatic logic [18:0] saturate16(input logic signed [18:0] value);
+    if (value > 19'sd32767)
+      return {1'b1, 18'h07FFF};
+    else if (value < -19'sd32768)
+      return {1'b1, 18'h38000};
+    else
+      return {1'b0, {2{value[15]}}, value[15:0]};
+  endfunction
+
+  function automatic logic [18:0] saturate18(input logic signed [19:0] value);
+    if (value > 20'sd131071)
+      return {1'b1, 18'h1FFFF};
+    else if (value < -20'sd131072)
+      return {1'b1, 18'h20000};
+    else
+      return {1'b0, value[17:0]};
+  endfunction
+
+  logic [18:0] conv_i, conv_q;
+
+  assign conv_i = saturate16(last_shift_i);
+  assign conv_q = saturate16(last_shift_q);
+
+  // ---- Complex multiply -----------------------------------------------------
+
+  logic [18:0] mul_i, mul_q;
+
+  if (MULTIPLY) begin : g_mul
+    logic signed [35:0] prod_ac, prod_bd, prod_ad, prod_bc;
+    logic signed [36:0] sum_re, sum_im;
+    logic signed [19:0] round_re, round_im;
+    logic signed [20:0] upper_re, upper_im;
+
+    always_ff @(posedge clk) begin
+      prod_ac <= v_i * tw_cos;
+      prod_bd <= v_q * tw_sin;
+      prod_ad <= v_i * tw_sin;
+      prod_bc <= v_q * tw_cos;
+
+      sum_re  <= prod_ac - prod_bd;
+      sum_im  <= prod_ad + prod_bc;
+    end
+
+    // Round half up at bit 17 as an increment of the upper bits.
+    assign upper_re = sum_re[36:16] + 21'sd1;
+    assign upper_im = sum_im[36:16] + 21'sd1;
+
+    always_ff @(posedge clk) begin
+      round_re <= upper_re[20:1];
+      round_im <= upper_im[20:1];
+    end
+
+    assign mul_i = saturate18(round_re);
+    assign mul_q = saturate18(round_im);
+  end else begin : g_no_mul
+    assign mul_i = '0;
+    assign mul_q = '0;
+  end
+
+  // ---- Output select --------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (MULTIPLY && use_mul_d[2]) begin
+      out      <= {mul_i[17:0], mul_q[17:0]};
+      overflow <= mul_i[18] | mul_q[18];
+    end else if (last_pass_d[2]) begin
+      out      <= {conv_i[17:0], conv_q[17:0]};
+      overflow <= conv_i[18] | conv_q[18];
+    end else begin
+      out      <= v_3;
+      overflow <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,102 @@
+//==============================================================================
+// fft_radix4.sv
+// Pipelined radix-4 butterfly with pass scaling
+//==============================================================================
+
+module fft_radix4 (
+  input  logic             clk,
+  input  logic [3:0][35:0] x,          // {I, Q} per point
+  input  logic [2:0]       shift,
+  output logic [3:0][35:0] v,
+  output logic             overflow
+);
+
+  // ---- First adder rank -----------------------------------------------------
+
+  // Unpacked, because an element of a signed packed array is unsigned.
+  logic signed [17:0] x_i [4];
+  logic signed [17:0] x_q [4];
+
+  for (genvar point = 0; point < 4; point++) begin : g_split
+    assign x_i[point] = x[point][35:18];
+    assign x_q[point] = x[point][17:0];
+  end
+
+  logic signed [18:0] t0_i, t0_q, t1_i, t1_q, t2_i, t2_q, t3_i, t3_q;
+  logic [2:0]         shift_t;
+
+  always_ff @(posedge clk) begin
+    t0_i    <= x_i[0] + x_i[2];
+    t0_q    <= x_q[0] + x_q[2];
+    t1_i    <= x_i[0] - x_i[2];
+    t1_q    <= x_q[0] - x_q[2];
+    t2_i    <= x_i[1] + x_i[3];
+    t2_q    <= x_q[1] + x_q[3];
+    t3_i    <= x_i[1] - x_i[3];
+    t3_q    <= x_q[1] - x_q[3];
+    shift_t <= shift;
+  end
+
+  // ---- Second adder rank ----------------------------------------------------
+
+  logic signed [19:0] y_i [4];
+  logic signed [19:0] y_q [4];
+  logic [2:0]              shift_y;
+
+  always_ff @(posedge clk) begin
+    y_i[0]  <= t0_i + t2_i;
+    y_q[0]  <= t0_q + t2_q;
+    y_i[1]  <= t1_i + t3_q;
+    y_q[1]  <= t1_q - t3_i;
+    y_i[2]  <= t0_i - t2_i;
+    y_q[2]  <= t0_q - t2_q;
+    y_i[3]  <= t1_i - t3_q;
+    y_q[3]  <= t1_q + t3_i;
+    shift_y <= shift_t;
+  end
+
+  // ---- Rounding -------------------------------------------------------------
+
+  logic signed [20:0]      round_const;
+  logic signed [20:0] r_i [4];
+  logic signed [20:0] r_q [4];
+  logic [2:0]              shift_r;
+
+  assign round_const = (shift_y == 3'd0) ? 21'sd0 : 21'sd1 <<< (shift_y - 3'd1);
+
+  always_ff @(posedge clk) begin
+    for (int point = 0; point < 4; point++) begin
+      r_i[point] <= y_i[point] + round_const;
+      r_q[point] <= y_q[point] + round_const;
+    end
+    shift_r <= shift_y;
+  end
+
+  // ---- Shift and saturate ---------------------------------------------------
+
+  function automatic logic [18:0] saturate18(input logic signed [20:0] value);
+    if (value > 21'sd131071)
+      return {1'b1, 18'h1FFFF};
+    else if (value < -21'sd131072)
+      return {1'b1, 18'h20000};
+    else
+      return {1'b0, value[17:0]};
+  endfunction
+
+  logic [3:0][18:0] sat_i, sat_q;
+
+  always_comb begin
+    for (int point = 0; point < 4; point++) begin
+      sat_i[point] = saturate18(r_i[point] >>> shift_r);
+      sat_q[point] = saturate18(r_q[point] >>> shift_r);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int point = 0; point < 4; point++)
+      v[point] <= {sat_i[point][17:0], sat_q[point][17:0]};
+    overflow <= sat_i[0][18] | sat_i[1][18] | sat_i[2][18] | sat_i[3][18] |
+                sat_q[0][18] | sat_q[1][18] | sat_q[2][18] | sat_q[3][18];
+  end
+
+endmodule
