@@ -259,6 +259,7 @@ class Link:
         self.crc_checked = 0
         self.crc_errors = []
         self.atdma_words = 0
+        self.unaligned = 0
         for start, end in self.runs:
             self.decode_run(start, end)
 
@@ -288,8 +289,14 @@ class Link:
             self.error(f"word {first}: frame number {first_frame}")
             return
 
-        # Every word's place follows from the first header of the run
-        for index in range(start, end):
+        # Words ahead of the first header carry no frame structure yet
+        for index in range(start, first):
+            self.role[index] = "unaligned"
+            if types[index] != TYPE_IDLE:
+                self.unaligned += 1
+
+        # Every later word's place follows from the first header of the run
+        for index in range(first, end):
             position = first_frame * FRAME_WORDS + index - first
             superframe, offset = divmod(position, SUPERFRAME_WORDS)
             tick = (first_tick + TICKS_PER_SUPERFRAME * superframe) & 0xFFFFFFFF
@@ -315,7 +322,7 @@ class Link:
                     self.error(f"word {index} at {times[index]} ps: frame header 1 expected, type {kind}")
                     continue
                 self.frame_headers.append((times[index], tick, word))
-                if index - 1 - FRAME_WORDS >= start:
+                if index - 1 - FRAME_WORDS >= first:
                     crc = word >> 32
                     want = crc16_words(words[index - 1 - FRAME_WORDS:index - 1])
                     self.crc_checked += 1
@@ -561,6 +568,8 @@ def expected_symbols(model, adc_log, case_json):
 # ---- Checks --------------------------------------------------------------------------
 
 def check_frames(report, link):
+    if link.unaligned:
+        report.info("link", f"{link.unaligned} busy words ahead of the first frame header of a run, not checked")
     report.check("link words", len(link.words) > 0, f"{len(link.words)} words in {len(link.runs)} runs")
     report.check("frame structure", link.frames_checked > 0 and not link.errors,
                  f"{link.frames_checked} frames" + (f", first error: {link.errors[0]}" if link.errors else ""))

@@ -86,6 +86,33 @@ def generate(case_json, case_dir, model_dir):
     return result.returncode == 0 and not missing, missing
 
 
+def add_soft_reset(case_dir, domain, fraction, stop_us):
+    """Soft reset of one domain in mid-traffic, then a register read in the first
+    control cycle after that reset ends, and optionally an ADC clock stop."""
+    config = {}
+    with open(os.path.join(case_dir, "tb.cfg")) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2:
+                config[fields[0]] = float(fields[1])
+    t_reset = round(fraction * config["sim_end_us"], 3)
+    bit = {"sample": 0, "link": 1, "mem": 2, "ctrl": 3}[domain]
+    extra = [f"{t_reset} W 003 {1 << bit:08x}",
+             f"{t_reset} R 000 41534843 ffffffff after={domain}"]
+
+    path = os.path.join(case_dir, "spi.txt")
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    place = next((n for n, line in enumerate(lines) if float(line.split()[0]) > t_reset), len(lines))
+    with open(path, "w") as handle:
+        handle.writelines(f"{line}\n" for line in lines[:place] + extra + lines[place:])
+
+    if stop_us:
+        with open(os.path.join(case_dir, "events.txt"), "a") as handle:
+            handle.write(f"{(t_reset + 15.0) * 1000.0:.1f} adc_stop {stop_us * 1000.0:.1f}\n")
+    return t_reset
+
+
 def build(variant, build_dir, roots):
     num_ofdma, num_atdma = VARIANTS[variant]
     files = source_files(roots) + [os.path.join(ROOT, "sim", "tb", "tb_top.sv")]
@@ -163,6 +190,11 @@ def main():
     parser.add_argument("--source", action="append",
                         help="source folder or file replacing rtl and sim/ecp5 (repeatable)")
     parser.add_argument("--timeout", type=float, default=1200.0, help="simulation limit in seconds")
+    parser.add_argument("--soft-reset", choices=["sample", "link", "mem", "ctrl"],
+                        help="add a soft reset of this domain in mid-traffic")
+    parser.add_argument("--reset-at", type=float, default=0.4, help="soft reset time, fraction of the run")
+    parser.add_argument("--adc-stop-us", type=float, default=0.0,
+                        help="ADC clock stop of this length 15 us after the soft reset")
     args = parser.parse_args()
 
     if args.case.endswith(".json"):
@@ -171,7 +203,10 @@ def main():
         case_json = os.path.join(ROOT, "tests", "cases", f"{args.case}.json")
     name = os.path.splitext(os.path.basename(case_json))[0]
     case_dir = os.path.abspath(os.path.join(args.cases_out, name))
-    run_dir = os.path.abspath(os.path.join(args.build, "runs", f"{name}_{args.variant}"))
+    label = name
+    if args.soft_reset:
+        label += f"_reset_{args.soft_reset}" + ("_stop" if args.adc_stop_us else "")
+    run_dir = os.path.abspath(os.path.join(args.build, "runs", f"{label}_{args.variant}"))
     roots = args.source or [os.path.join(ROOT, "rtl"), os.path.join(ROOT, "sim", "ecp5")]
     stage = Stage()
 
@@ -181,6 +216,16 @@ def main():
     ok, missing = generate(case_json, case_dir, args.model)
     if not stage.result("generate", ok, case_dir if ok else f"missing {missing}"):
         return finish(stage, 0, 0)
+
+    if args.soft_reset:
+        variant_dir = os.path.abspath(os.path.join(args.build, "cases", label))
+        if os.path.isdir(variant_dir):
+            shutil.rmtree(variant_dir)
+        shutil.copytree(case_dir, variant_dir)
+        case_dir = variant_dir
+        t_reset = add_soft_reset(case_dir, args.soft_reset, args.reset_at, args.adc_stop_us)
+        stage.result("soft reset", True, f"{args.soft_reset} at {t_reset} us"
+                     + (f", ADC clock stop {args.adc_stop_us} us 15 us later" if args.adc_stop_us else ""))
 
     binary, detail = build(args.variant, os.path.abspath(args.build), [os.path.abspath(r) for r in roots])
     if not stage.result(f"build variant {args.variant}", binary is not None, detail):

@@ -484,12 +484,15 @@ module tb_top #(
 
     foreach (spi_cmds[i]) begin
       cmd = spi_cmds[i];
+      // A command tied to a reset watches from the end of the frame before, since
+      // the reset can be shorter than the usual gap between frames
       start_ps = (cmd.t_ps > ready_ps) ? cmd.t_ps : ready_ps;
-      wait_until(start_ps);
       if (cmd.after != "") begin
+        wait_until(cmd.t_ps);
         wait_reset_release(cmd.after, cmd.line_number);
         start_ps = $realtime;
       end
+      wait_until(start_ps);
       frame = {cmd.read, cmd.addr, cmd.read ? 32'd0 : cmd.data};
 
       spi_cs_n = 1'b0;
