@@ -1,0 +1,63 @@
+# ==============================================================================
+# test_top.py
+# Short top-level cases against the model
+# ==============================================================================
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+RUNNER = os.path.join(ROOT, "tests", "run_case.py")
+
+# Build and simulation of one case, in seconds
+TIME_LIMIT = 900
+
+CASES = [
+    ("coincident_short", "A"),
+    ("coincident_short", "B"),
+    ("prefix_change_short", "A"),
+    ("adc_loss_0p1us", "A"),
+    ("adc_loss_0p45us", "A"),
+    ("adc_loss_5us", "A"),
+    ("drift_short", "A"),
+]
+
+# Each domain's soft reset alone in mid-traffic, then a control reset with a clock loss
+RESETS = [
+    ("sample", 0.0),
+    ("link", 0.0),
+    ("mem", 0.0),
+    ("ctrl", 0.0),
+    ("ctrl", 5.0),
+]
+RESET_BASE = "coincident_short"
+
+
+def run(arguments):
+    try:
+        result = subprocess.run([sys.executable, RUNNER] + arguments, cwd=ROOT,
+                                capture_output=True, text=True, timeout=TIME_LIMIT)
+    except subprocess.TimeoutExpired as exc:
+        pytest.fail(f"time-out after {TIME_LIMIT} s\n{exc.stdout or ''}")
+    print(result.stdout)
+    print(result.stderr)
+    summary = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
+    assert result.returncode == 0, f"{' '.join(arguments)}: {summary}"
+    assert summary.endswith(" 0 failed"), summary
+
+
+@pytest.mark.parametrize("case, variant", CASES, ids=[f"{c}-{v}" for c, v in CASES])
+def test_case(case, variant):
+    run([case, "--variant", variant])
+
+
+@pytest.mark.parametrize("domain, stop_us", RESETS,
+                         ids=[f"reset_{d}" + ("_adc_loss" if s else "") for d, s in RESETS])
+def test_soft_reset(domain, stop_us):
+    arguments = [RESET_BASE, "--variant", "A", "--soft-reset", domain]
+    if stop_us:
+        arguments += ["--adc-stop-us", str(stop_us)]
+    run(arguments)
