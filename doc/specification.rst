@@ -155,9 +155,12 @@ tracker publishes again from its own state.
 
 The timestamp master toggles ``sf_toggle`` when the master tick passes a
 multiple of 32 and holds that tick in ``sf_tick``. The framer aligns its
-375-cycle superframe counter to the first toggle after a link reset and
-checks every later toggle. A phase error of more than one link cycle realigns
-the counter and is counted.
+375-cycle superframe counter to the first toggle after a link reset, setting
+it to word 4 because the toggle is seen about four link cycles after the
+master tick. The control clock quantizes the toggle to 20 ns, so later toggles
+are accepted up to four words either side. A toggle outside that range, or
+one that carries a tick other than the expected one, realigns the counter and
+is counted.
 
 3 OFDMA Channel
 ===============
@@ -516,21 +519,27 @@ The sources of each reset are listed in the following table.
    ======================  ==========================================================
    Reset                   Sources
    ======================  ==========================================================
-   ``rst_ctrl_core``       power-on, memory PLL unlocked
+   ``rst_ctrl_core``       power-on (64 reference cycles), memory PLL unlocked
    ``rst_ctrl``            ``rst_ctrl_core``, control soft reset
-   ``rst_mem``             power-on, memory PLL unlocked, memory soft reset
-   ``rst_link``            power-on, link PLL unlocked, link soft reset
-   ``rst_sample``          power-on, ADC clock loss (heartbeat or timing), sample
-                           soft reset, held until the ADC clock has been steady
-                           for 10 µs
+   ``rst_mem``             ``rst_ctrl_core``, memory soft reset
+   ``rst_link``            power-on, link PLL unlocked and the edge-clock start
+                           after lock, link soft reset
+   ``rst_sample``          ``rst_ctrl_core``, ADC clock loss (heartbeat or
+                           timing), sample soft reset, held until the ADC clock
+                           has been steady for 10 µs
    ======================  ==========================================================
 
-``rst_ctrl_core`` keeps the configuration registers, the timestamp master, the
-symbol trackers with their pending changes, the clock monitor, the soft-reset
-timer and ``CLOCK_LOSS_COUNT``. Configuration therefore survives every reset
-except power-on and a loss of the memory PLL lock, which stops the control
-clock itself. ``rst_ctrl`` covers the SPI slave, the read path, the status
-crossings into the control domain and the refused flags.
+``rst_ctrl_core`` covers every control-domain register except the SPI slave:
+the configuration and status registers, the status copies from other domains,
+the timestamp master, the symbol trackers with their pending changes, the
+clock monitor and the soft-reset logic. Configuration therefore survives every
+reset except power-on and a loss of the memory PLL lock, which stops the
+control clock itself. ``rst_ctrl`` covers the SPI slave alone.
+
+After the link PLL locks, the link waits 16 reference cycles, then stops its
+edge clock, releases the divider and the output gearboxes, and starts the clock
+again, so every lane starts on the same edge. ``rst_link`` is released after
+that sequence.
 
 8.2 Soft Resets
 ---------------
@@ -543,8 +552,10 @@ order is free. The control soft reset is a pulse of 32 reference cycles
 slave is usable again when the pulse ends. An SPI frame that starts while
 ``rst_ctrl`` is asserted is ignored. A frame whose ``spi_cs_n`` falls in the
 first control cycle after the release is served. The sample, link and memory
-soft resets assert their reset within 1 µs of the end of the SPI write and
-release it within a further 2 µs.
+soft resets hold their domain's reset request for 9 control cycles, so each
+reset is asserted within 0.2 µs of the rising edge of ``spi_cs_n`` and
+released within 0.5 µs of it. A sample soft reset does not wait for the
+heartbeat, because the ADC clock is running.
 
 8.3 Effect of a Reset
 ---------------------
@@ -560,31 +571,33 @@ in the following table.
    =========  ============================================  ============================================
    sample     ADC capture realigns on FCO, the count is     Descriptor FIFOs close and clear on both
               reloaded from the next snapshot, filters      sides, trackers publish again when they open.
-              start from zero state, symbol buffers are     Output buffer closes and clears, and whole
-              emptied, the FFT abandons its work, sample    symbols not yet sent are dropped and
-              counters restart at zero.                     counted. ATDMA slots are sent as zero and
-                                                            counted. Frame headers mark every enabled
+              start from zero state, symbol buffers are     The output buffer keeps its read side open
+              emptied, the FFT abandons its work, sample    until every committed symbol has left, so
+              counters restart at zero.                     only the symbol cut by the reset is lost.
+                                                            ATDMA slots of the missing ticks are sent as
+                                                            zero and counted. Frame headers mark every
                                                             channel as not delivering. ``STATUS[1]``
                                                             reads 1. Sample status registers hold their
                                                             last value until the first refresh after the
                                                             release.
-   link       Framer realigns to the next superframe,       Lanes send idle words. The output buffer and
-              output buffer read side and ATDMA buffer      ATDMA buffer close, and the sample side drops
-              read side clear.                              and counts whole symbols and samples until
-                                                            both sides have seen the release. The FFT is
-                                                            never stalled by it.
+   link       Framer realigns to the next superframe,       Lanes send idle words. The output buffer
+              output buffer read side and ATDMA store       closes, and its sample side takes and
+              read side clear.                              discards whole symbols until both sides have
+                                                            seen the release, so the FFT is never held.
+                                                            The ATDMA store keeps filling and is read
+                                                            again after the release.
    memory     SDRAM controller and capture write side       SDRAM pins go idle. Capture readback is
               reset.                                        refused until the release.
-   control    SPI slave, read path, status crossings and    No other domain is reset. Configuration,
-              refused flags reset for 1.28 µs.              timestamp, trackers, pending changes and the
-                                                            clock monitor run on. Link, sample and memory
-                                                            traffic continue.
+   control    SPI slave reset for 1.28 µs.                  No other domain is reset. Registers,
+                                                            status copies, timestamp, trackers, pending
+                                                            changes and the clock monitor run on. Link,
+                                                            sample and memory traffic continue.
    =========  ============================================  ============================================
 
 No port accepts a transfer while the logic behind it is in reset. The
 descriptor FIFO write side refuses while closed and the tracker holds its
-state. The output buffer and ATDMA buffer write sides discard and count while
-closed, so the core is never held. The link sends idle words while ``rst_link``
+state. The output buffer's write side discards whole symbols while closed, so
+the core is never held, and a symbol is never stored in part. The link sends idle words while ``rst_link``
 is asserted. The SPI slave ignores frames while ``rst_ctrl`` is asserted.
 
 A crossing buffer's two pointers are only ever cleared together. When either
@@ -613,19 +626,21 @@ design. ``Tdst`` is the period of the destination clock.
                                                                                       below 1 Tdst (9.77 ns)
    C4    control, sample     sample soft reset             toggle pulse, 2 flops      none, single bit
    C5    sample, control     heartbeat                     2 flops                    none, single bit
-   C6    sample, control     timing loss                   toggle pulse, 2 flops      none, single bit
+   C6    sample, control     timing loss, slip pulse       toggle pulse, 2 flops      none, single bit
    C7    sample, control     status counters, aligned,     four-phase handshake,      data skew to request below 1 Tdst
                              reset level                   2 flops                    (20 ns)
    C8    sample, link        OFDMA bins                    gray pointers, 2 flops,    pointer bit skew below 1 Tdst both
                                                            reset handshake            ways (8.33 ns, 9.77 ns)
-   C9    sample, link        ATDMA samples                 gray pointers, 2 flops,    pointer bit skew below 1 Tdst both
-                                                           reset handshake            ways (8.33 ns, 9.77 ns)
+   C9    sample, link        ATDMA samples                 store of 64 ticks with a   RAM and tag paths below 2 ticks
+                                                           tag per tick, read at      (195 ns)
+                                                           least 2 ticks after it is
+                                                           written
    C10   sample, link        slip pulse, reset level       toggle pulse and 2 flops   none, single bits
    C11   control, link       superframe tick               toggle, 2 flops, data      data skew to toggle below 1 Tdst
                                                            stable 3.125 µs            (8.33 ns)
    C12   control, link       clock lost, channel enables   2 flops per bit            none, each bit independent
-   C13   link, control       link counters                 four-phase handshake       data skew to request below 1 Tdst
-                                                                                      (20 ns)
+   C13   link, control       ATDMA missed count            four-phase handshake,      data skew to request below 1 Tdst
+                                                           2 flops                    (20 ns)
    C14   control, reference  control soft reset request    toggle, 2 flops            none, single bit
    C15   control, memory     link and memory soft resets   toggle pulse, 2 flops      none, single bit
          and link
@@ -650,9 +665,9 @@ added with the capture unit.
 -------------
 
 A free-running divider on the sample clock, outside every reset, toggles a
-heartbeat every 16 sample cycles (156 ns). The clock monitor in the control
+heartbeat every 8 sample cycles (78 ns). The clock monitor in the control
 domain declares loss when no heartbeat edge has arrived for 16 control cycles
-(320 ns), about two heartbeat half-periods. A stop too short for that is caught
+(320 ns), about two heartbeat periods. A stop too short for that is caught
 by the jump rule of section 2.2. Loss holds the sample domain in reset, sets
 ``STATUS[0]``, raises ``spi_irq_n``, sets the channel flags of the next frame
 header, and makes the framer drop partial symbols and send only what is whole.
@@ -685,8 +700,10 @@ wait and the pins: 0.32 + 0.5 + 0.05 + 0.03 + 0.63 + 0.03 = 1.56 µs.
 9.2 Restart
 -----------
 
-When the heartbeat has been steady for 10 µs, the monitor restarts the edge
-clock and its divider and releases the sample reset. The capture then aligns
+When the heartbeat has been steady for 10 µs (500 control cycles, no gap over
+6 cycles), the monitor stops the edge clock, resets the divider and the input
+gearboxes, starts the clock again in four steps of 4 control cycles and
+releases the sample reset. The capture then aligns
 on FCO, the sample count is loaded from the next snapshot, and the filters
 start from zero state. Each OFDMA channel resumes at the first symbol whose
 descriptor reaches the front before its start, and each ATDMA channel at the
@@ -699,12 +716,12 @@ next tick. The restart time is estimated in the following table against the
    Step                                          Worst
    ============================================  =========
    Heartbeat steady                              10 µs
-   Edge clock restart and reset release          1 µs
+   Edge clock restart and reset release          0.4 µs
    FCO alignment (4 bit-slip positions)          2 µs
    Snapshot load                                 0.5 µs
    Descriptor FIFOs reopen, trackers publish     1 µs
    Wait for a symbol whose start is ahead        92.5 µs
-   Total                                         107 µs
+   Total                                         106 µs
    ============================================  =========
 
 The longest wait is two symbols at prefix 160 (2 x 1,184 samples at
