@@ -22,6 +22,7 @@ module cdc_async_fifo #(
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_open,
+  output logic [ADDR:0]    rd_level,
   input  logic             rd_hold
 );
 
@@ -125,6 +126,7 @@ module cdc_async_fifo #(
   end
 
   assign wr_bin_seen = from_gray(wr_gray_sync[STAGES-1]);
+  assign rd_level    = rd_open ? wr_bin_seen - rd_bin : '0;
   assign rd_valid    = rd_open && out_valid;
   assign pop         = rd_valid && rd_ready;
   assign fetch       = rd_open && (fetch_bin != wr_bin_seen) && (!out_valid || pop);

@@ -55,9 +55,9 @@ module cdc_bus #(
 
   // ---- Destination side ----------------------------------------------------------
 
-  // The request chain and its edge register carry no reset. They follow the
-  // request through a destination reset, so a request that was already taken
-  // is never delivered twice after the release.
+  // The request chain and the acknowledge carry no reset. They follow the
+  // request through a destination reset, so the four phases never fall out of
+  // step and a request already taken is never delivered twice.
   (* async_reg = "true" *) logic [STAGES-1:0] req_sync;
   logic req_seen;
 
@@ -66,13 +66,13 @@ module cdc_bus #(
     req_seen <= req_sync[STAGES-1];
   end
 
+  assign ack = req_seen;
+
   always_ff @(posedge dst_clk or posedge dst_rst) begin
     if (dst_rst) begin
-      ack       <= 1'b0;
       dst_valid <= 1'b0;
       dst_data  <= RESET_VALUE;
     end else begin
-      ack       <= req_sync[STAGES-1];
       dst_valid <= req_sync[STAGES-1] && !req_seen;
       if (req_sync[STAGES-1] && !req_seen) begin
         dst_data <= hold;

@@ -19,6 +19,7 @@ module cdc_handshake #(
 
   logic peer_req_sync;
   logic peer_ack_sync;
+  logic peer_req_held;
   logic cleared;
 
   cdc_sync #(.WIDTH(2), .STAGES(STAGES)) u_peer_sync (
@@ -39,11 +40,14 @@ module cdc_handshake #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      req     <= 1'b1;
-      ack     <= 1'b0;
-      open    <= 1'b0;
-      cleared <= 1'b0;
+      req           <= 1'b1;
+      ack           <= 1'b0;
+      open          <= 1'b0;
+      cleared       <= 1'b0;
+      peer_req_held <= 1'b0;
     end else begin
+      peer_req_held <= peer_req_sync;
+
       if (clear) begin
         cleared <= 1'b1;
       end else if (open) begin
@@ -58,8 +62,11 @@ module cdc_handshake #(
 
       ack <= !open && cleared && peer_req_sync;
 
+      // An open side closes one cycle after it first sees the request. A pointer
+      // update that raced the request through its synchronizer then reaches the
+      // hold logic before the decision.
       if (open) begin
-        open <= !(peer_req_sync && !hold);
+        open <= !(peer_req_sync && peer_req_held && !hold);
       end else begin
         open <= !req && !ack && cleared && !peer_req_sync && !peer_ack_sync;
       end

@@ -46,6 +46,7 @@ module outbuf
   logic                 queue_pop;
   logic [HDR_WIDTH-1:0] queue_out;
   logic                 queue_hold;
+  logic [3:0]           queue_waiting;
   logic [2:0]           queue_slot;
   symbol_hdr_t          queue_header;
 
@@ -65,6 +66,7 @@ module outbuf
     .rd_ready (queue_pop),
     .rd_data  (queue_out),
     .rd_open  (),
+    .rd_level (queue_waiting),
     .rd_hold  (queue_hold)
   );
 
@@ -170,7 +172,7 @@ module outbuf
 
   // The reader keeps its side open after a sample reset until every committed
   // symbol has left, so only the symbol cut by the reset is lost.
-  assign queue_hold = (read_state != READ_IDLE) || queue_valid;
+  assign queue_hold = (read_state != READ_IDLE) || queue_waiting != 4'd0;
 
   // ---- Pair fetch and packing ----------------------------------------------------
 
