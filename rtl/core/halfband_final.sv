@@ -1,0 +1,369 @@
+//==============================================================================
+// halfband_final.sv
+// Final half-band decimator on fourteen multipliers
+//==============================================================================
+
+module halfband_final #(
+  parameter int                          LEN   = 111,
+  parameter int                          SHIFT = 17,
+  parameter logic signed [LEN-1:0][31:0] TAPS  = '0
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                in_valid,
+  input  logic [45:0]         in_label,
+  input  logic signed [17:0]  in_i,
+  input  logic signed [17:0]  in_q,
+  output logic                out_valid,
+  output logic [44:0]         out_label,
+  output logic signed [17:0]  out_i,
+  output logic signed [17:0]  out_q,
+  output logic                out_saturated,
+  output logic                queue_overflow
+);
+
+  localparam int PAIRS     = (LEN + 1) / 4;
+  localparam int PHASES    = 4;
+  localparam int MULTS     = PAIRS / PHASES;
+  localparam int CENTRE    = (LEN - 1) / 2;
+  localparam int LINE      = LEN + 1;
+  localparam int TREE      = $clog2(MULTS);
+  localparam int ACC_WIDTH = 46;
+  localparam int DEPTH     = 16;
+
+  if (LEN % 4 != 3 || PAIRS % PHASES != 0) begin : g_check
+    $error("halfband_final: length must be 4*PHASES*m - 1");
+  end
+
+  function automatic logic signed [17:0] tap(input int index);
+    return 18'($signed(TAPS[index]));
+  endfunction
+
+  // ---- Input queue ---------------------------------------------------------------
+
+  // Slips can bring two outputs closer than four cycles, so inputs wait here
+  // and the engine catches up in the gaps that the opposite slips leave.
+  logic [81:0] queue [DEPTH];
+  logic [4:0]  write_pointer, read_pointer;
+  logic        queue_empty, queue_full;
+  logic [81:0] head;
+  logic        head_trigger;
+
+  assign queue_empty  = (write_pointer == read_pointer);
+  assign queue_full   = (write_pointer - read_pointer) == 5'(DEPTH);
+  assign head         = queue[read_pointer[3:0]];
+  assign head_trigger = !head[36];
+
+  always_ff @(posedge clk)
+    if (in_valid && !queue_full) queue[write_pointer[3:0]] <= {in_label, in_i, in_q};
+
+  // ---- Engine control ------------------------------------------------------------
+
+  logic       running, shifted;
+  logic [1:0] phase;
+  logic       run_end, pop, start;
+  logic [44:0] run_label;
+
+  assign run_end = !running || (phase == 2'd3);
+
+  always_comb begin
+    pop   = 1'b0;
+    start = 1'b0;
+    if (run_end) begin
+      pop   = !queue_empty;
+      start = !queue_empty && head_trigger;
+    end else if (phase == 2'd1) begin
+      pop   = !queue_empty && !head_trigger;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_pointer  <= '0;
+      read_pointer   <= '0;
+      running        <= 1'b0;
+      phase          <= '0;
+      shifted        <= 1'b0;
+      queue_overflow <= 1'b0;
+    end else begin
+      if (in_valid && !queue_full) write_pointer <= write_pointer + 5'd1;
+      if (in_valid && queue_full)  queue_overflow <= 1'b1;
+      if (pop) read_pointer <= read_pointer + 5'd1;
+
+      if (run_end) begin
+        running <= start;
+        phase   <= '0;
+        shifted <= 1'b0;
+      end else begin
+        phase <= phase + 2'd1;
+        if (phase == 2'd1 && pop) shifted <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (start) run_label <= head[81:37];
+
+  // ---- Delay line ------------------------------------------------------------------
+
+  logic [LINE-1:0][35:0] line;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)      line <= '0;
+    else if (pop) line <= {line[LINE-2:0], head[35:0]};
+  end
+
+  // ---- Operand fetch ---------------------------------------------------------------
+
+  // A sample shifted in after phase 1 moves every position up by one for
+  // phases 2 and 3, so those phases read one place further along.
+  logic [MULTS-1:0][35:0] operand_a, operand_b;
+  logic [35:0]            centre_1;
+  logic [2:0]             select;
+  logic                   valid_1, first_1, last_1;
+  logic [1:0]             phase_1;
+  logic [44:0]            label_1;
+
+  assign select = {phase, (phase[1] && shifted)};
+
+  for (genvar j = 0; j < MULTS; j++) begin : g_fetch
+    localparam int A0 = 2 * j;
+    localparam int A1 = 2 * (MULTS + j);
+    localparam int A2 = 2 * (2 * MULTS + j);
+    localparam int A3 = 2 * (3 * MULTS + j);
+
+    always_ff @(posedge clk) begin
+      case (select)
+        3'b000:  begin operand_a[j] <= line[A0];     operand_b[j] <= line[LEN-1-A0];     end
+        3'b010:  begin operand_a[j] <= line[A1];     operand_b[j] <= line[LEN-1-A1];     end
+        3'b100:  begin operand_a[j] <= line[A2];     operand_b[j] <= line[LEN-1-A2];     end
+        3'b101:  begin operand_a[j] <= line[A2 + 1]; operand_b[j] <= line[LEN-A2];       end
+        3'b110:  begin operand_a[j] <= line[A3];     operand_b[j] <= line[LEN-1-A3];     end
+        default: begin operand_a[j] <= line[A3 + 1]; operand_b[j] <= line[LEN-A3];       end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      first_1 <= 1'b0;
+      last_1  <= 1'b0;
+    end else begin
+      first_1 <= phase == 2'd0;
+      last_1  <= phase == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_1 <= phase;
+    if (phase == 2'd0) begin
+      centre_1 <= line[CENTRE];
+      label_1  <= run_label;
+    end
+  end
+
+  // ---- Fold and split ----------------------------------------------------------------
+
+  // A folded pair needs 19 bits, so the multiplier takes its upper 18 bits and
+  // the dropped bit adds the tap once more outside the multiplier.
+  logic signed [1:0][MULTS-1:0][17:0] fold_high;
+  logic        [1:0][MULTS-1:0]       fold_low;
+  logic signed [MULTS-1:0][17:0]      coefficient;
+  logic [35:0]                        centre_2;
+  logic                               first_2, last_2;
+  logic [44:0]                        label_2;
+
+  for (genvar j = 0; j < MULTS; j++) begin : g_fold
+    logic signed [18:0] sum_i, sum_q;
+
+    assign sum_i = 19'($signed(operand_a[j][35:18])) + 19'($signed(operand_b[j][35:18]));
+    assign sum_q = 19'($signed(operand_a[j][17:0]))  + 19'($signed(operand_b[j][17:0]));
+
+    always_ff @(posedge clk) begin
+      fold_high[0][j] <= sum_i[18:1];
+      fold_low[0][j]  <= sum_i[0];
+      fold_high[1][j] <= sum_q[18:1];
+      fold_low[1][j]  <= sum_q[0];
+      case (phase_1)
+        2'd0:    coefficient[j] <= tap(2 * j);
+        2'd1:    coefficient[j] <= tap(2 * (MULTS + j));
+        2'd2:    coefficient[j] <= tap(2 * (2 * MULTS + j));
+        default: coefficient[j] <= tap(2 * (3 * MULTS + j));
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      first_2 <= 1'b0;
+      last_2  <= 1'b0;
+    end else begin
+      first_2 <= first_1;
+      last_2  <= last_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_1) begin
+      centre_2 <= centre_1;
+      label_2  <= label_1;
+    end
+  end
+
+  // ---- Multipliers -------------------------------------------------------------------
+
+  logic signed [1:0][MULTS-1:0][35:0] product;
+  logic signed [1:0][MULTS-1:0][17:0] correction;
+  logic [35:0]                        centre_3;
+  logic                               first_3, last_3;
+  logic [44:0]                        label_3;
+
+  for (genvar r = 0; r < 2; r++) begin : g_rail_mult
+    for (genvar j = 0; j < MULTS; j++) begin : g_mult
+      always_ff @(posedge clk) begin
+        product[r][j]    <= $signed(fold_high[r][j]) * $signed(coefficient[j]);
+        correction[r][j] <= fold_low[r][j] ? coefficient[j] : 18'sd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      first_3 <= 1'b0;
+      last_3  <= 1'b0;
+    end else begin
+      first_3 <= first_2;
+      last_3  <= last_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_2) begin
+      centre_3 <= centre_2;
+      label_3  <= label_2;
+    end
+  end
+
+  // ---- Terms and trees ---------------------------------------------------------------
+
+  logic signed [1:0][MULTS-1:0][ACC_WIDTH-1:0] term;
+  logic signed [1:0][ACC_WIDTH-1:0]            phase_sum;
+
+  for (genvar r = 0; r < 2; r++) begin : g_rail_tree
+    for (genvar j = 0; j < MULTS; j++) begin : g_term
+      always_ff @(posedge clk)
+        term[r][j] <= (ACC_WIDTH'($signed(product[r][j])) <<< 1)
+                    + ACC_WIDTH'($signed(correction[r][j]));
+    end
+
+    halfband_tree #(.COUNT(MULTS), .WIDTH(ACC_WIDTH), .LEVELS(TREE)) u_tree (
+      .clk   (clk),
+      .terms (term[r]),
+      .total (phase_sum[r])
+    );
+  end
+
+  logic [TREE:0]       first_tree, last_tree;
+  logic [TREE:0][35:0] centre_tree;
+  logic [TREE:0][44:0] label_tree;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      first_tree <= '0;
+      last_tree  <= '0;
+    end else begin
+      first_tree <= {first_tree[TREE-1:0], first_3};
+      last_tree  <= {last_tree[TREE-1:0], last_3};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_3) begin
+      centre_tree[0] <= centre_3;
+      label_tree[0]  <= label_3;
+    end
+    for (int l = 1; l <= TREE; l++) begin
+      if (first_tree[l-1]) begin
+        centre_tree[l] <= centre_tree[l-1];
+        label_tree[l]  <= label_tree[l-1];
+      end
+    end
+  end
+
+  // ---- Accumulate with the centre tap ------------------------------------------------
+
+  function automatic logic signed [ACC_WIDTH-1:0] centre_product(input logic signed [17:0] x);
+    longint                       value = longint'($signed(TAPS[CENTRE]));
+    longint                       rest  = (value < 0) ? -value : value;
+    logic signed [ACC_WIDTH-1:0]  total = '0;
+    logic signed [ACC_WIDTH-1:0]  wide  = ACC_WIDTH'(x);
+    for (int b = 0; b < 34; b++) begin
+      if (rest % 2 != 0) begin
+        if (rest % 4 == 1) begin
+          total = total + (wide <<< b);
+          rest  = rest - 1;
+        end else begin
+          total = total - (wide <<< b);
+          rest  = rest + 1;
+        end
+      end
+      rest = rest / 2;
+    end
+    return (value < 0) ? -total : total;
+  endfunction
+
+  logic signed [1:0][ACC_WIDTH-1:0] accumulator;
+  logic                             done;
+  logic [44:0]                      label_done;
+
+  for (genvar r = 0; r < 2; r++) begin : g_rail_acc
+    logic signed [ACC_WIDTH-1:0] base;
+
+    assign base = first_tree[TREE]
+                ? centre_product($signed(r == 0 ? centre_tree[TREE][35:18] : centre_tree[TREE][17:0]))
+                : accumulator[r];
+
+    always_ff @(posedge clk) accumulator[r] <= base + phase_sum[r];
+  end
+
+  always_ff @(posedge clk) if (first_tree[TREE]) label_done <= label_tree[TREE];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) done <= 1'b0;
+    else     done <= last_tree[TREE];
+  end
+
+  // ---- Round and saturate ------------------------------------------------------------
+
+  function automatic logic [18:0] round_saturate(input logic signed [ACC_WIDTH-1:0] value);
+    logic signed [ACC_WIDTH-SHIFT-1:0] rounded;
+    rounded = value[ACC_WIDTH-1:SHIFT] + (ACC_WIDTH-SHIFT)'(value[SHIFT-1]);
+    if (rounded > 131071)       return {1'b1, 18'sh1FFFF};
+    else if (rounded < -131072) return {1'b1, 18'sh20000};
+    else                        return {1'b0, rounded[17:0]};
+  endfunction
+
+  logic [18:0] result_i, result_q;
+
+  assign result_i = round_saturate(accumulator[0]);
+  assign result_q = round_saturate(accumulator[1]);
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      out_i     <= result_i[17:0];
+      out_q     <= result_q[17:0];
+      out_label <= label_done;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      out_valid     <= 1'b0;
+      out_saturated <= 1'b0;
+    end else begin
+      out_valid     <= done;
+      out_saturated <= done && (result_i[18] || result_q[18]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,276 @@
+//==============================================================================
+// ofdma_channelizer.sv
+// OFDMA mixer and three half-band decimators
+//==============================================================================
+
+module ofdma_channelizer
+  import ashcroft_coeffs_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               adc_valid,
+  input  logic [47:0]        adc_count,
+  input  logic signed [11:0] adc_sample0,
+  input  logic signed [11:0] adc_sample1,
+  input  logic [12:0]        nco_m,
+  output logic               z_valid,
+  output logic [44:0]        z_label,
+  output logic signed [17:0] z_i,
+  output logic signed [17:0] z_q,
+  output logic               overflow
+);
+
+  localparam int NCO_LATENCY = 6;
+
+  // ---- Input register ------------------------------------------------------------
+
+  logic               in_valid;
+  logic [47:0]        in_count;
+  logic signed [11:0] in_sample0, in_sample1;
+  logic [12:0]        in_step;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) in_valid <= 1'b0;
+    else     in_valid <= adc_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    in_count   <= adc_count;
+    in_sample0 <= adc_sample0;
+    in_sample1 <= adc_sample1;
+    in_step    <= nco_m;
+  end
+
+  // ---- NCO -------------------------------------------------------------------------
+
+  logic signed [17:0] cos0, sin0, cos1, sin1;
+
+  nco_octant u_nco (
+    .clk   (clk),
+    .count (in_count[12:0]),
+    .step  (in_step),
+    .cos0  (cos0),
+    .sin0  (sin0),
+    .cos1  (cos1),
+    .sin1  (sin1)
+  );
+
+  logic [NCO_LATENCY-1:0]        valid_delay;
+  logic [NCO_LATENCY-1:0][47:1]  count_delay;
+  logic [NCO_LATENCY-1:0][23:0]  sample_delay;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) valid_delay <= '0;
+    else     valid_delay <= {valid_delay[NCO_LATENCY-2:0], in_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    count_delay  <= {count_delay[NCO_LATENCY-2:0], in_count[47:1]};
+    sample_delay <= {sample_delay[NCO_LATENCY-2:0], in_sample1, in_sample0};
+  end
+
+  // ---- Mixer -----------------------------------------------------------------------
+
+  logic               mix_valid_1, mix_valid_2, y_valid;
+  logic [47:1]        mix_count_1, mix_count_2, y_count;
+  logic signed [11:0] mix_x0, mix_x1;
+  logic signed [17:0] mix_cos0, mix_nsin0, mix_cos1, mix_nsin1;
+  logic signed [29:0] product_i0, product_q0, product_i1, product_q1;
+  logic signed [17:0] y0_i, y0_q, y1_i, y1_q;
+  logic               mix_saturated;
+
+  always_ff @(posedge clk) begin
+    mix_x0      <= sample_delay[NCO_LATENCY-1][11:0];
+    mix_x1      <= sample_delay[NCO_LATENCY-1][23:12];
+    mix_cos0    <= cos0;
+    mix_nsin0   <= -sin0;
+    mix_cos1    <= cos1;
+    mix_nsin1   <= -sin1;
+    mix_count_1 <= count_delay[NCO_LATENCY-1];
+
+    product_i0  <= mix_x0 * mix_cos0;
+    product_q0  <= mix_x0 * mix_nsin0;
+    product_i1  <= mix_x1 * mix_cos1;
+    product_q1  <= mix_x1 * mix_nsin1;
+    mix_count_2 <= mix_count_1;
+  end
+
+  function automatic logic [18:0] mix_round(input logic signed [29:0] product);
+    logic signed [18:0] rounded;
+    rounded = product[29:11] + 19'(product[10]);
+    if (rounded > 131071)       return {1'b1, 18'sh1FFFF};
+    else if (rounded < -131072) return {1'b1, 18'sh20000};
+    else                        return {1'b0, rounded[17:0]};
+  endfunction
+
+  logic [18:0] round_i0, round_q0, round_i1, round_q1;
+
+  assign round_i0 = mix_round(product_i0);
+  assign round_q0 = mix_round(product_q0);
+  assign round_i1 = mix_round(product_i1);
+  assign round_q1 = mix_round(product_q1);
+
+  always_ff @(posedge clk) begin
+    y0_i    <= round_i0[17:0];
+    y0_q    <= round_q0[17:0];
+    y1_i    <= round_i1[17:0];
+    y1_q    <= round_q1[17:0];
+    y_count <= mix_count_2;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mix_valid_1   <= 1'b0;
+      mix_valid_2   <= 1'b0;
+      y_valid       <= 1'b0;
+      mix_saturated <= 1'b0;
+    end else begin
+      mix_valid_1   <= valid_delay[NCO_LATENCY-1];
+      mix_valid_2   <= mix_valid_1;
+      y_valid       <= mix_valid_2;
+      mix_saturated <= mix_valid_2 && (round_i0[18] || round_q0[18] || round_i1[18] || round_q1[18]);
+    end
+  end
+
+  // ---- Half-band 1 -----------------------------------------------------------------
+
+  // Sample 0 of a pair has the even label, so it is the newest input of the
+  // output and sample 1 only enters the history.
+  logic signed [H1_LEN-2:0][17:0] history1_i, history1_q;
+  logic                           u_valid;
+  logic [47:1]                    u_count;
+  logic signed [17:0]             u_i, u_q;
+  logic                           hb1_saturated_i, hb1_saturated_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      history1_i <= '0;
+      history1_q <= '0;
+    end else if (y_valid) begin
+      history1_i <= {history1_i[H1_LEN-4:0], y0_i, y1_i};
+      history1_q <= {history1_q[H1_LEN-4:0], y0_q, y1_q};
+    end
+  end
+
+  halfband_fixed #(
+    .LEN        (H1_LEN),
+    .SHIFT      (H1_SHIFT),
+    .TAPS       (H1_TAPS),
+    .SIDE_WIDTH (47)
+  ) u_hb1_i (
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (y_valid),
+    .in_side       (y_count),
+    .window        ({history1_i, y0_i}),
+    .out_valid     (u_valid),
+    .out_side      (u_count),
+    .out_data      (u_i),
+    .out_saturated (hb1_saturated_i)
+  );
+
+  halfband_fixed #(
+    .LEN        (H1_LEN),
+    .SHIFT      (H1_SHIFT),
+    .TAPS       (H1_TAPS),
+    .SIDE_WIDTH (1)
+  ) u_hb1_q (
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (y_valid),
+    .in_side       (1'b0),
+    .window        ({history1_q, y0_q}),
+    .out_valid     (),
+    .out_side      (),
+    .out_data      (u_q),
+    .out_saturated (hb1_saturated_q)
+  );
+
+  // ---- Half-band 2 -----------------------------------------------------------------
+
+  logic signed [H2_LEN-2:0][17:0] history2_i, history2_q;
+  logic                           hb2_trigger;
+  logic                           v_valid;
+  logic [47:2]                    v_count;
+  logic signed [17:0]             v_i, v_q;
+  logic                           hb2_saturated_i, hb2_saturated_q;
+
+  assign hb2_trigger = u_valid && !u_count[1];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      history2_i <= '0;
+      history2_q <= '0;
+    end else if (u_valid) begin
+      history2_i <= {history2_i[H2_LEN-3:0], u_i};
+      history2_q <= {history2_q[H2_LEN-3:0], u_q};
+    end
+  end
+
+  halfband_fixed #(
+    .LEN        (H2_LEN),
+    .SHIFT      (H2_SHIFT),
+    .TAPS       (H2_TAPS),
+    .SIDE_WIDTH (46)
+  ) u_hb2_i (
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (hb2_trigger),
+    .in_side       (u_count[47:2]),
+    .window        ({history2_i, u_i}),
+    .out_valid     (v_valid),
+    .out_side      (v_count),
+    .out_data      (v_i),
+    .out_saturated (hb2_saturated_i)
+  );
+
+  halfband_fixed #(
+    .LEN        (H2_LEN),
+    .SHIFT      (H2_SHIFT),
+    .TAPS       (H2_TAPS),
+    .SIDE_WIDTH (1)
+  ) u_hb2_q (
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (hb2_trigger),
+    .in_side       (1'b0),
+    .window        ({history2_q, u_q}),
+    .out_valid     (),
+    .out_side      (),
+    .out_data      (v_q),
+    .out_saturated (hb2_saturated_q)
+  );
+
+  // ---- Half-band 3 -----------------------------------------------------------------
+
+  logic hb3_saturated, hb3_overflow;
+
+  halfband_final #(
+    .LEN   (H3_LEN),
+    .SHIFT (H3_SHIFT),
+    .TAPS  (H3_TAPS)
+  ) u_hb3 (
+    .clk            (clk),
+    .rst            (rst),
+    .in_valid       (v_valid),
+    .in_label       (v_count),
+    .in_i           (v_i),
+    .in_q           (v_q),
+    .out_valid      (z_valid),
+    .out_label      (z_label),
+    .out_i          (z_i),
+    .out_q          (z_q),
+    .out_saturated  (hb3_saturated),
+    .queue_overflow (hb3_overflow)
+  );
+
+  // ---- Overflow flag ---------------------------------------------------------------
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) overflow <= 1'b0;
+    else if (mix_saturated || hb1_saturated_i || hb1_saturated_q || hb2_saturated_i
+             || hb2_saturated_q || hb3_saturated || hb3_overflow)
+      overflow <= 1'b1;
+  end
+
+endmodule

@@ -1,0 +1,504 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# run_cases.py
+# Channelizer and window unit cases against the golden
+# ==============================================================================
+
+import argparse
+import os
+import subprocess
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import golden  # noqa: E402
+
+MASK48 = (1 << 48) - 1
+
+# Outputs still inside the pipeline when a reset arrives are lost.
+RESET_LOSS = 12
+
+
+# ---- Channelizer stimulus --------------------------------------------------------
+
+def random_samples(rng, count, full_scale=False):
+    if full_scale:
+        return rng.choice([-2048, 2047], size=count)
+    return rng.integers(-2048, 2048, size=count)
+
+
+def stream(rng, cycles, count, step, full_scale=False, idle=0.0, slips=None, steps=None):
+    """List of cycle events and the count after the last one."""
+    events = []
+    samples = random_samples(rng, 2 * cycles, full_scale)
+    for cycle in range(cycles):
+        if steps is not None and cycle in steps:
+            step = steps[cycle]
+        if idle and rng.random() < idle:
+            events.append(("i", step))
+            continue
+        events.append(("v", count & MASK48, int(samples[2 * cycle]), int(samples[2 * cycle + 1]),
+                       step))
+        count += 2
+        if slips and cycle in slips:
+            count += slips[cycle]
+    return events, count
+
+
+def ruled_slips(rng, cycles, start_count, every):
+    """Forward slips skip a count that is 0 mod 8, backward slips repeat one that is 2 mod 4."""
+    slips = {}
+    cycle = every
+    while cycle < cycles - 10:
+        direction = rng.choice([2, -2])
+        count = start_count + 2 * cycle + sum(slips.values())
+        if direction > 0:
+            while (count + 2) % 8 != 0:
+                cycle += 1
+                count += 2
+        else:
+            while count % 4 != 2:
+                cycle += 1
+                count += 2
+        slips[cycle] = int(direction)
+        cycle += every + int(rng.integers(0, 7))
+    return slips
+
+
+def any_slips(rng, cycles, every):
+    slips = {}
+    cycle = every
+    while cycle < cycles - 10:
+        slips[cycle] = int(rng.choice([2, -2]))
+        cycle += every + int(rng.integers(0, 29))
+    return slips
+
+
+def channelizer_cases(seed):
+    rng = np.random.default_rng(seed)
+    cases = {}
+
+    start = int(rng.integers(0, 1 << 40)) * 2
+    cases["m1200_random"], _ = stream(rng, 4000, start, 1200)
+
+    cases["m0_full_scale"], _ = stream(rng, 3000, 0, 0, full_scale=True)
+
+    start = (1 << 47) + int(rng.integers(0, 1 << 30)) * 2
+    cases["m4095_gaps"], _ = stream(rng, 4000, start, 4095, idle=0.15)
+
+    cases["m1024_diagonal"], _ = stream(rng, 3000, 6, 1024)
+
+    first, count = stream(rng, 1700, 1000, 1200)
+    second, count = stream(rng, 1300, 5000, 777)
+    third, _ = stream(rng, 2000, count + 8, 2049)
+    cases["reset_midstream"] = first + [("r",)] + second + [("r",), ("r",), ("r",)] + third
+
+    start = 123456 * 8 + 6
+    slips = ruled_slips(rng, 6000, start, 150)
+    cases["slips_ruled"], _ = stream(rng, 6000, start, 1200, slips=slips)
+
+    slips = any_slips(rng, 6000, 120)
+    cases["slips_any"], _ = stream(rng, 6000, 2 * 777777, 311, slips=slips, idle=0.02)
+
+    steps = {500: 1, 1100: 2048, 1700: 4095, 2300: 3, 2900: 1200}
+    cases["step_changes"], _ = stream(rng, 3500, 4096, 0, steps=steps, full_scale=False)
+
+    start = (1 << 48) - 2 * 1500
+    cases["count_wrap"], _ = stream(rng, 3000, start, 1200)
+    return cases
+
+
+def write_channelizer_stimulus(path, events):
+    with open(path, "w") as handle:
+        for event in events:
+            if event[0] == "v":
+                _, count, x0, x1, step = event
+                handle.write("v %012x %03x %03x %04x\n" % (count, x0 & 0xFFF, x1 & 0xFFF, step))
+            elif event[0] == "i":
+                handle.write("i %04x\n" % event[1])
+            else:
+                handle.write("r\n")
+
+
+def channelizer_expected(events, taps):
+    segments = [[]]
+    for event in events:
+        if event[0] == "v":
+            _, count, x0, x1, step = event
+            segments[-1].append((count, x0, step))
+            segments[-1].append(((count + 1) & MASK48, x1, step))
+        elif event[0] == "r":
+            segments.append([])
+    results = [golden.channelize(segment, taps) for segment in segments]
+    return [outputs for outputs, _ in results], results[-1][1]
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def read_log(path, handlers):
+    """Log lines by their first word. Any line no handler knows fails the case."""
+    if not os.path.exists(path):
+        raise RuntimeError("no output log %s" % path)
+    fields = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] not in handlers:
+                raise RuntimeError("%s:%d: unparsed line %r" % (path, number, line[:60]))
+            handlers[words[0]](words, fields)
+    for key in ("errors", "end"):
+        if key not in fields:
+            raise RuntimeError("%s: log has no '%s' line, the simulation did not finish" % (path, key))
+    return fields
+
+
+def compare_channelizer(name, events, log_path, taps):
+    segments = [[]]
+
+    def on_z(words, fields):
+        segments[-1].append((int(words[1], 16), signed(int(words[2], 16), 18),
+                             signed(int(words[3], 16), 18)))
+
+    def on_reset(words, fields):
+        segments.append([])
+
+    def on_value(words, fields):
+        fields[words[0]] = int(words[1])
+
+    fields = read_log(log_path, {"z": on_z, "r": on_reset, "overflow": on_value,
+                                 "errors": on_value, "end": on_value})
+    expected, saturated = channelizer_expected(events, taps)
+    failures = []
+    if fields["errors"]:
+        failures.append("testbench reported %d errors" % fields["errors"])
+    if len(segments) != len(expected):
+        failures.append("%d reset segments, expected %d" % (len(segments), len(expected)))
+    total = 0
+    for index, (got, want) in enumerate(zip(segments, expected)):
+        last = index == len(expected) - 1
+        total += len(got)
+        if last and len(got) != len(want):
+            failures.append("segment %d: %d outputs, expected %d" % (index, len(got), len(want)))
+        if not last and not (len(want) - RESET_LOSS <= len(got) <= len(want)):
+            failures.append("segment %d: %d outputs before reset, expected %d less at most %d"
+                            % (index, len(got), len(want), RESET_LOSS))
+        for position, (a, b) in enumerate(zip(got, want)):
+            if a != b:
+                failures.append("segment %d output %d: rtl %s golden %s" % (index, position, a, b))
+                break
+    if fields.get("overflow") != int(saturated):
+        failures.append("overflow flag %s, golden saturation %d" % (fields.get("overflow"),
+                                                                      saturated))
+    return failures, "%d outputs, saturation %d" % (total, saturated)
+
+
+# ---- Window stimulus ---------------------------------------------------------------
+
+def nco_value(step, label):
+    c, s = golden.nco(np.array([step]), np.array([label]))
+    return int(c[0]), int(s[0])
+
+
+class WindowCase:
+    def __init__(self, rng):
+        self.rng = rng
+        self.lines = []
+        self.cycle = 0
+        self.arrivals = []
+        self.label = int(rng.integers(1000, 1 << 30))
+        self.pending = []
+
+    def z(self, slip=False, value=None, gap=4):
+        if value is None:
+            value = (int(self.rng.integers(-131072, 131072)), int(self.rng.integers(-131072, 131072)))
+        self.arrivals.append({"label": self.label, "value": value, "slip": slip,
+                              "cycle": self.cycle, "events": []})
+        self.lines.append("z %012x %05x %05x %d" % (self.label, value[0] & 0x3FFFF,
+                                                    value[1] & 0x3FFFF, int(slip)))
+        self.cycle += 1
+        for _ in range(gap - 1):
+            self.lines.append("n")
+            self.cycle += 1
+        self.label += 1
+
+    def descriptor(self, symbol, start, ncp, nrp, step=1200, bins=(-480, 960)):
+        rot_cos, rot_sin = nco_value(step, 8 * (start + ncp))
+        entry = {"symbol": symbol, "start": start, "ncp": ncp, "nrp": nrp, "rot_cos": rot_cos,
+                 "rot_sin": rot_sin, "bin_start": bins[0] & 0x3FF, "bin_count": bins[1],
+                 "timestamp": (8 * start // 20) & 0xFFFFFFFF}
+        self.lines.append("d %d %x %d %d %05x %05x %d %d %d" % (
+            symbol, start, ncp, nrp, rot_cos & 0x3FFFF, rot_sin & 0x3FFFF,
+            entry["bin_start"], entry["bin_count"], entry["timestamp"]))
+        self.event(("push", entry))
+
+    def event(self, item):
+        if self.arrivals:
+            self.arrivals[-1]["events"].append(item)
+        else:
+            self.pending.append(item)
+
+    def hold(self, flag):
+        self.lines.append("h %d" % int(flag))
+        self.event(("hold", flag, self.cycle))
+
+    def reset(self):
+        self.lines.append("r")
+        self.cycle += 1
+        self.event(("reset",))
+
+
+def window_cases(seed):
+    rng = np.random.default_rng(seed + 1)
+    cases = {}
+
+    def run(case, symbols, first_gap=40, gaps=(4, 4, 4, 5, 7), late=(), slips=(),
+            repeat_at=(), skip_at=(), hold=None, reset_at=None):
+        for _ in range(first_gap):
+            case.z()
+        start = case.label + 30
+        schedule = []
+        for symbol, (ncp, nrp) in enumerate(symbols):
+            schedule.append((symbol, start, ncp, nrp))
+            start += 1024 + ncp
+        published = 0
+        pushed_late = set()
+        index = 0
+        end = schedule[-1][1] + schedule[-1][2] + 1024 + 60
+        while case.label < end:
+            while published < len(schedule) and schedule[published][1] - case.label < 900:
+                symbol, begin, ncp, nrp = schedule[published]
+                if symbol not in late:
+                    case.descriptor(symbol, begin, ncp, nrp, step=int(rng.integers(0, 4096)))
+                published += 1
+            for symbol in late:
+                if symbol not in pushed_late and schedule[symbol][1] + 5 <= case.label:
+                    _, begin, ncp, nrp = schedule[symbol]
+                    case.descriptor(symbol, begin, ncp, nrp)
+                    pushed_late.add(symbol)
+            if hold is not None and index == hold[0]:
+                case.hold(True)
+            if hold is not None and index == hold[1]:
+                case.hold(False)
+            if reset_at is not None and index == reset_at:
+                case.reset()
+            gap = int(rng.choice(gaps))
+            case.z(slip=index in slips, gap=gap)
+            if index in repeat_at:
+                case.label -= 1
+            if index in skip_at:
+                case.label += 1
+            index += 1
+        return case
+
+    cases["prefix_mix"] = run(WindowCase(rng), [(24, 24), (160, 56), (100, 0), (37, 40),
+                                                (64, 8), (24, 0), (144, 32)])
+    cases["late_and_slip"] = run(WindowCase(rng), [(48, 16), (24, 24), (80, 40), (96, 48)],
+                                 late=(1,), slips=(500, 2100, 2101, 3300),
+                                 repeat_at=(1500,), skip_at=(2600,))
+    cases["four_slots_busy"] = run(WindowCase(rng), [(24, 8)] * 8, gaps=(4,),
+                                   hold=(100, 6500))
+    cases["reset_midsymbol"] = run(WindowCase(rng), [(56, 56), (120, 24), (32, 32), (160, 16),
+                                                     (24, 24)], reset_at=1600)
+    return cases
+
+
+READ_CYCLES = 133
+AMBIGUITY = 25
+
+
+def window_expected(case):
+    """Symbols in completion order, the last drop count and the last overflow flag."""
+    queue = []
+    state = {"front": None, "active": None, "completed": 0, "releases": [], "dropped": 0,
+             "overflow": False, "label": None, "holding": False, "reader_free": 0}
+    symbols = []
+
+    def schedule_read(done):
+        begin = max(done, state["reader_free"])
+        state["reader_free"] = begin + READ_CYCLES + 2
+        return begin + READ_CYCLES
+
+    def apply(item):
+        if item[0] == "push":
+            queue.append(item[1])
+        elif item[0] == "hold":
+            state["holding"] = item[1]
+            if not item[1]:
+                releases = state["releases"]
+                for position, release in enumerate(releases):
+                    if release is None:
+                        releases[position] = schedule_read(item[2])
+        elif item[0] == "reset":
+            state.update(front=None, active=None, completed=0, releases=[], dropped=0,
+                         overflow=False, label=None, reader_free=0)
+            symbols.append(("reset", None))
+
+    def load_front():
+        while state["front"] is None and queue:
+            state["front"] = queue.pop(0)
+            if state["label"] is not None and state["front"]["start"] <= state["label"]:
+                state["front"] = None
+                state["dropped"] += 1
+
+    for item in case.pending:
+        apply(item)
+
+    for arrival in case.arrivals:
+        cycle = arrival["cycle"]
+        label = arrival["label"]
+        load_front()
+        front = state["front"]
+        if front is not None and label >= front["start"]:
+            if label == front["start"]:
+                for release in state["releases"]:
+                    if release is not None and abs(release - cycle) < AMBIGUITY:
+                        raise RuntimeError("case places a start %d cycles from a release"
+                                           % (release - cycle))
+                busy = sum(1 for release in state["releases"]
+                           if release is None or release > cycle)
+                if busy < 4:
+                    state["active"] = dict(front, samples=[], slip=False,
+                                           slot=state["completed"] % 4)
+                else:
+                    state["dropped"] += 1
+            else:
+                state["dropped"] += 1
+            state["front"] = None
+        active = state["active"]
+        if active is not None:
+            active["samples"].append(arrival["value"])
+            active["slip"] = active["slip"] or arrival["slip"]
+            if len(active["samples"]) == active["ncp"] + 1024:
+                words, flag = golden.window_symbol(active["samples"], active["ncp"], active["nrp"],
+                                                   active["rot_cos"], active["rot_sin"])
+                state["overflow"] = state["overflow"] or flag
+                state["completed"] += 1
+                state["releases"].append(None if state["holding"] else schedule_read(cycle + 16))
+                symbols.append((active, words))
+                state["active"] = None
+        state["label"] = label
+        for item in arrival["events"]:
+            apply(item)
+    return symbols, state["dropped"], state["overflow"]
+
+
+def compare_window(name, case, log_path):
+    got = []
+
+    def on_symbol(words, fields):
+        got.append({"info": tuple(int(w) for w in words[1:7])})
+
+    def on_words(words, fields):
+        if not got or "words" in got[-1]:
+            raise RuntimeError("sample line without a symbol line")
+        got[-1]["words"] = [(signed(int(w, 16) >> 18, 18), signed(int(w, 16), 18))
+                            for w in words[1:]]
+
+    def on_reset(words, fields):
+        got.append({"reset": True})
+
+    def on_value(words, fields):
+        fields[words[0]] = int(words[1])
+
+    fields = read_log(log_path, {"s": on_symbol, "w": on_words, "r": on_reset,
+                                 "dropped": on_value, "overflow": on_value, "errors": on_value,
+                                 "end": on_value})
+    expected, dropped, overflow = window_expected(case)
+    failures = []
+    if fields["errors"]:
+        failures.append("testbench reported %d errors" % fields["errors"])
+    got_symbols = [entry for entry in got if "reset" not in entry]
+    want_symbols = [entry for entry in expected if entry[0] != "reset"]
+    if len(got_symbols) != len(want_symbols):
+        failures.append("%d symbols, expected %d" % (len(got_symbols), len(want_symbols)))
+    for entry, (symbol, words) in zip(got_symbols, want_symbols):
+        info = (symbol["symbol"], symbol["slot"], symbol["timestamp"], symbol["bin_start"],
+                symbol["bin_count"], int(symbol["slip"]))
+        if entry["info"] != info:
+            failures.append("symbol %d: info %s, expected %s" % (symbol["symbol"], entry["info"],
+                                                                 info))
+        if entry.get("words") != words:
+            bad = next(i for i, (a, b) in enumerate(zip(entry.get("words", []), words)) if a != b) \
+                if entry.get("words") and len(entry["words"]) == len(words) else -1
+            failures.append("symbol %d: sample %d differs" % (symbol["symbol"], bad))
+    if fields.get("dropped") != dropped:
+        failures.append("dropped %s, expected %d" % (fields.get("dropped"), dropped))
+    if fields.get("overflow") != int(overflow):
+        failures.append("overflow %s, expected %d" % (fields.get("overflow"), overflow))
+    return failures, "%d symbols, %d dropped" % (len(got_symbols), dropped)
+
+
+# ---- Runner -------------------------------------------------------------------------
+
+def simulate(binary, stim, log):
+    if os.path.exists(log):
+        os.remove(log)
+    result = subprocess.run([binary, "+stim=" + stim, "+out=" + log],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            timeout=300)
+    if result.returncode != 0:
+        raise RuntimeError("simulator exit %d:\n%s" % (result.returncode, result.stdout[-2000:]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--channelizer", required=True, help="channelizer testbench binary")
+    parser.add_argument("--window", required=True, help="window testbench binary")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+
+    failed = 0
+    problems = golden.check_rom_files()
+    for problem in problems:
+        print("FAIL rom: %s" % problem)
+    failed += len(problems)
+
+    taps = golden.load_taps()
+    for name, events in channelizer_cases(args.seed).items():
+        stim = os.path.join(args.work, "chan_%s.stim" % name)
+        log = os.path.join(args.work, "chan_%s.log" % name)
+        write_channelizer_stimulus(stim, events)
+        try:
+            simulate(args.channelizer, stim, log)
+            failures, summary = compare_channelizer(name, events, log, taps)
+        except (RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
+            failures, summary = [str(error)], ""
+        report(name, failures, summary)
+        failed += bool(failures)
+
+    for name, case in window_cases(args.seed).items():
+        stim = os.path.join(args.work, "window_%s.stim" % name)
+        log = os.path.join(args.work, "window_%s.log" % name)
+        with open(stim, "w") as handle:
+            handle.write("\n".join(case.lines) + "\n")
+        try:
+            simulate(args.window, stim, log)
+            failures, summary = compare_window(name, case, log)
+        except (RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
+            failures, summary = [str(error)], ""
+        report(name, failures, summary)
+        failed += bool(failures)
+
+    print("%s: %d failing" % ("FAIL" if failed else "PASS", failed))
+    return 1 if failed else 0
+
+
+def report(name, failures, summary):
+    if failures:
+        print("FAIL %-20s %s" % (name, summary))
+        for failure in failures[:8]:
+            print("     %s" % failure)
+    else:
+        print("ok   %-20s %s" % (name, summary))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
