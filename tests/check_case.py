@@ -43,6 +43,9 @@ FLAG_LATENCY_PS = 2.0e6
 RESUME_LIMIT_PS = 1.0e9
 FFT_BACKLOG_LIMIT = 4192
 ADC_RATE = 204.8e6
+ALIGN_LIMIT = 20
+SYNC_SETTLE_PS = 10.0e6
+SLIP_REPORT_PS = 5.0e6
 
 
 class CheckError(Exception):
@@ -117,14 +120,15 @@ ADC_LOG_LINE = re.compile(r"^c ([0-9a-f]{12}) ([0-9a-f]{3}) ([0-9a-f]{3})$")
 
 
 def read_adc_log(path):
-    """Segments of contiguous samples, split at resets and count jumps."""
-    segments = []
-    resets = []
+    """Segments of contiguous samples, split at resets and at count slips."""
+    segments, resets, slips, jumps = [], [], [], []
     current = None
+    after_reset = True
     for number, text in read_lines(path):
         if text == "r":
             resets.append(current[-1][0] + 1 if current else None)
             current = None
+            after_reset = True
             continue
         match = ADC_LOG_LINE.match(text)
         if not match:
@@ -135,10 +139,14 @@ def read_adc_log(path):
         if count % 2:
             raise CheckError(f"adc_log.txt line {number}: odd count {count:x}")
         if current is None or count != current[-1][0] + 2:
+            if current is not None and not after_reset:
+                step = count - current[-1][0]
+                (slips if step in (0, 4) else jumps).append((current[-1][0], step, number))
             current = []
             segments.append(current)
+            after_reset = False
         current.append((count, s0, s1))
-    return segments, resets
+    return segments, resets, slips, jumps
 
 
 def read_adc_drive(path):
@@ -170,19 +178,37 @@ def read_status(path):
 
 
 def read_events(path):
-    stops, end = [], None
+    stops, syncs = [], []
     for number, text in read_lines(path):
         fields = text.split()
         try:
             if len(fields) == 3 and fields[1] == "adc_stop":
                 stops.append((float(fields[0]) * 1000.0, float(fields[2]) * 1000.0))
-            elif len(fields) == 2 and fields[1] in ("sync_pulse", "end"):
+            elif len(fields) == 2 and fields[1] == "sync_pulse":
+                syncs.append(float(fields[0]) * 1000.0)
+            elif len(fields) == 2 and fields[1] == "end":
                 float(fields[0])
             else:
                 raise ValueError
         except ValueError:
             raise CheckError(f"events.txt line {number}: unparsed: {text!r}")
-    return sorted(stops)
+    return sorted(stops), sorted(syncs)
+
+
+def read_tb_cfg(path):
+    config = {}
+    for number, text in read_lines(path):
+        fields = text.split()
+        try:
+            if len(fields) != 2:
+                raise ValueError
+            config[fields[0]] = float(fields[1])
+        except ValueError:
+            raise CheckError(f"tb.cfg line {number}: unparsed: {text!r}")
+    for key in ("adc_ppm", "ref_ppm"):
+        if key not in config:
+            raise CheckError(f"tb.cfg has no {key}")
+    return config
 
 
 SPI_LOG_LINE = re.compile(r"^\d+\.\d+ [RW] [0-9a-f]{3,4} [0-9a-f]{8}$")
@@ -214,14 +240,25 @@ def signed(value, width):
 
 # ---- CRC ---------------------------------------------------------------------------
 
+def _crc_table():
+    table = []
+    for byte in range(256):
+        crc = byte << 8
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x1021) if crc & 0x8000 else (crc << 1)
+        table.append(crc & 0xFFFF)
+    return table
+
+
+CRC_TABLE = _crc_table()
+
+
 def crc16_words(words):
+    """CRC-16/CCITT-FALSE over 48-bit words, most significant bit first."""
     crc = 0xFFFF
     for word in words:
-        for bit in range(47, -1, -1):
-            feedback = ((crc >> 15) & 1) ^ ((word >> bit) & 1)
-            crc = (crc << 1) & 0xFFFF
-            if feedback:
-                crc ^= 0x1021
+        for shift in range(40, -8, -8):
+            crc = ((crc << 8) & 0xFFFF) ^ CRC_TABLE[((crc >> 8) ^ (word >> shift)) & 0xFF]
     return crc
 
 
@@ -253,6 +290,7 @@ class Link:
         self.errors = []
         self.frame_headers = []      # (time_ps of header 1, tick, header 1 word)
         self.atdma = {}              # (channel, tick) -> (i, q)
+        self.atdma_time = {}         # (channel, tick) -> time_ps of its word
         self.role = [None] * len(words)
         self.runs = self.split_runs()
         self.frames_checked = 0
@@ -350,6 +388,7 @@ class Link:
                 if key in self.atdma:
                     self.error(f"ATDMA channel {channel} tick {key[1]} sent twice")
                 self.atdma[key] = (signed(sample >> 12, 12), signed(sample & 0xFFF, 12))
+                self.atdma_time[key] = times[index]
 
 
 # ---- OFDMA symbols -------------------------------------------------------------------
@@ -723,23 +762,33 @@ def check_clock_loss(report, link, stops, drive, symbols, sim_end_ps):
         last_edge = time + (samples - 1) * period + period / 2.0
         restart = next((entry for entry in drive if entry[1] >= t_stop + duration - period), None)
 
-        flagged = [t for t, _, hdr1 in headers if t >= last_edge and (hdr1 >> 11) & 1]
+        # Channels that delivered before the stop must be flagged as well
+        ofdma_before = {s.channel for s in symbols if s.last_time < last_edge}
+        atdma_before = {key[0] for key, value in link.atdma.items()
+                        if value != (0, 0) and link.atdma_time[key] < last_edge}
+        wanted = (1 << 11) | sum(1 << (28 + c) for c in ofdma_before) | sum(1 << (12 + c) for c in atdma_before)
+        flagged = [t for t, _, hdr1 in headers if t >= last_edge and hdr1 & wanted == wanted]
         first_flag = flagged[0] if flagged else None
         report.check(f"stop {number} flag within 2 us",
                      first_flag is not None and first_flag - last_edge <= FLAG_LATENCY_PS,
-                     f"flag {((first_flag - last_edge) / 1e6):.3f} us after the last edge"
-                     if first_flag is not None else "never flagged")
+                     (f"flag {((first_flag - last_edge) / 1e6):.3f} us after the last edge"
+                      if first_flag is not None else "never flagged")
+                     + f", OFDMA channels {sorted(ofdma_before)}, ATDMA channels {sorted(atdma_before)}")
 
         if restart is None:
             report.failed(f"stop {number} resume", "the clock never returned")
             continue
         return_time = restart[1]
-        clear = [t for t, _, hdr1 in headers if t > return_time and not (hdr1 >> 11) & 1]
-        channels_before = {s.channel for s in symbols if s.last_time < last_edge}
+        clear = [t for t, _, hdr1 in headers if t > return_time and not hdr1 & wanted]
         resumed = {}
         for symbol in symbols:
-            if symbol.last_time > return_time and symbol.channel not in resumed:
-                resumed[symbol.channel] = symbol.last_time
+            if symbol.last_time > return_time and ("ofdma", symbol.channel) not in resumed:
+                resumed[("ofdma", symbol.channel)] = symbol.last_time
+        for key, value in sorted(link.atdma.items(), key=lambda item: link.atdma_time[item[0]]):
+            time = link.atdma_time[key]
+            if value != (0, 0) and time > return_time and ("atdma", key[0]) not in resumed:
+                resumed[("atdma", key[0])] = time
+        channels_before = {("ofdma", c) for c in ofdma_before} | {("atdma", c) for c in atdma_before}
         late = [c for c in channels_before if c not in resumed or resumed[c] - return_time > RESUME_LIMIT_PS]
         ok = bool(clear) and clear[0] - return_time <= RESUME_LIMIT_PS and not late
         if not ok and return_time + RESUME_LIMIT_PS > sim_end_ps and (not clear or late):
@@ -761,6 +810,53 @@ def check_clock_loss(report, link, stops, drive, symbols, sim_end_ps):
     report.check("no spurious clock loss flag", first_clear is not None and not spurious,
                  "flag never clear" if first_clear is None else
                  (f"{len(spurious)} headers flagged, first at {spurious[0] / 1e6:.3f} us" if spurious else ""))
+
+
+def check_time_base(report, timebase, segments, syncs, config):
+    """Every restart must put the sample count on the master timestamp, so the
+    count against the pin time may spread by at most one ATDMA output sample."""
+    rate = ADC_RATE * (1.0 + config["ref_ppm"] * 1.0e-6) / 1.0e12
+    settled = (syncs[-1] if syncs else 0.0) + SYNC_SETTLE_PS
+    errors = []
+    for segment in segments:
+        points = []
+        for count in (segment[0][0], segment[-1][0]):
+            time = timebase.pin_time(count)
+            if time is not None and time >= settled:
+                points.append(count - rate * time)
+        if not points and timebase.pin_time(segment[-1][0]) is not None \
+                and timebase.pin_time(segment[-1][0]) >= settled:
+            points.append(segment[-1][0] - rate * timebase.pin_time(segment[-1][0]))
+        errors.extend(points)
+    if not errors:
+        report.failed("sample count alignment", "no sample after the last sync to compare")
+        return
+    spread = max(errors) - min(errors)
+    report.check("sample count alignment", spread <= ALIGN_LIMIT,
+                 f"count against pin time spreads {spread:.1f} samples over {len(errors)} points, "
+                 f"limit {ALIGN_LIMIT}")
+
+
+def check_slips(report, link, timebase, slips, jumps, config, sim_end_ps):
+    report.check("sample count continuity", not jumps,
+                 f"{len(slips)} slips" + (f", jump of {jumps[0][1] - 2} samples at log line {jumps[0][2]}"
+                                          if jumps else ""))
+    if config["adc_ppm"] == config["ref_ppm"]:
+        report.check("no slip on locked clocks", not slips,
+                     f"{len(slips)} slips, first at count {slips[0][0]:x}" if slips else "")
+
+    # Slips the headers report against slips seen at the boundary
+    reported = 0
+    previous = None
+    for time, _, hdr1 in link.frame_headers:
+        count = hdr1 & 0x3FF
+        if previous is not None and (hdr1 >> 10) & 1:
+            reported += (count - previous) % 1024
+        previous = count
+    settled = [s for s in slips
+               if (timebase.count_time(s[0]) or 0.0) < sim_end_ps - SLIP_REPORT_PS]
+    report.check("slips reported in frame headers", len(settled) <= reported <= len(slips),
+                 f"{reported} in headers, {len(slips)} at the core boundary")
 
 
 def check_status(report, status, spi_reads):
@@ -789,9 +885,10 @@ def run(args, report):
     status = read_status(os.path.join(args.run_dir, "status.txt"))
     spi_reads = read_spi_log(os.path.join(args.run_dir, "spi_log.txt"))
     times, types, words = read_link_words(os.path.join(args.run_dir, "link_words.txt"))
-    segments, resets = read_adc_log(args.adc_log)
+    segments, resets, slips, jumps = read_adc_log(args.adc_log)
     drive = read_adc_drive(os.path.join(args.run_dir, "adc_drive.txt"))
-    stops = read_events(os.path.join(args.case_dir, "events.txt"))
+    stops, syncs = read_events(os.path.join(args.case_dir, "events.txt"))
+    config = read_tb_cfg(os.path.join(args.case_dir, "tb.cfg"))
     adc = read_adc_hex(os.path.join(args.case_dir, "adc.hex"))
     with open(case_json) as handle:
         json.load(handle)
@@ -805,6 +902,9 @@ def run(args, report):
     timebase = TimeBase(segments, drive, adc)
     report.check("sample time base", timebase.maps and not timebase.unmapped,
                  f"{len(timebase.maps)} segments mapped to the ADC stream, {timebase.unmapped} not")
+
+    check_time_base(report, timebase, segments, syncs, config)
+    check_slips(report, link, timebase, slips, jumps, config, sim_end_ps)
 
     model = load_model(args.model)
     check_atdma(report, model, args, link)

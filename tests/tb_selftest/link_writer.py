@@ -132,6 +132,8 @@ class Run:
             handle.writelines(f"{to_unsigned(v, 12):03x}\n" for v in self.adc)
         with open(os.path.join(case_dir, "events.txt"), "w") as handle:
             handle.write("1000 sync_pulse\n130000 end\n")
+        with open(os.path.join(case_dir, "tb.cfg"), "w") as handle:
+            handle.write("adc_ppm 0\nref_ppm 0\nadc_start_ns 500\nspi_khz 5000\nsim_end_us 130\n")
         expected = self.symbols if model_symbols is None else model_symbols
         with open(os.path.join(case_dir, "case.json"), "w") as handle:
             json.dump({"expected": expected, "num_atdma": self.num_atdma}, handle)
