@@ -807,9 +807,9 @@ cannot start before the previous one is written. Five passes take about 700
 cycles, and the 480-cycle unload overlaps the next symbol. The fourth of four
 coincident symbols is then unloaded about ``4 * 700 + 480 = 3,280`` cycles
 after the requests, against 4,192. These are derived estimates. The measured
-cycles per symbol (``FFT_CYCLES[15:0]``) and the worst backlog
-(``FFT_CYCLES[31:16]``) come from the coincident-boundary case at prefix 24 on
-four channels.
+compute cycles per symbol (``FFT_CYCLES[15:0]``, target 900) and the worst
+time from completion to unloaded (``FFT_CYCLES[31:16]``, limit 4,192) come
+from the coincident-boundary case at prefix 24 on four channels.
 
 12.2 OFDMA Latency
 ------------------

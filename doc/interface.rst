@@ -1,0 +1,394 @@
+..
+   =============================================================================
+   interface.rst
+   Ports, registers and link format at the pins
+   =============================================================================
+
+==========================================
+Upstream Receiver Front End: Interface
+==========================================
+
+1 Ports
+=======
+
+The front end has five interfaces: the ADC input on the left side, the link
+to the MAC on the right side, the SDRAM on the top, the MAC reference and sync
+on the top, and the host SPI on the bottom. Pins, I/O standards and the
+interface shell are the same in every variant. Every top-level port is listed
+in the following table with its ball, bank, I/O standard, direction and timing
+reference. LVDS ports name the true ball of an A/B pair, and the complement
+ball is listed beside it. The table is generated from the pin plan.
+
+.. include:: pin_table.rst
+
+Bank 6 is not used. The LVDS inputs of the ADC have the on-die 100 Ω
+differential termination enabled. The SDRAM outputs use a fast slew rate and
+8 mA drive, and ``spi_miso`` and ``spi_irq_n`` use 8 mA drive.
+
+2 ADC Input
+===========
+
+The ADC sends one sample per DCO cycle (204.8 MHz), two bit times per sample.
+Lane ``L`` (``adc_data[L]``) carries sample bit ``2L+1`` in the first bit time
+and bit ``2L`` in the second. ``adc_fco`` is high during the two bit times of
+every even sample and low during the odd one, a 102.4 MHz square wave. DCO
+edges are centred in the bit times. The capture aligns its word boundary by a
+bit-slip select of 0 to 3 until FCO reads 1, 1, 0, 0, and reports the result
+in ``STATUS[4]``.
+
+3 MAC Reference and Sync
+========================
+
+``ref_clk`` is the 25 MHz reference from the MAC and feeds both PLLs. A rising
+edge on ``ts_sync`` loads the master count with ``TS_SYNC_VALUE * 20`` in the
+control cycle in which it is seen, 2 to 3 control cycles after the edge at the
+pin. ``ts_sync`` must stay at each level for at least 3 control cycles (60 ns).
+A level that is high at the end of power-on is not taken as an edge.
+
+4 Host SPI
+==========
+
+4.1 Frames
+----------
+
+The SPI slave works in mode 0 (data sampled on the rising edge of
+``spi_sclk``, changed on the falling edge) with the most significant bit
+first. A frame is 48 bits between the falling and the rising edge of
+``spi_cs_n``, laid out as in the following table.
+
+.. table:: SPI frame
+
+   ======  ==================================================
+   Bits    Content
+   ======  ==================================================
+   47      1 for a read, 0 for a write
+   46:32   word address
+   31:0    write data, or read data driven on ``spi_miso``
+   ======  ==================================================
+
+For a read the slave samples the register after the 16th rising edge and
+drives bit 31 on ``spi_miso`` from the following falling edge, then one bit per
+falling edge. ``spi_miso`` is driven low at every other time and is never
+released. A write takes effect at the rising edge of ``spi_cs_n`` and only
+if exactly 48 rising edges were seen in the frame. A frame of any other length
+writes nothing. A read frame may be ended after the last data bit or earlier.
+
+4.2 Timing
+----------
+
+The slave oversamples every SPI input in the 50 MHz control domain. The host
+must keep to the limits in the following table. The derivation is in the
+specification, section 12.4.
+
+.. table:: SPI timing at the pins
+
+   ===============================================  ===========
+   Parameter                                        Limit
+   ===============================================  ===========
+   ``spi_sclk`` frequency                           5 MHz max
+   ``spi_sclk`` high time                           80 ns min
+   ``spi_sclk`` low time                            80 ns min
+   ``spi_cs_n`` fall to first ``spi_sclk`` rise     60 ns min
+   Last ``spi_sclk`` fall to ``spi_cs_n`` rise      60 ns min
+   ``spi_cs_n`` high between frames                 100 ns min
+   ``spi_mosi`` setup to ``spi_sclk`` rise          10 ns min
+   ``spi_mosi`` hold after ``spi_sclk`` rise        30 ns min
+   ``spi_sclk`` fall to ``spi_miso`` valid          67 ns max
+   ===============================================  ===========
+
+4.3 Interrupt
+-------------
+
+``spi_irq_n`` is low while ``STATUS[0]`` (ADC clock lost) is set or while the
+refused flag of any OFDMA channel is set. It is a registered level in the
+control domain. It goes high when both causes have cleared, the refused flags
+by reading ``CHANNEL_STATUS`` and the clock flag when the sample domain runs
+again.
+
+5 Register Map
+==============
+
+5.1 Conventions
+---------------
+
+Registers are 32-bit words addressed by word. Every register is held in the
+control domain, so every address answers at every time outside the control
+soft reset, whatever the state of the other domains. Unused bits read 0 and
+writes to them are ignored. Addresses not listed read 0 and ignore writes. The
+access types are RO (read only), RW (read and write), W (write, reads back the
+last value written) and WC (write, self-clearing, reads 0). Counters are 16
+bits unless noted and read zero-extended. ``CLOCK_LOSS_COUNT``,
+``FFT_OVERFLOWS`` and both halves of ``FFT_CYCLES`` hold at their maximum, and
+every other counter wraps.
+
+The source column names the domain whose logic produces the value. A value
+from another domain is read from a synchronized copy in the control domain.
+While that domain is in reset, or its clock is stopped, the copy keeps the last
+value it received. A domain's own counters restart at zero when its reset is
+released, and the copy shows that within 1 µs.
+
+5.2 Global Registers
+--------------------
+
+The global registers are listed in the following table.
+
+.. table:: Global registers
+
+   =======  ================  ======  =============  =======  ===========  =======================================
+   Address  Name              Bits    Reset          Access   Source       Content
+   =======  ================  ======  =============  =======  ===========  =======================================
+   0x000    ID                31:0    0x41534843     RO       constant     device identifier
+   0x001    VARIANT           7:0     variant        RO       constant     OFDMA channels (4, 2, 4 in A, B, A5)
+   \        \                 15:8    variant        RO       constant     ATDMA channels (4, 10, 5 in A, B, A5)
+   0x002    STATUS            0       1              RO       control      ADC clock lost
+   \        \                 1       1              RO       sample       sample domain in reset
+   \        \                 2       0              RO       control      link PLL locked
+   \        \                 3       0              RO       control      memory PLL locked
+   \        \                 4       0              RO       sample       ADC word alignment found
+   0x003    SOFT_RESET        0       0              WC       control      reset the sample domain
+   \        \                 1       0              WC       control      reset the link domain
+   \        \                 2       0              WC       control      reset the memory domain
+   \        \                 3       0              WC       control      reset the control domain (SPI slave)
+   0x004    TS_SYNC_VALUE     31:0    0              RW       control      tick loaded at each ``ts_sync`` rise
+   0x005    TS_NOW            31:0    0              RO       control      master tick
+   0x006    SLIP_COUNT        31:0    0              RO       control      slips since power-on, 32 bits
+   0x007    CLOCK_LOSS_COUNT  15:0    0              RO       control      ADC clock losses since power-on
+   0x008    FFT_CYCLES        15:0    0              RO       sample       cycles of the last symbol
+   \        \                 31:16   0              RO       sample       worst backlog since the sample reset
+   0x009    FFT_OVERFLOWS     15:0    0              RO       sample       symbols with an overflow
+   0x00A    SYMBOLS_DROPPED   15:0    0              RO       sample       symbols dropped by the core
+   0x00B    LINK_STALLS       15:0    0              RO       sample       cycles the bin stream was stalled
+   0x00C    ATDMA_MISSED      15:0    0              RO       link         ATDMA slots sent empty
+   =======  ================  ======  =============  =======  ===========  =======================================
+
+The reset column gives the value after power-on. ``STATUS[0]`` and
+``STATUS[1]`` read 1 until the ADC clock has been seen steady and the sample
+reset has been released the first time. ``FFT_CYCLES[15:0]`` counts the
+cycles from the FFT taking the last symbol to the end of its last pass.
+``FFT_CYCLES[31:16]`` is the largest count since the sample reset from a
+symbol's completion in its buffer to the end of its unload.
+``SYMBOLS_DROPPED`` counts descriptors whose start had passed, symbols lost for
+want of a free buffer slot and symbols abandoned by a sample reset.
+``ATDMA_MISSED`` counts slots of enabled channels sent as zero.
+
+5.3 OFDMA Channel Registers
+---------------------------
+
+Each OFDMA channel ``c`` (0 to 3) has sixteen words from ``0x100 + 16c``. They
+are listed in the following table by offset.
+
+.. table:: OFDMA channel registers
+
+   ======  ==============  ======  ==========  ======  ====================================================
+   Offset  Name            Bits    Reset       Access  Content and when a write takes effect
+   ======  ==============  ======  ==========  ======  ====================================================
+   0x0     CONTROL         0       0           RW      enable; the rising edge starts the tracker from the
+                                                       anchor, prefix, roll-off and bins
+   0x1     NCO             12:0    0           RW      ``m``; in the sample domain within 1 µs
+   0x2     ANCHOR_LO       31:0    0           RW      ``Q_0[31:0]``; at the next rising edge of enable
+   0x3     ANCHOR_HI       12:0    0           RW      ``Q_0[44:32]``; at the next rising edge of enable
+   0x4     PREFIX          7:0     24          RW      ``Ncp`` of symbol 0, clamped to 24..160 on write;
+                                                       at the next rising edge of enable
+   0x5     ROLLOFF         5:0     0           RW      ``Nrp``, bits 2:0 ignored; at the next published
+                                                       descriptor
+   0x6     BINS            9:0     0x220       RW      ``bin_start``, signed (reset -480); at the next
+                                                       published descriptor
+   \       \               26:16   960         RW      ``bin_count``, clamped to 2..960 and made even on
+                                                       write; at the next published descriptor
+   0x7     CHANGE_SYMBOL   31:0    0           RW      ``k'`` of the next prefix change
+   0x8     CHANGE_PREFIX   7:0     24          W       new ``Ncp`` from symbol ``k'``, clamped to 24..160;
+                                                       the write requests the change
+   0x9     CHANNEL_STATUS  0       0           RO      a change is pending
+   \       \               1       0           RO      a change was refused; cleared by this read
+   \       \               2       0           RO      the tracker is running
+   0xA     SYMBOL_NOW      31:0    0           RO      the master's current symbol ``j``, 0 when stopped
+   0xB     DESC_DROPPED    15:0    0           RO      descriptors not delivered because the crossing was
+                                                       closed
+   ======  ==============  ======  ==========  ======  ====================================================
+
+A roll-off larger than the prefix of a symbol is clamped for that symbol to
+the prefix rounded down to a multiple of 8. Clearing enable stops the tracker
+at once, drops a pending change and stops publishing. A descriptor already in
+the crossing is still processed.
+
+5.4 ATDMA Channel Registers
+---------------------------
+
+Each ATDMA channel ``c`` (0 to 15) has two words from ``0x200 + 16c``, listed
+in the following table.
+
+.. table:: ATDMA channel registers
+
+   ======  =======  ======  =====  ======  ============================================
+   Offset  Name     Bits    Reset  Access  Content and when a write takes effect
+   ======  =======  ======  =====  ======  ============================================
+   0x0     CONTROL  0       0      RW      enable; in the sample domain within 1 µs
+   0x1     NCO      31:0    0      RW      phase step per ADC sample; in the sample
+                                           domain within 1 µs
+   ======  =======  ======  =====  ======  ============================================
+
+Channels at or above the counts in ``VARIANT`` read and write like the others
+but produce no output and take no link slot.
+
+6 Link
+======
+
+6.1 Lanes
+---------
+
+The link has twelve data lanes (``link_data``), one frame lane
+(``link_frame``) and one forwarded clock lane (``link_clk``), each at
+480 Mb/s from a 240 MHz edge clock. One 48-bit word and four frame-lane bits
+leave per 120 MHz link cycle. The bit order is given in the following table.
+
+.. table:: Lane bit order
+
+   ================  =================================================
+   Lane              Bits per word, first bit first
+   ================  =================================================
+   ``link_data[L]``  data bits ``4L+3``, ``4L+2``, ``4L+1``, ``4L``
+   ``link_frame``    1, then ``type[2]``, ``type[1]``, ``type[0]``
+   ``link_clk``      1, 0, 1, 0
+   ================  =================================================
+
+The clock lane toggles whenever the link PLL is locked, and its edges are
+aligned with the data bit edges. The word types are listed in the following
+table.
+
+.. table:: Word types
+
+   ====  ==========================================
+   Type  Word
+   ====  ==========================================
+   0     idle, data 0
+   1     frame header 0
+   2     frame header 1
+   3     ATDMA slot
+   4     OFDMA symbol header 0
+   5     OFDMA symbol header 1
+   6     OFDMA data
+   7     OFDMA data, last word of the symbol
+   ====  ==========================================
+
+While ``rst_link`` is asserted and until the framer has aligned to a
+superframe, every word is idle.
+
+6.2 Superframe and Frame Headers
+--------------------------------
+
+A superframe is 375 words (3.125 µs, 32 ticks) and starts when the master tick
+is a multiple of 32. It holds five frames of 75 words. Words 0 and 1 of each
+frame are its headers, whose fields are given in the following table.
+
+.. table:: Frame header fields
+
+   ========  =======  ======================================================
+   Word      Bits     Field
+   ========  =======  ======================================================
+   header 0  31:0     tick at the start of the superframe
+   \         34:32    frame number, 0 to 4
+   \         47:35    zero
+   header 1  9:0      slip count, low 10 bits, since the link reset
+   \         10       a slip happened since the previous frame
+   \         11       ADC clock lost
+   \         27:12    ATDMA channel ``c`` not delivering, bit ``12 + c``
+   \         31:28    OFDMA channel ``c`` not delivering, bit ``28 + c``
+   \         47:32    CRC of the previous frame
+   ========  =======  ======================================================
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR) over the 48 data bits, most significant first, of all
+75 words of the previous frame as sent. The CRC in the first frame after a link
+reset or a realignment covers no complete frame and must be ignored. A channel
+below the variant's count is marked as not delivering when it is disabled,
+while the ADC clock is lost or the sample domain is in reset, and for an ATDMA
+channel also when one of its slots in the previous frame was sent empty.
+Channels at or above the count are never marked.
+
+6.3 ATDMA Slots
+---------------
+
+With ``N`` ATDMA channels (``VARIANT[15:8]``), pair window ``p`` (0 to 15)
+starts at word ``floor(p * 375 / 16)``. Channel ``c`` (0 to ``N-1``) takes the
+``c``-th word at or after the window start that is not a frame header word.
+In the superframe that starts at tick ``S``, the word of pair ``p`` carries
+the sample of tick ``S + 2p - 8`` in bits 47:24 and that of tick
+``S + 2p + 1 - 8`` in bits 23:0, each as ``{I[11:0], Q[11:0]}``. The sample
+of tick ``T`` therefore leaves in the slot of tick ``T + 8`` in every channel
+and every variant. A sample that is missing is sent as zero, and the slot of
+an enabled channel is then counted in ``ATDMA_MISSED``. A disabled channel's
+slot carries zero.
+
+6.4 OFDMA Symbols
+-----------------
+
+Every word that is neither a frame header nor an ATDMA slot carries the OFDMA
+stream or is idle. A symbol is two header words followed by
+``ceil(32 * bin_count / 48)`` data words, the last of type 7. The payload is
+the bit string ``bin0 || bin1 || ...`` of ``{I[15:0], Q[15:0]}`` per bin, the
+lowest subcarrier first, cut into 48-bit words from bit 47 down. The last word
+is padded with zeros. The header fields are given in the following table.
+
+.. table:: OFDMA symbol header fields
+
+   ========  =======  =================================================
+   Word      Bits     Field
+   ========  =======  =================================================
+   header 0  31:0     symbol index ``k``
+   \         41:32    ``bin_start``, signed
+   \         42       a slip happened inside the symbol
+   \         43       overflow in the FFT or its output
+   \         45:44    channel
+   \         47:46    zero
+   header 1  31:0     timestamp, ``floor(8 * Q_k / 20) mod 2**32``
+   \         36:32    zero
+   \         47:37    ``bin_count``
+   ========  =======  =================================================
+
+Symbols leave whole and in FFT completion order. Frame headers and ATDMA slots
+can fall between the words of one symbol, but words of two symbols never mix.
+
+7 Ordering and Collisions
+=========================
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as in the following table, or the order is stated to be free.
+
+.. list-table:: Outcomes where requests meet
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Several OFDMA symbols complete on one cycle
+     - The FFT serves them in completion order, ties in channel order, lowest first.
+   * - Prefix change for a symbol already due (``k' <= j + 1``)
+     - Refused, because only ``k' >= j + 2`` is accepted for the master's current symbol ``j``. ``CHANNEL_STATUS[1]`` is set and ``spi_irq_n`` goes low.
+   * - Second prefix change while one is pending
+     - Refused and flagged the same way. The pending change is kept.
+   * - Prefix change in the cycle the tracker advances
+     - Judged against the symbol index after the advance.
+   * - ``CHANGE_SYMBOL`` written while a change is pending
+     - No effect on the pending change, whose symbol was taken when it was requested.
+   * - Refusal in the cycle ``CHANNEL_STATUS`` is read
+     - The read returns the old flag and the new refusal stays set.
+   * - Configuration write in mid-symbol
+     - ROLLOFF and BINS apply from the next published descriptor, never to a symbol in progress or to one already published. ANCHOR and PREFIX have no effect while enabled. An NCO write applies within 1 µs, and symbols in progress or already published are not protected.
+   * - SPI access while the sample, link or memory domain is in reset
+     - Answered. Configuration reads its value, and status of the domain in reset reads the last value its copy received.
+   * - SPI frame during the control soft reset
+     - Ignored. No write is made and ``spi_miso`` stays low.
+   * - SPI frame whose ``spi_cs_n`` falls in the first control cycle after the control soft reset
+     - Served.
+   * - Two or more ``SOFT_RESET`` bits in one write
+     - Each domain is reset as if written alone, in the same control cycle. The order is free.
+   * - Soft reset of a domain already in reset
+     - No further effect. The release follows the last source to end.
+   * - ``ts_sync`` rise that agrees with the running count
+     - No effect beyond the reload.
+   * - ``ts_sync`` rise that moves the count, during a superframe or not
+     - The master count jumps at once. The framer sees the next superframe toggle out of place, realigns and counts it. The sample domain sees a jump of more than 8 samples and takes the clock loss and restart path. Trackers keep their state, so channels must be enabled again with new anchors.
+   * - SPI readback during a capture
+     - Refused. The capture unit is not built in this release and no capture register exists.
+   * - Descriptor published while the crossing is closed by a sample reset
+     - Not delivered, counted in ``DESC_DROPPED``, and published again when the crossing opens.
