@@ -38,6 +38,7 @@ ci: lint model-test unit sim synth pack mutation
 # ---- Lint ----------------------------------------------------------------------
 
 lint:
+	python3 flow/check_constraints.py $(LPF)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  -Wno-PINCONNECTEMPTY -Wno-GENUNNAMED --timing --top-module ashcroft_top \
 	  -GNUM_OFDMA=4 -GNUM_ATDMA=4 $(SIM_MODELS) $(TOP_SRC)

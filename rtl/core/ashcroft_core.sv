@@ -68,7 +68,8 @@ module ashcroft_core #(
       .z_valid     (z_valid),
       .z_label     (z_label),
       .z_i         (z_i),
-      .z_q         (z_q)
+      .z_q         (z_q),
+      .overflow    ()
     );
 
     symbol_window u_window (
@@ -89,7 +90,8 @@ module ashcroft_core #(
       .buf_rd_addr  (buf_rd_addr),
       .buf_rd_data  (buf_rd_data[channel]),
       .sym_release  (sym_release[channel]),
-      .dropped      (channel_dropped[channel])
+      .dropped      (channel_dropped[channel]),
+      .overflow     ()
     );
   end
 
