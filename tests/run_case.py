@@ -145,7 +145,7 @@ def simulate(binary, case_dir, run_dir, timeout):
     if os.path.isdir(run_dir):
         shutil.rmtree(run_dir)
     os.makedirs(run_dir)
-    command = [binary, f"+case_dir={case_dir}", f"+run_dir={run_dir}"]
+    command = [binary, f"+case_dir={case_dir}", f"+run_dir={run_dir}", "+verilator+error+limit+1000"]
     start = time.time()
     with open(os.path.join(run_dir, "sim.log"), "w") as log:
         try:
