@@ -1,0 +1,174 @@
+..
+   =============================================================================
+   design_review.rst
+   Faults found in the plan and their fixes
+   =============================================================================
+
+==============================================
+Upstream Receiver Front End: Design Review
+==============================================
+
+1 Findings
+==========
+
+The architecture plan was checked against the requirements before design work
+by working concrete cases through it and recomputing its budgets. Every finding
+below is a case that the plan as first drawn fails, with its severity, the fix
+now in the design and the test or run that covers it. No requirement was
+eased. Where the covering test or run does not exist yet, the row says so.
+Top-level cases are listed in the top-level test list, and their case files
+come from the model's case generator.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 31 7 31 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Channel 0 runs prefix 160 for symbols 0 to 99, with changes to 24 at
+       symbol 100 and to 96 at symbol 300. The ADC clock stops for 20 µs at
+       about 78 ms. The sample-domain scheduler is reset and rebuilds the
+       boundaries from the start time and the registers, so every later window
+       is 160 or 320 samples late and nothing is flagged.
+     - high
+     - Symbol timing is tracked per channel in the control domain against the
+       master count and published as descriptors, which a sample reset does
+       not touch. After the reset the descriptor crossing is cleared on both
+       sides and the tracker publishes again.
+     - Control-shell unit test (sample soft reset inside a symbol and across
+       boundaries). Top-level prefix change followed by a clock loss, checked
+       bit-exact: not yet written.
+   * - R2
+     - The DCO stops for 0.45 µs. With a 0.5 µs loss window nothing is flagged,
+       the sample count trails the master by 92 samples (4.6 output samples),
+       ATDMA latency moves past one output sample and OFDMA windows slide into
+       the next symbol.
+     - high
+     - Loss is declared after 320 ns without a heartbeat edge, and a periodic
+       comparison of the sample count with the master takes the loss path
+       when the count jumps.
+     - Shell I/O unit test (short and long clock stops). Top-level cases with
+       stops of 0.1, 0.45 and 5 µs: listed, case files not yet written.
+   * - R3
+     - The FFT-to-framer buffer is empty with both pointers at 1,920. A sample
+       reset clears the write pointer to 0, the link side then sees thousands
+       of words and sends stale bins as new symbols. A link reset alone does
+       the mirror image.
+     - high
+     - A crossing buffer's pointers are cleared only together, through a
+       two-way reset handshake, and each side keeps its port closed until both
+       have seen the release. The framer forwards only committed symbols.
+     - Async FIFO and output buffer unit tests (each side's reset alone and
+       both, mid-traffic, access in the first cycle after). Top-level soft
+       reset of each domain in mid-traffic: listed, case file not yet
+       written.
+   * - R4
+     - The host writes the control soft-reset bit. The bit is configuration,
+       which survives resets, so the reset never ends and the SPI slave refuses
+       the write that would clear it.
+     - high
+     - Soft-reset bits clear themselves. The control pulse lasts 1.28 µs, is
+       timed on the reference clock outside that reset and covers the SPI
+       slave alone.
+     - Control-shell and shell I/O unit tests (control soft reset in
+       mid-traffic, access in the first cycle after it). Top-level control
+       soft reset: listed, case file not yet written.
+   * - R5
+     - The master count steps 4.1 samples per control cycle and the crossing
+       adds a cycle of uncertainty, so a one-sample slip threshold slips on
+       noise at most comparisons. Each slip moves every FFT window by 4.88 ns,
+       a 21° rotation at 12 MHz, and breaks the bit-exact comparison.
+     - high
+     - Dead band of ±8 samples, a slip only after two snapshots outside it, in
+       steps of 2 samples, marked in the frame and symbol headers and reported
+       to the model.
+     - Shell I/O unit test (drift of the ADC clock). Top-level drift case:
+       listed, case file not yet written. Long locked run with zero slips:
+       not yet written.
+   * - R6
+     - A channel at 30.0 MHz (``m = 1200``) with prefix 24 rotates by 45° per
+       symbol, and one at 40.0 MHz by 180°. A gain estimate from known symbols
+       then gives an EVM near -2 dB.
+     - high
+     - The NCO phase is a function of the timestamp on the 25 kHz grid, and
+       the window unit removes the phase at the body start with the
+       descriptor's rotation values.
+     - Channelizer and window unit tests, bit-exact against their golden model. EVM run
+       with a gain estimate from the first symbols only, at ``m = 1200`` with
+       prefixes 24 and 160: pending.
+   * - R7
+     - Passes 2 to 5 use every bank port on every cycle, so the unload gets
+       only about 376 of 960 bins in and a symbol costs about 990 cycles
+       against the target of 900. Four coincident symbols then need about
+       4,160 of 4,192 cycles, or 4,720 if compute waits for the unload.
+     - high
+     - The last pass writes a separate set of eight unload banks, so the
+       unload overlaps the next symbol. The FFT owns 22 EBR.
+     - FFT unit test (coincident schedule with the cycle budget checked).
+       Top-level coincident case at prefix 24: listed, case file not yet
+       written.
+   * - R8
+     - A top shell strip that holds 16 EBR covers the 16 multiplier sites of
+       its multiplier row, and a right strip that holds 22 EBR covers 18,
+       which leaves the core 122 multipliers against the 136 to 144 it needs.
+     - high
+     - Shell strips are sets of logic and EBR sites that contain no
+       multiplier site, and the shell EBRs sit in rows chosen so that all 156
+       multipliers and at least 80 EBR stay with the core.
+     - Site counts in the pinout document, section 4. Full-size variant B
+       build with the frozen shell: not yet run.
+   * - R9
+     - The first radix-4 pass reads ``n``, ``n+256``, ``n+512`` and
+       ``n+768``, which share a bank when sample ``i`` sits in bank
+       ``i mod 8``. Pass 1 then takes 512 cycles and a symbol about 1,084.
+     - high
+     - Sample ``i`` sits in bank ``(i + 2*(i >> 8)) mod 8``, and butterflies
+       ``n`` and ``n+1`` run together, so one cycle reads all eight points.
+     - FFT unit test (assertion that no bank port is used twice in a cycle,
+       in every pass and the unload, with the count required to be zero).
+   * - R10
+     - With 16 multipliers per channelizer the final half-band has 12 of them
+       and 95 taps, about 55 dB. The neighbor's alias then reaches -45.4 dB on
+       the worst subcarriers and the budget sums to -45.2 dB, which leaves
+       0.2 dB for everything else.
+     - medium
+     - A final half-band of 111 taps near 63 dB on 14 multipliers, 18 per
+       channelizer and 144 in variant B.
+     - EVM run with the neighbor 10 dB stronger on each side in turn: pending.
+       The committed taps are a placeholder of the final shape.
+   * - R11
+     - The ADC clock stops for 0.2 µs. The heartbeat times out only after
+       320 ns, so the stop is missed, and it costs 41 samples.
+     - high
+     - The 0.5 µs snapshot comparison catches it. A change of the error by
+       more than 8 samples between two consecutive snapshots takes the loss
+       path at once. Slow drift is corrected by slips only.
+     - Shell I/O unit test (short stop on the timestamp path). Top-level
+       0.1 µs stop: listed, case file not yet written.
+   * - R12
+     - A prefix change is written for the symbol that starts next. Its
+       descriptor was published a full symbol ahead with the old prefix, so
+       the change cannot reach that symbol and would leave the tracker and the
+       samples disagreeing.
+     - medium
+     - A change is accepted only for a symbol at least two ahead of the
+       master's current symbol. A later one is refused and flagged in the
+       channel status, with an interrupt.
+     - Control-shell unit test (a change two symbols ahead accepted, one ahead
+       refused). Top-level prefix change case: listed, case file not yet
+       written.
+   * - R13
+     - The host issues a control soft reset while channels run. The symbol
+       trackers and their pending changes are control-domain state, so the
+       reset loses every channel's symbol timing, as in R1.
+     - high
+     - The trackers and pending changes are outside the control soft reset,
+       like the timestamp master and the clock monitor. That reset covers the
+       SPI slave alone.
+     - Control-shell unit test (control soft reset in mid-traffic with
+       trackers running). Top-level control soft reset: listed, case file not
+       yet written.
