@@ -89,19 +89,136 @@ def quantize_halfband(odd_real, shift):
     return odd
 
 
-# ---- Placeholder filters -----------------------------------------------------
+# ---- OFDMA half-bands ---------------------------------------------------------
 
-def placeholder_filters():
-    h1 = [-1, 0, 9, 16, 9, 0, -1]
-    h2 = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3]
-    offsets = np.arange(1, 56, 2)
-    window = np.kaiser(111, 6.0)[55 + offsets]
-    odd_real = 0.5 * np.sinc(offsets / 2.0) * window
-    odd_real *= 0.25 / odd_real.sum()
-    h3 = halfband_from_odd(quantize_halfband(odd_real, 17), 17)
+# Multiplierless stages, searched for stopband and CSD digit count over
+# (length, shift, taps). Both stopbands start 12 MHz below their own Nyquist.
+H1_ODD = [605, -108, 15]
+H1_SHIFT = 11
+H2_ODD = [1259, -316, 104, -27, 4]
+H2_SHIFT = 12
+
+H3_TAPS_ODD = 28
+H3_SHIFT = 17
+H3_STOP_HZ = 13.6e6
+H3_RATE_HZ = 51.2e6
+
+
+def minimax_halfband(count, stop_fraction, iterations=800):
+    """Lawson-weighted least squares for the odd-offset taps, H(pi) = 0 kept exact."""
+    omega = np.linspace(2 * np.pi * stop_fraction, np.pi, 40 * count + 400)
+    basis = 2 * np.cos(np.outer(omega, 2 * np.arange(count) + 1))
+    reduced = basis[:, 1:] - basis[:, [0]]
+    target = -0.5 - 0.25 * basis[:, 0]
+    weight = np.ones(len(omega)) / len(omega)
+    for _ in range(iterations):
+        root = np.sqrt(weight)
+        solution = np.linalg.lstsq(reduced * root[:, None], target * root, rcond=None)[0]
+        weight = weight * np.abs(reduced @ solution - target)
+        weight /= weight.sum()
+    return np.concatenate([[0.25 - solution.sum()], solution])
+
+
+def refine_halfband(odd, shift, stop_fraction, trials=40000, seed=1):
+    """Trade one LSB between two taps while the stopband peak falls; keeps the sum."""
+    odd = np.array(odd, dtype=np.int64)
+    omega = np.linspace(2 * np.pi * stop_fraction, np.pi, 3000)
+    basis = 2 * np.cos(np.outer(omega, 2 * np.arange(len(odd)) + 1)) / 2.0 ** shift
+    response = 0.5 + basis @ odd
+    best = np.max(np.abs(response))
+    generator = np.random.default_rng(seed)
+    for _ in range(trials):
+        first, second = generator.integers(0, len(odd), 2)
+        step = 1 if generator.integers(0, 2) else -1
+        if first == second:
+            continue
+        trial = response + step * (basis[:, first] - basis[:, second])
+        peak = np.max(np.abs(trial))
+        if peak < best:
+            best, response = peak, trial
+            odd[first] += step
+            odd[second] -= step
+    return [int(value) for value in odd]
+
+
+def design_h3():
+    stop_fraction = H3_STOP_HZ / H3_RATE_HZ
+    real_taps = minimax_halfband(H3_TAPS_ODD, stop_fraction)
+    odd = quantize_halfband(real_taps, H3_SHIFT)
+    odd = refine_halfband(odd, H3_SHIFT, stop_fraction)
+    return halfband_from_odd(odd, H3_SHIFT)
+
+
+# ---- ATDMA matched filter -------------------------------------------------------
+
+ATDMA_CIC_ORDER = 4
+ATDMA_CIC_RATIO = 10
+ATDMA_CIC_SHIFT = 14
+ATDMA_FIR_LEN = 39
+ATDMA_FIR_SHIFT = 22
+ATDMA_CIC_WIDTH = 17
+ATDMA_OUT_WIDTH = 12
+ATDMA_PHASE_SHIFT = 19
+ATDMA_ROLLOFF = 0.25
+ATDMA_SYMBOL_HZ = 5.12e6
+ATDMA_FIR_RATE_HZ = 20.48e6
+ADC_RATE_HZ = 204.8e6
+
+# Output complex amplitude over the real input amplitude of a tone at the NCO
+# frequency, so a 12-bit channel keeps 12 bits at the output.
+ATDMA_DC_GAIN = 2.0
+
+
+def cic_taps(order, ratio):
+    taps = np.array([1], dtype=np.int64)
+    for _ in range(order):
+        taps = np.convolve(taps, np.ones(ratio, dtype=np.int64))
+    return [int(value) for value in taps]
+
+
+def rrc_response(frequency):
+    frequency = np.abs(frequency)
+    low = (1 - ATDMA_ROLLOFF) * ATDMA_SYMBOL_HZ / 2
+    high = (1 + ATDMA_ROLLOFF) * ATDMA_SYMBOL_HZ / 2
+    response = np.zeros_like(frequency)
+    response[frequency <= low] = 1.0
+    edge = (frequency > low) & (frequency <= high)
+    response[edge] = np.sqrt(0.5 * (1 + np.cos(np.pi / (ATDMA_ROLLOFF * ATDMA_SYMBOL_HZ)
+                                              * (frequency[edge] - low))))
+    return response
+
+
+def cic_response(frequency):
+    fraction = np.maximum(np.abs(frequency) / ADC_RATE_HZ, 1e-12)
+    ratio = np.sin(np.pi * fraction * ATDMA_CIC_RATIO) / (ATDMA_CIC_RATIO * np.sin(np.pi * fraction))
+    return np.abs(ratio) ** ATDMA_CIC_ORDER
+
+
+def design_atdma_fir():
+    half = (ATDMA_FIR_LEN - 1) // 2
+    frequency = np.linspace(0, ATDMA_FIR_RATE_HZ / 2, 4000)
+    stop = (1 + ATDMA_ROLLOFF) * ATDMA_SYMBOL_HZ / 2
+    target = np.where(frequency > stop, 0.0, rrc_response(frequency) / cic_response(frequency))
+    weight = np.where(frequency > stop, 30.0, 1.0)
+    index = np.arange(half + 1)
+    basis = np.cos(2 * np.pi * np.outer(frequency / ATDMA_FIR_RATE_HZ, index)) * np.where(index == 0, 1, 2)
+    root = np.sqrt(weight)
+    solution = np.linalg.lstsq(basis * root[:, None], target * root, rcond=None)[0]
+    real_taps = np.concatenate([solution[:0:-1], solution])
+
+    # Mixer 64 x real amplitude / 2, CIC gain 10**4 / 2**CIC_SHIFT
+    cic_gain = ATDMA_CIC_RATIO ** ATDMA_CIC_ORDER / 2.0 ** ATDMA_CIC_SHIFT
+    scale = ATDMA_DC_GAIN / (32.0 * cic_gain * real_taps.sum()) * 2.0 ** ATDMA_FIR_SHIFT
+    return [round_half_up(value) for value in real_taps * scale]
+
+
+def real_filters():
     return {
-        "H1": (h1, 5), "H2": (h2, 9), "H3": (h3, 17),
-        "FFT_SHIFT": [2, 2, 2, 1, 1], "FFT_OUT_SHIFT": 0,
+        "H1": (halfband_from_odd(H1_ODD, H1_SHIFT), H1_SHIFT),
+        "H2": (halfband_from_odd(H2_ODD, H2_SHIFT), H2_SHIFT),
+        "H3": (design_h3(), H3_SHIFT),
+        "FFT_SHIFT": [1, 1, 1, 1, 1], "FFT_OUT_SHIFT": 1,
+        "ATDMA_FIR_TAPS": design_atdma_fir(),
     }
 
 
@@ -163,8 +280,20 @@ def write_package(path, design):
     lines += [
         "  localparam int FFT_OUT_SHIFT = %d;" % design["FFT_OUT_SHIFT"],
     ]
-    for extra in design.get("extra_sv", []):
-        lines += extra
+    lines += [
+        "",
+        "  // ---- ATDMA channel " + "-" * 56,
+        "",
+        "  localparam int ATDMA_PHASE_SHIFT = %d;" % ATDMA_PHASE_SHIFT,
+        "  localparam int ATDMA_CIC_ORDER   = %d;" % ATDMA_CIC_ORDER,
+        "  localparam int ATDMA_CIC_RATIO   = %d;" % ATDMA_CIC_RATIO,
+        "  localparam int ATDMA_CIC_SHIFT   = %d;" % ATDMA_CIC_SHIFT,
+        "  localparam int ATDMA_CIC_WIDTH   = %d;" % ATDMA_CIC_WIDTH,
+        "  localparam int ATDMA_FIR_LEN     = %d;" % len(design["ATDMA_FIR_TAPS"]),
+        "  localparam int ATDMA_FIR_SHIFT   = %d;" % ATDMA_FIR_SHIFT,
+        "  localparam int ATDMA_OUT_WIDTH   = %d;" % ATDMA_OUT_WIDTH,
+    ]
+    lines += packed_array("ATDMA_FIR_TAPS", design["ATDMA_FIR_TAPS"])
     lines += ["", "endpackage", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -190,8 +319,10 @@ def write_model_data(path, design, cos_table, sin_table, tapers, tw_cos, tw_sin)
         lines.append("%s_SHIFT = %d" % (name, shift))
     lines.append("FFT_SHIFT = %r" % list(design["FFT_SHIFT"]))
     lines.append("FFT_OUT_SHIFT = %d" % design["FFT_OUT_SHIFT"])
-    for name, value in design.get("extra_py", []):
-        lines.append("%s = %r" % (name, value))
+    for name in ("ATDMA_PHASE_SHIFT", "ATDMA_CIC_ORDER", "ATDMA_CIC_RATIO", "ATDMA_CIC_SHIFT",
+                 "ATDMA_CIC_WIDTH", "ATDMA_FIR_SHIFT", "ATDMA_OUT_WIDTH"):
+        lines.append("%s = %d" % (name, globals()[name]))
+    lines.append("ATDMA_FIR_TAPS = %r" % list(design["ATDMA_FIR_TAPS"]))
     lines.append("COS_TAB = %r" % cos_table)
     lines.append("SIN_TAB = %r" % sin_table)
     lines.append("TAPER = %r" % {nrp: table for nrp, table in tapers.items()})
@@ -204,12 +335,14 @@ def write_model_data(path, design, cos_table, sin_table, tapers, tw_cos, tw_sin)
 # ---- Main --------------------------------------------------------------------
 
 def main():
-    design = placeholder_filters()
+    design = real_filters()
     for name in ("H1", "H2", "H3"):
         check_halfband(*design[name])
     assert len(design["H1"][0]) <= 15 and len(design["H2"][0]) <= 23
     assert len(design["H3"][0]) == 111
     assert all(abs(tap) < (1 << 17) for tap in design["H3"][0])
+    assert all(abs(tap) < (1 << 17) for tap in design["ATDMA_FIR_TAPS"])
+    assert design["ATDMA_FIR_TAPS"] == design["ATDMA_FIR_TAPS"][::-1]
 
     cos_table, sin_table = nco_tables()
     tapers = taper_tables()
