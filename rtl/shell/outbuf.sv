@@ -107,38 +107,55 @@ module outbuf
     end
   end
 
+  // ---- Drop accounting -----------------------------------------------------------
+
+  // When a link reset closes the port, the symbols committed but not yet read
+  // are lost with it and are counted here, as the writer last saw them.
+  logic       was_open;
+  logic [3:0] level_seen;
+  logic [3:0] lost_committed;
+  logic       lost_current;
+  logic       lost_restart;
+
+  assign lost_committed = (was_open && !queue_open) ? level_seen : 4'd0;
+  assign lost_current   = queue_open ? (bin_store && !(complete && queue_ready) &&
+                                        (bin_last || store_pair == 9'(MAX_PAIRS - 1)))
+                                     : ((take && bin_first) || in_symbol);
+  assign lost_restart   = queue_open && bin_store && bin_first && in_symbol;
+
   always_ff @(posedge clk_sample or posedge rst_sample) begin
     if (rst_sample) begin
-      in_symbol   <= 1'b0;
-      write_slot  <= '0;
-      write_pair  <= '0;
+      was_open    <= 1'b0;
+      level_seen  <= '0;
       stall_count <= '0;
       drop_count  <= '0;
     end else begin
+      was_open   <= queue_open;
+      level_seen <= queue_level;
       if (bin_valid && !bin_ready) begin
         stall_count <= stall_count + 1'b1;
       end
+      drop_count <= drop_count + 16'(lost_committed) + 16'(lost_current) + 16'(lost_restart);
+    end
+  end
 
-      if (!queue_open) begin
+  always_ff @(posedge clk_sample or posedge rst_sample) begin
+    if (rst_sample) begin
+      in_symbol  <= 1'b0;
+      write_slot <= '0;
+      write_pair <= '0;
+    end else if (!queue_open) begin
+      in_symbol  <= 1'b0;
+      write_slot <= '0;
+    end else if (bin_store) begin
+      if (complete && queue_ready) begin
         in_symbol  <= 1'b0;
-        write_slot <= '0;
-        if ((take && bin_first) || in_symbol) begin
-          drop_count <= drop_count + 1'b1;
-        end
-      end else if (bin_store) begin
-        if (complete && queue_ready) begin
-          in_symbol  <= 1'b0;
-          write_slot <= (write_slot == 3'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
-        end else if (bin_last || store_pair == 9'(MAX_PAIRS - 1)) begin
-          in_symbol  <= 1'b0;
-          drop_count <= drop_count + 1'b1;
-        end else begin
-          in_symbol  <= 1'b1;
-          write_pair <= store_pair + 1'b1;
-          if (bin_first && in_symbol) begin
-            drop_count <= drop_count + 1'b1;
-          end
-        end
+        write_slot <= (write_slot == 3'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
+      end else if (bin_last || store_pair == 9'(MAX_PAIRS - 1)) begin
+        in_symbol <= 1'b0;
+      end else begin
+        in_symbol  <= 1'b1;
+        write_pair <= store_pair + 1'b1;
       end
     end
   end
