@@ -1,0 +1,184 @@
+..
+   =============================================================================
+   pinout.rst
+   Bank plan, clock and reset plan, floorplan
+   =============================================================================
+
+====================================================================
+Upstream Receiver Front End: Pinout, Clocks and Floorplan
+====================================================================
+
+1 Bank Plan
+===========
+
+The device is the LFE5U-85F in the CABGA381 package. LVDS sits on the left and
+right banks at 2.5 V, and the memory, reference and host pins sit on 3.3 V
+banks at the top and bottom. True LVDS outputs exist only on the A/B pairs of
+the left and right banks, so both LVDS interfaces use A/B pairs only. The use
+of each bank is given in the following table, generated from the pin plan.
+The ball of every port is listed in the interface specification, section 1.
+
+.. include:: bank_table.rst
+
+The pin plan is made and checked by the pin-plan script from the Trellis
+database of the device. It rejects a plan in which a ball is used twice
+(complements included), an LVDS port is not the true ball of an A/B pair in a
+left or right bank, a port is outside its interface's bank, ``adc_dco`` is not
+a PCLK input, ``ref_clk`` is not a PLL input, a host pin is a boot-flash pin,
+a host input is driven during configuration, or a bank would need two VCCIO
+values. The same script checks a placed design written by nextpnr and fails
+if any port sits on a ball other than its planned one or has another I/O
+standard.
+
+The choices in each bank are as follows.
+
+* ADC (bank 7). The bank has exactly eight A/B pairs. ``adc_dco`` takes the
+  pair whose true ball is PCLKT7_1 (G3), so it reaches the bank's edge clock
+  on dedicated routing. ``adc_fco`` and the six data lanes take the other
+  pairs in order of distance from it. The ULC PLL input pair (A4, A5) carries
+  ``adc_data[5]``, because that PLL input is not needed. Bank 6 holds eight
+  more A/B pairs and is the fallback for the ADC.
+* Link (banks 2 and 3). The two banks hold 17 A/B pairs. The URC PLL input
+  pair (C18, D17) is kept free, and the 14 pairs nearest the boundary of the
+  two banks are used, with ``link_frame`` and ``link_clk`` at the boundary
+  and six data lanes on each side of them. One bridged edge clock serves both
+  banks.
+* SDRAM (banks 0 and 1). The 16 data, 2 mask, 2 bank and 5 command pins fill
+  the 25 non-PLL balls of bank 0, and the clock and 13 address pins take the
+  bank 1 balls nearest to bank 0. The ULC PLL input pair of bank 0 (A6, B6)
+  is kept free.
+* MAC reference (bank 1). ``ref_clk`` takes URC_GPLL1T_IN (A19), the dedicated
+  input of the upper right PLL. ``ts_sync`` takes the ball beside it (A18), and
+  the complement of the PLL input (B20) is left unused.
+* Host SPI (bank 8). Bank 8 shares its pins with the configuration port. The
+  balls of the quad-SPI boot flash (CSSPIN, MOSI, MISO, D2, D3), the second
+  flash data pair (MOSI2, MISO2) and the slave-SPI select (SN) are not used.
+  The three inputs take D7, D6 and CS1N, which configuration never drives.
+  ``spi_miso`` takes WRITEN and ``spi_irq_n`` takes DOUT/CSON, which
+  configuration may drive high, the idle level of the interrupt.
+
+2 Clock Plan
+============
+
+The clock domains, their frequencies and the PLL settings are given in the
+specification, section 7. Their physical sources and resources are listed in
+the following table.
+
+.. table:: Clock resources
+
+   ================  ==========================  =======================================
+   Clock             Source                      Resources
+   ================  ==========================  =======================================
+   ADC edge          ``adc_dco`` (G3, PCLKT7_1)  ECLKSYNCB of bank 7, bank 7 edge clock
+   sample            ADC edge                    CLKDIVF of the left side, primary clock
+   link edge         link PLL CLKOP              ECLKBRIDGECS, ECLKSYNCB, edge clocks of
+                                                 banks 2 and 3
+   link              link edge                   one CLKDIVF of the right side, primary
+                                                 clock
+   memory            memory PLL CLKOP            primary clock, also ``sdram_clk``
+   memory read       memory PLL CLKOS            primary clock
+   control           memory PLL CLKOS2           primary clock
+   reference         ``ref_clk`` (A19)           dedicated input of the upper right PLL,
+                                                 primary clock to the other PLL and to
+                                                 the soft-reset timer
+   ================  ==========================  =======================================
+
+The link PLL should sit at the upper right, next to the dedicated input and
+the right-side edge clocks. The memory PLL takes the reference over the primary
+clock network. The PLL sites chosen by the first placed build are locked with
+the shell. Every clock domain runs on its own primary clock, and the design
+uses six of them.
+
+3 Reset Plan
+============
+
+Each of the four domains has one reset, asserted asynchronously and released
+through a synchronizer in its own clock. The control domain has two:
+``rst_ctrl_core``, for everything that must survive the control soft reset, and
+``rst_ctrl``, for the SPI slave. The power-on reset is a counter of 64
+reference cycles whose flip-flops start from their configuration values, so
+it needs no reset input. The sources of every reset, the soft resets and the
+effect of each domain's reset on the others are given in the specification,
+section 8.
+
+The reset releases follow one another at start-up as shown below.
+
+.. table:: Start-up order
+
+   ====  ==============================================================
+   Step  Event
+   ====  ==============================================================
+   1     power-on counter ends, 2.56 µs after configuration
+   2     memory PLL locks, ``rst_ctrl_core``, ``rst_ctrl`` and
+         ``rst_mem`` are released
+   3     link PLL locks, 16 reference cycles later the link edge clock
+         is restarted on one edge and ``rst_link`` is released
+   4     ADC clock steady for 10 µs, its edge clock is restarted and
+         ``rst_sample`` is released
+   ====  ==============================================================
+
+Steps 3 and 4 do not depend on each other or on step 2 beyond the control
+clock that step 4 needs.
+
+4 Floorplan
+===========
+
+4.1 Shell Strips
+----------------
+
+The shell sits in four strips along the die edges next to its banks, and the
+core fills the centre with its multiplier and EBR rows. On this device the
+multiplier sites lie in rows 10, 34 and 58 and the EBR sites in rows 22, 46, 70
+and 82 of the nextpnr grid (columns 0 to 126, rows 0 to 95). A strip is the
+set of logic and EBR sites inside its rectangles. It contains no multiplier
+site, even where a rectangle crosses a multiplier row, so every multiplier
+stays with the core. The strips are given in the following table with their
+site counts, taken from the device database.
+
+.. table:: Shell strips
+
+   ======  ====================  ============================  =========  =====  ==========  =========  ========
+   Strip   Shell units           Rectangles (columns, rows)    LUT sites  EBR    Shell LUTs  Shell EBR  LUT fill
+                                                                          sites
+   ======  ====================  ============================  =========  =====  ==========  =========  ========
+   left    ADC capture           1-10, 11-45                   2,376      4      1,500       2          63%
+   right   framer, output        105-125, 12-72                8,960      24     3,500       22         39%
+           buffer, link
+   top     capture, SDRAM        11-104, 1-7 and 40-77, 8-23   8,768      16     3,200       16         36%
+           controller
+   bottom  host bus, counters,   11-104, 85-94 and             7,320      11     4,500       10         61%
+           clock monitor,        40-62, 81-84
+           timestamp, trackers
+   total                                                       27,424     55     12,700      50         46%
+   ======  ====================  ============================  =========  =====  ==========  =========  ========
+
+The rectangles of the left, right and top strips cross 36 multiplier sites in
+rows 10, 34 and 58, and none of them belongs to a strip. The core keeps the
+rest of the device, as given in the following table per variant.
+
+.. table:: Sites left to the core
+
+   =======  =========  ================  ====  =========  ===========
+   Variant  LUT sites  Core LUTs (est.)  Fill  EBR sites  Multipliers
+   =======  =========  ================  ====  =========  ===========
+   A        56,216     32,600            58%   153 (70)   156 (136)
+   B        56,216     34,200            61%   153 (62)   156 (144)
+   A5       56,216     34,400            61%   153 (72)   156 (144)
+   =======  =========  ================  ====  =========  ===========
+
+The figures in parentheses are the core's needs. Every variant keeps all 156
+multipliers and well over 80 EBR for the core. The shell takes EBRs only in
+rows 22 and 82 and at the right end of rows 46 and 70, so the middle of rows 46
+and 70, between the multiplier rows, stays with the FFT and the symbol
+buffers.
+
+4.2 Shell Freeze
+----------------
+
+Region constraints keep every core cell out of the strips and every shell cell
+inside them. The first placed and routed build of variant A fixes the shell.
+A committed script then writes the location of every shell cell to a lock file,
+and every later build of every variant applies it. At the release a script
+compares the shell cell locations of both routed variants and fails on any
+difference. These runs have not been made yet. Their records will carry the
+site counts actually used.
