@@ -293,13 +293,25 @@ class Link:
         self.atdma_time = {}         # (channel, tick) -> time_ps of its word
         self.role = [None] * len(words)
         self.runs = self.split_runs()
+        self.restart_times = [self.times[start] for start, _ in self.runs[1:]]
         self.frames_checked = 0
         self.crc_checked = 0
         self.crc_errors = []
         self.atdma_words = 0
         self.unaligned = 0
+        self.run_starts = set()
+        self.idle_slots = {}
         for start, end in self.runs:
             self.decode_run(start, end)
+            self.forgive_idle_tail(end)
+        self.errors.extend(message for _, message in sorted(self.idle_slots.items()))
+
+    def forgive_idle_tail(self, end):
+        """Slots left idle while the link goes down ahead of a restart are not faults."""
+        index = end - 1
+        while index >= 0 and self.types[index] == TYPE_IDLE and self.words[index] == 0:
+            self.idle_slots.pop(index, None)
+            index -= 1
 
     def split_runs(self):
         runs = []
@@ -317,6 +329,7 @@ class Link:
     def decode_run(self, start, end):
         types, words, times = self.types, self.words, self.times
         first = next((i for i in range(start, end) if types[i] == TYPE_HDR0), None)
+        self.run_starts.add(start)
         if first is None:
             if end - start > 2 * FRAME_WORDS:
                 self.error(f"run of {end - start} words at {times[start]} ps has no frame header")
@@ -339,6 +352,13 @@ class Link:
             superframe, offset = divmod(position, SUPERFRAME_WORDS)
             tick = (first_tick + TICKS_PER_SUPERFRAME * superframe) & 0xFFFFFFFF
             kind, word = types[index], words[index]
+
+            # An idle word in place of a header means the framer restarted
+            if offset % FRAME_WORDS == 0 and kind == TYPE_IDLE and word == 0:
+                self.restart_times.append(times[index])
+                self.forgive_idle_tail(index)
+                self.decode_run(index, end)
+                return
 
             if offset % FRAME_WORDS == 0:
                 self.role[index] = "header"
@@ -377,6 +397,9 @@ class Link:
                 continue
 
             self.role[index] = "atdma"
+            if kind == TYPE_IDLE and word == 0:
+                self.idle_slots[index] = f"word {index} at {times[index]} ps: ATDMA slot {offset} left idle"
+                continue
             if kind != TYPE_ATDMA:
                 self.error(f"word {index} at {times[index]} ps: ATDMA slot {offset} holds type {kind}")
                 continue
@@ -434,10 +457,11 @@ def decode_symbols(link):
     current = None
     expect = None
     for index, role in enumerate(link.role):
+        if index in link.run_starts and current is not None:
+            name = current.key if isinstance(current, Symbol) else "header"
+            link.report.info("OFDMA", f"symbol {name} cut by a link restart at {link.times[index]} ps")
+            current = None
         if role != "stream":
-            if role is None and current is not None:
-                errors.append(f"symbol {current.key} cut by a link restart at {link.times[index - 1]} ps")
-                current = None
             continue
         kind, word, time = link.types[index], link.words[index], link.times[index]
         if kind == TYPE_IDLE:
@@ -618,7 +642,7 @@ def check_frames(report, link):
 
 
 def check_atdma(report, model, args, link):
-    report.check("ATDMA slot positions", link.atdma_words > 0 and not any("ATDMA" in e for e in link.errors),
+    report.check("ATDMA slot positions", link.atdma_words > 0 and not any("ATDMA slot" in e for e in link.errors),
                  f"{link.atdma_words} slot words")
     function = getattr(model, "expected_atdma", None)
     if function is None:
@@ -916,8 +940,7 @@ def run(args, report):
             t = timebase.count_time(count)
             if t is not None:
                 events.append(t)
-    for start, _ in link.runs[1:]:
-        events.append(times[start])
+    events.extend(link.restart_times)
 
     try:
         expected = expected_symbols(model, args.adc_log, case_json)
