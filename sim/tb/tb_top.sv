@@ -244,7 +244,8 @@ module tb_top #(
       line = "";
       void'($fgets(line, fd));
       if (!content_line(line)) continue;
-      if ($sscanf(line, "%h", value) != 1 || value > 32'hfff) begin
+      if (!made_of(line, "0123456789abcdefABCDEF") || line.len() > 3
+          || $sscanf(line, "%h", value) != 1) begin
         fail({"adc.hex: unparsed line: ", line});
         break;
       end
