@@ -102,6 +102,25 @@ def test_model_bin_changed(tmp_path, clean_run):
     assert failed == ["OFDMA bins bit-exact"]
 
 
+def test_link_restart_passes(tmp_path, clean_run):
+    def restart(words):
+        header = [i for i, w in enumerate(words) if w[1] == 1][80]
+        for index in range(header - 40, header + 50):
+            words[index][1:] = [0, 0]
+    result, failed = check(tmp_path, edit_words(clean_run, restart))
+    assert result.returncode == 0, result.stdout
+    assert "cut by a link restart" in result.stdout or "lost to a reset" in result.stdout
+
+
+def test_header_overwritten(tmp_path, clean_run):
+    def overwrite(words):
+        header = [i for i, w in enumerate(words) if w[1] == 1][60]
+        words[header][1:] = [6, 0x123456789ABC]
+    result, failed = check(tmp_path, edit_words(clean_run, overwrite))
+    assert result.returncode != 0
+    assert "frame structure" in failed
+
+
 # ---- Checks that cannot run --------------------------------------------------------
 
 def test_model_without_expected_ofdma(tmp_path, clean_run):
