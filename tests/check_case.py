@@ -15,7 +15,7 @@ import traceback
 
 import numpy as np
 
-# ---- Link format -----------------------------------------------------------------
+# ---- Link format -------------------------------------------------------------
 
 WORD_PS = 1.0e6 / 120.0
 SUPERFRAME_WORDS = 375
@@ -36,7 +36,7 @@ TYPE_LAST = 7
 
 VARIANTS = {"A": (4, 4), "B": (2, 10), "A5": (4, 5)}
 
-# ---- Limits ----------------------------------------------------------------------
+# ---- Limits ------------------------------------------------------------------
 
 OFDMA_LATENCY_PS = 100.0e6
 FLAG_LATENCY_PS = 2.0e6
@@ -52,7 +52,7 @@ class CheckError(Exception):
     pass
 
 
-# ---- Result book-keeping ---------------------------------------------------------
+# ---- Result book-keeping -----------------------------------------------------
 
 class Report:
     def __init__(self):
@@ -85,7 +85,7 @@ class Report:
         return sum(1 for _, s, _ in self.results if s == state)
 
 
-# ---- File readers ----------------------------------------------------------------
+# ---- File readers ------------------------------------------------------------
 
 def need_file(path):
     if not os.path.isfile(path):
@@ -238,7 +238,7 @@ def signed(value, width):
     return value - (1 << width) if value & (1 << (width - 1)) else value
 
 
-# ---- CRC ---------------------------------------------------------------------------
+# ---- CRC ---------------------------------------------------------------------
 
 def _crc_table():
     table = []
@@ -262,7 +262,7 @@ def crc16_words(words):
     return crc
 
 
-# ---- ATDMA slot map ----------------------------------------------------------------
+# ---- ATDMA slot map ----------------------------------------------------------
 
 def atdma_slot_map(num_atdma):
     """Word position in the superframe -> (pair, channel)."""
@@ -276,7 +276,7 @@ def atdma_slot_map(num_atdma):
     return slots
 
 
-# ---- Frame decoder -----------------------------------------------------------------
+# ---- Frame decoder -----------------------------------------------------------
 
 class Link:
     """Link words split into contiguous runs and aligned to superframes."""
@@ -414,7 +414,7 @@ class Link:
                 self.atdma_time[key] = times[index]
 
 
-# ---- OFDMA symbols -------------------------------------------------------------------
+# ---- OFDMA symbols -----------------------------------------------------------
 
 def data_words(bin_count):
     return -(-32 * bin_count // 48)
@@ -510,7 +510,7 @@ def decode_symbols(link):
     return symbols, errors
 
 
-# ---- Sample time base ----------------------------------------------------------------
+# ---- Sample time base --------------------------------------------------------
 
 class TimeBase:
     """Maps a boundary sample count to the time the sample was driven at the pins."""
@@ -578,7 +578,7 @@ class TimeBase:
         return anchor_time + (count - best[1]) * 1.0e12 / ADC_RATE
 
 
-# ---- Model access --------------------------------------------------------------------
+# ---- Model access ------------------------------------------------------------
 
 def load_model(model_dir):
     sys.path.insert(0, os.path.abspath(model_dir))
@@ -628,7 +628,7 @@ def expected_symbols(model, adc_log, case_json):
     return expected
 
 
-# ---- Checks --------------------------------------------------------------------------
+# ---- Checks ------------------------------------------------------------------
 
 def check_frames(report, link):
     if link.unaligned:
@@ -898,7 +898,7 @@ def check_status(report, status, spi_reads):
                  f"limit {FFT_BACKLOG_LIMIT}")
 
 
-# ---- Main ----------------------------------------------------------------------------
+# ---- Main --------------------------------------------------------------------
 
 def run(args, report):
     case_json = need_file(os.path.join(args.case_dir, "case.json"))

@@ -39,7 +39,7 @@ class Stage:
         return ok
 
 
-# ---- Sources ---------------------------------------------------------------------
+# ---- Sources -----------------------------------------------------------------
 
 def source_files(roots):
     """Packages first, then every other SystemVerilog file, in a stable order."""
@@ -71,7 +71,7 @@ def content_hash(files, flags):
     return digest.hexdigest()[:16]
 
 
-# ---- Steps -----------------------------------------------------------------------
+# ---- Steps -------------------------------------------------------------------
 
 def generate(case_json, case_dir, model_dir):
     env = dict(os.environ, PYTHONPATH=os.path.abspath(model_dir))
@@ -178,7 +178,7 @@ def check(case_dir, run_dir, variant, model_dir):
     return passed, failed
 
 
-# ---- Main ------------------------------------------------------------------------
+# ---- Main --------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="Run one top-level case")

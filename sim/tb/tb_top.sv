@@ -5,7 +5,7 @@
 
 `timescale 1ps/1fs
 
-// ---- Probes inside the design ----------------------------------------------
+// ---- Probes inside the design -----------------------------------------------
 
 `ifndef TB_FFT_CONFLICTS
   `define TB_FFT_CONFLICTS dut.u_core.u_fft.bank_conflicts
@@ -25,7 +25,7 @@ module tb_top #(
   parameter int NUM_ATDMA = 4
 );
 
-  // ---- Nominal rates -----------------------------------------------------------
+  // ---- Nominal rates --------------------------------------------------------
 
   localparam real DCO_PERIOD_PS   = 1.0e6 / 204.8;
   localparam real REF_PERIOD_PS   = 40000.0;
@@ -35,7 +35,7 @@ module tb_top #(
   localparam int  LINK_LOCK_WORDS = 32;
   localparam real RESET_WAIT_PS   = 2.0e9;
 
-  // ---- Pins --------------------------------------------------------------------
+  // ---- Pins -----------------------------------------------------------------
 
   logic        adc_dco  = 1'b0;
   logic        adc_fco  = 1'b0;
@@ -85,7 +85,7 @@ module tb_top #(
     .sdram_dq    (sdram_dq)
   );
 
-  // ---- Run state ---------------------------------------------------------------
+  // ---- Run state ------------------------------------------------------------
 
   string case_dir;
   string run_dir;
@@ -176,7 +176,7 @@ module tb_top #(
     return made_of(text, "0123456789abcdefABCDEF") && text.len() <= 8;
   endfunction
 
-  // ---- Case files --------------------------------------------------------------
+  // ---- Case files -----------------------------------------------------------
 
   logic [11:0] adc_samples[$];
 
@@ -343,7 +343,7 @@ module tb_top #(
     spi_pending = spi_cmds.size();
   endtask
 
-  // ---- Start-up ----------------------------------------------------------------
+  // ---- Start-up -------------------------------------------------------------
 
   initial begin
     if (!$value$plusargs("case_dir=%s", case_dir)) begin
@@ -372,7 +372,7 @@ module tb_top #(
              case_dir, end_ps / 1.0e6, adc_ppm, ref_ppm, spi_khz);
   end
 
-  // ---- Reference clock ---------------------------------------------------------
+  // ---- Reference clock ------------------------------------------------------
 
   initial begin : reference_clock
     real  half;
@@ -387,7 +387,7 @@ module tb_top #(
     end
   end
 
-  // ---- Timestamp sync ----------------------------------------------------------
+  // ---- Timestamp sync -------------------------------------------------------
 
   initial begin : sync_pulses
     wait (config_done);
@@ -399,7 +399,7 @@ module tb_top #(
     end
   end
 
-  // ---- ADC driver --------------------------------------------------------------
+  // ---- ADC driver -----------------------------------------------------------
 
   // Edges sit on a fixed grid from adc_start_ns, so a stopped DCO resumes in phase
   // and the stream index keeps following time, as a gated clock would.
@@ -452,7 +452,7 @@ module tb_top #(
     end
   end
 
-  // ---- SPI master --------------------------------------------------------------
+  // ---- SPI master -----------------------------------------------------------
 
   function automatic logic reset_level(input string domain);
     case (domain)
@@ -526,7 +526,7 @@ module tb_top #(
     end
   end
 
-  // ---- Link decoder ------------------------------------------------------------
+  // ---- Link decoder ---------------------------------------------------------
 
   // Data changes on both link clock edges, so every lane is sampled half a bit later.
   // The word boundary is the one bit phase of the frame lane that stays high.
@@ -594,7 +594,7 @@ module tb_top #(
     end
   end
 
-  // ---- Shell/core boundary log -------------------------------------------------
+  // ---- Shell/core boundary log ----------------------------------------------
 
   always @(posedge dut.u_core.clk_sample) begin
     if (config_done && dut.u_core.adc_valid && !dut.u_core.rst_sample)
@@ -606,14 +606,14 @@ module tb_top #(
     if (config_done) $fdisplay(fd_adc_log, "r");
   end
 
-  // ---- SDRAM sink --------------------------------------------------------------
+  // ---- SDRAM sink -----------------------------------------------------------
 
   // Command strobes
   always @(posedge sdram_clk) begin
     if (sdram_cke === 1'b1 && sdram_cs_n === 1'b0) sdram_commands++;
   end
 
-  // ---- End of run --------------------------------------------------------------
+  // ---- End of run -----------------------------------------------------------
 
   initial begin : finish
     int fd;

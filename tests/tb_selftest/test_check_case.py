@@ -37,7 +37,7 @@ def edit_words(run, change):
     return damaged
 
 
-# ---- Clean run ---------------------------------------------------------------------
+# ---- Clean run ---------------------------------------------------------------
 
 def test_clean_run_passes(tmp_path, clean_run):
     result, failed = check(tmp_path, clean_run)
@@ -47,7 +47,7 @@ def test_clean_run_passes(tmp_path, clean_run):
     assert " 0 failed" in result.stdout.splitlines()[-1]
 
 
-# ---- Link faults -------------------------------------------------------------------
+# ---- Link faults -------------------------------------------------------------
 
 def test_flipped_bin(tmp_path, clean_run):
     def flip(words):
@@ -121,7 +121,7 @@ def test_header_overwritten(tmp_path, clean_run):
     assert "frame structure" in failed
 
 
-# ---- Checks that cannot run --------------------------------------------------------
+# ---- Checks that cannot run --------------------------------------------------
 
 def test_model_without_expected_ofdma(tmp_path, clean_run):
     result, failed = check(tmp_path, clean_run, drop_model=True)
