@@ -135,7 +135,9 @@ module fft_engine
   logic         pass_end;
   logic         gap_end;
 
-  assign pass_end   = (state == SEQ_ISSUE) && (pair == 7'd127);
+  logic         pair_last;
+
+  assign pass_end   = (state == SEQ_ISSUE) && pair_last;
   assign symbol_end = pass_end && (pass == 3'(LAST_PASS));
   assign req_take   = req_valid && ((state == SEQ_IDLE) || symbol_end);
   assign gap_end    = (state == SEQ_GAP) && (gap_count == 5'd0) &&
@@ -150,7 +152,9 @@ module fft_engine
       parity    <= 1'b1;
       channel   <= '0;
       slot      <= '0;
+      pair_last <= 1'b0;
     end else begin
+      pair_last <= (state == SEQ_ISSUE) && !pass_end && (pair == 7'd126);
       if (req_take) begin
         state   <= SEQ_ISSUE;
         pass    <= '0;
@@ -534,7 +538,8 @@ module fft_engine
 
   logic [19:0] backlog;
 
-  assign backlog = now - half_stamp[bin_half];
+  // The stamp is taken one cycle after sym_done, at the queue's input register.
+  assign backlog = now - half_stamp[bin_half] + 20'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -25,12 +25,26 @@ module fft_queue
   localparam int ORDER_DEPTH = 16;
   localparam int INFO_WIDTH  = $bits(symbol_info_t) + 20;
 
+  // ---- Input register -------------------------------------------------------
+
+  logic [NUM_CH-1:0]         done_q;
+  symbol_info_t [NUM_CH-1:0] info_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      done_q <= '0;
+    else
+      done_q <= sym_done;
+  end
+
+  always_ff @(posedge clk)
+    info_q <= sym_info;
+
   // ---- Per-channel request store --------------------------------------------
 
   // A channel has at most four symbols in its buffer, so the store is indexed
   // by slot and needs one write port per channel.
   logic [NUM_CH-1:0][INFO_WIDTH-1:0] head_entry;
-  logic [3:0][1:0]                   order_slot;
   logic [ORDER_DEPTH-1:0][3:0]       order;
   logic [4:0]                        order_count;
 
@@ -38,8 +52,8 @@ module fft_queue
     logic [INFO_WIDTH-1:0] store [4];
 
     always_ff @(posedge clk) begin
-      if (sym_done[channel])
-        store[sym_info[channel].slot] <= {sym_info[channel], now};
+      if (done_q[channel])
+        store[info_q[channel].slot] <= {info_q[channel], now};
     end
 
     assign head_entry[channel] = store[order[0][1:0]];
@@ -48,16 +62,26 @@ module fft_queue
   // ---- Completion order -----------------------------------------------------
 
   // Entries are {channel, slot}. The list shifts on a take so the head is always
-  // entry 0, and simultaneous completions enter in channel order.
-  logic [4:0]  base;
-  logic [NUM_CH-1:0][4:0] position;
+  // entry 0, and simultaneous completions enter in channel order. Both outcomes
+  // of a take are prepared so that the take only selects between them.
+  logic [NUM_CH-1:0][4:0]        position;
+  logic [ORDER_DEPTH-1:0][3:0]   order_kept, order_shifted;
 
   always_comb begin
-    base = order_count - 5'(req_take);
     for (int channel = 0; channel < NUM_CH; channel++) begin
-      position[channel] = base;
+      position[channel] = order_count;
       for (int lower = 0; lower < channel; lower++)
-        position[channel] = position[channel] + 5'(sym_done[lower]);
+        position[channel] = position[channel] + 5'(done_q[lower]);
+    end
+    for (int entry = 0; entry < ORDER_DEPTH; entry++) begin
+      order_kept[entry]    = order[entry];
+      order_shifted[entry] = (entry == ORDER_DEPTH - 1) ? 4'd0 : order[entry + 1];
+      for (int channel = 0; channel < NUM_CH; channel++) begin
+        if (done_q[channel] && position[channel] == 5'(entry))
+          order_kept[entry] = {2'(channel), info_q[channel].slot};
+        if (done_q[channel] && position[channel] == 5'(entry + 1))
+          order_shifted[entry] = {2'(channel), info_q[channel].slot};
+      end
     end
   end
 
@@ -66,14 +90,8 @@ module fft_queue
       order       <= '0;
       order_count <= '0;
     end else begin
-      for (int entry = 0; entry < ORDER_DEPTH; entry++) begin
-        if (req_take)
-          order[entry] <= (entry == ORDER_DEPTH - 1) ? 4'd0 : order[entry + 1];
-        for (int channel = 0; channel < NUM_CH; channel++)
-          if (sym_done[channel] && position[channel] == 5'(entry))
-            order[entry] <= {2'(channel), sym_info[channel].slot};
-      end
-      order_count <= base + 5'($countones(sym_done));
+      order       <= req_take ? order_shifted : order_kept;
+      order_count <= order_count + 5'($countones(done_q)) - 5'(req_take);
     end
   end
 

@@ -9,7 +9,10 @@ import sys
 
 import numpy as np
 
-import fft_golden
+REPO = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(REPO / "model"))
+
+from ashcroft_model.fft import fft1024, select_bins  # noqa: E402
 
 SYMBOL_PERIOD = 4192      # shortest symbol in sample cycles
 CYCLE_BUDGET = 1048       # cycles per symbol
@@ -97,8 +100,6 @@ def generate(args):
     rng = np.random.default_rng(args.seed)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    tw_cos, tw_sin = fft_golden.load_twiddles()
-    shifts, out_shift = fft_golden.load_shifts()
     entries = SCHEDULES[args.case](rng)
 
     schedule_lines = [str(len(entries))]
@@ -113,12 +114,12 @@ def generate(args):
                               f"{bin_start} {bin_count} {slip}")
         for value_i, value_q in zip(x_i, x_q):
             sample_lines.append(f"{((int(value_i) & 0x3FFFF) << 18) | (int(value_q) & 0x3FFFF):09x}")
-        bins_i, bins_q, overflow = fft_golden.fft(x_i, x_q, shifts, out_shift, tw_cos, tw_sin)
-        header = f"H {channel} {symbol:08x} {timestamp:08x} {bin_start} {bin_count} {int(overflow)} {slip}"
+        bins_i, bins_q, saturations = fft1024(x_i, x_q)
+        header = (f"H {channel} {symbol:08x} {timestamp:08x} {bin_start} {bin_count} "
+                  f"{int(saturations > 0)} {slip}")
         lines = [header]
-        for subcarrier in range(bin_start, bin_start + bin_count):
-            k = subcarrier % 1024
-            lines.append(f"B {int(bins_i[k]) & 0xFFFF:04x} {int(bins_q[k]) & 0xFFFF:04x}")
+        for value_i, value_q in zip(*select_bins(bins_i, bins_q, bin_start, bin_count)):
+            lines.append(f"B {int(value_i) & 0xFFFF:04x} {int(value_q) & 0xFFFF:04x}")
         expected.append({"cycle": cycle, "channel": channel, "lines": lines, "kind": kind})
 
     # Requests are served in completion order, ties by channel number.
