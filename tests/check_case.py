@@ -46,6 +46,9 @@ ADC_RATE = 204.8e6
 ALIGN_LIMIT = 20
 SYNC_SETTLE_PS = 10.0e6
 SLIP_REPORT_PS = 5.0e6
+SOFT_RESET_SLACK_PS = 0.1e6
+SOFT_RESET_REACH_PS = 2.0e6
+SUPERFRAME_PS = 3.125e6
 
 
 class CheckError(Exception):
@@ -215,14 +218,13 @@ SPI_LOG_LINE = re.compile(r"^\d+\.\d+ [RW] [0-9a-f]{3,4} [0-9a-f]{8}$")
 
 
 def read_spi_log(path):
-    reads = []
+    reads, writes = [], []
     for number, text in read_lines(path):
         if not SPI_LOG_LINE.match(text):
             raise CheckError(f"spi_log.txt line {number}: unparsed: {text!r}")
         t_us, kind, addr, data = text.split()
-        if kind == "R":
-            reads.append((float(t_us), int(addr, 16), int(data, 16)))
-    return reads
+        (reads if kind == "R" else writes).append((float(t_us), int(addr, 16), int(data, 16)))
+    return reads, writes
 
 
 def read_adc_hex(path):
@@ -883,6 +885,42 @@ def check_slips(report, link, timebase, slips, jumps, config, sim_end_ps):
                  f"{reported} in headers, {len(slips)} at the core boundary")
 
 
+def check_soft_resets(report, spi_writes, config, reset_times, link, symbols, stops):
+    """A soft reset must reach its own domain and no other (SOFT_RESET at 0x003)."""
+    frame_ps = 1.0e9 / config.get("spi_khz", 5000.0) * 48.5
+    domains = ("sample", "link", "memory", "control")
+    for start_us, address, data in spi_writes:
+        if address != 0x003 or not data & 0xF:
+            continue
+        rise = start_us * 1.0e6 + frame_ps
+        window = (rise - SOFT_RESET_SLACK_PS, rise + SOFT_RESET_REACH_PS)
+        written = [name for bit, name in enumerate(domains) if data >> bit & 1]
+        label = f"soft reset of {'+'.join(written)} at {start_us:.1f} us"
+        stopped = any(window[0] <= t <= window[1] + duration for t, duration in stops)
+
+        sample_resets = [t for t in reset_times if t is not None and window[0] <= t <= window[1]]
+        restarts = [t for t in link.restart_times if window[0] <= t <= window[1] + SUPERFRAME_PS]
+        problems = []
+        if "sample" in written and not sample_resets:
+            problems.append("no sample-domain reset at the core boundary")
+        if "sample" not in written and sample_resets and not stopped:
+            problems.append("the sample domain was reset as well")
+        if "link" in written and not restarts:
+            problems.append("the link did not restart")
+        if "link" not in written and restarts:
+            problems.append("the link restarted as well")
+
+        # A sample reset marks every delivering channel in the next headers
+        if "sample" in written:
+            delivering = {s.channel for s in symbols if s.last_time < rise}
+            wanted = sum(1 << (28 + c) for c in delivering)
+            marked = [t for t, _, hdr1 in link.frame_headers
+                      if rise <= t <= rise + SOFT_RESET_REACH_PS + SUPERFRAME_PS and hdr1 & wanted == wanted]
+            if not marked:
+                problems.append(f"OFDMA channels {sorted(delivering)} never marked as not delivering")
+        report.check(label, not problems, "; ".join(problems))
+
+
 def check_status(report, status, spi_reads):
     for key in ("assert_failures", "fft_bank_conflicts", "fft_cycles_last", "fft_backlog_max", "sim_end_ps"):
         if key not in status:
@@ -907,7 +945,7 @@ def run(args, report):
     num_ofdma, num_atdma = VARIANTS[args.variant]
 
     status = read_status(os.path.join(args.run_dir, "status.txt"))
-    spi_reads = read_spi_log(os.path.join(args.run_dir, "spi_log.txt"))
+    spi_reads, spi_writes = read_spi_log(os.path.join(args.run_dir, "spi_log.txt"))
     times, types, words = read_link_words(os.path.join(args.run_dir, "link_words.txt"))
     segments, resets, slips, jumps = read_adc_log(args.adc_log)
     drive = read_adc_drive(os.path.join(args.run_dir, "adc_drive.txt"))
@@ -954,6 +992,9 @@ def run(args, report):
     symbols = check_ofdma(report, link, expected, timebase, events, sim_end_ps)
 
     check_clock_loss(report, link, stops, drive, symbols, sim_end_ps)
+
+    reset_times = [timebase.count_time(count) for count in resets if count is not None]
+    check_soft_resets(report, spi_writes, config, reset_times, link, symbols, stops)
 
 
 def main():
