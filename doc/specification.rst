@@ -57,8 +57,9 @@ The data path is shown below as the order of units a sample passes through.
 
 Rounding and saturation are the same everywhere. ``rnd(x, s)`` is
 ``(x + 2**(s-1)) >>> s`` with an arithmetic shift, and ``rnd(x, 0) = x``.
-``satW(x)`` clamps to ``[-2**(W-1), 2**(W-1)-1]``. Every saturation sets the
-overflow flag of the unit that owns it.
+``satW(x)`` clamps to ``[-2**(W-1), 2**(W-1)-1]``, and ``round(x)`` in a table
+definition rounds half up. Every saturation sets the overflow flag of the unit
+that owns it.
 
 2 Time Base
 ===========
@@ -87,7 +88,7 @@ The sample domain keeps its own count, two samples per cycle. The count of
 sample domain every 25 control cycles (0.5 µs) through a toggle handshake, and
 the sample domain compares it, after a fixed latency compensation, with its
 own count. The difference is the error ``e``. At every release of the
-sample-domain reset the count is loaded from the next snapshot, rounded to
+sample-domain reset the count is loaded from the next snapshot, rounded up to
 even.
 
 The crossing is uncertain by one sample-domain cycle (2 samples) plus the
@@ -111,12 +112,11 @@ A slip is counted in ``SLIP_COUNT``, marked in the next frame header and in
 the header of every OFDMA symbol whose samples span it. A timing step inside a
 symbol rotates every bin in proportion to its subcarrier index (FPGA
 Implementation of a 5G-NR DU Rx Uplink Chain, section 3.7.2), so the MAC must
-know which symbols it touched. The testbench reports
-every slip to the model, which applies the same label change. Slow drift is
-corrected by slips only, never by the loss path. At the 100 ppm drift the
-testbench applies, the error grows by 20.5 samples per millisecond, so a slip
-falls about every 98 µs. On the board the ADC clock is locked to the
-reference and no slip is expected.
+know which symbols it touched. The testbench reports every slip to the model,
+which applies the same label change. Slow drift is corrected by slips only,
+never by the loss path. At the 100 ppm drift the testbench applies, the error
+grows by 20.5 samples per millisecond, so a slip falls about every 98 µs. On
+the board the ADC clock is locked to the reference and no slip is expected.
 
 Note that a clock stop shorter than 8 samples (39 ns) moves the error by less
 than the dead band. It is neither flagged nor corrected at once, and shows
@@ -177,7 +177,8 @@ decimation phase of every channel is fixed by the timestamp.
 Each channel has a 13-bit frequency word ``m`` (0 to 4,095) and mixes with
 ``m * 25 kHz``. The phase of ADC sample ``n`` is ``phi(n) = (m * n) mod 8192``,
 a function of the timestamp, so it is known at every symbol. The cosine and
-sine come from two 1,024-entry quarter-wave tables ``C[k]`` and ``S[k]`` with
+sine come from two 1,024-entry tables over one eighth of a turn, ``C[k]`` and
+``S[k]``, with
 ``C[k] = round(131071 * cos(2*pi*k/8192))`` and ``S[k]`` the same with sine.
 With octant ``o = phi[12:10]``, ``r = phi[9:0]`` and ``k' = 1024 - r``, the
 values are read as follows.
@@ -310,8 +311,8 @@ it reaches the front is dropped and counted in ``SYMBOLS_DROPPED``.
 
 The FFT is an in-place radix-4 decimation in frequency over stages
 ``s = 0 .. 4``. For ``L = 1024 >> (2s)`` and ``Lq = L/4``, every block base
-``B`` (a multiple of ``L``) and ``j = 0 .. Lq-1`` take the points
-``x_r = a[B + j + r*Lq]``.
+``B`` (a multiple of ``L``) and ``u = 0 .. Lq-1`` take the points
+``x_r = a[B + u + r*Lq]``.
 
 ::
 
@@ -319,13 +320,13 @@ The FFT is an in-place radix-4 decimation in frequency over stages
    y0 = t0 + t2    y1 = t1 - j*t3  y2 = t0 - t2    y3 = t1 + j*t3
    v_r = sat18(rnd(y_r, FFT_SHIFT[s]))          for I and Q
 
-   stages 0 to 3   out_0 = v_0, out_r = cmul(v_r, W(r * j * 4**s)) for r = 1, 2, 3
+   stages 0 to 3   out_0 = v_0, out_r = cmul(v_r, W(r * u * 4**s)) for r = 1, 2, 3
    stage 4         out_r = v_r
 
    cmul((a,b), (c,d)) = ( sat18(rnd(a*c - b*d, 17)), sat18(rnd(a*d + b*c, 17)) )
    W(e) = ( round(131071*cos(2*pi*e/1024)), round(-131071*sin(2*pi*e/1024)) )
 
-``j*(a + jb)`` is ``-b + ja``. Note that ``W(0) = (131071, 0)`` is not an exact
+Here ``j`` is the imaginary unit and ``j*(a + jb)`` is ``-b + ja``. Note that ``W(0) = (131071, 0)`` is not an exact
 identity after rounding and is applied in stages 0 to 3 like every other
 twiddle. After stage 4 bin ``k`` sits at position ``digitrev4(k)`` (five
 base-4 digits reversed). The output is ``X16[k] = sat16(rnd(X18[k],
@@ -406,7 +407,7 @@ word. The sample of tick ``T`` leaves in the slot of tick ``T + D`` with
 ``D = 8`` for every channel and variant. OFDMA symbols fill the remaining
 words in FFT completion order, each led by two header words. Unused words are
 idle. The word layouts and the slot rule are given in the interface
-specification, section 5.
+specification, section 6.
 
 6.2 Load
 --------
@@ -492,16 +493,19 @@ detectors run at or above 5 MHz.
    CLKFB_DIV         48           5
    VCO               480 MHz      500 MHz
    CLKOP_DIV         2 (240 MHz)  4 (125 MHz)
-   CLKOS_DIV         unused       4 (125 MHz, +90°, 2.0 ns)
+   CLKOP_CPHASE      0            2
+   CLKOS_DIV         unused       4 (125 MHz)
+   CLKOS_CPHASE      unused       3 (one VCO cycle later, +90°, 2.0 ns)
    CLKOS2_DIV        unused       10 (50 MHz)
+   CLKOS2_CPHASE     unused       2
+   FPHASE            0            0
    ================  ===========  ===============================
 
 The link edge clock reaches banks 2 and 3 through ECLKBRIDGECS, and one
 CLKDIVF makes the link clock, so every lane shares one edge clock and one
 divided-clock phase. The PLL output drives the bridge and the bridge drives the
 ECLKSYNCB, which is the order that the dedicated edge-clock routing supports.
-nextpnr derives every generated clock from
-these settings. The constraints name only ``ref_clk`` at 25 MHz and
+nextpnr derives every generated clock from these settings. The constraints name only ``ref_clk`` at 25 MHz and
 ``adc_dco`` at 204.8 MHz.
 
 8 Resets
@@ -597,8 +601,9 @@ in the following table.
 No port accepts a transfer while the logic behind it is in reset. The
 descriptor FIFO write side refuses while closed and the tracker holds its
 state. The output buffer's write side discards whole symbols while closed, so
-the core is never held, and a symbol is never stored in part. The link sends idle words while ``rst_link``
-is asserted. The SPI slave ignores frames while ``rst_ctrl`` is asserted.
+the core is never held, and a symbol is never stored in part. The link sends
+idle words while ``rst_link`` is asserted. The SPI slave ignores frames while
+``rst_ctrl`` is asserted.
 
 A crossing buffer's two pointers are only ever cleared together. When either
 side enters reset, the other side is told through a two-way handshake, closes
@@ -703,9 +708,8 @@ wait and the pins: 0.32 + 0.5 + 0.05 + 0.03 + 0.63 + 0.03 = 1.56 µs.
 When the heartbeat has been steady for 10 µs (500 control cycles, no gap over
 6 cycles), the monitor stops the edge clock, resets the divider and the input
 gearboxes, starts the clock again in four steps of 4 control cycles and
-releases the sample reset. The capture then aligns
-on FCO, the sample count is loaded from the next snapshot, and the filters
-start from zero state. Each OFDMA channel resumes at the first symbol whose
+releases the sample reset. The capture then aligns on FCO, the sample count is
+loaded from the next snapshot, and the filters start from zero state. Each OFDMA channel resumes at the first symbol whose
 descriptor reaches the front before its start, and each ATDMA channel at the
 next tick. The restart time is estimated in the following table against the
 1 ms of the requirement. No host action is needed.
@@ -732,9 +736,10 @@ microseconds.
 10 Capture
 ==========
 
-The capture unit is not built yet. The SDRAM pins are driven idle (``sdram_cs_n``,
-``sdram_ras_n``, ``sdram_cas_n`` and ``sdram_we_n`` high, ``sdram_cke`` low,
-``sdram_dq`` released) and no capture register exists in this release. The
+The capture unit is not built yet. The SDRAM pins are driven idle
+(``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n`` and ``sdram_we_n`` high,
+``sdram_cke`` low, ``sdram_dq`` released) and no capture register exists in
+this release. The
 intended function is described here so that the shell's pins, clocks and
 budgets are fixed now.
 
@@ -761,7 +766,7 @@ the following table per copy.
    ==========================================  =====  =====  ===  ====  ===========
    ADC capture and alignment                   shell  1,500  2    0     1 / 1 / 1
    Host register bus, counters, clock monitor  shell  2,500  4    0     1 / 1 / 1
-   Timestamp, trackers and scheduler           shell  2,000  6    0     1 / 1 / 1
+   Timestamp, trackers and scheduler           both   2,000  6    0     1 / 1 / 1
    Output framer and LVDS link                 shell  3,500  22   0     1 / 1 / 1
    Capture and SDRAM controller                shell  3,200  16   0     1 / 1 / 1
    OFDMA channelizer                           core   3,200  2    18    4 / 2 / 4
