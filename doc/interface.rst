@@ -251,8 +251,9 @@ leave per 120 MHz link cycle. The bit order is given in the following table.
    ``link_clk``      1, 0, 1, 0
    ================  =================================================
 
-The clock lane toggles whenever the link PLL is locked, and its edges are
-aligned with the data bit edges. The word types are listed in the following
+The clock lane toggles from the end of the link start-up (specification,
+section 8.1), also while ``rst_link`` is asserted, and its edges are aligned
+with the data bit edges. The word types are listed in the following
 table.
 
 .. table:: Word types
