@@ -50,14 +50,18 @@ module adc_timebase #(
   // ---- Reference and error -----------------------------------------------------
 
   // The reference for the cycle of the event is snap_count + COMPENSATION, which
-  // covers the synchronizer and the capture pipeline.
+  // covers the synchronizer and the capture pipeline. Each step below is one
+  // register stage.
   localparam logic [47:0] COMP = 48'(COMPENSATION);
 
   logic [47:0]        snap_hold;
   logic [47:0]        count_hold;
+  logic [47:0]        reference;
+  logic [47:0]        count_reference;
   logic [47:0]        difference;
   logic signed [15:0] error;
   logic               hold_valid;
+  logic               reference_valid;
   logic               difference_valid;
   logic               error_valid;
 
@@ -66,47 +70,65 @@ module adc_timebase #(
       snap_hold  <= snap_count;
       count_hold <= count;
     end
-    difference <= count_hold - snap_hold - COMP;
-    if ($signed(difference) > 48'sd32767)
-      error <= 16'sd32767;
-    else if ($signed(difference) < -48'sd32768)
-      error <= -16'sd32768;
+    reference       <= snap_hold + COMP;
+    count_reference <= count_hold;
+    difference      <= count_reference - reference;
+    if (difference[47:15] == '0 || difference[47:15] == '1)
+      error <= difference[15:0];
     else
-      error <= 16'(difference);
+      error <= difference[47] ? -16'sd32768 : 16'sd32767;
   end
 
   always_ff @(posedge clk_sample or posedge rst_sample)
     if (rst_sample) begin
       hold_valid       <= 1'b0;
+      reference_valid  <= 1'b0;
       difference_valid <= 1'b0;
       error_valid      <= 1'b0;
     end else begin
       hold_valid       <= snap_event;
-      difference_valid <= hold_valid && loaded;
+      reference_valid  <= hold_valid;
+      difference_valid <= reference_valid && loaded;
       error_valid      <= difference_valid;
     end
 
-  // ---- Decisions -----------------------------------------------------------------
+  // ---- Error flags ---------------------------------------------------------------
 
   logic signed [15:0] error_prev;
   logic               error_prev_valid;
-  logic               outside_prev;
-  logic               outside;
-  logic               jump;
   logic signed [16:0] error_change;
+  logic signed [15:0] error_flagged;
+  logic               flag_valid;
+  logic               outside;
+  logic               outside_prev;
+  logic               jump;
 
-  assign outside      = error > 16'(DEAD_BAND) || error < -16'(DEAD_BAND);
   assign error_change = 17'(error) - 17'(error_prev);
-  assign jump         = error_prev_valid &&
-                        (error_change > 17'(JUMP_LIMIT) || error_change < -17'(JUMP_LIMIT));
+
+  always_ff @(posedge clk_sample) begin
+    error_flagged <= error;
+    outside       <= error > 16'(DEAD_BAND) || error < -16'(DEAD_BAND);
+    jump          <= error_prev_valid &&
+                     (error_change > 17'(JUMP_LIMIT) || error_change < -17'(JUMP_LIMIT));
+  end
+
+  always_ff @(posedge clk_sample or posedge rst_sample)
+    if (rst_sample)
+      flag_valid <= 1'b0;
+    else
+      flag_valid <= error_valid;
 
   // ---- Count ---------------------------------------------------------------------
 
-  // The count is loaded two cycles after the event, rounded up to even, and
+  // The count is loaded three cycles after the event, rounded up to even, and
   // moves by 2 each cycle. A slip applies 0 or 4 in one cycle.
   logic [47:0] load_value;
+  logic        slip;
+  logic        ahead;
 
-  assign load_value = snap_hold + COMP + 48'd5;
+  assign load_value = reference + 48'd7;
+  assign slip       = flag_valid && !jump && outside && outside_prev;
+  assign ahead      = !error_flagged[15];
 
   always_ff @(posedge clk_sample or posedge rst_sample)
     if (rst_sample) begin
@@ -119,30 +141,29 @@ module adc_timebase #(
       slip_dir         <= 1'b0;
       timing_lost      <= 1'b0;
     end else begin
-      slip_pulse  <= 1'b0;
-      timing_lost <= 1'b0;
+      slip_pulse  <= slip;
+      timing_lost <= flag_valid && jump;
 
       if (!loaded) begin
-        if (hold_valid) begin
+        if (reference_valid) begin
           count  <= {load_value[47:1], 1'b0};
           loaded <= 1'b1;
         end
-      end else if (error_valid && !jump && outside && outside_prev) begin
-        count      <= error > 0 ? count : count + 48'd4;
-        slip_pulse <= 1'b1;
-        slip_dir   <= error > 0;
-      end else
+      end else if (slip)
+        count <= ahead ? count : count + 48'd4;
+      else
         count <= count + 48'd2;
 
-      if (error_valid) begin
+      if (slip)
+        slip_dir <= ahead;
+
+      if (flag_valid) begin
         error_prev_valid <= 1'b1;
-        if (jump)
-          timing_lost <= 1'b1;
-        if (outside && outside_prev && !jump) begin
-          error_prev   <= error > 0 ? error - 16'sd2 : error + 16'sd2;
+        if (slip) begin
+          error_prev   <= ahead ? error_flagged - 16'sd2 : error_flagged + 16'sd2;
           outside_prev <= 1'b0;
         end else begin
-          error_prev   <= error;
+          error_prev   <= error_flagged;
           outside_prev <= outside;
         end
       end
