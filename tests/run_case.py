@@ -113,10 +113,13 @@ def add_soft_reset(case_dir, domain, fraction, stop_us):
     return t_reset
 
 
-def build(variant, build_dir, roots):
+def build(variant, build_dir, roots, coverage):
     num_ofdma, num_atdma = VARIANTS[variant]
     files = source_files(roots) + [os.path.join(ROOT, "sim", "tb", "tb_top.sv")]
     flags = VERILATOR_FLAGS + [f"-GNUM_OFDMA={num_ofdma}", f"-GNUM_ATDMA={num_atdma}"]
+    if coverage:
+        flags.append("--coverage-line")
+        variant += "_cov"
     stamp = content_hash(files, flags)
     object_dir = os.path.join(build_dir, f"obj_{variant}_{stamp}")
     binary = os.path.join(object_dir, "tb_sim")
@@ -145,7 +148,8 @@ def simulate(binary, case_dir, run_dir, timeout):
     if os.path.isdir(run_dir):
         shutil.rmtree(run_dir)
     os.makedirs(run_dir)
-    command = [binary, f"+case_dir={case_dir}", f"+run_dir={run_dir}", "+verilator+error+limit+1000"]
+    command = [binary, f"+case_dir={case_dir}", f"+run_dir={run_dir}", "+verilator+error+limit+1000",
+               f"+verilator+coverage+file+{os.path.join(run_dir, 'coverage.dat')}"]
     start = time.time()
     with open(os.path.join(run_dir, "sim.log"), "w") as log:
         try:
@@ -190,6 +194,8 @@ def main():
     parser.add_argument("--source", action="append",
                         help="source folder or file replacing rtl and sim/ecp5 (repeatable)")
     parser.add_argument("--timeout", type=float, default=1200.0, help="simulation limit in seconds")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with line coverage and write coverage.dat into the run folder")
     parser.add_argument("--soft-reset", choices=["sample", "link", "mem", "ctrl"],
                         help="add a soft reset of this domain in mid-traffic")
     parser.add_argument("--reset-at", type=float, default=0.4, help="soft reset time, fraction of the run")
@@ -227,7 +233,8 @@ def main():
         stage.result("soft reset", True, f"{args.soft_reset} at {t_reset} us"
                      + (f", ADC clock stop {args.adc_stop_us} us 15 us later" if args.adc_stop_us else ""))
 
-    binary, detail = build(args.variant, os.path.abspath(args.build), [os.path.abspath(r) for r in roots])
+    binary, detail = build(args.variant, os.path.abspath(args.build), [os.path.abspath(r) for r in roots],
+                           args.coverage)
     if not stage.result(f"build variant {args.variant}", binary is not None, detail):
         return finish(stage, 0, 0)
 
