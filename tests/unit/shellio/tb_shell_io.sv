@@ -285,6 +285,11 @@ module tb_shell_io;
   logic [47:0] previous_count;
   logic [11:0] previous_sample0;
 
+  real sample_edge = 0.0;
+  real pipeline_ps = 0.0;
+
+  always @(posedge clk_sample) sample_edge = $realtime;
+
   always @(negedge clk_sample) begin
     longint j;
     logic [11:0] low;
@@ -323,6 +328,7 @@ module tb_shell_io;
         if (load_count == 1) begin
           first_load_error = error;
           first_valid_time = $realtime;
+          pipeline_ps      = sample_edge - slot_time(2 * j + slot_offset);
         end
         valid_since = $realtime;
         $display("INFO %0t ps: count loaded, error %0.2f samples", $time, error);
@@ -541,8 +547,8 @@ module tb_shell_io;
         if (slip_count != 0) fail($sformatf("%0d slips with locked clocks", slip_count));
         if (timing_lost_count != 0) fail("timing_lost with a steady clock");
         if (clock_loss_count !== 16'd0) fail("clock loss counted with a steady clock");
-        $display("RESULT slip_select=%0d load_error=%0.2f worst_error=%0.2f valid_cycles=%0d",
-                 dut_capture.slip_select, first_load_error, worst_error, valid_cycles);
+        $display("RESULT slip_select=%0d load_error=%0.2f worst_error=%0.2f valid_cycles=%0d pin_to_output=%0.0f ps",
+                 dut_capture.slip_select, first_load_error, worst_error, valid_cycles, pipeline_ps);
       end
 
       // Drift of the ADC clock against the reference
