@@ -606,25 +606,58 @@ def normalise_bins(values):
     return result
 
 
+def symbol_timing(model, case_json, wanted):
+    """(channel, symbol) -> count of the last ADC sample, from the model's descriptors."""
+    try:
+        symbols = importlib.import_module(model.__name__ + ".symbols")
+    except ImportError:
+        return {}
+    with open(case_json) as handle:
+        case = json.load(handle)
+    timing = {}
+    for channel in case.get("ofdma", []):
+        number = int(channel["channel"])
+        limit = max([k for c, k in wanted if c == number], default=-1) + 1
+        for descriptor in symbols.descriptors(channel, limit=limit):
+            last_label = int(descriptor["start"]) + int(descriptor["ncp"]) + 1023
+            timing[(number, int(descriptor["symbol"]))] = 8 * last_label
+    return timing
+
+
 def expected_symbols(model, adc_log, case_json):
     function = getattr(model, "expected_ofdma", None)
     if function is None:
         raise CheckError("the model provides no expected_ofdma")
+    result = function(adc_log, case_json)
+    items = result.items() if isinstance(result, dict) else ((None, record) for record in result)
+
+    records = {}
+    for key, value in items:
+        if isinstance(value, tuple) and len(value) == 2:
+            header, bins = value
+        else:
+            header, bins = value, field(value, "bins")
+        channel = int(field(header, "channel", key[0] if key else None))
+        symbol = int(field(header, "symbol", key[1] if key else None)) & 0xFFFFFFFF
+        if (channel, symbol) in records:
+            raise CheckError(f"the model gives symbol {(channel, symbol)} twice")
+        records[(channel, symbol)] = (header, bins)
+
+    timing = symbol_timing(model, case_json, records)
     expected = {}
-    for record in function(adc_log, case_json):
-        key = (int(field(record, "channel")), int(field(record, "symbol")))
-        if key in expected:
-            raise CheckError(f"the model gives symbol {key} twice")
-        last_count = field(record, "last_count")
-        if last_count is None and field(record, "start") is not None:
-            last_count = 8 * (int(field(record, "start")) + int(field(record, "ncp")) + 1023)
+    for key, (header, bins) in records.items():
+        last_count = field(header, "last_count")
+        if last_count is None and field(header, "start") is not None:
+            last_count = 8 * (int(field(header, "start")) + int(field(header, "ncp")) + 1023)
+        if last_count is None:
+            last_count = timing.get(key)
         expected[key] = {
-            "timestamp": field(record, "timestamp"),
-            "bin_start": field(record, "bin_start"),
-            "bin_count": field(record, "bin_count"),
-            "overflow": field(record, "overflow"),
-            "slip": field(record, "slip"),
-            "bins": normalise_bins(field(record, "bins")),
+            "timestamp": field(header, "timestamp"),
+            "bin_start": field(header, "bin_start"),
+            "bin_count": field(header, "bin_count"),
+            "overflow": field(header, "overflow"),
+            "slip": field(header, "slip"),
+            "bins": normalise_bins(bins),
             "last_count": None if last_count is None else int(last_count),
         }
     return expected

@@ -169,7 +169,12 @@ class Run:
         ]
         if not drop_model:
             model += ["def expected_ofdma(adc_log, case):",
-                      "    return _case(case)['expected']"]
+                      "    result = {}",
+                      "    for record in _case(case)['expected']:",
+                      "        header = dict(record)",
+                      "        bins = header.pop('bins')",
+                      "        result[(header['channel'], header['symbol'])] = (header, bins)",
+                      "    return result"]
         with open(os.path.join(model_dir, "__init__.py"), "w") as handle:
             handle.write("\n".join(model) + "\n")
         return case_dir, run_dir, os.path.dirname(model_dir)
