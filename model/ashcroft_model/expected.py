@@ -1,0 +1,144 @@
+# ==============================================================================
+# expected.py
+# Expected OFDMA bins and ATDMA samples from an ADC log
+# ==============================================================================
+
+import json
+
+import numpy as np
+
+from .atdma import atdma_channelize
+from .channelizer import channelize
+from .fft import fft1024, select_bins
+from .fixed import to_signed
+from .symbols import BODY, derotate, descriptors, receive_window
+
+
+class Segment:
+    """ADC samples between two sample-domain resets, in arrival order."""
+
+    def __init__(self, counts, samples):
+        self.counts = np.asarray(counts, dtype=np.int64)
+        self.samples = np.asarray(samples, dtype=np.int64)
+
+    def slips(self):
+        """Arrival indices at which the count does not continue by one."""
+        return np.flatnonzero(np.diff(self.counts) != 1) + 1
+
+
+def read_adc_log(path):
+    """Segments of an adc_log.txt; any line that is not 'c ...' or 'r' is an error."""
+    segments = []
+    counts = []
+    samples = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                raise ValueError("%s:%d: empty line" % (path, number))
+            if fields[0] == "r" and len(fields) == 1:
+                if counts:
+                    segments.append(Segment(counts, samples))
+                counts, samples = [], []
+            elif fields[0] == "c" and len(fields) == 4:
+                count = int(fields[1], 16)
+                if count % 2:
+                    raise ValueError("%s:%d: odd count" % (path, number))
+                counts += [count, count + 1]
+                samples += [to_signed(int(fields[2], 16), 12), to_signed(int(fields[3], 16), 12)]
+            else:
+                raise ValueError("%s:%d: unparsed line %r" % (path, number, line.rstrip()))
+    if counts:
+        segments.append(Segment(counts, samples))
+    return segments
+
+
+def load_case(case):
+    if isinstance(case, dict):
+        return case
+    with open(case) as handle:
+        return json.load(handle)
+
+
+def ofdma_segment(segment, channel, flags=None):
+    """Symbols of one channel produced in one segment: list of (descriptor, header, bins).
+
+    Descriptor k is at the front from the moment the previous symbol completes.
+    It starts when a z sample with label Q_k arrives; if the first label at or
+    past Q_k is larger (a count slip stepped over it), it is dropped. The
+    symbol then takes the next Ncp + 1024 z samples in arrival order and is
+    produced only if all of them arrive before the segment ends.
+    """
+    results = []
+    if len(segment.counts) < 8:
+        return results
+    labels, z_i, z_q, origin = channelize(segment.counts, segment.samples, int(channel["m"]),
+                                          flags, with_origin=True)
+    if len(labels) == 0:
+        return results
+    slip_positions = segment.slips()
+    position = 0
+    for descriptor in descriptors(channel, last_label=int(labels.max())):
+        if descriptor["start"] < labels[position]:
+            continue
+        later = np.flatnonzero(labels[position:] >= descriptor["start"])
+        if len(later) == 0:
+            break
+        first = position + int(later[0])
+        if labels[first] != descriptor["start"]:
+            position = first
+            continue
+        length = descriptor["ncp"] + BODY
+        if first + length > len(labels):
+            break
+        window_flags = []
+        t_i, t_q = receive_window(z_i[first:first + length], z_q[first:first + length],
+                                  descriptor["ncp"], descriptor["nrp"], window_flags)
+        w_i, w_q = derotate(t_i, t_q, descriptor["rot_cos"], descriptor["rot_sin"], window_flags)
+        bins_i, bins_q, overflow = fft1024(w_i, w_q)
+        out_i, out_q = select_bins(bins_i, bins_q, descriptor["bin_start"], descriptor["bin_count"])
+        low, high = origin[first], origin[first + length - 1]
+        slip = bool(np.any((slip_positions > low) & (slip_positions <= high)))
+        header = {
+            "channel": int(channel["channel"]),
+            "symbol": descriptor["symbol"] % (1 << 32),
+            "timestamp": descriptor["timestamp"],
+            "bin_start": descriptor["bin_start"],
+            "bin_count": descriptor["bin_count"],
+            "overflow": overflow > 0,
+            "slip": slip,
+            "window_saturations": sum(window_flags),
+        }
+        results.append((descriptor, header, np.stack([out_i, out_q], axis=1)))
+        position = first + length
+    return results
+
+
+def expected_ofdma(adc_log_path, case_json):
+    """{(channel, symbol): (header dict, bins int64 array of shape (bin_count, 2) as I, Q)}.
+
+    Header keys follow the link symbol header (channel, symbol, timestamp,
+    bin_start, bin_count, overflow, slip). Only enabled channels of the case
+    are modelled.
+    """
+    case = load_case(case_json)
+    segments = read_adc_log(adc_log_path)
+    expected = {}
+    for channel in case["ofdma"]:
+        for segment in segments:
+            for descriptor, header, bins in ofdma_segment(segment, channel):
+                expected[(header["channel"], descriptor["symbol"])] = (header, bins)
+    return expected
+
+
+def expected_atdma(adc_log_path, case_json):
+    """{(channel, tick): (i12, q12)} for every enabled ATDMA channel of the case."""
+    case = load_case(case_json)
+    segments = read_adc_log(adc_log_path)
+    expected = {}
+    for channel in case.get("atdma", []):
+        for segment in segments:
+            ticks, out_i, out_q = atdma_channelize(segment.counts, segment.samples, int(channel["step"]))
+            for tick, value_i, value_q in zip(ticks.tolist(), out_i.tolist(), out_q.tolist()):
+                expected[(int(channel["channel"]), tick % (1 << 32))] = (value_i, value_q)
+    return expected

@@ -1,0 +1,116 @@
+# ==============================================================================
+# symbols.py
+# OFDMA symbol timing, descriptors, receive window, derotation
+# ==============================================================================
+
+import numpy as np
+
+from . import coeffs_data as coeffs
+from .fixed import as_int, rnd, sat
+from .nco import lookup_int
+
+BODY = 1024
+PREFIX_MIN = 24
+PREFIX_MAX = 160
+ROLLOFF_VALUES = (0, 8, 16, 24, 32, 40, 48, 56)
+
+TAPER = {int(key): np.array(value, dtype=np.int64) for key, value in coeffs.TAPER.items()}
+
+
+def effective_rolloff(rolloff, prefix):
+    if rolloff <= prefix:
+        return rolloff
+    return (prefix // 8) * 8
+
+
+def timestamp_of(start):
+    return (8 * start // 20) % (1 << 32)
+
+
+def rotation(m, start, prefix):
+    """(Cb, Sb) at phi_b = m * 8 * (Q_k + Ncp) mod 8192."""
+    return lookup_int((m * 8 * (start + prefix)) % 8192)
+
+
+def prefix_schedule(channel, count):
+    """Prefix of symbols 0 .. count-1 with the accepted changes applied."""
+    changes = sorted((int(change["symbol"]), int(change["prefix"]))
+                     for change in channel.get("prefix_changes", []))
+    prefix = int(channel["prefix"])
+    result = []
+    position = 0
+    for symbol in range(count):
+        while position < len(changes) and changes[position][0] <= symbol:
+            prefix = changes[position][1]
+            position += 1
+        result.append(prefix)
+    return result
+
+
+def descriptors(channel, first_label=None, last_label=None, limit=None):
+    """Descriptor dicts of a channel, symbol 0 at the anchor, by the tracker's rule.
+
+    With first_label and last_label only the symbols whose whole span
+    Q_k .. Q_k + Ncp + 1023 lies inside that z label range are returned.
+    """
+    m = int(channel["m"])
+    start = int(channel["anchor"])
+    rolloff = int(channel.get("rolloff", 0))
+    changes = {int(change["symbol"]): int(change["prefix"])
+               for change in channel.get("prefix_changes", [])}
+    prefix = int(channel["prefix"])
+    symbol = 0
+    result = []
+    while True:
+        if symbol in changes:
+            prefix = changes[symbol]
+        end = start + prefix + BODY - 1
+        if last_label is not None and end > last_label:
+            break
+        if limit is not None and symbol >= limit:
+            break
+        if first_label is None or start >= first_label:
+            cos_value, sin_value = rotation(m, start, prefix)
+            result.append({
+                "symbol": symbol,
+                "start": start,
+                "ncp": prefix,
+                "nrp": effective_rolloff(rolloff, prefix),
+                "rot_cos": cos_value,
+                "rot_sin": sin_value,
+                "bin_start": int(channel["bin_start"]),
+                "bin_count": int(channel["bin_count"]),
+                "timestamp": timestamp_of(start),
+            })
+        start += prefix + BODY
+        symbol += 1
+    return result
+
+
+def receive_window(z_i, z_q, prefix, rolloff, flags=None):
+    """Prefix strip and taper fold over the Ncp + 1024 samples of one symbol."""
+    z_i = as_int(z_i)
+    z_q = as_int(z_q)
+    body_i = z_i[prefix:prefix + BODY].copy()
+    body_q = z_q[prefix:prefix + BODY].copy()
+    if rolloff:
+        taper = TAPER[rolloff]
+        tail_i = z_i[prefix - rolloff:prefix]
+        tail_q = z_q[prefix - rolloff:prefix]
+        head = BODY - rolloff
+        diff_i = tail_i - body_i[head:]
+        diff_q = tail_q - body_q[head:]
+        body_i[head:] = sat(body_i[head:] + rnd(taper * diff_i, 17), 18, flags)
+        body_q[head:] = sat(body_q[head:] + rnd(taper * diff_q, 17), 18, flags)
+    return body_i, body_q
+
+
+def derotate(t_i, t_q, cos_value, sin_value, flags=None):
+    w_i = sat(rnd(t_i * cos_value - t_q * sin_value, 17), 18, flags)
+    w_q = sat(rnd(t_i * sin_value + t_q * cos_value, 17), 18, flags)
+    return w_i, w_q
+
+
+def symbol_buffer_location(index, slot):
+    """Bank and address of sample index of a slot."""
+    return (index + 2 * (index >> 8)) % 8, slot * 128 + (index >> 3)
