@@ -73,6 +73,7 @@ def read_status(path):
         else:
             raise CheckError(f"{path.name}:{number}: unparsed line {line!r}")
     for key in ("end", "num_atdma", "num_ofdma", "atdma_mask", "ofdma_mask", "atdma_start",
+                "gap_start", "gap_end",
                 "slips_sent", "stall_count", "drop_count", "atdma_missed_count",
                 "sf_realign_count", "sf_aligned"):
         if key not in status:
@@ -239,7 +240,8 @@ class Checker:
             sample_tick &= 0xFFFFFFFF
             if not enabled:
                 continue
-            if sample_tick >= status["atdma_start"]:
+            in_gap = status["gap_start"] <= sample_tick < status["gap_end"]
+            if sample_tick >= status["atdma_start"] and not in_gap:
                 expect |= atdma_value(sample_tick, channel) << (24 * half)
             else:
                 missing = True

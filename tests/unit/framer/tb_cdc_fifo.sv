@@ -23,6 +23,7 @@ module tb_cdc_fifo;
   logic             rd_ready = 1'b0;
   logic [WIDTH-1:0] rd_data;
   logic             rd_open;
+  logic [3:0]       rd_level;
   logic             rd_hold = 1'b0;
 
   cdc_async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);

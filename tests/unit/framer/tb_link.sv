@@ -24,6 +24,8 @@ module tb_link;
   int unsigned run_us       = 40;
   int unsigned seed         = 1;
   int unsigned atdma_start  = 40;
+  int unsigned gap_start    = 200;
+  int unsigned gap_end      = 220;
   int unsigned slip_pulses  = 3;
 
   initial begin
@@ -139,14 +141,15 @@ module tb_link;
   endfunction
 
   // The strobe for tick T leaves two ticks after T, standing in for the
-  // matched filter delay.
+  // matched filter delay. A gap of strobes leaves the store holding samples
+  // from 64 ticks earlier, which must never be sent.
   always @(posedge clk_sample) begin
     int unsigned tick;
     sample_count <= sample_count + 2;
     atdma_valid  <= 1'b0;
     if (sample_count % 20 == 0 && sample_count / 20 >= 2) begin
       tick = 32'(sample_count / 20 - 2);
-      if (tick >= atdma_start) begin
+      if (tick >= atdma_start && !(tick >= gap_start && tick < gap_end)) begin
         atdma_valid <= 1'b1;
         atdma_tick  <= tick;
         for (int c = 0; c < 16; c++) atdma_data[c] <= atdma_value(tick, c);
@@ -264,6 +267,8 @@ module tb_link;
     $fdisplay(status_fd, "atdma_mask %0d", atdma_mask);
     $fdisplay(status_fd, "ofdma_mask %0d", ofdma_mask);
     $fdisplay(status_fd, "atdma_start %0d", atdma_start);
+    $fdisplay(status_fd, "gap_start %0d", gap_start);
+    $fdisplay(status_fd, "gap_end %0d", gap_end);
     $fdisplay(status_fd, "slips_sent %0d", slips_sent);
     $fdisplay(status_fd, "stall_count %0d", stall_count);
     $fdisplay(status_fd, "drop_count %0d", drop_count);
