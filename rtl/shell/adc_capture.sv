@@ -4,7 +4,7 @@
 //==============================================================================
 
 module adc_capture #(
-  parameter int COMPENSATION = 0
+  parameter int COMPENSATION = -2
 ) (
   input  logic [5:0]         adc_data,
   input  logic               adc_fco,
