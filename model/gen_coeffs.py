@@ -155,7 +155,7 @@ ATDMA_CIC_ORDER = 4
 ATDMA_CIC_RATIO = 10
 ATDMA_CIC_SHIFT = 14
 ATDMA_FIR_LEN = 39
-ATDMA_FIR_SHIFT = 22
+ATDMA_FIR_SHIFT = 23
 ATDMA_CIC_WIDTH = 17
 ATDMA_OUT_WIDTH = 12
 ATDMA_PHASE_SHIFT = 19
@@ -165,8 +165,13 @@ ATDMA_FIR_RATE_HZ = 20.48e6
 ADC_RATE_HZ = 204.8e6
 
 # Output complex amplitude over the real input amplitude of a tone at the NCO
-# frequency, so a 12-bit channel keeps 12 bits at the output.
-ATDMA_DC_GAIN = 2.0
+# frequency. A channel that alone fills the ADC at 15 dB back-off then peaks
+# near half of the 12-bit output range.
+ATDMA_DC_GAIN = 1.0
+
+# Stopband weight of the least-squares fit: 10 gives about -41 dB own MER and
+# 41 dB rejection from 4 MHz, between matched-filter ISI and adjacent rejection
+ATDMA_STOP_WEIGHT = 10.0
 
 
 def cic_taps(order, ratio):
@@ -199,7 +204,7 @@ def design_atdma_fir():
     frequency = np.linspace(0, ATDMA_FIR_RATE_HZ / 2, 4000)
     stop = (1 + ATDMA_ROLLOFF) * ATDMA_SYMBOL_HZ / 2
     target = np.where(frequency > stop, 0.0, rrc_response(frequency) / cic_response(frequency))
-    weight = np.where(frequency > stop, 30.0, 1.0)
+    weight = np.where(frequency > stop, ATDMA_STOP_WEIGHT, 1.0)
     index = np.arange(half + 1)
     basis = np.cos(2 * np.pi * np.outer(frequency / ATDMA_FIR_RATE_HZ, index)) * np.where(index == 0, 1, 2)
     root = np.sqrt(weight)
