@@ -111,6 +111,7 @@ fault_slip|must slip the count back|$shell_io +scenario=drift +adc_ppm=100 +run_
 fault_jump|ADC clock stop never flagged|$shell_io +scenario=stop +stop_ns=200 +fault=no_jump
 fault_restart|not seen within 40.0 us after the clock returned|$shell_io +scenario=stop +stop_ns=5000 +fault=no_restart
 fault_soft|rst_ctrl_core asserted by the control soft reset|$shell_io +scenario=soft +fault=core_in_soft
+fault_alone|link soft reset asserted reset 2 1 times|$shell_io +scenario=soft +fault=link_resets_mem
 fault_link|first sent link word never reaches the pins|$shell_io +scenario=link +fault=lane_order
 fault_x|unknown sample-domain output after reset|$icarus +scenario=align +run_us=2 +fault=unknown
 EOF

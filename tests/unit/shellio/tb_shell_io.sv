@@ -498,6 +498,17 @@ module tb_shell_io;
              pin_time[phase + 4 * first] - 1.0e6 / 240.0 / 4.0 - sent_time[0]);
   endtask
 
+  // ---- Reset assertions ----------------------------------------------------------
+
+  // Assertions per domain, in the order ctrl, ctrl core, memory, link, sample
+  int reset_count [5] = '{0, 0, 0, 0, 0};
+
+  always @(posedge rst_ctrl)      reset_count[0]++;
+  always @(posedge rst_ctrl_core) reset_count[1]++;
+  always @(posedge rst_mem)       reset_count[2]++;
+  always @(posedge rst_link)      reset_count[3]++;
+  always @(posedge rst_sample)    reset_count[4]++;
+
   // ---- Scenario helpers ----------------------------------------------------------
 
   task automatic wait_valid(input real limit_us, input string what);
@@ -514,6 +525,18 @@ module tb_shell_io;
     soft_reset[domain] <= 1'b1;
     @(posedge clk_ctrl);
     soft_reset[domain] <= 1'b0;
+  endtask
+
+  // A soft reset of one domain must assert that domain's reset once and no other
+  task automatic soft_reset_alone(input int bit_index, input int own, input string name);
+    int previous [5];
+    for (int domain = 0; domain < 5; domain++) previous[domain] = reset_count[domain];
+    soft_pulse(bit_index);
+    #(3.0 * US);
+    for (int domain = 0; domain < 5; domain++)
+      if (reset_count[domain] - previous[domain] != (domain == own ? 1 : 0))
+        fail($sformatf("%s soft reset asserted reset %0d %0d times", name, domain,
+                       reset_count[domain] - previous[domain]));
   endtask
 
   task automatic check_load_errors();
@@ -649,22 +672,12 @@ module tb_shell_io;
         if (ctrl_high_to - ctrl_high_from < 1.0 * US) fail("control soft reset shorter than 1 us");
         if (adc_valid !== 1'b1) fail("control soft reset disturbed the sample domain");
 
-        // link and memory: a pulse on their own reset only
-        fork
-          soft_pulse(1);
-          begin wait (rst_link === 1'b1); wait (rst_link === 1'b0); end
-        join
-        fork
-          soft_pulse(2);
-          begin wait (rst_mem === 1'b1); wait (rst_mem === 1'b0); end
-        join
+        // each domain alone
+        soft_reset_alone(1, 3, "link");
+        soft_reset_alone(2, 2, "memory");
         if (adc_valid !== 1'b1) fail("link or memory soft reset disturbed the sample domain");
-
-        // sample: reset, realign and reload
-        fork
-          soft_pulse(0);
-          begin wait (rst_sample === 1'b1); wait (rst_sample === 1'b0); end
-        join
+        soft_reset_alone(0, 4, "sample");
+        soft_reset_alone(3, 0, "control");
         wait_valid(5.0, "after the sample soft reset");
         #(2.0 * US);
         check_load_errors();
@@ -705,6 +718,13 @@ module tb_shell_io;
       force dut_clock.monitor.steady = '0;
     else if (fault == "unknown")
       force dut_capture.slip_dir = 1'bx;
+    else if (fault == "link_resets_mem")
+      forever begin
+        @(posedge rst_link);
+        force rst_mem = 1'b1;
+        #(100000.0);
+        release rst_mem;
+      end
     else if (fault == "core_in_soft")
       forever begin
         if (rst_ctrl === 1'b1) force rst_ctrl_core = 1'b1;
