@@ -12,12 +12,14 @@ module halfband_final #(
   input  logic                rst,
   input  logic                in_valid,
   input  logic [45:0]         in_label,
+  input  logic                in_slip,
   input  logic signed [17:0]  in_i,
   input  logic signed [17:0]  in_q,
   output logic                out_valid,
   output logic [44:0]         out_label,
   output logic signed [17:0]  out_i,
   output logic signed [17:0]  out_q,
+  output logic                out_slip,
   output logic                out_saturated,
   output logic                queue_overflow
 );
@@ -42,27 +44,34 @@ module halfband_final #(
   // ---- Input queue ---------------------------------------------------------------
 
   // Slips can bring two outputs closer than four cycles, so inputs wait here
-  // and the engine catches up in the gaps that the opposite slips leave.
-  logic [81:0] queue [DEPTH];
+  // and the engine catches up in the gaps that the opposite slips leave. The
+  // input is registered so that the RAM write enable comes straight from a flop.
+  logic [82:0] queue [DEPTH];
   logic [4:0]  write_pointer, read_pointer;
-  logic        queue_empty, queue_full;
-  logic [81:0] head;
-  logic        head_trigger;
+  logic        input_valid, queue_empty, queue_full, load_head;
+  logic [82:0] input_word;
+  logic [82:0] head;
+  logic        head_valid, head_trigger;
+  logic        pop;
 
   assign queue_empty  = (write_pointer == read_pointer);
   assign queue_full   = (write_pointer - read_pointer) == 5'(DEPTH);
-  assign head         = queue[read_pointer[3:0]];
+  assign load_head    = !queue_empty && (!head_valid || pop);
   assign head_trigger = !head[36];
 
-  always_ff @(posedge clk)
-    if (in_valid && !queue_full) queue[write_pointer[3:0]] <= {in_label, in_i, in_q};
+  always_ff @(posedge clk) begin
+    input_word <= {in_slip, in_label, in_i, in_q};
+    if (input_valid) queue[write_pointer[3:0]] <= input_word;
+    if (load_head)   head <= queue[read_pointer[3:0]];
+  end
 
   // ---- Engine control ------------------------------------------------------------
 
   logic       running, shifted;
   logic [1:0] phase;
-  logic       run_end, pop, start;
-  logic [44:0] run_label;
+  logic       run_end, start;
+  logic [45:0] run_label;
+  logic        slip_pending;
 
   assign run_end = !running || (phase == 2'd3);
 
@@ -70,25 +79,29 @@ module halfband_final #(
     pop   = 1'b0;
     start = 1'b0;
     if (run_end) begin
-      pop   = !queue_empty;
-      start = !queue_empty && head_trigger;
+      pop   = head_valid;
+      start = head_valid && head_trigger;
     end else if (phase == 2'd1) begin
-      pop   = !queue_empty && !head_trigger;
+      pop   = head_valid && !head_trigger;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      input_valid    <= 1'b0;
       write_pointer  <= '0;
       read_pointer   <= '0;
+      head_valid     <= 1'b0;
       running        <= 1'b0;
       phase          <= '0;
       shifted        <= 1'b0;
       queue_overflow <= 1'b0;
     end else begin
-      if (in_valid && !queue_full) write_pointer <= write_pointer + 5'd1;
-      if (in_valid && queue_full)  queue_overflow <= 1'b1;
-      if (pop) read_pointer <= read_pointer + 5'd1;
+      input_valid <= in_valid;
+      if (input_valid && !queue_full) write_pointer <= write_pointer + 5'd1;
+      if (input_valid && queue_full)  queue_overflow <= 1'b1;
+      if (load_head) read_pointer <= read_pointer + 5'd1;
+      head_valid <= load_head || (head_valid && !pop);
 
       if (run_end) begin
         running <= start;
@@ -101,8 +114,15 @@ module halfband_final #(
     end
   end
 
+  // Slip marks of the inputs popped since the last output go with the next one
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)        slip_pending <= 1'b0;
+    else if (start) slip_pending <= 1'b0;
+    else if (pop)   slip_pending <= slip_pending || head[82];
+  end
+
   always_ff @(posedge clk)
-    if (start) run_label <= head[81:37];
+    if (start) run_label <= {slip_pending || head[82], head[81:37]};
 
   // ---- Delay line ------------------------------------------------------------------
 
@@ -122,7 +142,7 @@ module halfband_final #(
   logic [2:0]             select;
   logic                   valid_1, first_1, last_1;
   logic [1:0]             phase_1;
-  logic [44:0]            label_1;
+  logic [45:0]            label_1;
 
   assign select = {phase, (phase[1] && shifted)};
 
@@ -171,7 +191,7 @@ module halfband_final #(
   logic signed [MULTS-1:0][17:0]      coefficient;
   logic [35:0]                        centre_2;
   logic                               first_2, last_2;
-  logic [44:0]                        label_2;
+  logic [45:0]                        label_2;
 
   for (genvar j = 0; j < MULTS; j++) begin : g_fold
     logic signed [18:0] sum_i, sum_q;
@@ -216,7 +236,7 @@ module halfband_final #(
   logic signed [1:0][MULTS-1:0][17:0] correction;
   logic [35:0]                        centre_3;
   logic                               first_3, last_3;
-  logic [44:0]                        label_3;
+  logic [45:0]                        label_3;
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_mult
     for (genvar j = 0; j < MULTS; j++) begin : g_mult
@@ -265,7 +285,7 @@ module halfband_final #(
 
   logic [TREE:0]       first_tree, last_tree;
   logic [TREE:0][35:0] centre_tree;
-  logic [TREE:0][44:0] label_tree;
+  logic [TREE:0][45:0] label_tree;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -314,7 +334,7 @@ module halfband_final #(
 
   logic signed [1:0][ACC_WIDTH-1:0] accumulator;
   logic                             done;
-  logic [44:0]                      label_done;
+  logic [45:0]                      label_done;
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_acc
     logic signed [ACC_WIDTH-1:0] base;
@@ -335,34 +355,46 @@ module halfband_final #(
 
   // ---- Round and saturate ------------------------------------------------------------
 
-  function automatic logic [18:0] round_saturate(input logic signed [ACC_WIDTH-1:0] value);
-    logic signed [ACC_WIDTH-SHIFT-1:0] rounded;
-    rounded = value[ACC_WIDTH-1:SHIFT] + (ACC_WIDTH-SHIFT)'(value[SHIFT-1]);
-    if (rounded > 131071)       return {1'b1, 18'sh1FFFF};
-    else if (rounded < -131072) return {1'b1, 18'sh20000};
-    else                        return {1'b0, rounded[17:0]};
+  function automatic logic [18:0] saturate(input logic signed [ACC_WIDTH-SHIFT-1:0] value);
+    if (value > 131071)       return {1'b1, 18'sh1FFFF};
+    else if (value < -131072) return {1'b1, 18'sh20000};
+    else                      return {1'b0, value[17:0]};
   endfunction
 
-  logic [18:0] result_i, result_q;
-
-  assign result_i = round_saturate(accumulator[0]);
-  assign result_q = round_saturate(accumulator[1]);
+  logic signed [ACC_WIDTH-SHIFT-1:0] rounded_i, rounded_q;
+  logic [45:0]                       label_round;
+  logic                              round_valid;
+  logic [18:0]                       result_i, result_q;
 
   always_ff @(posedge clk) begin
     if (done) begin
+      rounded_i   <= accumulator[0][ACC_WIDTH-1:SHIFT] + (ACC_WIDTH-SHIFT)'(accumulator[0][SHIFT-1]);
+      rounded_q   <= accumulator[1][ACC_WIDTH-1:SHIFT] + (ACC_WIDTH-SHIFT)'(accumulator[1][SHIFT-1]);
+      label_round <= label_done;
+    end
+  end
+
+  assign result_i = saturate(rounded_i);
+  assign result_q = saturate(rounded_q);
+
+  always_ff @(posedge clk) begin
+    if (round_valid) begin
       out_i     <= result_i[17:0];
       out_q     <= result_q[17:0];
-      out_label <= label_done;
+      out_label <= label_round[44:0];
+      out_slip  <= label_round[45];
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      round_valid   <= 1'b0;
       out_valid     <= 1'b0;
       out_saturated <= 1'b0;
     end else begin
-      out_valid     <= done;
-      out_saturated <= done && (result_i[18] || result_q[18]);
+      round_valid   <= done;
+      out_valid     <= round_valid;
+      out_saturated <= round_valid && (result_i[18] || result_q[18]);
     end
   end
 

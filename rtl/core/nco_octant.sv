@@ -83,13 +83,27 @@ module nco_octant (
     $readmemh(`NCO_SIN_HEX, sin_table);
   end
 
+  // The second register is the block RAM output register, to keep its slow
+  // clock-to-output time off the fold logic.
   logic [17:0] cos_read_a, cos_read_b, sin_read_a, sin_read_b;
+  logic [17:0] cos_word_a, cos_word_b, sin_word_a, sin_word_b;
+  logic [2:0]  octant_a3, octant_b3;
+  logic        diagonal_a3, diagonal_b3;
 
   always_ff @(posedge clk) begin
     cos_read_a <= cos_table[address_a];
     cos_read_b <= cos_table[address_b];
     sin_read_a <= sin_table[address_a];
     sin_read_b <= sin_table[address_b];
+
+    cos_word_a  <= cos_read_a;
+    cos_word_b  <= cos_read_b;
+    sin_word_a  <= sin_read_a;
+    sin_word_b  <= sin_read_b;
+    octant_a3   <= octant_a2;
+    octant_b3   <= octant_b2;
+    diagonal_a3 <= diagonal_a2;
+    diagonal_b3 <= diagonal_b2;
   end
 
   // ---- Swap and sign by octant -----------------------------------------------------
@@ -108,8 +122,8 @@ module nco_octant (
   endfunction
 
   always_ff @(posedge clk) begin
-    {cos0, sin0} <= fold(octant_a2, diagonal_a2, cos_read_a, sin_read_a);
-    {cos1, sin1} <= fold(octant_b2, diagonal_b2, cos_read_b, sin_read_b);
+    {cos0, sin0} <= fold(octant_a3, diagonal_a3, cos_word_a, sin_word_a);
+    {cos1, sin1} <= fold(octant_b3, diagonal_b3, cos_word_b, sin_word_b);
   end
 
 endmodule

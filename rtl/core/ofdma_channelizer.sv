@@ -17,21 +17,31 @@ module ofdma_channelizer
   output logic [44:0]        z_label,
   output logic signed [17:0] z_i,
   output logic signed [17:0] z_q,
+  output logic               z_slip,
   output logic               overflow
 );
 
-  localparam int NCO_LATENCY = 6;
+  localparam int NCO_LATENCY = 7;
 
   // ---- Input register ------------------------------------------------------------
 
-  logic               in_valid;
-  logic [47:0]        in_count;
+  // A count that does not follow the previous one by two marks a slip, which
+  // travels with the samples to the z sample whose input span contains it.
+  logic               in_valid, in_slip, counted;
+  logic [47:0]        in_count, expected_count;
   logic signed [11:0] in_sample0, in_sample1;
   logic [12:0]        in_step;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) in_valid <= 1'b0;
-    else     in_valid <= adc_valid;
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_slip  <= 1'b0;
+      counted  <= 1'b0;
+    end else begin
+      in_valid <= adc_valid;
+      in_slip  <= adc_valid && counted && (adc_count != expected_count);
+      if (adc_valid) counted <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -39,6 +49,7 @@ module ofdma_channelizer
     in_sample0 <= adc_sample0;
     in_sample1 <= adc_sample1;
     in_step    <= nco_m;
+    if (adc_valid) expected_count <= adc_count + 48'd2;
   end
 
   // ---- NCO -------------------------------------------------------------------------
@@ -56,7 +67,7 @@ module ofdma_channelizer
   );
 
   logic [NCO_LATENCY-1:0]        valid_delay;
-  logic [NCO_LATENCY-1:0][47:1]  count_delay;
+  logic [NCO_LATENCY-1:0][47:0]  side_delay;
   logic [NCO_LATENCY-1:0][23:0]  sample_delay;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -65,14 +76,14 @@ module ofdma_channelizer
   end
 
   always_ff @(posedge clk) begin
-    count_delay  <= {count_delay[NCO_LATENCY-2:0], in_count[47:1]};
+    side_delay  <= {side_delay[NCO_LATENCY-2:0], in_count[47:1], in_slip};
     sample_delay <= {sample_delay[NCO_LATENCY-2:0], in_sample1, in_sample0};
   end
 
   // ---- Mixer -----------------------------------------------------------------------
 
   logic               mix_valid_1, mix_valid_2, y_valid;
-  logic [47:1]        mix_count_1, mix_count_2, y_count;
+  logic [47:0]        mix_side_1, mix_side_2, y_side;
   logic signed [11:0] mix_x0, mix_x1;
   logic signed [17:0] mix_cos0, mix_nsin0, mix_cos1, mix_nsin1;
   logic signed [29:0] product_i0, product_q0, product_i1, product_q1;
@@ -86,13 +97,13 @@ module ofdma_channelizer
     mix_nsin0   <= -sin0;
     mix_cos1    <= cos1;
     mix_nsin1   <= -sin1;
-    mix_count_1 <= count_delay[NCO_LATENCY-1];
+    mix_side_1 <= side_delay[NCO_LATENCY-1];
 
     product_i0  <= mix_x0 * mix_cos0;
     product_q0  <= mix_x0 * mix_nsin0;
     product_i1  <= mix_x1 * mix_cos1;
     product_q1  <= mix_x1 * mix_nsin1;
-    mix_count_2 <= mix_count_1;
+    mix_side_2 <= mix_side_1;
   end
 
   function automatic logic [18:0] mix_round(input logic signed [29:0] product);
@@ -115,7 +126,7 @@ module ofdma_channelizer
     y0_q    <= round_q0[17:0];
     y1_i    <= round_i1[17:0];
     y1_q    <= round_q1[17:0];
-    y_count <= mix_count_2;
+    y_side <= mix_side_2;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -138,7 +149,7 @@ module ofdma_channelizer
   // output and sample 1 only enters the history.
   logic signed [H1_LEN-2:0][17:0] history1_i, history1_q;
   logic                           u_valid;
-  logic [47:1]                    u_count;
+  logic [47:0]                    u_side;
   logic signed [17:0]             u_i, u_q;
   logic                           hb1_saturated_i, hb1_saturated_q;
 
@@ -156,15 +167,15 @@ module ofdma_channelizer
     .LEN        (H1_LEN),
     .SHIFT      (H1_SHIFT),
     .TAPS       (H1_TAPS),
-    .SIDE_WIDTH (47)
+    .SIDE_WIDTH (48)
   ) u_hb1_i (
     .clk           (clk),
     .rst           (rst),
     .in_valid      (y_valid),
-    .in_side       (y_count),
+    .in_side       (y_side),
     .window        ({history1_i, y0_i}),
     .out_valid     (u_valid),
-    .out_side      (u_count),
+    .out_side      (u_side),
     .out_data      (u_i),
     .out_saturated (hb1_saturated_i)
   );
@@ -189,21 +200,25 @@ module ofdma_channelizer
   // ---- Half-band 2 -----------------------------------------------------------------
 
   logic signed [H2_LEN-2:0][17:0] history2_i, history2_q;
-  logic                           hb2_trigger;
+  logic                           hb2_trigger, hb2_slip, slip_pending;
   logic                           v_valid;
-  logic [47:2]                    v_count;
+  logic [46:0]                    v_side;
   logic signed [17:0]             v_i, v_q;
   logic                           hb2_saturated_i, hb2_saturated_q;
 
-  assign hb2_trigger = u_valid && !u_count[1];
+  // Side bands carry the count from bit 1 up and the slip mark in bit 0
+  assign hb2_trigger = u_valid && !u_side[1];
+  assign hb2_slip    = slip_pending || u_side[0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      history2_i <= '0;
-      history2_q <= '0;
+      history2_i   <= '0;
+      history2_q   <= '0;
+      slip_pending <= 1'b0;
     end else if (u_valid) begin
-      history2_i <= {history2_i[H2_LEN-3:0], u_i};
-      history2_q <= {history2_q[H2_LEN-3:0], u_q};
+      history2_i   <= {history2_i[H2_LEN-3:0], u_i};
+      history2_q   <= {history2_q[H2_LEN-3:0], u_q};
+      slip_pending <= hb2_trigger ? 1'b0 : hb2_slip;
     end
   end
 
@@ -211,15 +226,15 @@ module ofdma_channelizer
     .LEN        (H2_LEN),
     .SHIFT      (H2_SHIFT),
     .TAPS       (H2_TAPS),
-    .SIDE_WIDTH (46)
+    .SIDE_WIDTH (47)
   ) u_hb2_i (
     .clk           (clk),
     .rst           (rst),
     .in_valid      (hb2_trigger),
-    .in_side       (u_count[47:2]),
+    .in_side       ({u_side[47:2], hb2_slip}),
     .window        ({history2_i, u_i}),
     .out_valid     (v_valid),
-    .out_side      (v_count),
+    .out_side      (v_side),
     .out_data      (v_i),
     .out_saturated (hb2_saturated_i)
   );
@@ -253,13 +268,15 @@ module ofdma_channelizer
     .clk            (clk),
     .rst            (rst),
     .in_valid       (v_valid),
-    .in_label       (v_count),
+    .in_label       (v_side[46:1]),
+    .in_slip        (v_side[0]),
     .in_i           (v_i),
     .in_q           (v_q),
     .out_valid      (z_valid),
     .out_label      (z_label),
     .out_i          (z_i),
     .out_q          (z_q),
+    .out_slip       (z_slip),
     .out_saturated  (hb3_saturated),
     .queue_overflow (hb3_overflow)
   );

@@ -41,20 +41,23 @@ module symbol_window
   logic         front_valid;
   logic [44:0]  last_label;
   logic         label_seen;
-  logic         match, passed, slot_free, start;
+  logic         hit, match, passed, slot_free, start;
+  logic         front_behind;
+  logic [44:0]  next_start, next_label;
   logic [2:0]   write_pointer, release_pointer;
 
   assign desc_ready = !rst && !front_valid;
   assign slot_free  = (write_pointer - release_pointer) < 3'd4;
-  assign match      = front_valid && enable && z_valid && (z_label == front.start);
-  assign passed     = front_valid && enable && label_seen && (front.start <= last_label);
-  assign start      = match && !passed && slot_free;
+  assign passed     = front_valid && enable && label_seen && front_behind;
+  assign match      = front_valid && enable && hit;
+  assign start      = match && slot_free;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       front_valid <= 1'b0;
       label_seen  <= 1'b0;
       dropped     <= '0;
+      hit         <= 1'b0;
     end else begin
       if (z_valid) label_seen <= 1'b1;
 
@@ -62,12 +65,22 @@ module symbol_window
       else if (desc_valid && desc_ready)    front_valid <= 1'b1;
 
       if ((match || passed) && !start) dropped <= dropped + 16'd1;
+
+      // The label compare is registered, so the symbol starts one cycle after
+      // its first sample arrives and the window works on the twice-delayed stream.
+      hit <= z_valid && front_valid && enable && !passed && (z_label == front.start);
     end
   end
+
+  // The passed test is compared a cycle early on the next-state values, which
+  // keeps the 45-bit comparator out of the start path.
+  assign next_start = (desc_valid && desc_ready) ? desc_data.start : front.start;
+  assign next_label = z_valid ? z_label : last_label;
 
   always_ff @(posedge clk) begin
     if (desc_valid && desc_ready) front <= desc_data;
     if (z_valid)                  last_label <= z_label;
+    front_behind <= next_start <= next_label;
   end
 
   // ---- Symbol in progress ----------------------------------------------------------
@@ -76,7 +89,7 @@ module symbol_window
   logic         active;
   logic [10:0]  position;
   logic [10:0]  tail_begin, body_begin, taper_begin;
-  logic [7:0]   taper_base;
+  logic [7:0]   taper_address;
   logic [1:0]   slot;
   logic         slip_seen;
   symbol_desc_t current;
@@ -86,8 +99,8 @@ module symbol_window
     if (front.ncp < 8'(front_rolloff)) front_rolloff = {front.ncp[5:3], 3'b000};
   end
 
-  logic               z1_valid;
-  logic signed [17:0] z1_i, z1_q;
+  logic               z1_valid, z2_valid;
+  logic signed [17:0] z1_i, z1_q, z2_i, z2_q;
   logic               in_prefix, in_body, in_taper, body_last, body_first;
   logic [9:0]         body_index;
   logic [5:0]         prefix_index, taper_index;
@@ -95,33 +108,36 @@ module symbol_window
   always_ff @(posedge clk) begin
     z1_i <= z_i;
     z1_q <= z_q;
+    z2_i <= z1_i;
+    z2_q <= z1_q;
   end
 
-  assign in_prefix    = active && z1_valid && (position >= tail_begin) && (position < body_begin);
-  assign in_body      = active && z1_valid && (position >= body_begin);
+  assign in_prefix    = active && z2_valid && (position >= tail_begin) && (position < body_begin);
+  assign in_body      = active && z2_valid && (position >= body_begin);
   assign in_taper     = position >= taper_begin;
   assign body_index   = 10'(position - body_begin);
-  assign prefix_index = 6'(position - tail_begin);
-  assign taper_index  = 6'(position - taper_begin);
   assign body_first   = body_index == 10'd0;
   assign body_last    = body_index == 10'd1023;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       z1_valid      <= 1'b0;
+      z2_valid      <= 1'b0;
       active        <= 1'b0;
       write_pointer <= '0;
       slip_seen     <= 1'b0;
     end else begin
       z1_valid <= z_valid;
+      z2_valid <= z1_valid;
 
       if (in_body && body_last) begin
         active        <= 1'b0;
         write_pointer <= write_pointer + 3'd1;
       end
+      // A slip mark on the first sample belongs to the span before the symbol
       if (start) begin
         active    <= 1'b1;
-        slip_seen <= slip_pulse;
+        slip_seen <= 1'b0;
       end else if (slip_pulse) begin
         slip_seen <= 1'b1;
       end
@@ -151,9 +167,16 @@ module symbol_window
       tail_begin  <= 11'(front.ncp) - 11'(front_rolloff);
       body_begin  <= 11'(front.ncp);
       taper_begin <= 11'(front.ncp) + 11'd1024 - 11'(front_rolloff);
-      taper_base  <= taper_start(front_rolloff[5:3]);
-    end else if (z1_valid && active) begin
+      taper_address <= taper_start(front_rolloff[5:3]);
+      prefix_index  <= '0;
+      taper_index   <= '0;
+    end else if (z2_valid && active) begin
       position <= position + 11'd1;
+      if (in_prefix) prefix_index <= prefix_index + 6'd1;
+      if (in_body && in_taper) begin
+        taper_address <= taper_address + 8'd1;
+        taper_index   <= taper_index + 6'd1;
+      end
     end
   end
 
@@ -180,7 +203,7 @@ module symbol_window
   logic [35:0] prefix_read;
 
   always_ff @(posedge clk)
-    if (in_prefix) prefix_store[prefix_index] <= {z1_i, z1_q};
+    if (in_prefix) prefix_store[prefix_index] <= {z2_i, z2_q};
 
   assign prefix_read = prefix_store[taper_index];
 
@@ -218,11 +241,11 @@ module symbol_window
 
   always_ff @(posedge clk) begin
     if (in_body) begin
-      hold_i       <= z1_i;
-      hold_q       <= z1_q;
-      hold_delta_i <= 19'($signed(prefix_read[35:18])) - 19'(z1_i);
-      hold_delta_q <= 19'($signed(prefix_read[17:0]))  - 19'(z1_q);
-      hold_weight  <= taper_table[taper_base + 8'(taper_index)][16:0];
+      hold_i       <= z2_i;
+      hold_q       <= z2_q;
+      hold_delta_i <= 19'($signed(prefix_read[35:18])) - 19'(z2_i);
+      hold_delta_q <= 19'($signed(prefix_read[17:0]))  - 19'(z2_q);
+      hold_weight  <= taper_table[taper_address][16:0];
       hold_taper   <= in_taper;
       hold_last    <= body_last;
       hold_index   <= body_index;

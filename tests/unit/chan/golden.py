@@ -135,9 +135,9 @@ def nco(step, label):
 def halfband(samples, labels, taps, shift):
     """FIR over arrival order, output on even labels, label halved."""
     full = np.convolve(samples, taps)[:len(samples)]
-    keep = (labels % 2) == 0
+    keep = np.flatnonzero((labels % 2) == 0)
     values, saturated = sat(rnd(full[keep], shift))
-    return values, labels[keep] // 2, saturated
+    return values, labels[keep] // 2, saturated, keep
 
 
 def channelize(segment, taps):
@@ -154,12 +154,23 @@ def channelize(segment, taps):
     rails = []
     for rail in (y_i, y_q):
         values, stage_labels = rail, labels
+        origin = np.arange(len(labels))
         for name in ("H1", "H2", "H3"):
-            values, stage_labels, flag = halfband(values, stage_labels, *taps[name])
+            values, stage_labels, flag, keep = halfband(values, stage_labels, *taps[name])
+            origin = origin[keep]
             saturated = saturated or flag
         rails.append(values)
-    outputs = [(int(label) & ((1 << 45) - 1), int(i), int(q))
-               for label, i, q in zip(stage_labels, rails[0], rails[1])]
+
+    # A slip is the arrival index where the count does not continue by one; it
+    # is marked on the first output whose input span reaches it.
+    slips = np.flatnonzero((np.diff(labels) % (1 << 48)) != 1) + 1
+    marks = []
+    previous = -1
+    for position in origin:
+        marks.append(int(np.any((slips > previous) & (slips <= position))))
+        previous = position
+    outputs = [(int(label) & ((1 << 45) - 1), int(i), int(q), mark)
+               for label, i, q, mark in zip(stage_labels, rails[0], rails[1], marks)]
     return outputs, saturated
 
 

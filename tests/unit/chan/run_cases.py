@@ -163,7 +163,7 @@ def compare_channelizer(name, events, log_path, taps):
 
     def on_z(words, fields):
         segments[-1].append((int(words[1], 16), signed(int(words[2], 16), 18),
-                             signed(int(words[3], 16), 18)))
+                             signed(int(words[3], 16), 18), int(words[4])))
 
     def on_reset(words, fields):
         segments.append([])
@@ -372,8 +372,9 @@ def window_expected(case):
             state["front"] = None
         active = state["active"]
         if active is not None:
+            if active["samples"]:
+                active["slip"] = active["slip"] or arrival["slip"]
             active["samples"].append(arrival["value"])
-            active["slip"] = active["slip"] or arrival["slip"]
             if len(active["samples"]) == active["ncp"] + 1024:
                 words, flag = golden.window_symbol(active["samples"], active["ncp"], active["nrp"],
                                                    active["rot_cos"], active["rot_sin"])

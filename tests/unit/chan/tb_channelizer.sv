@@ -17,6 +17,7 @@ module tb_channelizer;
   logic               z_valid;
   logic [44:0]        z_label;
   logic signed [17:0] z_i, z_q;
+  logic               z_slip;
   logic               overflow;
 
   always #5 clk = ~clk;
@@ -33,6 +34,7 @@ module tb_channelizer;
     .z_label     (z_label),
     .z_i         (z_i),
     .z_q         (z_q),
+    .z_slip      (z_slip),
     .overflow    (overflow)
   );
 
@@ -45,7 +47,7 @@ module tb_channelizer;
   always @(posedge clk) begin
     since_output <= since_output + 1;
     if (z_valid) begin
-      $fwrite(out_file, "z %h %h %h\n", z_label, z_i, z_q);
+      $fwrite(out_file, "z %h %h %h %0d\n", z_label, z_i, z_q, z_slip);
       if (since_output < 3) begin
         $display("ERROR: z_valid %0d cycles after the previous one", since_output + 1);
         errors = errors + 1;
