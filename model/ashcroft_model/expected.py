@@ -77,9 +77,10 @@ def ofdma_segment(segment, channel, flags=None):
     if len(labels) == 0:
         return results
     slip_positions = segment.slips()
+    first_symbol = int(channel.get("first_symbol", 0))
     position = 0
     for descriptor in descriptors(channel, last_label=int(labels.max())):
-        if descriptor["start"] < labels[position]:
+        if descriptor["start"] < labels[position] or descriptor["symbol"] < first_symbol:
             continue
         later = np.flatnonzero(labels[position:] >= descriptor["start"])
         if len(later) == 0:
@@ -108,6 +109,9 @@ def ofdma_segment(segment, channel, flags=None):
             "overflow": overflow > 0,
             "slip": slip,
             "window_saturations": sum(window_flags),
+            "start": descriptor["start"],
+            "ncp": descriptor["ncp"],
+            "last_count": 8 * (descriptor["start"] + length - 1),
         }
         results.append((descriptor, header, np.stack([out_i, out_q], axis=1)))
         position = first + length

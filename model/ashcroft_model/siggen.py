@@ -12,6 +12,8 @@ and power_db. Subcarrier phases of every symbol are referenced to its own
 body start, and the carrier phase is continuous in absolute time.
 """
 
+import math
+
 import numpy as np
 
 ADC_RATE = 204.8e6
@@ -156,7 +158,10 @@ def quantize(signal, backoff_db, reference_rms=None):
 
 def spectrum(transmitters, first, length, rng, positions=None, qam_order=1024):
     """Sum of OFDMA and ATDMA transmitters; positions resamples for clock drift."""
-    margin = 64 if positions is not None else 0
+    margin = 0
+    if positions is not None:
+        reach = max(first - float(np.min(positions)), float(np.max(positions)) - (first + length), 0.0)
+        margin = 64 + int(math.ceil(reach))
     total = np.zeros(length + 2 * margin)
     reference = {}
     for transmitter in transmitters:

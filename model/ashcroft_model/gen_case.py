@@ -1,0 +1,353 @@
+# ==============================================================================
+# gen_case.py
+# Testbench case files from a case definition
+# ==============================================================================
+"""python3 -m ashcroft_model.gen_case tests/cases/NAME.json --out DIR
+
+Writes adc.hex, spi.txt, events.txt, tb.cfg and case.json into DIR. Times in
+the case definition are in microseconds of simulation time. The sample count
+of a time t is 20 * ts_sync_value + (t - sync) * 204.8 MHz, so symbol starts
+given in time are turned into anchors on that timeline.
+"""
+
+import argparse
+import json
+import math
+import os
+import sys
+
+import numpy as np
+
+from . import siggen
+from .atdma import step_for_frequency
+from .channelizer import GROUP_DELAY
+from .symbols import BODY, PREFIX_MAX, PREFIX_MIN, ROLLOFF_VALUES, effective_rolloff
+
+ADC_RATE = 204.8e6
+SAMPLE_NS = 1e9 / ADC_RATE
+
+# ---- Timeline defaults (us) ----------------------------------------------------
+
+SPI_KHZ = 5000.0
+SPI_FIRST_US = 8.0
+SYNC_US = 35.0
+ADC_START_US = 45.0
+CONFIG_US = 50.0
+SPI_SLOT_US = 11.0
+SYNC_VALUE = 0x100
+START_MARGIN_US = 100.0
+END_MARGIN_US = 160.0
+
+# ---- Register map ----------------------------------------------------------------
+
+REG_ID = 0x000
+REG_TS_SYNC_VALUE = 0x004
+ID_VALUE = 0x41534843
+OFDMA_BASE = 0x100
+ATDMA_BASE = 0x200
+OFDMA_CONTROL, OFDMA_NCO, OFDMA_ANCHOR_LO, OFDMA_ANCHOR_HI = 0, 1, 2, 3
+OFDMA_PREFIX, OFDMA_ROLLOFF, OFDMA_BINS = 4, 5, 6
+OFDMA_CHANGE_SYMBOL, OFDMA_CHANGE_PREFIX, OFDMA_STATUS = 7, 8, 9
+ATDMA_CONTROL, ATDMA_NCO = 0, 1
+
+
+class CaseError(Exception):
+    pass
+
+
+class Timeline:
+    """Sample count of simulation time, on the master's timeline."""
+
+    def __init__(self, sync_us, sync_value, ref_ppm):
+        self.sync_us = sync_us
+        self.origin = 20 * sync_value
+        self.rate = ADC_RATE * (1 + ref_ppm * 1e-6) / 1e6
+
+    def count(self, t_us):
+        return self.origin + (t_us - self.sync_us) * self.rate
+
+    def time(self, count):
+        return self.sync_us + (count - self.origin) / self.rate
+
+
+class SpiScript:
+    def __init__(self, first_us):
+        self.lines = []
+        self.next_us = first_us
+
+    def write(self, address, data, at_us=None):
+        start = self.next_us if at_us is None else max(at_us, self.next_us)
+        self.lines.append("%.3f W %03x %08x" % (start, address, data & 0xFFFFFFFF))
+        self.next_us = start + SPI_SLOT_US
+        return self.next_us
+
+    def read(self, address, expect, mask, at_us=None):
+        start = self.next_us if at_us is None else max(at_us, self.next_us)
+        self.lines.append("%.3f R %03x %08x %08x" % (start, address, expect, mask))
+        self.next_us = start + SPI_SLOT_US
+        return self.next_us
+
+
+# ---- OFDMA channels ----------------------------------------------------------
+
+def check_channel(channel):
+    name = "OFDMA channel %d" % channel["channel"]
+    if not 0 <= channel["channel"] <= 3:
+        raise CaseError(name + ": channel number outside 0..3")
+    if not 0 <= channel["m"] <= 4095:
+        raise CaseError(name + ": m outside 0..4095")
+    prefixes = [channel["prefix"]] + [change["prefix"] for change in channel.get("prefix_changes", [])]
+    if any(not PREFIX_MIN <= prefix <= PREFIX_MAX for prefix in prefixes):
+        raise CaseError(name + ": prefix outside 24..160")
+    if channel.get("rolloff", 0) not in ROLLOFF_VALUES:
+        raise CaseError(name + ": roll-off not a multiple of 8 in 0..56")
+    count = channel["bin_count"]
+    if count % 2 or not 2 <= count <= 960 or not -512 <= channel["bin_start"] <= 511:
+        raise CaseError(name + ": bin_start or bin_count outside the register ranges")
+
+
+def prefix_list(channel, symbols):
+    changes = {change["symbol"]: change["prefix"] for change in channel.get("accepted", [])}
+    prefix = channel["prefix"]
+    result = []
+    for symbol in range(symbols):
+        prefix = changes.get(symbol, prefix)
+        result.append(prefix)
+    return result
+
+
+def symbol_starts(anchor, prefixes):
+    starts = [anchor]
+    for prefix in prefixes:
+        starts.append(starts[-1] + prefix + BODY)
+    return starts
+
+
+def master_symbol(starts, label):
+    """Index of the symbol that the master is in at z label, -1 before symbol 0."""
+    index = -1
+    for number, start in enumerate(starts):
+        if start <= label:
+            index = number
+    return index
+
+
+# ---- Generation ----------------------------------------------------------------
+
+def build(definition):
+    seed = int(definition.get("seed", 1))
+    rng = np.random.default_rng(seed)
+    adc = definition.get("adc", {})
+    adc_ppm = float(adc.get("ppm", 0.0))
+    ref_ppm = float(adc.get("ref_ppm", 0.0))
+    backoff = float(adc.get("backoff_db", 15.0))
+    timeline = Timeline(SYNC_US, SYNC_VALUE, ref_ppm)
+
+    # Register programming
+    spi = SpiScript(SPI_FIRST_US)
+    spi.read(REG_ID, ID_VALUE, 0xFFFFFFFF)
+    spi.write(REG_TS_SYNC_VALUE, SYNC_VALUE)
+    spi.next_us = max(spi.next_us, CONFIG_US)
+
+    channels = [dict(channel) for channel in definition.get("ofdma", [])]
+    for channel in channels:
+        check_channel(channel)
+    enable_end = {}
+    for channel in channels:
+        base = OFDMA_BASE + 16 * channel["channel"]
+        spi.write(base + OFDMA_NCO, channel["m"])
+        channel["_anchor_at"] = len(spi.lines)
+        spi.write(base + OFDMA_ANCHOR_LO, 0)
+        spi.write(base + OFDMA_ANCHOR_HI, 0)
+        spi.write(base + OFDMA_PREFIX, channel["prefix"])
+        spi.write(base + OFDMA_ROLLOFF, channel.get("rolloff", 0))
+        spi.write(base + OFDMA_BINS, (channel["bin_start"] & 0x3FF) | (channel["bin_count"] << 16))
+        channel["_enable_line"] = len(spi.lines)
+        enable_end[channel["channel"]] = spi.write(base + OFDMA_CONTROL, 1)
+
+    atdma = []
+    for entry in definition.get("atdma", []):
+        step = int(entry["step"]) if "step" in entry else step_for_frequency(float(entry["frequency_mhz"]) * 1e6)
+        base = ATDMA_BASE + 16 * entry["channel"]
+        spi.write(base + ATDMA_NCO, step)
+        spi.write(base + ATDMA_CONTROL, 1)
+        atdma.append(dict(entry, step=step))
+    config_end = spi.next_us
+
+    # Anchors, after every enable plus a full symbol
+    default_start = max(enable_end.values(), default=config_end) + START_MARGIN_US
+    for channel in channels:
+        start_us = float(channel.get("start_us", default_start))
+        if start_us < enable_end[channel["channel"]] + START_MARGIN_US:
+            raise CaseError("OFDMA channel %d: start_us %.1f is too close to its enable at %.1f us"
+                            % (channel["channel"], start_us, enable_end[channel["channel"]]))
+        channel["anchor"] = int(math.floor(timeline.count(start_us) / 8))
+    if definition.get("coincident"):
+        common = max(channel["anchor"] for channel in channels)
+        for channel in channels:
+            channel["anchor"] = common
+    for channel in channels:
+        base = OFDMA_BASE + 16 * channel["channel"]
+        line = channel["_anchor_at"]
+        for offset, value in ((0, channel["anchor"] & 0xFFFFFFFF), (1, channel["anchor"] >> 32)):
+            fields = spi.lines[line + offset].split()
+            fields[3] = "%08x" % value
+            spi.lines[line + offset] = " ".join(fields)
+
+    # Prefix changes, written ahead of their symbol; late ones are refused
+    requests = []
+    for channel in channels:
+        channel["accepted"] = []
+        channel["refused"] = []
+        for change in channel.get("prefix_changes", []):
+            requests.append((channel, dict(change, late=False)))
+        for change in channel.get("refused_changes", []):
+            requests.append((channel, dict(change, late=True)))
+
+    def wanted_time(request):
+        channel, change = request
+        starts = symbol_starts(channel["anchor"], prefix_list(channel, int(change["symbol"]) + 1))
+        target = int(change["symbol"])
+        label = starts[target] + 200 if change["late"] else starts[max(target - int(change.get("lead", 4)), 0)]
+        return timeline.time(8 * label)
+
+    for channel, change in sorted(requests, key=wanted_time):
+        base = OFDMA_BASE + 16 * channel["channel"]
+        target = int(change["symbol"])
+        write_us = max(wanted_time((channel, change)), enable_end[channel["channel"]])
+        spi.write(base + OFDMA_CHANGE_SYMBOL, target, write_us)
+        done = spi.write(base + OFDMA_CHANGE_PREFIX, int(change["prefix"]))
+        starts = symbol_starts(channel["anchor"], prefix_list(channel, target + 4))
+        current = master_symbol(starts, timeline.count(done) / 8)
+        if target >= current + 3 and not change["late"]:
+            channel["accepted"].append({"symbol": target, "prefix": int(change["prefix"])})
+        elif target <= current + 1 and change["late"]:
+            channel["refused"].append({"symbol": target, "prefix": int(change["prefix"])})
+            spi.read(base + OFDMA_STATUS, 0x2, 0x2)
+        else:
+            raise CaseError("OFDMA channel %d: change for symbol %d lands too close to the "
+                            "tracker's limit (master at symbol %d)" % (channel["channel"], target, current))
+
+    # ADC stream and run length
+    transmitters = []
+    last_label = 0
+    for channel in channels:
+        symbols = int(channel["symbols"])
+        prefixes = prefix_list(channel, symbols)
+        starts = symbol_starts(channel["anchor"], prefixes)
+        last_label = max(last_label, starts[symbols])
+        tx_rolloff = int(channel.get("tx_rolloff", channel.get("rolloff", 0)))
+        rx_rolloff = max(effective_rolloff(channel.get("rolloff", 0), prefix) for prefix in prefixes)
+        advance = max(0, (min(prefixes) - tx_rolloff - rx_rolloff) // 2)
+        transmitters.append({
+            "kind": "ofdma", "name": "ofdma%d" % channel["channel"], "m": channel["m"],
+            "bin_start": channel["bin_start"], "bin_count": channel["bin_count"],
+            "start": 8 * (channel["anchor"] + advance) - GROUP_DELAY,
+            "prefixes": prefixes, "rolloff": min(tx_rolloff, min(prefixes)),
+            "power_db": float(channel.get("power_db", 0.0)),
+        })
+    for entry in atdma:
+        bursts = []
+        for burst in entry.get("bursts", []):
+            first = int(round(timeline.count(float(burst["start_us"]))))
+            first += (-(first + 208)) % 20
+            bursts.append({"start": first, "symbols": int(burst["symbols"]),
+                           "modulation": burst.get("modulation", "64qam")})
+            last_label = max(last_label, (first + 40 * int(burst["symbols"])) // 8)
+        transmitters.append({"kind": "atdma", "name": "atdma%d" % entry["channel"], "step": entry["step"],
+                             "bursts": bursts, "power_db": float(entry.get("power_db", 0.0))})
+
+    end_us = max(timeline.time(8 * last_label), spi.next_us) + END_MARGIN_US
+    end_us = float(definition.get("sim_end_us", math.ceil(end_us)))
+    adc_start_ns = ADC_START_US * 1000.0
+    samples = int((end_us * 1000.0 - adc_start_ns) / SAMPLE_NS) + 1
+    adc_period_ns = SAMPLE_NS / (1 + adc_ppm * 1e-6)
+    positions = timeline.count((adc_start_ns + np.arange(samples) * adc_period_ns) / 1000.0)
+    first = int(math.floor(positions[0]))
+    exact = np.allclose(positions - first, np.arange(samples), atol=1e-6)
+    signal, _ = siggen.spectrum(transmitters, first, samples, rng,
+                                None if exact else positions)
+    active = signal[np.abs(signal) > 0]
+    reference = float(np.sqrt(np.mean(active ** 2))) if len(active) else 1.0
+    codes, _, clipped = siggen.quantize(signal, backoff, reference)
+
+    events = ["%.1f sync_pulse" % (SYNC_US * 1000.0)]
+    stops = []
+    for stop in definition.get("adc_stops", []):
+        if "at_us" in stop:
+            at_us = float(stop["at_us"])
+        else:
+            where = stop["at_symbol"]
+            channel = next(item for item in channels if item["channel"] == where["channel"])
+            prefixes = prefix_list(channel, int(where["symbol"]) + 1)
+            starts = symbol_starts(channel["anchor"], prefixes)
+            label = starts[where["symbol"]] + float(where.get("fraction", 0.5)) * (prefixes[-1] + BODY)
+            at_us = round(timeline.time(8 * label), 3)
+        stops.append({"at_us": at_us, "duration_us": float(stop["duration_us"])})
+        events.append("%.1f adc_stop %.1f" % (at_us * 1000.0, float(stop["duration_us"]) * 1000.0))
+    events.append("%.1f end" % (end_us * 1000.0))
+
+    resolved = {
+        "name": definition.get("name", ""),
+        "ts_sync_value": SYNC_VALUE,
+        "sync_us": SYNC_US,
+        "adc_start_ns": adc_start_ns,
+        "adc_ppm": adc_ppm,
+        "ref_ppm": ref_ppm,
+        "backoff_db": backoff,
+        "adc_clipped": clipped,
+        "sim_end_us": end_us,
+        "first_count": first,
+        "ofdma": [{
+            "channel": channel["channel"], "m": channel["m"], "anchor": channel["anchor"],
+            "prefix": channel["prefix"], "rolloff": channel.get("rolloff", 0),
+            "bin_start": channel["bin_start"], "bin_count": channel["bin_count"],
+            "prefix_changes": channel["accepted"], "refused_changes": channel["refused"],
+            "first_symbol": 0, "symbols": int(channel["symbols"]),
+        } for channel in channels],
+        "atdma": [{"channel": entry["channel"], "step": entry["step"]} for entry in atdma],
+        "adc_stops": stops,
+    }
+    config = {"adc_ppm": adc_ppm, "ref_ppm": ref_ppm, "adc_start_ns": adc_start_ns,
+              "spi_khz": SPI_KHZ, "sim_end_us": end_us}
+    return codes, spi.lines, events, config, resolved
+
+
+def write_case(out_dir, codes, spi_lines, events, config, resolved):
+    os.makedirs(out_dir, exist_ok=True)
+    with open(os.path.join(out_dir, "adc.hex"), "w") as handle:
+        handle.write("".join("%03x\n" % (int(code) & 0xFFF) for code in codes))
+    with open(os.path.join(out_dir, "spi.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in spi_lines))
+    with open(os.path.join(out_dir, "events.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in events))
+    with open(os.path.join(out_dir, "tb.cfg"), "w") as handle:
+        for key, value in config.items():
+            handle.write("%s %s\n" % (key, repr(float(value))))
+    with open(os.path.join(out_dir, "case.json"), "w") as handle:
+        json.dump(resolved, handle, indent=2)
+        handle.write("\n")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench files of a case")
+    parser.add_argument("case", help="case definition (JSON)")
+    parser.add_argument("--out", required=True, help="output folder")
+    args = parser.parse_args(argv)
+    with open(args.case) as handle:
+        definition = json.load(handle)
+    definition.setdefault("name", os.path.splitext(os.path.basename(args.case))[0])
+    try:
+        result = build(definition)
+    except (CaseError, KeyError, ValueError) as error:
+        print("gen_case: %s: %s" % (args.case, error), file=sys.stderr)
+        return 1
+    write_case(args.out, *result)
+    codes = result[0]
+    print("gen_case: %s: %d ADC samples, %d SPI commands, sim end %.1f us"
+          % (definition["name"], len(codes), len(result[1]), result[3]["sim_end_us"]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
