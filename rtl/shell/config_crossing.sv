@@ -20,15 +20,14 @@ module config_crossing (
 );
 
   localparam int WIDTH         = 4 + 4*13 + 16 + 16*32;
-  localparam int PERIOD        = 32;
   localparam int TOGGLE_OFFSET = 2;
 
   // ---- Control side ----------------------------------------------------------
 
-  // The bundle is copied at the start of every period and the toggle follows
-  // two cycles later, so the copy is stable for 30 control cycles after each
-  // toggle. It is resent whether or not it changed, which also refreshes the
-  // sample side after that domain restarts.
+  // The bundle is copied every 32 cycles and the toggle follows two cycles
+  // later, so the copy is stable for 30 control cycles after each toggle. It is
+  // resent whether or not it changed, so no acknowledge is needed and a
+  // receiver whose clock was stopped catches up at the next toggle.
   logic [WIDTH-1:0] bundle;
   logic             toggle;
   logic [4:0]       phase;

@@ -36,6 +36,8 @@ module symbol_tracker_channel (
   // Symbol k is the next to publish. The previous symbol's start and prefix are
   // kept because its descriptor is the one republished after a sample reset.
   logic [31:0] symbol;
+  logic [31:0] previous_symbol;
+  logic [31:0] older_symbol;
   logic [44:0] start;
   logic [7:0]  ncp;
   logic [44:0] previous_start;
@@ -48,9 +50,11 @@ module symbol_tracker_channel (
 
   // ---- Timing compare --------------------------------------------------------
 
-  // Start times compare modulo 2**45, as signed differences.
+  // Start times compare modulo 2**45, as signed differences. The next start is
+  // always BODY + previous_ncp after the previous one, so the timely test needs
+  // only the low eleven bits of the same difference.
   logic [44:0] since_previous;
-  logic [44:0] since_start;
+  logic [10:0] previous_length;
   logic        advance;
   logic        timely;
   logic        previous_timely;
@@ -59,9 +63,9 @@ module symbol_tracker_channel (
   logic        accept;
 
   assign since_previous  = master_q - previous_start;
-  assign since_start     = master_q - start;
+  assign previous_length = 11'd1024 + 11'(previous_ncp);
   assign advance         = running && !since_previous[44];
-  assign timely          = since_start[44];
+  assign timely          = since_previous[44:11] == '0 && since_previous[10:0] < previous_length;
   assign previous_timely = since_previous[44];
 
   assign symbol_after = advance ? symbol + 32'd1 : symbol;
@@ -72,20 +76,22 @@ module symbol_tracker_channel (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      enable_q       <= 1'b0;
-      fifo_open_q    <= 1'b0;
-      running        <= 1'b0;
-      symbol         <= '0;
-      start          <= '0;
-      ncp            <= '0;
-      previous_start <= '0;
-      previous_ncp   <= '0;
-      have_previous  <= 1'b0;
-      change_pending <= 1'b0;
-      pending_symbol <= '0;
-      pending_prefix <= '0;
-      change_refused <= 1'b0;
-      request        <= 1'b0;
+      enable_q        <= 1'b0;
+      fifo_open_q     <= 1'b0;
+      running         <= 1'b0;
+      symbol          <= '0;
+      previous_symbol <= '0;
+      older_symbol    <= '0;
+      start           <= '0;
+      ncp             <= '0;
+      previous_start  <= '0;
+      previous_ncp    <= '0;
+      have_previous   <= 1'b0;
+      change_pending  <= 1'b0;
+      pending_symbol  <= '0;
+      pending_prefix  <= '0;
+      change_refused  <= 1'b0;
+      request         <= 1'b0;
     end else begin
       enable_q       <= enable;
       fifo_open_q    <= fifo_open;
@@ -99,22 +105,26 @@ module symbol_tracker_channel (
         change_pending <= 1'b0;
         request        <= 1'b0;
       end else if (!enable_q) begin
-        running        <= 1'b1;
-        symbol         <= '0;
-        start          <= anchor;
-        ncp            <= prefix;
-        previous_start <= anchor - BODY - 45'(prefix);
-        previous_ncp   <= prefix;
-        have_previous  <= 1'b0;
-        change_pending <= 1'b0;
-        request        <= 1'b0;
+        running         <= 1'b1;
+        symbol          <= '0;
+        previous_symbol <= '1;
+        older_symbol    <= 32'hFFFF_FFFE;
+        start           <= anchor;
+        ncp             <= prefix;
+        previous_start  <= anchor - BODY - 45'(prefix);
+        previous_ncp    <= prefix;
+        have_previous   <= 1'b0;
+        change_pending  <= 1'b0;
+        request         <= 1'b0;
       end else if (running) begin
         if (advance) begin
-          symbol         <= symbol + 32'd1;
-          start          <= start + BODY + 45'(ncp);
-          previous_start <= start;
-          previous_ncp   <= ncp;
-          have_previous  <= 1'b1;
+          symbol          <= symbol + 32'd1;
+          previous_symbol <= symbol;
+          older_symbol    <= previous_symbol;
+          start           <= start + BODY + 45'(ncp);
+          previous_start  <= start;
+          previous_ncp    <= ncp;
+          have_previous   <= 1'b1;
           if (change_pending && pending_symbol == symbol + 32'd1) begin
             ncp            <= pending_prefix;
             change_pending <= 1'b0;
@@ -140,9 +150,9 @@ module symbol_tracker_channel (
 
   // ---- Outputs ---------------------------------------------------------------
 
-  assign publish_symbol = symbol - 32'd1;
+  assign publish_symbol = previous_symbol;
   assign publish_start  = previous_start;
   assign publish_ncp    = previous_ncp;
-  assign symbol_now     = running ? symbol - 32'd2 : '0;
+  assign symbol_now     = running ? older_symbol : '0;
 
 endmodule

@@ -201,7 +201,7 @@ module symbol_tracker_engine (
             remainder    <= '0;
           end
 
-        // floor(2*Q/5), one quotient bit a cycle, low 32 bits kept
+        // phase product and floor(2*Q/5), one bit a cycle
         COMPUTE: begin
           if (multiplier[0])
             product <= product + multiplicand;
