@@ -101,9 +101,11 @@ stop_450ns|pass|$shell_io +scenario=stop +stop_ns=450
 stop_5us|pass|$shell_io +scenario=stop +stop_ns=5000
 soft|pass|$shell_io +scenario=soft
 link|pass|$shell_io +scenario=link
+relock|pass|$shell_io +scenario=relock
 x_soft|pass|$icarus +scenario=soft
 x_stop|pass|$icarus +scenario=stop +stop_ns=5000
 x_link|pass|$icarus +scenario=link
+x_relock|pass|$icarus +scenario=relock
 fault_pll|link CLKOP period is|$out/pll/tb +ehxplll_lock_cycles=16 +fault=ref_26
 fault_frame|adc_valid not seen within 30.0 us after start|$shell_io +scenario=align +fault=frame
 fault_load|is outside the dead band|$shell_io +scenario=align +fault=snap_offset
@@ -112,6 +114,7 @@ fault_jump|ADC clock stop never flagged|$shell_io +scenario=stop +stop_ns=200 +f
 fault_restart|not seen within 40.0 us after the clock returned|$shell_io +scenario=stop +stop_ns=5000 +fault=no_restart
 fault_soft|rst_ctrl_core asserted by the control soft reset|$shell_io +scenario=soft +fault=core_in_soft
 fault_alone|link soft reset asserted reset 2 1 times|$shell_io +scenario=soft +fault=link_resets_mem
+fault_relock|link PLL lock loss asserted reset 2 1 times|$shell_io +scenario=relock +fault=link_resets_mem
 fault_link|first sent link word never reaches the pins|$shell_io +scenario=link +fault=lane_order
 fault_x|unknown sample-domain output after reset|$icarus +scenario=align +run_us=2 +fault=unknown
 EOF

@@ -168,6 +168,16 @@ module tb_shell_io;
   real master_anchor_count;
   bit  master_anchored = 1'b0;
 
+  // Taken at the first control edge after the master leaves reset
+  task automatic anchor_master();
+    wait (rst_ctrl_core === 1'b0);
+    @(posedge clk_ctrl);
+    #1;
+    master_anchor_time  = $realtime - 1.0;
+    master_anchor_count = real'(master_count) + real'(master.fraction) / 125.0;
+    master_anchored     = 1'b1;
+  endtask
+
   function automatic real master_at(input real time_ps);
     return master_anchor_count + (time_ps - master_anchor_time) / TS_NOMINAL_PS;
   endfunction
@@ -193,6 +203,14 @@ module tb_shell_io;
     for (int i = 0; i < anchor_slot.size(); i++)
       if (anchor_slot[i] <= slot) index = i;
     return anchor_time[index] + real'(slot - anchor_slot[index]) * slot_ps;
+  endfunction
+
+  function automatic longint slot_at(input real time_ps);
+    int index;
+    index = 0;
+    for (int i = 0; i < anchor_time.size(); i++)
+      if (anchor_time[i] <= time_ps) index = i;
+    return anchor_slot[index] + longint'($floor((time_ps - anchor_time[index]) / slot_ps));
   endfunction
 
   function automatic logic [11:0] sample_value(input longint index);
@@ -251,12 +269,7 @@ module tb_shell_io;
     slot_ps = TS_NOMINAL_PS / (1.0 + adc_ppm * 1.0e-6) / 2.0;
 
     wait (rst_ctrl_core === 1'b1);
-    wait (rst_ctrl_core === 1'b0);
-    @(posedge clk_ctrl);
-    #1;
-    master_anchor_time  = $realtime - 1.0;
-    master_anchor_count = real'(master_count) + real'(master.fraction) / 125.0;
-    master_anchored     = 1'b1;
+    anchor_master();
 
     first_sample = longint'($ceil(master_anchor_count)) + 40;
     first_time   = master_anchor_time + (real'(first_sample) - master_anchor_count) * TS_NOMINAL_PS +
@@ -318,9 +331,11 @@ module tb_shell_io;
           fail($sformatf("count step %0d without a slip", adc_count - previous_count));
       end
 
-      // sample index from the count and the value, then the error in master time
-      low   = 12'(adc_count) - 12'(adc_sample0);
-      j     = longint'(adc_count) - longint'($signed(low));
+      // sample index from the value and the time it left the pins (about 30 ns
+      // ago), then the error in master time
+      j     = (slot_at($realtime - 30000.0) - slot_offset) >>> 1;
+      low   = 12'(adc_sample0) - 12'(j);
+      j     = j + longint'($signed(low));
       error = real'(adc_count) - master_at(slot_time(2 * j + slot_offset));
       if (!previous_valid) begin
         load_count++;
@@ -394,14 +409,23 @@ module tb_shell_io;
     return {low * 16'd40503, ~low, low ^ 16'ha5c3};
   endfunction
 
-  always @(posedge clk_link) begin
+  // Words change on the falling edge, so the first word meets the first rising
+  // edge after the link reset ends.
+  always @(negedge clk_link) begin
     if (rst_link === 1'b0) begin
       link_word <= link_pattern(word_number);
       link_type <= 3'(word_number);
       sent_word.push_back(link_pattern(word_number));
       sent_type.push_back(3'(word_number));
-      sent_time.push_back($realtime);
+      sent_time.push_back($realtime + 1.0e6 / 120.0 / 2.0);
       word_number++;
+    end else begin
+      link_word   <= '0;
+      link_type   <= '0;
+      word_number = 0;
+      sent_word.delete();
+      sent_type.delete();
+      sent_time.delete();
     end
   end
 
@@ -693,6 +717,50 @@ module tb_shell_io;
         wait (word_number >= 400);
         link_recording = 1'b0;
         check_link();
+      end
+
+      // Loss of lock of each PLL resets its own domains only
+      else if (scenario == "relock") begin
+        int previous [5];
+        real t_lost;
+
+        wait_valid(30.0, "after start");
+        #(2.0 * US);
+
+        // link PLL: the link restarts and carries words again
+        for (int domain = 0; domain < 5; domain++) previous[domain] = reset_count[domain];
+        force dut_clock.link_pll_lock = 1'b0;
+        t_lost = $realtime;
+        wait (rst_link === 1'b1);
+        $display("RESULT link reset %0.0f ns after the link PLL lost lock", ($realtime - t_lost) / 1000.0);
+        #(1.0 * US);
+        release dut_clock.link_pll_lock;
+        wait (rst_link === 1'b0);
+        link_recording = 1'b1;
+        wait (word_number >= 400);
+        link_recording = 1'b0;
+        check_link();
+        for (int domain = 0; domain < 5; domain++)
+          if (reset_count[domain] - previous[domain] != (domain == 3 ? 1 : 0))
+            fail($sformatf("link PLL lock loss asserted reset %0d %0d times", domain,
+                           reset_count[domain] - previous[domain]));
+        if (adc_valid !== 1'b1) fail("link PLL lock loss disturbed the sample domain");
+
+        // memory PLL: control, memory and sample domains restart, the link runs on
+        for (int domain = 0; domain < 5; domain++) previous[domain] = reset_count[domain];
+        force dut_clock.mem_pll_lock = 1'b0;
+        #(1.0 * US);
+        release dut_clock.mem_pll_lock;
+        anchor_master();
+        wait_valid(30.0, "after the memory PLL relocked");
+        #(2.0 * US);
+        for (int domain = 0; domain < 5; domain++)
+          if (reset_count[domain] - previous[domain] != (domain == 3 ? 0 : 1))
+            fail($sformatf("memory PLL lock loss asserted reset %0d %0d times", domain,
+                           reset_count[domain] - previous[domain]));
+        check_load_errors();
+        if (load_count != 2) fail($sformatf("%0d count loads, expected 2", load_count));
+        if (last_error > 8.0 || last_error < -8.0) fail("count error outside the dead band after relock");
       end
 
       else
