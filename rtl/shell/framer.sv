@@ -71,6 +71,32 @@ module framer
     return crc;
   endfunction
 
+  // The CRC of one word is linear in the word and the previous state. Each
+  // output bit is built from masks as one balanced XOR tree, because the
+  // bit-serial form maps to ten logic levels.
+  function automatic logic [15:0][47:0] crc_data_masks();
+    logic [15:0][47:0] masks;
+    logic [15:0]       response;
+    for (int i = 0; i < 48; i++) begin
+      response = crc16_word(16'h0000, 48'd1 << i);
+      for (int j = 0; j < 16; j++) masks[j][i] = response[j];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [15:0][15:0] crc_state_masks();
+    logic [15:0][15:0] masks;
+    logic [15:0]       response;
+    for (int i = 0; i < 16; i++) begin
+      response = crc16_word(16'd1 << i, 48'd0);
+      for (int j = 0; j < 16; j++) masks[j][i] = response[j];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [15:0][47:0] CRC_DATA  = crc_data_masks();
+  localparam logic [15:0][15:0] CRC_STATE = crc_state_masks();
+
   // ---- Status synchronizers ------------------------------------------------------
 
   logic        sf_toggle_sync;
@@ -146,12 +172,13 @@ module framer
   logic       last_word;
   logic       last_frame_word;
   logic       next_window;
+  logic [8:0] window_end;
   logic       is_header;
   logic       is_atdma;
 
   assign last_word       = word_index == 9'(SUPERFRAME_WORDS - 1);
   assign last_frame_word = frame_word == 7'(FRAME_WORDS - 1);
-  assign next_window     = (window != 4'd15) && (word_index + 1'b1 == WINDOW_START[5'(window) + 5'd1]);
+  assign next_window     = (window != 4'd15) && (word_index == window_end);
   assign is_header       = frame_word < 7'd2;
   assign is_atdma        = !is_header && (window_slot < cfg_num_atdma);
 
@@ -163,6 +190,7 @@ module framer
       frame            <= '0;
       frame_word       <= '0;
       window           <= '0;
+      window_end       <= WINDOW_START[1] - 1'b1;
       window_slot      <= '0;
       sf_start         <= '0;
     end else if (realign) begin
@@ -172,6 +200,7 @@ module framer
       frame            <= '0;
       frame_word       <= 7'(ALIGN_WORD);
       window           <= '0;
+      window_end       <= WINDOW_START[1] - 1'b1;
       window_slot      <= 5'(ALIGN_WORD - 2);
       sf_start         <= event_tick;
     end else begin
@@ -180,6 +209,7 @@ module framer
         frame       <= '0;
         frame_word  <= '0;
         window      <= '0;
+        window_end  <= WINDOW_START[1] - 1'b1;
         window_slot <= '0;
         sf_start    <= sf_start + 32'd32;
       end else begin
@@ -192,6 +222,7 @@ module framer
         end
         if (next_window) begin
           window      <= window + 1'b1;
+          window_end  <= WINDOW_START[5'(window) + 5'd2] - 1'b1;
           window_slot <= '0;
         end else if (!is_header && window_slot != 5'd31) begin
           window_slot <= window_slot + 1'b1;
@@ -346,19 +377,23 @@ module framer
     out_frame_word <= stage3.frame_word;
   end
 
-  // The CRC follows the words as sent. The value over a frame's last word is
-  // held for the second header word of the next frame.
-  assign crc_next = crc16_word((out_frame_word == 7'd0) ? 16'hFFFF : crc, link_word);
+  // The CRC follows the words as sent. It restarts after a frame's last word,
+  // whose value is held for the second header word of the next frame.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      crc_next[j] = ^(link_word & CRC_DATA[j]) ^ ^(crc & CRC_STATE[j]);
+    end
+  end
 
   always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
       crc       <= 16'hFFFF;
       frame_crc <= 16'hFFFF;
+    end else if (out_frame_word == 7'(FRAME_WORDS - 1)) begin
+      crc       <= 16'hFFFF;
+      frame_crc <= crc_next;
     end else begin
       crc <= crc_next;
-      if (out_frame_word == 7'(FRAME_WORDS - 1)) begin
-        frame_crc <= crc_next;
-      end
     end
   end
 
