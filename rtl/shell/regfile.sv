@@ -208,6 +208,7 @@ module regfile (
   // ---- Read path -------------------------------------------------------------
 
   logic [31:0] global_value;
+  logic [44:0] anchor_value;
   logic [31:0] ofdma_value;
   logic [31:0] atdma_value;
   logic [31:0] read_value;
@@ -230,12 +231,14 @@ module regfile (
     endcase
   end
 
+  assign anchor_value = ofdma_anchor[ofdma_channel];
+
   always_comb begin
     case (offset)
       OFDMA_CONTROL:        ofdma_value = {31'b0, ofdma_enable[ofdma_channel]};
       OFDMA_NCO:            ofdma_value = {19'b0, ofdma_nco_m[ofdma_channel]};
-      OFDMA_ANCHOR_LO:      ofdma_value = ofdma_anchor[ofdma_channel][31:0];
-      OFDMA_ANCHOR_HI:      ofdma_value = {19'b0, ofdma_anchor[ofdma_channel][44:32]};
+      OFDMA_ANCHOR_LO:      ofdma_value = anchor_value[31:0];
+      OFDMA_ANCHOR_HI:      ofdma_value = {19'b0, anchor_value[44:32]};
       OFDMA_PREFIX:         ofdma_value = {24'b0, ofdma_prefix[ofdma_channel]};
       OFDMA_ROLLOFF:        ofdma_value = {26'b0, ofdma_rolloff[ofdma_channel]};
       OFDMA_BINS:           ofdma_value = {5'b0, ofdma_bin_count[ofdma_channel],

@@ -151,11 +151,15 @@ module symbol_tracker_engine (
 
   // ---- Descriptor build ------------------------------------------------------
 
+  logic [7:0]  picked_ncp;
+  logic [12:0] picked_m;
   logic [44:0] phase_time;
   logic [7:0]  nrp_limit;
 
-  assign phase_time = publish_start[pick] + 45'(publish_ncp[pick]);
-  assign nrp_limit  = {publish_ncp[pick][7:3], 3'b000};
+  assign picked_ncp = publish_ncp[pick];
+  assign picked_m   = nco_m[pick];
+  assign phase_time = publish_start[pick] + 45'(picked_ncp);
+  assign nrp_limit  = {picked_ncp[7:3], 3'b000};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -194,7 +198,7 @@ module symbol_tracker_engine (
             descriptor.bin_count <= bin_count[pick];
             descriptor.timestamp <= '0;
 
-            multiplicand <= nco_m[pick][9:0];
+            multiplicand <= picked_m[9:0];
             multiplier   <= phase_time[9:0];
             product      <= '0;
             dividend     <= {publish_start[pick], 1'b0};
