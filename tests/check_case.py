@@ -348,7 +348,9 @@ class Link:
             if types[index] != TYPE_IDLE:
                 self.unaligned += 1
 
-        # Every later word's place follows from the first header of the run
+        # Every later word's place follows from the first header of the run.
+        # A timestamp sync restarts the framer and may send a tick again.
+        run_ticks = set()
         for index in range(first, end):
             position = first_frame * FRAME_WORDS + index - first
             superframe, offset = divmod(position, SUPERFRAME_WORDS)
@@ -410,8 +412,9 @@ class Link:
             base_tick = (tick + 2 * pair - ATDMA_DELAY) & 0xFFFFFFFF
             for half, sample in ((0, word >> 24), (1, word & 0xFFFFFF)):
                 key = (channel, (base_tick + half) & 0xFFFFFFFF)
-                if key in self.atdma:
+                if key in run_ticks:
                     self.error(f"ATDMA channel {channel} tick {key[1]} sent twice")
+                run_ticks.add(key)
                 self.atdma[key] = (signed(sample >> 12, 12), signed(sample & 0xFFF, 12))
                 self.atdma_time[key] = times[index]
 
