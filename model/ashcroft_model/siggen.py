@@ -45,7 +45,8 @@ def ofdma_waveform(transmitter, first, length, rng, qam_order=1024):
     """Real unit-power-per-subcarrier waveform on samples first .. first+length-1.
 
     Returns (samples, symbols) where symbols[k] holds the complex points of
-    subcarriers bin_start .. bin_start + bin_count - 1 of symbol k.
+    subcarriers bin_start .. bin_start + bin_count - 1 of symbol k. The first
+    "probes" symbols carry QPSK at the same mean power, for gain estimation.
     """
     output = np.zeros(length)
     m = int(transmitter["m"])
@@ -56,8 +57,9 @@ def ofdma_waveform(transmitter, first, length, rng, qam_order=1024):
     symbols = []
     if rolloff:
         ramp = 0.5 * (1 - np.cos(np.pi * (np.arange(rolloff) + 0.5) / rolloff))
-    for start, prefix in zip(ofdma_symbol_starts(transmitter), transmitter["prefixes"]):
-        points = qam_points(qam_order, bin_count, rng)
+    probes = int(transmitter.get("probes", 0))
+    for number, (start, prefix) in enumerate(zip(ofdma_symbol_starts(transmitter), transmitter["prefixes"])):
+        points = qam_points(4 if number < probes else qam_order, bin_count, rng)
         symbols.append(points)
         body = start + OVERSAMPLE * prefix
         stop = body + BODY_ADC + rolloff
