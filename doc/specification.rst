@@ -216,24 +216,29 @@ Three half-band stages decimate by 8. Each computes
 input. Every tap set is a half-band with every second tap zero except the
 centre, the centre equal to ``2**(S-1)`` and the sum equal to ``2**S``. The
 taps and shifts come from the coefficient package written by the model's
-generator. The stages of the committed package are listed below.
+generator. The stages of the committed package are listed below, with the
+stopband attenuation computed from the committed taps over each stage's alias
+band.
 
 .. table:: Half-band stages
 
-   =====  ====================  ======  =====  ===============  ===============
-   Stage  Rate in to out        Taps    Shift  Length limit     Multipliers
-   =====  ====================  ======  =====  ===============  ===============
-   HB1    204.8 to 102.4 MS/s   7       5      at most 15       none
-   HB2    102.4 to 51.2 MS/s    11      9      at most 23       none
-   HB3    51.2 to 25.6 MS/s     111     17     exactly 111      14
-   =====  ====================  ======  =====  ===============  ===============
+   =====  ====================  ====  =====  ============  ==============  ===========
+   Stage  Rate in to out        Taps  Shift  Length limit  Stopband        Multipliers
+   =====  ====================  ====  =====  ============  ==============  ===========
+   HB1    204.8 to 102.4 MS/s   11    11     at most 15    80.2 dB from    none
+                                                           90.4 MHz
+   HB2    102.4 to 51.2 MS/s    19    12     at most 23    75.1 dB from    none
+                                                           39.2 MHz
+   HB3    51.2 to 25.6 MS/s     111   17     exactly 111   62.7 dB from    14
+                                                           13.6 MHz
+   =====  ====================  ====  =====  ============  ==============  ===========
 
-HB1 and HB2 are built from shifts and adds. HB3 passes ±12.0 MHz and its
+HB1 and HB2 are built from shifts and adds. Their stopbands start 12 MHz
+below their own Nyquist frequency, so that nothing folds into the ±12 MHz that
+the channel keeps. HB3 passes ±12.0 MHz with 0.013 dB of ripple and its
 stopband starts at 13.6 MHz, so that no alias lands on an active subcarrier.
 It has 28 symmetric pairs and a centre per I and Q. One output is due every
-four cycles, so the 56 pair products need 14 multipliers. The committed taps
-are a windowed placeholder with the final shape. The stopband figure of the
-final set (near 63 dB) is confirmed by the EVM run of section 13.
+four cycles, so the 56 pair products need 14 multipliers.
 
 The channelizer output ``z[q]`` has 18-bit I and Q at label ``q = n / 8``, one
 sample every four cycles.
@@ -332,9 +337,10 @@ twiddle. After stage 4 bin ``k`` sits at position ``digitrev4(k)`` (five
 base-4 digits reversed). The output is ``X16[k] = sat16(rnd(X18[k],
 FFT_OUT_SHIFT))``.
 
-The scaling is fixed per pass. The committed package sets ``FFT_SHIFT`` to
-2, 2, 2, 1, 1 for stages 0 to 4 and ``FFT_OUT_SHIFT`` to 0, 8 bits against the
-10 bits of growth of a 1,024-point transform. A symbol's overflow flag is set
+The scaling is fixed per pass. The committed package sets ``FFT_SHIFT`` to 1
+in every stage and ``FFT_OUT_SHIFT`` to 1, 6 bits against the 10 bits of
+growth of a 1,024-point transform, which the spread of an OFDMA symbol over
+960 subcarriers allows. A symbol's overflow flag is set
 when any saturation happens in any of its stages or at the output. It is sent
 in the symbol header and counted in ``FFT_OVERFLOWS``.
 
@@ -376,21 +382,99 @@ meets its budget.
 5 ATDMA Channel
 ===============
 
-Each ATDMA channel mixes with its own NCO (a 32-bit phase step per ADC sample),
-decimates by 10 in a CIC to 20.48 MS/s and then applies one FIR that combines
-the droop compensation with the root-raised-cosine matched filter (roll-off
-0.25) and decimates by 2. The output is 12-bit I and Q at 10.24 MS/s.
+5.1 Chain
+---------
 
-The decimation phase is locked to the tick. The CIC produces outputs on input
-labels that are multiples of 10, and the FIR on CIC labels that are even, so
-the output carrying tick ``T`` is computed from inputs up to label ``20 * T``.
-Every output sample belongs to exactly one tick, in every channel, in both
-variants and after every restart. A slip moves labels by 2 samples and cannot
-split a tick.
+Each ATDMA channel follows the stream rules of section 3. Its stages are listed
+in the following table.
 
-The bit widths, tap set and rounding of the ATDMA chain are fixed by the
-model's ATDMA arithmetic. They are not yet final, and this section gives the
-structure only until they are.
+.. table:: ATDMA stages
+
+   ====================  ==============  ===========================  =====
+   Stage                 Rate            Output, label                Bits
+   ====================  ==============  ===========================  =====
+   ADC                   204.8 MS/s      ``x[n]``, ``n``              12
+   NCO and mixer         204.8 MS/s      ``y[n]``, ``n``              18
+   CIC, order 4, by 10   20.48 MS/s      ``g[k]``, ``k = n / 10``     17
+   FIR, 39 taps, by 2    10.24 MS/s      ``a[t]``, ``t = n / 20``     12
+   ====================  ==============  ===========================  =====
+
+The constants and taps come from the coefficient package (``ATDMA_*``).
+
+5.2 NCO and Mixer
+-----------------
+
+The frequency word ``step`` is the 32-bit phase step per ADC sample of the
+channel's ``NCO`` register. The phase is ``phase(n) = (step * n) mod 2**32``,
+a function of the sample count, and the table phase is its top 13 bits,
+``p = phase(n) >> 19``, truncated. The cosine and sine of ``p`` come from the
+octant procedure of section 3.1, ``D45`` included. The mixer is that of
+section 3.2. The phase accumulator adds ``2 * step`` per cycle and must follow
+the count at every reset release and every slip. A new ``step`` written while
+the channel runs is not part of the bit-exact comparison.
+
+5.3 CIC Decimator
+-----------------
+
+The CIC is defined as the FIR with the 37 integer taps ``c[i]``, the
+coefficients of ``(1 + z^-1 + ... + z^-9)^4`` (sum 10,000), with ``i = 0`` the
+newest input. For the sample with label ``10k``:
+
+::
+
+   v[k] = sum_{i=0..36} c[i] * y[p - i]
+   g[k] = sat17(rnd(v[k], 14))                   for I and Q
+
+Because ``|v| < 2**31``, the usual structure of four integrators at the input
+rate (two samples a cycle) and four combs at the output rate, in 32-bit
+registers that wrap, gives exactly ``v``. Integrators and comb delays start
+from zero after a sample-domain reset. The 17-bit output lets the FIR
+pre-adder ``g[a] + g[b]`` fit an 18-bit multiplier operand.
+
+5.4 Matched Filter
+------------------
+
+The FIR has 39 symmetric 18-bit taps ``H[i]`` that combine the root-raised-
+cosine matched filter (roll-off 0.25, 5.12 Msym/s) with the compensation of
+the CIC droop. For the ``g`` sample with label ``2t``:
+
+::
+
+   acc[t] = sum_{i=0..38} H[i] * g[p - i]
+   a[t]   = sat12(rnd(acc[t], 23))               for I and Q
+
+Each rail has 19 symmetric pairs and a centre, 40 products per tick for I and
+Q. One tick lasts 10 cycles, so 4 multipliers with pre-adders suffice, and the
+channel uses 8 with its mixer. The output ``{I[11:0], Q[11:0]}`` leaves with
+``atdma_tick = t``. A tone of amplitude ``A`` at the NCO frequency gives an
+output of complex amplitude ``A``.
+
+5.5 Decimation Phase
+--------------------
+
+The CIC produces outputs on input labels that are multiples of 10, always
+sample 0 of a cycle, and the FIR on CIC labels that are even, so the output
+of tick ``T`` is computed from inputs up to label ``20 * T``. Every output
+sample belongs to exactly one tick, in every channel, in every variant and
+after every restart. A slip moves labels by 2 samples and cannot split a tick.
+The group delay from input to output is 208 ADC samples (10.4 ticks). A
+burst's symbol instants fall on output ticks when its symbol peaks at the ADC
+satisfy ``(n_peak + 208) mod 20 = 0``, which ranging sets up.
+
+The design figures of the committed taps, computed by the generator, are
+listed in the following table.
+
+.. table:: ATDMA filter figures
+
+   ==============================================  ========
+   Item                                            Value
+   ==============================================  ========
+   CIC alias rejection at 20.48 MHz - 3.2 MHz      59.6 dB
+   CIC droop at 3.2 MHz, compensated by the FIR    1.39 dB
+   Matched-filter MER, ideal RRC transmitter       -41.1 dB
+   Rejection from 4.0 MHz (adjacent channel)       41 dB
+   Rejection of the alias band 7.04 to 10.24 MHz   52 dB
+   ==============================================  ========
 
 6 Output Link
 =============
@@ -777,7 +861,7 @@ the following table per copy.
 
 The channelizer's 18 multipliers are 4 for the mixer (two samples a cycle, I
 and Q) and 14 for HB3. The ATDMA channel's 8 multipliers are 4 for its mixer
-and 4 for its filter, whose tap count the ATDMA arithmetic fixes. The totals
+and 4 for its 39-tap filter. The totals
 per variant are given in the following table against the device.
 
 .. table:: Resources per variant, estimates
@@ -846,7 +930,9 @@ coincident-boundary case.
 ------------------
 
 The sample of tick ``T`` leaves in the slot of tick ``T + D`` with ``D = 8``
-ticks (781 ns). Pair window ``p`` of the superframe that starts at tick ``S``
+ticks (781 ns). With the filter's group delay of 208 samples (1.016 µs), a
+signal at the ADC pins therefore reaches the link about 1.8 µs later, plus
+the word offset of its channel, the same in every restart. Pair window ``p`` of the superframe that starts at tick ``S``
 begins at the time of tick ``S + 2p`` and carries ticks ``S + 2p - D`` and
 ``S + 2p + 1 - D``. The later of the two must therefore reach the link domain
 within ``D - 1`` ticks (684 ns) of its own tick, and a word offset inside the
