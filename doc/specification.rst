@@ -338,9 +338,10 @@ base-4 digits reversed). The output is ``X16[k] = sat16(rnd(X18[k],
 FFT_OUT_SHIFT))``.
 
 The scaling is fixed per pass. The committed package sets ``FFT_SHIFT`` to 1
-in every stage and ``FFT_OUT_SHIFT`` to 1, 6 bits against the 10 bits of
-growth of a 1,024-point transform, which the spread of an OFDMA symbol over
-960 subcarriers allows. A symbol's overflow flag is set
+in every stage and ``FFT_OUT_SHIFT`` to 1, 6 bits in all against the 10 bits
+of growth of a 1,024-point transform. The shifts are chosen by the generator
+for the signal levels of the EVM run, so that a symbol spread over 960
+subcarriers does not saturate. A symbol's overflow flag is set
 when any saturation happens in any of its stages or at the output. It is sent
 in the symbol header and counted in ``FFT_OVERFLOWS``.
 
