@@ -162,6 +162,19 @@ are accepted up to four words either side. A toggle outside that range, or
 one that carries a tick other than the expected one, realigns the counter and
 is counted.
 
+2.5 ADC Capture
+---------------
+
+Each of the six data lanes and the FCO lane passes an input delay set to the
+edge-clock insertion delay (DELAYG, ECLK_CENTERED) and an IDDRX2F on the
+204.8 MHz ADC edge clock, which delivers four bits per lane per sample-domain
+cycle. The capture joins each lane's word with the previous one and selects a
+bit slip of 0 to 3 at which FCO reads 1, 1, 0, 0. The alignment is taken when
+one slip matches for 16 cycles in a row. A single miss afterwards drops it and
+raises a timing loss, which takes the loss path of section 9. Once aligned,
+the capture delivers two 12-bit samples per cycle (``adc_sample0`` with the
+even count, then ``adc_sample1``) and the count of section 2.2.
+
 3 OFDMA Channel
 ===============
 
