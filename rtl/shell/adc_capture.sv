@@ -41,6 +41,9 @@ module adc_capture #(
 
   assign lane_pin = {adc_fco, adc_data};
 
+  // The DCO edges are centred in the bits at the pins. ECLK_CENTERED delays
+  // each input by the edge-clock insertion delay, so they stay centred at the
+  // gearbox.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     DELAYG #(
       .DEL_MODE  ("ECLK_CENTERED"),
