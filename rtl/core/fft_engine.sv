@@ -532,28 +532,42 @@ module fft_engine
 
   // ---- Status ---------------------------------------------------------------
 
+  // Status updates are pipelined over three cycles, as nothing reads them
+  // sooner.
   function automatic logic [15:0] clamp16(input logic [19:0] value);
     return (value > 20'hFFFF) ? 16'hFFFF : value[15:0];
   endfunction
 
-  logic [19:0] backlog;
+  logic [19:0] backlog, compute_time;
+  logic [15:0] backlog_clamped, compute_clamped;
+  logic [1:0]  backlog_valid, compute_valid;
+  logic        compute_overflow;
 
-  // The stamp is taken one cycle after sym_done, at the queue's input register.
-  assign backlog = now - half_stamp[bin_half] + 20'd1;
+  always_ff @(posedge clk) begin
+    // The stamp is taken one cycle after sym_done, at the queue's input register.
+    backlog          <= now - half_stamp[bin_half] + 20'd1;
+    backlog_clamped  <= clamp16(backlog);
+    compute_time     <= now - context_start[done_parity];
+    compute_clamped  <= clamp16(compute_time);
+    compute_overflow <= overflow_acc[done_parity];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      backlog_valid      <= '0;
+      compute_valid      <= '0;
       fft_cycles_last    <= '0;
       fft_backlog_max    <= '0;
       fft_overflow_count <= '0;
     end else begin
-      if (compute_done) begin
-        fft_cycles_last <= clamp16(now - context_start[done_parity]);
-        if (overflow_acc[done_parity] && fft_overflow_count != 16'hFFFF)
-          fft_overflow_count <= fft_overflow_count + 16'd1;
-      end
-      if (symbol_out && clamp16(backlog) > fft_backlog_max)
-        fft_backlog_max <= clamp16(backlog);
+      backlog_valid <= {backlog_valid[0], symbol_out};
+      compute_valid <= {compute_valid[0], compute_done};
+      if (compute_valid[1])
+        fft_cycles_last <= compute_clamped;
+      if (compute_valid[0] && compute_overflow && fft_overflow_count != 16'hFFFF)
+        fft_overflow_count <= fft_overflow_count + 16'd1;
+      if (backlog_valid[1] && backlog_clamped > fft_backlog_max)
+        fft_backlog_max <= backlog_clamped;
     end
   end
 

@@ -40,58 +40,79 @@ module fft_queue
   always_ff @(posedge clk)
     info_q <= sym_info;
 
-  // ---- Per-channel request store --------------------------------------------
+  // ---- Per-channel request FIFOs --------------------------------------------
 
-  // A channel has at most four symbols in its buffer, so the store is indexed
-  // by slot and needs one write port per channel.
+  // A channel has at most four symbols in its buffer, so four entries suffice.
   logic [NUM_CH-1:0][INFO_WIDTH-1:0] head_entry;
-  logic [ORDER_DEPTH-1:0][3:0]       order;
-  logic [4:0]                        order_count;
+  logic [NUM_CH-1:0]                 channel_take;
 
   for (genvar channel = 0; channel < NUM_CH; channel++) begin : g_store
     logic [INFO_WIDTH-1:0] store [4];
+    logic [1:0]            wr_ptr, rd_ptr;
 
     always_ff @(posedge clk) begin
       if (done_q[channel])
-        store[info_q[channel].slot] <= {info_q[channel], now};
+        store[wr_ptr] <= {info_q[channel], now};
     end
 
-    assign head_entry[channel] = store[order[0][1:0]];
-  end
-
-  // ---- Completion order -----------------------------------------------------
-
-  // Entries are {channel, slot}. The list shifts on a take so the head is always
-  // entry 0, and simultaneous completions enter in channel order. Both outcomes
-  // of a take are prepared so that the take only selects between them.
-  logic [NUM_CH-1:0][4:0]        position;
-  logic [ORDER_DEPTH-1:0][3:0]   order_kept, order_shifted;
-
-  always_comb begin
-    for (int channel = 0; channel < NUM_CH; channel++) begin
-      position[channel] = order_count;
-      for (int lower = 0; lower < channel; lower++)
-        position[channel] = position[channel] + 5'(done_q[lower]);
-    end
-    for (int entry = 0; entry < ORDER_DEPTH; entry++) begin
-      order_kept[entry]    = order[entry];
-      order_shifted[entry] = (entry == ORDER_DEPTH - 1) ? 4'd0 : order[entry + 1];
-      for (int channel = 0; channel < NUM_CH; channel++) begin
-        if (done_q[channel] && position[channel] == 5'(entry))
-          order_kept[entry] = {2'(channel), info_q[channel].slot};
-        if (done_q[channel] && position[channel] == 5'(entry + 1))
-          order_shifted[entry] = {2'(channel), info_q[channel].slot};
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        wr_ptr <= '0;
+        rd_ptr <= '0;
+      end else begin
+        wr_ptr <= wr_ptr + 2'(done_q[channel]);
+        rd_ptr <= rd_ptr + 2'(channel_take[channel]);
       end
     end
+
+    assign head_entry[channel] = store[rd_ptr];
+  end
+
+  // ---- Completion groups ----------------------------------------------------
+
+  // Every cycle with a completion stores one group, the set of channels that
+  // completed in it. Groups are served in arrival order and the channels of a
+  // group in channel order, so nothing ever pushes more than once a cycle.
+  logic [NUM_CH-1:0] group [ORDER_DEPTH];
+  logic [3:0]        group_wr, group_rd;
+  logic [4:0]        group_count;
+  logic [NUM_CH-1:0] head_group;
+  logic [NUM_CH-1:0] head_lowest;
+  logic [NUM_CH-1:0] head_after;
+  logic              head_empty;
+  logic              arrival;
+  logic              group_push;
+  logic              group_pop;
+
+  assign head_lowest  = head_group & (~head_group + NUM_CH'(1));
+  assign channel_take = req_take ? head_lowest : '0;
+  assign head_after   = req_take ? (head_group & ~head_lowest) : head_group;
+  assign head_empty   = (head_after == '0);
+  assign arrival      = |done_q;
+  assign group_pop    = head_empty && (group_count != 5'd0);
+  assign group_push   = arrival && !(head_empty && group_count == 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (group_push)
+      group[group_wr] <= done_q;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      order       <= '0;
-      order_count <= '0;
+      group_wr    <= '0;
+      group_rd    <= '0;
+      group_count <= '0;
+      head_group  <= '0;
     end else begin
-      order       <= req_take ? order_shifted : order_kept;
-      order_count <= order_count + 5'($countones(done_q)) - 5'(req_take);
+      group_wr    <= group_wr + 4'(group_push);
+      group_rd    <= group_rd + 4'(group_pop);
+      group_count <= group_count + 5'(group_push) - 5'(group_pop);
+      if (!head_empty)
+        head_group <= head_after;
+      else if (group_pop)
+        head_group <= group[group_rd];
+      else
+        head_group <= done_q;
     end
   end
 
@@ -99,16 +120,22 @@ module fft_queue
 
   logic [INFO_WIDTH-1:0] head;
 
-  assign req_valid   = (order_count != 5'd0);
-  assign req_channel = order[0][3:2];
-  assign head        = head_entry[(int'(order[0][3:2]) < NUM_CH) ? order[0][3:2] : 2'd0];
-  assign req_info    = head[INFO_WIDTH-1:20];
-  assign req_stamp   = head[19:0];
+  always_comb begin
+    req_channel = '0;
+    for (int channel = NUM_CH - 1; channel >= 0; channel--)
+      if (head_group[channel])
+        req_channel = 2'(channel);
+  end
+
+  assign req_valid = (head_group != '0);
+  assign head      = head_entry[(int'(req_channel) < NUM_CH) ? req_channel : 2'd0];
+  assign req_info  = head[INFO_WIDTH-1:20];
+  assign req_stamp = head[19:0];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or posedge rst) begin
     if (!rst)
-      assert (order_count <= 5'(4 * NUM_CH))
+      assert (!(group_push && group_count == 5'(ORDER_DEPTH)))
         else $error("fft_queue: more than four symbols waiting on a channel");
   end
 `endif

@@ -272,12 +272,13 @@ module tb_fft_engine;
 
   // ---- Compute time per symbol ----------------------------------------------
 
-  logic compute_done_d = 1'b0;
+  // fft_cycles_last follows compute_done by three cycles.
+  logic [3:0] compute_done_d = '0;
 
   always @(posedge clk) begin
-    if (compute_done_d)
+    if (compute_done_d[3])
       $fdisplay(out_file, "C %0d", fft_cycles_last);
-    compute_done_d <= dut.compute_done;
+    compute_done_d <= {compute_done_d[2:0], dut.compute_done};
   end
 
   // ---- End of run -----------------------------------------------------------
