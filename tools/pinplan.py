@@ -464,6 +464,42 @@ def check_placed(pins, plan, ports, path):
     return len(placed)
 
 
+# ---- Self-test ----------------------------------------------------------------
+
+# Each override breaks one rule, which must name it
+BAD_PLANS = [
+    ("adc_data[0]=B5",   "not the true pin"),
+    ("adc_data[0]=B1",   "not the true pin"),
+    ("link_data[3]=D18", "already used"),
+    ("sdram_dq[0]=T16",  "needs 3.3 V"),
+    ("link_data[0]=B15", "LVDS needs a left or right bank"),
+    ("adc_dco=H4",       "not a PCLK"),
+    ("ref_clk=A18",      "not a PLL input"),
+    ("spi_mosi=W2",      "boot-flash"),
+    ("spi_cs_n=R3",      "driven during configuration"),
+    ("ts_sync=A15",      "columns from ref_clk"),
+    ("spare_pin=A2",     "not a top-level port"),
+]
+
+
+def self_test(pins):
+    failures = []
+    for override, expected in BAD_PLANS:
+        plan = pick(pins)
+        port, ball = override.split("=", 1)
+        plan[port] = ball
+        try:
+            check(pins, plan)
+            failures.append("%s was accepted" % override)
+        except PlanError as error:
+            if expected not in str(error):
+                failures.append("%s was rejected, but not as '%s'" % (override, expected))
+    check(pins, pick(pins))
+    if failures:
+        raise PlanError("self-test:\n  " + "\n  ".join(failures))
+    return len(BAD_PLANS)
+
+
 # ---- Main -----------------------------------------------------------------------
 
 def main():
@@ -473,6 +509,8 @@ def main():
                         help="override one choice before the checks")
     parser.add_argument("--check", action="store_true",
                         help="compare the committed files with a fresh plan")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check that every rule rejects a plan that breaks it")
     parser.add_argument("--placed", metavar="JSON",
                         help="check a design written by nextpnr --write against the plan")
     parser.add_argument("--lpf", default=LPF_PATH)
@@ -489,6 +527,12 @@ def main():
             port, ball = item.split("=", 1)
             plan[port] = ball
         ports = check(pins, plan)
+
+        if args.self_test:
+            count = self_test(pins)
+            print("pinplan: self-test rejected all %d broken plans" % count)
+            return 0
+
         outputs = {args.lpf: lpf_text(pins, plan, ports),
                    args.table: table_text(pins, plan, ports),
                    args.bank_table: bank_table_text(pins, plan, ports)}
