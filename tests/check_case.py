@@ -841,7 +841,8 @@ def check_clock_loss(report, link, stops, drive, symbols, sim_end_ps):
             report.failed(f"stop {number} resume", "the clock never returned")
             continue
         return_time = restart[1]
-        clear = [t for t, _, hdr1 in headers if t > return_time and not hdr1 & wanted]
+        clear = [t for t, _, hdr1 in headers
+                 if t > max(return_time, first_flag or 0.0) and not (hdr1 >> 11) & 1]
         resumed = {}
         for symbol in symbols:
             if symbol.last_time > return_time and ("ofdma", symbol.channel) not in resumed:
