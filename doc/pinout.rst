@@ -83,11 +83,12 @@ the following table.
                                                  the soft-reset timer
    ================  ==========================  =======================================
 
-The link PLL should sit at the upper right, next to the dedicated input and
-the right-side edge clocks. The memory PLL takes the reference over the primary
-clock network. The PLL sites chosen by the first placed build are locked with
-the shell. Every clock domain runs on its own primary clock, and the design
-uses six of them.
+One PLL takes the reference from the dedicated input of the upper right site,
+and the other takes it over the primary clock network. The link PLL output
+reaches the right-side edge clocks through the bridge from either right-hand
+site. The PLL sites chosen by the first placed build are locked with the shell.
+Every fabric clock runs on its own primary clock, six of them once the capture
+unit is built.
 
 3 Reset Plan
 ============
