@@ -84,9 +84,9 @@ the following table.
    ================  ==========================  =======================================
 
 One PLL takes the reference from the dedicated input of the upper right site,
-and the other takes it over the primary clock network. The link PLL output
-reaches the right-side edge clocks through the bridge from either right-hand
-site. The PLL sites chosen by the first placed build are locked with the shell.
+and the other takes it over the primary clock network. The link PLL must sit
+at one of the two right-hand sites, so that its output reaches the right-side
+edge clocks and the bridge on dedicated routing. The PLL sites chosen by the first placed build are locked with the shell.
 Every fabric clock runs on its own primary clock, six of them once the capture
 unit is built.
 
