@@ -53,6 +53,16 @@ def test_slip_that_steps_over_a_start_drops_that_symbol():
     assert header["slip"] is False
 
 
+def test_slip_before_the_first_start_drops_symbol_0():
+    rng = np.random.default_rng(4)
+    counts = np.arange(7000, 7000 + 2 * 12000)
+    slip_at = 8 * 1000 - 6 - 7000
+    counts = np.concatenate([counts[:slip_at], counts[slip_at:] + 8])
+    segment = expected.Segment(counts, rng.integers(-2048, 2048, len(counts)))
+    produced = [descriptor["symbol"] for descriptor, _, _ in expected.ofdma_segment(segment, CHANNEL)]
+    assert produced[:1] == [1]
+
+
 def test_unparsed_line_is_an_error(tmp_path):
     path = tmp_path / "adc_log.txt"
     path.write_text("c 000000001b58 001 7ff\nx 1\n")
