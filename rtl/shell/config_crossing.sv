@@ -96,31 +96,22 @@ module config_crossing (
   logic [WIDTH-1:0] check_bundle;
   logic [WIDTH-1:0] check_before;
   int               check_hold;
-  int               check_errors;
-
-  initial begin
-    check_toggle = 1'b0;
-    check_hold   = 0;
-    check_errors = 0;
-  end
 
   always @(posedge clk_sample) begin
     check_toggle <= toggle;
     check_before <= bundle;
-    if (toggle !== check_toggle) begin
+    if (rst) begin
+      check_hold <= 0;
+    end else if (toggle !== check_toggle) begin
       check_hold   <= HOLD_CYCLES;
       check_bundle <= bundle;
-      if (bundle !== check_before) begin
-        check_errors <= check_errors + 1;
+      if (bundle !== check_before)
         $error("config_crossing: bundle changed on the cycle of its toggle");
-      end
     end else if (check_hold > 0) begin
       check_hold <= check_hold - 1;
-      if (bundle !== check_bundle) begin
-        check_errors <= check_errors + 1;
+      if (bundle !== check_bundle)
         $error("config_crossing: bundle changed %0d sample cycles after its toggle",
                HOLD_CYCLES + 1 - check_hold);
-      end
     end
   end
 `endif

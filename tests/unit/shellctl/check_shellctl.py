@@ -666,6 +666,8 @@ class Checker:
         ends = self.events("end")
         if self.events("timeout") or not ends:
             raise CheckError("the testbench did not reach its end")
+        if self.events("unknown_after_reset") or not self.events("known_after_reset"):
+            raise CheckError("a control output is unknown after reset")
         self.check_soft_reset()
         self.check_control_reset()
         self.check_master()

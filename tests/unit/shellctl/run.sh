@@ -11,7 +11,7 @@ root=$(cd "$here/../../.." && pwd)
 work=$root/build/shellctl/unit
 cd "$root"
 
-for tool in verilator python3; do
+for tool in verilator iverilog vvp python3; do
   if ! command -v "$tool" >/dev/null; then
     echo "run.sh: $tool not found" >&2
     exit 1
@@ -76,6 +76,26 @@ echo "== simulate"
 
 echo "== check"
 check "$work/good"
+
+echo "== four-state reset check"
+mkdir -p "$work/four_state" "$work/four_state_fault"
+iverilog -g2012 -o "$work/four_state/tb.vvp" -s tb_shellctl "${sources[@]}" \
+  > "$work/four_state/build.log" 2>&1
+vvp -n "$work/four_state/tb.vvp" +run_dir="$work/four_state" +reset_only \
+  > "$work/four_state/sim.log" 2>&1
+if grep -qi "error" "$work/four_state/sim.log" ||
+   ! grep -q "known_after_reset" "$work/four_state/shellctl.log" ||
+   grep -q "unknown_after_reset" "$work/four_state/shellctl.log"; then
+  echo "run.sh: a control output is unknown after reset" >&2
+  exit 1
+fi
+vvp -n "$work/four_state/tb.vvp" +run_dir="$work/four_state_fault" +reset_only +inject_unknown \
+  > "$work/four_state_fault/sim.log" 2>&1
+if ! grep -q "unknown_after_reset" "$work/four_state_fault/shellctl.log"; then
+  echo "run.sh: the reset check missed a planted unknown" >&2
+  exit 1
+fi
+echo "  no unknown control output after reset; planted unknown caught"
 
 # ---- Planted faults --------------------------------------------------------
 

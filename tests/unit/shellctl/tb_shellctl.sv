@@ -473,6 +473,33 @@ module tb_shellctl;
     sample_hold = 1'b0;
   endtask
 
+  // ---- Known outputs after reset ---------------------------------------------
+
+  // In a four-state simulator this shows that no control output is left
+  // unknown by the power-on reset; +reset_only ends the run there, and
+  // +inject_unknown plants one unknown to prove the check.
+  initial begin
+    wait (!rst_ctrl_core);
+    wait_cycles(200);
+    if ($test$plusargs("inject_unknown"))
+      force u_regfile.irq = 1'bx;
+    #1;
+    if ($isunknown({spi_miso, irq, soft_reset, ts_sync_value, master_count, master_tick,
+                    snap_toggle, snap_count, sf_toggle, sf_tick, status, slip_count,
+                    fft_cycles, link_stalls, atdma_missed, reg_ofdma_enable, reg_atdma_enable,
+                    channel_running, change_pending, change_refused, symbol_now,
+                    descriptors_dropped, desc_valid, ofdma_enable, ofdma_nco_m,
+                    atdma_enable, atdma_nco_step}))
+      note("unknown_after_reset");
+    else
+      note("known_after_reset");
+    if ($test$plusargs("reset_only")) begin
+      note("end");
+      $fclose(log_file);
+      $finish;
+    end
+  end
+
   // ---- Optional fault for the crossing check ---------------------------------
 
   // +break_config changes the bundle three sample cycles after a toggle, which
