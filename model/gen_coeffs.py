@@ -4,15 +4,15 @@
 # Filter taps, shifts and ROM tables generator
 # ==============================================================================
 
+import argparse
 import math
 import os
 import sys
+import tempfile
 
 import numpy as np
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RTL_DIR = os.path.join(ROOT, "rtl", "generated")
-MODEL_DIR = os.path.join(ROOT, "model", "ashcroft_model")
 
 RULE = "=" * 78
 
@@ -339,7 +339,56 @@ def write_model_data(path, design, cos_table, sin_table, tapers, tw_cos, tw_sin)
 
 # ---- Main --------------------------------------------------------------------
 
-def main():
+def csd_digits(value):
+    value, digits = abs(int(value)), 0
+    while value:
+        if value & 1:
+            digits += 1
+            value = value - 1 if value & 3 == 1 else value + 1
+        value >>= 1
+    return digits
+
+
+def stopband_db(taps, shift, start_hz, rate_hz):
+    frequency = np.linspace(start_hz, rate_hz / 2, 3000) / rate_hz
+    basis = np.exp(-2j * np.pi * np.outer(frequency, np.arange(len(taps))))
+    return -20 * np.log10(np.max(np.abs(basis @ np.asarray(taps, dtype=float))) / 2.0 ** shift)
+
+
+def report(design):
+    stages = (("HB1", "H1", 204.8e6, 90.4e6), ("HB2", "H2", 102.4e6, 39.2e6), ("HB3", "H3", 51.2e6, 13.6e6))
+    print("%-5s %5s %6s %12s %11s" % ("stage", "taps", "shift", "stopband dB", "CSD digits"))
+    for label, name, rate, start in stages:
+        taps, shift = design[name]
+        unique = taps[:len(taps) // 2]
+        print("%-5s %5d %6d %12.1f %11d" % (label, len(taps), shift, stopband_db(taps, shift, start, rate),
+                                           sum(csd_digits(tap) for tap in unique if tap)))
+
+
+def outputs(design):
+    cos_table, sin_table = nco_tables()
+    tapers = taper_tables()
+    tw_cos, tw_sin = twiddle_tables()
+    taper_lines = [value for nrp in sorted(tapers) for value in tapers[nrp]]
+    assert len(taper_lines) == 224 and max(taper_lines) <= 131071
+    twiddle_words = [((c & 0x3FFFF) << 18) | (s & 0x3FFFF) for c, s in zip(tw_cos, tw_sin)]
+    return [
+        ("rtl/generated/ashcroft_coeffs_pkg.sv", lambda path: write_package(path, design)),
+        ("rtl/generated/nco_cos.hex", lambda path: write_hex(path, cos_table, 18)),
+        ("rtl/generated/nco_sin.hex", lambda path: write_hex(path, sin_table, 18)),
+        ("rtl/generated/window_taper.hex", lambda path: write_hex(path, taper_lines, 18)),
+        ("rtl/generated/fft_twiddle.hex", lambda path: write_hex(path, twiddle_words, 36)),
+        ("model/ashcroft_model/coeffs_data.py",
+         lambda path: write_model_data(path, design, cos_table, sin_table, tapers, tw_cos, tw_sin)),
+    ]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Generate taps, shifts and ROM tables")
+    parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
+    parser.add_argument("--report", action="store_true", help="print the stopband and CSD figures")
+    args = parser.parse_args(argv)
+
     design = real_filters()
     for name in ("H1", "H2", "H3"):
         check_halfband(*design[name])
@@ -348,23 +397,26 @@ def main():
     assert all(abs(tap) < (1 << 17) for tap in design["H3"][0])
     assert all(abs(tap) < (1 << 17) for tap in design["ATDMA_FIR_TAPS"])
     assert design["ATDMA_FIR_TAPS"] == design["ATDMA_FIR_TAPS"][::-1]
+    if args.report:
+        report(design)
 
-    cos_table, sin_table = nco_tables()
-    tapers = taper_tables()
-    tw_cos, tw_sin = twiddle_tables()
-    taper_lines = [value for nrp in sorted(tapers) for value in tapers[nrp]]
-    assert len(taper_lines) == 224 and max(taper_lines) <= 131071
+    if not args.check:
+        for relative, writer in outputs(design):
+            os.makedirs(os.path.dirname(os.path.join(ROOT, relative)), exist_ok=True)
+            writer(os.path.join(ROOT, relative))
+        return 0
 
-    os.makedirs(RTL_DIR, exist_ok=True)
-    write_package(os.path.join(RTL_DIR, "ashcroft_coeffs_pkg.sv"), design)
-    write_hex(os.path.join(RTL_DIR, "nco_cos.hex"), cos_table, 18)
-    write_hex(os.path.join(RTL_DIR, "nco_sin.hex"), sin_table, 18)
-    write_hex(os.path.join(RTL_DIR, "window_taper.hex"), taper_lines, 18)
-    write_hex(os.path.join(RTL_DIR, "fft_twiddle.hex"),
-              [((c & 0x3FFFF) << 18) | (s & 0x3FFFF) for c, s in zip(tw_cos, tw_sin)], 36)
-    write_model_data(os.path.join(MODEL_DIR, "coeffs_data.py"), design,
-                     cos_table, sin_table, tapers, tw_cos, tw_sin)
-    return 0
+    stale = []
+    with tempfile.TemporaryDirectory() as scratch:
+        for relative, writer in outputs(design):
+            fresh = os.path.join(scratch, os.path.basename(relative))
+            writer(fresh)
+            committed = os.path.join(ROOT, relative)
+            if not os.path.isfile(committed) or open(committed).read() != open(fresh).read():
+                stale.append(relative)
+    for relative in stale:
+        print("gen_coeffs: %s differs from its generator" % relative)
+    return 1 if stale else 0
 
 
 if __name__ == "__main__":

@@ -163,3 +163,11 @@ def test_hex_tables_match_model_data():
     assert len(twiddle) == 1024 and all(len(line) == 9 for line in twiddle)
     assert [signed(line[:], 36) >> 18 for line in twiddle] == coeffs.TW_COS
     assert [signed(format(int(line, 16) & 0x3FFFF, "05x"), 18) for line in twiddle] == coeffs.TW_SIN
+
+
+def test_generated_files_match_their_generator():
+    import subprocess
+    import sys
+    generator = os.path.join(ROOT, "model", "gen_coeffs.py")
+    result = subprocess.run([sys.executable, generator, "--check"], capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stdout + result.stderr
