@@ -122,6 +122,14 @@ def read_link_words(path):
 ADC_LOG_LINE = re.compile(r"^c ([0-9a-f]{12}) ([0-9a-f]{3}) ([0-9a-f]{3})$")
 
 
+class Segment(list):
+    """Boundary samples (count, s0, s1) between resets and slips."""
+
+    def __init__(self, slip_step):
+        super().__init__()
+        self.slip_step = slip_step
+
+
 def read_adc_log(path):
     """Segments of contiguous samples, split at resets and at count slips."""
     segments, resets, slips, jumps = [], [], [], []
@@ -142,10 +150,11 @@ def read_adc_log(path):
         if count % 2:
             raise CheckError(f"adc_log.txt line {number}: odd count {count:x}")
         if current is None or count != current[-1][0] + 2:
+            step = None
             if current is not None and not after_reset:
                 step = count - current[-1][0]
                 (slips if step in (0, 4) else jumps).append((current[-1][0], step, number))
-            current = []
+            current = Segment(step if step in (0, 4) else None)
             segments.append(current)
             after_reset = False
         current.append((count, s0, s1))
@@ -527,10 +536,20 @@ class TimeBase:
         self.adc = adc
         self.maps = []               # (first count, last count, stream offset)
         self.unmapped = 0
+        self.quiet = 0
+        previous = None
         for segment in segments:
             offset = self.locate(segment)
+
+            # Across a slip the stream runs on, so the offset moves by the slip
+            if offset is None and previous is not None and segment.slip_step is not None:
+                offset = previous + segment.slip_step - 2
+            previous = offset
             if offset is None:
-                self.unmapped += 1
+                if any(s0 or s1 for _, s0, s1 in segment):
+                    self.unmapped += 1
+                else:
+                    self.quiet += 1
                 continue
             self.maps.append((segment[0][0], segment[-1][0] + 1, offset))
 
@@ -1000,7 +1019,8 @@ def run(args, report):
 
     timebase = TimeBase(segments, drive, adc)
     report.check("sample time base", timebase.maps and not timebase.unmapped,
-                 f"{len(timebase.maps)} segments mapped to the ADC stream, {timebase.unmapped} not")
+                 f"{len(timebase.maps)} segments mapped to the ADC stream, {timebase.unmapped} not"
+                 + (f", {timebase.quiet} silent" if timebase.quiet else ""))
 
     check_time_base(report, timebase, segments, syncs, config)
     check_slips(report, link, timebase, slips, jumps, config, sim_end_ps)

@@ -62,7 +62,7 @@ def source_files(roots):
 def content_hash(files, flags):
     digest = hashlib.sha256()
     for path in files:
-        digest.update(os.path.relpath(path, ROOT).encode())
+        digest.update(os.path.basename(path).encode())
         with open(path, "rb") as handle:
             digest.update(hashlib.sha256(handle.read()).digest())
     digest.update(" ".join(flags).encode())
@@ -113,9 +113,24 @@ def add_soft_reset(case_dir, domain, fraction, stop_us):
     return t_reset
 
 
-def build(variant, build_dir, roots, coverage):
+def export_commit(revision, build_dir):
+    """Sources of one commit, so a run does not see files being edited."""
+    commit = subprocess.run(["git", "rev-parse", revision], cwd=ROOT, capture_output=True, text=True)
+    if commit.returncode != 0:
+        return None
+    top = os.path.join(build_dir, "src", commit.stdout.strip()[:12])
+    if not os.path.isdir(top):
+        os.makedirs(top)
+        archive = subprocess.Popen(["git", "archive", commit.stdout.strip(), "rtl", "sim", "model", "tests/cases"], cwd=ROOT,
+                                   stdout=subprocess.PIPE)
+        subprocess.run(["tar", "-x", "-C", top], stdin=archive.stdout, check=True)
+        archive.wait()
+    return top
+
+
+def build(variant, build_dir, roots, coverage, top):
     num_ofdma, num_atdma = VARIANTS[variant]
-    files = source_files(roots) + [os.path.join(ROOT, "sim", "tb", "tb_top.sv")]
+    files = source_files(roots) + [os.path.join(top, "sim", "tb", "tb_top.sv")]
     flags = VERILATOR_FLAGS + [f"-GNUM_OFDMA={num_ofdma}", f"-GNUM_ATDMA={num_atdma}"]
     if coverage:
         flags.append("--coverage-line")
@@ -135,7 +150,7 @@ def build(variant, build_dir, roots, coverage):
     command = ["verilator"] + flags + ["--Mdir", object_dir, "-o", "tb_sim"] + files
     start = time.time()
     with open(os.path.join(object_dir, "build.log"), "w") as log:
-        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, cwd=top, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.isfile(binary):
         with open(os.path.join(object_dir, "build.log")) as log:
             errors = [line for line in log if "%Error" in line]
@@ -144,7 +159,7 @@ def build(variant, build_dir, roots, coverage):
     return binary, f"built in {time.time() - start:.0f} s"
 
 
-def simulate(binary, case_dir, run_dir, timeout):
+def simulate(binary, case_dir, run_dir, timeout, top):
     if os.path.isdir(run_dir):
         shutil.rmtree(run_dir)
     os.makedirs(run_dir)
@@ -153,7 +168,7 @@ def simulate(binary, case_dir, run_dir, timeout):
     start = time.time()
     with open(os.path.join(run_dir, "sim.log"), "w") as log:
         try:
-            result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+            result = subprocess.run(command, cwd=top, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
             return False, f"time-out after {timeout} s"
     with open(os.path.join(run_dir, "sim.log")) as log:
@@ -190,10 +205,11 @@ def main():
     parser.add_argument("--variant", default="A", choices=sorted(VARIANTS))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "tb"))
     parser.add_argument("--cases-out", default=os.path.join(ROOT, "build", "cases"))
-    parser.add_argument("--model", default=os.path.join(ROOT, "model"))
+    parser.add_argument("--model", help="model folder, by default the one beside the sources")
     parser.add_argument("--source", action="append",
                         help="source folder or file replacing rtl and sim/ecp5 (repeatable)")
     parser.add_argument("--timeout", type=float, default=1200.0, help="simulation limit in seconds")
+    parser.add_argument("--commit", help="build the design and testbench of this commit, not the working tree")
     parser.add_argument("--coverage", action="store_true",
                         help="build with line coverage and write coverage.dat into the run folder")
     parser.add_argument("--soft-reset", choices=["sample", "link", "mem", "ctrl"],
@@ -203,18 +219,25 @@ def main():
                         help="ADC clock stop of this length 15 us after the soft reset")
     args = parser.parse_args()
 
+    stage = Stage()
+    top = ROOT
+    if args.commit:
+        top = export_commit(args.commit, os.path.abspath(args.build))
+        if not stage.result("export", top is not None, f"{args.commit} into {top}"):
+            return finish(stage, 0, 0)
+    roots = args.source or [os.path.join(top, "rtl"), os.path.join(top, "sim", "ecp5")]
+    args.model = args.model or os.path.join(top, "model")
+
     if args.case.endswith(".json"):
         case_json = os.path.abspath(args.case)
     else:
-        case_json = os.path.join(ROOT, "tests", "cases", f"{args.case}.json")
+        case_json = os.path.join(top, "tests", "cases", f"{args.case}.json")
     name = os.path.splitext(os.path.basename(case_json))[0]
     case_dir = os.path.abspath(os.path.join(args.cases_out, name))
     label = name
     if args.soft_reset:
         label += f"_reset_{args.soft_reset}" + ("_stop" if args.adc_stop_us else "")
     run_dir = os.path.abspath(os.path.join(args.build, "runs", f"{label}_{args.variant}"))
-    roots = args.source or [os.path.join(ROOT, "rtl"), os.path.join(ROOT, "sim", "ecp5")]
-    stage = Stage()
 
     if not stage.result("case file", os.path.isfile(case_json), case_json):
         return finish(stage, 0, 0)
@@ -234,11 +257,11 @@ def main():
                      + (f", ADC clock stop {args.adc_stop_us} us 15 us later" if args.adc_stop_us else ""))
 
     binary, detail = build(args.variant, os.path.abspath(args.build), [os.path.abspath(r) for r in roots],
-                           args.coverage)
+                           args.coverage, top)
     if not stage.result(f"build variant {args.variant}", binary is not None, detail):
         return finish(stage, 0, 0)
 
-    ok, detail = simulate(binary, case_dir, run_dir, args.timeout)
+    ok, detail = simulate(binary, case_dir, run_dir, args.timeout, top)
     stage.result("simulate", ok, f"{detail}, outputs in {run_dir}")
 
     # The checker runs even after a failed simulation, so its report shows what went wrong
