@@ -37,6 +37,8 @@ module IDDRX2F #(
   logic [3:0] word;
   logic       phase;
 
+  int misaligned = 0;
+
   initial begin
     phase = 1'bx;
     word  = 4'bxxxx;
@@ -52,8 +54,11 @@ module IDDRX2F #(
     end else begin
       if (phase === 1'b1) begin
         word <= {fall_bit, rise_bit, pair_prev};
-        if (SCLK !== 1'b1)
-          $error("%m: word transfer on a rising SCLK edge; the gearbox and CLKDIVF were not reset together");
+        if (SCLK !== 1'b1) begin
+          if (misaligned < 3)
+            $error("%m: word transfer on a rising SCLK edge; the gearbox and CLKDIVF were not reset together");
+          misaligned++;
+        end
       end
       pair_prev <= {fall_bit, rise_bit};
       rise_bit  <= D;

@@ -45,6 +45,8 @@ module ODDRX2F #(
   logic       fall_next;
   logic       fall_out;
 
+  int misaligned = 0;
+
   initial phase = 1'bx;
 
   always @(posedge ECLK or posedge RST)
@@ -54,8 +56,11 @@ module ODDRX2F #(
       rise_out  <= 1'b0;
       fall_next <= 1'b0;
     end else if (phase === 1'b1) begin
-      if (SCLK !== 1'b1)
-        $error("%m: word transfer on a rising SCLK edge; the gearbox and CLKDIVF were not reset together");
+      if (SCLK !== 1'b1) begin
+        if (misaligned < 3)
+          $error("%m: word transfer on a rising SCLK edge; the gearbox and CLKDIVF were not reset together");
+        misaligned++;
+      end
       shift     <= held;
       rise_out  <= held[0];
       fall_next <= held[1];

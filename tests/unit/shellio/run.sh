@@ -108,6 +108,7 @@ x_link|pass|$icarus +scenario=link
 x_relock|pass|$icarus +scenario=relock
 fault_pll|link CLKOP period is|$out/pll/tb +ehxplll_lock_cycles=16 +fault=ref_26
 fault_frame|adc_valid not seen within 30.0 us after start|$shell_io +scenario=align +fault=frame
+fault_gear|the gearbox and CLKDIVF were not reset together|$shell_io +scenario=align +fault=gear_late
 fault_load|is outside the dead band|$shell_io +scenario=align +fault=snap_offset
 fault_slip|must slip the count back|$shell_io +scenario=drift +adc_ppm=100 +run_us=800 +fault=no_slip
 fault_jump|ADC clock stop never flagged|$shell_io +scenario=stop +stop_ns=200 +fault=no_jump

@@ -774,6 +774,17 @@ module tb_shell_io;
 
   // ---- Planted faults ------------------------------------------------------------
 
+  // The input gearboxes leave reset one ADC edge-clock period after CLKDIVF
+  initial
+    if ($test$plusargs("fault=gear_late")) begin
+      wait (dut_clock.adc_gear_reset === 1'b1);
+      force dut_capture.adc_ddr_reset = 1'b1;
+      wait (dut_clock.adc_eclk_stop === 1'b0);
+      @(posedge clk_adc_edge);
+      #(100.0);
+      force dut_capture.adc_ddr_reset = 1'b0;
+    end
+
   // Each fault breaks one behaviour that a scenario checks, so that run.sh can
   // show the check failing. They apply once the ADC stream is first valid.
   initial begin
