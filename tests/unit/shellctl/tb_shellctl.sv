@@ -711,6 +711,15 @@ module tb_shellctl;
       read_only(15'h10A + 15'(16 * c));
     end
 
+    // four channels on one timing, so every descriptor is built in one burst
+    note("phase coincident");
+    for (int c = 0; c < 4; c++) write_reg(15'h100 + 15'(16 * c), 32'h0);
+    base_q = now_q();
+    for (int c = 0; c < 4; c++)
+      configure(c, base_q + 45'd14000, 24, 24, 1 + 1000 * c, {5'b0, 11'd960, 6'b0, 10'h220});
+    for (int c = 0; c < 4; c++) write_reg(15'h100 + 15'(16 * c), 32'h1);
+    repeat (5) wait_arrival(3);
+
     note("end");
     $fclose(log_file);
     $finish;
