@@ -76,7 +76,7 @@ module ashcroft_shell (
 
   import ashcroft_pkg::*;
 
-  // ---- Clocks and resets -----------------------------------------------------
+  // ---- Clocks and resets ----------------------------------------------------
 
   logic        clk_ctrl;
   logic        clk_mem;
@@ -122,7 +122,7 @@ module ashcroft_shell (
     .mem_pll_locked   (mem_pll_locked)
   );
 
-  // ---- Timestamp master ------------------------------------------------------
+  // ---- Timestamp master -----------------------------------------------------
 
   logic [31:0] ts_sync_value;
   logic [47:0] master_count;
@@ -146,7 +146,7 @@ module ashcroft_shell (
     .sf_tick     (sf_tick)
   );
 
-  // ---- ADC capture -----------------------------------------------------------
+  // ---- ADC capture ----------------------------------------------------------
 
   logic adc_aligned;
   logic slip_dir;
@@ -170,7 +170,7 @@ module ashcroft_shell (
     .timing_lost   (timing_lost)
   );
 
-  // ---- Host register bus -----------------------------------------------------
+  // ---- Host register bus ----------------------------------------------------
 
   logic        bus_read;
   logic        bus_write;
@@ -262,7 +262,7 @@ module ashcroft_shell (
     .atdma_nco_step      (reg_atdma_nco_step)
   );
 
-  // ---- Status crossings ------------------------------------------------------
+  // ---- Status crossings -----------------------------------------------------
 
   logic [15:0] link_stall_count;
   logic [15:0] atdma_missed_count;
@@ -291,7 +291,7 @@ module ashcroft_shell (
     .atdma_missed       (atdma_missed)
   );
 
-  // ---- Symbol trackers -------------------------------------------------------
+  // ---- Symbol trackers ------------------------------------------------------
 
   symbol_tracker u_tracker (
     .clk                 (clk_ctrl),
@@ -319,7 +319,7 @@ module ashcroft_shell (
     .desc_data           (desc_data)
   );
 
-  // ---- Configuration to the sample domain ------------------------------------
+  // ---- Configuration to the sample domain -----------------------------------
 
   config_crossing u_config (
     .clk               (clk_ctrl),
@@ -335,7 +335,7 @@ module ashcroft_shell (
     .atdma_nco_step    (atdma_nco_step)
   );
 
-  // ---- Output buffer and ATDMA buffer ----------------------------------------
+  // ---- Output buffer and ATDMA buffer ---------------------------------------
 
   logic        ob_valid;
   logic        ob_ready;
@@ -381,7 +381,7 @@ module ashcroft_shell (
     .rd_missing  (atdma_rd_missing)
   );
 
-  // ---- Framer and link -------------------------------------------------------
+  // ---- Framer and link ------------------------------------------------------
 
   logic [47:0] link_word;
   logic [2:0]  link_type;
@@ -428,7 +428,7 @@ module ashcroft_shell (
     .link_frame     (link_frame)
   );
 
-  // ---- SDRAM, idle until the capture unit is placed --------------------------
+  // ---- SDRAM, idle until the capture unit is placed -------------------------
 
   // sdram_dq is left undriven, so its pads stay inputs and the bus is released.
 

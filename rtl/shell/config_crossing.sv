@@ -22,7 +22,7 @@ module config_crossing (
   localparam int WIDTH         = 4 + 4*13 + 16 + 16*32;
   localparam int TOGGLE_OFFSET = 2;
 
-  // ---- Control side ----------------------------------------------------------
+  // ---- Control side ---------------------------------------------------------
 
   // The bundle is copied every 32 cycles and the toggle follows two cycles
   // later, so the copy is stable for 30 control cycles after each toggle. It is
@@ -45,7 +45,7 @@ module config_crossing (
         toggle <= !toggle;
     end
 
-  // ---- Sample side -----------------------------------------------------------
+  // ---- Sample side ----------------------------------------------------------
 
   // The receiving registers run on the power-on reset brought into the sample
   // domain, not on rst_sample, so the configuration survives sample resets.
@@ -85,7 +85,7 @@ module config_crossing (
 
   assign {ofdma_enable, ofdma_nco_m, atdma_enable, atdma_nco_step} = received;
 
-  // ---- Crossing check --------------------------------------------------------
+  // ---- Crossing check -------------------------------------------------------
 
 `ifndef SYNTHESIS
   // The receiver captures within three sample cycles of the toggle, so a

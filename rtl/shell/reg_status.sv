@@ -36,7 +36,7 @@ module reg_status (
 
   import ashcroft_pkg::*;
 
-  // ---- Levels ----------------------------------------------------------------
+  // ---- Levels ---------------------------------------------------------------
 
   logic sample_in_reset;
   logic adc_aligned_sync;
@@ -58,7 +58,7 @@ module reg_status (
   assign status = {adc_aligned_sync, mem_pll_locked, link_pll_locked,
                    sample_in_reset, adc_clock_lost};
 
-  // ---- Slip count ------------------------------------------------------------
+  // ---- Slip count -----------------------------------------------------------
 
   logic slip_seen;
 
@@ -75,7 +75,7 @@ module reg_status (
     if (rst)            slip_count <= '0;
     else if (slip_seen) slip_count <= slip_count + 32'd1;
 
-  // ---- Sample-domain counters ------------------------------------------------
+  // ---- Sample-domain counters -----------------------------------------------
 
   // Copies refresh continuously and keep their last value while the source
   // clock is stopped.
@@ -99,7 +99,7 @@ module reg_status (
   assign symbols_dropped = {16'b0, core_copy.symbols_dropped};
   assign link_stalls     = {16'b0, stall_copy};
 
-  // ---- Link-domain counters --------------------------------------------------
+  // ---- Link-domain counters -------------------------------------------------
 
   logic [15:0] missed_copy;
 

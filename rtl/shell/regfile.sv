@@ -49,7 +49,7 @@ module regfile (
   output logic [15:0][31:0] atdma_nco_step
 );
 
-  // ---- Addresses -------------------------------------------------------------
+  // ---- Addresses ------------------------------------------------------------
 
   localparam logic [31:0] ID_VALUE = 32'h4153_4843;
 
@@ -83,14 +83,14 @@ module regfile (
   localparam logic [3:0] ATDMA_CONTROL        = 4'h0;
   localparam logic [3:0] ATDMA_NCO            = 4'h1;
 
-  // ---- Reset values ----------------------------------------------------------
+  // ---- Reset values ---------------------------------------------------------
 
   localparam logic [7:0]  PREFIX_MIN      = 8'd24;
   localparam logic [7:0]  PREFIX_MAX      = 8'd160;
   localparam logic [10:0] BIN_COUNT_MAX   = 11'd960;
   localparam logic [9:0]  BIN_START_RESET = 10'h220;
 
-  // ---- Decode ----------------------------------------------------------------
+  // ---- Decode ---------------------------------------------------------------
 
   logic       ofdma_space;
   logic       atdma_space;
@@ -104,7 +104,7 @@ module regfile (
   assign atdma_channel = bus_addr[7:4];
   assign offset        = bus_addr[3:0];
 
-  // ---- Write value limits ----------------------------------------------------
+  // ---- Write value limits ---------------------------------------------------
 
   function automatic logic [7:0] clamp_prefix(input logic [7:0] value);
     if (value < PREFIX_MIN)      return PREFIX_MIN;
@@ -118,7 +118,7 @@ module regfile (
     else                            return {value[10:1], 1'b0};
   endfunction
 
-  // ---- Global registers ------------------------------------------------------
+  // ---- Global registers -----------------------------------------------------
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -132,7 +132,7 @@ module regfile (
         ts_sync_value <= bus_wdata;
     end
 
-  // ---- OFDMA channel registers -----------------------------------------------
+  // ---- OFDMA channel registers ----------------------------------------------
 
   logic [3:0] refused_flag;
 
@@ -186,7 +186,7 @@ module regfile (
         refused_flag[c] <= 1'b0;
   end
 
-  // ---- ATDMA channel registers -----------------------------------------------
+  // ---- ATDMA channel registers ----------------------------------------------
 
   for (genvar c = 0; c < 16; c++) begin : g_atdma
     always_ff @(posedge clk or posedge rst)
@@ -199,13 +199,13 @@ module regfile (
       end
   end
 
-  // ---- Interrupt -------------------------------------------------------------
+  // ---- Interrupt ------------------------------------------------------------
 
   always_ff @(posedge clk or posedge rst)
     if (rst) irq <= 1'b0;
     else     irq <= status[0] || |refused_flag;
 
-  // ---- Read path -------------------------------------------------------------
+  // ---- Read path ------------------------------------------------------------
 
   logic [31:0] global_value;
   logic [44:0] anchor_value;

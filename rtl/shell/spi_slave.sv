@@ -24,7 +24,7 @@ module spi_slave (
   localparam int HEADER_BITS  = 16;
   localparam int READ_LATENCY = 2;
 
-  // ---- Pin synchronizers -----------------------------------------------------
+  // ---- Pin synchronizers ----------------------------------------------------
 
   // The synchronizers and edge history run on the power-on reset only. A frame
   // whose CS_N fall was hidden by a control soft reset is then never seen to
@@ -61,7 +61,7 @@ module spi_slave (
   assign cs_fall   = !cs_n_level && cs_n_level_q;
   assign cs_rise   = cs_n_level && !cs_n_level_q;
 
-  // ---- Frame receive ---------------------------------------------------------
+  // ---- Frame receive --------------------------------------------------------
 
   logic        active;
   logic [5:0]  bit_count;
@@ -104,7 +104,7 @@ module spi_slave (
       end
     end
 
-  // ---- Read data return ------------------------------------------------------
+  // ---- Read data return -----------------------------------------------------
 
   logic [READ_LATENCY-1:0] read_pending;
   logic [31:0]             shift_out;

@@ -39,7 +39,7 @@ module symbol_tracker (
 
   assign master_q = master_count[47:3];
 
-  // ---- Channel state ---------------------------------------------------------
+  // ---- Channel state --------------------------------------------------------
 
   logic [3:0]       request;
   logic [3:0]       take;
@@ -75,7 +75,7 @@ module symbol_tracker (
     );
   end
 
-  // ---- Descriptor builder ----------------------------------------------------
+  // ---- Descriptor builder ---------------------------------------------------
 
   symbol_tracker_engine engine (
     .clk            (clk),
@@ -98,7 +98,7 @@ module symbol_tracker (
     .dropped        (descriptors_dropped)
   );
 
-  // ---- Crossings to the sample domain ----------------------------------------
+  // ---- Crossings to the sample domain ---------------------------------------
 
   for (genvar c = 0; c < 4; c++) begin : g_crossing
     logic [$bits(symbol_desc_t)-1:0] read_data;

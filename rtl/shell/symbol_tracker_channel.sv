@@ -31,7 +31,7 @@ module symbol_tracker_channel (
 
   localparam logic [44:0] BODY = 45'd1024;
 
-  // ---- State -----------------------------------------------------------------
+  // ---- State ----------------------------------------------------------------
 
   // Symbol k is the next to publish. The previous symbol's start and prefix are
   // kept because its descriptor is the one republished after a sample reset.
@@ -48,7 +48,7 @@ module symbol_tracker_channel (
   logic        enable_q;
   logic        fifo_open_q;
 
-  // ---- Timing compare --------------------------------------------------------
+  // ---- Timing compare -------------------------------------------------------
 
   // Start times compare modulo 2**45, as signed differences. The next start is
   // always BODY + previous_ncp after the previous one, so the timely test needs
@@ -59,7 +59,7 @@ module symbol_tracker_channel (
   logic        timely;
   logic        previous_timely;
   logic [31:0] symbol_after;
-  logic [31:0] change_lead;
+  logic [31:0] change_ahead;
   logic        accept;
 
   assign since_previous  = master_q - previous_start;
@@ -69,10 +69,10 @@ module symbol_tracker_channel (
   assign previous_timely = since_previous[44];
 
   assign symbol_after = advance ? symbol + 32'd1 : symbol;
-  assign change_lead  = change_symbol - symbol_after;
-  assign accept       = change_request && running && !change_pending && !change_lead[31];
+  assign change_ahead = change_symbol - symbol_after;
+  assign accept       = change_request && running && !change_pending && !change_ahead[31];
 
-  // ---- Tracker ---------------------------------------------------------------
+  // ---- Tracker --------------------------------------------------------------
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -148,7 +148,7 @@ module symbol_tracker_channel (
       end
     end
 
-  // ---- Outputs ---------------------------------------------------------------
+  // ---- Outputs --------------------------------------------------------------
 
   assign publish_symbol = previous_symbol;
   assign publish_start  = previous_start;

@@ -33,7 +33,7 @@ module symbol_tracker_engine (
 
   localparam logic [17:0] D45 = 18'd92681;
 
-  // ---- NCO tables ------------------------------------------------------------
+  // ---- NCO tables -----------------------------------------------------------
 
   logic [17:0] cos_table [0:1023];
   logic [17:0] sin_table [0:1023];
@@ -43,7 +43,7 @@ module symbol_tracker_engine (
     $readmemh("rtl/generated/nco_sin.hex", sin_table);
   end
 
-  // ---- Sequencer -------------------------------------------------------------
+  // ---- Sequencer ------------------------------------------------------------
 
   typedef enum logic [2:0] {
     IDLE,
@@ -80,7 +80,7 @@ module symbol_tracker_engine (
       take[pick] = 1'b1;
   end
 
-  // ---- Phase multiply and tick divide ----------------------------------------
+  // ---- Phase multiply and tick divide ---------------------------------------
 
   // Both run bit-serially so that no multiplier block is used. Only the low ten
   // bits of m*(Q+Ncp) matter, because phi_b = 8*m*(Q+Ncp) mod 8192.
@@ -93,7 +93,7 @@ module symbol_tracker_engine (
 
   assign partial = {remainder, dividend[45]};
 
-  // ---- Octant lookup ---------------------------------------------------------
+  // ---- Octant lookup --------------------------------------------------------
 
   logic [2:0]  octant;
   logic [9:0]  residual;
@@ -137,7 +137,7 @@ module symbol_tracker_engine (
     endcase
   end
 
-  // ---- Write check -----------------------------------------------------------
+  // ---- Write check ----------------------------------------------------------
 
   logic [44:0] since_start;
   logic        timely;
@@ -149,7 +149,7 @@ module symbol_tracker_engine (
 
   assign deliverable = timely && open_throughout && fifo_open[channel];
 
-  // ---- Descriptor build ------------------------------------------------------
+  // ---- Descriptor build -----------------------------------------------------
 
   logic [7:0]  picked_ncp;
   logic [12:0] picked_m;
@@ -255,7 +255,7 @@ module symbol_tracker_engine (
       endcase
     end
 
-  // ---- Crossing write --------------------------------------------------------
+  // ---- Crossing write -------------------------------------------------------
 
   always_comb begin
     fifo_write = '0;

@@ -21,7 +21,7 @@ module timestamp_master (
   output logic [31:0] sf_tick
 );
 
-  // ---- Sync input ------------------------------------------------------------
+  // ---- Sync input -----------------------------------------------------------
 
   // Reset to high so that a pin already high at reset release is not taken
   // as a rising edge.
@@ -41,7 +41,7 @@ module timestamp_master (
 
   assign sync_load = sync_level && !sync_level_q;
 
-  // ---- Count step ------------------------------------------------------------
+  // ---- Count step -----------------------------------------------------------
 
   // 204.8 MHz / 50 MHz = 4 + 12/125 samples per control cycle
   logic [6:0]  fraction;
@@ -92,7 +92,7 @@ module timestamp_master (
       tick     <= tick_next;
     end
 
-  // ---- Superframe marker -----------------------------------------------------
+  // ---- Superframe marker ----------------------------------------------------
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -103,7 +103,7 @@ module timestamp_master (
       sf_tick   <= tick_next;
     end
 
-  // ---- Snapshot to the sample domain -----------------------------------------
+  // ---- Snapshot to the sample domain ----------------------------------------
 
   // snap_count takes the value that count takes on the same edge, so it equals
   // count in the cycle after each toggle.

@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
-#==============================================================================
+#===============================================================================
 # check_shellctl.py
 # Reference checks for the control-domain testbench log
-#==============================================================================
+#===============================================================================
 
 import argparse
 import math
 import sys
 from pathlib import Path
 
-# ---- Testbench inputs ------------------------------------------------------------
+# ---- Testbench inputs --------------------------------------------------------
 
 ID_VALUE = 0x41534843
 VARIANT = 0x00000A02
@@ -33,7 +33,7 @@ class CheckError(Exception):
     pass
 
 
-# ---- Log parsing -----------------------------------------------------------------
+# ---- Log parsing -------------------------------------------------------------
 
 FIELDS = {"W": 4, "B": 3, "R": 3, "P": 3, "M": 7, "Y": 1, "D": 4, "G": 5}
 
@@ -68,7 +68,7 @@ def sign45(value):
     return value - (1 << 45) if value >> 44 else value
 
 
-# ---- NCO tables and octant lookup ------------------------------------------------
+# ---- NCO tables and octant lookup --------------------------------------------
 
 def load_table(path):
     if not path.is_file():
@@ -98,7 +98,7 @@ def rotation(phi, cos_table, sin_table):
             4: (-c, -s), 5: (-s, -c), 6: (s, -c), 7: (c, -s)}[octant]
 
 
-# ---- Master count ----------------------------------------------------------------
+# ---- Master count ------------------------------------------------------------
 
 def count_after(origin_count, cycles):
     return origin_count + 4 * cycles + (12 * cycles) // 125
@@ -124,7 +124,7 @@ class Timebase:
         return count_after(origin[1], cycle - origin[0])
 
 
-# ---- Symbol timing reference -----------------------------------------------------
+# ---- Symbol timing reference -------------------------------------------------
 
 class Session:
     """One enabled period of an OFDMA channel."""
@@ -182,7 +182,7 @@ class Session:
         return self.enable_cycle < cycle and (self.end_cycle is None or cycle <= self.end_cycle)
 
 
-# ---- Register model --------------------------------------------------------------
+# ---- Register model ----------------------------------------------------------
 
 def clamp_prefix(value):
     return min(max(value & 0xFF, 24), 160)
@@ -238,7 +238,7 @@ class Registers:
         return (enable, nco, atdma_enable, step)
 
 
-# ---- Checks ----------------------------------------------------------------------
+# ---- Checks ------------------------------------------------------------------
 
 class Checker:
     def __init__(self, records, cos_table, sin_table):

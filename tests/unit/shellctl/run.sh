@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-#==============================================================================
+#===============================================================================
 # run.sh
 # Control-domain shell unit tests and planted faults
-#==============================================================================
+#===============================================================================
 
 set -euo pipefail
 
@@ -61,7 +61,7 @@ check() {
   python3 "$here/check_shellctl.py" "$1/shellctl.log" --tables rtl/generated
 }
 
-# ---- Reference run ---------------------------------------------------------
+# ---- Reference run -----------------------------------------------------------
 
 echo "== build"
 mkdir -p "$work/good"
@@ -97,7 +97,7 @@ if ! grep -q "unknown_after_reset" "$work/four_state_fault/shellctl.log"; then
 fi
 echo "  no unknown control output after reset; planted unknown caught"
 
-# ---- Planted faults --------------------------------------------------------
+# ---- Planted faults ----------------------------------------------------------
 
 echo "== planted log faults"
 python3 "$here/check_faults.py" "$work/good/shellctl.log" --tables rtl/generated \
@@ -113,7 +113,7 @@ grep -m1 "config_crossing: bundle changed" "$work/break/sim.log"
 
 echo "== planted RTL faults"
 mutants=(
-  "symbol_tracker_channel.sv|!change_lead\[31\];|!change_lead[31] \&\& change_lead != '0;|change two ahead refused"
+  "symbol_tracker_channel.sv|!change_ahead\[31\];|!change_ahead[31] \&\& change_ahead != '0;|change two ahead refused"
   "timestamp_master.sv|8'd12;|8'd13;|count step 4 + 13/125"
   "symbol_tracker_engine.sv|3'd3:    begin rotation_cos = -c_value|3'd3:    begin rotation_cos = -s_value|octant 3 swapped"
   "spi_slave.sv|bit_count >= 6'(HEADER_BITS)|bit_count > 6'(HEADER_BITS)|MISO one bit late"

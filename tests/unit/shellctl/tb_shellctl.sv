@@ -9,7 +9,7 @@ module tb_shellctl;
 
   import ashcroft_pkg::*;
 
-  // ---- Clocks ----------------------------------------------------------------
+  // ---- Clocks ---------------------------------------------------------------
 
   logic clk_ctrl   = 1'b0;
   logic clk_sample = 1'b0;
@@ -23,7 +23,7 @@ module tb_shellctl;
 
   always @(posedge clk_ctrl) cycle <= cycle + 1;
 
-  // ---- Log -------------------------------------------------------------------
+  // ---- Log ------------------------------------------------------------------
 
   int    log_file;
   string run_dir;
@@ -42,7 +42,7 @@ module tb_shellctl;
     $fwrite(log_file, "E %0d %s\n", cycle, text);
   endtask
 
-  // ---- Resets ----------------------------------------------------------------
+  // ---- Resets ---------------------------------------------------------------
 
   logic rst_ctrl_core = 1'b1;
   logic sample_hold   = 1'b1;
@@ -80,7 +80,7 @@ module tb_shellctl;
     .reset_out (rst_link)
   );
 
-  // ---- Inputs from other units -----------------------------------------------
+  // ---- Inputs from other units ----------------------------------------------
 
   logic         ts_sync            = 1'b0;
   logic         spi_sclk           = 1'b0;
@@ -99,7 +99,7 @@ module tb_shellctl;
   logic [15:0]  atdma_missed_count = 16'h0007;
   logic         slip_pulse         = 1'b0;
 
-  // ---- Device under test -----------------------------------------------------
+  // ---- Device under test ----------------------------------------------------
 
   logic        bus_read;
   logic        bus_write;
@@ -285,7 +285,7 @@ module tb_shellctl;
     .atdma_nco_step    (atdma_nco_step)
   );
 
-  // ---- Bus monitors ----------------------------------------------------------
+  // ---- Bus monitors ---------------------------------------------------------
 
   int soft_width = 0;
   logic [3:0] soft_value = '0;
@@ -305,7 +305,7 @@ module tb_shellctl;
     end
   end
 
-  // ---- Master count window ---------------------------------------------------
+  // ---- Master count window --------------------------------------------------
 
   int count_window = 0;
 
@@ -316,7 +316,7 @@ module tb_shellctl;
       count_window <= count_window - 1;
     end
 
-  // ---- Reset and crossing events ---------------------------------------------
+  // ---- Reset and crossing events --------------------------------------------
 
   logic       rst_ctrl_q   = 1'b1;
   logic       rst_sample_q = 1'b1;
@@ -335,7 +335,7 @@ module tb_shellctl;
         $fwrite(log_file, "E %0d open %0d %012x\n", cycle, c, master_count);
   end
 
-  // ---- Core emulation on the descriptor ports --------------------------------
+  // ---- Core emulation on the descriptor ports -------------------------------
 
   // A descriptor is held at the front until its start is reached, as the
   // symbol window unit does.
@@ -345,9 +345,9 @@ module tb_shellctl;
 
   always_comb
     for (int c = 0; c < 4; c++) begin
-      logic [44:0] lead;
-      lead = desc_data[c].start - master_count[47:3];
-      desc_ready[c] = desc_valid[c] && (lead[44] || lead == '0);
+      logic [44:0] ahead;
+      ahead = desc_data[c].start - master_count[47:3];
+      desc_ready[c] = desc_valid[c] && (ahead[44] || ahead == '0);
     end
 
   always @(posedge clk_sample)
@@ -363,7 +363,7 @@ module tb_shellctl;
         seen[c] <= !desc_ready[c];
       end
 
-  // ---- Configuration in the sample domain ------------------------------------
+  // ---- Configuration in the sample domain -----------------------------------
 
   logic [3:0]        seen_ofdma_enable = '0;
   logic [3:0][12:0]  seen_ofdma_nco_m  = '0;
@@ -381,7 +381,7 @@ module tb_shellctl;
       seen_atdma_step   <= atdma_nco_step;
     end
 
-  // ---- SPI master ------------------------------------------------------------
+  // ---- SPI master -----------------------------------------------------------
 
   localparam real HALF = 100.0;
 
@@ -437,7 +437,7 @@ module tb_shellctl;
     #(2 * HALF);
   endtask
 
-  // ---- Helpers ---------------------------------------------------------------
+  // ---- Wait and setup tasks -------------------------------------------------
 
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge clk_ctrl);
@@ -473,7 +473,7 @@ module tb_shellctl;
     sample_hold = 1'b0;
   endtask
 
-  // ---- Known outputs after reset ---------------------------------------------
+  // ---- Known outputs after reset --------------------------------------------
 
   // In a four-state simulator this shows that no control output is left
   // unknown by the power-on reset; +reset_only ends the run there, and
@@ -500,7 +500,7 @@ module tb_shellctl;
     end
   end
 
-  // ---- Optional fault for the crossing check ---------------------------------
+  // ---- Optional fault for the crossing check --------------------------------
 
   // +break_config changes the bundle three sample cycles after a toggle, which
   // the crossing check must report.
@@ -515,7 +515,7 @@ module tb_shellctl;
       release u_config.bundle;
     end
 
-  // ---- Stimulus --------------------------------------------------------------
+  // ---- Stimulus -------------------------------------------------------------
 
   logic [14:0] unmapped [7] = '{15'h00D, 15'h0FF, 15'h10C, 15'h140, 15'h202, 15'h300, 15'h7FFF};
   logic [44:0] base_q;
@@ -725,7 +725,7 @@ module tb_shellctl;
     $finish;
   end
 
-  // ---- Watchdog --------------------------------------------------------------
+  // ---- Watchdog -------------------------------------------------------------
 
   initial begin
     #40ms;
