@@ -136,13 +136,20 @@ def expected_ofdma(adc_log_path, case_json):
 
 
 def expected_atdma(adc_log_path, case_json):
-    """{(channel, tick): (i12, q12)} for every enabled ATDMA channel of the case."""
+    """{(channel, tick): (i12, q12)} for every enabled ATDMA channel of the case.
+
+    Ticks whose count lies before the channel's first_count (its enable plus a
+    settling time) are left out, since the enable reaches the sample domain
+    through a clock crossing.
+    """
     case = load_case(case_json)
     segments = read_adc_log(adc_log_path)
     expected = {}
     for channel in case.get("atdma", []):
+        first_count = int(channel.get("first_count", 0))
         for segment in segments:
             ticks, out_i, out_q = atdma_channelize(segment.counts, segment.samples, int(channel["step"]))
             for tick, value_i, value_q in zip(ticks.tolist(), out_i.tolist(), out_q.tolist()):
-                expected[(int(channel["channel"]), tick % (1 << 32))] = (value_i, value_q)
+                if 20 * tick >= first_count:
+                    expected[(int(channel["channel"]), tick % (1 << 32))] = (value_i, value_q)
     return expected

@@ -36,6 +36,7 @@ CONFIG_US = 50.0
 SPI_SLOT_US = 11.0
 SYNC_VALUE = 0x100
 START_MARGIN_US = 100.0
+ATDMA_SETTLE_US = 10.0
 END_MARGIN_US = 160.0
 
 # ---- Register map ----------------------------------------------------------------
@@ -170,8 +171,8 @@ def build(definition):
         step = int(entry["step"]) if "step" in entry else step_for_frequency(float(entry["frequency_mhz"]) * 1e6)
         base = ATDMA_BASE + 16 * entry["channel"]
         spi.write(base + ATDMA_NCO, step)
-        spi.write(base + ATDMA_CONTROL, 1)
-        atdma.append(dict(entry, step=step))
+        enabled = spi.write(base + ATDMA_CONTROL, 1)
+        atdma.append(dict(entry, step=step, enable_us=enabled))
     config_end = spi.next_us
 
     # Anchors, after every enable plus a full symbol
@@ -304,8 +305,12 @@ def build(definition):
             "bin_start": channel["bin_start"], "bin_count": channel["bin_count"],
             "prefix_changes": channel["accepted"], "refused_changes": channel["refused"],
             "first_symbol": 0, "symbols": int(channel["symbols"]),
+            "enable_us": round(enable_end[channel["channel"]], 3),
         } for channel in channels],
-        "atdma": [{"channel": entry["channel"], "step": entry["step"]} for entry in atdma],
+        "atdma": [{"channel": entry["channel"], "step": entry["step"],
+                   "enable_us": round(entry["enable_us"], 3),
+                   "first_count": int(timeline.count(entry["enable_us"] + ATDMA_SETTLE_US))}
+                  for entry in atdma],
         "adc_stops": stops,
     }
     config = {"adc_ppm": adc_ppm, "ref_ppm": ref_ppm, "adc_start_ns": adc_start_ns,
