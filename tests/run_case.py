@@ -214,7 +214,7 @@ def main():
                         help="build with line coverage and write coverage.dat into the run folder")
     parser.add_argument("--soft-reset", choices=["sample", "link", "mem", "ctrl"],
                         help="add a soft reset of this domain in mid-traffic")
-    parser.add_argument("--reset-at", type=float, default=0.4, help="soft reset time, fraction of the run")
+    parser.add_argument("--reset-at", type=float, default=0.7, help="soft reset time, fraction of the run")
     parser.add_argument("--adc-stop-us", type=float, default=0.0,
                         help="ADC clock stop of this length 15 us after the soft reset")
     args = parser.parse_args()

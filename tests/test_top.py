@@ -15,14 +15,16 @@ RUNNER = os.path.join(ROOT, "tests", "run_case.py")
 # Build and simulation of one case, in seconds
 TIME_LIMIT = 900
 
+# Variant B carries two OFDMA channels, so it runs the two-channel cases
 CASES = [
     ("coincident_short", "A"),
-    ("coincident_short", "B"),
     ("prefix_change_short", "A"),
     ("adc_loss_0p1us", "A"),
     ("adc_loss_0p45us", "A"),
     ("adc_loss_5us", "A"),
     ("drift_short", "A"),
+    ("adc_loss_5us", "B"),
+    ("drift_short", "B"),
 ]
 
 # Each domain's soft reset alone in mid-traffic, then a control reset with a clock loss
