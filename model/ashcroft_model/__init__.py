@@ -18,6 +18,8 @@ Main entry points:
 * ``expected.expected_ofdma(adc_log, case)``: ``{(channel, symbol): (header, bins)}``.
 * ``expected.expected_atdma(adc_log, case)``: ``{(channel, tick): (i, q)}``.
 * ``link``: CRC-16, ATDMA slot map, OFDMA header and payload packing.
+* ``siggen``: multi-channel OFDMA and ATDMA spectra, 12-bit quantization, drift.
+* ``evm``: EVM of recovered subcarriers and its budget by source.
 
 Command-line tools: ``python3 -m ashcroft_model.gen_case CASE.json --out DIR``
 and ``python3 -m ashcroft_model.evm_run``.

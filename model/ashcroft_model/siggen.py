@@ -2,7 +2,7 @@
 # siggen.py
 # Multi-channel OFDMA and ATDMA test spectra at the ADC
 # ==============================================================================
-"""Floating-point signal generator; nothing here is on the bit-exact path.
+"""Floating-point signal generator, kept off the bit-exact path.
 
 Time is counted in ADC samples of the reference timeline (204.8 MS/s). An
 OFDMA transmitter is described by a dict with m (centre m x 25 kHz),
