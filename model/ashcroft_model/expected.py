@@ -27,7 +27,7 @@ class Segment:
 
 
 def read_adc_log(path):
-    """Segments of an adc_log.txt; any line that is not 'c ...' or 'r' is an error."""
+    """Segments of an adc_log.txt. Any line other than 'c ...' or 'r' is an error."""
     segments = []
     counts = []
     samples = []

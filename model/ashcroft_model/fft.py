@@ -52,7 +52,7 @@ def fft1024(real, imag, shifts=None, out_shift=None):
         v_i = [sat(rnd(value, shifts[stage]), 18, flags) for value in y_i]
         v_q = [sat(rnd(value, shifts[stage]), 18, flags) for value in y_q]
 
-        # Twiddles on legs 1 to 3; j = 0 still multiplies by W(0) = 131071
+        # Twiddles on legs 1 to 3, W(0) = 131071 included
         if stage < 4:
             j = np.arange(quarter)
             for r in range(1, 4):

@@ -30,7 +30,7 @@ def rnd(values, shift):
 
 
 def sat(values, width, flags=None):
-    """Clamp to width bits signed; flags (a list) collects the saturation count."""
+    """Clamp to width bits signed. A flags list collects the saturation count."""
     low = -(1 << (width - 1))
     high = (1 << (width - 1)) - 1
     values = as_int(values)

@@ -195,7 +195,7 @@ def build(definition):
             fields[3] = "%08x" % value
             spi.lines[line + offset] = " ".join(fields)
 
-    # Prefix changes, written ahead of their symbol; late ones are refused
+    # Prefix changes, late ones refused
     requests = []
     for channel in channels:
         channel["accepted"] = []

@@ -40,7 +40,7 @@ def lookup_int(phase):
 
 
 def ofdma_phase(m, count):
-    """phi(n) = m * n mod 8192; count is the 48-bit ADC sample count."""
+    """phi(n) = m * n mod 8192 for the 48-bit ADC sample count."""
     count = np.asarray(count, dtype=np.int64)
     return ((count & 8191) * int(m)) & 8191
 

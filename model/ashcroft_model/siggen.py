@@ -159,7 +159,7 @@ def quantize(signal, backoff_db, reference_rms=None):
 
 
 def spectrum(transmitters, first, length, rng, positions=None, qam_order=1024):
-    """Sum of OFDMA and ATDMA transmitters; positions resamples for clock drift."""
+    """Sum of OFDMA and ATDMA transmitters, resampled at positions for clock drift."""
     margin = 0
     if positions is not None:
         reach = max(first - float(np.min(positions)), float(np.max(positions)) - (first + length), 0.0)
