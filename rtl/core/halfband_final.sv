@@ -68,7 +68,7 @@ module halfband_final #(
   // ---- Engine control ------------------------------------------------------------
 
   logic       running, shifted;
-  logic [1:0] phase;
+  logic [1:0] phase, phase_copy;
   logic       run_end, start;
   logic [45:0] run_label;
   logic        slip_pending;
@@ -94,6 +94,7 @@ module halfband_final #(
       head_valid     <= 1'b0;
       running        <= 1'b0;
       phase          <= '0;
+      phase_copy     <= '0;
       shifted        <= 1'b0;
       queue_overflow <= 1'b0;
     end else begin
@@ -105,10 +106,12 @@ module halfband_final #(
 
       if (run_end) begin
         running <= start;
-        phase   <= '0;
+        phase      <= '0;
+        phase_copy <= '0;
         shifted <= 1'b0;
       end else begin
-        phase <= phase + 2'd1;
+        phase      <= phase + 2'd1;
+        phase_copy <= phase_copy + 2'd1;
         if (phase == 2'd1 && pop) shifted <= 1'b1;
       end
     end
@@ -141,7 +144,7 @@ module halfband_final #(
   logic [35:0]            centre_1;
   logic [2:0]             select;
   logic                   valid_1, first_1, last_1;
-  logic [1:0]             phase_1;
+  logic [1:0]             phase_1, phase_copy_1;
   logic [45:0]            label_1;
 
   assign select = {phase, (phase[1] && shifted)};
@@ -175,7 +178,8 @@ module halfband_final #(
   end
 
   always_ff @(posedge clk) begin
-    phase_1 <= phase;
+    phase_1      <= phase;
+    phase_copy_1 <= phase_copy;
     if (phase == 2'd0) begin
       centre_1 <= line[CENTRE];
       label_1  <= run_label;
@@ -188,7 +192,7 @@ module halfband_final #(
   // the dropped bit adds the tap once more outside the multiplier.
   logic signed [1:0][MULTS-1:0][17:0] fold_high;
   logic        [1:0][MULTS-1:0]       fold_low;
-  logic signed [MULTS-1:0][17:0]      coefficient;
+  logic signed [1:0][MULTS-1:0][17:0] coefficient;
   logic [35:0]                        centre_2;
   logic                               first_2, last_2;
   logic [45:0]                        label_2;
@@ -204,12 +208,17 @@ module halfband_final #(
       fold_low[0][j]  <= sum_i[0];
       fold_high[1][j] <= sum_q[18:1];
       fold_low[1][j]  <= sum_q[0];
-      case (phase_1)
-        2'd0:    coefficient[j] <= tap(2 * j);
-        2'd1:    coefficient[j] <= tap(2 * (MULTS + j));
-        2'd2:    coefficient[j] <= tap(2 * (2 * MULTS + j));
-        default: coefficient[j] <= tap(2 * (3 * MULTS + j));
-      endcase
+      // One tap register per multiplier keeps it next to its multiplier. The Q
+      // rail decodes its own phase counter, as synthesis would merge two copies
+      // fed from one counter.
+      for (int r = 0; r < 2; r++) begin
+        case (r == 0 ? phase_1 : phase_copy_1)
+          2'd0:    coefficient[r][j] <= tap(2 * j);
+          2'd1:    coefficient[r][j] <= tap(2 * (MULTS + j));
+          2'd2:    coefficient[r][j] <= tap(2 * (2 * MULTS + j));
+          default: coefficient[r][j] <= tap(2 * (3 * MULTS + j));
+        endcase
+      end
     end
   end
 
@@ -241,8 +250,8 @@ module halfband_final #(
   for (genvar r = 0; r < 2; r++) begin : g_rail_mult
     for (genvar j = 0; j < MULTS; j++) begin : g_mult
       always_ff @(posedge clk) begin
-        product[r][j]    <= $signed(fold_high[r][j]) * $signed(coefficient[j]);
-        correction[r][j] <= fold_low[r][j] ? coefficient[j] : 18'sd0;
+        product[r][j]    <= $signed(fold_high[r][j]) * $signed(coefficient[r][j]);
+        correction[r][j] <= fold_low[r][j] ? coefficient[r][j] : 18'sd0;
       end
     end
   end

@@ -199,7 +199,8 @@ module symbol_window
 
   // ---- Prefix tail and taper tables ------------------------------------------------
 
-  logic [35:0] prefix_store [64];
+  // Kept in LUT RAM, because the eight block RAMs of the unit are all buffer.
+  (* ram_style = "distributed" *) logic [35:0] prefix_store [64];
   logic [35:0] prefix_read;
 
   always_ff @(posedge clk)
