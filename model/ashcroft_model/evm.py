@@ -141,7 +141,7 @@ class Scenario:
     """Wanted OFDMA channel, a neighbour 10 dB stronger and other channels."""
 
     def __init__(self, name, m, prefix, rolloff, side, symbols=36, training=4, backoff_db=15.0,
-                 neighbour_db=10.0, seed=1, bin_count=960):
+                 neighbour_db=10.0, seed=1, bin_count=960, neighbour_m=None):
         self.name = name
         self.m = m
         self.prefix = prefix
@@ -153,6 +153,7 @@ class Scenario:
         self.neighbour_db = neighbour_db
         self.seed = seed
         self.bin_count = bin_count
+        self.neighbour_m = neighbour_m
 
     def channel(self):
         return {"channel": 0, "m": self.m, "anchor": 2000, "prefix": self.prefix, "rolloff": self.rolloff,
@@ -168,7 +169,13 @@ class Scenario:
         half = self.bin_count // 2
         occupied = [(self.m - half, self.m + half)]
         others = []
-        if self.side:
+        if self.neighbour_m is not None:
+            # Stronger channel placed on an alias band of HB1 or HB2
+            others.append({"kind": "ofdma", "name": "neighbour", "m": self.neighbour_m, "bin_start": -480,
+                           "bin_count": 960, "start": start - 3001, "prefixes": [96] * (self.symbols + 3),
+                           "rolloff": 56, "power_db": self.neighbour_db})
+            occupied.append((self.neighbour_m - 480, self.neighbour_m + 480))
+        elif self.side:
             # Neighbour from the start of the final stopband (13.6 MHz, 544 bins) outward,
             # as wide as the band allows, 10 dB above the wanted per subcarrier
             if self.side > 0:
@@ -279,5 +286,11 @@ def default_scenarios(symbols=36):
         ("m2400_p40_above", 2400, 40, 16, +1),
         ("m3400_p128_below", 3400, 128, 48, -1),
     ]
-    return [Scenario(name, m, prefix, rolloff, side, symbols=symbols, seed=number + 1)
-            for number, (name, m, prefix, rolloff, side) in enumerate(cases)]
+    scenarios = [Scenario(name, m, prefix, rolloff, side, symbols=symbols, seed=number + 1)
+                 for number, (name, m, prefix, rolloff, side) in enumerate(cases)]
+
+    # 51.2 MHz above the wanted lies on the HB2 alias band; at 72.4 MHz the
+    # channel's negative-frequency image lands on the HB1 alias band.
+    scenarios.append(Scenario("m1200_hb2_alias", 1200, 24, 8, 0, symbols=symbols, seed=20, neighbour_m=3248))
+    scenarios.append(Scenario("m1200_hb1_image", 1200, 24, 8, 0, symbols=symbols, seed=21, neighbour_m=2896))
+    return scenarios

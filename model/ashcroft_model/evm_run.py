@@ -49,7 +49,7 @@ def main(argv=None):
                                                  "EVM dB", "worst dB", "peak"))
     for scenario in scenarios:
         result = run_scenario(scenario, budget=args.budget)
-        side = {1: "above", -1: "below", 0: "none"}[scenario.side]
+        side = {1: "above", -1: "below", 0: "alias"}[scenario.side]
         print("%-20s %5d %6d %7d %5s %9.1f %9.1f %8.0f" % (
             result["name"], result["m"], result["prefix"], result["rolloff"], side,
             result["evm_db"], result["worst_db"], result["peak_bin"]))

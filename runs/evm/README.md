@@ -24,12 +24,14 @@ Every scenario met the limit, as the following table shows.
 | m2400_p97_below  | 2400 | 97  | 32 | below | -54.6 | -48.7 |
 | m2400_p40_above  | 2400 | 40  | 16 | above | -54.5 | -49.2 |
 | m3400_p128_below | 3400 | 128 | 48 | below | -54.4 | -47.8 |
+| m1200_hb2_alias  | 1200 | 24  | 8  | at 81.2 MHz | -56.1 | -49.4 |
+| m1200_hb1_image  | 1200 | 24  | 8  | at 72.4 MHz | -56.0 | -50.6 |
 
-Below 30.0 MHz there is no room for a full 24 MHz neighbour, so the lower neighbour of the m = 1200 scenarios is 448 subcarriers wide, still 10 dB above the wanted per subcarrier. The last lines of the report were:
+The last two scenarios check the first two half-bands. A channel 10 dB stronger at 81.2 MHz sits 51.2 MHz above the wanted, on the alias band of HB2, and one at 72.4 MHz puts its negative-frequency image on the alias band of HB1. Their terms were -71.7 dB and -70.6 dB. Below 30.0 MHz there is no room for a full 24 MHz neighbour, so the lower neighbour of the m = 1200 scenarios is 448 subcarriers wide, still 10 dB above the wanted per subcarrier. The last lines of the report were:
 
 ```
 headroom: wanted alone at 12 dB back-off, 12 symbols, peak bin 21583 of 32767, 22 ADC samples clipped, 0 symbols saturated
-8 scenarios, 0 failures, limit -45.0 dB
+10 scenarios, 0 failures, limit -45.0 dB
 ```
 
 ## 3 Error Budget
