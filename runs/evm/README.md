@@ -49,7 +49,7 @@ Each term is the power of the difference between two runs that differ in one sou
 | 16-bit output                       | output rounding and saturation | -74.0 |
 | Total (bit-exact chain)             | | -54.1 |
 
-The terms add in power to -54.1 dB, the measured total. In the other scenarios every term lies within 3.5 dB of these figures, and no scenario is worse. The neighbour term is spread over the band as an average, but its alias reaches -53 dB on the few subcarriers nearest the band edge facing away from the neighbour, where the final half-band has its 62.7 dB minimum. The ripple term comes from the far tails of the 111-tap half-band, which outlast the part of the prefix left after both roll-offs, so it is nearly the same at prefix 24 and prefix 160. The worst subcarriers are at the band edges, where alias, tails and quantization each lie between -53 and -58 dB.
+The terms add in power to -54.1 dB, the measured total. No term of another scenario is more than 1 dB worse than here. The neighbour term is spread over the band as an average, but its alias reaches -53 dB on the few subcarriers nearest the band edge facing away from the neighbour, where the final half-band has its 62.7 dB minimum. The ripple term comes from the far tails of the 111-tap half-band, which outlast the part of the prefix left after both roll-offs, so it is nearly the same at prefix 24 and prefix 160. The worst subcarriers are at the band edges, where alias, tails and quantization each lie between -53 and -58 dB.
 
 ## 4 Filters and Multipliers
 
