@@ -39,15 +39,6 @@ module fft_engine
   localparam int PASS_GAP   = WRITE_EDGE - 2;
   localparam int LAST_PASS  = 4;
 
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] pass;
-    logic [6:0] pair;
-    logic       parity;
-    logic [1:0] channel;
-    logic [1:0] swizzle;
-  } beat_t;
-
   // ---- Bank mapping ---------------------------------------------------------
 
   // Point p = {b, r} is input r of butterfly b of the beat. Passes 0 to 3 pair
@@ -182,28 +173,47 @@ module fft_engine
 
   // ---- Beat tags ------------------------------------------------------------
 
-  beat_t                   beat_issue;
-  beat_t [WRITE_EDGE:1]    beat;
-  logic [9:0]              base_index;
+  logic       issue_valid;
+  logic [1:0] issue_swizzle;
+  logic [9:0] base_index;
+  logic [2:0] base_bank;
 
-  assign base_index = position(pass, pair, 3'd0);
+  assign base_index    = position(pass, pair, 3'd0);
+  assign base_bank     = work_bank(base_index);
+  assign issue_valid   = (state == SEQ_ISSUE);
+  assign issue_swizzle = base_bank[1:0];
 
-  always_comb begin
-    beat_issue.valid   = (state == SEQ_ISSUE);
-    beat_issue.pass    = pass;
-    beat_issue.pair    = pair;
-    beat_issue.parity  = parity;
-    beat_issue.channel = channel;
-    beat_issue.swizzle = work_bank(base_index)[1:0];
-  end
+  // One array a field, indexed by the edges since issue.
+  logic       beat_valid   [1:WRITE_EDGE];
+  logic [2:0] beat_pass    [1:WRITE_EDGE];
+  logic [6:0] beat_pair    [1:WRITE_EDGE];
+  logic       beat_parity  [1:WRITE_EDGE];
+  logic [1:0] beat_channel [1:WRITE_EDGE];
+  logic [1:0] beat_swizzle [1:WRITE_EDGE];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      beat <= '0;
+      for (int edge_index = 1; edge_index <= WRITE_EDGE; edge_index++)
+        beat_valid[edge_index] <= 1'b0;
     end else begin
-      beat[1] <= beat_issue;
+      beat_valid[1] <= issue_valid;
       for (int edge_index = 2; edge_index <= WRITE_EDGE; edge_index++)
-        beat[edge_index] <= beat[edge_index - 1];
+        beat_valid[edge_index] <= beat_valid[edge_index - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_pass[1]    <= pass;
+    beat_pair[1]    <= pair;
+    beat_parity[1]  <= parity;
+    beat_channel[1] <= channel;
+    beat_swizzle[1] <= issue_swizzle;
+    for (int edge_index = 2; edge_index <= WRITE_EDGE; edge_index++) begin
+      beat_pass[edge_index]    <= beat_pass[edge_index - 1];
+      beat_pair[edge_index]    <= beat_pair[edge_index - 1];
+      beat_parity[edge_index]  <= beat_parity[edge_index - 1];
+      beat_channel[edge_index] <= beat_channel[edge_index - 1];
+      beat_swizzle[edge_index] <= beat_swizzle[edge_index - 1];
     end
   end
 
@@ -222,7 +232,7 @@ module fft_engine
       buf_rd_en <= '0;
     else
       for (int index = 0; index < NUM_CH; index++)
-        buf_rd_en[index] <= beat_issue.valid && (pass == 3'd0) && (channel == 2'(index));
+        buf_rd_en[index] <= issue_valid && (pass == 3'd0) && (channel == 2'(index));
   end
 
   // ---- Working banks --------------------------------------------------------
@@ -230,9 +240,11 @@ module fft_engine
   logic [7:0]       work_wr_en;
   logic [7:0][6:0]  work_wr_addr;
   logic [7:0][35:0] work_wr_data;
-  logic [7:0][35:0] work_rd_data;
+  logic [35:0]      work_rd_q [8];
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_work
+    logic [35:0] bank_data;
+
     fft_ram #(
       .WIDTH      (36),
       .ADDR_WIDTH (7)
@@ -242,37 +254,45 @@ module fft_engine
       .wr_addr (work_wr_addr[bank]),
       .wr_data (work_wr_data[bank]),
       .rd_addr (work_rd_addr[bank]),
-      .rd_data (work_rd_data[bank])
+      .rd_data (bank_data)
     );
+
+    always_ff @(posedge clk)
+      work_rd_q[bank] <= bank_data;
   end
 
   // ---- Read crossbar --------------------------------------------------------
 
-  logic [7:0][35:0] work_rd_q;
-  logic [7:0][35:0] work_swizzled;
-  logic [7:0][35:0] work_points;
-  logic [7:0][35:0] buf_selected;
-  logic [7:0][35:0] buf_points;
+  logic [35:0]      work_swizzled [8];
+  logic [35:0]      work_points [8];
+  logic [35:0]      buf_selected [8];
+  logic [35:0]      buf_points [8];
   logic [7:0][35:0] points;
+  logic [1:0]       buf_channel;
+
+  logic [35:0]      buf_lanes [NUM_CH * 8];
+
+  assign buf_channel = (int'(beat_channel[3]) < NUM_CH) ? beat_channel[3] : 2'd0;
+
+  for (genvar lane = 0; lane < NUM_CH * 8; lane++) begin : g_lane
+    assign buf_lanes[lane] = buf_rd_data[lane / 8][lane % 8];
+  end
 
   always_ff @(posedge clk) begin
-    work_rd_q <= work_rd_data;
-
     for (int bank = 0; bank < 8; bank++) begin
-      work_swizzled[bank] <= work_rd_q[3'(bank) ^ {1'b0, beat[3].swizzle}];
-      buf_selected[bank]  <= buf_rd_data[(int'(beat[3].channel) < NUM_CH) ? beat[3].channel : 2'd0][bank];
+      work_swizzled[bank] <= work_rd_q[3'(bank) ^ {1'b0, beat_swizzle[3]}];
+      buf_selected[bank]  <= buf_lanes[8 * buf_channel + bank];
     end
 
     // Last pass: bank = {r0, r1, r0^b}, earlier passes: bank = {b, r1, r0^b}
     for (int point = 0; point < 8; point++) begin
-      if (beat[4].pass == 3'(LAST_PASS))
+      if (beat_pass[4] == 3'(LAST_PASS))
         work_points[point] <= work_swizzled[{point[0], point[1], point[0] ^ point[2]}];
       else
         work_points[point] <= work_swizzled[{point[2], point[1], point[0] ^ point[2]}];
-      buf_points[point] <= buf_selected[{2'(point[1:0] + beat[4].pair[1:0]), point[2]}];
+      buf_points[point] <= buf_selected[{2'(point[1:0] + beat_pair[4][1:0]), point[2]}];
+      points[point]     <= (beat_pass[5] == 3'd0) ? buf_points[point] : work_points[point];
     end
-
-    points <= (beat[5].pass == 3'd0) ? buf_points : work_points;
   end
 
   // ---- Butterflies ----------------------------------------------------------
@@ -281,7 +301,7 @@ module fft_engine
   logic [7:0][35:0] butterfly_out;
   logic [1:0]       butterfly_overflow;
 
-  assign pass_shift = 3'(ashcroft_coeffs_pkg::FFT_SHIFT[beat[6].pass]);
+  assign pass_shift = 3'(ashcroft_coeffs_pkg::FFT_SHIFT[beat_pass[6]]);
 
   for (genvar butterfly = 0; butterfly < 2; butterfly++) begin : g_butterfly
     fft_radix4 u_radix4 (
@@ -302,14 +322,15 @@ module fft_engine
 
   always_comb begin
     for (int butterfly = 0; butterfly < 2; butterfly++) begin
-      exponent_base[butterfly] = 8'({beat[7].pair, 1'(butterfly)} << (2 * beat[7].pass));
+      exponent_base[butterfly] = 8'({beat_pair[7], 1'(butterfly)} << (2 * beat_pass[7]));
       exponent[0][butterfly]   = 10'(exponent_base[butterfly]);
       exponent[1][butterfly]   = 10'(exponent_base[butterfly]) << 1;
       exponent[2][butterfly]   = 10'(exponent_base[butterfly]) + (10'(exponent_base[butterfly]) << 1);
     end
   end
 
-  logic [2:0][1:0][17:0] tw_cos, tw_sin;
+  logic [1:0][17:0] tw_cos [3];
+  logic [1:0][17:0] tw_sin [3];
 
   for (genvar term = 0; term < 3; term++) begin : g_twiddle
     fft_twiddle u_twiddle (
@@ -324,12 +345,12 @@ module fft_engine
 
   logic             use_mul;
   logic             last_pass;
-  logic [7:0][35:0] point_out;
+  logic [35:0]      point_out [8];
   logic [7:0]       point_overflow;
   logic [3:0][1:0]  butterfly_overflow_d;
 
-  assign use_mul   = (beat[10].pass != 3'(LAST_PASS));
-  assign last_pass = (beat[10].pass == 3'(LAST_PASS));
+  assign use_mul   = (beat_pass[10] != 3'(LAST_PASS));
+  assign last_pass = (beat_pass[10] == 3'(LAST_PASS));
 
   always_ff @(posedge clk)
     butterfly_overflow_d <= {butterfly_overflow_d[2:0], butterfly_overflow};
@@ -376,12 +397,12 @@ module fft_engine
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
-      write_swap[bank]   <= point_out[{bank[2], bank[1], bank[0] ^ bank[2] ^ beat[14].swizzle[0]}];
-      work_wr_data[bank] <= write_swap[3'(bank) ^ {1'b0, beat[15].swizzle[1], 1'b0}];
+      write_swap[bank]   <= point_out[{bank[2], bank[1], bank[0] ^ bank[2] ^ beat_swizzle[14][0]}];
+      work_wr_data[bank] <= write_swap[3'(bank) ^ {1'b0, beat_swizzle[15][1], 1'b0}];
     end
-    write_addr_1  <= work_addresses(beat[14].pass, beat[14].pair);
+    write_addr_1  <= work_addresses(beat_pass[14], beat_pair[14]);
     work_wr_addr  <= write_addr_1;
-    beat_overflow <= beat[14].valid &&
+    beat_overflow <= beat_valid[14] &&
                      ((|point_overflow) || (|butterfly_overflow_d[3]));
   end
 
@@ -389,7 +410,7 @@ module fft_engine
     if (rst)
       work_wr_en <= '0;
     else
-      work_wr_en <= {8{beat[15].valid && (beat[15].pass != 3'(LAST_PASS))}};
+      work_wr_en <= {8{beat_valid[15] && (beat_pass[15] != 3'(LAST_PASS))}};
   end
 
   // ---- Unload buffer writes -------------------------------------------------
@@ -398,11 +419,14 @@ module fft_engine
   logic [7:0]       unload_wr_addr_1, unload_wr_addr;
   logic [7:0][31:0] unload_wr_data_1, unload_wr_data;
 
-  always_ff @(posedge clk) begin
-    for (int point = 0; point < 8; point++)
+  for (genvar point = 0; point < 8; point++) begin : g_unload_data
+    always_ff @(posedge clk)
       unload_wr_data_1[point] <= {point_out[point][33:18], point_out[point][15:0]};
-    unload_wr_addr_1 <= {beat[14].parity, beat[14].pair[1:0], beat[14].pair[3:2],
-                         beat[14].pair[5:4], beat[14].pair[6]};
+  end
+
+  always_ff @(posedge clk) begin
+    unload_wr_addr_1 <= {beat_parity[14], beat_pair[14][1:0], beat_pair[14][3:2],
+                         beat_pair[14][5:4], beat_pair[14][6]};
     unload_wr_data   <= unload_wr_data_1;
     unload_wr_addr   <= unload_wr_addr_1;
   end
@@ -412,23 +436,23 @@ module fft_engine
       unload_wr_en_1 <= 1'b0;
       unload_wr_en   <= 1'b0;
     end else begin
-      unload_wr_en_1 <= beat[14].valid && (beat[14].pass == 3'(LAST_PASS));
+      unload_wr_en_1 <= beat_valid[14] && (beat_pass[14] == 3'(LAST_PASS));
       unload_wr_en   <= unload_wr_en_1;
     end
   end
 
   // ---- Symbol context -------------------------------------------------------
 
-  symbol_info_t [1:0] context_info;
-  logic [1:0][1:0]    context_channel;
-  logic [1:0][19:0]   context_stamp;
-  logic [1:0][19:0]   context_start;
+  symbol_info_t       context_info [2];
+  logic [1:0]         context_channel [2];
+  logic [19:0]        context_stamp [2];
+  logic [19:0]        context_start [2];
   logic [1:0]         overflow_acc;
   logic               compute_done;
   logic               done_parity;
 
-  assign compute_done = beat[16].valid && (beat[16].pass == 3'(LAST_PASS)) && (beat[16].pair == 7'd127);
-  assign done_parity  = beat[16].parity;
+  assign compute_done = beat_valid[16] && (beat_pass[16] == 3'(LAST_PASS)) && (beat_pair[16] == 7'd127);
+  assign done_parity  = beat_parity[16];
 
   always_ff @(posedge clk) begin
     if (req_take) begin
@@ -443,8 +467,8 @@ module fft_engine
     if (rst) begin
       overflow_acc <= '0;
     end else begin
-      if (beat[15].valid && beat_overflow)
-        overflow_acc[beat[15].parity] <= 1'b1;
+      if (beat_valid[15] && beat_overflow)
+        overflow_acc[beat_parity[15]] <= 1'b1;
       if (req_take)
         overflow_acc[~parity] <= 1'b0;
     end
@@ -457,14 +481,16 @@ module fft_engine
       sym_release <= '0;
     else
       for (int index = 0; index < NUM_CH; index++)
-        sym_release[index] <= beat[4].valid && (beat[4].pass == 3'd0) &&
-                              (beat[4].pair == 7'd127) && (beat[4].channel == 2'(index));
+        sym_release[index] <= beat_valid[4] && (beat_pass[4] == 3'd0) &&
+                              (beat_pair[4] == 7'd127) && (beat_channel[4] == 2'(index));
   end
 
   // ---- Unload ---------------------------------------------------------------
 
-  symbol_hdr_t [1:0] half_header;
-  logic [1:0][19:0]  half_stamp;
+  symbol_hdr_t       half_header [2];
+  logic [19:0]       half_stamp [2];
+  symbol_info_t      done_info;
+  symbol_hdr_t       done_header;
   logic [1:0]        half_ready;
   logic [1:0][9:0]   half_bin_start;
   logic [1:0][10:0]  half_bin_count;
@@ -475,22 +501,30 @@ module fft_engine
 
   assign symbol_out = bin_valid && bin_ready && bin_last;
 
+  always_comb begin
+    done_info             = context_info[done_parity];
+    done_header.channel   = context_channel[done_parity];
+    done_header.symbol    = done_info.symbol;
+    done_header.timestamp = done_info.timestamp;
+    done_header.bin_start = done_info.bin_start;
+    done_header.bin_count = done_info.bin_count;
+    done_header.overflow  = overflow_acc[done_parity];
+    done_header.slip      = done_info.slip;
+  end
+
   always_ff @(posedge clk) begin
     if (compute_done) begin
-      half_header[done_parity].channel   <= context_channel[done_parity];
-      half_header[done_parity].symbol    <= context_info[done_parity].symbol;
-      half_header[done_parity].timestamp <= context_info[done_parity].timestamp;
-      half_header[done_parity].bin_start <= context_info[done_parity].bin_start;
-      half_header[done_parity].bin_count <= context_info[done_parity].bin_count;
-      half_header[done_parity].overflow  <= overflow_acc[done_parity];
-      half_header[done_parity].slip      <= context_info[done_parity].slip;
-      half_stamp[done_parity]            <= context_stamp[done_parity];
+      half_header[done_parity] <= done_header;
+      half_stamp[done_parity]  <= context_stamp[done_parity];
     end
   end
 
   for (genvar index = 0; index < 2; index++) begin : g_half
-    assign half_bin_start[index] = half_header[index].bin_start;
-    assign half_bin_count[index] = half_header[index].bin_count;
+    symbol_hdr_t header;
+
+    assign header                = half_header[index];
+    assign half_bin_start[index] = header.bin_start;
+    assign half_bin_count[index] = header.bin_count;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -598,13 +632,13 @@ module fft_engine
         read_banks[point] = read_index[2:0] + {read_index[9:8], 1'b0};
       else
         read_banks[point] = work_bank(read_index);
-      if (beat[15].pass == 3'(LAST_PASS))
+      if (beat_pass[15] == 3'(LAST_PASS))
         write_banks[point] = 3'(point);
       else
-        write_banks[point] = work_bank(position(beat[15].pass, beat[15].pair, 3'(point)));
+        write_banks[point] = work_bank(position(beat_pass[15], beat_pair[15], 3'(point)));
     end
-    read_conflicts  = beat_issue.valid ? count_conflicts(read_banks) : 0;
-    write_conflicts = beat[15].valid ? count_conflicts(write_banks) : 0;
+    read_conflicts  = issue_valid ? count_conflicts(read_banks) : 0;
+    write_conflicts = beat_valid[15] ? count_conflicts(write_banks) : 0;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -616,7 +650,7 @@ module fft_engine
         else $error("fft_engine: read bank conflict in pass %0d pair %0d", pass, pair);
       assert (write_conflicts == 0)
         else $error("fft_engine: write bank conflict in pass %0d pair %0d",
-                    beat[15].pass, beat[15].pair);
+                    beat_pass[15], beat_pair[15]);
     end
   end
 `endif

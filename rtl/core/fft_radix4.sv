@@ -84,19 +84,18 @@ module fft_radix4 (
   endfunction
 
   logic [3:0][18:0] sat_i, sat_q;
+  logic [3:0]       point_overflow;
 
-  always_comb begin
-    for (int point = 0; point < 4; point++) begin
-      sat_i[point] = saturate18(r_i[point] >>> shift_r);
-      sat_q[point] = saturate18(r_q[point] >>> shift_r);
-    end
-  end
+  for (genvar point = 0; point < 4; point++) begin : g_saturate
+    assign sat_i[point]          = saturate18(r_i[point] >>> shift_r);
+    assign sat_q[point]          = saturate18(r_q[point] >>> shift_r);
+    assign point_overflow[point] = sat_i[point][18] | sat_q[point][18];
 
-  always_ff @(posedge clk) begin
-    for (int point = 0; point < 4; point++)
+    always_ff @(posedge clk)
       v[point] <= {sat_i[point][17:0], sat_q[point][17:0]};
-    overflow <= sat_i[0][18] | sat_i[1][18] | sat_i[2][18] | sat_i[3][18] |
-                sat_q[0][18] | sat_q[1][18] | sat_q[2][18] | sat_q[3][18];
   end
+
+  always_ff @(posedge clk)
+    overflow <= |point_overflow;
 
 endmodule

@@ -18,9 +18,11 @@ module fft_twiddle (
   logic [1:0][9:0]  rom_addr;
   logic [1:0][35:0] rom_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     rom_addr <= exponent;
-    for (int port = 0; port < 2; port++) begin
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    always_ff @(posedge clk) begin
       rom_data[port] <= rom[rom_addr[port]];
       tw_cos[port]   <= rom_data[port][35:18];
       tw_sin[port]   <= rom_data[port][17:0];

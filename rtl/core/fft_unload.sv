@@ -40,10 +40,12 @@ module fft_unload (
   logic       issue;
   logic       take;
 
-  logic [9:0] pair_count;
+  logic [10:0] count_selected;
+  logic [9:0]  pair_count;
 
-  assign issue      = active && (pending < 4'(FIFO_DEPTH));
-  assign pair_count = half_bin_count[half][10:1];
+  assign issue          = active && (pending < 4'(FIFO_DEPTH));
+  assign count_selected = half_bin_count[half];
+  assign pair_count     = count_selected[10:1];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -123,9 +125,11 @@ module fft_unload (
 
   // ---- Unload banks ---------------------------------------------------------
 
-  logic [7:0][31:0] rd_data;
+  logic [31:0] rd_data_q [8];
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic [31:0] bank_data;
+
     fft_ram #(
       .WIDTH      (32),
       .ADDR_WIDTH (8)
@@ -135,19 +139,20 @@ module fft_unload (
       .wr_addr (wr_addr),
       .wr_data (wr_data[bank]),
       .rd_addr (bank < 4 ? rd_addr_even : rd_addr_odd),
-      .rd_data (rd_data[bank])
+      .rd_data (bank_data)
     );
+
+    always_ff @(posedge clk)
+      rd_data_q[bank] <= bank_data;
   end
 
   // ---- Bin select -----------------------------------------------------------
 
-  logic [7:0][31:0] rd_data_q;
   logic [1:0]       sel_even_2, sel_odd_2, sel_even_3, sel_odd_3;
   logic [2:0]       swap_d, first_d, last_d, half_d, valid_d;
   logic [31:0]      even_data, odd_data;
 
   always_ff @(posedge clk) begin
-    rd_data_q  <= rd_data;
     sel_even_2 <= sel_even_1;
     sel_odd_2  <= sel_odd_1;
     sel_even_3 <= sel_even_2;
@@ -156,8 +161,8 @@ module fft_unload (
     first_d    <= {first_d[1:0], first_1};
     last_d     <= {last_d[1:0], last_1};
     half_d     <= {half_d[1:0], half_1};
-    even_data  <= rd_data_q[sel_even_3];
-    odd_data   <= rd_data_q[4 + sel_odd_3];
+    even_data  <= rd_data_q[{1'b0, sel_even_3}];
+    odd_data   <= rd_data_q[{1'b1, sel_odd_3}];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -206,9 +211,21 @@ module fft_unload (
     end
   end
 
+  logic [66:0] fifo_out;
+
+  assign fifo_out = fifo_mem[fifo_rd_ptr];
+
+  // Flags are reset so that the port shows no unknown control after reset.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      {bin_half, bin_first, bin_last} <= '0;
+    else if (fifo_pop)
+      {bin_half, bin_first, bin_last} <= fifo_out[66:64];
+  end
+
   always_ff @(posedge clk) begin
     if (fifo_pop)
-      {bin_half, bin_first, bin_last, bin_data[1], bin_data[0]} <= fifo_mem[fifo_rd_ptr];
+      {bin_data[1], bin_data[0]} <= fifo_out[63:0];
   end
 
 `ifndef SYNTHESIS
