@@ -18,6 +18,7 @@ SHELL_SRC   := $(PKG_SRC) $(sort $(wildcard rtl/shell/*.sv))
 CORE_SRC    := $(PKG_SRC) $(sort $(wildcard rtl/core/*.sv))
 TOP_SRC     := $(SHELL_SRC) $(sort $(wildcard rtl/core/*.sv)) rtl/ashcroft_top.sv
 ROM_FILES   := $(sort $(wildcard rtl/generated/*.hex))
+ECP5_CELLS  := /usr/local/share/yosys/ecp5/cells_bb.v
 SIM_MODELS  := $(sort $(wildcard sim/ecp5/*.sv))
 
 # Variant name, OFDMA channels, ATDMA channels
@@ -29,6 +30,7 @@ OFDMA_A5 := 4
 ATDMA_A5 := 5
 
 .SECONDEXPANSION:
+.SECONDARY:
 
 .PHONY: all ci lint model-test unit sim synth pack mutation full ooc clean FORCE
 all: ci
@@ -67,7 +69,7 @@ $(SYN)/shell.stamp: FORCE
 	@flow/content_stamp.sh $@ "$(SHELL_SYNTH)" $(SHELL_SRC) $(ROM_FILES)
 
 $(SYN)/shell.json: $(SYN)/shell.stamp
-	$(YOSYS) -l $(SYN)/shell.log -p "read_slang --top ashcroft_shell $(SHELL_SRC); \
+	$(YOSYS) -l $(SYN)/shell.log -p "read_slang --top ashcroft_shell $(ECP5_CELLS) $(SHELL_SRC); \
 	  $(SHELL_SYNTH); write_json $@"
 
 $(SYN)/core_%.stamp: FORCE
@@ -80,10 +82,10 @@ $(SYN)/core_%.json: $(SYN)/core_%.stamp
 
 $(SYN)/top_%.json: $(SYN)/shell.json $(SYN)/core_%.json flow/link_top.py
 	python3 flow/link_top.py --shell $(SYN)/shell.json --core $(SYN)/core_$*.json \
-	  --ofdma $(OFDMA_$*) --atdma $(ATDMA_$*) --out $(SYN)/link_$*.v
-	$(YOSYS) -l $(SYN)/top_$*.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-	  read_verilog -lib +/ecp5/cells_sim.v; read_json $(SYN)/shell.json; \
-	  read_json $(SYN)/core_$*.json; read_verilog $(SYN)/link_$*.v; \
+	  --ofdma $(OFDMA_$*) --atdma $(ATDMA_$*) --out $(SYN)/link_$*.v \
+	  --library $(SYN)/library_$*.json
+	$(YOSYS) -l $(SYN)/top_$*.log -p "read_json $(SYN)/library_$*.json; \
+	  read_verilog $(SYN)/link_$*.v; \
 	  hierarchy -top ashcroft_top; flatten; stat; write_json $@"
 
 synth: $(SYN)/top_A.json $(SYN)/top_B.json

@@ -24,6 +24,19 @@ def module_ports(path, name):
     return {port: (info["direction"], len(info["bits"])) for port, info in ports.items()}
 
 
+def merge_libraries(paths, out):
+    """Both netlists carry the cell library they were mapped to; one copy is kept."""
+    merged = {"creator": "link_top.py", "modules": {}}
+    for path in paths:
+        for name, module in json.load(open(path))["modules"].items():
+            if name in merged["modules"]:
+                if module != merged["modules"][name]:
+                    sys.exit(f"link_top: module {name} differs between netlists")
+                continue
+            merged["modules"][name] = module
+    json.dump(merged, open(out, "w"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--shell", required=True)
@@ -31,7 +44,10 @@ def main():
     parser.add_argument("--ofdma", type=int, required=True)
     parser.add_argument("--atdma", type=int, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--library", required=True, help="merged module library to write")
     args = parser.parse_args()
+
+    merge_libraries([args.shell, args.core], args.library)
 
     shell = module_ports(args.shell, "ashcroft_shell")
     core = module_ports(args.core, "ashcroft_core")
