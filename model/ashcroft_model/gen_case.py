@@ -29,10 +29,10 @@ SAMPLE_NS = 1e9 / ADC_RATE
 # ---- Timeline defaults (us) ----------------------------------------------------
 
 SPI_KHZ = 5000.0
-SPI_FIRST_US = 8.0
-SYNC_US = 35.0
-ADC_START_US = 45.0
-CONFIG_US = 50.0
+SPI_FIRST_US = 12.0
+SYNC_US = 40.0
+ADC_START_US = 50.0
+CONFIG_US = 55.0
 SPI_SLOT_US = 11.0
 SYNC_VALUE = 0x100
 START_MARGIN_US = 100.0
