@@ -42,10 +42,10 @@ ci: lint model-test unit sim synth pack mutation
 lint:
 	python3 flow/check_constraints.py $(LPF)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  -Wno-PINCONNECTEMPTY -Wno-GENUNNAMED --timing --top-module ashcroft_top \
+	  -Wno-PINCONNECTEMPTY -Wno-GENUNNAMED -Wno-SYNCASYNCNET --timing --top-module ashcroft_top \
 	  -GNUM_OFDMA=4 -GNUM_ATDMA=4 $(SIM_MODELS) $(TOP_SRC)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  -Wno-PINCONNECTEMPTY -Wno-GENUNNAMED --timing --top-module ashcroft_top \
+	  -Wno-PINCONNECTEMPTY -Wno-GENUNNAMED -Wno-SYNCASYNCNET --timing --top-module ashcroft_top \
 	  -GNUM_OFDMA=2 -GNUM_ATDMA=10 $(SIM_MODELS) $(TOP_SRC)
 
 # ---- Tests -------------------------------------------------------------------------

@@ -56,6 +56,7 @@ module ashcroft_core #(
     logic [44:0]         z_label;
     logic signed [17:0]  z_i;
     logic signed [17:0]  z_q;
+    logic                z_slip;
 
     ofdma_channelizer u_channelizer (
       .clk         (clk_sample),
@@ -69,6 +70,7 @@ module ashcroft_core #(
       .z_label     (z_label),
       .z_i         (z_i),
       .z_q         (z_q),
+      .z_slip      (z_slip),
       .overflow    ()
     );
 
@@ -80,7 +82,7 @@ module ashcroft_core #(
       .z_label      (z_label),
       .z_i          (z_i),
       .z_q          (z_q),
-      .slip_pulse   (slip_pulse),
+      .slip_pulse   (z_slip),
       .desc_valid   (desc_valid[channel]),
       .desc_ready   (desc_ready[channel]),
       .desc_data    (desc_data[channel]),
