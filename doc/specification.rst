@@ -934,8 +934,8 @@ The estimate is given in the following table.
    Total                                         41 µs        49 µs
    ============================================  ===========  ===========
 
-The group delay counts HB1 and HB2 at their length limits and HB3 at 55
-samples of 51.2 MS/s. In A5 the link drains a symbol in 7.04 µs against one
+The group delay of the channelizer is 243 ADC samples (1.19 µs) by the model,
+and the capture adds about 0.1 µs. In A5 the link drains a symbol in 7.04 µs against one
 FFT result every 6.8 µs, so the queue grows by under one symbol across the
 four. The measured figure comes from the checker's latency report on the
 coincident-boundary case.
@@ -988,25 +988,63 @@ per second.
 =============
 
 Recovered 1024-QAM subcarriers must reach -45 dB EVM or better with a
-neighboring channel 10 dB stronger. The budget is the power sum of the
-independent terms below, each measured on the model by switching the others
-off.
+neighboring channel 10 dB stronger. The figures below come from the EVM run on
+the bit-exact model, recorded in the run record OFDMA EVM on the Bit-Exact
+Model, sections 2 and 3. The ADC carries the composite at an RMS 15 dB below
+its full-scale peak. The wanted channel has 960 subcarriers, the neighbor is
+10 dB stronger per subcarrier with its nearest subcarrier 13.6 MHz from the
+wanted centre, and one further channel sits at the wanted level. The gain of
+each subcarrier is estimated from four QPSK probe symbols only, and EVM is
+measured over the next 60 symbols.
 
-.. table:: EVM terms
+Each term is the power of the difference between two runs that differ in one
+source only. The terms of the least favorable scenario (``m = 1200``, prefix
+24, roll-off 8, neighbor above) are given in the following table.
 
-   ============================================  ===================================
-   Term                                          Source
-   ============================================  ===================================
-   ADC quantization (12 bits)                    model, ideal filters
-   Neighbor alias through HB3                    model, neighbor 10 dB stronger
-   HB3 passband ripple                           model
-   Mixer and table rounding                      model
-   Window and derotation rounding                model
-   FFT rounding and scaling                      model
-   ============================================  ===================================
+.. table:: EVM budget, term by term
 
-The figures of each term and the total come from the EVM run on the model and
-are pending that run. By estimate, an HB3 of 95 taps (about 55 dB) would let
-the neighbor's alias alone reach -45.4 dB on the worst subcarriers and leave
-no room for the other terms. The 111-tap filter near 63 dB is chosen for that
-reason.
+   ============================================  ========
+   Term                                          EVM (dB)
+   ============================================  ========
+   ADC quantization at 15 dB back-off            -57.7
+   Neighbor alias and other channels             -60.0
+   Filter ripple and ISI (HB3 tails)             -60.0
+   NCO tables                                    -101.2
+   Channelizer and window rounding               -78.0
+   FFT rounding                                  -69.9
+   16-bit output                                 -74.0
+   Power sum, and measured total                 -54.1
+   ============================================  ========
+
+The terms add in power to the measured total, 9.1 dB inside the limit. The
+neighbor's alias reaches -53 dB on the few subcarriers nearest the band edge
+that faces away from it, where HB3 has its 62.7 dB minimum, and the band edges
+are the worst subcarriers. The results of every scenario are given in the
+following table.
+
+.. table:: EVM per scenario
+
+   ======  ======  ========  ===================  ========  ==============
+   ``m``   Prefix  Roll-off  Neighbor             EVM (dB)  Worst subcarrier
+                                                            (dB)
+   ======  ======  ========  ===================  ========  ==============
+   1200    24      8         above                -54.1     -48.0
+   1200    24      8         below                -55.7     -48.8
+   1200    160     56        above                -54.5     -48.8
+   1200    160     56        below                -56.2     -49.2
+   600     61      24        above                -54.4     -47.1
+   2400    97      32        below                -54.6     -48.7
+   2400    40      16        above                -54.5     -49.2
+   3400    128     48        below                -54.4     -47.8
+   1200    24      8         at 81.2 MHz (HB2)    -56.1     -49.4
+   1200    24      8         at 72.4 MHz (HB1)    -56.0     -50.6
+   ======  ======  ========  ===================  ========  ==============
+
+Every scenario meets -45 dB on the mean and on the worst subcarrier alone. The
+last two place a channel 10 dB stronger on the alias bands of HB2 and HB1,
+whose terms are -71.7 dB and -70.6 dB. With the wanted channel alone at 12 dB
+back-off the largest output bin is 21,583 of 32,767 and no stage saturates.
+
+By estimate, an HB3 of 95 taps (about 55 dB) would let the neighbor's alias
+alone reach -45.4 dB on the worst subcarriers and leave no room for the other
+terms. The 111-tap filter is chosen for that reason.
