@@ -97,9 +97,10 @@ come from the model's case generator.
      - The NCO phase is a function of the timestamp on the 25 kHz grid, and
        the window unit removes the phase at the body start with the
        descriptor's rotation values.
-     - Channelizer and window unit tests, bit-exact against their golden model. EVM run
-       with a gain estimate from the first symbols only, at ``m = 1200`` with
-       prefixes 24 and 160: pending.
+     - Channelizer and window unit tests, bit-exact against their golden
+       model. EVM run on the model with the gain estimated from the first four
+       symbols only, at ``m = 1200`` with prefixes 24 and 160 and at five
+       other settings: every scenario meets -45 dB.
    * - R7
      - Passes 2 to 5 use every bank port on every cycle, so the unload gets
        only about 376 of 960 bins in and a symbol costs about 990 cycles
@@ -138,8 +139,9 @@ come from the model's case generator.
      - medium
      - A final half-band of 111 taps near 63 dB on 14 multipliers, 18 per
        channelizer and 144 in variant B.
-     - EVM run with the neighbor 10 dB stronger on each side in turn: pending.
-       The committed taps are a placeholder of the final shape.
+     - EVM run on the model with the neighbor 10 dB stronger on each side in
+       turn: -54.1 dB in the worst scenario, -47.1 dB on the worst subcarrier
+       of any scenario, the final half-band at 62.7 dB.
    * - R11
      - The ADC clock stops for 0.2 µs. The heartbeat times out only after
        320 ns, so the stop is missed, and it costs 41 samples.
