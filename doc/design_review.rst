@@ -16,8 +16,8 @@ by working concrete cases through it and recomputing its budgets. Every finding
 below is a case that the plan as first drawn fails, with its severity, the fix
 now in the design and the test or run that covers it. No requirement was
 eased. Where the covering test or run does not exist yet, the row says so.
-Top-level cases are listed in the top-level test list, and their case files
-come from the model's case generator.
+Top-level cases run the whole design against the model, and their results are
+recorded with their runs.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -40,8 +40,9 @@ come from the model's case generator.
        not touch. After the reset the descriptor crossing is cleared on both
        sides and the tracker publishes again.
      - Control-shell unit test (sample soft reset inside a symbol and across
-       boundaries). Top-level prefix change followed by a clock loss, checked
-       bit-exact: not yet written.
+       boundaries). Top-level clock-loss cases, each with a stop inside a
+       symbol. A top-level case with prefix changes followed by a clock loss:
+       not yet written.
    * - R2
      - The DCO stops for 0.45 µs. With a 0.5 µs loss window nothing is flagged,
        the sample count trails the master by 92 samples (4.6 output samples),
@@ -52,7 +53,7 @@ come from the model's case generator.
        comparison of the sample count with the master takes the loss path
        when the count jumps.
      - Shell I/O unit test (short and long clock stops). Top-level cases with
-       stops of 0.1, 0.45 and 5 µs: listed, case files not yet written.
+       stops of 0.1, 0.45 and 5 µs.
    * - R3
      - The FFT-to-framer buffer is empty with both pointers at 1,920. A sample
        reset clears the write pointer to 0, the link side then sees thousands
@@ -64,8 +65,8 @@ come from the model's case generator.
        have seen the release. The framer forwards only committed symbols.
      - Async FIFO and output buffer unit tests (each side's reset alone and
        both, mid-traffic, access in the first cycle after). Top-level soft
-       reset of each domain in mid-traffic: listed, case file not yet
-       written.
+       reset of each domain alone in mid-traffic, with a register read in the
+       first cycle after it.
    * - R4
      - The host writes the control soft-reset bit. The bit is configuration,
        which survives resets, so the reset never ends and the SPI slave refuses
@@ -76,7 +77,7 @@ come from the model's case generator.
        slave alone.
      - Control-shell and shell I/O unit tests (control soft reset in
        mid-traffic, access in the first cycle after it). Top-level control
-       soft reset: listed, case file not yet written.
+       soft reset, alone and followed by a clock stop.
    * - R5
      - The master count steps 4.1 samples per control cycle and the crossing
        adds a cycle of uncertainty, so a one-sample slip threshold slips on
@@ -86,9 +87,8 @@ come from the model's case generator.
      - Dead band of ±8 samples, a slip only after two snapshots outside it, in
        steps of 2 samples, marked in the frame and symbol headers and reported
        to the model.
-     - Shell I/O unit test (drift of the ADC clock). Top-level drift case:
-       listed, case file not yet written. Long locked run with zero slips:
-       not yet written.
+     - Shell I/O unit test (drift of the ADC clock). Top-level case at
+       100 ppm drift. A long locked run with zero slips: not yet written.
    * - R6
      - A channel at 30.0 MHz (``m = 1200``) with prefix 24 rotates by 45° per
        symbol, and one at 40.0 MHz by 180°. A gain estimate from known symbols
@@ -110,8 +110,7 @@ come from the model's case generator.
      - The last pass writes a separate set of eight unload banks, so the
        unload overlaps the next symbol. The FFT owns 22 EBR.
      - FFT unit test (coincident schedule with the cycle budget checked).
-       Top-level coincident case at prefix 24: listed, case file not yet
-       written.
+       Top-level coincident cases at prefix 24, short and 40 symbols.
    * - R8
      - A top shell strip that holds 16 EBR covers the 16 multiplier sites of
        its multiplier row, and a right strip that holds 22 EBR covers 18,
@@ -150,7 +149,7 @@ come from the model's case generator.
        more than 8 samples between two consecutive snapshots takes the loss
        path at once. Slow drift is corrected by slips only.
      - Shell I/O unit test (short stop on the timestamp path). Top-level
-       0.1 µs stop: listed, case file not yet written.
+       cases with stops of 0.1 and 0.45 µs.
    * - R12
      - A prefix change is written for the symbol that starts next. Its
        descriptor was published a full symbol ahead with the old prefix, so
@@ -161,8 +160,7 @@ come from the model's case generator.
        master's current symbol. A later one is refused and flagged in the
        channel status, with an interrupt.
      - Control-shell unit test (a change two symbols ahead accepted, one ahead
-       refused). Top-level prefix change case: listed, case file not yet
-       written.
+       refused). Top-level prefix change case with one refused late change.
    * - R13
      - The host issues a control soft reset while channels run. The symbol
        trackers and their pending changes are control-domain state, so the
@@ -172,5 +170,5 @@ come from the model's case generator.
        like the timestamp master and the clock monitor. That reset covers the
        SPI slave alone.
      - Control-shell unit test (control soft reset in mid-traffic with
-       trackers running). Top-level control soft reset: listed, case file not
-       yet written.
+       trackers running). Top-level control soft reset in mid-traffic, every
+       later symbol checked bit-exact.
