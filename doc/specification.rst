@@ -321,6 +321,14 @@ label ``Q_k`` is produced and the sample domain stays out of reset through
 label ``Q_k + Ncp + 1023``. A descriptor whose ``Q_k`` has already passed when
 it reaches the front is dropped and counted in ``SYMBOLS_DROPPED``.
 
+A slip makes the ``z`` labels step by one sample in either direction. The
+symbol starts on the ``z`` sample whose label equals ``Q_k``. If the first
+label at or past ``Q_k`` is larger, because a slip stepped over it, the
+descriptor is dropped. Once started, the symbol takes the next
+``Ncp + 1024`` samples in arrival order, whatever their labels. Its slip flag
+is set when the count steps between the ADC sample behind its first ``z``
+sample (excluded) and the one behind its last (included).
+
 4 Shared FFT
 ============
 
