@@ -321,8 +321,8 @@ label ``Q_k`` is produced and the sample domain stays out of reset through
 label ``Q_k + Ncp + 1023``. A descriptor whose ``Q_k`` has already passed when
 it reaches the front is dropped and counted in ``SYMBOLS_DROPPED``.
 
-A slip makes the ``z`` labels step by one sample in either direction. The
-symbol starts on the ``z`` sample whose label equals ``Q_k``. If the first
+A slip moves the ADC labels by 2, so a ``z`` label can be skipped or come
+twice. The symbol starts on the ``z`` sample whose label equals ``Q_k``. If the first
 label at or past ``Q_k`` is larger, because a slip stepped over it, the
 descriptor is dropped. Once started, the symbol takes the next
 ``Ncp + 1024`` samples in arrival order, whatever their labels. Its slip flag
