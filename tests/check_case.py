@@ -312,10 +312,11 @@ class Link:
         self.unaligned = 0
         self.run_starts = set()
         self.idle_slots = {}
+        self.position_errors = {}
         for start, end in self.runs:
             self.decode_run(start, end)
             self.forgive_idle_tail(end)
-        self.errors.extend(message for _, message in sorted(self.idle_slots.items()))
+        self.errors.extend(message for _, message in sorted({**self.position_errors, **self.idle_slots}.items()))
 
     def forgive_idle_tail(self, end):
         """Slots left idle while the link goes down ahead of a restart are not faults."""
@@ -337,7 +338,24 @@ class Link:
     def error(self, message):
         self.errors.append(message)
 
-    def decode_run(self, start, end):
+    def place(self, index, first, first_frame, first_tick):
+        """Offset in the superframe and superframe tick of a word, from a header."""
+        position = first_frame * FRAME_WORDS + index - first
+        superframe, offset = divmod(position, SUPERFRAME_WORDS)
+        return offset, (first_tick + TICKS_PER_SUPERFRAME * superframe) & 0xFFFFFFFF
+
+    def fits(self, index, offset):
+        """Role of a word under an alignment, or None if its type does not fit there."""
+        kind = self.types[index]
+        if kind == TYPE_IDLE and self.words[index] == 0:
+            return "unaligned" if offset % FRAME_WORDS < 2 else ("atdma" if offset in self.slots else "stream")
+        if offset % FRAME_WORDS < 2:
+            return None
+        if offset in self.slots:
+            return "atdma" if kind == TYPE_ATDMA else None
+        return "stream" if kind not in (TYPE_HDR0, TYPE_HDR1, TYPE_ATDMA) else None
+
+    def decode_run(self, start, end, realign_from=None):
         types, words, times = self.types, self.words, self.times
         first = next((i for i in range(start, end) if types[i] == TYPE_HDR0), None)
         self.run_starts.add(start)
@@ -351,26 +369,44 @@ class Link:
             self.error(f"word {first}: frame number {first_frame}")
             return
 
-        # Words ahead of the first header carry no frame structure yet
+        # The framer may take up the new alignment inside the last frame of the
+        # old one, so words there that broke the old alignment may fit the new
+        if realign_from is not None:
+            for index in range(realign_from, start):
+                if index in self.position_errors or index in self.idle_slots:
+                    role = self.fits(index, self.place(index, first, first_frame, first_tick)[0])
+                    if role is not None:
+                        self.position_errors.pop(index, None)
+                        self.idle_slots.pop(index, None)
+                        self.role[index] = role
+
+        # Words ahead of the first header have no header yet, but must fit the alignment
         for index in range(start, first):
-            self.role[index] = "unaligned"
-            if types[index] != TYPE_IDLE:
+            offset, _ = self.place(index, first, first_frame, first_tick)
+            role = self.fits(index, offset)
+            self.role[index] = role or "unaligned"
+            if role is None:
+                self.position_errors[index] = (f"word {index} at {times[index]} ps: type {types[index]} "
+                                               f"ahead of the first header at position {offset}")
+            elif types[index] != TYPE_IDLE:
                 self.unaligned += 1
 
         # Every later word's place follows from the first header of the run.
         # A timestamp sync restarts the framer and may send a tick again.
         run_ticks = set()
+        last_header = first
         for index in range(first, end):
-            position = first_frame * FRAME_WORDS + index - first
-            superframe, offset = divmod(position, SUPERFRAME_WORDS)
-            tick = (first_tick + TICKS_PER_SUPERFRAME * superframe) & 0xFFFFFFFF
+            offset, tick = self.place(index, first, first_frame, first_tick)
             kind, word = types[index], words[index]
 
-            # An idle word in place of a header means the framer restarted
-            if offset % FRAME_WORDS == 0 and kind == TYPE_IDLE and word == 0:
+            # An idle word in place of a header, or a header out of place, means
+            # the framer restarted or took up a new alignment
+            moved = (kind == TYPE_HDR0 and offset % FRAME_WORDS != 0 and index + 1 < end
+                     and types[index + 1] == TYPE_HDR1)
+            if moved or (offset % FRAME_WORDS == 0 and kind == TYPE_IDLE and word == 0):
                 self.restart_times.append(times[index])
                 self.forgive_idle_tail(index)
-                self.decode_run(index, end)
+                self.decode_run(index, end, realign_from=last_header + 2)
                 return
 
             if offset % FRAME_WORDS == 0:
@@ -378,6 +414,7 @@ class Link:
                 if kind != TYPE_HDR0:
                     self.error(f"word {index} at {times[index]} ps: frame header 0 expected, type {kind}")
                     continue
+                last_header = index
                 frame = (word >> 32) & 0x7
                 if word >> 35 or frame != offset // FRAME_WORDS or (word & 0xFFFFFFFF) != tick:
                     self.error(f"word {index} at {times[index]} ps: frame {frame} tick {word & 0xFFFFFFFF}, "
@@ -406,7 +443,8 @@ class Link:
             if slot is None:
                 self.role[index] = "stream"
                 if kind in (TYPE_HDR0, TYPE_HDR1, TYPE_ATDMA):
-                    self.error(f"word {index} at {times[index]} ps: type {kind} at stream position {offset}")
+                    self.position_errors[index] = (f"word {index} at {times[index]} ps: type {kind} "
+                                                   f"at stream position {offset}")
                 continue
 
             self.role[index] = "atdma"
@@ -414,7 +452,8 @@ class Link:
                 self.idle_slots[index] = f"word {index} at {times[index]} ps: ATDMA slot {offset} left idle"
                 continue
             if kind != TYPE_ATDMA:
-                self.error(f"word {index} at {times[index]} ps: ATDMA slot {offset} holds type {kind}")
+                self.position_errors[index] = (f"word {index} at {times[index]} ps: ATDMA slot {offset} "
+                                               f"holds type {kind}")
                 continue
             self.atdma_words += 1
             pair, channel = slot
@@ -689,7 +728,10 @@ def expected_symbols(model, adc_log, case_json):
 
 def check_frames(report, link):
     if link.unaligned:
-        report.info("link", f"{link.unaligned} busy words ahead of the first frame header of a run, not checked")
+        report.info("link", f"{link.unaligned} busy words ahead of the first frame header of a run")
+    if link.restart_times:
+        report.info("link", "framer restarts at " + ", ".join(f"{t / 1e6:.3f}" for t in link.restart_times[:8])
+                    + " us" + (" and more" if len(link.restart_times) > 8 else ""))
     report.check("link words", len(link.words) > 0, f"{len(link.words)} words in {len(link.runs)} runs")
     report.check("frame structure", link.frames_checked > 0 and not link.errors,
                  f"{link.frames_checked} frames" + (f", first error: {link.errors[0]}" if link.errors else ""))
@@ -699,7 +741,8 @@ def check_frames(report, link):
 
 
 def check_atdma(report, model, args, link):
-    report.check("ATDMA slot positions", link.atdma_words > 0 and not any("ATDMA slot" in e for e in link.errors),
+    report.check("ATDMA slot positions", link.atdma_words > 0
+                 and not any("ATDMA slot" in e or "type 3" in e for e in link.errors),
                  f"{link.atdma_words} slot words")
     function = getattr(model, "expected_atdma", None)
     if function is None:

@@ -49,7 +49,7 @@ def bin_value(channel, symbol, k):
 class Run:
     """A consistent set of testbench outputs, case files and model results."""
 
-    def __init__(self, superframes=40, num_atdma=4, symbols_per_gap=600, seed=3):
+    def __init__(self, superframes=40, num_atdma=4, symbols_per_gap=600, seed=3, realign=None):
         self.rng = random.Random(seed)
         self.num_atdma = num_atdma
         self.start_ps = 500_000.0
@@ -57,6 +57,7 @@ class Run:
         self.adc = [self.rng.randrange(-2048, 2048) for _ in range(200_000)]
         self.symbols = []
         self.words = []
+        self.realign = realign       # (word index, positions skipped) of a framer realignment
         self.build(superframes, symbols_per_gap)
 
     def build(self, superframes, gap):
@@ -66,8 +67,11 @@ class Run:
         crc = None
         frame_words = []
         for index in range(superframes * 375):
-            position = index % 375
-            tick = 32 * (100 + index // 375)
+            shifted = index
+            if self.realign and index >= self.realign[0]:
+                shifted += self.realign[1]
+            position = shifted % 375
+            tick = 32 * (100 + shifted // 375)
             time_ps = self.start_ps + (index + 1) * WORD_PS
 
             # A new symbol joins the stream every gap words

@@ -112,6 +112,11 @@ def test_link_restart_passes(tmp_path, clean_run):
     assert "cut by a link restart" in result.stdout or "lost to a reset" in result.stdout
 
 
+def test_framer_realignment_passes(tmp_path):
+    result, failed = check(tmp_path, Run(realign=(9040, 8)))
+    assert result.returncode == 0, result.stdout
+
+
 def test_header_overwritten(tmp_path, clean_run):
     def overwrite(words):
         header = [i for i, w in enumerate(words) if w[1] == 1][60]
