@@ -79,6 +79,7 @@ module cdc_async_fifo #(
   logic [ADDR:0] wr_gray;
   logic [ADDR:0] rd_gray;
   logic [ADDR:0] wr_used;
+  logic          full;
   logic          push;
 
   (* async_reg = "true" *) logic [STAGES-1:0][ADDR:0] rd_gray_sync;
@@ -88,9 +89,22 @@ module cdc_async_fifo #(
   end
 
   assign wr_used  = wr_bin - from_gray(rd_gray_sync[STAGES-1]);
-  assign wr_ready = wr_open && (wr_used < (ADDR+1)'(DEPTH));
+  assign wr_ready = wr_open && !full;
   assign wr_level = wr_open ? wr_used : '0;
   assign push     = wr_valid && wr_ready;
+
+  // Full is registered and compared in gray code, with the top two bits
+  // inverted, to keep the pointer decode out of the write path. It lags a
+  // free entry by one cycle, which is safe.
+  localparam logic [ADDR:0] FULL_MASK = (ADDR + 1)'(3) << (ADDR - 1);
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      full <= 1'b0;
+    end else begin
+      full <= ((push ? to_gray(wr_bin + 1'b1) : wr_gray) ^ rd_gray_sync[STAGES-1]) == FULL_MASK;
+    end
+  end
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
@@ -114,6 +128,7 @@ module cdc_async_fifo #(
   // to one entry ahead into the output register.
   logic [ADDR:0] rd_bin;
   logic [ADDR:0] fetch_bin;
+  logic [ADDR:0] fetch_gray;
   logic [ADDR:0] wr_bin_seen;
   logic          out_valid;
   logic          fetch;
@@ -129,20 +144,22 @@ module cdc_async_fifo #(
   assign rd_level    = rd_open ? wr_bin_seen - rd_bin : '0;
   assign rd_valid    = rd_open && out_valid;
   assign pop         = rd_valid && rd_ready;
-  assign fetch       = rd_open && (fetch_bin != wr_bin_seen) && (!out_valid || pop);
+  assign fetch       = rd_open && (fetch_gray != wr_gray_sync[STAGES-1]) && (!out_valid || pop);
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin
-      rd_bin    <= '0;
-      rd_gray   <= '0;
-      fetch_bin <= '0;
+      rd_bin     <= '0;
+      rd_gray    <= '0;
+      fetch_bin  <= '0;
+      fetch_gray <= '0;
     end else begin
       if (pop) begin
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);
       end
       if (fetch) begin
-        fetch_bin <= fetch_bin + 1'b1;
+        fetch_bin  <= fetch_bin + 1'b1;
+        fetch_gray <= to_gray(fetch_bin + 1'b1);
       end
     end
   end

@@ -33,12 +33,9 @@ module outbuf
   localparam int MAX_PAIRS  = 480;
   localparam int HDR_WIDTH  = 3 + $bits(symbol_hdr_t);
 
-  logic [63:0] symbol_ram [SLOTS*SLOT_PAIRS];
-
   // ---- Header queue --------------------------------------------------------------
 
   logic                 queue_push;
-  logic                 queue_ready;
   logic                 queue_open;
   logic [3:0]           queue_level;
   logic [HDR_WIDTH-1:0] queue_in;
@@ -52,11 +49,13 @@ module outbuf
 
   assign {queue_slot, queue_header} = queue_out;
 
+  // The queue is deeper than the slots, so a push is never refused while the
+  // port is open.
   cdc_async_fifo #(.WIDTH(HDR_WIDTH), .DEPTH(8)) u_queue (
     .wr_clk   (clk_sample),
     .wr_rst   (rst_sample),
     .wr_valid (queue_push),
-    .wr_ready (queue_ready),
+    .wr_ready (),
     .wr_data  (queue_in),
     .wr_open  (queue_open),
     .wr_level (queue_level),
@@ -75,35 +74,58 @@ module outbuf
   logic        in_symbol;
   logic [2:0]  write_slot;
   logic [8:0]  write_pair;
+  logic [9:0]  pairs_left;
   symbol_hdr_t write_header;
   logic        take;
   logic        slot_free;
   logic        bin_store;
   logic [8:0]  store_pair;
+  logic        final_pair;
   logic        complete;
-  logic [9:0]  expected_pairs;
+  logic        overrun;
 
-  assign slot_free = queue_level < 4'(SLOTS);
   assign bin_ready = !queue_open || in_symbol || !bin_first || slot_free;
   assign take      = bin_valid && bin_ready;
 
   // A bin_first always restarts the slot, dropping any symbol left unfinished.
-  assign bin_store      = take && queue_open && (bin_first || in_symbol);
-  assign store_pair     = bin_first ? 9'd0 : write_pair;
-  assign expected_pairs = bin_first ? bin_header.bin_count[10:1] : write_header.bin_count[10:1];
-  assign complete       = bin_store && bin_last && ({1'b0, store_pair} + 10'd1 == expected_pairs);
-  assign queue_push     = complete;
-  assign queue_in       = {write_slot, bin_first ? bin_header : write_header};
-
-  always_ff @(posedge clk_sample) begin
-    if (bin_store && store_pair < 9'(MAX_PAIRS)) begin
-      symbol_ram[{write_slot, store_pair}] <= {bin_data[0], bin_data[1]};
-    end
-  end
+  assign bin_store  = take && queue_open && (bin_first || in_symbol);
+  assign store_pair = bin_first ? 9'd0 : write_pair;
+  assign final_pair = bin_first ? (bin_header.bin_count[10:1] == 10'd1) : (pairs_left == 10'd1);
+  assign complete   = bin_store && bin_last && final_pair;
+  assign overrun    = bin_store && !complete && (bin_last || store_pair == 9'(MAX_PAIRS - 1));
+  assign queue_push = complete;
+  assign queue_in   = {write_slot, bin_first ? bin_header : write_header};
 
   always_ff @(posedge clk_sample) begin
     if (take && bin_first) begin
       write_header <= bin_header;
+    end
+  end
+
+  always_ff @(posedge clk_sample or posedge rst_sample) begin
+    if (rst_sample) begin
+      in_symbol  <= 1'b0;
+      write_slot <= '0;
+      write_pair <= '0;
+      pairs_left <= '0;
+      slot_free  <= 1'b0;
+    end else begin
+      slot_free <= queue_push ? (queue_level < 4'(SLOTS - 1)) : (queue_level < 4'(SLOTS));
+      if (!queue_open) begin
+        in_symbol  <= 1'b0;
+        write_slot <= '0;
+      end else if (bin_store) begin
+        if (complete) begin
+          in_symbol  <= 1'b0;
+          write_slot <= (write_slot == 3'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
+        end else if (overrun) begin
+          in_symbol <= 1'b0;
+        end else begin
+          in_symbol  <= 1'b1;
+          write_pair <= store_pair + 1'b1;
+          pairs_left <= (bin_first ? bin_header.bin_count[10:1] : pairs_left) - 1'b1;
+        end
+      end
     end
   end
 
@@ -118,9 +140,7 @@ module outbuf
   logic       lost_restart;
 
   assign lost_committed = (was_open && !queue_open) ? level_seen : 4'd0;
-  assign lost_current   = queue_open ? (bin_store && !(complete && queue_ready) &&
-                                        (bin_last || store_pair == 9'(MAX_PAIRS - 1)))
-                                     : ((take && bin_first) || in_symbol);
+  assign lost_current   = queue_open ? overrun : ((take && bin_first) || in_symbol);
   assign lost_restart   = queue_open && bin_store && bin_first && in_symbol;
 
   always_ff @(posedge clk_sample or posedge rst_sample) begin
@@ -139,105 +159,173 @@ module outbuf
     end
   end
 
-  always_ff @(posedge clk_sample or posedge rst_sample) begin
-    if (rst_sample) begin
-      in_symbol  <= 1'b0;
-      write_slot <= '0;
-      write_pair <= '0;
-    end else if (!queue_open) begin
-      in_symbol  <= 1'b0;
-      write_slot <= '0;
-    end else if (bin_store) begin
-      if (complete && queue_ready) begin
-        in_symbol  <= 1'b0;
-        write_slot <= (write_slot == 3'(SLOTS - 1)) ? '0 : write_slot + 1'b1;
-      end else if (bin_last || store_pair == 9'(MAX_PAIRS - 1)) begin
-        in_symbol <= 1'b0;
-      end else begin
-        in_symbol  <= 1'b1;
-        write_pair <= store_pair + 1'b1;
+  // ---- Slot memories -------------------------------------------------------------
+
+  // Each slot has its own memory and its read data is registered in the fabric
+  // before the slot select, because the block RAM output has no register and
+  // a multiplexer after it would not meet the link clock.
+  logic [2:0]             read_slot;
+  logic [8:0]             pairs_issued;
+  logic                   issue;
+  logic [SLOTS-1:0][63:0] slot_word;
+  logic [SLOTS-1:0][63:0] slot_capture;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [63:0] slot_ram [SLOT_PAIRS];
+
+    always_ff @(posedge clk_sample) begin
+      if (bin_store && write_slot == 3'(s) && store_pair < 9'(MAX_PAIRS)) begin
+        slot_ram[store_pair] <= {bin_data[0], bin_data[1]};
       end
+    end
+
+    // The read runs every cycle. Only the word of an issued read is kept
+    // further on, which keeps the issue logic off the block RAM enable.
+    always_ff @(posedge clk_link) begin
+      slot_word[s]    <= slot_ram[pairs_issued];
+      slot_capture[s] <= slot_word[s];
     end
   end
 
   // ---- Link side: symbol reader --------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     READ_IDLE,
+    READ_PREFETCH,
     READ_HEADER0,
     READ_HEADER1,
     READ_DATA
   } read_state_t;
 
-  read_state_t   read_state;
-  logic [2:0]    read_slot;
-  symbol_hdr_t   read_header;
-  logic [8:0]    pairs_total;
-  logic [8:0]    pairs_issued;
-  logic          issue;
-  logic          data_valid;
-  logic [63:0]   data_word;
-  logic [191:0]  pack;
-  logic [3:0]    units;
-  logic          emit;
-  logic          emit_data;
-  logic          emit_last;
-  logic          drained;
-  logic [47:0]   emit_word;
-  logic [2:0]    emit_type;
-  logic          space;
+  read_state_t read_state;
+  symbol_hdr_t read_header;
+  logic [8:0]  pairs_total;
+  logic [10:0] units_left;
+  logic        last_word;
+  logic        primed;
+  logic        fetch_stage1;
+  logic        fetch_stage2;
+  logic        space;
+  logic        emit;
+  logic        emit_data;
+  logic        emit_last;
+  logic [47:0] emit_word;
+  logic [2:0]  emit_type;
 
   // The reader keeps its side open after a sample reset until every committed
   // symbol has left, so only the symbol cut by the reset is lost.
   assign queue_hold = (read_state != READ_IDLE) || queue_waiting != 4'd0;
 
-  // ---- Pair fetch and packing ----------------------------------------------------
+  // ---- Pair fetch ----------------------------------------------------------------
 
-  // Pairs arrive as four 16-bit units and leave as words of three. A fetch is
-  // issued only if the packer cannot overflow its twelve units when the data
-  // lands a cycle later.
-  assign drained   = (pairs_issued == pairs_total) && !data_valid;
-  assign emit_data = (read_state == READ_DATA) && space && (units >= 4'd3 || (drained && units != 4'd0));
-  assign emit_last = emit_data && drained && units <= 4'd3;
-  assign issue     = (read_state != READ_IDLE) && (pairs_issued != pairs_total) &&
-                     (5'(units) + (data_valid ? 5'd4 : 5'd0) - (emit_data ? 5'd3 : 5'd0) <= 5'd8);
+  // A pair read lands in the pair queue two cycles after it is issued. Reads
+  // are issued only while the queue has room for every read in flight.
+  logic [63:0] pair_queue [8];
+  logic [2:0]  pair_head;
+  logic [2:0]  pair_tail;
+  logic [3:0]  pair_count;
+  logic        pair_pop;
+
+  assign issue = (read_state != READ_IDLE) && (pairs_issued != pairs_total) &&
+                 (pair_count + 4'(fetch_stage1) + 4'(fetch_stage2) < 4'd8);
 
   always_ff @(posedge clk_link) begin
-    if (issue) begin
-      data_word <= symbol_ram[{read_slot, pairs_issued}];
+    if (fetch_stage2) begin
+      pair_queue[pair_tail] <= slot_capture[read_slot];
     end
   end
-
-  logic [3:0]   insert_at;
-  logic [191:0] pack_shifted;
-
-  assign insert_at    = units - (emit_data ? 4'd3 : 4'd0);
-  assign pack_shifted = emit_data ? {pack[143:0], 48'd0} : pack;
 
   always_ff @(posedge clk_link or posedge rst_link) begin
     if (rst_link) begin
-      data_valid <= 1'b0;
+      fetch_stage1 <= 1'b0;
+      fetch_stage2 <= 1'b0;
+      pair_head    <= '0;
+      pair_tail    <= '0;
+      pair_count   <= '0;
     end else begin
-      data_valid <= issue;
+      fetch_stage1 <= issue;
+      fetch_stage2 <= fetch_stage1;
+      if (read_state == READ_IDLE) begin
+        pair_head  <= '0;
+        pair_tail  <= '0;
+        pair_count <= '0;
+      end else begin
+        if (fetch_stage2) pair_tail <= pair_tail + 1'b1;
+        if (pair_pop) pair_head <= pair_head + 1'b1;
+        pair_count <= pair_count + 4'(fetch_stage2) - 4'(pair_pop);
+      end
     end
   end
 
+  // ---- Word packing --------------------------------------------------------------
+
+  // Three 16-bit units leave per word from the first two pairs of a window of
+  // three. The offset of the next word in the first pair steps 0, 3, 2, 1,
+  // and the window shifts by a pair whenever a word ends in or past the end
+  // of the first pair. A pair enters whenever the third place was empty in
+  // the previous cycle, which keeps up with one word a cycle and keeps the
+  // refill decision off the word path.
+  logic [2:0][63:0] pair_window;
+  logic [2:0]       pair_valid;
+  logic [1:0]       offset;
+  logic [95:0]      window;
+  logic             shift;
+  logic [2:0][63:0] shifted;
+  logic [2:0]       shifted_valid;
+
+  assign window    = {pair_window[0], pair_valid[1] ? pair_window[1][63:32] : 32'd0};
+
+  // A last word that starts late in the first pair never needs the second.
+  assign emit_data = (read_state == READ_DATA) && space && pair_valid[0] &&
+                     (offset <= 2'd1 || pair_valid[1] || last_word);
+  assign emit_last = emit_data && last_word;
+  assign shift     = emit_data && offset != 2'd0;
+  assign pair_pop  = pair_count != 4'd0 && !pair_valid[2];
+
+  assign shifted       = shift ? {64'd0, pair_window[2:1]} : pair_window;
+  assign shifted_valid = shift ? {1'b0, pair_valid[2:1]} : pair_valid;
+
   always_ff @(posedge clk_link) begin
-    if (read_state == READ_IDLE) begin
-      pack  <= '0;
-      units <= '0;
+    for (int i = 0; i < 3; i++) begin
+      if (pair_pop && !shifted_valid[i] && (i == 0 || shifted_valid[i > 0 ? i - 1 : 0])) begin
+        pair_window[i] <= pair_queue[pair_head];
+      end else begin
+        pair_window[i] <= shifted[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_link or posedge rst_link) begin
+    if (rst_link) begin
+      pair_valid <= '0;
+      offset     <= '0;
+    end else if (read_state == READ_IDLE) begin
+      pair_valid <= '0;
+      offset     <= '0;
     end else begin
-      pack  <= pack_shifted | (data_valid ? ({data_word, 128'd0} >> (16 * insert_at)) : '0);
-      units <= insert_at + (data_valid ? 4'd4 : 4'd0);
+      pair_valid <= pair_pop ? {shifted_valid[1:0], 1'b1} : shifted_valid;
+      if (emit_data) begin
+        offset <= offset + 2'd3;
+      end
     end
   end
 
   // ---- Symbol sequencing ---------------------------------------------------------
 
+  // The headers leave only once the window holds two pairs. The pair queue
+  // then stays ahead of the words, so a symbol never waits once it has
+  // started on the link.
+  assign primed = pair_valid[0] && (pair_valid[1] || pairs_total == 9'd1);
+
   always_comb begin
     emit      = 1'b0;
-    emit_word = pack[191:144];
     emit_type = emit_last ? LINK_DATA_LAST : LINK_DATA;
+    case (offset)
+      2'd0:    emit_word = window[95:48];
+      2'd1:    emit_word = window[79:32];
+      2'd2:    emit_word = window[63:16];
+      default: emit_word = window[47:0];
+    endcase
     case (read_state)
       READ_HEADER0: begin
         emit      = space;
@@ -264,11 +352,12 @@ module outbuf
       read_state <= READ_IDLE;
     end else begin
       case (read_state)
-        READ_IDLE:    if (queue_valid) read_state <= READ_HEADER0;
-        READ_HEADER0: if (space) read_state <= READ_HEADER1;
-        READ_HEADER1: if (space) read_state <= READ_DATA;
-        READ_DATA:    if (emit_last) read_state <= READ_IDLE;
-        default:      read_state <= READ_IDLE;
+        READ_IDLE:     if (queue_valid) read_state <= READ_PREFETCH;
+        READ_PREFETCH: if (primed) read_state <= READ_HEADER0;
+        READ_HEADER0:  if (space) read_state <= READ_HEADER1;
+        READ_HEADER1:  if (space) read_state <= READ_DATA;
+        READ_DATA:     if (emit_last) read_state <= READ_IDLE;
+        default:       read_state <= READ_IDLE;
       endcase
     end
   end
@@ -278,9 +367,17 @@ module outbuf
       read_slot    <= queue_slot;
       read_header  <= queue_header;
       pairs_total  <= queue_header.bin_count[9:1];
+      units_left   <= {queue_header.bin_count[9:0], 1'b0};
+      last_word    <= 1'b0;
       pairs_issued <= '0;
-    end else if (issue) begin
-      pairs_issued <= pairs_issued + 1'b1;
+    end else begin
+      if (issue) begin
+        pairs_issued <= pairs_issued + 1'b1;
+      end
+      if (emit_data) begin
+        units_left <= units_left - 11'd3;
+        last_word  <= units_left <= 11'd6;
+      end
     end
   end
 

@@ -1,9 +1,9 @@
 //==============================================================================
-// timing_harness.sv
+// framer_harness.sv
 // Registered harness for out-of-context framer timing
 //==============================================================================
 
-module timing_harness
+module framer_harness
   import ashcroft_pkg::*;
 (
   input  logic clk_link,

@@ -45,36 +45,41 @@ for top in framer outbuf atdma_buffer; do
                  top, lut, ff, carry, lutram, ebr, mult }' "$out/$top.stat"
 done
 
-# ---- Place and route of the framer in its harness ------------------------------
+# ---- Place and route in the harnesses -------------------------------------------
 
-# A third above the link clock, and a third above the sample clock for the slip
-# crossing.
+# A third above the link clock and a third above the sample clock.
 cat > "$out/harness.lpf" << 'LPF'
 FREQUENCY PORT "clk_link" 160 MHZ;
 FREQUENCY PORT "clk_sample" 136.5 MHZ;
 LPF
 
-if ! yosys -m slang -p "read_slang $pkg $cdc $rtl/shell/framer.sv $here/timing_harness.sv \
-    --top timing_harness; synth_ecp5 -nowidelut -top timing_harness -json $out/harness.json" \
-    > "$out/synth_harness.log" 2>&1; then
-  echo "FAIL: synthesis of the timing harness, see $out/synth_harness.log"
-  exit 1
-fi
+for unit in framer outbuf; do
+  if ! yosys -m slang -p "read_slang $pkg $cdc $rtl/shell/$unit.sv $here/${unit}_harness.sv \
+      --top ${unit}_harness; synth_ecp5 -nowidelut -top ${unit}_harness -json $out/$unit.json" \
+      > "$out/synth_${unit}_harness.log" 2>&1; then
+    echo "FAIL: synthesis of the $unit harness, see $out/synth_${unit}_harness.log"
+    status=1
+    continue
+  fi
 
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/harness.json" \
-  --lpf "$out/harness.lpf" --lpf-allow-unconstrained --seed "$seed" \
-  --report "$out/harness_report.json" > "$out/pnr.log" 2>&1
-pnr_status=$?
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$unit.json" \
+    --lpf "$out/harness.lpf" --lpf-allow-unconstrained --seed "$seed" \
+    --report "$out/${unit}_report.json" > "$out/pnr_$unit.log" 2>&1
+  pnr_status=$?
 
-fmax=$(grep -E "Max frequency for clock +'[^']*clk_link" "$out/pnr.log" | tail -1)
-if [ -z "$fmax" ]; then
-  echo "FAIL: no timing result for clk_link, see $out/pnr.log"
-  exit 1
-fi
-echo "framer harness seed $seed: ${fmax#Info: }"
-grep -E "Max frequency for clock +'[^']*clk_sample" "$out/pnr.log" | tail -1 | sed 's/^Info: /framer harness: /'
-if [ "$pnr_status" -ne 0 ]; then
-  echo "FAIL: place and route did not meet 160 MHz, see $out/pnr.log"
-  status=1
-fi
+  for clock in clk_link clk_sample; do
+    fmax=$(grep -E "Max frequency for clock +'[^']*$clock" "$out/pnr_$unit.log" | tail -1)
+    if [ -z "$fmax" ]; then
+      echo "FAIL: no $clock result for $unit, see $out/pnr_$unit.log"
+      status=1
+    else
+      echo "$unit seed $seed: $clock ${fmax##*: }"
+    fi
+  done
+  if [ "$pnr_status" -ne 0 ]; then
+    echo "FAIL: $unit did not meet its targets, see $out/pnr_$unit.log"
+    status=1
+  fi
+done
+
 exit $status

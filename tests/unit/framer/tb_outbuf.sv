@@ -199,6 +199,10 @@ module tb_outbuf;
   endtask
 
   always @(posedge clk_link) begin
+    // Once a symbol has started the framer takes a word on any free slot, so
+    // the buffer must never leave a gap inside a symbol.
+    if (!rst_link && in_symbol && !word_valid) fail("gap inside a symbol");
+
     if (rst_link) begin
       in_symbol = 1'b0;
     end else if (word_valid && word_ready) begin
