@@ -1031,8 +1031,8 @@ def check_status(report, status, spi_reads):
         if address == 0x008:
             backlog = max(backlog, data >> 16)
     report.check("FFT backlog", backlog <= FFT_BACKLOG_LIMIT,
-                 f"fft_cycles_last {status['fft_cycles_last']}, fft_backlog_max {backlog}, "
-                 f"limit {FFT_BACKLOG_LIMIT}")
+                 f"fft_cycles_last {status['fft_cycles_last']}, worst {status.get('fft_cycles_worst', '-')}, "
+                 f"fft_backlog_max {backlog}, limit {FFT_BACKLOG_LIMIT}")
 
 
 # ---- Main --------------------------------------------------------------------

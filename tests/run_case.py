@@ -141,10 +141,12 @@ def build(variant, build_dir, roots, coverage, top):
     if os.path.isfile(binary):
         return binary, "cached"
 
-    # Only the newest build of each variant is kept
+    # Old builds of the variant are pruned, but never one that another run may still use
     if os.path.isdir(build_dir):
-        for name in os.listdir(build_dir):
-            if name.startswith(f"obj_{variant}_"):
+        older = sorted((os.path.getmtime(os.path.join(build_dir, name)), name) for name in os.listdir(build_dir)
+                       if re.match(rf"obj_{variant}_[0-9a-f]+$", name))
+        for stamp_time, name in older[:-2]:
+            if time.time() - stamp_time > 3600:
                 shutil.rmtree(os.path.join(build_dir, name), ignore_errors=True)
     os.makedirs(object_dir, exist_ok=True)
     command = ["verilator"] + flags + ["--Mdir", object_dir, "-o", "tb_sim"] + files

@@ -606,6 +606,25 @@ module tb_top #(
     if (config_done) $fdisplay(fd_adc_log, "r");
   end
 
+  // ---- FFT figures ----------------------------------------------------------
+
+  // The core clears its figures on every sample reset, so the worst values of
+  // the whole run are kept here
+  longint fft_conflicts_total = 0;
+  longint fft_conflicts_seen  = 0;
+  int     fft_backlog_worst   = 0;
+  int     fft_cycles_worst    = 0;
+
+  always @(posedge dut.u_core.clk_sample) begin
+    if (longint'(`TB_FFT_CONFLICTS) > fft_conflicts_seen)
+      fft_conflicts_total += longint'(`TB_FFT_CONFLICTS) - fft_conflicts_seen;
+    fft_conflicts_seen = longint'(`TB_FFT_CONFLICTS);
+    if (int'(dut.u_core.core_status.fft_backlog_max) > fft_backlog_worst)
+      fft_backlog_worst = int'(dut.u_core.core_status.fft_backlog_max);
+    if (int'(dut.u_core.core_status.fft_cycles_last) > fft_cycles_worst)
+      fft_cycles_worst = int'(dut.u_core.core_status.fft_cycles_last);
+  end
+
   // ---- SDRAM sink -----------------------------------------------------------
 
   // Command strobes
@@ -627,9 +646,10 @@ module tb_top #(
 
     fd = open_or_fail({run_dir, "/status.txt"}, "w");
     $fdisplay(fd, "assert_failures %0d", errors);
-    $fdisplay(fd, "fft_bank_conflicts %0d", `TB_FFT_CONFLICTS);
+    $fdisplay(fd, "fft_bank_conflicts %0d", fft_conflicts_total);
     $fdisplay(fd, "fft_cycles_last %0d", dut.u_core.core_status.fft_cycles_last);
-    $fdisplay(fd, "fft_backlog_max %0d", dut.u_core.core_status.fft_backlog_max);
+    $fdisplay(fd, "fft_cycles_worst %0d", fft_cycles_worst);
+    $fdisplay(fd, "fft_backlog_max %0d", fft_backlog_worst);
     $fdisplay(fd, "fft_overflow_count %0d", dut.u_core.core_status.fft_overflow_count);
     $fdisplay(fd, "symbols_dropped %0d", dut.u_core.core_status.symbols_dropped);
     $fdisplay(fd, "link_words %0d", link_words);
