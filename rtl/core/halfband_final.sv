@@ -30,7 +30,6 @@ module halfband_final #(
   localparam int CENTRE    = (LEN - 1) / 2;
   localparam int LINE      = LEN + 1;
   localparam int TREE      = $clog2(MULTS);
-  localparam int ACC_WIDTH = 46;
   localparam int DEPTH     = 16;
 
   if (LEN % 4 != 3 || PAIRS % PHASES != 0) begin : g_check
@@ -124,6 +123,16 @@ module halfband_final #(
     else if (pop)   slip_pending <= slip_pending || head[82];
   end
 
+  // Label, slip mark and centre sample of a run wait in a four-entry record
+  // until the run's sum is rounded; runs start at least four cycles apart, so
+  // an entry is read long before it is written again.
+  logic [1:0] run_index;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)        run_index <= '0;
+    else if (start) run_index <= run_index + 2'd1;
+  end
+
   always_ff @(posedge clk)
     if (start) run_label <= {slip_pending || head[82], head[81:37]};
 
@@ -141,11 +150,8 @@ module halfband_final #(
   // A sample shifted in after phase 1 moves every position up by one for
   // phases 2 and 3, so those phases read one place further along.
   logic [MULTS-1:0][35:0] operand_a, operand_b;
-  logic [35:0]            centre_1;
   logic [2:0]             select;
-  logic                   valid_1, first_1, last_1;
   logic [1:0]             phase_1, phase_copy_1;
-  logic [45:0]            label_1;
 
   assign select = {phase, (phase[1] && shifted)};
 
@@ -167,24 +173,44 @@ module halfband_final #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      first_1 <= 1'b0;
-      last_1  <= 1'b0;
-    end else begin
-      first_1 <= phase == 2'd0;
-      last_1  <= phase == 2'd3;
-    end
-  end
-
   always_ff @(posedge clk) begin
     phase_1      <= phase;
     phase_copy_1 <= phase_copy;
-    if (phase == 2'd0) begin
-      centre_1 <= line[CENTRE];
-      label_1  <= run_label;
+  end
+
+  // ---- Run record ------------------------------------------------------------------
+
+  (* ram_style = "distributed" *) logic [35:0] centre_record [4];
+  (* ram_style = "distributed" *) logic [45:0] label_record [4];
+
+  always_ff @(posedge clk) begin
+    if (running && phase == 2'd0) begin
+      centre_record[run_index] <= line[CENTRE];
+      label_record[run_index]  <= run_label;
     end
   end
+
+  // ---- Stage tags ------------------------------------------------------------------
+
+  // Stage s holds the first and last phase flags of a run and its record
+  // index; products are at stage 3, tree sums at 3 + TREE, the combined sum
+  // one later, the accumulator one after that.
+  localparam int STAGES = TREE + 5;
+
+  logic [STAGES:1]      first_tag, last_tag;
+  logic [STAGES:1][1:0] index_tag;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      first_tag <= '0;
+      last_tag  <= '0;
+    end else begin
+      first_tag <= {first_tag[STAGES-1:1], running && phase == 2'd0};
+      last_tag  <= {last_tag[STAGES-1:1], running && phase == 2'd3};
+    end
+  end
+
+  always_ff @(posedge clk) index_tag <= {index_tag[STAGES-1:1], run_index};
 
   // ---- Fold and split ----------------------------------------------------------------
 
@@ -193,9 +219,6 @@ module halfband_final #(
   logic signed [1:0][MULTS-1:0][17:0] fold_high;
   logic        [1:0][MULTS-1:0]       fold_low;
   logic signed [1:0][MULTS-1:0][17:0] coefficient;
-  logic [35:0]                        centre_2;
-  logic                               first_2, last_2;
-  logic [45:0]                        label_2;
 
   for (genvar j = 0; j < MULTS; j++) begin : g_fold
     logic signed [18:0] sum_i, sum_q;
@@ -208,6 +231,7 @@ module halfband_final #(
       fold_low[0][j]  <= sum_i[0];
       fold_high[1][j] <= sum_q[18:1];
       fold_low[1][j]  <= sum_q[0];
+
       // One tap register per multiplier keeps it next to its multiplier. The Q
       // rail decodes its own phase counter, as synthesis would merge two copies
       // fed from one counter.
@@ -222,30 +246,10 @@ module halfband_final #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      first_2 <= 1'b0;
-      last_2  <= 1'b0;
-    end else begin
-      first_2 <= first_1;
-      last_2  <= last_1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (first_1) begin
-      centre_2 <= centre_1;
-      label_2  <= label_1;
-    end
-  end
-
   // ---- Multipliers -------------------------------------------------------------------
 
   logic signed [1:0][MULTS-1:0][35:0] product;
   logic signed [1:0][MULTS-1:0][17:0] correction;
-  logic [35:0]                        centre_3;
-  logic                               first_3, last_3;
-  logic [45:0]                        label_3;
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_mult
     for (genvar j = 0; j < MULTS; j++) begin : g_mult
@@ -256,67 +260,46 @@ module halfband_final #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      first_3 <= 1'b0;
-      last_3  <= 1'b0;
-    end else begin
-      first_3 <= first_2;
-      last_3  <= last_2;
-    end
-  end
+  // ---- Phase sums --------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (first_2) begin
-      centre_3 <= centre_2;
-      label_3  <= label_2;
-    end
-  end
+  // The output is at most 2**17 times the sum of the tap magnitudes, which sets
+  // the width of every partial sum.
+  function automatic longint tap_magnitude();
+    longint total = 0;
+    for (int i = 0; i < LEN; i++)
+      total += (longint'($signed(TAPS[i])) < 0) ? -longint'($signed(TAPS[i]))
+                                                : longint'($signed(TAPS[i]));
+    return total;
+  endfunction
 
-  // ---- Terms and trees ---------------------------------------------------------------
+  localparam int ACC_WIDTH = 19 + $clog2(tap_magnitude() + 1);
+  localparam int FIX_WIDTH = 19 + $clog2(MULTS);
 
-  logic signed [1:0][MULTS-1:0][ACC_WIDTH-1:0] term;
-  logic signed [1:0][ACC_WIDTH-1:0]            phase_sum;
+  logic signed [1:0][MULTS-1:0][ACC_WIDTH-1:0] product_term;
+  logic signed [1:0][MULTS-1:0][FIX_WIDTH-1:0] correction_term;
+  logic signed [1:0][ACC_WIDTH-1:0]            product_sum, phase_sum;
+  logic signed [1:0][FIX_WIDTH-1:0]            correction_sum;
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_tree
     for (genvar j = 0; j < MULTS; j++) begin : g_term
-      always_ff @(posedge clk)
-        term[r][j] <= (ACC_WIDTH'($signed(product[r][j])) <<< 1)
-                    + ACC_WIDTH'($signed(correction[r][j]));
+      assign product_term[r][j]    = ACC_WIDTH'($signed(product[r][j]));
+      assign correction_term[r][j] = FIX_WIDTH'($signed(correction[r][j]));
     end
 
-    halfband_tree #(.COUNT(MULTS), .WIDTH(ACC_WIDTH), .LEVELS(TREE)) u_tree (
+    halfband_tree #(.COUNT(MULTS), .WIDTH(ACC_WIDTH), .LEVELS(TREE)) u_products (
       .clk   (clk),
-      .terms (term[r]),
-      .total (phase_sum[r])
+      .terms (product_term[r]),
+      .total (product_sum[r])
     );
-  end
 
-  logic [TREE:0]       first_tree, last_tree;
-  logic [TREE:0][35:0] centre_tree;
-  logic [TREE:0][45:0] label_tree;
+    halfband_tree #(.COUNT(MULTS), .WIDTH(FIX_WIDTH), .LEVELS(TREE)) u_corrections (
+      .clk   (clk),
+      .terms (correction_term[r]),
+      .total (correction_sum[r])
+    );
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      first_tree <= '0;
-      last_tree  <= '0;
-    end else begin
-      first_tree <= {first_tree[TREE-1:0], first_3};
-      last_tree  <= {last_tree[TREE-1:0], last_3};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (first_3) begin
-      centre_tree[0] <= centre_3;
-      label_tree[0]  <= label_3;
-    end
-    for (int l = 1; l <= TREE; l++) begin
-      if (first_tree[l-1]) begin
-        centre_tree[l] <= centre_tree[l-1];
-        label_tree[l]  <= label_tree[l-1];
-      end
-    end
+    always_ff @(posedge clk)
+      phase_sum[r] <= (product_sum[r] <<< 1) + ACC_WIDTH'($signed(correction_sum[r]));
   end
 
   // ---- Accumulate with the centre tap ------------------------------------------------
@@ -341,25 +324,21 @@ module halfband_final #(
     return (value < 0) ? -total : total;
   endfunction
 
+  localparam int ACCUMULATE = TREE + 4;
+
   logic signed [1:0][ACC_WIDTH-1:0] accumulator;
-  logic                             done;
-  logic [45:0]                      label_done;
+  logic [35:0]                      centre;
+
+  always_ff @(posedge clk) centre <= centre_record[index_tag[ACCUMULATE-1]];
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_acc
     logic signed [ACC_WIDTH-1:0] base;
 
-    assign base = first_tree[TREE]
-                ? centre_product($signed(r == 0 ? centre_tree[TREE][35:18] : centre_tree[TREE][17:0]))
+    assign base = first_tag[ACCUMULATE]
+                ? centre_product($signed(r == 0 ? centre[35:18] : centre[17:0]))
                 : accumulator[r];
 
     always_ff @(posedge clk) accumulator[r] <= base + phase_sum[r];
-  end
-
-  always_ff @(posedge clk) if (first_tree[TREE]) label_done <= label_tree[TREE];
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) done <= 1'b0;
-    else     done <= last_tree[TREE];
   end
 
   // ---- Round and saturate ------------------------------------------------------------
@@ -376,10 +355,10 @@ module halfband_final #(
   logic [18:0]                       result_i, result_q;
 
   always_ff @(posedge clk) begin
-    if (done) begin
+    if (last_tag[STAGES]) begin
       rounded_i   <= accumulator[0][ACC_WIDTH-1:SHIFT] + (ACC_WIDTH-SHIFT)'(accumulator[0][SHIFT-1]);
       rounded_q   <= accumulator[1][ACC_WIDTH-1:SHIFT] + (ACC_WIDTH-SHIFT)'(accumulator[1][SHIFT-1]);
-      label_round <= label_done;
+      label_round <= label_record[index_tag[STAGES]];
     end
   end
 
@@ -401,7 +380,7 @@ module halfband_final #(
       out_valid     <= 1'b0;
       out_saturated <= 1'b0;
     end else begin
-      round_valid   <= done;
+      round_valid   <= last_tag[STAGES];
       out_valid     <= round_valid;
       out_saturated <= round_valid && (result_i[18] || result_q[18]);
     end

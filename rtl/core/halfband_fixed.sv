@@ -139,18 +139,21 @@ module halfband_fixed #(
 
   // ---- Valid and side band -----------------------------------------------------
 
-  logic [LATENCY-1:0]                 valid_pipe;
-  logic [LATENCY-1:0][SIDE_WIDTH-1:0] side_pipe;
+  logic [LATENCY-1:0] valid_pipe;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) valid_pipe <= '0;
     else     valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
   end
 
-  always_ff @(posedge clk) side_pipe <= {side_pipe[LATENCY-2:0], in_side};
-
   assign out_valid = valid_pipe[LATENCY-1];
-  assign out_side  = side_pipe[LATENCY-1];
+
+  halfband_delay #(.WIDTH(SIDE_WIDTH), .DEPTH(LATENCY)) u_side (
+    .clk      (clk),
+    .rst      (rst),
+    .in_data  (in_side),
+    .out_data (out_side)
+  );
 
   // ---- Round and saturate ------------------------------------------------------
 

@@ -66,24 +66,33 @@ module ofdma_channelizer
     .sin1  (sin1)
   );
 
-  logic [NCO_LATENCY-1:0]        valid_delay;
-  logic [NCO_LATENCY-1:0][47:0]  side_delay;
-  logic [NCO_LATENCY-1:0][23:0]  sample_delay;
+  // Count and slip mark go straight to the mixer output, three stages past the NCO
+  logic [NCO_LATENCY-1:0] valid_delay;
+  logic [23:0]            sample_delay;
+  logic [47:0]            y_side;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) valid_delay <= '0;
     else     valid_delay <= {valid_delay[NCO_LATENCY-2:0], in_valid};
   end
 
-  always_ff @(posedge clk) begin
-    side_delay  <= {side_delay[NCO_LATENCY-2:0], in_count[47:1], in_slip};
-    sample_delay <= {sample_delay[NCO_LATENCY-2:0], in_sample1, in_sample0};
-  end
+  halfband_delay #(.WIDTH(24), .DEPTH(NCO_LATENCY)) u_sample_delay (
+    .clk      (clk),
+    .rst      (rst),
+    .in_data  ({in_sample1, in_sample0}),
+    .out_data (sample_delay)
+  );
+
+  halfband_delay #(.WIDTH(48), .DEPTH(NCO_LATENCY + 3)) u_side_delay (
+    .clk      (clk),
+    .rst      (rst),
+    .in_data  ({in_count[47:1], in_slip}),
+    .out_data (y_side)
+  );
 
   // ---- Mixer -----------------------------------------------------------------------
 
   logic               mix_valid_1, mix_valid_2, y_valid;
-  logic [47:0]        mix_side_1, mix_side_2, y_side;
   logic signed [11:0] mix_x0, mix_x1;
   logic signed [17:0] mix_cos0, mix_nsin0, mix_cos1, mix_nsin1;
   logic signed [29:0] product_i0, product_q0, product_i1, product_q1;
@@ -91,19 +100,17 @@ module ofdma_channelizer
   logic               mix_saturated;
 
   always_ff @(posedge clk) begin
-    mix_x0      <= sample_delay[NCO_LATENCY-1][11:0];
-    mix_x1      <= sample_delay[NCO_LATENCY-1][23:12];
+    mix_x0      <= sample_delay[11:0];
+    mix_x1      <= sample_delay[23:12];
     mix_cos0    <= cos0;
     mix_nsin0   <= -sin0;
     mix_cos1    <= cos1;
     mix_nsin1   <= -sin1;
-    mix_side_1 <= side_delay[NCO_LATENCY-1];
 
     product_i0  <= mix_x0 * mix_cos0;
     product_q0  <= mix_x0 * mix_nsin0;
     product_i1  <= mix_x1 * mix_cos1;
     product_q1  <= mix_x1 * mix_nsin1;
-    mix_side_2 <= mix_side_1;
   end
 
   function automatic logic [18:0] mix_round(input logic signed [29:0] product);
@@ -126,7 +133,6 @@ module ofdma_channelizer
     y0_q    <= round_q0[17:0];
     y1_i    <= round_i1[17:0];
     y1_q    <= round_q1[17:0];
-    y_side <= mix_side_2;
   end
 
   always_ff @(posedge clk or posedge rst) begin
