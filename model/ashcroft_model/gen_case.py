@@ -157,13 +157,14 @@ def build(definition):
     for channel in channels:
         base = OFDMA_BASE + 16 * channel["channel"]
         spi.write(base + OFDMA_NCO, channel["m"])
+
+        # Anchor words are filled in once every enable time is known
         channel["_anchor_at"] = len(spi.lines)
         spi.write(base + OFDMA_ANCHOR_LO, 0)
         spi.write(base + OFDMA_ANCHOR_HI, 0)
         spi.write(base + OFDMA_PREFIX, channel["prefix"])
         spi.write(base + OFDMA_ROLLOFF, channel.get("rolloff", 0))
         spi.write(base + OFDMA_BINS, (channel["bin_start"] & 0x3FF) | (channel["bin_count"] << 16))
-        channel["_enable_line"] = len(spi.lines)
         enable_end[channel["channel"]] = spi.write(base + OFDMA_CONTROL, 1)
 
     atdma = []
@@ -175,7 +176,7 @@ def build(definition):
         atdma.append(dict(entry, step=step, enable_us=enabled))
     config_end = spi.next_us
 
-    # Anchors, after every enable plus a full symbol
+    # Anchors, at least START_MARGIN_US after the channel's enable
     default_start = max(enable_end.values(), default=config_end) + START_MARGIN_US
     for channel in channels:
         start_us = float(channel.get("start_us", default_start))
