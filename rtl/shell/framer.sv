@@ -52,15 +52,17 @@ module framer
   localparam int ALIGN_WORD   = 4;
   localparam int ALIGN_MARGIN = 4;
 
-  function automatic logic [16:0][8:0] window_starts();
-    logic [16:0][8:0] starts;
+  // Parameter tables are flat vectors, one field per entry, so that every
+  // simulator in the flow accepts them.
+  function automatic logic [17*9-1:0] window_starts();
+    logic [17*9-1:0] starts;
     for (int p = 0; p <= 16; p++) begin
-      starts[p] = 9'((p * SUPERFRAME_WORDS) / 16);
+      starts[p*9 +: 9] = 9'((p * SUPERFRAME_WORDS) / 16);
     end
     return starts;
   endfunction
 
-  localparam logic [16:0][8:0] WINDOW_START = window_starts();
+  localparam logic [17*9-1:0] WINDOW_START = window_starts();
 
   function automatic logic [15:0] crc16_word(input logic [15:0] crc_in, input logic [47:0] data);
     logic [15:0] crc;
@@ -74,28 +76,28 @@ module framer
   // The CRC of one word is linear in the word and the previous state. Each
   // output bit is built from masks as one balanced XOR tree, because the
   // bit-serial form maps to ten logic levels.
-  function automatic logic [15:0][47:0] crc_data_masks();
-    logic [15:0][47:0] masks;
-    logic [15:0]       response;
+  function automatic logic [16*48-1:0] crc_data_masks();
+    logic [16*48-1:0] masks;
+    logic [15:0]      response;
     for (int i = 0; i < 48; i++) begin
       response = crc16_word(16'h0000, 48'd1 << i);
-      for (int j = 0; j < 16; j++) masks[j][i] = response[j];
+      for (int j = 0; j < 16; j++) masks[j*48 + i] = response[j];
     end
     return masks;
   endfunction
 
-  function automatic logic [15:0][15:0] crc_state_masks();
-    logic [15:0][15:0] masks;
-    logic [15:0]       response;
+  function automatic logic [16*16-1:0] crc_state_masks();
+    logic [16*16-1:0] masks;
+    logic [15:0]      response;
     for (int i = 0; i < 16; i++) begin
       response = crc16_word(16'd1 << i, 48'd0);
-      for (int j = 0; j < 16; j++) masks[j][i] = response[j];
+      for (int j = 0; j < 16; j++) masks[j*16 + i] = response[j];
     end
     return masks;
   endfunction
 
-  localparam logic [15:0][47:0] CRC_DATA  = crc_data_masks();
-  localparam logic [15:0][15:0] CRC_STATE = crc_state_masks();
+  localparam logic [16*48-1:0] CRC_DATA  = crc_data_masks();
+  localparam logic [16*16-1:0] CRC_STATE = crc_state_masks();
 
   // ---- Status synchronizers ------------------------------------------------------
 
@@ -190,7 +192,7 @@ module framer
       frame            <= '0;
       frame_word       <= '0;
       window           <= '0;
-      window_end       <= WINDOW_START[1] - 1'b1;
+      window_end       <= WINDOW_START[9 +: 9] - 1'b1;
       window_slot      <= '0;
       sf_start         <= '0;
     end else if (realign) begin
@@ -200,7 +202,7 @@ module framer
       frame            <= '0;
       frame_word       <= 7'(ALIGN_WORD);
       window           <= '0;
-      window_end       <= WINDOW_START[1] - 1'b1;
+      window_end       <= WINDOW_START[9 +: 9] - 1'b1;
       window_slot      <= 5'(ALIGN_WORD - 2);
       sf_start         <= event_tick;
     end else begin
@@ -209,7 +211,7 @@ module framer
         frame       <= '0;
         frame_word  <= '0;
         window      <= '0;
-        window_end  <= WINDOW_START[1] - 1'b1;
+        window_end  <= WINDOW_START[9 +: 9] - 1'b1;
         window_slot <= '0;
         sf_start    <= sf_start + 32'd32;
       end else begin
@@ -222,7 +224,7 @@ module framer
         end
         if (next_window) begin
           window      <= window + 1'b1;
-          window_end  <= WINDOW_START[5'(window) + 5'd2] - 1'b1;
+          window_end  <= WINDOW_START[(int'(window) + 2) * 9 +: 9] - 1'b1;
           window_slot <= '0;
         end else if (!is_header && window_slot != 5'd31) begin
           window_slot <= window_slot + 1'b1;
@@ -257,8 +259,15 @@ module framer
   slot_t stage3;
 
   always_comb begin
-    schedule.kind       = is_header ? ((frame_word == 7'd0) ? KIND_HEADER0 : KIND_HEADER1) :
-                          is_atdma  ? KIND_ATDMA : KIND_FREE;
+    if (is_header && frame_word == 7'd0) begin
+      schedule.kind = KIND_HEADER0;
+    end else if (is_header) begin
+      schedule.kind = KIND_HEADER1;
+    end else if (is_atdma) begin
+      schedule.kind = KIND_ATDMA;
+    end else begin
+      schedule.kind = KIND_FREE;
+    end
     schedule.aligned    = sf_aligned;
     schedule.frame      = frame;
     schedule.frame_word = frame_word;
@@ -381,7 +390,7 @@ module framer
   // whose value is held for the second header word of the next frame.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      crc_next[j] = ^(link_word & CRC_DATA[j]) ^ ^(crc & CRC_STATE[j]);
+      crc_next[j] = ^(link_word & CRC_DATA[j*48 +: 48]) ^ ^(crc & CRC_STATE[j*16 +: 16]);
     end
   end
 

@@ -50,6 +50,9 @@ FAULTS = [
      "- 32'(ATDMA_DELAY);", "- 32'(ATDMA_DELAY - 2);", "link"),
     ("framer_header_tick_late", "shell/framer.sv",
      "sf_start    <= sf_start + 32'd32;", "sf_start    <= sf_start + 32'd33;", "link"),
+    ("framer_aligned_flag_unreset", "shell/framer.sv",
+     "      sf_aligned       <= 1'b0;\n      sf_realign_count <= '0;",
+     "      sf_realign_count <= '0;", "xcheck"),
     ("atdma_missing_not_zeroed", "shell/atdma_buffer.sv",
      "even_hit ? even_sample : 24'd0", "even_sample", "link"),
 ]

@@ -10,9 +10,9 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 out=${OUT_DIR:-$root/build/framer/unit}
-tests=${*:-lint cdc_fifo cdc_misc outbuf link load}
+tests=${*:-lint xcheck cdc_fifo cdc_misc outbuf link load}
 
-for tool in verilator python3 timeout; do
+for tool in verilator iverilog vvp python3 timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL: $tool not found"
     exit 1
@@ -81,6 +81,22 @@ for test in $tests; do
       lint outbuf -Wno-PINCONNECTEMPTY $outbuf_rtl
       lint atdma_buffer $rtl/shell/atdma_buffer.sv
       lint framer $pkg $sync $rtl/shell/cdc_pulse.sv $rtl/shell/framer.sv
+      ;;
+
+    xcheck)
+      # Four-state run: no control output may be unknown after the resets.
+      if iverilog -g2012 -o "$out/tb_xcheck.vvp" -s tb_xcheck $link_rtl $rtl/shell/cdc_bus.sv \
+          "$here/tb_xcheck.sv" > "$out/tb_xcheck.build.log" 2>&1; then
+        if timeout 120 vvp -n "$out/tb_xcheck.vvp" > "$out/tb_xcheck.log" 2>&1 \
+            && grep -q "^PASS tb_xcheck" "$out/tb_xcheck.log"; then
+          echo "ok   tb_xcheck"
+        else
+          grep -m 5 "ERROR" "$out/tb_xcheck.log"
+          fail "tb_xcheck, see $out/tb_xcheck.log"
+        fi
+      else
+        fail "tb_xcheck does not build, see $out/tb_xcheck.build.log"
+      fi
       ;;
 
     cdc_fifo)
