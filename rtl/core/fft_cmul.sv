@@ -17,26 +17,39 @@ module fft_cmul #(
   output logic               overflow
 );
 
+  // ---- Operand registers ----------------------------------------------------
+
+  // The inputs are registered once more here, so the registers in front of
+  // the multipliers have no logic before them and can sit next to the DSP
+  // sites. Routing into the multipliers set the clock before this stage.
+  logic [35:0]        v_in;
+  logic signed [17:0] cos_in, sin_in;
   logic signed [17:0] v_i, v_q;
 
-  assign v_i = v[35:18];
-  assign v_q = v[17:0];
+  always_ff @(posedge clk) begin
+    v_in   <= v;
+    cos_in <= tw_cos;
+    sin_in <= tw_sin;
+  end
+
+  assign v_i = v_in[35:18];
+  assign v_q = v_in[17:0];
 
   // ---- Bypass and output conversion -----------------------------------------
 
   localparam logic signed [18:0] OUT_ROUND = (OUT_SHIFT == 0) ? 19'sd0 : 19'sd1 <<< (OUT_SHIFT - 1);
 
   logic [35:0]        v_1, v_2, v_3;
-  logic [2:0]         use_mul_d, last_pass_d;
+  logic [3:0]         use_mul_d, last_pass_d;
   logic signed [18:0] last_i, last_q;
   logic signed [18:0] last_shift_i, last_shift_q;
 
   always_ff @(posedge clk) begin
-    v_1          <= v;
+    v_1          <= v_in;
     v_2          <= v_1;
     v_3          <= v_2;
-    use_mul_d    <= {use_mul_d[1:0], use_mul};
-    last_pass_d  <= {last_pass_d[1:0], last_pass};
+    use_mul_d    <= {use_mul_d[2:0], use_mul};
+    last_pass_d  <= {last_pass_d[2:0], last_pass};
     last_i       <= $signed(v_1[35:18]) + OUT_ROUND;
     last_q       <= $signed(v_1[17:0]) + OUT_ROUND;
     last_shift_i <= last_i >>> OUT_SHIFT;
@@ -77,10 +90,10 @@ module fft_cmul #(
     logic signed [20:0] upper_re, upper_im;
 
     always_ff @(posedge clk) begin
-      prod_ac <= v_i * tw_cos;
-      prod_bd <= v_q * tw_sin;
-      prod_ad <= v_i * tw_sin;
-      prod_bc <= v_q * tw_cos;
+      prod_ac <= v_i * cos_in;
+      prod_bd <= v_q * sin_in;
+      prod_ad <= v_i * sin_in;
+      prod_bc <= v_q * cos_in;
 
       sum_re  <= prod_ac - prod_bd;
       sum_im  <= prod_ad + prod_bc;
@@ -105,10 +118,10 @@ module fft_cmul #(
   // ---- Output select --------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (MULTIPLY && use_mul_d[2]) begin
+    if (MULTIPLY && use_mul_d[3]) begin
       out      <= {mul_i[17:0], mul_q[17:0]};
       overflow <= mul_i[18] | mul_q[18];
-    end else if (last_pass_d[2]) begin
+    end else if (last_pass_d[3]) begin
       out      <= {conv_i[17:0], conv_q[17:0]};
       overflow <= conv_i[18] | conv_q[18];
     end else begin

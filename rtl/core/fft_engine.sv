@@ -35,9 +35,13 @@ module fft_engine
   // Edges are counted from the issue cycle of a beat (two butterflies). A
   // working bank is written on WRITE_EDGE, and the next pass may latch its
   // first read address one edge later.
-  localparam int WRITE_EDGE = 17;
-  localparam int PASS_GAP   = WRITE_EDGE - 2;
-  localparam int LAST_PASS  = 4;
+  localparam int EDGE_DATA   = 3;                    // bank and buffer data registered
+  localparam int EDGE_POINTS = 6;                    // butterfly inputs
+  localparam int EDGE_V      = EDGE_POINTS + 4;      // butterfly outputs
+  localparam int EDGE_OUT    = EDGE_V + 5;           // multiplier and conversion outputs
+  localparam int WRITE_EDGE  = EDGE_OUT + 3;
+  localparam int PASS_GAP    = WRITE_EDGE - 2;
+  localparam int LAST_PASS   = 4;
 
   // ---- Bank mapping ---------------------------------------------------------
 
@@ -272,7 +276,7 @@ module fft_engine
 
   logic [35:0]      buf_lanes [NUM_CH * 8];
 
-  assign buf_channel = (int'(beat_channel[3]) < NUM_CH) ? beat_channel[3] : 2'd0;
+  assign buf_channel = (int'(beat_channel[EDGE_DATA]) < NUM_CH) ? beat_channel[EDGE_DATA] : 2'd0;
 
   for (genvar lane = 0; lane < NUM_CH * 8; lane++) begin : g_lane
     assign buf_lanes[lane] = buf_rd_data[lane / 8][lane % 8];
@@ -280,18 +284,18 @@ module fft_engine
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
-      work_swizzled[bank] <= work_rd_q[3'(bank) ^ {1'b0, beat_swizzle[3]}];
+      work_swizzled[bank] <= work_rd_q[3'(bank) ^ {1'b0, beat_swizzle[EDGE_DATA]}];
       buf_selected[bank]  <= buf_lanes[8 * buf_channel + bank];
     end
 
     // Last pass: bank = {r0, r1, r0^b}, earlier passes: bank = {b, r1, r0^b}
     for (int point = 0; point < 8; point++) begin
-      if (beat_pass[4] == 3'(LAST_PASS))
+      if (beat_pass[EDGE_DATA + 1] == 3'(LAST_PASS))
         work_points[point] <= work_swizzled[{point[0], point[1], point[0] ^ point[2]}];
       else
         work_points[point] <= work_swizzled[{point[2], point[1], point[0] ^ point[2]}];
-      buf_points[point] <= buf_selected[{2'(point[1:0] + beat_pair[4][1:0]), point[2]}];
-      points[point]     <= (beat_pass[5] == 3'd0) ? buf_points[point] : work_points[point];
+      buf_points[point] <= buf_selected[{2'(point[1:0] + beat_pair[EDGE_DATA + 1][1:0]), point[2]}];
+      points[point]     <= (beat_pass[EDGE_DATA + 2] == 3'd0) ? buf_points[point] : work_points[point];
     end
   end
 
@@ -301,7 +305,7 @@ module fft_engine
   logic [7:0][35:0] butterfly_out;
   logic [1:0]       butterfly_overflow;
 
-  assign pass_shift = 3'(ashcroft_coeffs_pkg::FFT_SHIFT[beat_pass[6]]);
+  assign pass_shift = 3'(ashcroft_coeffs_pkg::FFT_SHIFT[beat_pass[EDGE_POINTS]]);
 
   for (genvar butterfly = 0; butterfly < 2; butterfly++) begin : g_butterfly
     fft_radix4 u_radix4 (
@@ -316,13 +320,16 @@ module fft_engine
   // ---- Twiddles -------------------------------------------------------------
 
   // Exponent r*j*4^s, with j the butterfly's offset inside its block. One ROM
-  // per r serves both butterflies through its two ports.
+  // per r serves both butterflies through its two ports, and its factors
+  // arrive three edges after the exponent, with the butterfly outputs.
+  localparam int EDGE_TWIDDLE = EDGE_V - 3;
+
   logic [1:0][7:0]      exponent_base;
   logic [2:0][1:0][9:0] exponent;
 
   always_comb begin
     for (int butterfly = 0; butterfly < 2; butterfly++) begin
-      exponent_base[butterfly] = 8'({beat_pair[7], 1'(butterfly)} << (2 * beat_pass[7]));
+      exponent_base[butterfly] = 8'({beat_pair[EDGE_TWIDDLE], 1'(butterfly)} << (2 * beat_pass[EDGE_TWIDDLE]));
       exponent[0][butterfly]   = 10'(exponent_base[butterfly]);
       exponent[1][butterfly]   = 10'(exponent_base[butterfly]) << 1;
       exponent[2][butterfly]   = 10'(exponent_base[butterfly]) + (10'(exponent_base[butterfly]) << 1);
@@ -347,13 +354,16 @@ module fft_engine
   logic             last_pass;
   logic [35:0]      point_out [8];
   logic [7:0]       point_overflow;
-  logic [3:0][1:0]  butterfly_overflow_d;
+  logic [1:0]       butterfly_overflow_d [5];
 
-  assign use_mul   = (beat_pass[10] != 3'(LAST_PASS));
-  assign last_pass = (beat_pass[10] == 3'(LAST_PASS));
+  assign use_mul   = (beat_pass[EDGE_V] != 3'(LAST_PASS));
+  assign last_pass = (beat_pass[EDGE_V] == 3'(LAST_PASS));
 
-  always_ff @(posedge clk)
-    butterfly_overflow_d <= {butterfly_overflow_d[2:0], butterfly_overflow};
+  always_ff @(posedge clk) begin
+    butterfly_overflow_d[0] <= butterfly_overflow;
+    for (int stage = 1; stage < 5; stage++)
+      butterfly_overflow_d[stage] <= butterfly_overflow_d[stage - 1];
+  end
 
   for (genvar point = 0; point < 8; point++) begin : g_point
     if (point % 4 == 0) begin : g_direct
@@ -397,20 +407,20 @@ module fft_engine
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
-      write_swap[bank]   <= point_out[{bank[2], bank[1], bank[0] ^ bank[2] ^ beat_swizzle[14][0]}];
-      work_wr_data[bank] <= write_swap[3'(bank) ^ {1'b0, beat_swizzle[15][1], 1'b0}];
+      write_swap[bank]   <= point_out[{bank[2], bank[1], bank[0] ^ bank[2] ^ beat_swizzle[EDGE_OUT][0]}];
+      work_wr_data[bank] <= write_swap[3'(bank) ^ {1'b0, beat_swizzle[EDGE_OUT + 1][1], 1'b0}];
     end
-    write_addr_1  <= work_addresses(beat_pass[14], beat_pair[14]);
+    write_addr_1  <= work_addresses(beat_pass[EDGE_OUT], beat_pair[EDGE_OUT]);
     work_wr_addr  <= write_addr_1;
-    beat_overflow <= beat_valid[14] &&
-                     ((|point_overflow) || (|butterfly_overflow_d[3]));
+    beat_overflow <= beat_valid[EDGE_OUT] &&
+                     ((|point_overflow) || (|butterfly_overflow_d[4]));
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       work_wr_en <= '0;
     else
-      work_wr_en <= {8{beat_valid[15] && (beat_pass[15] != 3'(LAST_PASS))}};
+      work_wr_en <= {8{beat_valid[EDGE_OUT + 1] && (beat_pass[EDGE_OUT + 1] != 3'(LAST_PASS))}};
   end
 
   // ---- Unload buffer writes -------------------------------------------------
@@ -425,8 +435,8 @@ module fft_engine
   end
 
   always_ff @(posedge clk) begin
-    unload_wr_addr_1 <= {beat_parity[14], beat_pair[14][1:0], beat_pair[14][3:2],
-                         beat_pair[14][5:4], beat_pair[14][6]};
+    unload_wr_addr_1 <= {beat_parity[EDGE_OUT], beat_pair[EDGE_OUT][1:0], beat_pair[EDGE_OUT][3:2],
+                         beat_pair[EDGE_OUT][5:4], beat_pair[EDGE_OUT][6]};
     unload_wr_data   <= unload_wr_data_1;
     unload_wr_addr   <= unload_wr_addr_1;
   end
@@ -436,7 +446,7 @@ module fft_engine
       unload_wr_en_1 <= 1'b0;
       unload_wr_en   <= 1'b0;
     end else begin
-      unload_wr_en_1 <= beat_valid[14] && (beat_pass[14] == 3'(LAST_PASS));
+      unload_wr_en_1 <= beat_valid[EDGE_OUT] && (beat_pass[EDGE_OUT] == 3'(LAST_PASS));
       unload_wr_en   <= unload_wr_en_1;
     end
   end
@@ -451,8 +461,8 @@ module fft_engine
   logic               compute_done;
   logic               done_parity;
 
-  assign compute_done = beat_valid[16] && (beat_pass[16] == 3'(LAST_PASS)) && (beat_pair[16] == 7'd127);
-  assign done_parity  = beat_parity[16];
+  assign compute_done = beat_valid[EDGE_OUT + 2] && (beat_pass[EDGE_OUT + 2] == 3'(LAST_PASS)) && (beat_pair[EDGE_OUT + 2] == 7'd127);
+  assign done_parity  = beat_parity[EDGE_OUT + 2];
 
   always_ff @(posedge clk) begin
     if (req_take) begin
@@ -467,8 +477,8 @@ module fft_engine
     if (rst) begin
       overflow_acc <= '0;
     end else begin
-      if (beat_valid[15] && beat_overflow)
-        overflow_acc[beat_parity[15]] <= 1'b1;
+      if (beat_valid[EDGE_OUT + 1] && beat_overflow)
+        overflow_acc[beat_parity[EDGE_OUT + 1]] <= 1'b1;
       if (req_take)
         overflow_acc[~parity] <= 1'b0;
     end
@@ -481,8 +491,8 @@ module fft_engine
       sym_release <= '0;
     else
       for (int index = 0; index < NUM_CH; index++)
-        sym_release[index] <= beat_valid[4] && (beat_pass[4] == 3'd0) &&
-                              (beat_pair[4] == 7'd127) && (beat_channel[4] == 2'(index));
+        sym_release[index] <= beat_valid[EDGE_DATA + 1] && (beat_pass[EDGE_DATA + 1] == 3'd0) &&
+                              (beat_pair[EDGE_DATA + 1] == 7'd127) && (beat_channel[EDGE_DATA + 1] == 2'(index));
   end
 
   // ---- Unload ---------------------------------------------------------------
@@ -632,13 +642,13 @@ module fft_engine
         read_banks[point] = read_index[2:0] + {read_index[9:8], 1'b0};
       else
         read_banks[point] = work_bank(read_index);
-      if (beat_pass[15] == 3'(LAST_PASS))
+      if (beat_pass[EDGE_OUT + 1] == 3'(LAST_PASS))
         write_banks[point] = 3'(point);
       else
-        write_banks[point] = work_bank(position(beat_pass[15], beat_pair[15], 3'(point)));
+        write_banks[point] = work_bank(position(beat_pass[EDGE_OUT + 1], beat_pair[EDGE_OUT + 1], 3'(point)));
     end
     read_conflicts  = issue_valid ? count_conflicts(read_banks) : 0;
-    write_conflicts = beat_valid[15] ? count_conflicts(write_banks) : 0;
+    write_conflicts = beat_valid[EDGE_OUT + 1] ? count_conflicts(write_banks) : 0;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -650,7 +660,7 @@ module fft_engine
         else $error("fft_engine: read bank conflict in pass %0d pair %0d", pass, pair);
       assert (write_conflicts == 0)
         else $error("fft_engine: write bank conflict in pass %0d pair %0d",
-                    beat_pass[15], beat_pair[15]);
+                    beat_pass[EDGE_OUT + 1], beat_pair[EDGE_OUT + 1]);
     end
   end
 `endif
