@@ -49,6 +49,7 @@ SLIP_REPORT_PS = 5.0e6
 SOFT_RESET_SLACK_PS = 0.1e6
 SOFT_RESET_REACH_PS = 2.0e6
 SUPERFRAME_PS = 3.125e6
+RESTART_REACH_PS = 10.0e6
 
 
 class CheckError(Exception):
@@ -1020,6 +1021,19 @@ def check_soft_resets(report, spi_writes, config, reset_times, link, symbols, st
         report.check(label, not problems, "; ".join(problems))
 
 
+def check_restarts(report, link, syncs, spi_writes, config):
+    """The framer may only restart after a timestamp sync or a link reset."""
+    frame_ps = 1.0e9 / config.get("spi_khz", 5000.0) * 48.5
+    causes = [t for t in syncs]
+    causes += [start_us * 1.0e6 + frame_ps for start_us, address, data in spi_writes
+               if address == 0x003 and data & 0x2]
+    unexplained = [t for t in link.restart_times
+                   if not any(cause <= t <= cause + RESTART_REACH_PS for cause in causes)]
+    report.check("framer restarts explained", not unexplained,
+                 f"{len(link.restart_times)} restarts" +
+                 (f", unexplained at {', '.join(f'{t / 1e6:.3f}' for t in unexplained[:4])} us" if unexplained else ""))
+
+
 def check_status(report, status, spi_reads):
     for key in ("assert_failures", "fft_bank_conflicts", "fft_cycles_last", "fft_backlog_max", "sim_end_ps"):
         if key not in status:
@@ -1095,6 +1109,7 @@ def run(args, report):
 
     reset_times = [timebase.count_time(count) for count in resets if count is not None]
     check_soft_resets(report, spi_writes, config, reset_times, link, symbols, stops)
+    check_restarts(report, link, syncs, spi_writes, config)
 
 
 def main():

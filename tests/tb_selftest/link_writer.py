@@ -125,7 +125,7 @@ class Run:
             record["last_count"] = index + self.offset
             del record["last_time"]
 
-    def write(self, folder, model_symbols=None, status=None, drop_model=False):
+    def write(self, folder, model_symbols=None, status=None, drop_model=False, syncs_ns=()):
         case_dir = os.path.join(folder, "case")
         run_dir = os.path.join(folder, "run")
         model_dir = os.path.join(folder, "model", "ashcroft_model")
@@ -135,7 +135,9 @@ class Run:
         with open(os.path.join(case_dir, "adc.hex"), "w") as handle:
             handle.writelines(f"{to_unsigned(v, 12):03x}\n" for v in self.adc)
         with open(os.path.join(case_dir, "events.txt"), "w") as handle:
-            handle.write("1000 sync_pulse\n130000 end\n")
+            handle.write("1000 sync_pulse\n")
+            handle.writelines(f"{t} sync_pulse\n" for t in syncs_ns)
+            handle.write("130000 end\n")
         with open(os.path.join(case_dir, "tb.cfg"), "w") as handle:
             handle.write("adc_ppm 0\nref_ppm 0\nadc_start_ns 500\nspi_khz 5000\nsim_end_us 130\n")
         expected = self.symbols if model_symbols is None else model_symbols

@@ -102,18 +102,30 @@ def test_model_bin_changed(tmp_path, clean_run):
     assert failed == ["OFDMA bins bit-exact"]
 
 
-def test_link_restart_passes(tmp_path, clean_run):
-    def restart(words):
-        header = [i for i, w in enumerate(words) if w[1] == 1][80]
-        for index in range(header - 40, header + 50):
-            words[index][1:] = [0, 0]
-    result, failed = check(tmp_path, edit_words(clean_run, restart))
+def go_quiet(words):
+    header = [i for i, w in enumerate(words) if w[1] == 1][80]
+    for index in range(header - 40, header + 50):
+        words[index][1:] = [0, 0]
+    return words[header][0]
+
+
+def test_link_restart_after_sync_passes(tmp_path, clean_run):
+    damaged = copy.deepcopy(clean_run)
+    restart_ps = go_quiet(damaged.words)
+    result, failed = check(tmp_path, damaged, syncs_ns=[restart_ps // 1000 - 2000])
     assert result.returncode == 0, result.stdout
     assert "cut by a link restart" in result.stdout or "lost to a reset" in result.stdout
 
 
-def test_framer_realignment_passes(tmp_path):
-    result, failed = check(tmp_path, Run(realign=(9040, 8)))
+def test_unexplained_link_restart(tmp_path, clean_run):
+    result, failed = check(tmp_path, edit_words(clean_run, go_quiet))
+    assert result.returncode != 0
+    assert failed == ["framer restarts explained"]
+
+
+def test_framer_realignment_after_sync_passes(tmp_path):
+    run = Run(realign=(9040, 8))
+    result, failed = check(tmp_path, run, syncs_ns=[round(run.words[9040][0] / 1000) - 3000])
     assert result.returncode == 0, result.stdout
 
 
