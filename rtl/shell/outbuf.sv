@@ -218,7 +218,7 @@ module outbuf
 
   // ---- Pair fetch ----------------------------------------------------------------
 
-  // A pair read lands in the pair queue two cycles after it is issued. Reads
+  // A pair read reaches the pair queue three cycles after it is issued. Reads
   // are issued only while the queue has room for every read in flight.
   logic [63:0] pair_queue [8];
   logic [2:0]  pair_head;
