@@ -20,7 +20,6 @@ def cic_taps():
 
 CIC_TAPS = cic_taps()
 FIR_TAPS = np.array(coeffs.ATDMA_FIR_TAPS, dtype=np.int64)
-TICK_SAMPLES = 20
 
 
 def atdma_channelize(counts, samples, step, flags=None):

@@ -18,7 +18,7 @@ from . import coeffs_data as coeffs
 from . import siggen
 from .channelizer import GROUP_DELAY, H1, H2, H3
 from .expected import Segment, ofdma_segment
-from .fft import fft1024, select_bins
+from .fft import fft1024
 from .symbols import BODY, TAPER, derotate, descriptors, receive_window
 
 MIXER_SCALE = 131071 / 2048.0

@@ -5,8 +5,6 @@
 
 import numpy as np
 
-INT64_LIMIT = 1 << 62
-
 
 def as_int(values):
     array = np.asarray(values)
@@ -40,22 +38,6 @@ def sat(values, width, flags=None):
     return clipped
 
 
-def rnd_int(value, shift):
-    if shift == 0:
-        return value
-    return (value + (1 << (shift - 1))) >> shift
-
-
-def sat_int(value, width):
-    low = -(1 << (width - 1))
-    high = (1 << (width - 1)) - 1
-    return min(max(value, low), high), not (low <= value <= high)
-
-
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
-
-
-def to_unsigned(value, bits):
-    return value & ((1 << bits) - 1)

@@ -32,21 +32,6 @@ def rotation(m, start, prefix):
     return lookup_int((m * 8 * (start + prefix)) % 8192)
 
 
-def prefix_schedule(channel, count):
-    """Prefix of symbols 0 .. count-1 with the accepted changes applied."""
-    changes = sorted((int(change["symbol"]), int(change["prefix"]))
-                     for change in channel.get("prefix_changes", []))
-    prefix = int(channel["prefix"])
-    result = []
-    position = 0
-    for symbol in range(count):
-        while position < len(changes) and changes[position][0] <= symbol:
-            prefix = changes[position][1]
-            position += 1
-        result.append(prefix)
-    return result
-
-
 def descriptors(channel, first_label=None, last_label=None, limit=None):
     """Descriptor dicts of a channel, symbol 0 at the anchor, by the tracker's rule.
 

@@ -55,3 +55,10 @@ def test_atdma_word_round_trip():
     word = link.atdma_word((-2048, 2047), (1, -1))
     assert link.atdma_unword(word) == ((-2048, 2047), (1, -1))
     assert link.atdma_slot_ticks(64, 3) == (64 + 6 - 8, 64 + 7 - 8)
+
+
+def test_frame_headers():
+    assert link.frame_header0(0x89ABCDEF, 4) == 0x4_89ABCDEF
+    word = link.frame_header1(0xBEEF, 0x5, 0x8001, True, True, 0x3FF)
+    assert word >> 32 == 0xBEEF and (word >> 28) & 0xF == 0x5 and (word >> 12) & 0xFFFF == 0x8001
+    assert (word >> 11) & 1 and (word >> 10) & 1 and word & 0x3FF == 0x3FF
