@@ -1,0 +1,42 @@
+# Bit-Exact Model
+
+## 1 Design
+
+The model computes every OFDMA bin and ATDMA sample that the receiver must produce, with the arithmetic of the RTL and in numpy int64 or Python integers only. Filters run in stream semantics over one segment, which is the run of ADC samples between two sample-domain resets in arrival order. A decimating stage produces an output on every input whose count label is a multiple of its factor, so a count slip moves the decimation phase exactly as it does in the RTL.
+
+The generator `gen_coeffs.py` designs the filters and writes the package `ashcroft_coeffs_pkg`, the ROM tables under `rtl/generated/` and the model's copy `ashcroft_model/coeffs_data.py`. The generated files are committed with it and must not be edited by hand.
+
+## 2 Commands
+
+The commands below run from the repository root.
+
+| Command | Result |
+|---|---|
+| `python3 model/gen_coeffs.py` | Rewrites the package, the ROM tables and the model data |
+| `python3 model/gen_coeffs.py --check --report` | Compares the committed files with a fresh run, prints stopbands and CSD digits |
+| `PYTHONPATH=model python3 -m ashcroft_model.gen_case tests/cases/NAME.json --out DIR` | Writes `adc.hex`, `spi.txt`, `events.txt`, `tb.cfg` and `case.json` |
+| `PYTHONPATH=model python3 -m ashcroft_model.evm_run --budget` | EVM of every scenario and its budget, exit 1 on a miss |
+| `python3 -m pytest tests/model` | Model tests, a few seconds |
+
+## 3 Case Definitions
+
+A case in `tests/cases/` is a JSON object with the keys in the following table. Times are in microseconds of simulation time.
+
+| Key | Content |
+|---|---|
+| `description`, `seed` | Free text, and the seed of every random choice |
+| `adc` | `backoff_db` (composite RMS below the 12-bit full-scale peak), `ppm` (ADC clock against the reference), `ref_ppm` |
+| `ofdma` | List of channels: `channel`, `m`, `prefix`, `rolloff`, `bin_start`, `bin_count`, `power_db`, `symbols`, optional `tx_rolloff`, `start_us`, `prefix_changes` and `refused_changes` (lists of `symbol`, `prefix`) |
+| `coincident` | `true` gives every OFDMA channel the same anchor |
+| `atdma` | List of channels: `channel`, `frequency_mhz` or `step`, `power_db`, `bursts` (`start_us`, `symbols`, `modulation` from `qpsk`, `16qam`, `64qam`) |
+| `adc_stops` | List of clock stops: `at_us` or `at_symbol` (`channel`, `symbol`, `fraction`), and `duration_us` |
+
+The generator programs every channel with its enable last, places symbol 0 at least 100 us after the channel's enable, and writes each accepted prefix change four symbols ahead. A refused change is written inside its own symbol and followed by a read of the channel status that expects the refused bit. A change that would land within one symbol of the tracker's limit is rejected with an error, since its outcome would depend on cycle timing.
+
+The transmitted symbol k starts at ADC count `8 (Q_k + d) - 243`, where 243 is the channelizer group delay in ADC samples and `d` is half of the prefix left after both roll-offs, so the FFT window sits inside the cyclic prefix.
+
+## 4 Expected Results
+
+`expected_ofdma(adc_log, case_json)` returns `{(channel, symbol): (header, bins)}` with `bins` an int64 array of shape `(bin_count, 2)` holding I and Q. Descriptor k is at the front once symbol k-1 has completed. Symbol k starts on the z sample whose label equals Q_k and takes the next Ncp + 1024 z samples in arrival order. When the first label at or past Q_k is larger, because a slip stepped over Q_k, the descriptor is dropped. A symbol is produced only when all its samples arrive in one segment. Its `slip` flag is set when the count jumps between the ADC samples that produce its first and its last z sample.
+
+`expected_atdma(adc_log, case_json)` returns `{(channel, tick): (i, q)}` for ticks from 10 us after each channel's enable.
