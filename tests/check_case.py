@@ -1035,6 +1035,8 @@ def check_restarts(report, link, syncs, spi_writes, config):
 
 
 def check_status(report, status, spi_reads):
+    if status.get("probes") != 1:
+        raise CheckError("status.txt comes from a run without probes, so only a smoke check can run")
     for key in ("assert_failures", "fft_bank_conflicts", "fft_cycles_last", "fft_backlog_max", "sim_end_ps"):
         if key not in status:
             raise CheckError(f"status.txt has no {key}")
@@ -1051,7 +1053,30 @@ def check_status(report, status, spi_reads):
 
 # ---- Main --------------------------------------------------------------------
 
+def run_smoke(args, report):
+    """Pin-level checks only, for a netlist that has no hierarchy to log."""
+    num_ofdma, num_atdma = VARIANTS[args.variant]
+    status = read_status(os.path.join(args.run_dir, "status.txt"))
+    read_spi_log(os.path.join(args.run_dir, "spi_log.txt"))
+    if "assert_failures" not in status:
+        raise CheckError("status.txt has no assert_failures")
+    report.check("testbench assertions", status["assert_failures"] == 0, f"{status['assert_failures']} failures")
+    times, types, words = read_link_words(os.path.join(args.run_dir, "link_words.txt"))
+    link = Link(times, types, words, num_atdma, report)
+    check_frames(report, link)
+    report.check("ATDMA slot positions", link.atdma_words > 0
+                 and not any("ATDMA slot" in e or "type 3" in e for e in link.errors),
+                 f"{link.atdma_words} slot words")
+    symbols, errors = decode_symbols(link)
+    report.check("OFDMA symbol framing", symbols and not errors,
+                 f"{len(symbols)} symbols" + (f", first error: {errors[0]}" if errors else ""))
+    report.not_run("model comparison", "smoke run")
+
+
 def run(args, report):
+    if args.smoke:
+        run_smoke(args, report)
+        return
     case_json = need_file(os.path.join(args.case_dir, "case.json"))
     args.case_json = case_json
     args.adc_log = need_file(os.path.join(args.run_dir, "adc_log.txt"))
@@ -1118,6 +1143,7 @@ def main():
     parser.add_argument("--run-dir", required=True)
     parser.add_argument("--variant", default="A", choices=sorted(VARIANTS))
     parser.add_argument("--model", default=os.path.join(os.path.dirname(__file__), "..", "model"))
+    parser.add_argument("--smoke", action="store_true", help="pin-level checks only, for a netlist run")
     args = parser.parse_args()
 
     report = Report()

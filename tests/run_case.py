@@ -16,6 +16,7 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
 VARIANTS = {"A": (4, 4), "B": (2, 10), "A5": (4, 5)}
+ECP5_CELLS = "/usr/local/share/yosys/ecp5"
 
 VERILATOR_FLAGS = [
     "--binary", "--timing", "--timescale", "1ps/1fs",
@@ -128,13 +129,19 @@ def export_commit(revision, build_dir):
     return top
 
 
-def build(variant, build_dir, roots, coverage, top):
+def build(variant, build_dir, roots, coverage, top, netlist=None):
     num_ofdma, num_atdma = VARIANTS[variant]
     files = source_files(roots) + [os.path.join(top, "sim", "tb", "tb_top.sv")]
     flags = VERILATOR_FLAGS + [f"-GNUM_OFDMA={num_ofdma}", f"-GNUM_ATDMA={num_atdma}"]
     if coverage:
         flags.append("--coverage-line")
         variant += "_cov"
+
+    # A netlist carries no hierarchy and needs the vendor cell models where they lie
+    if netlist:
+        files = [os.path.join(ECP5_CELLS, "cells_sim.v"), os.path.abspath(netlist)] + files
+        flags += ["-DTB_NO_PROBES", f"-I{ECP5_CELLS}", "-Wno-MULTIDRIVEN"]
+        variant += "_net"
     stamp = content_hash(files, flags)
     object_dir = os.path.join(build_dir, f"obj_{variant}_{stamp}")
     binary = os.path.join(object_dir, "tb_sim")
@@ -182,9 +189,9 @@ def simulate(binary, case_dir, run_dir, timeout, top):
     return ok, f"exit {result.returncode}, {time.time() - start:.0f} s"
 
 
-def check(case_dir, run_dir, variant, model_dir):
+def check(case_dir, run_dir, variant, model_dir, smoke):
     command = [sys.executable, os.path.join(ROOT, "tests", "check_case.py"), "--case-dir", case_dir,
-               "--run-dir", run_dir, "--variant", variant, "--model", model_dir]
+               "--run-dir", run_dir, "--variant", variant, "--model", model_dir] + (["--smoke"] if smoke else [])
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     lines = result.stdout.splitlines()
     for line in lines[:-1]:
@@ -212,6 +219,7 @@ def main():
                         help="source folder or file replacing rtl and sim/ecp5 (repeatable)")
     parser.add_argument("--timeout", type=float, default=1200.0, help="simulation limit in seconds")
     parser.add_argument("--commit", help="build the design and testbench of this commit, not the working tree")
+    parser.add_argument("--netlist", help="smoke run on this synthesized netlist instead of the RTL")
     parser.add_argument("--coverage", action="store_true",
                         help="build with line coverage and write coverage.dat into the run folder")
     parser.add_argument("--soft-reset", choices=["sample", "link", "mem", "ctrl"],
@@ -228,6 +236,8 @@ def main():
         if not stage.result("export", top is not None, f"{args.commit} into {top}"):
             return finish(stage, 0, 0)
     roots = args.source or [os.path.join(top, "rtl"), os.path.join(top, "sim", "ecp5")]
+    if args.netlist:
+        roots = [os.path.join(top, "sim", "ecp5")] + (args.source or [])
     args.model = args.model or os.path.join(top, "model")
 
     if args.case.endswith(".json"):
@@ -239,6 +249,8 @@ def main():
     label = name
     if args.soft_reset:
         label += f"_reset_{args.soft_reset}" + ("_stop" if args.adc_stop_us else "")
+    if args.netlist:
+        label += "_netlist"
     run_dir = os.path.abspath(os.path.join(args.build, "runs", f"{label}_{args.variant}"))
 
     if not stage.result("case file", os.path.isfile(case_json), case_json):
@@ -259,7 +271,7 @@ def main():
                      + (f", ADC clock stop {args.adc_stop_us} us 15 us later" if args.adc_stop_us else ""))
 
     binary, detail = build(args.variant, os.path.abspath(args.build), [os.path.abspath(r) for r in roots],
-                           args.coverage, top)
+                           args.coverage, top, args.netlist)
     if not stage.result(f"build variant {args.variant}", binary is not None, detail):
         return finish(stage, 0, 0)
 
@@ -267,7 +279,7 @@ def main():
     stage.result("simulate", ok, f"{detail}, outputs in {run_dir}")
 
     # The checker runs even after a failed simulation, so its report shows what went wrong
-    passed, failed = check(case_dir, run_dir, args.variant, os.path.abspath(args.model))
+    passed, failed = check(case_dir, run_dir, args.variant, os.path.abspath(args.model), bool(args.netlist))
     return finish(stage, passed, failed)
 
 

@@ -454,13 +454,18 @@ module tb_top #(
 
   // ---- SPI master -----------------------------------------------------------
 
+  // A netlist has no hierarchy to watch, so a command tied to a reset times out
   function automatic logic reset_level(input string domain);
+`ifdef TB_NO_PROBES
+    return 1'bx;
+`else
     case (domain)
       "sample": return dut.u_core.rst_sample;
       "link":   return `TB_RST_LINK;
       "mem":    return `TB_RST_MEM;
       default:  return `TB_RST_CTRL;
     endcase
+`endif
   endfunction
 
   // Polled in 0.5 ns steps, so CS_N falls well inside the first 20 ns control cycle
@@ -594,6 +599,8 @@ module tb_top #(
     end
   end
 
+`ifndef TB_NO_PROBES
+
   // ---- Shell/core boundary log ----------------------------------------------
 
   always @(posedge dut.u_core.clk_sample) begin
@@ -625,6 +632,8 @@ module tb_top #(
       fft_cycles_worst = int'(dut.u_core.core_status.fft_cycles_last);
   end
 
+`endif
+
   // ---- SDRAM sink -----------------------------------------------------------
 
   // Command strobes
@@ -646,12 +655,17 @@ module tb_top #(
 
     fd = open_or_fail({run_dir, "/status.txt"}, "w");
     $fdisplay(fd, "assert_failures %0d", errors);
+`ifdef TB_NO_PROBES
+    $fdisplay(fd, "probes 0");
+`else
+    $fdisplay(fd, "probes 1");
     $fdisplay(fd, "fft_bank_conflicts %0d", fft_conflicts_total);
     $fdisplay(fd, "fft_cycles_last %0d", dut.u_core.core_status.fft_cycles_last);
     $fdisplay(fd, "fft_cycles_worst %0d", fft_cycles_worst);
     $fdisplay(fd, "fft_backlog_max %0d", fft_backlog_worst);
     $fdisplay(fd, "fft_overflow_count %0d", dut.u_core.core_status.fft_overflow_count);
     $fdisplay(fd, "symbols_dropped %0d", dut.u_core.core_status.symbols_dropped);
+`endif
     $fdisplay(fd, "link_words %0d", link_words);
     $fdisplay(fd, "link_relocks %0d", link_relocks);
     $fdisplay(fd, "link_frame_errors %0d", link_frame_errors);

@@ -154,7 +154,7 @@ class Run:
             handle.writelines(f"{t} {k} {w:012x}\n" for t, k, w in self.words)
         with open(os.path.join(run_dir, "spi_log.txt"), "w") as handle:
             handle.write("2.000 R 000 41534843\n")
-        values = {"assert_failures": 0, "fft_bank_conflicts": 0, "fft_cycles_last": 800,
+        values = {"probes": 1, "assert_failures": 0, "fft_bank_conflicts": 0, "fft_cycles_last": 800,
                   "fft_backlog_max": 3300, "sim_end_ps": round(self.words[-1][0] + 1000)}
         values.update(status or {})
         with open(os.path.join(run_dir, "status.txt"), "w") as handle:
