@@ -193,9 +193,9 @@ module halfband_final #(
   // ---- Stage tags ------------------------------------------------------------------
 
   // Stage s holds the first and last phase flags of a run and its record
-  // index; products are at stage 3, tree sums at 3 + TREE, the combined sum
+  // index; products are at stage 5, tree sums at 5 + TREE, the combined sum
   // one later, the accumulator one after that.
-  localparam int STAGES = TREE + 5;
+  localparam int STAGES = TREE + 7;
 
   logic [STAGES:1]      first_tag, last_tag;
   logic [STAGES:1][1:0] index_tag;
@@ -248,14 +248,25 @@ module halfband_final #(
 
   // ---- Multipliers -------------------------------------------------------------------
 
-  logic signed [1:0][MULTS-1:0][35:0] product;
-  logic signed [1:0][MULTS-1:0][17:0] correction;
+  // Each multiplier has a register of its own on both sides, so the placer can
+  // keep one flop next to the multiplier block and the other near its logic.
+  logic signed [1:0][MULTS-1:0][17:0] multiplicand, multiplier;
+  logic        [1:0][MULTS-1:0]       low_bit;
+  logic signed [1:0][MULTS-1:0][35:0] raw_product, product;
+  logic signed [1:0][MULTS-1:0][17:0] raw_correction, correction;
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_mult
     for (genvar j = 0; j < MULTS; j++) begin : g_mult
       always_ff @(posedge clk) begin
-        product[r][j]    <= $signed(fold_high[r][j]) * $signed(coefficient[r][j]);
-        correction[r][j] <= fold_low[r][j] ? coefficient[r][j] : 18'sd0;
+        multiplicand[r][j]   <= fold_high[r][j];
+        multiplier[r][j]     <= coefficient[r][j];
+        low_bit[r][j]        <= fold_low[r][j];
+
+        raw_product[r][j]    <= $signed(multiplicand[r][j]) * $signed(multiplier[r][j]);
+        raw_correction[r][j] <= low_bit[r][j] ? multiplier[r][j] : 18'sd0;
+
+        product[r][j]        <= raw_product[r][j];
+        correction[r][j]     <= raw_correction[r][j];
       end
     end
   end
@@ -324,7 +335,7 @@ module halfband_final #(
     return (value < 0) ? -total : total;
   endfunction
 
-  localparam int ACCUMULATE = TREE + 4;
+  localparam int ACCUMULATE = TREE + 6;
 
   logic signed [1:0][ACC_WIDTH-1:0] accumulator;
   logic [35:0]                      centre;

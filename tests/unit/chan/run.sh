@@ -23,6 +23,11 @@ verilator $flags --top-module tb_channelizer -Mdir "$work/obj_channelizer" -o tb
   tests/unit/chan/tb_channelizer.sv > "$work/build_channelizer.log" 2>&1 \
   || { tail -30 "$work/build_channelizer.log"; echo "FAIL: channelizer testbench build"; exit 1; }
 
+verilator $flags --top-module tb_halfband_final -Mdir "$work/obj_final" -o tb_halfband_final \
+  rtl/generated/ashcroft_coeffs_pkg.sv rtl/core/halfband_tree.sv rtl/core/halfband_final.sv \
+  tests/unit/chan/tb_halfband_final.sv > "$work/build_final.log" 2>&1 \
+  || { tail -30 "$work/build_final.log"; echo "FAIL: final half-band testbench build"; exit 1; }
+
 verilator $flags --top-module tb_window -Mdir "$work/obj_window" -o tb_window \
   rtl/ashcroft_pkg.sv rtl/core/symbol_window.sv tests/unit/chan/tb_window.sv \
   > "$work/build_window.log" 2>&1 \
@@ -31,4 +36,5 @@ verilator $flags --top-module tb_window -Mdir "$work/obj_window" -o tb_window \
 python3 tests/unit/chan/run_cases.py \
   --channelizer "$work/obj_channelizer/tb_channelizer" \
   --window "$work/obj_window/tb_window" \
+  --final "$work/obj_final/tb_halfband_final" \
   --work "$work"

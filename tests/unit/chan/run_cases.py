@@ -161,9 +161,12 @@ def read_log(path, handlers):
 def compare_channelizer(name, events, log_path, taps):
     segments = [[]]
 
+    cycles = []
+
     def on_z(words, fields):
         segments[-1].append((int(words[1], 16), signed(int(words[2], 16), 18),
                              signed(int(words[3], 16), 18), int(words[4])))
+        cycles.append((len(segments) - 1, int(words[1], 16), int(words[5])))
 
     def on_reset(words, fields):
         segments.append([])
@@ -172,7 +175,7 @@ def compare_channelizer(name, events, log_path, taps):
         fields[words[0]] = int(words[1])
 
     fields = read_log(log_path, {"z": on_z, "r": on_reset, "overflow": on_value,
-                                 "errors": on_value, "end": on_value})
+                                 "errors": on_value, "end": on_value, "b": on_value})
     expected, saturated = channelizer_expected(events, taps)
     failures = []
     if fields["errors"]:
@@ -195,7 +198,91 @@ def compare_channelizer(name, events, log_path, taps):
     if fields.get("overflow") != int(saturated):
         failures.append("overflow flag %s, golden saturation %d" % (fields.get("overflow"),
                                                                       saturated))
-    return failures, "%d outputs, saturation %d" % (total, saturated)
+    latency = channelizer_latency(events, cycles, fields.get("b"))
+    return failures, "%d outputs, saturation %d, latency %s cycles" % (total, saturated, latency)
+
+
+def channelizer_latency(events, cycles, base):
+    """Cycles from the input of the sample with count 8q to z sample q, first segment."""
+    if base is None:
+        raise RuntimeError("log has no base cycle")
+    first_input = {}
+    for line, event in enumerate(events):
+        if event[0] == "r":
+            break
+        if event[0] == "v" and event[1] % 8 == 0:
+            first_input.setdefault(event[1] >> 3, base + line)
+    values = [cycle - first_input[label] for segment, label, cycle in cycles
+              if segment == 0 and label in first_input]
+    if not values:
+        return "-"
+    low, high = min(values), max(values)
+    return str(low) if low == high else "%d-%d" % (low, high)
+
+
+# ---- Final half-band alone ---------------------------------------------------------
+
+def final_halfband_case(seed, taps):
+    """Full-scale inputs whose signs follow the taps, which drives the sum to its bound."""
+    rng = np.random.default_rng(seed + 2)
+    h3 = taps["H3"][0]
+    lines = []
+    inputs = []
+    label = 2 * int(rng.integers(0, 1 << 20))
+    for index in range(1200):
+        if index < 600:
+            # Input p - i meets tap i of the output at an even label p
+            phase = (-index) % 222
+            sign = 1 if h3[phase % 111] >= 0 else -1
+            value_i = 131071 if sign > 0 else -131072
+            value_q = -131072 if sign > 0 else 131071
+            if phase >= 111:
+                value_i, value_q = int(rng.integers(-131072, 131072)), int(rng.integers(-131072, 131072))
+        else:
+            value_i, value_q = int(rng.integers(-131072, 131072)), int(rng.integers(-131072, 131072))
+        inputs.append((label, value_i, value_q))
+        lines.append("v %012x %05x %05x" % (label, value_i & 0x3FFFF, value_q & 0x3FFFF))
+        lines.append("i")
+        label += 1
+    return lines, inputs
+
+
+def final_halfband_expected(inputs, taps):
+    labels = np.array([item[0] for item in inputs], dtype=np.int64)
+    results = []
+    saturated = False
+    for rail in (1, 2):
+        values = np.array([item[rail] for item in inputs], dtype=np.int64)
+        out, out_labels, flag, _ = golden.halfband(values, labels, *taps["H3"])
+        results.append(out)
+        saturated = saturated or flag
+    return [(int(label), int(i), int(q), 0) for label, i, q in
+            zip(out_labels, results[0], results[1])], saturated
+
+
+def compare_final_halfband(log_path, inputs, taps):
+    got = []
+
+    def on_z(words, fields):
+        got.append((int(words[1], 16), signed(int(words[2], 16), 18),
+                    signed(int(words[3], 16), 18), int(words[4])))
+
+    def on_value(words, fields):
+        fields[words[0]] = int(words[1])
+
+    fields = read_log(log_path, {"z": on_z, "overflow": on_value, "errors": on_value,
+                                 "end": on_value})
+    want, saturated = final_halfband_expected(inputs, taps)
+    failures = []
+    if len(got) != len(want):
+        failures.append("%d outputs, expected %d" % (len(got), len(want)))
+    for position, (a, b) in enumerate(zip(got, want)):
+        if a != b:
+            failures.append("output %d: rtl %s golden %s" % (position, a, b))
+            break
+    if fields.get("overflow") != int(saturated):
+        failures.append("saturation flag %s, golden %d" % (fields.get("overflow"), saturated))
+    return failures, "%d outputs, saturation %d" % (len(got), saturated)
 
 
 # ---- Window stimulus ---------------------------------------------------------------
@@ -451,6 +538,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--channelizer", required=True, help="channelizer testbench binary")
     parser.add_argument("--window", required=True, help="window testbench binary")
+    parser.add_argument("--final", required=True, help="final half-band testbench binary")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -474,6 +562,19 @@ def main():
             failures, summary = [str(error)], ""
         report(name, failures, summary)
         failed += bool(failures)
+
+    stim = os.path.join(args.work, "final_halfband.stim")
+    log = os.path.join(args.work, "final_halfband.log")
+    lines, inputs = final_halfband_case(args.seed, taps)
+    with open(stim, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    try:
+        simulate(args.final, stim, log)
+        failures, summary = compare_final_halfband(log, inputs, taps)
+    except (RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
+        failures, summary = [str(error)], ""
+    report("hb3_bound", failures, summary)
+    failed += bool(failures)
 
     for name, case in window_cases(args.seed).items():
         stim = os.path.join(args.work, "window_%s.stim" % name)

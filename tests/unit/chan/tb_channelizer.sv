@@ -43,11 +43,13 @@ module tb_channelizer;
   integer out_file;
   integer errors = 0;
   integer since_output = 1000;
+  integer cycle = 0;
 
   always @(posedge clk) begin
+    cycle        <= cycle + 1;
     since_output <= since_output + 1;
     if (z_valid) begin
-      $fwrite(out_file, "z %h %h %h %0d\n", z_label, z_i, z_q, z_slip);
+      $fwrite(out_file, "z %h %h %h %0d %0d\n", z_label, z_i, z_q, z_slip, cycle);
       if (since_output < 3) begin
         $display("ERROR: z_valid %0d cycles after the previous one", since_output + 1);
         errors = errors + 1;
@@ -78,6 +80,7 @@ module tb_channelizer;
     while ($fgets(text, stim_file) > 0) begin
       lines = lines + 1;
       @(negedge clk);
+      if (lines == 1) $fwrite(out_file, "b %0d\n", cycle);
       rst       = 1'b0;
       adc_valid = 1'b0;
       if (text.substr(0, 0) == "v") begin
