@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import os
+import signal
 import subprocess
 import sys
 
@@ -12,8 +13,9 @@ import pytest
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 RUNNER = os.path.join(ROOT, "tests", "run_case.py")
 
-# Build and simulation of one case, in seconds
+# Build and simulation of one case, and the simulation alone, in seconds
 TIME_LIMIT = 900
+SIM_LIMIT = 600
 
 # Variant B carries two OFDMA channels, so it runs the two-channel cases
 CASES = [
@@ -39,15 +41,19 @@ RESET_BASE = "coincident_short"
 
 
 def run(arguments):
+    # The runner stops a hung simulation itself; the group kill covers a hung build
+    command = [sys.executable, RUNNER] + arguments + ["--timeout", str(SIM_LIMIT)]
+    process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, start_new_session=True)
     try:
-        result = subprocess.run([sys.executable, RUNNER] + arguments, cwd=ROOT,
-                                capture_output=True, text=True, timeout=TIME_LIMIT)
-    except subprocess.TimeoutExpired as exc:
-        pytest.fail(f"time-out after {TIME_LIMIT} s\n{exc.stdout or ''}")
-    print(result.stdout)
-    print(result.stderr)
-    summary = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
-    assert result.returncode == 0, f"{' '.join(arguments)}: {summary}"
+        output, _ = process.communicate(timeout=TIME_LIMIT)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+        pytest.fail(f"time-out after {TIME_LIMIT} s\n{output}")
+    print(output)
+    summary = output.strip().splitlines()[-1] if output.strip() else ""
+    assert process.returncode == 0, f"{' '.join(arguments)}: {summary}"
     assert summary.endswith(" 0 failed"), summary
 
 
