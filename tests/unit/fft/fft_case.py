@@ -93,14 +93,38 @@ def schedule_mixed(rng):
     return sorted(entries, key=lambda entry: (entry[0], entry[1]))
 
 
-SCHEDULES = {"coincident": schedule_coincident, "mixed": schedule_mixed}
+RESET_CYCLE = 1900
+RESET_LENGTH = 4
+ALONE_LATENCY = 1500      # one symbol alone, request to last bin, with margin
+
+
+def schedule_reset(rng):
+    """A reset while one symbol computes and one waits, then completions right after it."""
+    release = RESET_CYCLE + RESET_LENGTH
+    return [
+        (100, 0, "loud", (-480, 960)),
+        (1500, 1, "loud", (-480, 960)),
+        (1500, 2, "random", (0, 960)),
+        (release, 2, "loud", (-512, 960)),
+        (release + 1, 3, "full", (510, 960)),
+        (release + 2, 1, "random", (-1, 2)),
+    ]
+
+
+# Each case: schedule, resets as (first cycle, length)
+SCHEDULES = {
+    "coincident": (schedule_coincident, []),
+    "mixed": (schedule_mixed, []),
+    "reset": (schedule_reset, [(RESET_CYCLE, RESET_LENGTH)]),
+}
 
 
 def generate(args):
     rng = np.random.default_rng(args.seed)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    entries = SCHEDULES[args.case](rng)
+    schedule, resets = SCHEDULES[args.case]
+    entries = schedule(rng)
 
     schedule_lines = [str(len(entries))]
     sample_lines = []
@@ -120,7 +144,10 @@ def generate(args):
         lines = [header]
         for value_i, value_q in zip(*select_bins(bins_i, bins_q, bin_start, bin_count)):
             lines.append(f"B {int(value_i) & 0xFFFF:04x} {int(value_q) & 0xFFFF:04x}")
-        expected.append({"cycle": cycle, "channel": channel, "lines": lines, "kind": kind})
+        # A symbol completed before a reset is lost unless it has left entirely.
+        lost = any(cycle < start + length and cycle + ALONE_LATENCY > start for start, length in resets)
+        if not lost:
+            expected.append({"cycle": cycle, "channel": channel, "lines": lines, "kind": kind})
 
     # Requests are served in completion order, ties by channel number.
     expected.sort(key=lambda entry: (entry["cycle"], entry["channel"]))
@@ -129,6 +156,8 @@ def generate(args):
             file.write(f"S {entry['cycle']} {entry['kind']}\n")
             file.write("\n".join(entry["lines"]) + "\n")
     (out / "schedule.txt").write_text("\n".join(schedule_lines) + "\n")
+    reset_lines = [str(len(resets))] + [f"{start} {length}" for start, length in resets]
+    (out / "resets.txt").write_text("\n".join(reset_lines) + "\n")
     (out / "symbols.hex").write_text("\n".join(sample_lines) + "\n")
     print(f"{args.case}: {len(entries)} symbols written to {out}")
 
@@ -177,6 +206,18 @@ def read_output(path):
     return symbols, done, cycles
 
 
+def read_resets(path):
+    lines = path.read_text().split("\n")
+    count = int(lines[0])
+    resets = []
+    for line in lines[1:1 + count]:
+        fields = line.split()
+        if len(fields) != 2:
+            raise ValueError(f"{path}: unparsed line {line!r}")
+        resets.append((int(fields[0]), int(fields[1])))
+    return resets
+
+
 def read_status(path):
     status = {}
     for line in path.read_text().splitlines():
@@ -184,8 +225,8 @@ def read_status(path):
         if len(fields) != 2:
             raise ValueError(f"{path}: unparsed line {line!r}")
         status[fields[0]] = int(fields[1])
-    for key in ("symbols_out", "fft_backlog_max", "fft_cycles_last", "bank_conflicts", "errors",
-                "fft_overflow_count", "releases"):
+    for key in ("symbols_in", "symbols_out", "symbols_lost", "fft_backlog_max", "fft_cycles_last",
+                "bank_conflicts", "errors", "fft_overflow_count", "releases"):
         if key not in status:
             raise ValueError(f"{path}: {key} missing")
     return status
@@ -212,19 +253,25 @@ def check(args):
                             f"first at offset {wrong[0]}: {got['lines'][wrong[0] + 1]!r} "
                             f"expected {want['lines'][wrong[0] + 1]!r}")
 
-    overflow_symbols = sum(int(want["lines"][0].split()[6]) for want in expected)
+    # Status counters restart at a reset, so only symbols after the last one count.
+    resets = read_resets(run / "resets.txt")
+    restart = max((start + length for start, length in resets), default=0)
+    overflow_symbols = sum(int(want["lines"][0].split()[6]) for want in expected
+                           if want["cycle"] >= restart)
     if status["fft_overflow_count"] != overflow_symbols:
         failures.append(f"fft_overflow_count {status['fft_overflow_count']}, expected {overflow_symbols}")
     if status["bank_conflicts"] != 0:
         failures.append(f"{status['bank_conflicts']} bank conflicts")
     if status["errors"] != 0:
         failures.append(f"{status['errors']} testbench errors")
-    if status["releases"] != len(expected):
-        failures.append(f"{status['releases']} slot releases for {len(expected)} symbols")
+    if status["releases"] != status["symbols_in"] - status["symbols_lost"]:
+        failures.append(f"{status['releases']} slot releases for "
+                        f"{status['symbols_in'] - status['symbols_lost']} symbols served")
     if not cycles:
         failures.append("no compute time reported")
 
-    latencies = [got["end"] - want["cycle"] for want, got in zip(expected, output) if got["end"] is not None]
+    latencies = [got["end"] - want["cycle"] for want, got in zip(expected, output)
+                 if got["end"] is not None and want["cycle"] >= restart]
     worst = max(latencies) if latencies else None
     if worst is not None and status["fft_backlog_max"] != worst:
         failures.append(f"fft_backlog_max {status['fft_backlog_max']}, testbench measured {worst}")

@@ -42,6 +42,13 @@ $case_tool generate mixed --out "$out/mixed" --seed 11
   > "$out/mixed/sim.log" 2>&1 || { tail -20 "$out/mixed/sim.log"; status=1; }
 $case_tool check "$out/mixed" || status=1
 
+# ---- Reset while computing, completions in the first cycles after it --------
+
+$case_tool generate reset --out "$out/reset" --seed 5
+"$out/obj/tb_fft_engine" +dir="$out/reset" +verilator+error+limit+1000 \
+  > "$out/reset/sim.log" 2>&1 || { tail -20 "$out/reset/sim.log"; status=1; }
+$case_tool check "$out/reset" || status=1
+
 # ---- Checker self-test: one changed golden bin must fail ----------------------
 
 cp -r "$out/mixed" "$out/mixed_corrupt"

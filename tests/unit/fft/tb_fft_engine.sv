@@ -70,6 +70,9 @@ module tb_fft_engine;
   int          schedule_bin_start [];
   int          schedule_bin_count [];
   int          schedule_slip [];
+  int          reset_total;
+  longint      reset_start [];
+  int          reset_length [];
   int          out_file;
   int          errors = 0;
 
@@ -104,6 +107,22 @@ module tb_fft_engine;
 
     if (symbol_total > MAX_SYMBOLS)
       $fatal(1, "%s: more than %0d symbols", path, MAX_SYMBOLS);
+    path = {run_dir, "/resets.txt"};
+    file = $fopen(path, "r");
+    if (file == 0)
+      $fatal(1, "cannot open %s", path);
+    count = $fscanf(file, "%d\n", reset_total);
+    if (count != 1)
+      $fatal(1, "%s: missing reset count", path);
+    reset_start  = new[reset_total];
+    reset_length = new[reset_total];
+    for (int index = 0; index < reset_total; index++) begin
+      count = $fscanf(file, "%d %d\n", reset_start[index], reset_length[index]);
+      if (count != 2)
+        $fatal(1, "%s: line %0d unparsed", path, index + 2);
+    end
+    $fclose(file);
+
     $readmemh({run_dir, "/symbols.hex"}, samples);
     if ($isunknown(samples[symbol_total * 1024 - 1]))
       $fatal(1, "symbols.hex shorter than %0d symbols", symbol_total);
@@ -117,6 +136,17 @@ module tb_fft_engine;
   bit                           slot_busy [NUM_CH][SLOTS];
   int                           slot_order [NUM_CH][$];
   int                           releases = 0;
+  int                           slots_cleared = 0;
+
+  // A reset frees every slot, as it does in the window units.
+  function automatic void clear_slots();
+    for (int channel = 0; channel < NUM_CH; channel++) begin
+      slots_cleared += slot_order[channel].size();
+      slot_order[channel].delete();
+      for (int slot = 0; slot < SLOTS; slot++)
+        slot_busy[channel][slot] = 1'b0;
+    end
+  endfunction
 
   always @(posedge clk) begin
     for (int channel = 0; channel < NUM_CH; channel++) begin
@@ -165,7 +195,10 @@ module tb_fft_engine;
 
   longint cycle = 0;
   int     next_symbol = 0;
+  int     next_reset = 0;
+  longint reset_end = 0;
   int     symbols_out = 0;
+  int     idle_cycles = 0;
 
   initial begin
     if (!$value$plusargs("dir=%s", run_dir))
@@ -188,6 +221,14 @@ module tb_fft_engine;
       #1;
       cycle++;
       sym_done = '0;
+      if (next_reset < reset_total && reset_start[next_reset] == cycle) begin
+        rst = 1'b1;
+        reset_end = cycle + reset_length[next_reset];
+        next_reset++;
+        clear_slots();
+      end
+      if (rst && cycle == reset_end)
+        rst = 1'b0;
       while (next_symbol < symbol_total && schedule_cycle[next_symbol] == cycle) begin
         int channel;
         int slot;
@@ -214,10 +255,16 @@ module tb_fft_engine;
         next_symbol++;
       end
       bin_ready = ($urandom_range(99) >= stall_percent);
-      if (symbols_out == symbol_total)
+      // Drained: sequencer idle, no request waiting and both unload halves free.
+      if (next_symbol == symbol_total && next_reset == reset_total && !rst &&
+          dut.state == dut.SEQ_IDLE && !dut.req_valid && dut.half_busy == '0)
+        idle_cycles++;
+      else
+        idle_cycles = 0;
+      if (idle_cycles == 16)
         break;
       if (cycle > MAX_CYCLE) begin
-        $display("ERROR: time-out with %0d of %0d symbols out", symbols_out, symbol_total);
+        $display("ERROR: time-out with %0d symbols out", symbols_out);
         errors++;
         break;
       end
@@ -234,7 +281,14 @@ module tb_fft_engine;
   logic [65:0]      hold_value;
 
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      in_symbol  = 1'b0;
+      hold_valid = 1'b0;
+      if (bin_valid) begin
+        $display("ERROR: bin_valid during reset at cycle %0d", cycle);
+        errors++;
+      end
+    end else begin
       // A stalled pair must stay on the port unchanged.
       if (hold_valid && (!bin_valid || hold_value != {bin_first, bin_last, bin_data})) begin
         $display("ERROR: bin stream changed while stalled at cycle %0d", cycle);
@@ -292,6 +346,7 @@ module tb_fft_engine;
     $fdisplay(file, "symbols_in %0d", next_symbol);
     $fdisplay(file, "symbols_out %0d", symbols_out);
     $fdisplay(file, "releases %0d", releases);
+    $fdisplay(file, "symbols_lost %0d", slots_cleared);
     $fdisplay(file, "fft_cycles_last %0d", fft_cycles_last);
     $fdisplay(file, "fft_backlog_max %0d", fft_backlog_max);
     $fdisplay(file, "fft_overflow_count %0d", fft_overflow_count);
@@ -299,9 +354,9 @@ module tb_fft_engine;
     $fdisplay(file, "errors %0d", errors);
     $fdisplay(file, "end_cycle %0d", cycle);
     $fclose(file);
-    if (errors != 0 || conflicts != 0 || releases != symbol_total)
-      $fatal(1, "%0d errors, %0d bank conflicts, %0d of %0d releases",
-             errors, conflicts, releases, symbol_total);
+    if (errors != 0 || conflicts != 0 || releases + slots_cleared != symbol_total)
+      $fatal(1, "%0d errors, %0d bank conflicts, %0d releases and %0d cleared of %0d symbols",
+             errors, conflicts, releases, slots_cleared, symbol_total);
     $finish;
   endtask
 
