@@ -33,14 +33,14 @@ module halfband_final #(
   localparam int DEPTH     = 16;
 
   if (LEN % 4 != 3 || PAIRS % PHASES != 0) begin : g_check
-    $error("halfband_final: length must be 4*PHASES*m - 1");
+    $error("halfband_final: length must be 16m - 1");
   end
 
   function automatic logic signed [17:0] tap(input int index);
     return 18'($signed(TAPS[index]));
   endfunction
 
-  // ---- Input queue ---------------------------------------------------------------
+  // ---- Input queue ----------------------------------------------------------
 
   // Slips can bring two outputs closer than four cycles, so inputs wait here
   // and the engine catches up in the gaps that the opposite slips leave. The
@@ -64,7 +64,7 @@ module halfband_final #(
     if (load_head)   head <= queue[read_pointer[3:0]];
   end
 
-  // ---- Engine control ------------------------------------------------------------
+  // ---- Engine control -------------------------------------------------------
 
   logic       running, shifted;
   logic [1:0] phase, phase_copy;
@@ -136,7 +136,7 @@ module halfband_final #(
   always_ff @(posedge clk)
     if (start) run_label <= {slip_pending || head[82], head[81:37]};
 
-  // ---- Delay line ------------------------------------------------------------------
+  // ---- Delay line -----------------------------------------------------------
 
   logic [LINE-1:0][35:0] line;
 
@@ -145,7 +145,7 @@ module halfband_final #(
     else if (pop) line <= {line[LINE-2:0], head[35:0]};
   end
 
-  // ---- Operand fetch ---------------------------------------------------------------
+  // ---- Operand fetch --------------------------------------------------------
 
   // A sample shifted in after phase 1 moves every position up by one for
   // phases 2 and 3, so those phases read one place further along.
@@ -178,7 +178,7 @@ module halfband_final #(
     phase_copy_1 <= phase_copy;
   end
 
-  // ---- Run record ------------------------------------------------------------------
+  // ---- Run record -----------------------------------------------------------
 
   (* ram_style = "distributed" *) logic [35:0] centre_record [4];
   (* ram_style = "distributed" *) logic [45:0] label_record [4];
@@ -190,7 +190,7 @@ module halfband_final #(
     end
   end
 
-  // ---- Stage tags ------------------------------------------------------------------
+  // ---- Stage tags -----------------------------------------------------------
 
   // Stage s holds the first and last phase flags of a run and its record
   // index; products are at stage 5, tree sums at 5 + TREE, the combined sum
@@ -212,7 +212,7 @@ module halfband_final #(
 
   always_ff @(posedge clk) index_tag <= {index_tag[STAGES-1:1], run_index};
 
-  // ---- Fold and split ----------------------------------------------------------------
+  // ---- Fold and split -------------------------------------------------------
 
   // A folded pair needs 19 bits, so the multiplier takes its upper 18 bits and
   // the dropped bit adds the tap once more outside the multiplier.
@@ -246,7 +246,7 @@ module halfband_final #(
     end
   end
 
-  // ---- Multipliers -------------------------------------------------------------------
+  // ---- Multipliers ----------------------------------------------------------
 
   // Each multiplier has a register of its own on both sides, so the placer can
   // keep one flop next to the multiplier block and the other near its logic.
@@ -271,7 +271,7 @@ module halfband_final #(
     end
   end
 
-  // ---- Phase sums --------------------------------------------------------------------
+  // ---- Phase sums -----------------------------------------------------------
 
   // The output is at most 2**17 times the sum of the tap magnitudes, which sets
   // the width of every partial sum.
@@ -313,7 +313,7 @@ module halfband_final #(
       phase_sum[r] <= (product_sum[r] <<< 1) + ACC_WIDTH'($signed(correction_sum[r]));
   end
 
-  // ---- Accumulate with the centre tap ------------------------------------------------
+  // ---- Accumulate with the centre tap ---------------------------------------
 
   function automatic logic signed [ACC_WIDTH-1:0] centre_product(input logic signed [17:0] x);
     longint                       value = longint'($signed(TAPS[CENTRE]));
@@ -352,7 +352,7 @@ module halfband_final #(
     always_ff @(posedge clk) accumulator[r] <= base + phase_sum[r];
   end
 
-  // ---- Round and saturate ------------------------------------------------------------
+  // ---- Round and saturate ---------------------------------------------------
 
   function automatic logic [18:0] saturate(input logic signed [ACC_WIDTH-SHIFT-1:0] value);
     if (value > 131071)       return {1'b1, 18'sh1FFFF};
@@ -367,8 +367,10 @@ module halfband_final #(
 
   always_ff @(posedge clk) begin
     if (last_tag[STAGES]) begin
-      rounded_i   <= accumulator[0][ACC_WIDTH-1:SHIFT] + (ACC_WIDTH-SHIFT)'(accumulator[0][SHIFT-1]);
-      rounded_q   <= accumulator[1][ACC_WIDTH-1:SHIFT] + (ACC_WIDTH-SHIFT)'(accumulator[1][SHIFT-1]);
+      rounded_i   <= accumulator[0][ACC_WIDTH-1:SHIFT]
+                   + (ACC_WIDTH-SHIFT)'(accumulator[0][SHIFT-1]);
+      rounded_q   <= accumulator[1][ACC_WIDTH-1:SHIFT]
+                   + (ACC_WIDTH-SHIFT)'(accumulator[1][SHIFT-1]);
       label_round <= label_record[index_tag[STAGES]];
     end
   end

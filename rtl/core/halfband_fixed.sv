@@ -23,7 +23,7 @@ module halfband_fixed #(
   localparam int PAIRS    = (LEN - 1) / 2;
   localparam int MAX_BITS = 32;
 
-  // ---- Canonical signed digit terms --------------------------------------------
+  // ---- Canonical signed digit terms -----------------------------------------
 
   function automatic longint tap(input int index);
     return longint'($signed(TAPS[index]));
@@ -91,7 +91,7 @@ module halfband_fixed #(
     $error("halfband_fixed: taps must be odd in length and symmetric");
   end
 
-  // ---- Fold symmetric pairs ----------------------------------------------------
+  // ---- Fold symmetric pairs -------------------------------------------------
 
   logic signed [PAIRS:0][18:0] folded;
 
@@ -101,7 +101,7 @@ module halfband_fixed #(
     folded[PAIRS] <= 19'($signed(window[PAIRS]));
   end
 
-  // ---- Shifted terms and trees -------------------------------------------------
+  // ---- Shifted terms and trees ----------------------------------------------
 
   logic signed [POS_COUNT-1:0][WIDTH-1:0] pos_terms;
   logic signed [NEG_COUNT-1:0][WIDTH-1:0] neg_terms;
@@ -137,7 +137,7 @@ module halfband_fixed #(
     .total (neg_total)
   );
 
-  // ---- Valid and side band -----------------------------------------------------
+  // ---- Valid and side band --------------------------------------------------
 
   logic [LATENCY-1:0] valid_pipe;
 
@@ -155,7 +155,7 @@ module halfband_fixed #(
     .out_data (out_side)
   );
 
-  // ---- Round and saturate ------------------------------------------------------
+  // ---- Round and saturate ---------------------------------------------------
 
   logic signed [WIDTH-1:0]       difference;
   logic signed [WIDTH-SHIFT-1:0] rounded;

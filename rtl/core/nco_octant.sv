@@ -22,7 +22,7 @@ module nco_octant (
 
   localparam logic signed [17:0] D45 = 18'sd92681;
 
-  // ---- Phase (step * count) mod 8192 -------------------------------------------
+  // ---- Phase (step * count) mod 8192 ----------------------------------------
 
   // The product is built from shifted partial products in LUTs, because a
   // constant-free multiply here would otherwise take a MULT18X18D.
@@ -53,7 +53,7 @@ module nco_octant (
     phase_b      <= phase_a + phase_step;
   end
 
-  // ---- Octant decode -------------------------------------------------------------
+  // ---- Octant decode --------------------------------------------------------
 
   logic [9:0] address_a, address_b;
   logic [2:0] octant_a, octant_b, octant_a2, octant_b2;
@@ -73,7 +73,7 @@ module nco_octant (
     diagonal_b2 <= diagonal_b;
   end
 
-  // ---- Quarter-octant tables -------------------------------------------------------
+  // ---- Quarter-octant tables ------------------------------------------------
 
   logic [17:0] cos_table [1024];
   logic [17:0] sin_table [1024];
@@ -106,7 +106,7 @@ module nco_octant (
     diagonal_b3 <= diagonal_b2;
   end
 
-  // ---- Swap and sign by octant -----------------------------------------------------
+  // ---- Swap and sign by octant ----------------------------------------------
 
   function automatic logic signed [35:0] fold(input logic [2:0] octant, input logic diagonal,
                                               input logic [17:0] cos_read,

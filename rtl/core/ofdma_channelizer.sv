@@ -23,7 +23,7 @@ module ofdma_channelizer
 
   localparam int NCO_LATENCY = 7;
 
-  // ---- Input register ------------------------------------------------------------
+  // ---- Input register -------------------------------------------------------
 
   // A count that does not follow the previous one by two marks a slip, which
   // travels with the samples to the z sample whose input span contains it.
@@ -52,7 +52,7 @@ module ofdma_channelizer
     if (adc_valid) expected_count <= adc_count + 48'd2;
   end
 
-  // ---- NCO -------------------------------------------------------------------------
+  // ---- NCO ------------------------------------------------------------------
 
   logic signed [17:0] cos0, sin0, cos1, sin1;
 
@@ -66,7 +66,7 @@ module ofdma_channelizer
     .sin1  (sin1)
   );
 
-  // Count and slip mark go straight to the mixer output, three stages past the NCO
+  // Count and slip mark are delayed to the mixer output, three stages past the NCO
   logic [NCO_LATENCY-1:0] valid_delay;
   logic [23:0]            sample_delay;
   logic [47:0]            y_side;
@@ -90,7 +90,7 @@ module ofdma_channelizer
     .out_data (y_side)
   );
 
-  // ---- Mixer -----------------------------------------------------------------------
+  // ---- Mixer ----------------------------------------------------------------
 
   logic               mix_valid_1, mix_valid_2, y_valid;
   logic signed [11:0] mix_x0, mix_x1;
@@ -145,11 +145,12 @@ module ofdma_channelizer
       mix_valid_1   <= valid_delay[NCO_LATENCY-1];
       mix_valid_2   <= mix_valid_1;
       y_valid       <= mix_valid_2;
-      mix_saturated <= mix_valid_2 && (round_i0[18] || round_q0[18] || round_i1[18] || round_q1[18]);
+      mix_saturated <= mix_valid_2
+                    && (round_i0[18] || round_q0[18] || round_i1[18] || round_q1[18]);
     end
   end
 
-  // ---- Half-band 1 -----------------------------------------------------------------
+  // ---- Half-band 1 ----------------------------------------------------------
 
   // Sample 0 of a pair has the even label, so it is the newest input of the
   // output and sample 1 only enters the history.
@@ -203,7 +204,7 @@ module ofdma_channelizer
     .out_saturated (hb1_saturated_q)
   );
 
-  // ---- Half-band 2 -----------------------------------------------------------------
+  // ---- Half-band 2 ----------------------------------------------------------
 
   logic signed [H2_LEN-2:0][17:0] history2_i, history2_q;
   logic                           hb2_trigger, hb2_slip, slip_pending;
@@ -262,7 +263,7 @@ module ofdma_channelizer
     .out_saturated (hb2_saturated_q)
   );
 
-  // ---- Half-band 3 -----------------------------------------------------------------
+  // ---- Half-band 3 ----------------------------------------------------------
 
   logic hb3_saturated, hb3_overflow;
 
@@ -287,7 +288,7 @@ module ofdma_channelizer
     .queue_overflow (hb3_overflow)
   );
 
-  // ---- Overflow flag ---------------------------------------------------------------
+  // ---- Overflow flag --------------------------------------------------------
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) overflow <= 1'b0;

@@ -35,7 +35,7 @@ module symbol_window
   output logic                overflow
 );
 
-  // ---- Descriptor at the front -----------------------------------------------------
+  // ---- Descriptor at the front ----------------------------------------------
 
   symbol_desc_t front;
   logic         front_valid;
@@ -83,7 +83,7 @@ module symbol_window
     front_behind <= next_start <= next_label;
   end
 
-  // ---- Symbol in progress ----------------------------------------------------------
+  // ---- Symbol in progress ---------------------------------------------------
 
   logic [5:0]   front_rolloff;
   logic         active;
@@ -180,7 +180,7 @@ module symbol_window
     end
   end
 
-  // ---- Completion record -----------------------------------------------------------
+  // ---- Completion record ----------------------------------------------------
 
   symbol_info_t finish;
 
@@ -197,7 +197,7 @@ module symbol_window
 
   assign sym_info = finish;
 
-  // ---- Prefix tail and taper tables ------------------------------------------------
+  // ---- Prefix tail and taper tables -----------------------------------------
 
   // Kept in LUT RAM, because the eight block RAMs of the unit are all buffer.
   (* ram_style = "distributed" *) logic [35:0] prefix_store [64];
@@ -212,7 +212,7 @@ module symbol_window
 
   initial $readmemh(`WINDOW_TAPER_HEX, taper_table);
 
-  // ---- Issue to the multiply frame -------------------------------------------------
+  // ---- Issue to the multiply frame ------------------------------------------
 
   // Every sample is issued in the first cycle of a free-running four-cycle frame,
   // so the taper load and the two rotation loads never meet on a multiplier
@@ -258,7 +258,7 @@ module symbol_window
     end
   end
 
-  // ---- Multiply pipeline -----------------------------------------------------------
+  // ---- Multiply pipeline ----------------------------------------------------
 
   localparam int STAGES = 10;
 
@@ -308,7 +308,7 @@ module symbol_window
     product1 <= operand_a1 * operand_b1;
   end
 
-  // ---- Taper ------------------------------------------------------------------------
+  // ---- Taper ----------------------------------------------------------------
 
   // The 19-bit difference is split so that the multiplier sees its upper 18 bits
   // and the weight is added once more when the dropped bit is set.
@@ -348,10 +348,11 @@ module symbol_window
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) taper_saturated <= 1'b0;
-    else     taper_saturated <= stage_valid[3] && stage_taper[3] && (tapered_i[18] || tapered_q[18]);
+    else     taper_saturated <= stage_valid[3] && stage_taper[3]
+                             && (tapered_i[18] || tapered_q[18]);
   end
 
-  // ---- Derotation --------------------------------------------------------------------
+  // ---- Derotation -----------------------------------------------------------
 
   logic signed [36:0] rotated_i, rotated_q;
   logic [18:0]        result_i, result_q;
@@ -377,7 +378,8 @@ module symbol_window
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) rotate_saturated <= 1'b0;
-    else     rotate_saturated <= (stage_valid[8] && result_i[18]) || (stage_valid[9] && result_q[18]);
+    else     rotate_saturated <= (stage_valid[8] && result_i[18])
+                              || (stage_valid[9] && result_q[18]);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -385,7 +387,7 @@ module symbol_window
     else if (taper_saturated || rotate_saturated) overflow <= 1'b1;
   end
 
-  // ---- Symbol buffer -----------------------------------------------------------------
+  // ---- Symbol buffer --------------------------------------------------------
 
   logic [2:0] write_bank;
   logic [8:0] write_address;
@@ -417,7 +419,7 @@ module symbol_window
     else     read_enable_delay <= {8{buf_rd_en}};
   end
 
-  // ---- Completion and release --------------------------------------------------------
+  // ---- Completion and release -----------------------------------------------
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -18,7 +18,7 @@ D45 = 92681
 FAULT = os.environ.get("CHAN_GOLDEN_FAULT", "")
 
 
-# ---- Rounding ------------------------------------------------------------------
+# ---- Rounding ----------------------------------------------------------------
 
 def rnd(value, shift):
     if shift == 0:
@@ -36,7 +36,7 @@ def sat(value, width=18):
     return clipped, bool(np.any(clipped != value))
 
 
-# ---- Taps and tables -------------------------------------------------------------
+# ---- Taps and tables ---------------------------------------------------------
 
 def load_taps(path=None):
     """Taps and shifts as the RTL sees them, read from the generated package."""
@@ -106,7 +106,7 @@ def check_rom_files():
     return problems
 
 
-# ---- NCO and mixer -----------------------------------------------------------------
+# ---- NCO and mixer -----------------------------------------------------------
 
 COS_TABLE, SIN_TABLE = nco_tables()
 
@@ -130,7 +130,7 @@ def nco(step, label):
     return cos_value, sin_value
 
 
-# ---- Decimating stages ---------------------------------------------------------------
+# ---- Decimating stages -------------------------------------------------------
 
 def halfband(samples, labels, taps, shift):
     """FIR over arrival order, output on even labels, label halved."""
@@ -174,7 +174,7 @@ def channelize(segment, taps):
     return outputs, saturated
 
 
-# ---- Window and derotation -----------------------------------------------------------
+# ---- Window and derotation ---------------------------------------------------
 
 def clamp_rolloff(nrp, ncp):
     rolloff = nrp & ~7

@@ -20,7 +20,7 @@ MASK48 = (1 << 48) - 1
 RESET_LOSS = 12
 
 
-# ---- Channelizer stimulus --------------------------------------------------------
+# ---- Channelizer stimulus ----------------------------------------------------
 
 def random_samples(rng, count, full_scale=False):
     if full_scale:
@@ -154,7 +154,8 @@ def read_log(path, handlers):
             handlers[words[0]](words, fields)
     for key in ("errors", "end"):
         if key not in fields:
-            raise RuntimeError("%s: log has no '%s' line, the simulation did not finish" % (path, key))
+            raise RuntimeError("%s: log has no '%s' line, the simulation did not finish"
+                               % (path, key))
     return fields
 
 
@@ -220,7 +221,11 @@ def channelizer_latency(events, cycles, base):
     return str(low) if low == high else "%d-%d" % (low, high)
 
 
-# ---- Final half-band alone ---------------------------------------------------------
+def random_pair(rng):
+    return int(rng.integers(-131072, 131072)), int(rng.integers(-131072, 131072))
+
+
+# ---- Final half-band alone ---------------------------------------------------
 
 def final_halfband_case(seed, taps):
     """Full-scale inputs whose signs follow the taps, which drives the sum to its bound."""
@@ -237,9 +242,9 @@ def final_halfband_case(seed, taps):
             value_i = 131071 if sign > 0 else -131072
             value_q = -131072 if sign > 0 else 131071
             if phase >= 111:
-                value_i, value_q = int(rng.integers(-131072, 131072)), int(rng.integers(-131072, 131072))
+                value_i, value_q = random_pair(rng)
         else:
-            value_i, value_q = int(rng.integers(-131072, 131072)), int(rng.integers(-131072, 131072))
+            value_i, value_q = random_pair(rng)
         inputs.append((label, value_i, value_q))
         lines.append("v %012x %05x %05x" % (label, value_i & 0x3FFFF, value_q & 0x3FFFF))
         lines.append("i")
@@ -285,7 +290,7 @@ def compare_final_halfband(log_path, inputs, taps):
     return failures, "%d outputs, saturation %d" % (len(got), saturated)
 
 
-# ---- Window stimulus ---------------------------------------------------------------
+# ---- Window stimulus ---------------------------------------------------------
 
 def nco_value(step, label):
     c, s = golden.nco(np.array([step]), np.array([label]))
@@ -303,7 +308,7 @@ class WindowCase:
 
     def z(self, slip=False, value=None, gap=4):
         if value is None:
-            value = (int(self.rng.integers(-131072, 131072)), int(self.rng.integers(-131072, 131072)))
+            value = random_pair(self.rng)
         self.arrivals.append({"label": self.label, "value": value, "slip": slip,
                               "cycle": self.cycle, "events": []})
         self.lines.append("z %012x %05x %05x %d" % (self.label, value[0] & 0x3FFFF,
@@ -522,7 +527,7 @@ def compare_window(name, case, log_path):
     return failures, "%d symbols, %d dropped" % (len(got_symbols), dropped)
 
 
-# ---- Runner -------------------------------------------------------------------------
+# ---- Runner ------------------------------------------------------------------
 
 def simulate(binary, stim, log):
     if os.path.exists(log):

@@ -38,7 +38,7 @@ module tb_channelizer;
     .overflow    (overflow)
   );
 
-  // ---- Output log -------------------------------------------------------------------
+  // ---- Output log -----------------------------------------------------------
 
   integer out_file;
   integer errors = 0;
@@ -58,7 +58,7 @@ module tb_channelizer;
     end
   end
 
-  // ---- Stimulus -----------------------------------------------------------------------
+  // ---- Stimulus -------------------------------------------------------------
 
   initial begin
     string  stim_path, out_path, text;

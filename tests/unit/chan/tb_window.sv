@@ -55,7 +55,7 @@ module tb_window;
   integer out_file;
   integer errors = 0;
 
-  // ---- Descriptor queue -------------------------------------------------------------
+  // ---- Descriptor queue -----------------------------------------------------
 
   symbol_desc_t descriptors[$];
 
@@ -70,7 +70,7 @@ module tb_window;
     desc_data  = desc_valid ? descriptors[0] : '0;
   end
 
-  // ---- FFT-side reader -----------------------------------------------------------------
+  // ---- FFT-side reader ------------------------------------------------------
 
   symbol_info_t done_queue[$];
   logic         hold = 1'b0;
@@ -127,7 +127,7 @@ module tb_window;
     enable_seen <= {enable_seen[0], buf_rd_en};
   end
 
-  // ---- Stimulus -----------------------------------------------------------------------
+  // ---- Stimulus -------------------------------------------------------------
 
   initial begin
     string  stim_path, out_path, text;
