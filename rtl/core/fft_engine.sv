@@ -129,7 +129,6 @@ module fft_engine
   logic         symbol_end;
   logic         pass_end;
   logic         gap_end;
-
   logic         pair_last;
 
   assign pass_end   = (state == SEQ_ISSUE) && pair_last;
@@ -187,7 +186,7 @@ module fft_engine
   assign issue_valid   = (state == SEQ_ISSUE);
   assign issue_swizzle = base_bank[1:0];
 
-  // One array a field, indexed by the edges since issue.
+  // One array per field, indexed by the edges since issue.
   logic       beat_valid   [1:WRITE_EDGE];
   logic [2:0] beat_pass    [1:WRITE_EDGE];
   logic [6:0] beat_pair    [1:WRITE_EDGE];
@@ -273,7 +272,6 @@ module fft_engine
   logic [35:0]      buf_points [8];
   logic [7:0][35:0] points;
   logic [1:0]       buf_channel;
-
   logic [35:0]      buf_lanes [NUM_CH * 8];
 
   assign buf_channel = (int'(beat_channel[EDGE_DATA]) < NUM_CH) ? beat_channel[EDGE_DATA] : 2'd0;
@@ -288,7 +286,8 @@ module fft_engine
       buf_selected[bank]  <= buf_lanes[8 * buf_channel + bank];
     end
 
-    // Last pass: bank = {r0, r1, r0^b}, earlier passes: bank = {b, r1, r0^b}
+    // Point {b, r1, r0} sits in bank {r0, r1, r0^b} ^ swizzle in the last pass
+    // and in bank {b, r1, r0^b} ^ swizzle before it.
     for (int point = 0; point < 8; point++) begin
       if (beat_pass[EDGE_DATA + 1] == 3'(LAST_PASS))
         work_points[point] <= work_swizzled[{point[0], point[1], point[0] ^ point[2]}];

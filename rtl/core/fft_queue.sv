@@ -136,7 +136,7 @@ module fft_queue
   always_ff @(posedge clk or posedge rst) begin
     if (!rst)
       assert (!(group_push && group_count == 5'(ORDER_DEPTH)))
-        else $error("fft_queue: more than four symbols waiting on a channel");
+        else $error("fft_queue: completion group FIFO overflow");
   end
 `endif
 

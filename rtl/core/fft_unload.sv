@@ -31,15 +31,14 @@ module fft_unload (
 
   // ---- Read sequencer -------------------------------------------------------
 
-  logic       active;
-  logic       half;
-  logic [9:0] bin;
-  logic [9:0] pairs_left;
-  logic       first_pair;
-  logic [3:0] pending;
-  logic       issue;
-  logic       take;
-
+  logic        active;
+  logic        half;
+  logic [9:0]  bin;
+  logic [9:0]  pairs_left;
+  logic        first_pair;
+  logic [3:0]  pending;
+  logic        issue;
+  logic        take;
   logic [10:0] count_selected;
   logic [9:0]  pair_count;
 
@@ -49,12 +48,12 @@ module fft_unload (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      active     <= 1'b0;
-      half       <= 1'b0;
-      bin        <= '0;
-      pairs_left <= '0;
-      first_pair <= 1'b0;
-      half_done  <= 1'b0;
+      active          <= 1'b0;
+      half            <= 1'b0;
+      bin             <= '0;
+      pairs_left      <= '0;
+      first_pair      <= 1'b0;
+      half_done       <= 1'b0;
       half_done_index <= 1'b0;
     end else begin
       half_done <= 1'b0;
