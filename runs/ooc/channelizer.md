@@ -6,8 +6,8 @@ Each unit was synthesized alone and placed and routed out of context on the LFE5
 
 ```
 yosys -p "read_slang --top ofdma_channelizer rtl/generated/ashcroft_coeffs_pkg.sv \
-  rtl/core/nco_octant.sv rtl/core/halfband_tree.sv rtl/core/halfband_fixed.sv \
-  rtl/core/halfband_final.sv rtl/core/ofdma_channelizer.sv; \
+  rtl/core/nco_octant.sv rtl/core/halfband_tree.sv rtl/core/halfband_delay.sv \
+  rtl/core/halfband_fixed.sv rtl/core/halfband_final.sv rtl/core/ofdma_channelizer.sv; \
   synth_ecp5 -nowidelut -top ofdma_channelizer -json build/chan/ooc/channelizer.json"
 yosys -p "read_slang --top symbol_window rtl/ashcroft_pkg.sv rtl/core/symbol_window.sv; \
   synth_ecp5 -nowidelut -top symbol_window -json build/chan/ooc/window.json"
@@ -20,26 +20,28 @@ Out of context, paths from and to the ports are not timed. Only register-to-regi
 
 ## 2 Results
 
-Both units now meet 136 MHz on all three seeds, as the following table shows.
+Both units meet 136 MHz on all three seeds, as the following table shows.
 
 | Unit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
 |---|---|---|---|
-| `ofdma_channelizer` | 149.57 | 137.48 | 154.42 |
+| `ofdma_channelizer` | 156.57 | 159.59 | 165.40 |
 | `symbol_window`     | 141.76 | 153.59 | 150.76 |
 
-The resources of one copy, from the nextpnr utilization report of seed 1, are listed below against the plan's ceilings.
+The resources of one copy, from the nextpnr utilization report of seed 1, are listed below against the plan's ceilings and the unit estimates.
 
-| Unit | LUT4 | FF | LUT RAM slices | EBR | MULT18X18D |
-|---|---|---|---|---|---|
-| `ofdma_channelizer` | 6,799 | 12,462 | 21 | 2 of 2 | 18 of 18 |
-| `symbol_window`     | 2,158 |  1,746 | 36 | 8 of 8 | 2 of 2 |
+| Unit | LUT4 | LUT estimate | FF | LUT RAM | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|
+| `ofdma_channelizer` | 6,795 | 3,200 | 11,442 | 84 | 2 of 2 | 18 of 18 |
+| `symbol_window`     | 2,158 | 1,400 |  1,746 | 36 | 8 of 8 |  2 of 2 |
 
-The LUT4 count includes both halves of every CCU2C carry cell. The last lines of the reports were:
+The LUT4 count includes both halves of every CCU2C carry cell and the LUTs of the distributed RAM. The last lines of the seed 1 reports were:
 
 ```
-Info: Max frequency for clock 'clk': 149.57 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 156.57 MHz (PASS at 136.00 MHz)
 Info: Max frequency for clock 'clk': 141.76 MHz (PASS at 136.00 MHz)
 ```
+
+The channelizer now ends its critical path in the HB2 rounding (`halfband_fixed.sv`, 2.74 ns logic, 3.64 ns routing). The window unit ends in the position compares that sort a sample into prefix, body and tail (1.88 ns logic, 5.18 ns routing).
 
 ## 3 Causes and Fixes
 
@@ -51,7 +53,9 @@ The first build missed the target in both units. Every fix below was checked aga
 | Table output register, taper and prefix counters | 130.19 | 118.99 | HB3 queue write enable, 45-bit passed comparator into the symbol start |
 | Registered queue input and head, passed compare on next-state values | 129.92 | 132.77 | HB3 rounding and saturation in one cycle, label compare into the start fan-out |
 | Split HB3 rounding, start a cycle after the label compare | 134.19 | 136.04 | HB3 tap register to a distant multiplier, prefix store mapped to an EBR |
-| Tap register per multiplier, prefix store in LUT RAM | 149.57 | 141.76 | HB3 multiplier between fabric registers, window position compare |
+| Tap register per multiplier, prefix store in LUT RAM | 149.57 | 141.76 | HB3 multiplier between fabric registers |
+| Side bands in LUT RAM, 37-bit HB3 sums | 127.47 | 141.76 | HB3 tap register 2.80 ns and product register 1.59 ns from the multiplier |
+| Second register on both sides of every HB3 multiplier | 156.57 | 141.76 | HB2 rounding |
 
 The NCO tables had no output register, so the 4.26 ns clock-to-output of the DP16KD ran straight into the swap, negate and carry chain of the octant fold. A second register after the read now takes that delay alone, at the cost of one cycle of NCO latency. Yosys leaves it in the fabric rather than in the EBR output register (REGMODE stays NOREG).
 
@@ -59,10 +63,10 @@ The HB3 input queue is distributed RAM. Its write enable was decoded from the fi
 
 In the window unit the passed test (start at or below the last label) and the label match sat in front of the start decision, which loads the symbol registers and resets the counters. The passed test is now compared on the next-state values a cycle early, and the label match is registered, so a symbol starts one cycle after its first sample and the window works on the stream delayed by two cycles. Symbols arrive at least four cycles apart, so nothing is lost.
 
-The two HB3 rails shared one tap register per multiplier column, and the placer put the I and Q multipliers of a column far apart. Each multiplier now has its own tap register. Synthesis merges registers with identical inputs, so the Q rail decodes a second phase counter of its own.
-
 Yosys retimed the asynchronous read of the 64-entry prefix store and mapped it to a ninth EBR with its slow output. A `ram_style` attribute keeps it in LUT RAM, which restores the eight-EBR budget.
+
+The HB3 multipliers are inferred, and yosys does not pack registers into MULT18X18D. With the 3.07 ns multiplier delay, a register-to-register path through the block leaves about 3.8 ns for routing at 136 MHz. The static placer put the tap and product flops up to 31 columns from their multiplier, and the margin moved with every change elsewhere in the unit (seed 1 fell to 127 MHz when the side bands moved to LUT RAM). Each multiplier now has its own tap register, decoded for the Q rail from a second phase counter because synthesis merges registers with identical inputs, and a second register on each side. The path through the block then has single-fanout flops at both ends. This costs 916 flip-flops and two cycles of latency per channel, and all three seeds now pass with 20 MHz or more to spare.
 
 ## 4 Open Points
 
-The channelizer uses about twice the 3,200 LUTs and many more flip-flops than the unit estimate. Most of the excess is the 112-sample HB3 delay line in flip-flops (4,032), its 6:1 operand multiplexers and the 46-bit HB3 adder tree. The window unit is 760 LUTs over its estimate, mainly the taper table in logic. Neither unit has been placed inside the full core yet, so the margin there is unchecked.
+Both units are over their LUT estimates. In the channelizer the HB3 engine takes about 3,300 LUT4: 2,000 of them are the 6:1 operand multiplexers that read 14 samples a cycle from the 112-sample delay line, which with `-nowidelut` cannot use the slice multiplexers. The delay line itself is 4,032 of the 11,442 flip-flops. HB1 and HB2 take about 1,600 LUT4 in their CSD adder trees, and the NCO about 500. In the window unit the 224-entry taper table in logic takes about 500 LUT4. Neither unit has been placed inside the full core yet, so the margin there is unchecked, and no hold analysis applies out of context.
