@@ -11,8 +11,13 @@ import sys
 
 import numpy as np
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 import golden  # noqa: E402
+from ashcroft_model.channelizer import channelize as model_channelize  # noqa: E402
+from ashcroft_model.symbols import derotate as model_derotate  # noqa: E402
+from ashcroft_model.symbols import receive_window as model_receive_window  # noqa: E402
 
 MASK48 = (1 << 48) - 1
 
@@ -134,6 +139,34 @@ def channelizer_expected(events, taps):
     return [outputs for outputs, _ in results], results[-1][1]
 
 
+def model_disagreements(events):
+    """Segments where the model's channelizer differs from the golden; steps must be fixed."""
+    problems = []
+    segment = []
+    segments = []
+    for event in events + [("r",)]:
+        if event[0] == "v":
+            segment.append(event)
+        elif event[0] == "r":
+            if segment:
+                segments.append(segment)
+            segment = []
+    for index, segment in enumerate(segments):
+        steps = {event[4] for event in segment}
+        if len(steps) != 1:
+            continue
+        counts = [c for event in segment for c in (event[1], event[1] + 1)]
+        samples = [x for event in segment for x in (event[2], event[3])]
+        labels, z_i, z_q = model_channelize(counts, samples, steps.pop())
+        model = [(int(label) & ((1 << 45) - 1), int(i), int(q))
+                 for label, i, q in zip(labels, z_i, z_q)]
+        ours, _ = golden.channelize([(c & MASK48, x, segment[0][4]) for c, x in
+                                     zip(counts, samples)], golden.load_taps())
+        if model != [item[:3] for item in ours]:
+            problems.append("segment %d differs from the model" % index)
+    return problems
+
+
 def signed(value, width):
     value &= (1 << width) - 1
     return value - (1 << width) if value >> (width - 1) else value
@@ -178,7 +211,7 @@ def compare_channelizer(name, events, log_path, taps):
     fields = read_log(log_path, {"z": on_z, "r": on_reset, "overflow": on_value,
                                  "errors": on_value, "end": on_value, "b": on_value})
     expected, saturated = channelizer_expected(events, taps)
-    failures = []
+    failures = model_disagreements(events)
     if fields["errors"]:
         failures.append("testbench reported %d errors" % fields["errors"])
     if len(segments) != len(expected):
@@ -470,6 +503,14 @@ def window_expected(case):
             if len(active["samples"]) == active["ncp"] + 1024:
                 words, flag = golden.window_symbol(active["samples"], active["ncp"], active["nrp"],
                                                    active["rot_cos"], active["rot_sin"])
+                rolloff = golden.clamp_rolloff(active["nrp"], active["ncp"])
+                t_i, t_q = model_receive_window([v[0] for v in active["samples"]],
+                                                [v[1] for v in active["samples"]],
+                                                active["ncp"], rolloff)
+                w_i, w_q = model_derotate(t_i, t_q, active["rot_cos"], active["rot_sin"])
+                if [(int(i), int(q)) for i, q in zip(w_i, w_q)] != words:
+                    raise RuntimeError("symbol %d: golden differs from the model"
+                                       % active["symbol"])
                 state["overflow"] = state["overflow"] or flag
                 state["completed"] += 1
                 state["releases"].append(None if state["holding"] else schedule_read(cycle + 16))
