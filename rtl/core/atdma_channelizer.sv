@@ -1,0 +1,107 @@
+//==============================================================================
+// atdma_channelizer.sv
+// One ATDMA channel with its own timebase
+//==============================================================================
+
+module atdma_channelizer (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               adc_valid,
+  input  logic [47:0]        adc_count,
+  input  logic signed [11:0] adc_sample0,
+  input  logic signed [11:0] adc_sample1,
+  input  logic               enable,
+  input  logic [31:0]        nco_step,
+  output logic               out_valid,
+  output logic [31:0]        out_tick,
+  output logic [23:0]        out_data,
+  output logic               overflow
+);
+
+  logic signed [11:0] mix_sample0, mix_sample1;
+  logic [1:0]         phase_step;
+  logic               reload_slot, reload_all;
+  logic [15:0]        reload_operand;
+  logic [3:0]         integrate;
+  logic               history_write, history_load, history_zero;
+  logic [4:0]         history_write_address, history_read_address;
+  logic               comb_first_half, comb_second_half, comb_result;
+  logic [1:0]         newer_write, older_write;
+  logic [3:0]         newer_write_address;
+  logic [1:0][3:0]    newer_read_address, older_read_address, older_write_address;
+  logic [1:0][4:0]    tap_select;
+  logic               accumulate, accumulate_first, sum_load, output_load;
+
+  atdma_timebase u_timebase (
+    .clk                   (clk),
+    .rst                   (rst),
+    .adc_valid             (adc_valid),
+    .adc_count             (adc_count),
+    .adc_sample0           (adc_sample0),
+    .adc_sample1           (adc_sample1),
+    .mix_sample0           (mix_sample0),
+    .mix_sample1           (mix_sample1),
+    .phase_step            (phase_step),
+    .reload_slot           (reload_slot),
+    .reload_all            (reload_all),
+    .reload_operand        (reload_operand),
+    .integrate             (integrate),
+    .history_write         (history_write),
+    .history_write_address (history_write_address),
+    .history_read_address  (history_read_address),
+    .history_load          (history_load),
+    .history_zero          (history_zero),
+    .comb_first_half       (comb_first_half),
+    .comb_second_half      (comb_second_half),
+    .comb_result           (comb_result),
+    .newer_write           (newer_write),
+    .newer_write_address   (newer_write_address),
+    .newer_read_address    (newer_read_address),
+    .older_read_address    (older_read_address),
+    .older_write           (older_write),
+    .older_write_address   (older_write_address),
+    .tap_select            (tap_select),
+    .accumulate            (accumulate),
+    .accumulate_first      (accumulate_first),
+    .sum_load              (sum_load),
+    .output_load           (output_load),
+    .out_valid             (out_valid),
+    .out_tick              (out_tick)
+  );
+
+  atdma_datapath u_datapath (
+    .clk                   (clk),
+    .rst                   (rst),
+    .enable                (enable),
+    .nco_step              (nco_step),
+    .mix_sample0           (mix_sample0),
+    .mix_sample1           (mix_sample1),
+    .phase_step            (phase_step),
+    .reload_slot           (reload_slot),
+    .reload_all            (reload_all),
+    .reload_operand        (reload_operand),
+    .integrate             (integrate),
+    .history_write         (history_write),
+    .history_write_address (history_write_address),
+    .history_read_address  (history_read_address),
+    .history_load          (history_load),
+    .history_zero          (history_zero),
+    .comb_first_half       (comb_first_half),
+    .comb_second_half      (comb_second_half),
+    .comb_result           (comb_result),
+    .newer_write           (newer_write),
+    .newer_write_address   (newer_write_address),
+    .newer_read_address    (newer_read_address),
+    .older_read_address    (older_read_address),
+    .older_write           (older_write),
+    .older_write_address   (older_write_address),
+    .tap_select            (tap_select),
+    .accumulate            (accumulate),
+    .accumulate_first      (accumulate_first),
+    .sum_load              (sum_load),
+    .output_load           (output_load),
+    .out_data              (out_data),
+    .overflow              (overflow)
+  );
+
+endmodule

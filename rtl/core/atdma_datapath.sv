@@ -1,0 +1,420 @@
+//==============================================================================
+// atdma_datapath.sv
+// ATDMA NCO, mixer, CIC and matched filter of one channel
+//==============================================================================
+
+`ifndef NCO_COS_HEX
+`define NCO_COS_HEX "rtl/generated/nco_cos.hex"
+`endif
+`ifndef NCO_SIN_HEX
+`define NCO_SIN_HEX "rtl/generated/nco_sin.hex"
+`endif
+
+module atdma_datapath
+  import ashcroft_coeffs_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               enable,
+  input  logic [31:0]        nco_step,
+
+  input  logic signed [11:0] mix_sample0,
+  input  logic signed [11:0] mix_sample1,
+  input  logic [1:0]         phase_step,
+  input  logic               reload_slot,
+  input  logic               reload_all,
+  input  logic [15:0]        reload_operand,
+
+  input  logic [3:0]         integrate,
+  input  logic               history_write,
+  input  logic [4:0]         history_write_address,
+  input  logic [4:0]         history_read_address,
+  input  logic               history_load,
+  input  logic               history_zero,
+  input  logic               comb_first_half,
+  input  logic               comb_second_half,
+  input  logic               comb_result,
+
+  input  logic [1:0]         newer_write,
+  input  logic [3:0]         newer_write_address,
+  input  logic [1:0][3:0]    newer_read_address,
+  input  logic [1:0][3:0]    older_read_address,
+  input  logic [1:0]         older_write,
+  input  logic [1:0][3:0]    older_write_address,
+  input  logic [1:0][4:0]    tap_select,
+  input  logic               accumulate,
+  input  logic               accumulate_first,
+  input  logic               sum_load,
+  input  logic               output_load,
+
+  output logic [23:0]        out_data,
+  output logic               overflow
+);
+
+  localparam logic signed [17:0] D45 = 18'sd92681;
+
+  // ---- Step register and reload ----------------------------------------------------
+
+  // A new step, or a count jump, reloads the phase with step * count from the
+  // next slot. The three partial products borrow the first mixer multiplier,
+  // so the mixer output is invalid for three cycles of a running channel.
+  logic [31:0] step;
+  logic        step_pending;
+  logic        launch;
+  logic [6:1]  reload_stage;
+
+  assign launch = reload_slot && (reload_all || step_pending);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      step         <= '0;
+      step_pending <= 1'b0;
+      reload_stage <= '0;
+    end else begin
+      step         <= nco_step;
+      reload_stage <= {reload_stage[5:1], launch};
+      if (nco_step != step) step_pending <= 1'b1;
+      else if (launch)      step_pending <= 1'b0;
+    end
+  end
+
+  logic        reload_operands;
+  logic [15:0] reload_low, reload_high;
+
+  assign reload_operands = |reload_stage[3:1];
+
+  // ---- Phase accumulator -----------------------------------------------------------
+
+  logic [31:0] phase, phase_increment;
+
+  always_comb begin
+    case (phase_step)
+      2'd1:    phase_increment = step << 1;
+      2'd2:    phase_increment = step << 2;
+      default: phase_increment = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                  phase <= '0;
+    else if (reload_stage[6]) phase <= {reload_high, reload_low};
+    else                      phase <= phase + phase_increment;
+  end
+
+  logic [12:0] table_phase0, table_phase1;
+  logic [31:0] phase_next_sample;
+
+  assign phase_next_sample = phase + step;
+
+  always_ff @(posedge clk) begin
+    table_phase0 <= phase[31:19];
+    table_phase1 <= phase_next_sample[31:19];
+  end
+
+  // ---- Octant lookup ------------------------------------------------------------------
+
+  logic [9:0] address0, address1;
+  logic [2:0] octant0_a, octant1_a, octant0_b, octant1_b, octant0_c, octant1_c;
+  logic       diagonal0_a, diagonal1_a, diagonal0_b, diagonal1_b, diagonal0_c, diagonal1_c;
+
+  always_ff @(posedge clk) begin
+    octant0_a   <= table_phase0[12:10];
+    octant1_a   <= table_phase1[12:10];
+    address0    <= table_phase0[10] ? 10'(-table_phase0[9:0]) : table_phase0[9:0];
+    address1    <= table_phase1[10] ? 10'(-table_phase1[9:0]) : table_phase1[9:0];
+    diagonal0_a <= table_phase0[10] && table_phase0[9:0] == 10'd0;
+    diagonal1_a <= table_phase1[10] && table_phase1[9:0] == 10'd0;
+
+    {octant0_b, octant1_b, diagonal0_b, diagonal1_b} <= {octant0_a, octant1_a, diagonal0_a, diagonal1_a};
+    {octant0_c, octant1_c, diagonal0_c, diagonal1_c} <= {octant0_b, octant1_b, diagonal0_b, diagonal1_b};
+  end
+
+  logic [17:0] cos_table [1024];
+  logic [17:0] sin_table [1024];
+
+  initial begin
+    $readmemh(`NCO_COS_HEX, cos_table);
+    $readmemh(`NCO_SIN_HEX, sin_table);
+  end
+
+  // The second register keeps the block RAM clock-to-output off the fold.
+  logic [17:0] cos_read0, cos_read1, sin_read0, sin_read1;
+  logic [17:0] cos_word0, cos_word1, sin_word0, sin_word1;
+
+  always_ff @(posedge clk) begin
+    cos_read0 <= cos_table[address0];
+    cos_read1 <= cos_table[address1];
+    sin_read0 <= sin_table[address0];
+    sin_read1 <= sin_table[address1];
+    cos_word0 <= cos_read0;
+    cos_word1 <= cos_read1;
+    sin_word0 <= sin_read0;
+    sin_word1 <= sin_read1;
+  end
+
+  // ---- Mixer operands ----------------------------------------------------------------
+
+  // The table words are never negative, so the octant signs are applied to
+  // the 12-bit sample instead of the 18-bit cosine and sine.
+  function automatic logic signed [17:0] table_value(input logic swap, input logic diagonal,
+                                                     input logic [17:0] direct,
+                                                     input logic [17:0] swapped);
+    if (diagonal) return D45;
+    return swap ? $signed(swapped) : $signed(direct);
+  endfunction
+
+  function automatic logic signed [17:0] signed_sample(input logic negate,
+                                                       input logic signed [11:0] sample);
+    return negate ? -18'(sample) : 18'(sample);
+  endfunction
+
+  logic signed [17:0] operand_a_i0, operand_a_q0, operand_a_i1, operand_a_q1;
+  logic signed [17:0] operand_b_i0, operand_b_q0, operand_b_i1, operand_b_q1;
+
+  always_ff @(posedge clk) begin
+    if (reload_operands) begin
+      operand_a_i0 <= {2'b00, reload_operand};
+      operand_b_i0 <= {2'b00, reload_stage[2] ? step[31:16] : step[15:0]};
+    end else begin
+      operand_a_i0 <= signed_sample(octant0_c[2] ^ octant0_c[1], mix_sample0);
+      operand_b_i0 <= table_value(octant0_c[0] ^ octant0_c[1], diagonal0_c, cos_word0, sin_word0);
+    end
+    operand_a_q0 <= signed_sample(!octant0_c[2], mix_sample0);
+    operand_b_q0 <= table_value(octant0_c[0] ^ octant0_c[1], diagonal0_c, sin_word0, cos_word0);
+    operand_a_i1 <= signed_sample(octant1_c[2] ^ octant1_c[1], mix_sample1);
+    operand_b_i1 <= table_value(octant1_c[0] ^ octant1_c[1], diagonal1_c, cos_word1, sin_word1);
+    operand_a_q1 <= signed_sample(!octant1_c[2], mix_sample1);
+    operand_b_q1 <= table_value(octant1_c[0] ^ octant1_c[1], diagonal1_c, sin_word1, cos_word1);
+  end
+
+  // ---- Mixer products ----------------------------------------------------------------
+
+  logic signed [35:0] product_i0, product_q0, product_i1, product_q1;
+
+  always_ff @(posedge clk) begin
+    product_i0 <= operand_a_i0 * operand_b_i0;
+    product_q0 <= operand_a_q0 * operand_b_q0;
+    product_i1 <= operand_a_i1 * operand_b_i1;
+    product_q1 <= operand_a_q1 * operand_b_q1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reload_stage[3]) begin
+      reload_low  <= product_i0[15:0];
+      reload_high <= product_i0[31:16];
+    end else if (reload_stage[4] || reload_stage[5]) begin
+      reload_high <= reload_high + product_i0[15:0];
+    end
+  end
+
+  // ---- CIC integrators -----------------------------------------------------------------
+
+  // Rounding by 11 is folded into the first integrator: the mixer output is
+  // (p >>> 11) + p[10], and p[10] enters as the carry of the adder.
+  function automatic logic [31:0] add_rounded(input logic [31:0] base,
+                                              input logic signed [35:0] product);
+    logic [32:0] sum;
+    sum = {base, 1'b1} + {32'($signed(product[35:11])), product[10]};
+    return sum[32:1];
+  endfunction
+
+  logic [31:0] sum1_i, sum1_q, sum2_i, sum2_q, sum3_i, sum3_q, sum4_i, sum4_q;
+  logic [31:0] even1_i, even1_q, even2_i, even2_q, even3_i, even3_q, even4_i, even4_q;
+  logic [31:0] stage1_even_i, stage1_even_q;
+
+  assign stage1_even_i = add_rounded(sum1_i, product_i0);
+  assign stage1_even_q = add_rounded(sum1_q, product_q0);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      {sum1_i, sum1_q, sum2_i, sum2_q, sum3_i, sum3_q, sum4_i, sum4_q} <= '0;
+    end else begin
+      if (integrate[0]) begin
+        sum1_i <= add_rounded(stage1_even_i, product_i1);
+        sum1_q <= add_rounded(stage1_even_q, product_q1);
+      end
+      if (integrate[1]) begin
+        sum2_i <= sum2_i + even1_i + sum1_i;
+        sum2_q <= sum2_q + even1_q + sum1_q;
+      end
+      if (integrate[2]) begin
+        sum3_i <= sum3_i + even2_i + sum2_i;
+        sum3_q <= sum3_q + even2_q + sum2_q;
+      end
+      if (integrate[3]) begin
+        sum4_i <= sum4_i + even3_i + sum3_i;
+        sum4_q <= sum4_q + even3_q + sum3_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (integrate[0]) {even1_i, even1_q} <= {stage1_even_i, stage1_even_q};
+    if (integrate[1]) {even2_i, even2_q} <= {sum2_i + even1_i, sum2_q + even1_q};
+    if (integrate[2]) {even3_i, even3_q} <= {sum3_i + even2_i, sum3_q + even2_q};
+    if (integrate[3]) {even4_i, even4_q} <= {sum4_i + even3_i, sum4_q + even3_q};
+  end
+
+  // ---- CIC comb ----------------------------------------------------------------------
+
+  logic [63:0] history [32];
+  logic [63:0] history_word;
+
+  always_ff @(posedge clk) begin
+    if (history_write) history[history_write_address] <= {even4_i, even4_q};
+    if (history_load)  history_word <= history_zero ? 64'd0 : history[history_read_address];
+  end
+
+  logic [31:0] comb1_i, comb1_q, comb2_i, comb2_q, comb3_i, comb3_q, comb4_i, comb4_q;
+  logic [31:0] half_i, half_q, comb_out_i, comb_out_q;
+  logic [31:0] difference1_i, difference1_q, difference3_i, difference3_q;
+
+  assign difference1_i = history_word[63:32] - comb1_i;
+  assign difference1_q = history_word[31:0] - comb1_q;
+  assign difference3_i = half_i - comb3_i;
+  assign difference3_q = half_q - comb3_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      {comb1_i, comb1_q, comb2_i, comb2_q, comb3_i, comb3_q, comb4_i, comb4_q} <= '0;
+    end else begin
+      if (comb_first_half) begin
+        comb1_i <= history_word[63:32];
+        comb1_q <= history_word[31:0];
+        comb2_i <= difference1_i;
+        comb2_q <= difference1_q;
+      end
+      if (comb_second_half) begin
+        comb3_i <= half_i;
+        comb3_q <= half_q;
+        comb4_i <= difference3_i;
+        comb4_q <= difference3_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (comb_first_half) begin
+      half_i <= difference1_i - comb2_i;
+      half_q <= difference1_q - comb2_q;
+    end
+    if (comb_second_half) begin
+      comb_out_i <= difference3_i - comb4_i;
+      comb_out_q <= difference3_q - comb4_q;
+    end
+  end
+
+  // ---- CIC output rounding -----------------------------------------------------------
+
+  function automatic logic [17:0] round_cic(input logic [31:0] value, output logic clipped);
+    logic signed [31:0] rounded;
+    rounded = ($signed(value) + 32'sd8192) >>> 14;
+    clipped = 1'b1;
+    if (rounded > 32'sd65535)  return 18'sd65535;
+    if (rounded < -32'sd65536) return -18'sd65536;
+    clipped = 1'b0;
+    return 18'(rounded);
+  endfunction
+
+  logic [16:0] cic_i, cic_q;
+  logic [17:0] cic_round_i, cic_round_q;
+  logic        cic_clip_i, cic_clip_q;
+
+  always_comb begin
+    cic_round_i = round_cic(comb_out_i, cic_clip_i);
+    cic_round_q = round_cic(comb_out_q, cic_clip_q);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cic_i <= '0;
+      cic_q <= '0;
+    end else if (comb_result) begin
+      cic_i <= cic_round_i[16:0];
+      cic_q <= cic_round_q[16:0];
+    end
+  end
+
+  // ---- Matched filter stores -------------------------------------------------------------
+
+  // Per parity a newer store (ages 0 to 19) and an older store (15 to 38).
+  // Samples enter the older store by the copy path while a job reads them.
+  function automatic logic signed [17:0] tap_value(input logic [4:0] index);
+    if (index == 5'd19) return 18'($signed(ATDMA_FIR_TAPS[19]) >>> 1);
+    return 18'($signed(ATDMA_FIR_TAPS[index]));
+  endfunction
+
+  logic signed [37:0] total_i [2];
+  logic signed [37:0] total_q [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_parity
+    logic [33:0] newer_store [16];
+    logic [33:0] older_store [16];
+    logic [33:0] newer_word, older_word;
+
+    always_ff @(posedge clk) begin
+      if (newer_write[b]) newer_store[newer_write_address] <= {cic_i, cic_q};
+      if (older_write[b]) older_store[older_write_address[b]] <= newer_word;
+      newer_word <= newer_store[newer_read_address[b]];
+      older_word <= older_store[older_read_address[b]];
+    end
+
+    // ---- Multiply-accumulate ----------------------------------------------------
+
+    logic signed [17:0] pair_i, pair_q, tap;
+    logic signed [35:0] term_i, term_q;
+
+    always_ff @(posedge clk) begin
+      pair_i <= 18'($signed(newer_word[33:17])) + 18'($signed(older_word[33:17]));
+      pair_q <= 18'($signed(newer_word[16:0])) + 18'($signed(older_word[16:0]));
+      tap    <= tap_value(tap_select[b]);
+      term_i <= pair_i * tap;
+      term_q <= pair_q * tap;
+      if (accumulate) begin
+        total_i[b] <= accumulate_first ? 38'(term_i) : total_i[b] + 38'(term_i);
+        total_q[b] <= accumulate_first ? 38'(term_q) : total_q[b] + 38'(term_q);
+      end
+    end
+  end
+
+  // ---- Output rounding ---------------------------------------------------------------------
+
+  function automatic logic [11:0] round_output(input logic signed [38:0] value,
+                                               output logic clipped);
+    logic signed [38:0] rounded;
+    rounded = (value + 39'sd4194304) >>> 23;
+    clipped = 1'b1;
+    if (rounded > 39'sd2047)  return 12'sd2047;
+    if (rounded < -39'sd2048) return -12'sd2048;
+    clipped = 1'b0;
+    return 12'(rounded);
+  endfunction
+
+  logic signed [38:0] sum_i, sum_q;
+  logic [11:0]        out_i, out_q;
+  logic               out_clip_i, out_clip_q;
+
+  always_ff @(posedge clk) begin
+    if (sum_load) begin
+      sum_i <= 39'(total_i[0]) + 39'(total_i[1]);
+      sum_q <= 39'(total_q[0]) + 39'(total_q[1]);
+    end
+  end
+
+  always_comb begin
+    out_i = round_output(sum_i, out_clip_i);
+    out_q = round_output(sum_q, out_clip_q);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      out_data <= '0;
+      overflow <= 1'b0;
+    end else begin
+      if (output_load) out_data <= enable ? {out_i, out_q} : 24'd0;
+      if ((comb_result && (cic_clip_i || cic_clip_q)) || (output_load && (out_clip_i || out_clip_q)))
+        overflow <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,560 @@
+//==============================================================================
+// atdma_timebase.sv
+// Shared ATDMA count tracking and filter sequencing
+//==============================================================================
+
+module atdma_timebase (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               adc_valid,
+  input  logic [47:0]        adc_count,
+  input  logic signed [11:0] adc_sample0,
+  input  logic signed [11:0] adc_sample1,
+
+  // NCO and mixer
+  output logic signed [11:0] mix_sample0,
+  output logic signed [11:0] mix_sample1,
+  output logic [1:0]         phase_step,
+  output logic               reload_slot,
+  output logic               reload_all,
+  output logic [15:0]        reload_operand,
+
+  // CIC
+  output logic [3:0]         integrate,
+  output logic               history_write,
+  output logic [4:0]         history_write_address,
+  output logic [4:0]         history_read_address,
+  output logic               history_load,
+  output logic               history_zero,
+  output logic               comb_first_half,
+  output logic               comb_second_half,
+  output logic               comb_result,
+
+  // Matched filter
+  output logic [1:0]         newer_write,
+  output logic [3:0]         newer_write_address,
+  output logic [1:0][3:0]    newer_read_address,
+  output logic [1:0][3:0]    older_read_address,
+  output logic [1:0]         older_write,
+  output logic [1:0][3:0]    older_write_address,
+  output logic [1:0][4:0]    tap_select,
+  output logic               accumulate,
+  output logic               accumulate_first,
+  output logic               sum_load,
+  output logic               output_load,
+
+  output logic               out_valid,
+  output logic [31:0]        out_tick
+);
+
+  // ---- Input register ---------------------------------------------------------
+
+  logic               valid_0;
+  logic [47:0]        count_0, count_previous;
+  logic signed [11:0] sample0_0, sample1_0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      valid_0        <= 1'b0;
+      count_0        <= '0;
+      count_previous <= '0;
+    end else begin
+      valid_0        <= adc_valid;
+      count_0        <= adc_count;
+      count_previous <= count_0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample0_0 <= adc_sample0;
+    sample1_0 <= adc_sample1;
+  end
+
+  // ---- Count step class ---------------------------------------------------------
+
+  // Steps of 0, 2 and 4 samples (idle, normal and the two slips) are followed
+  // by the phase accumulators. Any other step reloads them.
+  logic [47:0] count_delta;
+  logic [1:0]  step_1;
+  logic        jump_1, valid_1;
+  logic [47:0] count_1;
+
+  assign count_delta = count_0 - count_previous;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      step_1  <= '0;
+      jump_1  <= 1'b0;
+      valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= valid_0;
+      jump_1  <= 1'b0;
+      step_1  <= '0;
+      if (count_delta == 48'd2)      step_1 <= 2'd1;
+      else if (count_delta == 48'd4) step_1 <= 2'd2;
+      else if (count_delta != 48'd0) jump_1 <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) count_1 <= count_0;
+
+  // ---- Reload slots -------------------------------------------------------------
+
+  // A slot opens every third cycle, or at once on a jump, and presents the
+  // count halves for the three partial products low-low, low-high, high-low.
+  logic [1:0]  slot_phase;
+  logic [1:0]  slot_age;
+  logic [31:0] slot_count;
+
+  assign reload_slot = jump_1 || slot_phase == 2'd0;
+  assign reload_all  = jump_1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_phase <= '0;
+      slot_age   <= 2'd3;
+    end else begin
+      slot_phase <= reload_slot ? 2'd1 : (slot_phase == 2'd2 ? 2'd0 : slot_phase + 2'd1);
+      slot_age   <= reload_slot ? 2'd1 : (slot_age == 2'd3 ? 2'd3 : slot_age + 2'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reload_slot) slot_count <= count_1[31:0];
+  end
+
+  assign reload_operand = (slot_age == 2'd3) ? slot_count[31:16] : slot_count[15:0];
+
+  // ---- Residue and tick ---------------------------------------------------------
+
+  // count mod 5 is the sum of its hex digits mod 5, because 16 = 1 mod 5. The
+  // tick is (count - residue) / 20, an exact division done as a multiply by
+  // the inverse of 5 mod 2**32 (0xCCCCCCCD) after the shift by 2.
+  logic [6:0]  digit_sum_a, digit_sum_b;
+  logic [1:0]  low_bits_2;
+  logic [47:0] count_2;
+  logic [4:0]  residue_3;
+  logic [47:0] count_3;
+
+  always_ff @(posedge clk) begin
+    digit_sum_a <= 7'(count_1[3:0])   + 7'(count_1[7:4])   + 7'(count_1[11:8])  +
+                   7'(count_1[15:12]) + 7'(count_1[19:16]) + 7'(count_1[23:20]);
+    digit_sum_b <= 7'(count_1[27:24]) + 7'(count_1[31:28]) + 7'(count_1[35:32]) +
+                   7'(count_1[39:36]) + 7'(count_1[43:40]) + 7'(count_1[47:44]);
+    low_bits_2  <= count_1[1:0];
+    count_2     <= count_1;
+  end
+
+  function automatic logic [4:0] residue20(input logic [7:0] digit_sum, input logic [1:0] low);
+    logic [2:0] mod5;
+    mod5 = 3'(digit_sum % 8'd5);
+    for (int r = 0; r < 20; r++)
+      if (r % 5 == int'(mod5) && r % 4 == int'(low)) return 5'(r);
+    return 5'd0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    residue_3 <= residue20(8'(digit_sum_a) + 8'(digit_sum_b), low_bits_2);
+    count_3   <= count_2;
+  end
+
+  logic [31:0] quarter_4, times12_5, times17_6, times257_7, times65537_8, tick_9;
+  logic [31:0] quarter_5, quarter_6, quarter_7, quarter_8;
+  logic [33:0] count_less_residue;
+
+  assign count_less_residue = count_3[33:0] - 34'(residue_3);
+
+  always_ff @(posedge clk) begin
+    quarter_4    <= count_less_residue[33:2];
+    times12_5    <= (quarter_4 << 3) + (quarter_4 << 2);
+    quarter_5    <= quarter_4;
+    times17_6    <= times12_5 + (times12_5 << 4);
+    quarter_6    <= quarter_5;
+    times257_7   <= times17_6 + (times17_6 << 8);
+    quarter_7    <= quarter_6;
+    times65537_8 <= times257_7 + (times257_7 << 16);
+    quarter_8    <= quarter_7;
+    tick_9       <= quarter_8 + times65537_8;
+  end
+
+  // ---- Delay to the mixer ---------------------------------------------------------
+
+  // Stage numbers count cycles after the input register. The phase accumulator
+  // sits at stage 8, the mixer operands at stage 13 and the products at 14.
+  localparam int MIX_STAGE = 12;
+
+  logic [MIX_STAGE:1][23:0]   sample_pipe;
+  logic [7:1][1:0]            step_pipe;
+  logic [18:1]                valid_pipe;
+  logic [18:4]                cic_pipe, fir_pipe;
+  logic [31:0]                tick_pipe [10:18];
+
+  always_ff @(posedge clk) begin
+    sample_pipe[1] <= {sample0_0, sample1_0};
+    for (int s = 2; s <= MIX_STAGE; s++) sample_pipe[s] <= sample_pipe[s-1];
+    for (int s = 10; s <= 18; s++) tick_pipe[s] <= (s == 10) ? tick_9 : tick_pipe[s-1];
+  end
+
+  assign {mix_sample0, mix_sample1} = sample_pipe[MIX_STAGE];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      step_pipe  <= '0;
+      valid_pipe <= '0;
+      cic_pipe   <= '0;
+      fir_pipe   <= '0;
+    end else begin
+      step_pipe  <= {step_pipe[6:1], step_1};
+      valid_pipe <= {valid_pipe[17:1], valid_0};
+      cic_pipe   <= {cic_pipe[17:4], valid_pipe[3] && (residue_3 == 5'd0 || residue_3 == 5'd10)};
+      fir_pipe   <= {fir_pipe[17:4], valid_pipe[3] && residue_3 == 5'd0};
+    end
+  end
+
+  assign phase_step = step_pipe[6];
+  assign integrate  = valid_pipe[17:14];
+
+  // ---- Integrator history -----------------------------------------------------------
+
+  // The fourth integrator at each sample-0 position is kept for 32 valid
+  // cycles. An output that does not follow the previous one by exactly five
+  // valid cycles (a slip, a repeated count, the first after reset) primes the
+  // comb with the history at 20, 15, 10 and 5 cycles back, read as zero where
+  // that is before the reset.
+  logic [4:0] history_index;
+  logic [5:0] valid_seen;
+  logic [5:0] since_output;
+  logic       output_seen;
+
+  assign history_write         = valid_pipe[18];
+  assign history_write_address = history_index;
+
+  logic       request;
+  logic       request_regular;
+  logic       request_fir;
+  logic [4:0] request_index;
+  logic [5:0] request_seen;
+  logic [31:0] request_tick;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      history_index <= '0;
+      valid_seen    <= '0;
+      since_output  <= '0;
+      output_seen   <= 1'b0;
+      request       <= 1'b0;
+    end else begin
+      request <= valid_pipe[18] && cic_pipe[18];
+      if (valid_pipe[18]) begin
+        history_index <= history_index + 5'd1;
+        if (valid_seen != 6'd63) valid_seen <= valid_seen + 6'd1;
+        if (cic_pipe[18]) begin
+          since_output <= 6'd1;
+          output_seen  <= 1'b1;
+        end else if (since_output != 6'd63) begin
+          since_output <= since_output + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_regular <= output_seen ? (since_output == 6'd5) : (valid_seen < 6'd5);
+    request_fir     <= fir_pipe[18];
+    request_index   <= history_index;
+    request_seen    <= valid_seen;
+    request_tick    <= tick_pipe[18];
+  end
+
+  // ---- Comb sequencer ---------------------------------------------------------------
+
+  logic [2:0] prime_left;
+  logic [4:0] prime_index;
+  logic [5:0] prime_seen;
+  logic [4:0] final_index;
+  logic       final_pending;
+  logic [2:0] prime_lag;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      prime_left    <= '0;
+      final_pending <= 1'b0;
+    end else if (request && !request_regular) begin
+      prime_left    <= 3'd3;
+      final_pending <= 1'b1;
+    end else if (prime_left != 3'd0) begin
+      prime_left    <= prime_left - 3'd1;
+    end else begin
+      final_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request && !request_regular) begin
+      prime_index <= request_index;
+      prime_seen  <= request_seen;
+      final_index <= request_index;
+      prime_lag   <= 3'd3;
+    end else if (prime_left != 3'd0) begin
+      prime_lag   <= prime_lag - 3'd1;
+    end
+  end
+
+  // Reads: a regular output reads its own entry, a primed one reads four older
+  // entries (20, 15, 10, 5 back) and then its own.
+  logic       read_now, read_final;
+  logic [4:0] read_address;
+  logic       read_zero;
+
+  always_comb begin
+    read_now     = 1'b0;
+    read_final   = 1'b0;
+    read_address = request_index;
+    read_zero    = 1'b0;
+    if (request && request_regular) begin
+      read_now   = 1'b1;
+      read_final = 1'b1;
+    end else if (request) begin
+      read_now     = 1'b1;
+      read_address = request_index - 5'd20;
+      read_zero    = request_seen < 6'd20;
+    end else if (prime_left != 3'd0) begin
+      read_now     = 1'b1;
+      read_address = prime_index - 5'(5 * int'(prime_lag));
+      read_zero    = prime_seen < 6'(5 * int'(prime_lag));
+    end else if (final_pending) begin
+      read_now     = 1'b1;
+      read_final   = 1'b1;
+      read_address = final_index;
+    end
+  end
+
+  assign history_read_address = read_address;
+  assign history_load         = read_now;
+  assign history_zero         = read_zero;
+
+  logic       final_1, final_2, final_3;
+  logic       chain_1, chain_2;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      chain_1 <= 1'b0;
+      chain_2 <= 1'b0;
+      final_1 <= 1'b0;
+      final_2 <= 1'b0;
+      final_3 <= 1'b0;
+    end else begin
+      chain_1 <= read_now;
+      chain_2 <= chain_1;
+      final_1 <= read_final;
+      final_2 <= final_1;
+      final_3 <= final_2;
+    end
+  end
+
+  assign comb_first_half  = chain_1;
+  assign comb_second_half = chain_2;
+  assign comb_result      = final_3;
+
+  // ---- Matched filter input ------------------------------------------------------------
+
+  // The rounded CIC output is written four cycles after its final read, into
+  // the newer store of its parity. A job starts a fixed nine cycles after the
+  // request, which covers a primed comb.
+  localparam int JOB_DELAY = 9;
+
+  logic [4:0] sample_index;
+  logic       filter_write;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sample_index <= '0;
+      filter_write <= 1'b0;
+    end else begin
+      filter_write <= final_3;
+      if (filter_write) sample_index <= sample_index + 5'd1;
+    end
+  end
+
+  // Job requests carry the index their output sample will get. Requests are
+  // served in order, so that is the count of requests before this one.
+  logic [4:0] request_sample;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)          request_sample <= '0;
+    else if (request) request_sample <= request_sample + 5'd1;
+  end
+
+  logic [JOB_DELAY:1]  job_pipe;
+  logic [4:0]          job_sample_pipe [1:JOB_DELAY];
+  logic [31:0]         job_tick_pipe   [1:JOB_DELAY];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) job_pipe <= '0;
+    else     job_pipe <= {job_pipe[JOB_DELAY-1:1], request && request_fir};
+  end
+
+  always_ff @(posedge clk) begin
+    job_sample_pipe[1] <= request_sample;
+    job_tick_pipe[1]   <= request_tick;
+    for (int s = 2; s <= JOB_DELAY; s++) begin
+      job_sample_pipe[s] <= job_sample_pipe[s-1];
+      job_tick_pipe[s]   <= job_tick_pipe[s-1];
+    end
+  end
+
+  // ---- Store flush ---------------------------------------------------------------------
+
+  // After reset the four stores are written with zeros: the newer stores from
+  // the cleared output register, the older ones through the copy path.
+  logic [4:0] flush_count;
+  logic       flushing;
+
+  assign flushing = flush_count != 5'd18;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)           flush_count <= '0;
+    else if (flushing) flush_count <= flush_count + 5'd1;
+  end
+
+  // ---- Job sequencer -------------------------------------------------------------------
+
+  // A job reads the pair of cycle j from each parity: the even-age pair 2j and
+  // the odd-age pair 2j+1, with the centre tap in the odd store at j = 9.
+  // A job that starts while another runs cuts it, and the cut output is not
+  // delivered.
+  logic [3:0]  job_step;
+  logic        job_running;
+  logic [4:0]  job_sample;
+  logic [31:0] job_tick;
+  logic [3:0]  base_even_age, base_odd_age;
+  logic        job_parity;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      job_step    <= '0;
+      job_running <= 1'b0;
+    end else if (job_pipe[JOB_DELAY]) begin
+      job_step    <= '0;
+      job_running <= 1'b1;
+    end else if (job_running) begin
+      job_step    <= job_step + 4'd1;
+      job_running <= job_step != 4'd9;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_pipe[JOB_DELAY]) begin
+      job_sample <= job_sample_pipe[JOB_DELAY];
+      job_tick   <= job_tick_pipe[JOB_DELAY];
+    end
+  end
+
+  // Bank b holds samples of index parity b at address index / 2 mod 16.
+  // The even ages of output p are in bank p mod 2.
+  assign job_parity    = job_sample[0];
+  assign base_even_age = job_sample[4:1];
+  assign base_odd_age  = 4'((job_sample - 5'd1) >> 1);
+
+  logic [3:0] newer_even_age, newer_odd_age, older_even_age, older_odd_age;
+  logic [4:0] tap_even_age, tap_odd_age;
+
+  assign newer_even_age = base_even_age - job_step;
+  assign newer_odd_age  = base_odd_age - job_step;
+  assign older_even_age = 4'(5'(base_even_age) + 5'(job_step) - 5'd19);
+  assign older_odd_age  = 4'(5'(base_odd_age) + 5'(job_step) - 5'd18);
+  assign tap_even_age   = {job_step, 1'b0};
+  assign tap_odd_age    = (job_step == 4'd9) ? 5'd19 : {job_step, 1'b1};
+
+  logic       job_read;
+  logic [1:0] copy_now;
+
+  assign job_read = job_running;
+
+  always_comb begin
+    if (flushing) begin
+      newer_read_address = {2{4'(flush_count - 5'd1)}};
+      older_read_address = '0;
+      copy_now           = {2{flush_count != 5'd0 && flush_count <= 5'd16}};
+    end else if (job_parity == 1'b0) begin
+      newer_read_address = {newer_odd_age, newer_even_age};
+      older_read_address = {older_odd_age, older_even_age};
+      copy_now           = {job_read && job_step >= 4'd7, job_read && job_step >= 4'd8};
+    end else begin
+      newer_read_address = {newer_even_age, newer_odd_age};
+      older_read_address = {older_even_age, older_odd_age};
+      copy_now           = {job_read && job_step >= 4'd8, job_read && job_step >= 4'd7};
+    end
+  end
+
+  // The copy path writes the newer store's read register into the older store
+  // one cycle after the read, at the same address.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) older_write <= '0;
+    else     older_write <= copy_now;
+  end
+
+  always_ff @(posedge clk) older_write_address <= newer_read_address;
+
+  // Newer stores take each CIC output at its index.
+  logic [4:0] write_sample;
+
+  assign write_sample        = sample_index;
+  assign newer_write         = flushing ? 2'b11 :
+                               {filter_write && write_sample[0], filter_write && !write_sample[0]};
+  assign newer_write_address = flushing ? flush_count[3:0] : write_sample[4:1];
+
+  // ---- Multiply-accumulate control -----------------------------------------------------
+
+  logic       read_1, read_2, read_3;
+  logic       first_1, first_2, first_3;
+  logic       last_1, last_2, last_3, last_4, last_5;
+  logic [1:0][4:0] tap_1;
+  logic [31:0] tick_1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      {read_1, read_2, read_3}                 <= '0;
+      {first_1, first_2, first_3}              <= '0;
+      {last_1, last_2, last_3, last_4, last_5} <= '0;
+    end else begin
+      read_1  <= job_read;
+      read_2  <= read_1;
+      read_3  <= read_2;
+      first_1 <= job_read && job_step == 4'd0;
+      first_2 <= first_1;
+      first_3 <= first_2;
+      last_1  <= job_read && job_step == 4'd9;
+      last_2  <= last_1;
+      last_3  <= last_2;
+      last_4  <= last_3;
+      last_5  <= last_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_1 <= (job_parity == 1'b0) ? {tap_odd_age, tap_even_age} : {tap_even_age, tap_odd_age};
+    if (job_read && job_step == 4'd9) tick_1 <= job_tick;
+  end
+
+  // Read register at +1, pre-add and tap at +2, product at +3, accumulator at +4.
+  assign tap_select       = tap_1;
+  assign accumulate       = read_3;
+  assign accumulate_first = first_3;
+  assign sum_load         = last_4;
+  assign output_load      = last_5;
+
+  logic [31:0] tick_out;
+
+  always_ff @(posedge clk) begin
+    if (last_5) tick_out <= tick_1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) out_valid <= 1'b0;
+    else     out_valid <= last_5;
+  end
+
+  assign out_tick = tick_out;
+
+endmodule
