@@ -439,7 +439,9 @@ def check_placed(pins, plan, ports, path):
         if cell.get("type") != "TRELLIS_IO":
             continue
         port = name[:-len("$tr_io")] if name.endswith("$tr_io") else name
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        # Placed designs carry NEXTPNR_BEL, packed ones the BEL bound at packing
+        attributes = cell.get("attributes", {})
+        bel = attributes.get("NEXTPNR_BEL") or attributes.get("BEL", "")
         fields = bel.split("/")
         if len(fields) != 3 or not fields[2].startswith("PIO"):
             errors.append("%s: unparsed I/O location '%s'" % (port, bel))
@@ -450,7 +452,7 @@ def check_placed(pins, plan, ports, path):
             errors.append("%s: location %s is not a %s ball" % (port, bel, PACKAGE))
             continue
         placed[port] = pin.name
-        io_type = cell.get("attributes", {}).get("IO_TYPE", "").strip()
+        io_type = attributes.get("IO_TYPE", "").strip()
         if port in standards and io_type != standards[port]:
             errors.append("%s: I/O standard %s, planned %s" % (port, io_type or "none", standards[port]))
     for port in sorted(standards):
@@ -512,7 +514,7 @@ def main():
     parser.add_argument("--self-test", action="store_true",
                         help="check that every rule rejects a plan that breaks it")
     parser.add_argument("--placed", metavar="JSON",
-                        help="check a design written by nextpnr --write against the plan")
+                        help="check a packed or placed nextpnr design against the plan")
     parser.add_argument("--lpf", default=LPF_PATH)
     parser.add_argument("--table", default=TABLE_PATH)
     parser.add_argument("--bank-table", default=BANK_TABLE_PATH)
