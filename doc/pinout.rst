@@ -26,9 +26,9 @@ database of the device. It rejects a plan in which a ball is used twice
 left or right bank, a port is outside its interface's bank, ``adc_dco`` is not
 a PCLK input, ``ref_clk`` is not a PLL input, a host pin is a boot-flash pin,
 a host input is driven during configuration, or a bank would need two VCCIO
-values. The same script checks a placed design written by nextpnr and fails
-if any port sits on a ball other than its planned one or has another I/O
-standard.
+values. The same script checks a packed or placed design written by nextpnr
+and fails if any port sits on a ball other than its planned one, has another
+I/O standard, or is missing from the plan or the netlist.
 
 The choices in each bank are as follows.
 
