@@ -134,32 +134,32 @@ The global registers are listed in the following table.
 
 .. table:: Global registers
 
-   =======  ================  ======  =============  =======  ===========  =======================================
-   Address  Name              Bits    Reset          Access   Source       Content
-   =======  ================  ======  =============  =======  ===========  =======================================
-   0x000    ID                31:0    0x41534843     RO       constant     device identifier
-   0x001    VARIANT           7:0     variant        RO       constant     OFDMA channels (4, 2, 4 in A, B, A5)
-   \        \                 15:8    variant        RO       constant     ATDMA channels (4, 10, 5 in A, B, A5)
-   0x002    STATUS            0       1              RO       control      ADC clock lost
-   \        \                 1       1              RO       sample       sample domain in reset
-   \        \                 2       0              RO       control      link PLL locked
-   \        \                 3       0              RO       control      memory PLL locked
-   \        \                 4       0              RO       sample       ADC word alignment found
-   0x003    SOFT_RESET        0       0              WC       control      reset the sample domain
-   \        \                 1       0              WC       control      reset the link domain
-   \        \                 2       0              WC       control      reset the memory domain
-   \        \                 3       0              WC       control      reset the control domain (SPI slave)
-   0x004    TS_SYNC_VALUE     31:0    0              RW       control      tick loaded at each ``ts_sync`` rise
-   0x005    TS_NOW            31:0    0              RO       control      master tick
-   0x006    SLIP_COUNT        31:0    0              RO       control      slips since power-on, 32 bits
-   0x007    CLOCK_LOSS_COUNT  15:0    0              RO       control      ADC clock losses since power-on
-   0x008    FFT_CYCLES        15:0    0              RO       sample       cycles of the last symbol
-   \        \                 31:16   0              RO       sample       worst backlog since the sample reset
-   0x009    FFT_OVERFLOWS     15:0    0              RO       sample       symbols with an overflow
-   0x00A    SYMBOLS_DROPPED   15:0    0              RO       sample       symbols dropped by the core
-   0x00B    LINK_STALLS       15:0    0              RO       sample       cycles the bin stream was stalled
-   0x00C    ATDMA_MISSED      15:0    0              RO       link         ATDMA slots sent empty
-   =======  ================  ======  =============  =======  ===========  =======================================
+   =======  ================  =====  ==========  ======  ========  =====================================  =====================
+   Address  Name              Bits   Reset       Access  Source    Content                                Write takes effect
+   =======  ================  =====  ==========  ======  ========  =====================================  =====================
+   0x000    ID                31:0   0x41534843  RO      constant  device identifier                      ignored
+   0x001    VARIANT           7:0    variant     RO      constant  OFDMA channels (4, 2, 4 in A, B, A5)   ignored
+   \        \                 15:8   variant     RO      constant  ATDMA channels (4, 10, 5 in A, B, A5)
+   0x002    STATUS            0      1           RO      control   ADC clock lost                         ignored
+   \        \                 1      1           RO      sample    sample domain in reset
+   \        \                 2      0           RO      control   link PLL locked
+   \        \                 3      0           RO      control   memory PLL locked
+   \        \                 4      0           RO      sample    ADC word alignment found
+   0x003    SOFT_RESET        0      0           WC      control   reset the sample domain                ``spi_cs_n`` rise
+   \        \                 1      0           WC      control   reset the link domain
+   \        \                 2      0           WC      control   reset the memory domain
+   \        \                 3      0           WC      control   reset the control domain (SPI slave)
+   0x004    TS_SYNC_VALUE     31:0   0           RW      control   tick loaded at each ``ts_sync`` rise   next ``ts_sync`` rise
+   0x005    TS_NOW            31:0   0           RO      control   master tick                            ignored
+   0x006    SLIP_COUNT        31:0   0           RO      control   slips since power-on, 32 bits          ignored
+   0x007    CLOCK_LOSS_COUNT  15:0   0           RO      control   ADC clock losses since power-on        ignored
+   0x008    FFT_CYCLES        15:0   0           RO      sample    cycles of the last symbol              ignored
+   \        \                 31:16  0           RO      sample    worst backlog since the sample reset
+   0x009    FFT_OVERFLOWS     15:0   0           RO      sample    symbols with an overflow               ignored
+   0x00A    SYMBOLS_DROPPED   15:0   0           RO      sample    symbols dropped by the core            ignored
+   0x00B    LINK_STALLS       15:0   0           RO      sample    cycles the bin stream was stalled      ignored
+   0x00C    ATDMA_MISSED      15:0   0           RO      link      ATDMA slots sent empty                 ignored
+   =======  ================  =====  ==========  ======  ========  =====================================  =====================
 
 The reset column gives the value after power-on. ``STATUS[0]`` and
 ``STATUS[1]`` read 1 until the ADC clock has been seen steady and the sample
@@ -179,37 +179,32 @@ are listed in the following table by offset.
 
 .. table:: OFDMA channel registers
 
-   ======  ==============  ======  ==========  ======  ====================================================
-   Offset  Name            Bits    Reset       Access  Content and when a write takes effect
-   ======  ==============  ======  ==========  ======  ====================================================
-   0x0     CONTROL         0       0           RW      enable; the rising edge starts the tracker from the
-                                                       anchor, prefix, roll-off and bins
-   0x1     NCO             12:0    0           RW      ``m``; in the sample domain within 1 µs
-   0x2     ANCHOR_LO       31:0    0           RW      ``Q_0[31:0]``; at the next rising edge of enable
-   0x3     ANCHOR_HI       12:0    0           RW      ``Q_0[44:32]``; at the next rising edge of enable
-   0x4     PREFIX          7:0     24          RW      ``Ncp`` of symbol 0, clamped to 24..160 on write;
-                                                       at the next rising edge of enable
-   0x5     ROLLOFF         5:0     0           RW      ``Nrp``, bits 2:0 ignored; at the next published
-                                                       descriptor
-   0x6     BINS            9:0     0x220       RW      ``bin_start``, signed (reset -480); at the next
-                                                       published descriptor
-   \       \               26:16   960         RW      ``bin_count``, clamped to 2..960 and made even on
-                                                       write; at the next published descriptor
-   0x7     CHANGE_SYMBOL   31:0    0           RW      ``k'`` of the next prefix change
-   0x8     CHANGE_PREFIX   7:0     24          W       new ``Ncp`` from symbol ``k'``, clamped to 24..160;
-                                                       the write requests the change
-   0x9     CHANNEL_STATUS  0       0           RO      a change is pending
-   \       \               1       0           RO      a change was refused; cleared by this read
-   \       \               2       0           RO      the tracker is running
-   0xA     SYMBOL_NOW      31:0    0           RO      the master's current symbol ``j``, 0 when stopped
-   0xB     DESC_DROPPED    15:0    0           RO      descriptors not delivered because the crossing was
-                                                       closed
-   ======  ==============  ======  ==========  ======  ====================================================
+   ======  ==============  =====  =====  ======  =================================================  =================================
+   Offset  Name            Bits   Reset  Access  Content                                            Write takes effect
+   ======  ==============  =====  =====  ======  =================================================  =================================
+   0x0     CONTROL         0      0      RW      enable                                             next control cycle
+   0x1     NCO             12:0   0      RW      ``m``                                              sample domain within 1 µs
+   0x2     ANCHOR_LO       31:0   0      RW      ``Q_0[31:0]``                                      next rising edge of enable
+   0x3     ANCHOR_HI       12:0   0      RW      ``Q_0[44:32]``                                     next rising edge of enable
+   0x4     PREFIX          7:0    24     RW      ``Ncp`` of symbol 0, clamped to 24..160            next rising edge of enable
+   0x5     ROLLOFF         5:0    0      RW      ``Nrp``, bits 2:0 ignored                          next published descriptor
+   0x6     BINS            9:0    0x220  RW      ``bin_start``, signed (reset -480)                 next published descriptor
+   \       \               26:16  960    RW      ``bin_count``, clamped to 2..960, made even
+   0x7     CHANGE_SYMBOL   31:0   0      RW      ``k'`` of the next prefix change                   next write of CHANGE_PREFIX
+   0x8     CHANGE_PREFIX   7:0    24     W       new ``Ncp`` from symbol ``k'``, clamped            request at once, change at ``k'``
+   0x9     CHANNEL_STATUS  0      0      RO      a change is pending                                ignored
+   \       \               1      0      RO      a change was refused, cleared by this read
+   \       \               2      0      RO      the tracker is running
+   0xA     SYMBOL_NOW      31:0   0      RO      the master's current symbol ``j``, 0 when stopped  ignored
+   0xB     DESC_DROPPED    15:0   0      RO      descriptors lost while the crossing was closed     ignored
+   ======  ==============  =====  =====  ======  =================================================  =================================
 
-A roll-off larger than the prefix of a symbol is clamped for that symbol to
-the prefix rounded down to a multiple of 8. Clearing enable stops the tracker
-at once, drops a pending change and stops publishing. A descriptor already in
-the crossing is still processed.
+Every channel register is in the control domain. A rising edge of enable
+starts the tracker from the anchor, prefix, roll-off and bins held at that
+time. A roll-off larger than the prefix of a symbol is clamped for that symbol
+to the prefix rounded down to a multiple of 8. Clearing enable stops the
+tracker at once, drops a pending change and stops publishing. A descriptor
+already in the crossing is still processed.
 
 5.4 ATDMA Channel Registers
 ---------------------------
@@ -219,13 +214,12 @@ in the following table.
 
 .. table:: ATDMA channel registers
 
-   ======  =======  ======  =====  ======  ============================================
-   Offset  Name     Bits    Reset  Access  Content and when a write takes effect
-   ======  =======  ======  =====  ======  ============================================
-   0x0     CONTROL  0       0      RW      enable; in the sample domain within 1 µs
-   0x1     NCO      31:0    0      RW      phase step per ADC sample; in the sample
-                                           domain within 1 µs
-   ======  =======  ======  =====  ======  ============================================
+   ======  =======  ====  =====  ======  =========================  =========================
+   Offset  Name     Bits  Reset  Access  Content                    Write takes effect
+   ======  =======  ====  =====  ======  =========================  =========================
+   0x0     CONTROL  0     0      RW      enable                     sample domain within 1 µs
+   0x1     NCO      31:0  0      RW      phase step per ADC sample  sample domain within 1 µs
+   ======  =======  ====  =====  ======  =========================  =========================
 
 Channels at or above the counts in ``VARIANT`` read and write like the others
 but produce no output and take no link slot.
