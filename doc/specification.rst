@@ -730,12 +730,14 @@ design. ``Tdst`` is the period of the destination clock.
    ====  ==================  ============================  =========================  ====================================
    C1    control, sample     snapshot count (48 bits)      toggle, 2 flops, data      data skew to toggle below 1 Tdst
                                                            stable 25 cycles           (9.77 ns)
-   C2    control, sample     channel configuration         four-phase handshake,      data skew to request below 1 Tdst
-                                                           2 flops                    (9.77 ns)
+   C2    control, sample     channel configuration         copy every 32 cycles,      data path below 2 control cycles
+                                                           toggle 2 cycles later,     (40 ns)
+                                                           2 flops
    C3    control, sample     descriptors, 4 FIFOs of 4     gray pointers, 2 flops,    pointer bit skew below 1 Tdst both
                                                            reset handshake            ways (9.77 ns, 20 ns), RAM read
                                                                                       below 1 Tdst (9.77 ns)
-   C4    control, sample     sample soft reset             toggle pulse, 2 flops      none, single bit
+   C4    control, sample     sample soft reset             request held 9 cycles,     none, single bit
+                                                           reset synchronizer
    C5    sample, control     heartbeat                     2 flops                    none, single bit
    C6    sample, control     timing loss, slip pulse       toggle pulse, 2 flops      none, single bit
    C7    sample, control     status counters, aligned,     four-phase handshake,      data skew to request below 1 Tdst
@@ -753,8 +755,8 @@ design. ``Tdst`` is the period of the destination clock.
    C13   link, control       ATDMA missed count            four-phase handshake,      data skew to request below 1 Tdst
                                                            2 flops                    (20 ns)
    C14   control, reference  control soft reset request    toggle, 2 flops            none, single bit
-   C15   control, memory     link and memory soft resets   toggle pulse, 2 flops      none, single bit
-         and link
+   C15   control, memory     link and memory soft resets   request held 9 cycles,     none, single bit
+         and link                                          reset synchronizer
    C16   PLL lock, control   lock levels                   2 flops                    none, single bits
    C17   pins, control       ``spi_sclk``, ``spi_cs_n``,   2 flops each, sampled      ``spi_sclk`` to ``spi_mosi`` input
                              ``spi_mosi``                  together                   skew below 5 ns
