@@ -34,8 +34,8 @@ module atdma_bank #(
   logic [1:0]         newer_write, older_write;
   logic [3:0]         newer_write_address;
   logic [1:0][3:0]    newer_read_address, older_read_address, older_write_address;
-  logic [1:0][4:0]    tap_select;
-  logic               accumulate, accumulate_first, sum_load, output_load;
+  logic [1:0][17:0]   tap_value;
+  logic               accumulate, accumulate_first, output_load;
 
   atdma_timebase u_timebase (
     .clk                   (clk),
@@ -65,10 +65,9 @@ module atdma_bank #(
     .older_read_address    (older_read_address),
     .older_write           (older_write),
     .older_write_address   (older_write_address),
-    .tap_select            (tap_select),
+    .tap_value             (tap_value),
     .accumulate            (accumulate),
     .accumulate_first      (accumulate_first),
-    .sum_load              (sum_load),
     .output_load           (output_load),
     .out_valid             (atdma_valid),
     .out_tick              (atdma_tick)
@@ -104,10 +103,9 @@ module atdma_bank #(
         .older_read_address    (older_read_address),
         .older_write           (older_write),
         .older_write_address   (older_write_address),
-        .tap_select            (tap_select),
+        .tap_value             (tap_value),
         .accumulate            (accumulate),
         .accumulate_first      (accumulate_first),
-        .sum_load              (sum_load),
         .output_load           (output_load),
         .out_data              (atdma_data[c]),
         .overflow              ()

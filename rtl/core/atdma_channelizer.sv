@@ -29,8 +29,8 @@ module atdma_channelizer (
   logic [1:0]         newer_write, older_write;
   logic [3:0]         newer_write_address;
   logic [1:0][3:0]    newer_read_address, older_read_address, older_write_address;
-  logic [1:0][4:0]    tap_select;
-  logic               accumulate, accumulate_first, sum_load, output_load;
+  logic [1:0][17:0]   tap_value;
+  logic               accumulate, accumulate_first, output_load;
 
   atdma_timebase u_timebase (
     .clk                   (clk),
@@ -60,10 +60,9 @@ module atdma_channelizer (
     .older_read_address    (older_read_address),
     .older_write           (older_write),
     .older_write_address   (older_write_address),
-    .tap_select            (tap_select),
+    .tap_value             (tap_value),
     .accumulate            (accumulate),
     .accumulate_first      (accumulate_first),
-    .sum_load              (sum_load),
     .output_load           (output_load),
     .out_valid             (out_valid),
     .out_tick              (out_tick)
@@ -95,10 +94,9 @@ module atdma_channelizer (
     .older_read_address    (older_read_address),
     .older_write           (older_write),
     .older_write_address   (older_write_address),
-    .tap_select            (tap_select),
+    .tap_value             (tap_value),
     .accumulate            (accumulate),
     .accumulate_first      (accumulate_first),
-    .sum_load              (sum_load),
     .output_load           (output_load),
     .out_data              (out_data),
     .overflow              (overflow)

@@ -41,10 +41,9 @@ module atdma_datapath
   input  logic [1:0][3:0]    older_read_address,
   input  logic [1:0]         older_write,
   input  logic [1:0][3:0]    older_write_address,
-  input  logic [1:0][4:0]    tap_select,
+  input  logic [1:0][17:0]   tap_value,
   input  logic               accumulate,
   input  logic               accumulate_first,
-  input  logic               sum_load,
   input  logic               output_load,
 
   output logic [23:0]        out_data,
@@ -189,7 +188,7 @@ module atdma_datapath
 
   // ---- Mixer products ----------------------------------------------------------------
 
-  logic signed [35:0] product_i0, product_q0, product_i1, product_q1;
+  logic signed [31:0] product_i0, product_q0, product_i1, product_q1;
 
   always_ff @(posedge clk) begin
     product_i0 <= operand_a_i0 * operand_b_i0;
@@ -212,9 +211,9 @@ module atdma_datapath
   // Rounding by 11 is folded into the first integrator: the mixer output is
   // (p >>> 11) + p[10], and p[10] enters as the carry of the adder.
   function automatic logic [31:0] add_rounded(input logic [31:0] base,
-                                              input logic signed [35:0] product);
+                                              input logic signed [31:0] product);
     logic [32:0] sum;
-    sum = {base, 1'b1} + {32'($signed(product[35:11])), product[10]};
+    sum = {base, 1'b1} + {32'($signed(product[31:11])), product[10]};
     return sum[32:1];
   endfunction
 
@@ -225,6 +224,15 @@ module atdma_datapath
   assign stage1_even_i = add_rounded(sum1_i, product_i0);
   assign stage1_even_q = add_rounded(sum1_q, product_q0);
 
+  logic [31:0] partial2_i, partial2_q, partial3_i, partial3_q, partial4_i, partial4_q;
+
+  assign partial2_i = sum2_i + even1_i;
+  assign partial2_q = sum2_q + even1_q;
+  assign partial3_i = sum3_i + even2_i;
+  assign partial3_q = sum3_q + even2_q;
+  assign partial4_i = sum4_i + even3_i;
+  assign partial4_q = sum4_q + even3_q;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       {sum1_i, sum1_q, sum2_i, sum2_q, sum3_i, sum3_q, sum4_i, sum4_q} <= '0;
@@ -233,26 +241,17 @@ module atdma_datapath
         sum1_i <= add_rounded(stage1_even_i, product_i1);
         sum1_q <= add_rounded(stage1_even_q, product_q1);
       end
-      if (integrate[1]) begin
-        sum2_i <= sum2_i + even1_i + sum1_i;
-        sum2_q <= sum2_q + even1_q + sum1_q;
-      end
-      if (integrate[2]) begin
-        sum3_i <= sum3_i + even2_i + sum2_i;
-        sum3_q <= sum3_q + even2_q + sum2_q;
-      end
-      if (integrate[3]) begin
-        sum4_i <= sum4_i + even3_i + sum3_i;
-        sum4_q <= sum4_q + even3_q + sum3_q;
-      end
+      if (integrate[1]) {sum2_i, sum2_q} <= {partial2_i + sum1_i, partial2_q + sum1_q};
+      if (integrate[2]) {sum3_i, sum3_q} <= {partial3_i + sum2_i, partial3_q + sum2_q};
+      if (integrate[3]) {sum4_i, sum4_q} <= {partial4_i + sum3_i, partial4_q + sum3_q};
     end
   end
 
   always_ff @(posedge clk) begin
     if (integrate[0]) {even1_i, even1_q} <= {stage1_even_i, stage1_even_q};
-    if (integrate[1]) {even2_i, even2_q} <= {sum2_i + even1_i, sum2_q + even1_q};
-    if (integrate[2]) {even3_i, even3_q} <= {sum3_i + even2_i, sum3_q + even2_q};
-    if (integrate[3]) {even4_i, even4_q} <= {sum4_i + even3_i, sum4_q + even3_q};
+    if (integrate[1]) {even2_i, even2_q} <= {partial2_i, partial2_q};
+    if (integrate[2]) {even3_i, even3_q} <= {partial3_i, partial3_q};
+    if (integrate[3]) {even4_i, even4_q} <= {partial4_i, partial4_q};
   end
 
   // ---- CIC comb ----------------------------------------------------------------------
@@ -339,13 +338,8 @@ module atdma_datapath
 
   // Per parity a newer store (ages 0 to 19) and an older store (15 to 38).
   // Samples enter the older store by the copy path while a job reads them.
-  function automatic logic signed [17:0] tap_value(input logic [4:0] index);
-    if (index == 5'd19) return 18'($signed(ATDMA_FIR_TAPS[19]) >>> 1);
-    return 18'($signed(ATDMA_FIR_TAPS[index]));
-  endfunction
-
-  logic signed [37:0] total_i [2];
-  logic signed [37:0] total_q [2];
+  logic signed [34:0] term_i [2];
+  logic signed [34:0] term_q [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_parity
     logic [33:0] newer_store [16];
@@ -359,51 +353,51 @@ module atdma_datapath
       older_word <= older_store[older_read_address[b]];
     end
 
-    // ---- Multiply-accumulate ----------------------------------------------------
-
     logic signed [17:0] pair_i, pair_q, tap;
-    logic signed [35:0] term_i, term_q;
 
     always_ff @(posedge clk) begin
-      pair_i <= 18'($signed(newer_word[33:17])) + 18'($signed(older_word[33:17]));
-      pair_q <= 18'($signed(newer_word[16:0])) + 18'($signed(older_word[16:0]));
-      tap    <= tap_value(tap_select[b]);
-      term_i <= pair_i * tap;
-      term_q <= pair_q * tap;
-      if (accumulate) begin
-        total_i[b] <= accumulate_first ? 38'(term_i) : total_i[b] + 38'(term_i);
-        total_q[b] <= accumulate_first ? 38'(term_q) : total_q[b] + 38'(term_q);
-      end
+      pair_i    <= 18'($signed(newer_word[33:17])) + 18'($signed(older_word[33:17]));
+      pair_q    <= 18'($signed(newer_word[16:0])) + 18'($signed(older_word[16:0]));
+      tap       <= $signed(tap_value[b]);
+      term_i[b] <= 35'(pair_i * tap);
+      term_q[b] <= 35'(pair_q * tap);
     end
   end
 
-  // ---- Output rounding ---------------------------------------------------------------------
+  // ---- Accumulate and round -----------------------------------------------------------
 
-  function automatic logic [11:0] round_output(input logic signed [38:0] value,
-                                               output logic clipped);
-    logic signed [38:0] rounded;
-    rounded = (value + 39'sd4194304) >>> 23;
-    clipped = 1'b1;
-    if (rounded > 39'sd2047)  return 12'sd2047;
-    if (rounded < -39'sd2048) return -12'sd2048;
-    clipped = 1'b0;
-    return 12'(rounded);
-  endfunction
+  // The first term of a job carries the rounding constant 2**22.
+  localparam logic signed [37:0] HALF = 38'sd4194304;
 
-  logic signed [38:0] sum_i, sum_q;
-  logic [11:0]        out_i, out_q;
-  logic               out_clip_i, out_clip_q;
+  logic signed [35:0] both_i, both_q;
+  logic signed [37:0] total_i, total_q;
 
   always_ff @(posedge clk) begin
-    if (sum_load) begin
-      sum_i <= 39'(total_i[0]) + 39'(total_i[1]);
-      sum_q <= 39'(total_q[0]) + 39'(total_q[1]);
+    both_i <= 36'(term_i[0]) + 36'(term_i[1]);
+    both_q <= 36'(term_q[0]) + 36'(term_q[1]);
+    if (accumulate) begin
+      total_i <= (accumulate_first ? HALF : total_i) + 38'(both_i);
+      total_q <= (accumulate_first ? HALF : total_q) + 38'(both_q);
     end
   end
 
+  function automatic logic [11:0] saturate12(input logic signed [37:0] value,
+                                             output logic clipped);
+    logic signed [14:0] top;
+    top     = value[37:23];
+    clipped = 1'b1;
+    if (top > 15'sd2047)  return 12'h7FF;
+    if (top < -15'sd2048) return 12'h800;
+    clipped = 1'b0;
+    return top[11:0];
+  endfunction
+
+  logic [11:0] out_i, out_q;
+  logic        out_clip_i, out_clip_q;
+
   always_comb begin
-    out_i = round_output(sum_i, out_clip_i);
-    out_q = round_output(sum_q, out_clip_q);
+    out_i = saturate12(total_i, out_clip_i);
+    out_q = saturate12(total_q, out_clip_q);
   end
 
   always_ff @(posedge clk or posedge rst) begin

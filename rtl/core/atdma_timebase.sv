@@ -3,7 +3,9 @@
 // Shared ATDMA count tracking and filter sequencing
 //==============================================================================
 
-module atdma_timebase (
+module atdma_timebase
+  import ashcroft_coeffs_pkg::*;
+(
   input  logic               clk,
   input  logic               rst,
   input  logic               adc_valid,
@@ -37,10 +39,9 @@ module atdma_timebase (
   output logic [1:0][3:0]    older_read_address,
   output logic [1:0]         older_write,
   output logic [1:0][3:0]    older_write_address,
-  output logic [1:0][4:0]    tap_select,
+  output logic [1:0][17:0]   tap_value,
   output logic               accumulate,
   output logic               accumulate_first,
-  output logic               sum_load,
   output logic               output_load,
 
   output logic               out_valid,
@@ -129,32 +130,46 @@ module atdma_timebase (
 
   // count mod 5 is the sum of its hex digits mod 5, because 16 = 1 mod 5. The
   // tick is (count - residue) / 20, an exact division done as a multiply by
-  // the inverse of 5 mod 2**32 (0xCCCCCCCD) after the shift by 2.
-  logic [6:0]  digit_sum_a, digit_sum_b;
+  // the inverse of 5 mod 2**32 (0xCCCCCCCD) after the shift by 2. The residues
+  // are small tables, so no divider is built.
+  function automatic logic [2:0] mod5(input logic [4:0] value);
+    case (value)
+      5'd0, 5'd5, 5'd10, 5'd15, 5'd20, 5'd25, 5'd30: return 3'd0;
+      5'd1, 5'd6, 5'd11, 5'd16, 5'd21, 5'd26, 5'd31: return 3'd1;
+      5'd2, 5'd7, 5'd12, 5'd17, 5'd22, 5'd27:        return 3'd2;
+      5'd3, 5'd8, 5'd13, 5'd18, 5'd23, 5'd28:        return 3'd3;
+      default:                                       return 3'd4;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] residue20(input logic [2:0] fives, input logic [1:0] fours);
+    for (int r = 0; r < 20; r++)
+      if (r % 5 == int'(fives) && r % 4 == int'(fours)) return 5'(r);
+    return 5'd0;
+  endfunction
+
+  logic [2:0]  nibble_mod [12];
+  logic [2:0]  group_mod_2 [3];
   logic [1:0]  low_bits_2;
   logic [47:0] count_2;
   logic [4:0]  residue_3;
   logic [47:0] count_3;
 
-  always_ff @(posedge clk) begin
-    digit_sum_a <= 7'(count_1[3:0])   + 7'(count_1[7:4])   + 7'(count_1[11:8])  +
-                   7'(count_1[15:12]) + 7'(count_1[19:16]) + 7'(count_1[23:20]);
-    digit_sum_b <= 7'(count_1[27:24]) + 7'(count_1[31:28]) + 7'(count_1[35:32]) +
-                   7'(count_1[39:36]) + 7'(count_1[43:40]) + 7'(count_1[47:44]);
-    low_bits_2  <= count_1[1:0];
-    count_2     <= count_1;
+  always_comb begin
+    for (int n = 0; n < 12; n++) nibble_mod[n] = mod5(5'(count_1[4*n +: 4]));
   end
 
-  function automatic logic [4:0] residue20(input logic [7:0] digit_sum, input logic [1:0] low);
-    logic [2:0] mod5;
-    mod5 = 3'(digit_sum % 8'd5);
-    for (int r = 0; r < 20; r++)
-      if (r % 5 == int'(mod5) && r % 4 == int'(low)) return 5'(r);
-    return 5'd0;
-  endfunction
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 3; g++)
+      group_mod_2[g] <= mod5(5'(nibble_mod[4*g]) + 5'(nibble_mod[4*g+1]) +
+                             5'(nibble_mod[4*g+2]) + 5'(nibble_mod[4*g+3]));
+    low_bits_2 <= count_1[1:0];
+    count_2    <= count_1;
+  end
 
   always_ff @(posedge clk) begin
-    residue_3 <= residue20(8'(digit_sum_a) + 8'(digit_sum_b), low_bits_2);
+    residue_3 <= residue20(mod5(5'(group_mod_2[0]) + 5'(group_mod_2[1]) + 5'(group_mod_2[2])),
+                           low_bits_2);
     count_3   <= count_2;
   end
 
@@ -303,6 +318,16 @@ module atdma_timebase (
   // Reads: a regular output reads its own entry, a primed one reads four older
   // entries (20, 15, 10, 5 back) and then its own.
   logic       read_now, read_final;
+  logic [4:0] prime_back;
+
+  always_comb begin
+    case (prime_lag)
+      3'd3:    prime_back = 5'd15;
+      3'd2:    prime_back = 5'd10;
+      default: prime_back = 5'd5;
+    endcase
+  end
+
   logic [4:0] read_address;
   logic       read_zero;
 
@@ -320,8 +345,8 @@ module atdma_timebase (
       read_zero    = request_seen < 6'd20;
     end else if (prime_left != 3'd0) begin
       read_now     = 1'b1;
-      read_address = prime_index - 5'(5 * int'(prime_lag));
-      read_zero    = prime_seen < 6'(5 * int'(prime_lag));
+      read_address = prime_index - prime_back;
+      read_zero    = prime_seen < 6'(prime_back);
     end else if (final_pending) begin
       read_now     = 1'b1;
       read_final   = 1'b1;
@@ -506,53 +531,43 @@ module atdma_timebase (
 
   // ---- Multiply-accumulate control -----------------------------------------------------
 
-  logic       read_1, read_2, read_3;
-  logic       first_1, first_2, first_3;
-  logic       last_1, last_2, last_3, last_4, last_5;
-  logic [1:0][4:0] tap_1;
-  logic [31:0] tick_1;
+  // Read register at +1, pre-add and tap at +2, product at +3, parity sum at
+  // +4, accumulator at +5.
+  function automatic logic [17:0] tap_of(input logic [4:0] age);
+    if (age == 5'd19) return 18'($signed(ATDMA_FIR_TAPS[19]) >>> 1);
+    return 18'($signed(ATDMA_FIR_TAPS[age]));
+  endfunction
+
+  logic [4:1] read_pipe, first_pipe;
+  logic [5:1] last_pipe;
+  logic [31:0] tick_last, tick_out;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      {read_1, read_2, read_3}                 <= '0;
-      {first_1, first_2, first_3}              <= '0;
-      {last_1, last_2, last_3, last_4, last_5} <= '0;
+      read_pipe  <= '0;
+      first_pipe <= '0;
+      last_pipe  <= '0;
     end else begin
-      read_1  <= job_read;
-      read_2  <= read_1;
-      read_3  <= read_2;
-      first_1 <= job_read && job_step == 4'd0;
-      first_2 <= first_1;
-      first_3 <= first_2;
-      last_1  <= job_read && job_step == 4'd9;
-      last_2  <= last_1;
-      last_3  <= last_2;
-      last_4  <= last_3;
-      last_5  <= last_4;
+      read_pipe  <= {read_pipe[3:1], job_read};
+      first_pipe <= {first_pipe[3:1], job_read && job_step == 4'd0};
+      last_pipe  <= {last_pipe[4:1], job_read && job_step == 4'd9};
     end
   end
 
   always_ff @(posedge clk) begin
-    tap_1 <= (job_parity == 1'b0) ? {tap_odd_age, tap_even_age} : {tap_even_age, tap_odd_age};
-    if (job_read && job_step == 4'd9) tick_1 <= job_tick;
+    tap_value <= (job_parity == 1'b0) ? {tap_of(tap_odd_age), tap_of(tap_even_age)}
+                                      : {tap_of(tap_even_age), tap_of(tap_odd_age)};
+    if (job_read && job_step == 4'd9) tick_last <= job_tick;
+    if (last_pipe[5]) tick_out <= tick_last;
   end
 
-  // Read register at +1, pre-add and tap at +2, product at +3, accumulator at +4.
-  assign tap_select       = tap_1;
-  assign accumulate       = read_3;
-  assign accumulate_first = first_3;
-  assign sum_load         = last_4;
-  assign output_load      = last_5;
-
-  logic [31:0] tick_out;
-
-  always_ff @(posedge clk) begin
-    if (last_5) tick_out <= tick_1;
-  end
+  assign accumulate       = read_pipe[4];
+  assign accumulate_first = first_pipe[4];
+  assign output_load      = last_pipe[5];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) out_valid <= 1'b0;
-    else     out_valid <= last_5;
+    else     out_valid <= last_pipe[5];
   end
 
   assign out_tick = tick_out;
