@@ -1,6 +1,6 @@
 //==============================================================================
 // ashcroft_core.sv
-// Channelizers, symbol buffers and shared FFT
+// Channelizers, symbol buffers, FFT and ATDMA
 //==============================================================================
 
 module ashcroft_core #(
@@ -149,9 +149,20 @@ module ashcroft_core #(
 
   // ---- ATDMA ------------------------------------------------------------------------
 
-  // The ATDMA channelizers are not built yet, so their strobe stays idle.
-  assign atdma_valid = 1'b0;
-  assign atdma_tick  = '0;
-  assign atdma_data  = '0;
+  atdma_bank #(
+    .NUM_ATDMA (NUM_ATDMA)
+  ) u_atdma (
+    .clk            (clk_sample),
+    .rst            (rst_sample),
+    .adc_valid      (adc_valid),
+    .adc_count      (adc_count),
+    .adc_sample0    (adc_sample0),
+    .adc_sample1    (adc_sample1),
+    .atdma_enable   (atdma_enable),
+    .atdma_nco_step (atdma_nco_step),
+    .atdma_valid    (atdma_valid),
+    .atdma_tick     (atdma_tick),
+    .atdma_data     (atdma_data)
+  );
 
 endmodule
