@@ -67,6 +67,8 @@ Yosys retimed the asynchronous read of the 64-entry prefix store and mapped it t
 
 The HB3 multipliers are inferred, and yosys does not pack registers into MULT18X18D. With the 3.07 ns multiplier delay, a register-to-register path through the block leaves about 3.8 ns for routing at 136 MHz. The static placer put the tap and product flops up to 31 columns from their multiplier, and the margin moved with every change elsewhere in the unit (seed 1 fell to 127 MHz when the side bands moved to LUT RAM). Each multiplier now has its own tap register, decoded for the Q rail from a second phase counter because synthesis merges registers with identical inputs, and a second register on each side. The path through the block then has single-fanout flops at both ends. This costs 916 flip-flops and two cycles of latency per channel, and all three seeds now pass with 20 MHz or more to spare.
 
+Registering only every second level of the HB1 and HB2 adder trees was tried as well. It saved 721 flip-flops but cost 545 LUT4, because synthesis merges each unregistered pair of adders into one multi-operand sum, and seed 1 fell to 147.04 MHz. It was not kept.
+
 ## 4 Open Points
 
 Both units are over their LUT estimates. In the channelizer the HB3 engine takes about 3,300 LUT4: 2,000 of them are the 6:1 operand multiplexers that read 14 samples a cycle from the 112-sample delay line, which with `-nowidelut` cannot use the slice multiplexers. The delay line itself is 4,032 of the 11,442 flip-flops. HB1 and HB2 take about 1,600 LUT4 in their CSD adder trees, and the NCO about 500. In the window unit the 224-entry taper table in logic takes about 500 LUT4. Neither unit has been placed inside the full core yet, so the margin there is unchecked, and no hold analysis applies out of context.
