@@ -372,6 +372,10 @@ class WindowCase:
         self.lines.append("h %d" % int(flag))
         self.event(("hold", flag, self.cycle))
 
+    def enable(self, flag):
+        self.lines.append("e %d" % int(flag))
+        self.event(("enable", flag))
+
     def reset(self):
         self.lines.append("r")
         self.cycle += 1
@@ -383,7 +387,7 @@ def window_cases(seed):
     cases = {}
 
     def run(case, symbols, first_gap=40, gaps=(4, 4, 4, 5, 7), late=(), slips=(),
-            repeat_at=(), skip_at=(), hold=None, reset_at=None):
+            repeat_at=(), skip_at=(), hold=None, reset_at=None, disable=None):
         for _ in range(first_gap):
             case.z()
         start = case.label + 30
@@ -412,6 +416,10 @@ def window_cases(seed):
                 case.hold(False)
             if reset_at is not None and index == reset_at:
                 case.reset()
+            if disable is not None and index == disable[0]:
+                case.enable(False)
+            if disable is not None and index == disable[1]:
+                case.enable(True)
             gap = int(rng.choice(gaps))
             case.z(slip=index in slips, gap=gap)
             if index in repeat_at:
@@ -430,6 +438,8 @@ def window_cases(seed):
                                    hold=(100, 6500))
     cases["reset_midsymbol"] = run(WindowCase(rng), [(56, 56), (120, 24), (32, 32), (160, 16),
                                                      (24, 24)], reset_at=1600)
+    cases["disable_midsymbol"] = run(WindowCase(rng), [(40, 16), (72, 40), (24, 8), (136, 56),
+                                                       (64, 0)], disable=(1300, 1500))
     return cases
 
 
@@ -441,7 +451,8 @@ def window_expected(case):
     """Symbols in completion order, the last drop count and the last overflow flag."""
     queue = []
     state = {"front": None, "active": None, "completed": 0, "releases": [], "dropped": 0,
-             "overflow": False, "label": None, "holding": False, "reader_free": 0}
+             "overflow": False, "label": None, "holding": False, "reader_free": 0,
+             "enabled": True}
     symbols = []
 
     def schedule_read(done):
@@ -451,7 +462,15 @@ def window_expected(case):
 
     def apply(item):
         if item[0] == "push":
-            queue.append(item[1])
+            if state["enabled"]:
+                queue.append(item[1])
+        elif item[0] == "enable":
+            # A disabled unit drops its front and its symbol, and drains the
+            # descriptor port without counting.
+            state["enabled"] = item[1]
+            if not item[1]:
+                state.update(front=None, active=None)
+                queue.clear()
         elif item[0] == "hold":
             state["holding"] = item[1]
             if not item[1]:
