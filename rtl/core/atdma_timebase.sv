@@ -152,7 +152,6 @@ module atdma_timebase
   logic [2:0]  group_mod_2 [3];
   logic [1:0]  low_bits_2;
   logic [47:0] count_2;
-  logic [4:0]  residue_3;
   logic [47:0] count_3;
 
   always_comb begin
@@ -167,29 +166,36 @@ module atdma_timebase
     count_2    <= count_1;
   end
 
+  logic [2:0]  fives_3;
+  logic [1:0]  low_bits_3;
+  logic [4:0]  residue_4;
+  logic [47:0] count_4;
+
   always_ff @(posedge clk) begin
-    residue_3 <= residue20(mod5(5'(group_mod_2[0]) + 5'(group_mod_2[1]) + 5'(group_mod_2[2])),
-                           low_bits_2);
-    count_3   <= count_2;
+    fives_3    <= mod5(5'(group_mod_2[0]) + 5'(group_mod_2[1]) + 5'(group_mod_2[2]));
+    low_bits_3 <= low_bits_2;
+    count_3    <= count_2;
+    residue_4  <= residue20(fives_3, low_bits_3);
+    count_4    <= count_3;
   end
 
-  logic [31:0] quarter_4, times12_5, times17_6, times257_7, times65537_8, tick_9;
-  logic [31:0] quarter_5, quarter_6, quarter_7, quarter_8;
+  logic [31:0] quarter_5, times12_6, times17_7, times257_8, times65537_9, tick_10;
+  logic [31:0] quarter_6, quarter_7, quarter_8, quarter_9;
   logic [33:0] count_less_residue;
 
-  assign count_less_residue = count_3[33:0] - 34'(residue_3);
+  assign count_less_residue = count_4[33:0] - 34'(residue_4);
 
   always_ff @(posedge clk) begin
-    quarter_4    <= count_less_residue[33:2];
-    times12_5    <= (quarter_4 << 3) + (quarter_4 << 2);
-    quarter_5    <= quarter_4;
-    times17_6    <= times12_5 + (times12_5 << 4);
+    quarter_5    <= count_less_residue[33:2];
+    times12_6    <= (quarter_5 << 3) + (quarter_5 << 2);
     quarter_6    <= quarter_5;
-    times257_7   <= times17_6 + (times17_6 << 8);
+    times17_7    <= times12_6 + (times12_6 << 4);
     quarter_7    <= quarter_6;
-    times65537_8 <= times257_7 + (times257_7 << 16);
+    times257_8   <= times17_7 + (times17_7 << 8);
     quarter_8    <= quarter_7;
-    tick_9       <= quarter_8 + times65537_8;
+    times65537_9 <= times257_8 + (times257_8 << 16);
+    quarter_9    <= quarter_8;
+    tick_10      <= quarter_9 + times65537_9;
   end
 
   // ---- Delay to the mixer ---------------------------------------------------------
@@ -201,13 +207,13 @@ module atdma_timebase
   logic [MIX_STAGE:1][23:0]   sample_pipe;
   logic [7:1][1:0]            step_pipe;
   logic [18:1]                valid_pipe;
-  logic [18:4]                cic_pipe, fir_pipe;
-  logic [31:0]                tick_pipe [10:18];
+  logic [18:5]                cic_pipe, fir_pipe;
+  logic [31:0]                tick_pipe [11:18];
 
   always_ff @(posedge clk) begin
     sample_pipe[1] <= {sample0_0, sample1_0};
     for (int s = 2; s <= MIX_STAGE; s++) sample_pipe[s] <= sample_pipe[s-1];
-    for (int s = 10; s <= 18; s++) tick_pipe[s] <= (s == 10) ? tick_9 : tick_pipe[s-1];
+    for (int s = 11; s <= 18; s++) tick_pipe[s] <= (s == 11) ? tick_10 : tick_pipe[s-1];
   end
 
   assign {mix_sample0, mix_sample1} = sample_pipe[MIX_STAGE];
@@ -221,8 +227,8 @@ module atdma_timebase
     end else begin
       step_pipe  <= {step_pipe[6:1], step_1};
       valid_pipe <= {valid_pipe[17:1], valid_0};
-      cic_pipe   <= {cic_pipe[17:4], valid_pipe[3] && (residue_3 == 5'd0 || residue_3 == 5'd10)};
-      fir_pipe   <= {fir_pipe[17:4], valid_pipe[3] && residue_3 == 5'd0};
+      cic_pipe   <= {cic_pipe[17:5], valid_pipe[4] && (residue_4 == 5'd0 || residue_4 == 5'd10)};
+      fir_pipe   <= {fir_pipe[17:5], valid_pipe[4] && residue_4 == 5'd0};
     end
   end
 
