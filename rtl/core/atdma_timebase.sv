@@ -360,9 +360,29 @@ module atdma_timebase
     end
   end
 
-  assign history_read_address = read_address;
-  assign history_load         = read_now;
-  assign history_zero         = read_zero;
+  // The read controls are registered so that the store address comes
+  // straight from a flop.
+  logic       read_now_0, read_final_0, read_zero_0;
+  logic [4:0] read_address_0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_now_0   <= 1'b0;
+      read_final_0 <= 1'b0;
+    end else begin
+      read_now_0   <= read_now;
+      read_final_0 <= read_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address_0 <= read_address;
+    read_zero_0    <= read_zero;
+  end
+
+  assign history_read_address = read_address_0;
+  assign history_load         = read_now_0;
+  assign history_zero         = read_zero_0;
 
   logic       final_1, final_2, final_3;
   logic       chain_1, chain_2;
@@ -375,9 +395,9 @@ module atdma_timebase
       final_2 <= 1'b0;
       final_3 <= 1'b0;
     end else begin
-      chain_1 <= read_now;
+      chain_1 <= read_now_0;
       chain_2 <= chain_1;
-      final_1 <= read_final;
+      final_1 <= read_final_0;
       final_2 <= final_1;
       final_3 <= final_2;
     end
@@ -391,7 +411,7 @@ module atdma_timebase
 
   // The rounded CIC output is written four cycles after its final read, into
   // the newer store of its parity. A job starts a fixed nine cycles after the
-  // request, which covers a primed comb.
+  // request, which is exactly when the output of a primed comb is readable.
   localparam int JOB_DELAY = 9;
 
   logic [4:0] sample_index;
