@@ -19,8 +19,8 @@ module atdma_bank #(
   output logic [15:0][23:0]  atdma_data
 );
 
-  initial begin
-    if (NUM_ATDMA < 1 || NUM_ATDMA > 16) $error("atdma_bank: NUM_ATDMA must be 1 to 16");
+  if (NUM_ATDMA < 1 || NUM_ATDMA > 16) begin : g_check
+    $error("atdma_bank: NUM_ATDMA must be 1 to 16");
   end
 
   logic signed [11:0] mix_sample0, mix_sample1;

@@ -48,6 +48,11 @@ module atdma_timebase
   output logic [31:0]        out_tick
 );
 
+  // A matched-filter job starts this many cycles after its comb request.
+  localparam int JOB_DELAY = 9;
+
+  logic [JOB_DELAY:1] job_pipe;
+
   // ---- Input register ---------------------------------------------------------
 
   logic               valid_0;
@@ -179,23 +184,19 @@ module atdma_timebase
     count_4    <= count_3;
   end
 
-  logic [31:0] quarter_5, times12_6, times17_7, times257_8, times65537_9, tick_10;
-  logic [31:0] quarter_6, quarter_7, quarter_8, quarter_9;
+  // 0xCCCCCCCD = -3 * 0x11111111 mod 2**32, and 0x11111111 = 0x11 * 0x101 * 0x10001.
+  logic [31:0] quarter_5, times3_6, times51_7, times13107_8, times_inverse_9, tick_10;
   logic [33:0] count_less_residue;
 
   assign count_less_residue = count_4[33:0] - 34'(residue_4);
 
   always_ff @(posedge clk) begin
-    quarter_5    <= count_less_residue[33:2];
-    times12_6    <= (quarter_5 << 3) + (quarter_5 << 2);
-    quarter_6    <= quarter_5;
-    times17_7    <= times12_6 + (times12_6 << 4);
-    quarter_7    <= quarter_6;
-    times257_8   <= times17_7 + (times17_7 << 8);
-    quarter_8    <= quarter_7;
-    times65537_9 <= times257_8 + (times257_8 << 16);
-    quarter_9    <= quarter_8;
-    tick_10      <= quarter_9 + times65537_9;
+    quarter_5       <= count_less_residue[33:2];
+    times3_6        <= quarter_5 + (quarter_5 << 1);
+    times51_7       <= times3_6 + (times3_6 << 4);
+    times13107_8    <= times51_7 + (times51_7 << 8);
+    times_inverse_9 <= times13107_8 + (times13107_8 << 16);
+    tick_10         <= -times_inverse_9;
   end
 
   // ---- Delay to the mixer ---------------------------------------------------------
@@ -204,19 +205,26 @@ module atdma_timebase
   // sits at stage 8, the mixer operands at stage 13 and the products at 14.
   localparam int MIX_STAGE = 12;
 
-  logic [MIX_STAGE:1][23:0]   sample_pipe;
+  // The sample delay is a 16-entry LUT RAM read 11 entries behind its write
+  // pointer, plus the read register.
+  logic [23:0]                sample_delay [16];
+  logic [3:0]                 delay_pointer;
+  logic [23:0]                sample_mix;
   logic [7:1][1:0]            step_pipe;
   logic [18:1]                valid_pipe;
   logic [18:5]                cic_pipe, fir_pipe;
-  logic [31:0]                tick_pipe [11:18];
 
-  always_ff @(posedge clk) begin
-    sample_pipe[1] <= {sample0_0, sample1_0};
-    for (int s = 2; s <= MIX_STAGE; s++) sample_pipe[s] <= sample_pipe[s-1];
-    for (int s = 11; s <= 18; s++) tick_pipe[s] <= (s == 11) ? tick_10 : tick_pipe[s-1];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) delay_pointer <= '0;
+    else     delay_pointer <= delay_pointer + 4'd1;
   end
 
-  assign {mix_sample0, mix_sample1} = sample_pipe[MIX_STAGE];
+  always_ff @(posedge clk) begin
+    sample_delay[delay_pointer] <= {sample0_0, sample1_0};
+    sample_mix                  <= sample_delay[delay_pointer - 4'(MIX_STAGE - 1)];
+  end
+
+  assign {mix_sample0, mix_sample1} = sample_mix;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -255,7 +263,26 @@ module atdma_timebase
   logic       request_fir;
   logic [4:0] request_index;
   logic [5:0] request_seen;
-  logic [31:0] request_tick;
+
+  // Ticks of the matched-filter outputs wait in a queue from the tick stage to
+  // their job. At most three are in flight (a repeated count and a forward
+  // slip within 17 cycles), and every entry starts exactly one job.
+  logic [31:0] tick_queue [4];
+  logic [1:0]  tick_write, tick_read;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tick_write <= '0;
+      tick_read  <= '0;
+    end else begin
+      if (valid_pipe[10] && fir_pipe[10]) tick_write <= tick_write + 2'd1;
+      if (job_pipe[JOB_DELAY])            tick_read  <= tick_read + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_pipe[10] && fir_pipe[10]) tick_queue[tick_write] <= tick_10;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -284,7 +311,6 @@ module atdma_timebase
     request_fir     <= fir_pipe[18];
     request_index   <= history_index;
     request_seen    <= valid_seen;
-    request_tick    <= tick_pipe[18];
   end
 
   // ---- Comb sequencer ---------------------------------------------------------------
@@ -412,8 +438,6 @@ module atdma_timebase
   // The rounded CIC output is written four cycles after its final read, into
   // the newer store of its parity. A job starts a fixed nine cycles after the
   // request, which is exactly when the output of a primed comb is readable.
-  localparam int JOB_DELAY = 9;
-
   logic [4:0] sample_index;
   logic       filter_write;
 
@@ -436,9 +460,7 @@ module atdma_timebase
     else if (request) request_sample <= request_sample + 5'd1;
   end
 
-  logic [JOB_DELAY:1]  job_pipe;
   logic [4:0]          job_sample_pipe [1:JOB_DELAY];
-  logic [31:0]         job_tick_pipe   [1:JOB_DELAY];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) job_pipe <= '0;
@@ -447,11 +469,7 @@ module atdma_timebase
 
   always_ff @(posedge clk) begin
     job_sample_pipe[1] <= request_sample;
-    job_tick_pipe[1]   <= request_tick;
-    for (int s = 2; s <= JOB_DELAY; s++) begin
-      job_sample_pipe[s] <= job_sample_pipe[s-1];
-      job_tick_pipe[s]   <= job_tick_pipe[s-1];
-    end
+    for (int s = 2; s <= JOB_DELAY; s++) job_sample_pipe[s] <= job_sample_pipe[s-1];
   end
 
   // ---- Store flush ---------------------------------------------------------------------
@@ -497,7 +515,7 @@ module atdma_timebase
   always_ff @(posedge clk) begin
     if (job_pipe[JOB_DELAY]) begin
       job_sample <= job_sample_pipe[JOB_DELAY];
-      job_tick   <= job_tick_pipe[JOB_DELAY];
+      job_tick   <= tick_queue[tick_read];
     end
   end
 
