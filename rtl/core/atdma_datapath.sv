@@ -13,44 +13,119 @@
 module atdma_datapath
   import ashcroft_coeffs_pkg::*;
 (
-  input  logic               clk,
-  input  logic               rst,
-  input  logic               enable,
-  input  logic [31:0]        nco_step,
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    enable,
+  input  logic [31:0]             nco_step,
 
-  input  logic signed [11:0] mix_sample0,
-  input  logic signed [11:0] mix_sample1,
-  input  logic [1:0]         phase_step,
-  input  logic               reload_slot,
-  input  logic               reload_all,
-  input  logic [15:0]        reload_operand,
+  input  logic signed [11:0]      mix_sample0,
+  input  logic signed [11:0]      mix_sample1,
+  input  logic [1:0]              phase_step_in,
+  input  logic                    reload_slot_in,
+  input  logic                    reload_all_in,
+  input  logic [15:0]             reload_operand,
 
-  input  logic [3:0]         integrate,
-  input  logic               history_write,
-  input  logic [4:0]         history_write_address,
-  input  logic [4:0]         history_read_address,
-  input  logic               history_load,
-  input  logic               history_zero,
-  input  logic               comb_first_half,
-  input  logic               comb_second_half,
-  input  logic               comb_result,
+  input  logic [3:0]              integrate_in,
+  input  logic                    history_write_in,
+  input  logic [4:0]              history_write_address_in,
+  input  logic [4:0]              history_read_address_in,
+  input  logic                    history_load_in,
+  input  logic                    history_zero_in,
+  input  logic                    comb_first_half_in,
+  input  logic                    comb_second_half_in,
+  input  logic                    comb_result_in,
 
-  input  logic [1:0]         newer_write,
-  input  logic [3:0]         newer_write_address,
-  input  logic [1:0][3:0]    newer_read_address,
-  input  logic [1:0][3:0]    older_read_address,
-  input  logic [1:0]         older_write,
-  input  logic [1:0][3:0]    older_write_address,
-  input  logic [1:0][17:0]   tap_value,
-  input  logic               accumulate,
-  input  logic               accumulate_first,
-  input  logic               output_load,
+  input  logic [1:0]              newer_write_in,
+  input  logic [3:0]              newer_write_address_in,
+  input  logic [1:0][3:0]         newer_read_address_in,
+  input  logic [1:0][3:0]         older_read_address_in,
+  input  logic [1:0]              older_write_in,
+  input  logic [1:0][3:0]         older_write_address_in,
+  input  logic [1:0][17:0]        tap_value,
+  input  logic                    accumulate_in,
+  input  logic                    accumulate_first_in,
+  input  logic                    output_load_in,
 
   output logic [23:0]        out_data,
   output logic               overflow
 );
 
   localparam logic signed [17:0] D45 = 18'sd92681;
+
+  // ---- Control register ----------------------------------------------------------
+
+  // Every control from the shared timebase is registered here, so that each
+  // channel drives its own enables and store addresses. The timebase delays
+  // the samples, taps and strobe by the same cycle.
+  logic [1:0]        phase_step;
+  logic              reload_slot;
+  logic              reload_all;
+  logic [3:0]        integrate;
+  logic              history_write;
+  logic [4:0]        history_write_address;
+  logic [4:0]        history_read_address;
+  logic              history_load;
+  logic              history_zero;
+  logic              comb_first_half;
+  logic              comb_second_half;
+  logic              comb_result;
+  logic [1:0]        newer_write;
+  logic [3:0]        newer_write_address;
+  logic [1:0][3:0]   newer_read_address;
+  logic [1:0][3:0]   older_read_address;
+  logic [1:0]        older_write;
+  logic [1:0][3:0]   older_write_address;
+  logic              accumulate;
+  logic              accumulate_first;
+  logic              output_load;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      phase_step <= '0;
+      reload_slot <= '0;
+      reload_all <= '0;
+      integrate <= '0;
+      history_write <= '0;
+      history_write_address <= '0;
+      history_read_address <= '0;
+      history_load <= '0;
+      history_zero <= '0;
+      comb_first_half <= '0;
+      comb_second_half <= '0;
+      comb_result <= '0;
+      newer_write <= '0;
+      newer_write_address <= '0;
+      newer_read_address <= '0;
+      older_read_address <= '0;
+      older_write <= '0;
+      older_write_address <= '0;
+      accumulate <= '0;
+      accumulate_first <= '0;
+      output_load <= '0;
+    end else begin
+      phase_step             <= phase_step_in;
+      reload_slot            <= reload_slot_in;
+      reload_all             <= reload_all_in;
+      integrate              <= integrate_in;
+      history_write          <= history_write_in;
+      history_write_address  <= history_write_address_in;
+      history_read_address   <= history_read_address_in;
+      history_load           <= history_load_in;
+      history_zero           <= history_zero_in;
+      comb_first_half        <= comb_first_half_in;
+      comb_second_half       <= comb_second_half_in;
+      comb_result            <= comb_result_in;
+      newer_write            <= newer_write_in;
+      newer_write_address    <= newer_write_address_in;
+      newer_read_address     <= newer_read_address_in;
+      older_read_address     <= older_read_address_in;
+      older_write            <= older_write_in;
+      older_write_address    <= older_write_address_in;
+      accumulate             <= accumulate_in;
+      accumulate_first       <= accumulate_first_in;
+      output_load            <= output_load_in;
+    end
+  end
 
   // ---- Step register and reload ----------------------------------------------------
 

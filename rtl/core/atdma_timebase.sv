@@ -129,7 +129,9 @@ module atdma_timebase
     if (reload_slot) slot_count <= count_1[31:0];
   end
 
-  assign reload_operand = (slot_age == 2'd3) ? slot_count[31:16] : slot_count[15:0];
+  always_ff @(posedge clk) begin
+    reload_operand <= (slot_age == 2'd3) ? slot_count[31:16] : slot_count[15:0];
+  end
 
   // ---- Residue and tick ---------------------------------------------------------
 
@@ -203,10 +205,11 @@ module atdma_timebase
 
   // Stage numbers count cycles after the input register. The phase accumulator
   // sits at stage 8, the mixer operands at stage 13 and the products at 14.
-  localparam int MIX_STAGE = 12;
+  localparam int MIX_STAGE = 13;
 
-  // The sample delay is a 16-entry LUT RAM read 11 entries behind its write
-  // pointer, plus the read register.
+  // The sample delay is a 16-entry LUT RAM read 12 entries behind its write
+  // pointer, plus the read register. It includes the cycle of the control
+  // register in each channel.
   logic [23:0]                sample_delay [16];
   logic [3:0]                 delay_pointer;
   logic [23:0]                sample_mix;
@@ -585,6 +588,8 @@ module atdma_timebase
   logic [4:1] read_pipe, first_pipe;
   logic [5:1] last_pipe;
   logic [31:0] tick_last, tick_out;
+  logic [1:0][17:0] tap_early;
+  logic        strobe;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -599,10 +604,11 @@ module atdma_timebase
   end
 
   always_ff @(posedge clk) begin
-    tap_value <= (job_parity == 1'b0) ? {tap_of(tap_odd_age), tap_of(tap_even_age)}
+    tap_early <= (job_parity == 1'b0) ? {tap_of(tap_odd_age), tap_of(tap_even_age)}
                                       : {tap_of(tap_even_age), tap_of(tap_odd_age)};
+    tap_value <= tap_early;
     if (job_read && job_step == 4'd9) tick_last <= job_tick;
-    if (last_pipe[5]) tick_out <= tick_last;
+    if (strobe) tick_out <= tick_last;
   end
 
   assign accumulate       = read_pipe[4];
@@ -610,8 +616,13 @@ module atdma_timebase
   assign output_load      = last_pipe[5];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) out_valid <= 1'b0;
-    else     out_valid <= last_pipe[5];
+    if (rst) begin
+      strobe    <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      strobe    <= last_pipe[5];
+      out_valid <= strobe;
+    end
   end
 
   assign out_tick = tick_out;
