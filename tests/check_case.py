@@ -24,6 +24,7 @@ FRAMES = 5
 TICKS_PER_SUPERFRAME = 32
 ATDMA_DELAY = 8
 ATDMA_PAIRS = 16
+ATDMA_FLIGHT_TICKS = 8
 
 TYPE_IDLE = 0
 TYPE_HDR0 = 1
@@ -741,7 +742,7 @@ def check_frames(report, link):
                                                  if link.crc_errors else ""))
 
 
-def check_atdma(report, model, args, link):
+def check_atdma(report, model, args, link, resets):
     report.check("ATDMA slot positions", link.atdma_words > 0
                  and not any("ATDMA slot" in e or "type 3" in e for e in link.errors),
                  f"{link.atdma_words} slot words")
@@ -752,14 +753,23 @@ def check_atdma(report, model, args, link):
     expected = {}
     for key, value in dict(function(args.adc_log, args.case_json)).items():
         expected[(int(key[0]), int(key[1]) & 0xFFFFFFFF)] = (int(value[0]), int(value[1]))
-    compared, wrong = 0, []
+    # Samples still in the channelizer when the sample domain resets are sent as zero
+    lost_ticks = set()
+    for count in resets:
+        if count is not None:
+            last_tick = (count - 1) // 20
+            lost_ticks.update(t & 0xFFFFFFFF for t in range(last_tick - ATDMA_FLIGHT_TICKS, last_tick + 1))
+    compared, wrong, lost = 0, [], 0
     for key, value in link.atdma.items():
         if key in expected:
             compared += 1
-            if value != expected[key]:
+            if value == (0, 0) and key[1] in lost_ticks:
+                lost += 1
+            elif value != expected[key]:
                 wrong.append(f"channel {key[0]} tick {key[1]}: {value}, model {expected[key]}")
     report.check("ATDMA sample values", compared > 0 and not wrong,
-                 f"{compared} samples compared" + (f", {len(wrong)} wrong, first: {wrong[0]}" if wrong else ""))
+                 f"{compared} samples compared" + (f", {lost} sent as zero at a reset" if lost else "")
+                 + (f", {len(wrong)} wrong, first: {wrong[0]}" if wrong else ""))
 
 
 def check_ofdma(report, link, expected, timebase, events, sim_end_ps):
@@ -1108,7 +1118,7 @@ def run(args, report):
     check_slips(report, link, timebase, slips, jumps, config, sim_end_ps)
 
     model = load_model(args.model)
-    check_atdma(report, model, args, link)
+    check_atdma(report, model, args, link, resets)
 
     # Reset instants at the pins, and link restarts, excuse symbols in flight
     events = []

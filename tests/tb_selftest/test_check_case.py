@@ -93,6 +93,16 @@ def test_moved_atdma_slot(tmp_path, clean_run):
     assert "ATDMA slot positions" in failed
 
 
+def test_atdma_sample_zeroed(tmp_path, clean_run):
+    def zero(words):
+        slot = [i for i, w in enumerate(words) if w[1] == 3][700]
+        words[slot][2] = 0
+        recompute_crc(words)
+    result, failed = check(tmp_path, edit_words(clean_run, zero))
+    assert result.returncode != 0
+    assert failed == ["ATDMA sample values"]
+
+
 def test_model_bin_changed(tmp_path, clean_run):
     symbols = copy.deepcopy(clean_run.symbols)
     i, q = symbols[5]["bins"][7]
