@@ -290,6 +290,7 @@ module framer
 
   logic [15:0] missing_seen;
   logic        slip_seen;
+  logic        outage_seen;
   logic [9:0]  slip_count;
   logic [3:0]  ofdma_down;
   logic [15:0] atdma_down;
@@ -302,11 +303,11 @@ module framer
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      ofdma_down[c] = (c < int'(cfg_num_ofdma)) && (!ofdma_on[c] || lost || sample_reset);
+      ofdma_down[c] = (c < int'(cfg_num_ofdma)) && (!ofdma_on[c] || outage_seen);
     end
     for (int c = 0; c < 16; c++) begin
       atdma_down[c] = (c < int'(cfg_num_atdma)) &&
-                      (!atdma_on[c] || missing_seen[c] || lost || sample_reset);
+                      (!atdma_on[c] || missing_seen[c] || outage_seen);
     end
   end
 
@@ -314,14 +315,18 @@ module framer
     if (rst_link) begin
       missing_seen       <= '0;
       slip_seen          <= 1'b0;
+      outage_seen        <= 1'b0;
       slip_count         <= '0;
       atdma_missed_count <= '0;
     end else begin
+      // A sample-domain reset shorter than a frame still marks the next header
       if (header1) begin
         missing_seen <= '0;
         slip_seen    <= slip;
-      end else if (slip) begin
-        slip_seen <= 1'b1;
+        outage_seen  <= lost || sample_reset;
+      end else begin
+        if (slip)                  slip_seen   <= 1'b1;
+        if (lost || sample_reset)  outage_seen <= 1'b1;
       end
       if (slot_missing) begin
         missing_seen[stage3.channel] <= 1'b1;

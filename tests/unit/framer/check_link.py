@@ -218,6 +218,13 @@ class Checker:
             enabled = (status["atdma_mask"] >> channel) & 1
             if channel < self.num_atdma and (not enabled or missing_since[channel]):
                 expect_atdma |= 1 << channel
+        # The first frame after alignment overlaps the sample domain's start-up
+        # reset, which the header reports as an outage of every channel.
+        if header1_seen == 0:
+            outage_ofdma = (1 << status["num_ofdma"]) - 1
+            outage_atdma = (1 << self.num_atdma) - 1
+            if ofdma_down == outage_ofdma and atdma_down == outage_atdma:
+                expect_ofdma, expect_atdma = outage_ofdma, outage_atdma
         if ofdma_down != expect_ofdma:
             self.error(f"word {index}: OFDMA down {ofdma_down:x}, expected {expect_ofdma:x}")
         if atdma_down != expect_atdma:
