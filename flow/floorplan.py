@@ -119,15 +119,38 @@ def strip_of_unit(unit):
 
 
 def read_netlist(path):
+    """Cell types, and the length of every carry chain keyed by its first cell."""
     netlist = json.load(open(path))
     modules = netlist["modules"]
     if "ashcroft_top" in modules:
-        cells = modules["ashcroft_top"]["cells"]
-        return {name: cell["type"] for name, cell in cells.items()}
-    if "ashcroft_shell" in modules:
-        cells = modules["ashcroft_shell"]["cells"]
-        return {SHELL_PREFIX + name: cell["type"] for name, cell in cells.items()}
-    raise FloorplanError(f"{path} holds neither ashcroft_top nor ashcroft_shell")
+        prefix, cells = "", modules["ashcroft_top"]["cells"]
+    elif "ashcroft_shell" in modules:
+        prefix, cells = SHELL_PREFIX, modules["ashcroft_shell"]["cells"]
+    else:
+        raise FloorplanError(f"{path} holds neither ashcroft_top nor ashcroft_shell")
+
+    types = {prefix + name: cell["type"] for name, cell in cells.items()}
+    carry_out = {}
+    carry_in = {}
+    for name, cell in cells.items():
+        if cell["type"] != "CCU2C":
+            continue
+        bit_out = cell["connections"].get("COUT", [None])[0]
+        bit_in = cell["connections"].get("CIN", [None])[0]
+        if isinstance(bit_out, int):
+            carry_out[bit_out] = prefix + name
+        if isinstance(bit_in, int):
+            carry_in[prefix + name] = bit_in
+    following = {carry_out[bit]: name for name, bit in carry_in.items() if bit in carry_out}
+    starts = {name for name, kind in types.items() if kind == "CCU2C"} - set(following.values())
+    chains = {}
+    for start in starts:
+        length, name = 1, start
+        while name in following and length <= len(types):
+            name = following[name]
+            length += 1
+        chains[start] = length
+    return types, chains
 
 
 def packed_demand(types):
@@ -140,6 +163,25 @@ def packed_demand(types):
     demand["MULT18X18D"] = types["MULT18X18D"]
     demand["ALU54B"] = types["ALU54B"]
     return demand
+
+
+def strip_of_cell(name):
+    unit = shell_unit(name)
+    return (strip_of_unit(unit) if unit else None) or DEFAULT_STRIP
+
+
+def chain_tiles(chains):
+    """Columns the longest carry chain of each strip needs.
+
+    A chain runs along a row at four CCU2C a tile. The packer may add a feed-in
+    and a feed-out cell, and one more column leaves the chain a choice of start.
+    """
+    longest = Counter()
+    for start, length in chains.items():
+        if start.startswith(SHELL_PREFIX):
+            strip = strip_of_cell(start)
+            longest[strip] = max(longest[strip], length)
+    return {strip: math.ceil((length + 2) / 4) + 1 for strip, length in longest.items()}
 
 
 def demand_by_strip(cells):
@@ -262,7 +304,8 @@ def enclosed_dsp(device, rects):
     return sum(1 for _, x, y in device.hard["MULT18X18D"] if x0 <= x <= x1 and y0 <= y <= y1)
 
 
-def build_floorplan(device, demand, fill=FILL_TARGET):
+def build_floorplan(device, demand, fill=FILL_TARGET, chain_columns=None):
+    chain_columns = chain_columns or {}
     strips = []
     taken_ebr = set()
     used_tiles = set()
@@ -275,12 +318,14 @@ def build_floorplan(device, demand, fill=FILL_TARGET):
         while True:
             depth += 1
             if depth > limit:
-                raise FloorplanError(f"strip {strip['name']} cannot reach {fill:.0%} fill within "
-                                     f"{limit} {'columns' if strip['edge'] in ('left', 'right') else 'rows'}")
+                raise FloorplanError(f"strip {strip['name']} cannot reach {fill:.0%} fill and "
+                                     f"{chain_columns.get(strip['name'], 1)} columns for its longest carry "
+                                     f"chain within {limit} "
+                                     f"{'columns' if strip['edge'] in ('left', 'right') else 'rows'}")
             columns, rows = strip_extent(device, strip, depth)
             rects = rectangles(columns, rows)
             sites = logic_sites(device, rects)
-            if fits(sites, need, fill):
+            if fits(sites, need, fill) and len(columns) >= chain_columns.get(strip["name"], 1):
                 break
 
         tiles = {(x, y) for x0, y0, x1, y1 in rects for x in range(x0, x1 + 1)
@@ -310,6 +355,7 @@ def build_floorplan(device, demand, fill=FILL_TARGET):
             "ebr_sites": ebr,
             "sites": {kind: sites[kind] for kind in LOGIC_TYPES + ("DP16KD", "MULT18X18D")},
             "demand": {kind: need[kind] for kind in LOGIC_TYPES + ("DP16KD", "MULT18X18D")},
+            "chain_columns": chain_columns.get(strip["name"], 0),
             "enclosed_multipliers": enclosed_dsp(device, rects),
         })
 
@@ -364,11 +410,11 @@ def main():
 
     try:
         device = Device(load_sites(args.sites, args.refresh_sites))
-        cells = read_netlist(args.netlist)
+        cells, chains = read_netlist(args.netlist)
         demand, core_demand, defaulted = demand_by_strip(cells)
         if not demand:
             raise FloorplanError(f"{args.netlist} holds no shell cells")
-        strips, core, total = build_floorplan(device, demand, args.fill)
+        strips, core, total = build_floorplan(device, demand, args.fill, chain_tiles(chains))
     except (FloorplanError, OSError, ValueError, KeyError) as error:
         sys.exit(f"floorplan: {error}")
 

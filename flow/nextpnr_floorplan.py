@@ -6,13 +6,13 @@
 # flow/floorplan.py) because nextpnr passes no arguments to its scripts.
 
 import json
+import math
 import os
 from collections import Counter, defaultdict
 
 FABRIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 DSP_TYPES = ("MULT18X18D", "ALU54B")
-CHAIN_PORTS = ("FCI", "FCO")
 CORE = "core"
 
 
@@ -64,8 +64,9 @@ if ebr_strip:
 
 # An empty rectangle creates the region; its sites are added one by one because
 # a strip is a union of rectangles plus single EBR sites.
-for owner, bels in region_bels.items():
+for owner in list(strips) + [CORE]:
     ctx.createRectangularRegion(owner, 0, 0, -1, -1)
+for owner, bels in region_bels.items():
     for bel in bels:
         ctx.addBelToRegion(owner, bel)
 
@@ -92,57 +93,120 @@ def named_owner(name):
     return unit_strip[unit] if unit else table["default_strip"]
 
 
-def chain_neighbours(cell):
+# ---- Clusters ----------------------------------------------------------------------------
+# The packer ties a flip-flop to the LUT that drives its DI, chains carry cells
+# and groups the parts of a distributed RAM. A cluster split between two regions
+# can never be legalised, and the static placer then searches without end, so
+# every cluster is given to one region: a strip if it holds shell cells, the
+# core otherwise.
+
+parent = {}
+
+
+def find(node):
+    root = node
+    while parent.get(root, root) != root:
+        root = parent[root]
+    while parent.get(node, node) != root:
+        parent[node], node = root, parent[node]
+    return root
+
+
+def union(first, second):
+    first, second = find(first), find(second)
+    if first != second:
+        parent[second] = first
+
+
+fabric = {}
+for name, cell in ctx.cells:
+    if str(cell.type) in FABRIC_TYPES and not name.startswith("$PACKER_"):
+        fabric[name] = cell
+
+for name, cell in fabric.items():
+    if "$" in name[1:]:
+        union(name, "group:" + name.rpartition("$")[0])
     for port_name, port in cell.ports:
-        if port_name not in CHAIN_PORTS or port.net is None:
+        if port.net is None or port.net.driver.cell is None:
             continue
-        net = port.net
-        if net.driver.cell is not None:
-            yield net.driver.cell
-        for user in net.users:
-            yield user.cell
+        driver = port.net.driver
+        if driver.cell.name not in fabric:
+            continue
+        if port_name == "FCI":
+            union(name, driver.cell.name)
+        elif port_name == "DI" and str(driver.cell.type) == "TRELLIS_COMB" and str(driver.port) == "F":
+            union(name, driver.cell.name)
+
+members = defaultdict(list)
+for name in fabric:
+    members[find(name)].append(name)
 
 
-def packer_owner(cell):
-    """Owner of a packer-made carry cell: the first named cell along its chain."""
-    seen = {cell.name}
-    frontier = [cell]
-    for _ in range(8):
-        following = []
-        for current in frontier:
-            for neighbour in chain_neighbours(current):
-                if neighbour.name in seen:
-                    continue
-                if not neighbour.name.startswith("$"):
-                    return named_owner(neighbour.name)
-                seen.add(neighbour.name)
-                following.append(neighbour)
-        frontier = following
+def region_of_bel(bel):
+    for owner, bels in region_bels.items():
+        if bel in bels:
+            return owner
     return None
 
 
+# A cluster with locked cells stays in the region of its locked cells, because
+# the packer may pair a shell LUT and flip-flop differently in another variant.
+# Otherwise a cluster that joins two shell units goes to the strip holding most
+# of its cells.
+owner_of = {}
+pulled = Counter()
+shell_in_core = []
+for group in members.values():
+    locked = Counter(region_of_bel(str(fabric[name].bel)) for name in group if fabric[name].bel is not None)
+    votes = Counter(named_owner(name) for name in group if not name.startswith("$"))
+    shell_votes = Counter({owner: count for owner, count in votes.items() if owner != CORE})
+    if locked:
+        owner = locked.most_common(1)[0][0]
+    else:
+        owner = shell_votes.most_common(1)[0][0] if shell_votes else CORE
+    for name in group:
+        cell = fabric[name]
+        if cell.bel is not None and name.startswith(shell_prefix) and region_of_bel(str(cell.bel)) == CORE:
+            shell_in_core.append(f"{name} at {cell.bel}")
+    for name in group:
+        owner_of[name] = owner
+        if not name.startswith("$") and named_owner(name) != owner:
+            pulled[(named_owner(name), owner)] += 1
+
 # ---- Constraints ----------------------------------------------------------------------------
 
+if shell_in_core:
+    fail(f"{len(shell_in_core)} bound shell cells lie outside their region, e.g. {shell_in_core[:3]}")
+
 demand = defaultdict(Counter)
-unowned = []
-misplaced = []
-for name, cell in ctx.cells:
+for name, cell in fabric.items():
     kind = str(cell.type)
-    if kind not in FABRIC_TYPES:
-        continue
-    owner = packer_owner(cell) if name.startswith("$") else named_owner(name)
-    if owner is None:
-        unowned.append(name)
-        continue
+    owner = owner_of[name]
     if owner != CORE and kind in DSP_TYPES:
         fail(f"shell cell {name} is a multiplier, and the strips hold none")
     ctx.constrainCellToRegion(name, owner)
     demand[owner][kind] += 1
-    if cell.bel is not None and str(cell.bel) not in region_bels[owner]:
-        misplaced.append(f"{name} at {cell.bel}")
 
-if misplaced:
-    fail(f"{len(misplaced)} bound cells lie outside their region, e.g. {misplaced[:3]}")
+# A carry chain runs along a row, eight LUTs a tile. The static placer never gives
+# up on a chain wider than its region, so that case stops here instead.
+chain_parent = {}
+for name, cell in fabric.items():
+    for port_name, port in cell.ports:
+        if port_name == "FCI" and port.net is not None and port.net.driver.cell is not None:
+            chain_parent[name] = port.net.driver.cell.name
+chain_length = Counter()
+for name in chain_parent:
+    head, steps = name, 0
+    while head in chain_parent and steps < len(chain_parent):
+        head, steps = chain_parent[head], steps + 1
+    chain_length[head] = max(chain_length[head], steps + 1)
+for head, length in chain_length.items():
+    owner = owner_of.get(head, CORE)
+    if owner == CORE:
+        continue
+    width = max(x1 - x0 + 1 for x0, _, x1, _ in strips[owner]["rectangles"])
+    if math.ceil(length / 8) > width:
+        fail(f"carry chain from {head} ({length} LUTs) is wider than strip {owner} ({width} columns)")
 
 # ---- Fill report ----------------------------------------------------------------------------
 
@@ -157,7 +221,8 @@ for owner in list(strips) + [CORE]:
         if demand[owner][kind] > capacity[owner][kind]:
             overfull.append(f"{owner} {kind}")
     print(f"  {owner:<6} " + "  ".join(fields))
-if unowned:
-    print(f"nextpnr_floorplan: {len(unowned)} packer cells left unconstrained, e.g. {unowned[:3]}")
+if pulled:
+    print("nextpnr_floorplan: cells packed with cells of another region, placed with them: "
+          + ", ".join(f"{count} from {source} to {owner}" for (source, owner), count in sorted(pulled.items())))
 if overfull:
     fail("regions over capacity: " + ", ".join(overfull))

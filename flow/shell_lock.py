@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# shell_lock.py
+# Write the shell placement lock from a placed netlist
+# ==============================================================================
+
+import argparse
+import json
+import sys
+from collections import Counter
+
+SHELL_PREFIX = "u_shell."
+PACKER_CARRY = "$nextpnr_CCU2C_"
+CHAIN_PORTS = ("FCI", "FCO")
+CLOCK_BUFFERS = ("DCCA",)
+BEL_ATTR = "NEXTPNR_BEL"
+
+
+class LockError(Exception):
+    pass
+
+
+# ---- Placed netlist ----------------------------------------------------------------
+
+def read_placed(path):
+    """Cells of the top module of a netlist that nextpnr wrote with --write."""
+    try:
+        netlist = json.load(open(path))
+    except (OSError, ValueError) as error:
+        raise LockError(f"cannot read {path}: {error}")
+    tops = [module for module in netlist.get("modules", {}).values()
+            if any(BEL_ATTR in cell.get("attributes", {}) for cell in module.get("cells", {}).values())]
+    if len(tops) != 1:
+        raise LockError(f"{path} holds {len(tops)} placed modules, expected one")
+    cells = tops[0]["cells"]
+    drivers = {}
+    users = {}
+    for name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell.get("connections", {}).items():
+            for bit in bits:
+                if isinstance(bit, str):
+                    continue
+                if directions.get(port) == "output":
+                    drivers[bit] = (name, port)
+                else:
+                    users.setdefault(bit, []).append((name, port))
+    return cells, drivers, users
+
+
+def bel_of(cell):
+    return cell.get("attributes", {}).get(BEL_ATTR)
+
+
+def chain_peers(name, cells, drivers, users):
+    """(peer cell, peer port) pairs joined to a cell through its carry ports."""
+    cell = cells[name]
+    for port in CHAIN_PORTS:
+        for bit in cell.get("connections", {}).get(port, []):
+            if isinstance(bit, str):
+                continue
+            if port == "FCI" and bit in drivers:
+                yield drivers[bit]
+            if port == "FCO":
+                yield from users.get(bit, [])
+
+
+def is_stable_shell(name, cell):
+    if name.startswith(SHELL_PREFIX) or ("$" + SHELL_PREFIX) in name:
+        return True
+    if name.endswith("$tr_io") or name.endswith("$tr_io$IOL"):
+        return True
+    return cell.get("type") in CLOCK_BUFFERS
+
+
+def pair_of(name):
+    prefix, _, member = name.rpartition("$")
+    return prefix, "$" + member
+
+
+def anchor_packer_cells(cells, drivers, users):
+    """Anchor every packer-made carry cell on a shell chain to a named shell cell.
+
+    The packer numbers the cells it adds across the whole design, so their names
+    differ between variants. A cell is found again through the carry port of the
+    named shell cell next to its pair.
+    """
+    anchors = {}
+    orphans = []
+    pairs = {}
+    for name in cells:
+        if name.startswith(PACKER_CARRY):
+            prefix, _ = pair_of(name)
+            pairs.setdefault(prefix, []).append(name)
+    for prefix, members in sorted(pairs.items()):
+        anchor = None
+        for member in sorted(members):
+            for peer, peer_port in chain_peers(member, cells, drivers, users):
+                if not peer.startswith("$") and is_stable_shell(peer, cells[peer]):
+                    anchor = (peer, peer_port)
+                    break
+                if not peer.startswith("$"):
+                    anchor = ("core", None)
+            if anchor:
+                break
+        if anchor is None:
+            orphans.extend(members)
+        elif anchor[0] != "core":
+            for member in members:
+                anchors[member] = {"anchor": anchor[0], "port": anchor[1], "member": pair_of(member)[1]}
+    return anchors, orphans
+
+
+def resolve_anchor(entry, cells, drivers, users):
+    """Name of an anchored packer cell in this netlist, or None."""
+    anchor = cells.get(entry["anchor"])
+    if anchor is None:
+        return None
+    for bit in anchor.get("connections", {}).get(entry["port"], []):
+        if isinstance(bit, str):
+            continue
+        if entry["port"] == "FCI":
+            peers = [drivers[bit]] if bit in drivers else []
+        else:
+            peers = users.get(bit, [])
+        for peer, _ in peers:
+            if peer.startswith(PACKER_CARRY):
+                return pair_of(peer)[0] + entry["member"]
+    return None
+
+
+def anchor_key(entry):
+    return f"{entry['anchor']}/{entry['port']}{entry['member']}"
+
+
+def shell_locations(path):
+    """Shell cell locations keyed by a name that is the same in every variant."""
+    cells, drivers, users = read_placed(path)
+    anchors, orphans = anchor_packer_cells(cells, drivers, users)
+    locations = {}
+    for name, cell in cells.items():
+        if name.startswith("$PACKER_") or name.startswith(PACKER_CARRY):
+            continue
+        if is_stable_shell(name, cell):
+            locations[name] = bel_of(cell)
+    for name, entry in anchors.items():
+        locations[anchor_key(entry)] = bel_of(cells[name])
+    unplaced = sorted(key for key, bel in locations.items() if not bel)
+    return locations, anchors, orphans, unplaced, cells
+
+
+# ---- Lock file -----------------------------------------------------------------------
+
+def write_lock(routed, out):
+    locations, anchors, orphans, unplaced, cells = shell_locations(routed)
+    if unplaced:
+        raise LockError(f"{len(unplaced)} shell cells carry no {BEL_ATTR}, e.g. {unplaced[:3]}")
+
+    named = [{"cell": name, "bel": bel} for name, bel in sorted(locations.items())
+             if name in cells and not name.startswith(PACKER_CARRY)]
+    anchored = [dict(entry, bel=bel_of(cells[name]), cell_in_source=name)
+                for name, entry in sorted(anchors.items())]
+    types = Counter(cells[entry["cell"]]["type"] for entry in named)
+    lock = {
+        "generator": "flow/shell_lock.py",
+        "source": routed,
+        "summary": {
+            "named": len(named),
+            "anchored": len(anchored),
+            "unanchored_packer_cells": len(orphans),
+            "types": dict(sorted(types.items())),
+        },
+        "cells": named,
+        "anchored": anchored,
+    }
+    with open(out, "w") as handle:
+        json.dump(lock, handle, indent=0)
+
+    print(f"shell_lock: {len(named)} named cells and {len(anchored)} packer-made carry cells "
+          f"(anchored to a named neighbour) locked, {len(named) + len(anchored)} in all")
+    if orphans:
+        print(f"shell_lock: {len(orphans)} packer-made carry cells have no named neighbour, so their "
+              f"owner is unknown and they stay free, e.g. {orphans[:3]}")
+    print(f"shell_lock: written to {out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the shell placement lock.")
+    sub = parser.add_subparsers(dest="command", required=True)
+    write = sub.add_parser("write", help="lock every shell cell at its placed BEL")
+    write.add_argument("routed", help="netlist written by nextpnr --write")
+    write.add_argument("out", help="lock file to write")
+    args = parser.parse_args()
+
+    try:
+        write_lock(args.routed, args.out)
+    except LockError as error:
+        sys.exit(f"shell_lock: {error}")
+
+
+if __name__ == "__main__":
+    main()

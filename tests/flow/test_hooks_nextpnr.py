@@ -1,0 +1,155 @@
+# ==============================================================================
+# test_hooks_nextpnr.py
+# Floorplan and lock hooks on a small design in nextpnr
+# ==============================================================================
+
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+FLOW = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+NEXTPNR = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8"]
+
+DESIGN = """
+module framer(input clk, input [7:0] d, output reg [7:0] q);
+  reg [23:0] count;
+  always @(posedge clk) begin
+    count <= count + {16'd0, d};
+    q <= count[23:16] ^ d;
+  end
+endmodule
+
+module ashcroft_shell(input clk, input [7:0] d, output [7:0] q);
+  framer u_framer(.clk(clk), .d(d), .q(q));
+endmodule
+
+module ashcroft_core(input clk, input [7:0] a, output reg [7:0] y);
+  reg [23:0] sum;
+  always @(posedge clk) begin
+    sum <= sum + {16'd0, a};
+    y <= sum[23:16];
+  end
+endmodule
+
+module ashcroft_top(input clk, input [7:0] d, input [7:0] a, output [7:0] q, output [7:0] y);
+  ashcroft_shell u_shell(.clk(clk), .d(d), .q(q));
+  ashcroft_core u_core(.clk(clk), .a(a), .y(y));
+endmodule
+"""
+
+
+def tool(*command, env=None):
+    result = subprocess.run(command, capture_output=True, text=True, timeout=240, env=env)
+    return result
+
+
+@pytest.fixture(scope="module")
+def work(tmp_path_factory):
+    # A missing tool must fail the test, never skip it.
+    for name in ("yosys", "nextpnr-ecp5"):
+        assert shutil.which(name), f"{name} is not on PATH"
+    folder = tmp_path_factory.mktemp("hooks")
+    (folder / "design.v").write_text(DESIGN)
+    result = tool("yosys", "-q", "-p", f"read_verilog {folder}/design.v; synth_ecp5 -noflatten -top ashcroft_top; flatten; "
+                  f"write_json {folder}/top.json")
+    assert result.returncode == 0, result.stderr
+    result = tool(sys.executable, os.path.join(FLOW, "floorplan.py"), "--netlist", str(folder / "top.json"),
+                  "--out", str(folder / "regions.json"), "--sites", str(folder / "sites.json"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    return folder
+
+
+def place(folder, name, seed, lock=None):
+    env = dict(os.environ, FLOORPLAN_REGIONS=str(folder / "regions.json"))
+    hooks = []
+    if lock:
+        env["SHELL_LOCK"] = str(lock)
+        hooks += ["--pre-place", os.path.join(FLOW, "nextpnr_lock.py")]
+    hooks += ["--pre-place", os.path.join(FLOW, "nextpnr_floorplan.py")]
+    out = folder / f"{name}.json"
+    result = tool(*NEXTPNR, "--json", str(folder / "top.json"), "--placer", "static", "--no-route",
+                  "--seed", str(seed), "--write", str(out), *hooks, env=env)
+    return result, out
+
+
+def bels(path):
+    module = next(iter(json.load(open(path))["modules"].values()))
+    return {name: cell["attributes"].get("NEXTPNR_BEL") for name, cell in module["cells"].items()}
+
+
+def location(bel):
+    x, y = bel.split("/")[:2]
+    return int(x[1:]), int(y[1:])
+
+
+def test_shell_in_its_strip_and_core_outside(work):
+    result, placed = place(work, "first", 1)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    table = json.load(open(work / "regions.json"))
+    inside = {}
+    for strip in table["strips"]:
+        for x0, y0, x1, y1 in strip["rectangles"]:
+            for x in range(x0, x1 + 1):
+                for y in range(y0, y1 + 1):
+                    inside[(x, y)] = strip["name"]
+    shell = core = 0
+    for name, bel in bels(placed).items():
+        if "SLICE" not in (bel or ""):
+            continue
+        if name.startswith("u_shell.u_framer."):
+            assert inside.get(location(bel)) == "link", (name, bel)
+            shell += 1
+        elif name.startswith("u_core."):
+            assert location(bel) not in inside, (name, bel)
+            core += 1
+    assert shell > 20 and core > 20
+
+
+def test_lock_holds_the_shell_under_another_seed(work):
+    result, first = place(work, "locked_source", 1)
+    assert result.returncode == 0
+    lock = work / "lock.json"
+    result = tool(sys.executable, os.path.join(FLOW, "shell_lock.py"), "write", str(first), str(lock))
+    assert result.returncode == 0, result.stderr
+    result, second = place(work, "locked", 7, lock=lock)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    assert "nextpnr_lock:" in result.stdout
+    result = tool(sys.executable, os.path.join(FLOW, "compare_shell.py"), str(first), str(second))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_lock_naming_a_missing_cell_fails(work):
+    result, first = place(work, "source_missing", 1)
+    lock = work / "lock.json"
+    tool(sys.executable, os.path.join(FLOW, "shell_lock.py"), "write", str(first), str(lock))
+    bad = json.load(open(lock))
+    bad["cells"].append({"cell": "u_shell.u_framer.absent_TRELLIS_FF_Q", "bel": "X120/Y20/SLICEA.FF0"})
+    (work / "bad_missing.json").write_text(json.dumps(bad))
+    result, _ = place(work, "bad_missing_run", 1, lock=work / "bad_missing.json")
+    assert result.returncode != 0
+    assert "not in this design" in result.stdout + result.stderr
+
+
+def test_lock_with_a_wrong_site_fails(work):
+    lock = json.load(open(work / "lock.json"))
+    entry = next(entry for entry in lock["cells"] if entry["cell"].startswith("u_shell.u_framer."))
+    entry["bel"] = "X4/Y10/MULT18_0"
+    (work / "bad_site.json").write_text(json.dumps(lock))
+    result, _ = place(work, "bad_site_run", 1, lock=work / "bad_site.json")
+    assert result.returncode != 0
+    assert "cannot sit at X4/Y10/MULT18_0" in result.stdout + result.stderr
+
+
+def test_lock_outside_the_strip_fails(work):
+    lock = json.load(open(work / "lock.json"))
+    entry = next(entry for entry in lock["cells"]
+                 if entry["cell"].startswith("u_shell.u_framer.") and ".FF" in entry["bel"])
+    entry["bel"] = "X60/Y40/SLICEA.FF0"
+    (work / "bad_strip.json").write_text(json.dumps(lock))
+    result, _ = place(work, "bad_strip_run", 1, lock=work / "bad_strip.json")
+    assert result.returncode != 0
+    assert "outside their region" in result.stdout + result.stderr
