@@ -138,3 +138,22 @@ def test_packed_demand_counts_distributed_ram_as_six_luts():
     demand = floorplan.packed_demand(Counter(LUT4=10, CCU2C=3, TRELLIS_DPR16X4=2, TRELLIS_FF=7))
     assert demand["TRELLIS_COMB"] == 10 + 6 + 12
     assert demand["TRELLIS_RAMW"] == 2
+
+
+def test_longest_shell_chain_sets_the_strip_width(tmp_path):
+    cells = {}
+    for index in range(10):
+        connections = {"CIN": [100 + index], "COUT": [101 + index]}
+        cells[f"u_adc_capture.count_{index}"] = {"type": "CCU2C", "connections": connections}
+    cells["u_adc_capture.flag"] = {"type": "TRELLIS_FF", "connections": {}}
+    path = tmp_path / "shell.json"
+    path.write_text(__import__("json").dumps({"modules": {"ashcroft_shell": {"cells": cells}}}))
+    types, chains = floorplan.read_netlist(str(path))
+    assert chains == {"u_shell.u_adc_capture.count_0": 10}
+    assert floorplan.chain_tiles(chains) == {"adc": 4}
+
+    device = floorplan.Device(device_sites())
+    demand = shell_demand()
+    strips, _, _ = floorplan.build_floorplan(device, demand, chain_columns={"adc": 12})
+    adc = next(strip for strip in strips if strip["name"] == "adc")
+    assert adc["rectangles"][0][2] - adc["rectangles"][0][0] + 1 == 12
