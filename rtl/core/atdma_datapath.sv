@@ -52,7 +52,7 @@ module atdma_datapath
 
   localparam logic signed [17:0] D45 = 18'sd92681;
 
-  // ---- Control register ----------------------------------------------------------
+  // ---- Control register -----------------------------------------------------
 
   // Every control from the shared timebase is registered here, so that each
   // channel drives its own enables and store addresses. The timebase delays
@@ -127,7 +127,7 @@ module atdma_datapath
     end
   end
 
-  // ---- Step register and reload ----------------------------------------------------
+  // ---- Step register and reload ---------------------------------------------
 
   // A new step, or a count jump, reloads the phase with step * count from the
   // next slot. The three partial products borrow the first mixer multiplier,
@@ -157,7 +157,7 @@ module atdma_datapath
 
   assign reload_operands = |reload_stage[3:1];
 
-  // ---- Phase accumulator -----------------------------------------------------------
+  // ---- Phase accumulator ----------------------------------------------------
 
   logic [31:0] phase, phase_increment;
 
@@ -185,7 +185,7 @@ module atdma_datapath
     table_phase1 <= phase_next_sample[31:19];
   end
 
-  // ---- Octant lookup ------------------------------------------------------------------
+  // ---- Octant lookup --------------------------------------------------------
 
   logic [9:0] address0, address1;
   logic [2:0] octant0_a, octant1_a, octant0_b, octant1_b, octant0_c, octant1_c;
@@ -226,7 +226,7 @@ module atdma_datapath
     sin_word1 <= sin_read1;
   end
 
-  // ---- Mixer operands ----------------------------------------------------------------
+  // ---- Mixer operands -------------------------------------------------------
 
   // The table words are never negative, so the octant signs are applied to
   // the 12-bit sample instead of the 18-bit cosine and sine.
@@ -261,7 +261,7 @@ module atdma_datapath
     operand_b_q1 <= table_value(octant1_c[0] ^ octant1_c[1], diagonal1_c, sin_word1, cos_word1);
   end
 
-  // ---- Mixer products ----------------------------------------------------------------
+  // ---- Mixer products -------------------------------------------------------
 
   logic signed [31:0] product_i0, product_q0, product_i1, product_q1;
 
@@ -281,7 +281,7 @@ module atdma_datapath
     end
   end
 
-  // ---- CIC integrators -----------------------------------------------------------------
+  // ---- CIC integrators ------------------------------------------------------
 
   // Rounding by 11 is folded into the first integrator: the mixer output is
   // (p >>> 11) + p[10], and p[10] enters as the carry of the adder.
@@ -329,7 +329,7 @@ module atdma_datapath
     if (integrate[3]) {even4_i, even4_q} <= {partial4_i, partial4_q};
   end
 
-  // ---- CIC comb ----------------------------------------------------------------------
+  // ---- CIC comb -------------------------------------------------------------
 
   logic [63:0] history [32];
   logic [63:0] history_word;
@@ -378,7 +378,7 @@ module atdma_datapath
     end
   end
 
-  // ---- CIC output rounding -----------------------------------------------------------
+  // ---- CIC output rounding --------------------------------------------------
 
   function automatic logic [17:0] round_cic(input logic [31:0] value, output logic clipped);
     logic signed [31:0] rounded;
@@ -409,7 +409,7 @@ module atdma_datapath
     end
   end
 
-  // ---- Matched filter stores -------------------------------------------------------------
+  // ---- Matched filter stores ------------------------------------------------
 
   // Per parity a newer store (ages 0 to 19) and an older store (15 to 38).
   // Samples enter the older store by the copy path while a job reads them.
@@ -439,7 +439,7 @@ module atdma_datapath
     end
   end
 
-  // ---- Accumulate and round -----------------------------------------------------------
+  // ---- Accumulate and round -------------------------------------------------
 
   // The first term of a job carries the rounding constant 2**22.
   localparam logic signed [37:0] HALF = 38'sd4194304;

@@ -53,7 +53,7 @@ module atdma_timebase
 
   logic [JOB_DELAY:1] job_pipe;
 
-  // ---- Input register ---------------------------------------------------------
+  // ---- Input register -------------------------------------------------------
 
   logic               valid_0;
   logic [47:0]        count_0, count_previous;
@@ -76,13 +76,13 @@ module atdma_timebase
     sample1_0 <= adc_sample1;
   end
 
-  // ---- Count step class ---------------------------------------------------------
+  // ---- Count step class -----------------------------------------------------
 
   // Steps of 0, 2 and 4 samples (idle, normal and the two slips) are followed
   // by the phase accumulators. Any other step reloads them.
   logic [47:0] count_delta;
   logic [1:0]  step_1;
-  logic        jump_1, valid_1;
+  logic        jump_1;
   logic [47:0] count_1;
 
   assign count_delta = count_0 - count_previous;
@@ -91,9 +91,7 @@ module atdma_timebase
     if (rst) begin
       step_1  <= '0;
       jump_1  <= 1'b0;
-      valid_1 <= 1'b0;
     end else begin
-      valid_1 <= valid_0;
       jump_1  <= 1'b0;
       step_1  <= '0;
       if (count_delta == 48'd2)      step_1 <= 2'd1;
@@ -104,7 +102,7 @@ module atdma_timebase
 
   always_ff @(posedge clk) count_1 <= count_0;
 
-  // ---- Reload slots -------------------------------------------------------------
+  // ---- Reload slots ---------------------------------------------------------
 
   // A slot opens every third cycle, or at once on a jump, and presents the
   // count halves for the three partial products low-low, low-high, high-low.
@@ -133,7 +131,7 @@ module atdma_timebase
     reload_operand <= (slot_age == 2'd3) ? slot_count[31:16] : slot_count[15:0];
   end
 
-  // ---- Residue and tick ---------------------------------------------------------
+  // ---- Residue and tick -----------------------------------------------------
 
   // count mod 5 is the sum of its hex digits mod 5, because 16 = 1 mod 5. The
   // tick is (count - residue) / 20, an exact division done as a multiply by
@@ -201,10 +199,11 @@ module atdma_timebase
     tick_10         <= -times_inverse_9;
   end
 
-  // ---- Delay to the mixer ---------------------------------------------------------
+  // ---- Delay to the mixer ---------------------------------------------------
 
-  // Stage numbers count cycles after the input register. The phase accumulator
-  // sits at stage 8, the mixer operands at stage 13 and the products at 14.
+  // Stage numbers count cycles after the input register, for the controls as
+  // they leave here. Each channel registers them once more, so its phase
+  // accumulator works at stage 9 and its mixer products appear at stage 15.
   localparam int MIX_STAGE = 13;
 
   // The sample delay is a 16-entry LUT RAM read 12 entries behind its write
@@ -246,7 +245,7 @@ module atdma_timebase
   assign phase_step = step_pipe[6];
   assign integrate  = valid_pipe[17:14];
 
-  // ---- Integrator history -----------------------------------------------------------
+  // ---- Integrator history ---------------------------------------------------
 
   // The fourth integrator at each sample-0 position is kept for 32 valid
   // cycles. An output that does not follow the previous one by exactly five
@@ -269,7 +268,7 @@ module atdma_timebase
 
   // Ticks of the matched-filter outputs wait in a queue from the tick stage to
   // their job. At most three are in flight (a repeated count and a forward
-  // slip within 17 cycles), and every entry starts exactly one job.
+  // slip within 18 cycles), and every entry starts exactly one job.
   logic [31:0] tick_queue [4];
   logic [1:0]  tick_write, tick_read;
 
@@ -316,7 +315,7 @@ module atdma_timebase
     request_seen    <= valid_seen;
   end
 
-  // ---- Comb sequencer ---------------------------------------------------------------
+  // ---- Comb sequencer -------------------------------------------------------
 
   logic [2:0] prime_left;
   logic [4:0] prime_index;
@@ -436,7 +435,7 @@ module atdma_timebase
   assign comb_second_half = chain_2;
   assign comb_result      = final_3;
 
-  // ---- Matched filter input ------------------------------------------------------------
+  // ---- Matched filter input -------------------------------------------------
 
   // The rounded CIC output is written four cycles after its final read, into
   // the newer store of its parity. A job starts a fixed nine cycles after the
@@ -475,7 +474,7 @@ module atdma_timebase
     for (int s = 2; s <= JOB_DELAY; s++) job_sample_pipe[s] <= job_sample_pipe[s-1];
   end
 
-  // ---- Store flush ---------------------------------------------------------------------
+  // ---- Store flush ----------------------------------------------------------
 
   // After reset the four stores are written with zeros: the newer stores from
   // the cleared output register, the older ones through the copy path.
@@ -489,7 +488,7 @@ module atdma_timebase
     else if (flushing) flush_count <= flush_count + 5'd1;
   end
 
-  // ---- Job sequencer -------------------------------------------------------------------
+  // ---- Job sequencer --------------------------------------------------------
 
   // A job reads the pair of cycle j from each parity: the even-age pair 2j and
   // the odd-age pair 2j+1, with the centre tap in the odd store at j = 9.
@@ -576,7 +575,7 @@ module atdma_timebase
                                {filter_write && write_sample[0], filter_write && !write_sample[0]};
   assign newer_write_address = flushing ? flush_count[3:0] : write_sample[4:1];
 
-  // ---- Multiply-accumulate control -----------------------------------------------------
+  // ---- Multiply-accumulate control ------------------------------------------
 
   // Read register at +1, pre-add and tap at +2, product at +3, parity sum at
   // +4, accumulator at +5.

@@ -33,7 +33,7 @@ STEP_SMALL = 12345
 STEP_NEAR_HALF = 0x7FFFFFF3
 
 
-# ---- Stimulus ------------------------------------------------------------------------
+# ---- Stimulus ----------------------------------------------------------------
 
 class Stream:
     """Clocked lines ('v', count, x0, x1), ('i',), ('r',) and free ('s', c, step), ('e', mask)."""
@@ -117,7 +117,7 @@ def slip_plan(rng, cycles, start_count, spacing, forced):
     return slips
 
 
-# ---- Cases --------------------------------------------------------------------------------
+# ---- Cases -------------------------------------------------------------------
 
 def channel_steps(rng, num):
     steps = [STEP_ZERO, STEP_SMALL, STEP_NEAR_HALF]
@@ -196,7 +196,7 @@ def make_cases(seed):
     return cases
 
 
-# ---- Golden ------------------------------------------------------------------------------
+# ---- Golden ------------------------------------------------------------------
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -261,7 +261,7 @@ def golden(info):
     return expected, reset_lines, change_line
 
 
-# ---- Comparison ---------------------------------------------------------------------------
+# ---- Comparison --------------------------------------------------------------
 
 def read_log(path):
     if not os.path.exists(path):

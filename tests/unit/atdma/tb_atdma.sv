@@ -37,7 +37,7 @@ module tb_atdma #(
     .atdma_data     (atdma_data)
   );
 
-  // ---- Output log -------------------------------------------------------------------
+  // ---- Output log -----------------------------------------------------------
 
   integer out_file;
   integer cycle = 0;
@@ -51,7 +51,7 @@ module tb_atdma #(
     end
   end
 
-  // ---- Stimulus -----------------------------------------------------------------------
+  // ---- Stimulus -------------------------------------------------------------
 
   initial begin
     string  stim_path, out_path, text;
