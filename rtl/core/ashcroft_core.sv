@@ -48,7 +48,8 @@ module ashcroft_core #(
   logic [NUM_OFDMA-1:0]                 sym_release;
   logic [NUM_OFDMA-1:0]                 buf_rd_en;
   logic [7:0][8:0]                      buf_rd_addr;
-  logic [NUM_OFDMA-1:0][7:0][35:0]      buf_rd_data;
+  logic [NUM_OFDMA-1:0][7:0][35:0]      channel_rd_data;
+  logic [7:0][35:0]                     buf_rd_data;
   logic [NUM_OFDMA-1:0][15:0]           channel_dropped;
 
   for (genvar channel = 0; channel < NUM_OFDMA; channel++) begin : g_ofdma
@@ -90,11 +91,19 @@ module ashcroft_core #(
       .sym_info     (sym_info[channel]),
       .buf_rd_en    (buf_rd_en[channel]),
       .buf_rd_addr  (buf_rd_addr),
-      .buf_rd_data  (buf_rd_data[channel]),
+      .buf_rd_data  (channel_rd_data[channel]),
       .sym_release  (sym_release[channel]),
       .dropped      (channel_dropped[channel]),
       .overflow     ()
     );
+  end
+
+  // A window unit drives zero unless it was read, so the buffer data of the
+  // channels is ORed instead of selected.
+  always_comb begin
+    buf_rd_data = '0;
+    for (int channel = 0; channel < NUM_OFDMA; channel++)
+      buf_rd_data |= channel_rd_data[channel];
   end
 
   // Channels the variant leaves out drain their descriptors.

@@ -16,7 +16,7 @@ module fft_engine
   output logic [NUM_CH-1:0]               sym_release,
   output logic [NUM_CH-1:0]               buf_rd_en,
   output logic [7:0][8:0]                 buf_rd_addr,
-  input  logic [NUM_CH-1:0][7:0][35:0]    buf_rd_data,
+  input  logic [7:0][35:0]                buf_rd_data,      // OR of the channels
 
   output logic                            bin_valid,
   input  logic                            bin_ready,
@@ -36,10 +36,10 @@ module fft_engine
   // working bank is written on WRITE_EDGE, and the next pass may latch its
   // first read address one edge later.
   localparam int EDGE_DATA   = 3;                    // bank and buffer data registered
-  localparam int EDGE_POINTS = 6;                    // butterfly inputs
+  localparam int EDGE_POINTS = EDGE_DATA + 2;        // butterfly inputs
   localparam int EDGE_V      = EDGE_POINTS + 4;      // butterfly outputs
   localparam int EDGE_OUT    = EDGE_V + 5;           // multiplier and conversion outputs
-  localparam int WRITE_EDGE  = EDGE_OUT + 3;
+  localparam int WRITE_EDGE  = EDGE_OUT + 2;
   localparam int PASS_GAP    = WRITE_EDGE - 2;
   localparam int LAST_PASS   = 4;
 
@@ -266,35 +266,27 @@ module fft_engine
 
   // ---- Read crossbar --------------------------------------------------------
 
+  // The window units drive zero unless their read enable was set, so the
+  // engine sees the OR of the channels' data and needs no channel select.
   logic [35:0]      work_swizzled [8];
-  logic [35:0]      work_points [8];
   logic [35:0]      buf_selected [8];
-  logic [35:0]      buf_points [8];
   logic [7:0][35:0] points;
-  logic [1:0]       buf_channel;
-  logic [35:0]      buf_lanes [NUM_CH * 8];
-
-  assign buf_channel = (int'(beat_channel[EDGE_DATA]) < NUM_CH) ? beat_channel[EDGE_DATA] : 2'd0;
-
-  for (genvar lane = 0; lane < NUM_CH * 8; lane++) begin : g_lane
-    assign buf_lanes[lane] = buf_rd_data[lane / 8][lane % 8];
-  end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
       work_swizzled[bank] <= work_rd_q[3'(bank) ^ {1'b0, beat_swizzle[EDGE_DATA]}];
-      buf_selected[bank]  <= buf_lanes[8 * buf_channel + bank];
+      buf_selected[bank]  <= buf_rd_data[bank];
     end
 
     // Point {b, r1, r0} sits in bank {r0, r1, r0^b} ^ swizzle in the last pass
     // and in bank {b, r1, r0^b} ^ swizzle before it.
     for (int point = 0; point < 8; point++) begin
-      if (beat_pass[EDGE_DATA + 1] == 3'(LAST_PASS))
-        work_points[point] <= work_swizzled[{point[0], point[1], point[0] ^ point[2]}];
+      if (beat_pass[EDGE_DATA + 1] == 3'd0)
+        points[point] <= buf_selected[{2'(point[1:0] + beat_pair[EDGE_DATA + 1][1:0]), point[2]}];
+      else if (beat_pass[EDGE_DATA + 1] == 3'(LAST_PASS))
+        points[point] <= work_swizzled[{point[0], point[1], point[0] ^ point[2]}];
       else
-        work_points[point] <= work_swizzled[{point[2], point[1], point[0] ^ point[2]}];
-      buf_points[point] <= buf_selected[{2'(point[1:0] + beat_pair[EDGE_DATA + 1][1:0]), point[2]}];
-      points[point]     <= (beat_pass[EDGE_DATA + 2] == 3'd0) ? buf_points[point] : work_points[point];
+        points[point] <= work_swizzled[{point[2], point[1], point[0] ^ point[2]}];
     end
   end
 
@@ -320,8 +312,8 @@ module fft_engine
 
   // Exponent r*j*4^s, with j the butterfly's offset inside its block. One ROM
   // per r serves both butterflies through its two ports, and its factors
-  // arrive three edges after the exponent, with the butterfly outputs.
-  localparam int EDGE_TWIDDLE = EDGE_V - 3;
+  // arrive two edges after the exponent, with the butterfly outputs.
+  localparam int EDGE_TWIDDLE = EDGE_V - 2;
 
   logic [1:0][7:0]      exponent_base;
   logic [2:0][1:0][9:0] exponent;
@@ -339,9 +331,12 @@ module fft_engine
   logic [1:0][17:0] tw_sin [3];
 
   for (genvar term = 0; term < 3; term++) begin : g_twiddle
-    fft_twiddle u_twiddle (
+    fft_twiddle #(
+      .OUT_SHIFT (ashcroft_coeffs_pkg::FFT_OUT_SHIFT)
+    ) u_twiddle (
       .clk      (clk),
       .exponent (exponent[term]),
+      .convert  (beat_pass[EDGE_TWIDDLE] == 3'(LAST_PASS)),
       .tw_cos   (tw_cos[term]),
       .tw_sin   (tw_sin[term])
     );
@@ -349,13 +344,11 @@ module fft_engine
 
   // ---- Twiddle multiply and output conversion -------------------------------
 
-  logic             use_mul;
   logic             last_pass;
   logic [35:0]      point_out [8];
   logic [7:0]       point_overflow;
   logic [1:0]       butterfly_overflow_d [5];
 
-  assign use_mul   = (beat_pass[EDGE_V] != 3'(LAST_PASS));
   assign last_pass = (beat_pass[EDGE_V] == 3'(LAST_PASS));
 
   always_ff @(posedge clk) begin
@@ -374,7 +367,6 @@ module fft_engine
         .v         (butterfly_out[point]),
         .tw_cos    (18'sd0),
         .tw_sin    (18'sd0),
-        .use_mul   (1'b0),
         .last_pass (last_pass),
         .out       (point_out[point]),
         .overflow  (point_overflow[point])
@@ -388,7 +380,6 @@ module fft_engine
         .v         (butterfly_out[point]),
         .tw_cos    (tw_cos[point % 4 - 1][point / 4]),
         .tw_sin    (tw_sin[point % 4 - 1][point / 4]),
-        .use_mul   (use_mul),
         .last_pass (last_pass),
         .out       (point_out[point]),
         .overflow  (point_overflow[point])
@@ -399,55 +390,53 @@ module fft_engine
   // ---- Write crossbar -------------------------------------------------------
 
   // Inverse of the read mapping of passes 0 to 3: point {x2, x1, x0^x2} goes to
-  // bank {x2, x1, x0} ^ swizzle, applied as two swap ranks.
+  // bank {x2, x1, x0} ^ swizzle, applied as two swap ranks. The second rank
+  // feeds the bank inputs without a register.
   logic [7:0][35:0] write_swap;
-  logic [7:0][6:0]  write_addr_1;
   logic             beat_overflow;
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 8; bank++) begin
-      write_swap[bank]   <= point_out[{bank[2], bank[1], bank[0] ^ bank[2] ^ beat_swizzle[EDGE_OUT][0]}];
-      work_wr_data[bank] <= write_swap[3'(bank) ^ {1'b0, beat_swizzle[EDGE_OUT + 1][1], 1'b0}];
-    end
-    write_addr_1  <= work_addresses(beat_pass[EDGE_OUT], beat_pair[EDGE_OUT]);
-    work_wr_addr  <= write_addr_1;
+    for (int bank = 0; bank < 8; bank++)
+      write_swap[bank] <= point_out[{bank[2], bank[1], bank[0] ^ bank[2] ^ beat_swizzle[EDGE_OUT][0]}];
+    work_wr_addr  <= work_addresses(beat_pass[EDGE_OUT], beat_pair[EDGE_OUT]);
     beat_overflow <= beat_valid[EDGE_OUT] &&
                      ((|point_overflow) || (|butterfly_overflow_d[4]));
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++)
+      work_wr_data[bank] = write_swap[3'(bank) ^ {1'b0, beat_swizzle[EDGE_OUT + 1][1], 1'b0}];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       work_wr_en <= '0;
     else
-      work_wr_en <= {8{beat_valid[EDGE_OUT + 1] && (beat_pass[EDGE_OUT + 1] != 3'(LAST_PASS))}};
+      work_wr_en <= {8{beat_valid[EDGE_OUT] && (beat_pass[EDGE_OUT] != 3'(LAST_PASS))}};
   end
 
   // ---- Unload buffer writes -------------------------------------------------
 
-  logic             unload_wr_en_1, unload_wr_en;
-  logic [7:0]       unload_wr_addr_1, unload_wr_addr;
-  logic [7:0][31:0] unload_wr_data_1, unload_wr_data;
+  // The conversion outputs go straight to the unload banks, so the address
+  // and enable are taken one edge early.
+  logic             unload_wr_en;
+  logic [7:0]       unload_wr_addr;
+  logic [7:0][31:0] unload_wr_data;
 
   for (genvar point = 0; point < 8; point++) begin : g_unload_data
-    always_ff @(posedge clk)
-      unload_wr_data_1[point] <= {point_out[point][33:18], point_out[point][15:0]};
+    assign unload_wr_data[point] = {point_out[point][33:18], point_out[point][15:0]};
   end
 
   always_ff @(posedge clk) begin
-    unload_wr_addr_1 <= {beat_parity[EDGE_OUT], beat_pair[EDGE_OUT][1:0], beat_pair[EDGE_OUT][3:2],
-                         beat_pair[EDGE_OUT][5:4], beat_pair[EDGE_OUT][6]};
-    unload_wr_data   <= unload_wr_data_1;
-    unload_wr_addr   <= unload_wr_addr_1;
+    unload_wr_addr <= {beat_parity[EDGE_OUT - 1], beat_pair[EDGE_OUT - 1][1:0], beat_pair[EDGE_OUT - 1][3:2],
+                       beat_pair[EDGE_OUT - 1][5:4], beat_pair[EDGE_OUT - 1][6]};
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      unload_wr_en_1 <= 1'b0;
-      unload_wr_en   <= 1'b0;
-    end else begin
-      unload_wr_en_1 <= beat_valid[EDGE_OUT] && (beat_pass[EDGE_OUT] == 3'(LAST_PASS));
-      unload_wr_en   <= unload_wr_en_1;
-    end
+    if (rst)
+      unload_wr_en <= 1'b0;
+    else
+      unload_wr_en <= beat_valid[EDGE_OUT - 1] && (beat_pass[EDGE_OUT - 1] == 3'(LAST_PASS));
   end
 
   // ---- Symbol context -------------------------------------------------------

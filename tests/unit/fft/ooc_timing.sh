@@ -9,7 +9,7 @@ set -u -o pipefail
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$repo"
 
-out=build/fft/ooc
+out=${FFT_BUILD:-build/fft}/ooc
 seeds=${SEEDS:-1 2 3}
 target=136
 mkdir -p "$out" || exit 1

@@ -13,7 +13,7 @@ for tool in verilator python3 make; do
   command -v "$tool" > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-out=build/fft/unit
+out=${FFT_BUILD:-build/fft}/unit
 rm -rf "$out"
 mkdir -p "$out"
 

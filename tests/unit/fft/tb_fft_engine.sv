@@ -24,7 +24,7 @@ module tb_fft_engine;
   logic [NUM_CH-1:0]             sym_release;
   logic [NUM_CH-1:0]             buf_rd_en;
   logic [7:0][8:0]               buf_rd_addr;
-  logic [NUM_CH-1:0][7:0][35:0]  buf_rd_data;
+  logic [7:0][35:0]              buf_rd_data;
   logic                          bin_valid;
   logic                          bin_ready;
   logic                          bin_first;
@@ -148,13 +148,23 @@ module tb_fft_engine;
     end
   endfunction
 
+  // A channel drives zero unless it was read, and the engine sees the OR of
+  // all channels, as in the core.
+  logic [NUM_CH-1:0][7:0][35:0] buffer_out;
+
   always @(posedge clk) begin
     for (int channel = 0; channel < NUM_CH; channel++) begin
       for (int bank = 0; bank < 8; bank++)
         buffer_stage[channel][bank] <= buf_rd_en[channel] ? buffer_mem[channel][bank][buf_rd_addr[bank]]
-                                                          : {$urandom, $urandom};
-      buf_rd_data[channel] <= buffer_stage[channel];
+                                                          : 36'd0;
+      buffer_out[channel] <= buffer_stage[channel];
     end
+  end
+
+  always_comb begin
+    buf_rd_data = '0;
+    for (int channel = 0; channel < NUM_CH; channel++)
+      buf_rd_data |= buffer_out[channel];
   end
 
   function automatic void load_slot(int channel, int slot, int symbol_number);
