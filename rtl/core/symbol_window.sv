@@ -400,6 +400,7 @@ module symbol_window
   logic [7:0] read_enable_delay;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    (* no_rw_check *)
     logic [35:0] memory [512];
     logic [35:0] read_word;
 
