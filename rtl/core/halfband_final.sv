@@ -28,7 +28,7 @@ module halfband_final #(
   localparam int PHASES    = 4;
   localparam int MULTS     = PAIRS / PHASES;
   localparam int CENTRE    = (LEN - 1) / 2;
-  localparam int LINE      = LEN + 1;
+  localparam int BANK_BITS = $clog2(MULTS);
   localparam int TREE      = $clog2(MULTS);
   localparam int DEPTH     = 16;
 
@@ -66,18 +66,21 @@ module halfband_final #(
 
   // ---- Engine control -------------------------------------------------------
 
-  logic       running, shifted;
-  logic [1:0] phase, phase_copy;
-  logic       run_end, start;
+  logic        running;
+  logic [1:0]  phase;
+  logic        run_end, start;
   logic [45:0] run_label;
   logic        slip_pending;
+  logic        clearing;
 
   assign run_end = !running || (phase == 2'd3);
 
   always_comb begin
     pop   = 1'b0;
     start = 1'b0;
-    if (run_end) begin
+    if (clearing) begin
+      pop   = 1'b0;
+    end else if (run_end) begin
       pop   = head_valid;
       start = head_valid && head_trigger;
     end else if (phase == 2'd1) begin
@@ -93,8 +96,6 @@ module halfband_final #(
       head_valid     <= 1'b0;
       running        <= 1'b0;
       phase          <= '0;
-      phase_copy     <= '0;
-      shifted        <= 1'b0;
       queue_overflow <= 1'b0;
     end else begin
       input_valid <= in_valid;
@@ -105,13 +106,9 @@ module halfband_final #(
 
       if (run_end) begin
         running <= start;
-        phase      <= '0;
-        phase_copy <= '0;
-        shifted <= 1'b0;
+        phase   <= '0;
       end else begin
-        phase      <= phase + 2'd1;
-        phase_copy <= phase_copy + 2'd1;
-        if (phase == 2'd1 && pop) shifted <= 1'b1;
+        phase   <= phase + 2'd1;
       end
     end
   end
@@ -136,47 +133,169 @@ module halfband_final #(
   always_ff @(posedge clk)
     if (start) run_label <= {slip_pending || head[82], head[81:37]};
 
-  // ---- Delay line -----------------------------------------------------------
+  // ---- Sample store ---------------------------------------------------------
 
-  logic [LINE-1:0][35:0] line;
+  // The last LEN + 1 samples sit in LUT RAM, banked so that the seven a-side and
+  // the seven b-side reads of a phase each fall in seven different banks.
+  // Address n is kept as row n / (2 MULTS), bank (n / 2) mod MULTS and parity
+  // n mod 2. Every sample goes to an a copy and a b copy of its bank and to
+  // the centre ring. After a reset all banks are cleared for sixteen cycles,
+  // which gives the zero state that the filter starts from.
+  localparam int RING_BITS   = $clog2(CENTRE + 2);
+  localparam int RING_BANKS  = (2 ** RING_BITS + 15) / 16;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)      line <= '0;
-    else if (pop) line <= {line[LINE-2:0], head[35:0]};
+  if (RING_BITS < 4) begin : g_ring_check
+    $error("halfband_final: centre ring shorter than one LUT RAM");
   end
 
-  // ---- Operand fetch --------------------------------------------------------
+  logic [4:0]            clear_count;
+  logic [2:0]            write_row;
+  logic [BANK_BITS-1:0]  write_bank;
+  logic                  write_parity;
+  logic [RING_BITS-1:0]  ring_pointer;
 
-  // A sample shifted in after phase 1 moves every position up by one for
-  // phases 2 and 3, so those phases read one place further along.
-  logic [MULTS-1:0][35:0] operand_a, operand_b;
-  logic [2:0]             select;
-  logic [1:0]             phase_1, phase_copy_1;
+  assign clearing = !clear_count[4];
 
-  assign select = {phase, (phase[1] && shifted)};
-
-  for (genvar j = 0; j < MULTS; j++) begin : g_fetch
-    localparam int A0 = 2 * j;
-    localparam int A1 = 2 * (MULTS + j);
-    localparam int A2 = 2 * (2 * MULTS + j);
-    localparam int A3 = 2 * (3 * MULTS + j);
-
-    always_ff @(posedge clk) begin
-      case (select)
-        3'b000:  begin operand_a[j] <= line[A0];     operand_b[j] <= line[LEN-1-A0];     end
-        3'b010:  begin operand_a[j] <= line[A1];     operand_b[j] <= line[LEN-1-A1];     end
-        3'b100:  begin operand_a[j] <= line[A2];     operand_b[j] <= line[LEN-1-A2];     end
-        3'b101:  begin operand_a[j] <= line[A2 + 1]; operand_b[j] <= line[LEN-A2];       end
-        3'b110:  begin operand_a[j] <= line[A3];     operand_b[j] <= line[LEN-1-A3];     end
-        default: begin operand_a[j] <= line[A3 + 1]; operand_b[j] <= line[LEN-A3];       end
-      endcase
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      clear_count  <= '0;
+      write_row    <= '0;
+      write_bank   <= '0;
+      write_parity <= 1'b0;
+      ring_pointer <= '0;
+    end else begin
+      if (clearing) clear_count <= clear_count + 5'd1;
+      if (pop) begin
+        write_parity <= !write_parity;
+        if (write_parity) begin
+          if (write_bank == BANK_BITS'(MULTS - 1)) begin
+            write_bank <= '0;
+            write_row  <= write_row + 3'd1;
+          end else begin
+            write_bank <= write_bank + BANK_BITS'(1);
+          end
+        end
+        ring_pointer <= ring_pointer + RING_BITS'(1);
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    phase_1      <= phase;
-    phase_copy_1 <= phase_copy;
+  // Store write, registered to keep the RAM write enables on flops
+  logic                  store_valid;
+  logic [35:0]           store_data;
+  logic [3:0]            store_entry;
+  logic [MULTS-1:0]      store_bank;
+  logic [RING_BITS-1:0]  store_ring;
+  logic [RING_BANKS-1:0] store_ring_bank;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) store_valid <= 1'b0;
+    else     store_valid <= pop || clearing;
   end
+
+  always_ff @(posedge clk) begin
+    store_data <= clearing ? 36'd0 : head[35:0];
+    store_entry <= clearing ? clear_count[3:0] : {write_row, write_parity};
+    store_ring  <= clearing ? RING_BITS'(clear_count[3:0]) : ring_pointer;
+    for (int k = 0; k < MULTS; k++)
+      store_bank[k] <= clearing || (write_bank == BANK_BITS'(k));
+    for (int k = 0; k < RING_BANKS; k++)
+      store_ring_bank[k] <= clearing || (ring_pointer[RING_BITS-1:4] == (RING_BITS-4)'(k));
+  end
+
+  // ---- Read addresses -------------------------------------------------------
+
+  // The trigger sample's address is taken when the run starts. In phase p,
+  // bank k serves pair (bank - k) mod MULTS of that phase on the a side.
+  logic [2:0]           run_row;
+  logic [BANK_BITS-1:0] run_bank;
+  logic                 run_parity;
+  logic [RING_BITS-1:0] run_centre;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      run_row    <= write_row;
+      run_bank   <= write_bank;
+      run_parity <= write_parity;
+      run_centre <= ring_pointer - RING_BITS'(CENTRE);
+    end
+  end
+
+  // The b reads go through the rotation and a register, so the a reads are
+  // made a cycle later and go straight into the fold adders.
+  logic [MULTS-1:0][3:0]  address_a, address_b;
+  logic [BANK_BITS-1:0]   rotation;
+  logic [1:0]             phase_1, phase_2;
+  logic [BANK_BITS-1:0]   bank_1, bank_2;
+  logic [2:0]             row_1;
+  logic                   parity_1;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < MULTS; k++) begin
+      address_b[k] <= {3'(run_row + 3'(phase) + 3'(k <= int'(run_bank))), run_parity};
+      address_a[k] <= {3'(row_1 - 3'(phase_1) - 3'(k > int'(bank_1))), parity_1};
+    end
+    rotation <= BANK_BITS'((2 * int'(run_bank) + 1) % MULTS);
+    phase_1  <= phase;
+    bank_1   <= run_bank;
+    row_1    <= run_row;
+    parity_1 <= run_parity;
+    phase_2  <= phase_1;
+    bank_2   <= bank_1;
+  end
+
+  // ---- Banks ----------------------------------------------------------------
+
+  logic [MULTS-1:0][35:0] read_a, read_b;
+
+  for (genvar k = 0; k < MULTS; k++) begin : g_bank
+    (* ram_style = "distributed" *) logic [35:0] copy_a [16];
+    (* ram_style = "distributed" *) logic [35:0] copy_b [16];
+
+    always_ff @(posedge clk) begin
+      if (store_valid && store_bank[k]) begin
+        copy_a[store_entry] <= store_data;
+        copy_b[store_entry] <= store_data;
+      end
+    end
+
+    assign read_a[k] = copy_a[address_a[k]];
+    assign read_b[k] = copy_b[address_b[k]];
+  end
+
+  // ---- Centre ring ----------------------------------------------------------
+
+  logic [RING_BANKS-1:0][35:0] ring_read;
+
+  for (genvar k = 0; k < RING_BANKS; k++) begin : g_ring
+    (* ram_style = "distributed" *) logic [35:0] ring [16];
+
+    always_ff @(posedge clk)
+      if (store_valid && store_ring_bank[k]) ring[store_ring[3:0]] <= store_data;
+
+    assign ring_read[k] = ring[run_centre[3:0]];
+  end
+
+  // ---- Operand rotation -----------------------------------------------------
+
+  // Multiplier k takes a-bank k, whose pair has its b sample in bank
+  // (2 bank + 1 - k) mod MULTS. The b reads are mirrored by wiring and then
+  // rotated by that amount in BANK_BITS mux stages.
+  logic [BANK_BITS:0][MULTS-1:0][35:0] rotate;
+  logic [MULTS-1:0][35:0]              operand_b;
+
+  for (genvar k = 0; k < MULTS; k++) begin : g_mirror
+    assign rotate[0][k] = read_b[(MULTS - k) % MULTS];
+  end
+
+  for (genvar s = 0; s < BANK_BITS; s++) begin : g_rotate
+    for (genvar k = 0; k < MULTS; k++) begin : g_lane
+      localparam int FROM = (k - (1 << s) % MULTS + MULTS) % MULTS;
+      assign rotate[s+1][k] = rotation[s] ? rotate[s][FROM] : rotate[s][k];
+    end
+  end
+
+  always_ff @(posedge clk) operand_b <= rotate[BANK_BITS];
 
   // ---- Run record -----------------------------------------------------------
 
@@ -185,7 +304,7 @@ module halfband_final #(
 
   always_ff @(posedge clk) begin
     if (running && phase == 2'd0) begin
-      centre_record[run_index] <= line[CENTRE];
+      centre_record[run_index] <= ring_read[run_centre[RING_BITS-1:4]];
       label_record[run_index]  <= run_label;
     end
   end
@@ -193,9 +312,9 @@ module halfband_final #(
   // ---- Stage tags -----------------------------------------------------------
 
   // Stage s holds the first and last phase flags of a run and its record
-  // index; products are at stage 5, tree sums at 5 + TREE, the combined sum
-  // one later, the accumulator one after that.
-  localparam int STAGES = TREE + 7;
+  // index; folds are at stage 3, products at stage 4, tree sums at
+  // 4 + TREE, the combined sum one later, the accumulator one after that.
+  localparam int STAGES = TREE + 6;
 
   logic [STAGES:1]      first_tag, last_tag;
   logic [STAGES:1][1:0] index_tag;
@@ -216,6 +335,19 @@ module halfband_final #(
 
   // A folded pair needs 19 bits, so the multiplier takes its upper 18 bits and
   // the dropped bit adds the tap once more outside the multiplier.
+  localparam int TAP_ENTRIES = PHASES << BANK_BITS;
+
+  function automatic logic [MULTS-1:0][TAP_ENTRIES-1:0][17:0] bank_taps();
+    logic [MULTS-1:0][TAP_ENTRIES-1:0][17:0] table_value = '0;
+    for (int k = 0; k < MULTS; k++)
+      for (int p = 0; p < PHASES; p++)
+        for (int b = 0; b < MULTS; b++)
+          table_value[k][(p << BANK_BITS) + b] = tap(2 * (MULTS * p + (b - k + MULTS) % MULTS));
+    return table_value;
+  endfunction
+
+  localparam logic [MULTS-1:0][TAP_ENTRIES-1:0][17:0] BANK_TAPS = bank_taps();
+
   logic signed [1:0][MULTS-1:0][17:0] fold_high;
   logic        [1:0][MULTS-1:0]       fold_low;
   logic signed [1:0][MULTS-1:0][17:0] coefficient;
@@ -223,50 +355,29 @@ module halfband_final #(
   for (genvar j = 0; j < MULTS; j++) begin : g_fold
     logic signed [18:0] sum_i, sum_q;
 
-    assign sum_i = 19'($signed(operand_a[j][35:18])) + 19'($signed(operand_b[j][35:18]));
-    assign sum_q = 19'($signed(operand_a[j][17:0]))  + 19'($signed(operand_b[j][17:0]));
+    assign sum_i = 19'($signed(read_a[j][35:18])) + 19'($signed(operand_b[j][35:18]));
+    assign sum_q = 19'($signed(read_a[j][17:0]))  + 19'($signed(operand_b[j][17:0]));
 
     always_ff @(posedge clk) begin
       fold_high[0][j] <= sum_i[18:1];
       fold_low[0][j]  <= sum_i[0];
       fold_high[1][j] <= sum_q[18:1];
       fold_low[1][j]  <= sum_q[0];
-
-      // One tap register per multiplier keeps it next to its multiplier. The Q
-      // rail decodes its own phase counter, as synthesis would merge two copies
-      // fed from one counter.
-      for (int r = 0; r < 2; r++) begin
-        case (r == 0 ? phase_1 : phase_copy_1)
-          2'd0:    coefficient[r][j] <= tap(2 * j);
-          2'd1:    coefficient[r][j] <= tap(2 * (MULTS + j));
-          2'd2:    coefficient[r][j] <= tap(2 * (2 * MULTS + j));
-          default: coefficient[r][j] <= tap(2 * (3 * MULTS + j));
-        endcase
-      end
+      coefficient[0][j] <= BANK_TAPS[j][{phase_2, bank_2}];
+      coefficient[1][j] <= BANK_TAPS[j][{phase_2, bank_2}];
     end
   end
 
   // ---- Multipliers ----------------------------------------------------------
 
-  // Each multiplier has a register of its own on both sides, so the placer can
-  // keep one flop next to the multiplier block and the other near its logic.
-  logic signed [1:0][MULTS-1:0][17:0] multiplicand, multiplier;
-  logic        [1:0][MULTS-1:0]       low_bit;
-  logic signed [1:0][MULTS-1:0][35:0] raw_product, product;
-  logic signed [1:0][MULTS-1:0][17:0] raw_correction, correction;
+  logic signed [1:0][MULTS-1:0][35:0] product;
+  logic signed [1:0][MULTS-1:0][17:0] correction;
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_mult
     for (genvar j = 0; j < MULTS; j++) begin : g_mult
       always_ff @(posedge clk) begin
-        multiplicand[r][j]   <= fold_high[r][j];
-        multiplier[r][j]     <= coefficient[r][j];
-        low_bit[r][j]        <= fold_low[r][j];
-
-        raw_product[r][j]    <= $signed(multiplicand[r][j]) * $signed(multiplier[r][j]);
-        raw_correction[r][j] <= low_bit[r][j] ? multiplier[r][j] : 18'sd0;
-
-        product[r][j]        <= raw_product[r][j];
-        correction[r][j]     <= raw_correction[r][j];
+        product[r][j]    <= $signed(fold_high[r][j]) * $signed(coefficient[r][j]);
+        correction[r][j] <= fold_low[r][j] ? coefficient[r][j] : 18'sd0;
       end
     end
   end
@@ -335,7 +446,7 @@ module halfband_final #(
     return (value < 0) ? -total : total;
   endfunction
 
-  localparam int ACCUMULATE = TREE + 6;
+  localparam int ACCUMULATE = TREE + 5;
 
   logic signed [1:0][ACC_WIDTH-1:0] accumulator;
   logic [35:0]                      centre;
