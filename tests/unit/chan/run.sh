@@ -8,7 +8,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../../.."
 
-work=build/chan/unit
+work=${CHAN_UNIT_WORK:-build/chan/unit}
 mkdir -p "$work"
 
 for tool in verilator python3; do
