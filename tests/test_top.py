@@ -21,6 +21,7 @@ SIM_LIMIT = 600
 CASES = [
     ("coincident_short", "A"),
     ("prefix_change_short", "A"),
+    ("prefix_change_loss_short", "A"),
     ("adc_loss_0p1us", "A"),
     ("adc_loss_0p45us", "A"),
     ("adc_loss_5us", "A"),
