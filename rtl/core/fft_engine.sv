@@ -37,7 +37,7 @@ module fft_engine
   // first read address one edge later.
   localparam int EDGE_DATA   = 3;                    // bank and buffer data registered
   localparam int EDGE_POINTS = EDGE_DATA + 2;        // butterfly inputs
-  localparam int EDGE_V      = EDGE_POINTS + 4;      // butterfly outputs
+  localparam int EDGE_V      = EDGE_POINTS + 3;      // butterfly outputs
   localparam int EDGE_OUT    = EDGE_V + 5;           // multiplier and conversion outputs
   localparam int WRITE_EDGE  = EDGE_OUT + 2;
   localparam int PASS_GAP    = WRITE_EDGE - 2;
@@ -291,6 +291,14 @@ module fft_engine
   end
 
   // ---- Butterflies ----------------------------------------------------------
+
+  // The butterfly adds the rounding constant to x0, which leaves room for
+  // shifts up to two.
+  for (genvar stage = 0; stage < 5; stage++) begin : g_shift_check
+    if (ashcroft_coeffs_pkg::FFT_SHIFT[stage] > 2) begin : g_error
+      $error("fft_engine: FFT_SHIFT above 2 in stage %0d", stage);
+    end
+  end
 
   logic [2:0]       pass_shift;
   logic [7:0][35:0] butterfly_out;

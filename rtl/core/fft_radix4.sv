@@ -22,18 +22,28 @@ module fft_radix4 (
     assign x_q[point] = x[point][17:0];
   end
 
-  logic signed [18:0] t0_i, t0_q, t1_i, t1_q, t2_i, t2_q, t3_i, t3_q;
+  // Every output holds x0 once with a plus sign, so adding the rounding
+  // constant to x0 rounds all four outputs. Outputs still fit 20 bits, and
+  // the wider sums t0 and t1 keep their exact value.
+  logic signed [18:0] round_const;
+  logic signed [18:0] x0_i, x0_q;
+  logic signed [19:0] t0_i, t0_q, t1_i, t1_q;
+  logic signed [18:0] t2_i, t2_q, t3_i, t3_q;
   logic [2:0]         shift_t;
 
+  assign round_const = (shift == 3'd0) ? 19'sd0 : 19'sd1 <<< (shift - 3'd1);
+  assign x0_i        = 19'(x_i[0]) + round_const;
+  assign x0_q        = 19'(x_q[0]) + round_const;
+
   always_ff @(posedge clk) begin
-    t0_i    <= x_i[0] + x_i[2];
-    t0_q    <= x_q[0] + x_q[2];
-    t1_i    <= x_i[0] - x_i[2];
-    t1_q    <= x_q[0] - x_q[2];
-    t2_i    <= x_i[1] + x_i[3];
-    t2_q    <= x_q[1] + x_q[3];
-    t3_i    <= x_i[1] - x_i[3];
-    t3_q    <= x_q[1] - x_q[3];
+    t0_i    <= 20'(x0_i) + 20'(x_i[2]);
+    t0_q    <= 20'(x0_q) + 20'(x_q[2]);
+    t1_i    <= 20'(x0_i) - 20'(x_i[2]);
+    t1_q    <= 20'(x0_q) - 20'(x_q[2]);
+    t2_i    <= 19'(x_i[1]) + 19'(x_i[3]);
+    t2_q    <= 19'(x_q[1]) + 19'(x_q[3]);
+    t3_i    <= 19'(x_i[1]) - 19'(x_i[3]);
+    t3_q    <= 19'(x_q[1]) - 19'(x_q[3]);
     shift_t <= shift;
   end
 
@@ -41,43 +51,26 @@ module fft_radix4 (
 
   logic signed [19:0] y_i [4];
   logic signed [19:0] y_q [4];
-  logic [2:0]              shift_y;
+  logic [2:0]         shift_y;
 
   always_ff @(posedge clk) begin
-    y_i[0]  <= t0_i + t2_i;
-    y_q[0]  <= t0_q + t2_q;
-    y_i[1]  <= t1_i + t3_q;
-    y_q[1]  <= t1_q - t3_i;
-    y_i[2]  <= t0_i - t2_i;
-    y_q[2]  <= t0_q - t2_q;
-    y_i[3]  <= t1_i - t3_q;
-    y_q[3]  <= t1_q + t3_i;
+    y_i[0]  <= t0_i + 20'(t2_i);
+    y_q[0]  <= t0_q + 20'(t2_q);
+    y_i[1]  <= t1_i + 20'(t3_q);
+    y_q[1]  <= t1_q - 20'(t3_i);
+    y_i[2]  <= t0_i - 20'(t2_i);
+    y_q[2]  <= t0_q - 20'(t2_q);
+    y_i[3]  <= t1_i - 20'(t3_q);
+    y_q[3]  <= t1_q + 20'(t3_i);
     shift_y <= shift_t;
-  end
-
-  // ---- Rounding -------------------------------------------------------------
-
-  logic signed [20:0]      round_const;
-  logic signed [20:0] r_i [4];
-  logic signed [20:0] r_q [4];
-  logic [2:0]              shift_r;
-
-  assign round_const = (shift_y == 3'd0) ? 21'sd0 : 21'sd1 <<< (shift_y - 3'd1);
-
-  always_ff @(posedge clk) begin
-    for (int point = 0; point < 4; point++) begin
-      r_i[point] <= y_i[point] + round_const;
-      r_q[point] <= y_q[point] + round_const;
-    end
-    shift_r <= shift_y;
   end
 
   // ---- Shift and saturate ---------------------------------------------------
 
-  function automatic logic [18:0] saturate18(input logic signed [20:0] value);
-    if (value > 21'sd131071)
+  function automatic logic [18:0] saturate18(input logic signed [19:0] value);
+    if (value > 20'sd131071)
       return {1'b1, 18'h1FFFF};
-    else if (value < -21'sd131072)
+    else if (value < -20'sd131072)
       return {1'b1, 18'h20000};
     else
       return {1'b0, value[17:0]};
@@ -87,8 +80,8 @@ module fft_radix4 (
   logic [3:0]       point_overflow;
 
   for (genvar point = 0; point < 4; point++) begin : g_saturate
-    assign sat_i[point]          = saturate18(r_i[point] >>> shift_r);
-    assign sat_q[point]          = saturate18(r_q[point] >>> shift_r);
+    assign sat_i[point]          = saturate18(y_i[point] >>> shift_y);
+    assign sat_q[point]          = saturate18(y_q[point] >>> shift_y);
     assign point_overflow[point] = sat_i[point][18] | sat_q[point][18];
 
     always_ff @(posedge clk)
