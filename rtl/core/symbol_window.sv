@@ -38,37 +38,46 @@ module symbol_window
   // ---- Descriptor at the front ----------------------------------------------
 
   symbol_desc_t front;
-  logic         front_valid;
+  logic         front_valid, front_taken, front_release;
   logic [44:0]  last_label;
   logic         label_seen;
   logic         hit, match, passed, slot_free, start;
   logic         front_behind;
   logic [44:0]  next_start, next_label;
   logic [2:0]   write_pointer, release_pointer;
+  logic         done_pending;
 
-  assign desc_ready = !rst && !front_valid;
-  assign slot_free  = (write_pointer - release_pointer) < 3'd4;
-  assign passed     = front_valid && enable && label_seen && front_behind;
-  assign match      = front_valid && enable && hit;
-  assign start      = match && slot_free;
+  assign desc_ready    = !rst && !front_valid;
+  assign slot_free     = (write_pointer - release_pointer) < 3'd4;
+  assign passed        = front_valid && !front_taken && enable && label_seen && front_behind;
+  assign match         = front_valid && !front_taken && enable && hit;
+  assign start         = match && slot_free;
+  assign front_release = front_taken && !done_pending;
 
+  // A started descriptor stays at the front until the completion record of
+  // the previous symbol has been sent, and is then copied into it. The next
+  // descriptor is not due for another 1,048 samples.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       front_valid <= 1'b0;
+      front_taken <= 1'b0;
       label_seen  <= 1'b0;
       dropped     <= '0;
       hit         <= 1'b0;
     end else begin
       if (z_valid) label_seen <= 1'b1;
 
-      if (!enable || match || passed)       front_valid <= 1'b0;
-      else if (desc_valid && desc_ready)    front_valid <= 1'b1;
+      if (!enable || front_release || (match && !start) || passed) front_valid <= 1'b0;
+      else if (desc_valid && desc_ready)                         front_valid <= 1'b1;
+
+      if (!enable || front_release) front_taken <= 1'b0;
+      else if (start)               front_taken <= 1'b1;
 
       if ((match || passed) && !start) dropped <= dropped + 16'd1;
 
       // The label compare is registered, so the symbol starts one cycle after
       // its first sample arrives and the window works on the twice-delayed stream.
-      hit <= z_valid && front_valid && enable && !passed && (z_label == front.start);
+      hit <= z_valid && front_valid && !front_taken && enable && !passed && (z_label == front.start);
     end
   end
 
@@ -89,10 +98,9 @@ module symbol_window
   logic         active;
   logic [10:0]  position;
   logic [10:0]  tail_begin, body_begin, taper_begin;
-  logic [7:0]   taper_address;
-  logic [1:0]   slot;
+  logic [6:0]   taper_address;
+  logic [2:0]   rolloff_eighths;
   logic         slip_seen;
-  symbol_desc_t current;
 
   always_comb begin
     front_rolloff = {front.nrp[5:3], 3'b000};
@@ -100,16 +108,18 @@ module symbol_window
   end
 
   logic               z1_valid, z2_valid;
-  logic signed [17:0] z1_i, z1_q, z2_i, z2_q;
+  logic signed [17:0] z2_i, z2_q;
   logic               in_prefix, in_body, in_taper, body_last, body_first;
   logic [9:0]         body_index;
   logic [5:0]         prefix_index, taper_index;
 
+  // Samples arrive at least three cycles apart, so one register holds a
+  // sample until the twice-delayed valid.
   always_ff @(posedge clk) begin
-    z1_i <= z_i;
-    z1_q <= z_q;
-    z2_i <= z1_i;
-    z2_q <= z1_q;
+    if (z_valid) begin
+      z2_i <= z_i;
+      z2_q <= z_q;
+    end
   end
 
   assign in_prefix    = active && z2_valid && (position >= tail_begin) && (position < body_begin);
@@ -126,6 +136,7 @@ module symbol_window
       active        <= 1'b0;
       write_pointer <= '0;
       slip_seen     <= 1'b0;
+      done_pending  <= 1'b0;
     end else begin
       z1_valid <= z_valid;
       z2_valid <= z1_valid;
@@ -133,7 +144,9 @@ module symbol_window
       if (in_body && body_last) begin
         active        <= 1'b0;
         write_pointer <= write_pointer + 3'd1;
+        done_pending  <= 1'b1;
       end
+      if (sym_done) done_pending <= 1'b0;
       // A slip mark on the first sample belongs to the span before the symbol
       if (start) begin
         active    <= 1'b1;
@@ -145,57 +158,79 @@ module symbol_window
     end
   end
 
-  // Table for roll-off 8k starts at line 4k(k-1)
-  function automatic logic [7:0] taper_start(input logic [2:0] k);
+  // Half table for roll-off 8k starts at line 2k(k-1)
+  function automatic logic [6:0] taper_start(input logic [2:0] k);
     case (k)
-      3'd2:    return 8'd8;
-      3'd3:    return 8'd24;
-      3'd4:    return 8'd48;
-      3'd5:    return 8'd80;
-      3'd6:    return 8'd120;
-      3'd7:    return 8'd168;
-      default: return 8'd0;
+      3'd2:    return 7'd4;
+      3'd3:    return 7'd12;
+      3'd4:    return 7'd24;
+      3'd5:    return 7'd40;
+      3'd6:    return 7'd60;
+      3'd7:    return 7'd84;
+      default: return 7'd0;
     endcase
   endfunction
 
+  // The address climbs through the first half of the taper, holds once, and
+  // walks back down for the mirrored second half.
+  logic taper_upper, taper_turn;
+
+  assign taper_upper = taper_index >= {1'b0, rolloff_eighths, 2'b00};
+  assign taper_turn  = taper_index == {1'b0, rolloff_eighths, 2'b00} - 6'd1;
+
   always_ff @(posedge clk) begin
     if (start) begin
-      current     <= front;
-      current.nrp <= front_rolloff;
-      slot        <= write_pointer[1:0];
-      position    <= '0;
-      tail_begin  <= 11'(front.ncp) - 11'(front_rolloff);
-      body_begin  <= 11'(front.ncp);
-      taper_begin <= 11'(front.ncp) + 11'd1024 - 11'(front_rolloff);
-      taper_address <= taper_start(front_rolloff[5:3]);
-      prefix_index  <= '0;
-      taper_index   <= '0;
+      rolloff_eighths <= front_rolloff[5:3];
+      position        <= '0;
+      tail_begin      <= 11'(front.ncp) - 11'(front_rolloff);
+      body_begin      <= 11'(front.ncp);
+      taper_begin     <= 11'(front.ncp) + 11'd1024 - 11'(front_rolloff);
+      taper_address   <= taper_start(front_rolloff[5:3]);
+      prefix_index    <= '0;
+      taper_index     <= '0;
     end else if (z2_valid && active) begin
       position <= position + 11'd1;
       if (in_prefix) prefix_index <= prefix_index + 6'd1;
       if (in_body && in_taper) begin
-        taper_address <= taper_address + 8'd1;
-        taper_index   <= taper_index + 6'd1;
+        taper_index <= taper_index + 6'd1;
+        if (taper_upper)
+          taper_address <= taper_address - 7'd1;
+        else if (!taper_turn)
+          taper_address <= taper_address + 7'd1;
       end
     end
   end
 
   // ---- Completion record ----------------------------------------------------
 
-  symbol_info_t finish;
+  logic [31:0]        finish_symbol, finish_timestamp;
+  logic [9:0]         finish_bin_start;
+  logic [10:0]        finish_bin_count;
+  logic               finish_slip;
+  logic [1:0]         fill_pointer;
+  logic [17:0]        rotation_cos, rotation_sin;
 
   always_ff @(posedge clk) begin
-    if (in_body && body_last) begin
-      finish.slot      <= slot;
-      finish.symbol    <= current.symbol;
-      finish.timestamp <= current.timestamp;
-      finish.bin_start <= current.bin_start;
-      finish.bin_count <= current.bin_count;
-      finish.slip      <= slip_seen || slip_pulse;
+    if (front_release) begin
+      finish_symbol    <= front.symbol;
+      finish_timestamp <= front.timestamp;
+      finish_bin_start <= front.bin_start;
+      finish_bin_count <= front.bin_count;
+      rotation_cos     <= front.rot_cos;
+      rotation_sin     <= front.rot_sin;
     end
+    if (in_body && body_last)
+      finish_slip <= slip_seen || slip_pulse;
   end
 
-  assign sym_info = finish;
+  always_comb begin
+    sym_info.slot      = fill_pointer;
+    sym_info.symbol    = finish_symbol;
+    sym_info.timestamp = finish_timestamp;
+    sym_info.bin_start = finish_bin_start;
+    sym_info.bin_count = finish_bin_count;
+    sym_info.slip      = finish_slip;
+  end
 
   // ---- Prefix tail and taper tables -----------------------------------------
 
@@ -208,9 +243,23 @@ module symbol_window
 
   assign prefix_read = prefix_store[taper_index];
 
-  (* rom_style = "logic" *) logic [17:0] taper_table [224];
+  // Each taper is symmetric, R[Nrp-1-j] = 131072 - R[j], so only the first
+  // halves are kept, and they fit 16 bits.
+  logic [17:0]        taper_table [224];
+  logic [111:0][15:0] taper_half;
+  logic [15:0]        taper_read;
+  logic [16:0]        taper_weight;
 
   initial $readmemh(`WINDOW_TAPER_HEX, taper_table);
+
+  for (genvar k = 1; k <= 7; k++) begin : g_taper
+    for (genvar j = 0; j < 4 * k; j++) begin : g_entry
+      assign taper_half[2 * k * (k - 1) + j] = taper_table[4 * k * (k - 1) + j][15:0];
+    end
+  end
+
+  assign taper_read   = taper_half[taper_address];
+  assign taper_weight = taper_upper ? 17'd0 - 17'(taper_read) : 17'(taper_read);
 
   // ---- Issue to the multiply frame ------------------------------------------
 
@@ -222,10 +271,7 @@ module symbol_window
   logic signed [17:0] hold_i, hold_q;
   logic signed [18:0] hold_delta_i, hold_delta_q;
   logic [16:0]        hold_weight;
-  logic               hold_taper, hold_last;
-  logic [9:0]         hold_index;
-  logic [1:0]         hold_slot;
-  logic [17:0]        rotation_cos, rotation_sin;
+  logic               hold_taper, hold_first;
 
   assign issue = hold_valid && (frame == 2'd0);
 
@@ -246,15 +292,9 @@ module symbol_window
       hold_q       <= z2_q;
       hold_delta_i <= 19'($signed(prefix_read[35:18])) - 19'(z2_i);
       hold_delta_q <= 19'($signed(prefix_read[17:0]))  - 19'(z2_q);
-      hold_weight  <= taper_table[taper_address][16:0];
+      hold_weight  <= taper_weight;
       hold_taper   <= in_taper;
-      hold_last    <= body_last;
-      hold_index   <= body_index;
-      hold_slot    <= slot;
-    end
-    if (in_body && body_first) begin
-      rotation_cos <= current.rot_cos;
-      rotation_sin <= current.rot_sin;
+      hold_first   <= body_first;
     end
   end
 
@@ -263,22 +303,30 @@ module symbol_window
   localparam int STAGES = 10;
 
   logic [STAGES:1]       stage_valid;
-  logic [STAGES:1]       stage_taper, stage_last;
-  logic [STAGES:1][9:0]  stage_index;
-  logic [STAGES:1][1:0]  stage_slot;
-  logic [3:1][35:0]      stage_sample;
+  logic [STAGES:1]       stage_first;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) stage_valid <= '0;
     else     stage_valid <= {stage_valid[STAGES-1:1], issue};
   end
 
+  always_ff @(posedge clk)
+    stage_first <= {stage_first[STAGES-1:1], hold_first};
+
+  // Issues are at least four cycles apart, so values needed up to stage 3
+  // are loaded once at the issue instead of travelling down the pipeline.
+  logic [35:0]        issue_sample;
+  logic               issue_taper;
+  logic [16:0]        issue_weight;
+  logic [1:0]         issue_odd;
+
   always_ff @(posedge clk) begin
-    stage_taper  <= {stage_taper[STAGES-1:1], hold_taper};
-    stage_last   <= {stage_last[STAGES-1:1], hold_last};
-    stage_index  <= {stage_index[STAGES-1:1], hold_index};
-    stage_slot   <= {stage_slot[STAGES-1:1], hold_slot};
-    stage_sample <= {stage_sample[2:1], hold_i, hold_q};
+    if (issue) begin
+      issue_sample <= {hold_i, hold_q};
+      issue_taper  <= hold_taper;
+      issue_weight <= hold_weight;
+      issue_odd    <= {hold_delta_i[0], hold_delta_q[0]};
+    end
   end
 
   // Two shared multipliers
@@ -312,14 +360,11 @@ module symbol_window
 
   // The 19-bit difference is split so that the multiplier sees its upper 18 bits
   // and the weight is added once more when the dropped bit is set.
-  logic [2:1][17:0]     correction_i, correction_q;
   logic signed [36:0]   weighted_i, weighted_q;
 
   always_ff @(posedge clk) begin
-    correction_i <= {correction_i[1], (issue && hold_delta_i[0]) ? {1'b0, hold_weight} : 18'd0};
-    correction_q <= {correction_q[1], (issue && hold_delta_q[0]) ? {1'b0, hold_weight} : 18'd0};
-    weighted_i   <= (37'(product0) <<< 1) + 37'(correction_i[2]);
-    weighted_q   <= (37'(product1) <<< 1) + 37'(correction_q[2]);
+    weighted_i <= (37'(product0) <<< 1) + 37'(issue_odd[1] ? issue_weight : 17'd0);
+    weighted_q <= (37'(product1) <<< 1) + 37'(issue_odd[0] ? issue_weight : 17'd0);
   end
 
   function automatic logic [18:0] saturate18(input logic signed [20:0] value);
@@ -332,23 +377,23 @@ module symbol_window
   logic [18:0]        tapered_i, tapered_q;
   logic               taper_saturated;
 
-  assign blend_i   = 21'($signed(stage_sample[3][35:18])) + 21'($signed(weighted_i[36:17]))
+  assign blend_i   = 21'($signed(issue_sample[35:18])) + 21'($signed(weighted_i[36:17]))
                    + 21'(weighted_i[16]);
-  assign blend_q   = 21'($signed(stage_sample[3][17:0]))  + 21'($signed(weighted_q[36:17]))
+  assign blend_q   = 21'($signed(issue_sample[17:0]))  + 21'($signed(weighted_q[36:17]))
                    + 21'(weighted_q[16]);
   assign tapered_i = saturate18(blend_i);
   assign tapered_q = saturate18(blend_q);
 
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
-      taper_i <= stage_taper[3] ? tapered_i[17:0] : stage_sample[3][35:18];
-      taper_q <= stage_taper[3] ? tapered_q[17:0] : stage_sample[3][17:0];
+      taper_i <= issue_taper ? tapered_i[17:0] : issue_sample[35:18];
+      taper_q <= issue_taper ? tapered_q[17:0] : issue_sample[17:0];
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) taper_saturated <= 1'b0;
-    else     taper_saturated <= stage_valid[3] && stage_taper[3]
+    else     taper_saturated <= stage_valid[3] && issue_taper
                              && (tapered_i[18] || tapered_q[18]);
   end
 
@@ -389,13 +434,20 @@ module symbol_window
 
   // ---- Symbol buffer --------------------------------------------------------
 
+  // Body samples are written in order, so the write side counts them itself
+  // and keeps its own slot pointer, which moves on with the completion pulse.
   logic [2:0] write_bank;
   logic [8:0] write_address;
-  logic [9:0] write_index;
+  logic [9:0] write_index, write_count;
+  logic       write_last;
 
-  assign write_index   = stage_index[STAGES];
+  assign write_index   = stage_first[STAGES] ? 10'd0 : write_count;
+  assign write_last    = write_index == 10'd1023;
   assign write_bank    = write_index[2:0] + {write_index[9:8], 1'b0};
-  assign write_address = {stage_slot[STAGES], write_index[9:3]};
+  assign write_address = {fill_pointer, write_index[9:3]};
+
+  always_ff @(posedge clk)
+    if (stage_valid[STAGES]) write_count <= write_index + 10'd1;
 
   logic [7:0] read_enable_delay;
 
@@ -426,8 +478,10 @@ module symbol_window
     if (rst) begin
       sym_done        <= 1'b0;
       release_pointer <= '0;
+      fill_pointer    <= '0;
     end else begin
-      sym_done <= stage_valid[STAGES] && stage_last[STAGES];
+      sym_done <= stage_valid[STAGES] && write_last;
+      if (sym_done) fill_pointer <= fill_pointer + 2'd1;
       if (sym_release && release_pointer != write_pointer)
         release_pointer <= release_pointer + 3'd1;
     end
