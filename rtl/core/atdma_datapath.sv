@@ -56,7 +56,9 @@ module atdma_datapath
 
   // Every control from the shared timebase is registered here, so that each
   // channel drives its own enables and store addresses. The timebase delays
-  // the samples, taps and strobe by the same cycle.
+  // the samples, taps and strobe by the same cycle. The keep attribute stops
+  // synthesis from merging these registers across channels, which have the
+  // same inputs.
   logic [1:0]        phase_step;
   logic              reload_slot;
   logic              reload_all;
@@ -79,6 +81,7 @@ module atdma_datapath
   logic              accumulate_first;
   logic              output_load;
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phase_step <= '0;
@@ -430,10 +433,13 @@ module atdma_datapath
 
     logic signed [17:0] pair_i, pair_q, tap;
 
+    // The tap register is kept per channel for the same reason.
+    (* keep *)
+    always_ff @(posedge clk) tap <= $signed(tap_value[b]);
+
     always_ff @(posedge clk) begin
       pair_i    <= 18'($signed(newer_word[33:17])) + 18'($signed(older_word[33:17]));
       pair_q    <= 18'($signed(newer_word[16:0])) + 18'($signed(older_word[16:0]));
-      tap       <= $signed(tap_value[b]);
       term_i[b] <= 35'(pair_i * tap);
       term_q[b] <= 35'(pair_q * tap);
     end
