@@ -26,15 +26,18 @@ MAX_SIDE_DEPTH = 24
 # ---- Strips ------------------------------------------------------------------
 # The span runs along the edge, in rows for a side strip and in columns for a top
 # or bottom strip. The ADC strip stops at row 33 so that it never wraps around
-# the multipliers of row 34.
+# the multipliers of row 34. The whole control domain shares the bottom strip,
+# because the timestamp master and the trackers exchange single-cycle paths. The
+# top strip is kept for the SDRAM controller and capture, and a strip without
+# cells gets no region.
 
 STRIPS = [
     {"name": "adc", "edge": "left", "span": [11, 33], "units": ["u_adc_capture"]},
     {"name": "link", "edge": "right", "span": [11, 57],
      "units": ["u_framer", "u_outbuf", "u_atdma_buffer", "u_link_tx"]},
-    {"name": "top", "edge": "top", "span": [64, 124], "units": ["u_clock_reset", "u_timestamp"]},
+    {"name": "top", "edge": "top", "span": [2, 124], "units": []},
     {"name": "host", "edge": "bottom", "span": [2, 124],
-     "units": ["u_spi", "u_regfile", "u_status", "u_tracker", "u_config"]},
+     "units": ["u_spi", "u_regfile", "u_status", "u_tracker", "u_config", "u_clock_reset", "u_timestamp"]},
 ]
 
 # Cells at the shell's own level are named after the shell port they drive.
@@ -311,6 +314,8 @@ def build_floorplan(device, demand, fill=FILL_TARGET, chain_columns=None):
     used_tiles = set()
     for strip in STRIPS:
         need = demand.get(strip["name"], Counter())
+        if not any(need.values()):
+            continue
         if need["MULT18X18D"] or need["ALU54B"]:
             raise FloorplanError(f"strip {strip['name']} needs multipliers, which stay with the core")
         depth = 0
