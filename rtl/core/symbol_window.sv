@@ -43,11 +43,10 @@ module symbol_window
   logic         label_seen;
   logic         hit, match, passed, slot_free, start;
   logic         front_behind;
-  logic [44:0]  next_start, next_label;
   logic [2:0]   write_pointer, release_pointer;
   logic         done_pending;
 
-  assign desc_ready    = !rst && !front_valid;
+  assign desc_ready    = !rst && !front_valid && !z_valid;
   assign slot_free     = (write_pointer - release_pointer) < 3'd4;
   assign passed        = front_valid && !front_taken && enable && label_seen && front_behind;
   assign match         = front_valid && !front_taken && enable && hit;
@@ -81,15 +80,17 @@ module symbol_window
     end
   end
 
-  // The passed test is compared a cycle early on the next-state values, which
-  // keeps the 45-bit comparator out of the start path.
-  assign next_start = (desc_valid && desc_ready) ? desc_data.start : front.start;
-  assign next_label = z_valid ? z_label : last_label;
-
+  // The passed test is registered from the new start or the new label, which
+  // keeps the 45-bit comparator out of the start path. A descriptor is not
+  // taken in a cycle with a sample, so the two never change together.
   always_ff @(posedge clk) begin
-    if (desc_valid && desc_ready) front <= desc_data;
-    if (z_valid)                  last_label <= z_label;
-    front_behind <= next_start <= next_label;
+    if (desc_valid && desc_ready) begin
+      front        <= desc_data;
+      front_behind <= desc_data.start <= last_label;
+    end else if (z_valid) begin
+      front_behind <= front.start <= z_label;
+    end
+    if (z_valid) last_label <= z_label;
   end
 
   // ---- Symbol in progress ---------------------------------------------------
@@ -97,7 +98,6 @@ module symbol_window
   logic [5:0]   front_rolloff;
   logic         active;
   logic [10:0]  position;
-  logic [10:0]  tail_begin, body_begin, taper_begin;
   logic [6:0]   taper_address;
   logic [2:0]   rolloff_eighths;
   logic         slip_seen;
@@ -110,7 +110,8 @@ module symbol_window
   logic               z1_valid, z2_valid;
   logic signed [17:0] z2_i, z2_q;
   logic               in_prefix, in_body, in_taper, body_last, body_first;
-  logic [9:0]         body_index;
+  logic signed [8:0]  tail_offset;
+  logic [7:0]         taper_row;
   logic [5:0]         prefix_index, taper_index;
 
   // Samples arrive at least three cycles apart, so one register holds a
@@ -122,12 +123,14 @@ module symbol_window
     end
   end
 
-  assign in_prefix    = active && z2_valid && (position >= tail_begin) && (position < body_begin);
-  assign in_body      = active && z2_valid && (position >= body_begin);
-  assign in_taper     = position >= taper_begin;
-  assign body_index   = 10'(position - body_begin);
-  assign body_first   = body_index == 10'd0;
-  assign body_last    = body_index == 10'd1023;
+  // The position runs from -Ncp, so its sign marks the prefix and its low
+  // bits are the body index. The tail holds the last Nrp prefix samples and
+  // the taper the last Nrp/8 rows of eight body samples.
+  assign in_prefix    = active && z2_valid && position[10] && ($signed(position[8:0]) >= tail_offset);
+  assign in_body      = active && z2_valid && !position[10];
+  assign in_taper     = {1'b0, position[9:3]} >= taper_row;
+  assign body_first   = position[9:0] == 10'd0;
+  assign body_last    = &position[9:0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -181,10 +184,9 @@ module symbol_window
   always_ff @(posedge clk) begin
     if (start) begin
       rolloff_eighths <= front_rolloff[5:3];
-      position        <= '0;
-      tail_begin      <= 11'(front.ncp) - 11'(front_rolloff);
-      body_begin      <= 11'(front.ncp);
-      taper_begin     <= 11'(front.ncp) + 11'd1024 - 11'(front_rolloff);
+      tail_offset     <= -9'(front_rolloff);
+      taper_row       <= 8'd128 - 8'(front_rolloff[5:3]);
+      position        <= -11'(front.ncp);
       taper_address   <= taper_start(front_rolloff[5:3]);
       prefix_index    <= '0;
       taper_index     <= '0;
@@ -259,7 +261,7 @@ module symbol_window
   end
 
   assign taper_read   = taper_half[taper_address];
-  assign taper_weight = taper_upper ? 17'd0 - 17'(taper_read) : 17'(taper_read);
+  assign taper_weight = (17'(taper_read) ^ {17{taper_upper}}) + 17'(taper_upper);
 
   // ---- Issue to the multiply frame ------------------------------------------
 
@@ -399,8 +401,10 @@ module symbol_window
 
   // ---- Derotation -----------------------------------------------------------
 
-  logic signed [36:0] rotated_i, rotated_q;
-  logic [18:0]        result_i, result_q;
+  // The I sum is formed in stage 7 and the Q sum in stage 8, so one adder
+  // and one rounding serve both.
+  logic signed [36:0] rotated;
+  logic [18:0]        result;
   logic signed [17:0] window_i, window_q;
   logic               rotate_saturated;
 
@@ -408,23 +412,23 @@ module symbol_window
     return saturate18(21'($signed(value[36:17])) + 21'(value[16]));
   endfunction
 
-  always_ff @(posedge clk) begin
-    rotated_i <= 37'(product0) - 37'(product1);
-    rotated_q <= 37'(product0) + 37'(product1);
-  end
+  logic signed [36:0] rotate_addend;
 
-  assign result_i = round17(rotated_i);
-  assign result_q = round17(rotated_q);
+  assign rotate_addend = stage_valid[7] ? ~37'(product1) : 37'(product1);
+
+  always_ff @(posedge clk)
+    rotated <= 37'(product0) + rotate_addend + 37'(stage_valid[7]);
+
+  assign result = round17(rotated);
 
   always_ff @(posedge clk) begin
-    if (stage_valid[8]) window_i <= result_i[17:0];
-    if (stage_valid[9]) window_q <= result_q[17:0];
+    if (stage_valid[8]) window_i <= result[17:0];
+    if (stage_valid[9]) window_q <= result[17:0];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) rotate_saturated <= 1'b0;
-    else     rotate_saturated <= (stage_valid[8] && result_i[18])
-                              || (stage_valid[9] && result_q[18]);
+    else     rotate_saturated <= (stage_valid[8] || stage_valid[9]) && result[18];
   end
 
   always_ff @(posedge clk or posedge rst) begin
