@@ -283,6 +283,17 @@ module tb_fft_engine;
     finish_run();
   end
 
+  // ---- Read enable check ----------------------------------------------------
+
+  // The engine takes the OR of the channels' buffer data, so at most one
+  // channel may be read in a cycle.
+  always @(posedge clk) begin
+    if (!rst && $countones(buf_rd_en) > 1) begin
+      $display("ERROR: %0d channels read at cycle %0d", $countones(buf_rd_en), cycle);
+      errors++;
+    end
+  end
+
   // ---- Bin stream monitor ---------------------------------------------------
 
   bit               in_symbol = 1'b0;

@@ -72,3 +72,47 @@ Registering only every second level of the HB1 and HB2 adder trees was tried as 
 ## 4 Open Points
 
 Both units are over their LUT estimates. In the channelizer the HB3 engine takes about 3,300 LUT4: 2,000 of them are the 6:1 operand multiplexers that read 14 samples a cycle from the 112-sample delay line, which with `-nowidelut` cannot use the slice multiplexers. The delay line itself is 4,032 of the 11,442 flip-flops. HB1 and HB2 take about 1,600 LUT4 in their CSD adder trees, and the NCO about 500. In the window unit the 224-entry taper table in logic takes about 500 LUT4. Neither unit has been placed inside the full core yet, so the margin there is unchecked, and no hold analysis applies out of context.
+
+## 5 Window Unit Area
+
+The first placement of variant A could not be legalized with 95% of the flip-flops in use. Each of the four window units held 2,158 LUT4 and 1,746 flip-flops, against limits of 1,600 LUT4 and 1,300 flip-flops per copy for that placement. The unit was rebuilt with the commands of section 1 and the folder `build/fft2`, on seeds 1, 2 and 3. The following table gives the figures after each step that was kept.
+
+| Step | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|---|
+| Before | 2,158 | 1,746 | 141.76 | 153.59 | 150.76 |
+| No read-during-write bypass on the symbol buffer | about 1,800 (synthesis counts) | 1,649 | not placed | | |
+| Half taper tables, one descriptor copy, issue-time registers | 1,724 | 1,252 | 153.54 | | |
+| Shared derotation adder, position from -Ncp, passed test from the new value | 1,582 | 1,206 | 137.23 | 148.02 | 140.81 |
+| Tail offset and taper row registered at the start | 1,580 | 1,223 | 161.55 | 160.21 | 160.88 |
+
+The resources of one copy are now as follows.
+
+| Resource | Used | Limit |
+|---|---|---|
+| LUT4 (including CCU2C halves and LUT RAM) | 1,580 | 1,600 (estimate 1,400) |
+| FF | 1,223 | 1,300 |
+| LUT RAM slices | 36 | |
+| EBR | 8 | 8 |
+| MULT18X18D | 2 | 2 |
+
+The last lines of the three reports were:
+
+```
+Info: Max frequency for clock 'clk': 161.55 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 160.21 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 160.88 MHz (PASS at 136.00 MHz)
+```
+
+The symbol buffer is written and read in one process, so yosys added a read-during-write bypass to every bank, with a register of the write data, an address compare and 36 multiplexers. The FFT reads only slots that are complete and not yet released, and the unit writes only the slot it fills, so no word is ever read while it is written. The banks now carry `no_rw_check`, which removed 288 LUT4 of multiplexers and about 100 flip-flops.
+
+Every taper in the generated file is symmetric, R[Nrp-1-j] = 131072 - R[j], and its first half fits 16 bits. The unit keeps the first halves only, 112 entries picked from the loaded file by constant indices. The table address climbs through the first half, holds once and walks back, and the weight of the second half is negated in 17 bits. The table fell from 499 to 249 LUT4.
+
+The front descriptor was copied into a second register at the start, and its fields were copied again into the completion record at the end of the body. Both copies were needed because the next symbol starts one sample after the body ends, while the completion pulse follows up to 15 cycles after the last body sample. A started descriptor now stays at the front, marked as taken, until the completion pulse of the previous symbol has gone out. It is then copied into the completion record and the derotation factors, and the front is freed. The next descriptor is not due for another 1,048 samples. The slot of the completion record comes from the write side's own slot pointer, which advances with the completion pulse.
+
+Samples arrive at least three cycles apart and are issued at least four apart, so the sample, the taper weight and the odd bits of the difference are loaded once and held, instead of being shifted down the pipeline. Body samples are written in order, so the write side counts its own index and restarts it on a first-sample flag. The I and Q sums of the derotation are formed a cycle apart, so one adder with the inversion inside its carry chain and one rounding serve both. The position now runs from -Ncp, so its sign marks the prefix and its low bits are the body index, and the prefix and taper tests compare short fields.
+
+The passed test was computed on next-state values through two 45-bit multiplexers. It is now updated from the new start when a descriptor is taken and from the new label when a sample arrives. A descriptor is not taken in a cycle that carries a sample, so the two never change together.
+
+After the fourth step seed 1 fell to 137.23 MHz. The path ran from the roll-off register through the negation of the tail offset and the signed compare into the write enable of the prefix store, with 2.62 ns of logic and 4.66 ns of routing. The tail offset and the first taper row are now registered at the start, which costs 17 flip-flops. All three seeds now end in the taper address through the table into the weight register, with about 1.8 ns of logic and 4.4 ns of routing.
+
+Two changes are visible at the ports. The descriptor port refuses a transfer in a cycle that carries a sample, and it stays closed for up to about 15 cycles after a start while the previous completion pulse is pending. The window testbench (all five cases) and the top-level short case pass with both. The unit has not been placed inside the full core, and no hold analysis applies out of context.

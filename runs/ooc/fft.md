@@ -2,19 +2,19 @@
 
 ## 1 Run
 
-The engine `fft_engine` (four channels) was synthesized alone and placed and routed out of context on the LFE5U-85F-8 in CABGA381, with a 136 MHz target on its clock. That is a third above the 102.4 MHz sample domain, which the engine must still meet inside a full core. The run was made from the repository root with `bash tests/unit/fft/ooc_timing.sh`, which runs the following commands, the three seeds side by side:
+The engine `fft_engine` (four channels) was synthesized alone and placed and routed out of context on the LFE5U-85F-8 in CABGA381, with a 136 MHz target on its clock. That is a third above the 102.4 MHz sample domain, which the engine must still meet inside a full core. The run was made from the repository root with `FFT_BUILD=build/fft2 bash tests/unit/fft/ooc_timing.sh`, which runs the following commands, the three seeds side by side:
 
 ```
 yosys -p "read_slang --top fft_engine rtl/ashcroft_pkg.sv rtl/generated/ashcroft_coeffs_pkg.sv \
   rtl/core/fft_ram.sv rtl/core/fft_twiddle.sv rtl/core/fft_radix4.sv rtl/core/fft_cmul.sv \
   rtl/core/fft_queue.sv rtl/core/fft_unload.sv rtl/core/fft_engine.sv; \
-  synth_ecp5 -nowidelut -top fft_engine -json build/fft/ooc/fft.json"
+  synth_ecp5 -nowidelut -top fft_engine -json build/fft2/ooc/fft.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-  --freq 136 --seed 1 --json build/fft/ooc/fft.json \
-  --report build/fft/ooc/report_s1.json --log build/fft/ooc/nextpnr_s1.log
+  --freq 136 --seed 1 --json build/fft2/ooc/fft.json \
+  --report build/fft2/ooc/report_s1.json --log build/fft2/ooc/nextpnr_s1.log
 ```
 
-The script fails when a seed has no report or misses 136 MHz. Out of context, paths from and to the ports are not timed. Only register-to-register paths inside the engine count.
+`FFT_BUILD` selects the build folder and defaults to `build/fft`. The script fails when a seed has no report or misses 136 MHz. Out of context, paths from and to the ports are not timed. Only register-to-register paths inside the engine count.
 
 ## 2 Results
 
@@ -22,16 +22,16 @@ The engine meets 136 MHz on all three seeds, as the following table shows.
 
 | Seed | Fmax (MHz) | Limiting path |
 |---|---|---|
-| 1 | 156.27 | pass counter through the request take into the queue's group count |
-| 2 | 150.90 | operand register through a MULT18X18D into its product register |
-| 3 | 153.23 | operand register through a MULT18X18D into its product register |
+| 1 | 151.47 | twiddle operand register through a MULT18X18D into its product register |
+| 2 | 149.14 | pass counter through the request take into the queue |
+| 3 | 150.92 | data operand register through a MULT18X18D into its product register |
 
-The resources, from the nextpnr utilization report, are listed below against the plan's ceilings.
+The resources, from the nextpnr utilization report, are listed below against the plan's ceilings and the area targets of the placement.
 
-| Resource | Used | Plan |
+| Resource | Used | Limit |
 |---|---|---|
-| LUT4 (including both halves of each CCU2C) | 9,071 | 7,000 (estimate) |
-| FF | 9,557 | |
+| LUT4 (including both halves of each CCU2C) | 7,366 | 7,500 (estimate 7,000) |
+| FF | 6,470 | 7,000 |
 | LUT RAM slices | 163 | |
 | EBR (8 working, 8 unload, 6 twiddle) | 22 | 22 |
 | MULT18X18D | 24 | 24 |
@@ -39,12 +39,12 @@ The resources, from the nextpnr utilization report, are listed below against the
 The last lines of the reports were:
 
 ```
-Info: Max frequency for clock 'clk': 156.27 MHz (PASS at 136.00 MHz)
-Info: Max frequency for clock 'clk': 150.90 MHz (PASS at 136.00 MHz)
-Info: Max frequency for clock 'clk': 153.23 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 151.47 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 149.14 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 150.92 MHz (PASS at 136.00 MHz)
 ```
 
-## 3 Causes and Fixes
+## 3 Timing Closure
 
 The first build reached 78 MHz. Each fix below was checked against the unit testbench before the next run, and the critical path of each run decided the next fix. The following table gives the Fmax after each step.
 
@@ -55,25 +55,45 @@ The first build reached 78 MHz. Each fix below was checked against the unit test
 | Status over three registered steps | 128.37 | 128.24 | 127.71 | completion register through the rank adders into the order list |
 | One completion group a cycle | 143.45 | 152.98 | 139.12 | butterfly output register through a MULT18X18D |
 | Icarus-compatible arrays, same function | 153.12 | 145.50 | 133.65 | butterfly output register through a MULT18X18D, 4.0 ns of routing |
-| Logic-free operand register per multiplier | 156.27 | 150.90 | 153.23 | see section 2 |
+| Logic-free operand register per multiplier | 156.27 | 150.90 | 153.23 | operand register through a MULT18X18D |
 
 The queue took up to four completions in one cycle and placed each at the fill level plus its rank, so the take of the pass sequencer ran through a 5-bit adder, a compare and a multiplexer into the clock enables of sixteen list entries. The completions of one cycle now enter as a single group, served in arrival order and by channel inside a group. The queue therefore pushes at most once a cycle, and the take only clears the lowest bit of the head group.
 
 The backlog status subtracted the request stamp, clamped the result to 16 bits and compared it with the maximum in the cycle of the last bin. Nothing reads the status sooner than a few cycles, so the three steps are now registered separately.
 
-With the control paths out of the way, the multiplier became the limit. A MULT18X18D without its internal registers takes 3.07 ns, and the rest of the cycle was routing from a butterfly output register that also fed a second multiplier and the bypass line. Yosys leaves the DSP registers unused and merges duplicate fabric registers, so one register per multiplier cannot be written directly. Each twiddle multiplier now has an operand register fed only by another register. The placer can then put it next to the DSP sites, and routing into and out of the multiplier fell from 4.0 ns to at most 3.2 ns. The extra stage lengthens each pass gap by one cycle, so the compute time of a symbol grew from 716 to 721 cycles.
+With the control paths out of the way, the multiplier became the limit. A MULT18X18D without its internal registers takes 3.07 ns, and the rest of the cycle was routing from a butterfly output register that also fed a second multiplier and the bypass line. Yosys leaves the DSP registers unused and merges duplicate fabric registers, so one register per multiplier cannot be written directly. Each twiddle multiplier now has an operand register fed only by another register. The placer can then put it next to the DSP sites, and routing into and out of the multiplier fell from 4.0 ns to at most 3.2 ns.
 
-## 4 Cycle Budget
+## 4 Area
 
-A symbol holds the engine for five passes of 128 beats and four gaps of 16 cycles between passes, 704 cycles in all. The gap is the pipeline depth from read address to bank write, because a pass reads what the previous pass wrote. The compute time from the take to the last write is 721 cycles, against the budget of 1,048 and the design target of 900. The unit testbench measured the following with four symbols completing on one cycle, three symbol periods in a row, and no stalls on the bin stream.
+The first placement of variant A could not be legalized with 95% of the flip-flops in use, and the engine held 9,557 flip-flops and 9,071 LUT4. Most of them were pipeline registers and multiplexers of the 288-bit point path. The following table gives the figures after each step that was kept.
+
+| Step | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|---|
+| Before | 9,071 | 9,557 | 156.27 | 150.90 | 153.23 |
+| Channel OR, shorter read and write paths, last-pass rounding in the multiplier | 7,603 | 6,812 | 147.47 | 155.93 | 148.65 |
+| Rounding constant added to x0 | 7,366 | 6,470 | 151.47 | 149.14 | 150.92 |
+
+The engine selected one channel's buffer data with a registered 4:1 multiplexer. A window unit drives zero unless it was read two cycles earlier, and the engine reads one channel at a time, so the core now passes the OR of the channels' data and the engine only registers it. The OR costs 288 LUT4 in `ashcroft_core`, which the figures above do not include. The unit testbench drives zero for a channel that was not read and fails when two channels are read in one cycle.
+
+The read path registered the bank data, the swizzle, the point permutation and the choice between buffer and working data in four steps. The rotation of the buffer data, the permutation and the final choice are now one registered step, which removes 576 flip-flops. On the write side the second swap rank drives the bank inputs directly, and the unload banks are written from the conversion outputs with an address and enable taken one edge early. That removes one 288-bit and two 256-bit delay registers.
+
+In the last pass the six twiddle multipliers had a separate bypass with its own rounding adder, saturation and three delay registers. The twiddle ROMs only ever read exponents up to 765, so their last word now holds the factor (2^(17 − FFT_OUT_SHIFT), 0), and in the last pass the exponent is forced to that word. The multiply then rounds by FFT_OUT_SHIFT exactly, and only the saturation bound changes from 18 to 16 bits. The ROM output register was dropped as well, so the twiddles arrive two edges after the exponent. The two points without a multiplier keep their bypass.
+
+The butterfly added its rounding constant in a rank of its own. Every output of the radix-4 butterfly contains x0 once with a plus sign, so the constant is now added to x0 in front of the first adder rank. That replaces sixteen 21-bit adders and their registers by four 19-bit adders. The sums stay exact while FFT_SHIFT is at most 2, and elaboration fails otherwise.
+
+Seed 2 is now limited by the request take again, with 5.23 ns of its 6.71 ns in routing. Seeds 1 and 3 are limited by the multiplier, as before, with 3.46 ns of logic and 3.15 ns of routing.
+
+One further attempt was dropped. The four request stores of the queue take 108 of the 163 LUT RAM slices, because each holds four entries of 16. A single store written one held completion a cycle would save about 80 slices, but the unit case `mixed` completes the same channel two cycles apart, which overwrote a held entry before it was written. The window units never complete a channel's symbols closer than 4,192 cycles, but the queue keeps its own store per channel so that it does not depend on that.
+
+## 5 Cycle Budget
+
+A symbol holds the engine for five passes of 128 beats and four gaps between passes. The gap is the pipeline depth from read address to bank write, because a pass reads what the previous pass wrote. The area work removed three stages from that depth. The unit testbench measured the following with four symbols completing on one cycle, three symbol periods in a row, and no stalls on the bin stream.
 
 | Figure | Measured | Limit |
 |---|---|---|
-| Compute time per symbol (`fft_cycles_last`) | 721 cycles | 1,048 (target 900) |
-| Worst request to last bin (`fft_backlog_max`) | 3,322 cycles | 4,192 |
+| Compute time per symbol (`fft_cycles_last`) | 707 cycles | 1,048 (target 900) |
+| Worst request to last bin (`fft_backlog_max`) | 3,272 cycles | 4,192 |
 
-Each stage added between the bank read and the bank write lengthens every pass gap, which costs four cycles of occupancy and five of compute time a symbol.
+## 6 Open Points
 
-## 5 Open Points
-
-The engine uses 9,071 LUT4 against the unit estimate of 7,000. Most of the excess is multiplexing. The read path alone has a 4:1 channel select and a 4:1 rotation of the symbol buffer data, a two-rank swap network and a last-pass permutation on the working banks, and a final select, each 288 bits wide. The output rounding that the generated scaling added (one bit) accounts for about 300 more. The request store and the output FIFO sit in LUT RAM. The engine has not been placed inside the full core yet, so its margin there is unchecked, and hold paths were not examined out of context.
+The engine has not been placed inside the full core yet, so its margin there is unchecked, and hold paths were not examined out of context. The remaining LUT4 are mostly the read crossbar (about 1,600), the write swap ranks (576), the butterfly and multiplier adders and the LUT RAM of the request stores.
