@@ -118,6 +118,7 @@ def partner_bel(bel):
     return None
 
 
+constant_bels = {entry["cell"]: entry["bel"] for entry in lock.get("constant_pairs", [])}
 completed = 0
 constants = 0
 ambiguous = []
@@ -132,7 +133,18 @@ for name, bel in targets:
         if str(driver.type) != "TRELLIS_COMB" or str(net.driver.port) != "F" or driver.bel is not None:
             continue
         if driver.name.startswith("$PACKER_"):
-            constants += 1
+            if name not in constant_bels:
+                constants += 1
+                continue
+            pending = [(driver, constant_bels[name])]
+            for other, other_bel in pending:
+                if other.bel is None:
+                    if not ctx.checkBelAvail(other_bel):
+                        problems.append(f"{other.name}, packed with {name}, cannot take {other_bel}")
+                        continue
+                    ctx.bindBel(other_bel, other, STRENGTH_USER)
+                    bound.append(other_bel)
+                    completed += 1
             continue
         pending = [(driver, partner_bel(bel))]
     elif kind == "TRELLIS_COMB":
@@ -170,4 +182,4 @@ if invalid:
 print(f"nextpnr_lock: {len(bound) - completed} shell cells bound from {lock_path} "
       f"({len(lock['anchored'])} packer-made carry cells found through their anchors), "
       f"{already} already at their locked BEL, {completed} packed core partners bound beside them, "
-      f"{constants} locked flip-flops fed by a constant LUT")
+      f"{constants} locked flip-flops fed by a constant LUT that was not beside them in the source")

@@ -160,6 +160,21 @@ def write_lock(routed, out):
              if name in cells and not name.startswith(PACKER_CARRY)]
     anchored = [dict(entry, bel=bel_of(cells[name]), cell_in_source=name)
                 for name, entry in sorted(anchors.items())]
+    # The packer may tie a shell flip-flop to a constant LUT, which has no stable
+    # owner. Such pairs are recorded so that the constant follows its flip-flop.
+    constant_bits = {}
+    for name, cell in cells.items():
+        if name.startswith("$PACKER_"):
+            for bit in cell.get("connections", {}).get("F", []):
+                constant_bits[bit] = name
+    constant_pairs = []
+    for entry in named:
+        cell = cells[entry["cell"]]
+        bits = cell.get("connections", {}).get("DI", [])
+        if cell.get("type") == "TRELLIS_FF" and bits and bits[0] in constant_bits:
+            constant = constant_bits[bits[0]]
+            constant_pairs.append({"cell": entry["cell"], "constant": constant, "bel": bel_of(cells[constant])})
+
     types = Counter(cells[entry["cell"]]["type"] for entry in named)
     lock = {
         "generator": "flow/shell_lock.py",
@@ -168,10 +183,12 @@ def write_lock(routed, out):
             "named": len(named),
             "anchored": len(anchored),
             "unanchored_packer_cells": len(orphans),
+            "constant_pairs": len(constant_pairs),
             "types": dict(sorted(types.items())),
         },
         "cells": named,
         "anchored": anchored,
+        "constant_pairs": constant_pairs,
     }
     with open(out, "w") as handle:
         json.dump(lock, handle, indent=0)

@@ -33,7 +33,7 @@ def variant(feed="$nextpnr_CCU2C_5", core_feed="$nextpnr_CCU2C_7", moved=None, e
                                         inputs={"FCI": 20}),
         core_feed + "$CCU2_COMB1": cell("TRELLIS_COMB", "X40/Y40/SLICEB.K1", inputs={"FCI": 21}),
         "u_core.mult": cell("MULT18X18D", "X40/Y34/MULT18_0"),
-        "$PACKER_GND": cell("TRELLIS_COMB", "X50/Y50/SLICEA.K0"),
+        "$PACKER_GND": cell("TRELLIS_COMB", "X121/Y20/SLICEA.K0", outputs={"F": 13}),
     }
     if moved:
         for name, bel in moved.items():

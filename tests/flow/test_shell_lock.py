@@ -36,6 +36,8 @@ def test_lock_holds_named_shell_cells_and_anchored_carry_cells(tmp_path):
     assert anchored["$CCU2_COMB1"]["anchor"] == "u_shell.u_framer.count$CCU2_COMB0"
     assert anchored["$CCU2_COMB1"]["port"] == "FCI"
     assert anchored["$CCU2_COMB0"]["bel"] == "X120/Y20/SLICEA.K0"
+    assert lock["constant_pairs"] == [{"cell": "u_shell.u_framer.state_TRELLIS_FF_Q", "constant": "$PACKER_GND",
+                                       "bel": "X121/Y20/SLICEA.K0"}]
 
 
 def test_anchor_finds_the_packer_cell_under_another_name(tmp_path):
