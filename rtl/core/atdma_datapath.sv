@@ -266,21 +266,29 @@ module atdma_datapath
 
   // ---- Mixer products -------------------------------------------------------
 
+  // Each product is registered twice: the multiplier sites are far from the
+  // integrators, so the first register can sit at the multiplier and the
+  // second at its load.
+  logic signed [31:0] near_i0, near_q0, near_i1, near_q1;
   logic signed [31:0] product_i0, product_q0, product_i1, product_q1;
 
   always_ff @(posedge clk) begin
-    product_i0 <= operand_a_i0 * operand_b_i0;
-    product_q0 <= operand_a_q0 * operand_b_q0;
-    product_i1 <= operand_a_i1 * operand_b_i1;
-    product_q1 <= operand_a_q1 * operand_b_q1;
+    near_i0    <= operand_a_i0 * operand_b_i0;
+    near_q0    <= operand_a_q0 * operand_b_q0;
+    near_i1    <= operand_a_i1 * operand_b_i1;
+    near_q1    <= operand_a_q1 * operand_b_q1;
+    product_i0 <= near_i0;
+    product_q0 <= near_q0;
+    product_i1 <= near_i1;
+    product_q1 <= near_q1;
   end
 
   always_ff @(posedge clk) begin
     if (reload_stage[3]) begin
-      reload_low  <= product_i0[15:0];
-      reload_high <= product_i0[31:16];
+      reload_low  <= near_i0[15:0];
+      reload_high <= near_i0[31:16];
     end else if (reload_stage[4] || reload_stage[5]) begin
-      reload_high <= reload_high + product_i0[15:0];
+      reload_high <= reload_high + near_i0[15:0];
     end
   end
 
@@ -431,17 +439,24 @@ module atdma_datapath
       older_word <= older_store[older_read_address[b]];
     end
 
-    logic signed [17:0] pair_i, pair_q, tap;
+    logic signed [17:0] pair_i, pair_q, tap_i, tap_q;
+    logic signed [34:0] near_term_i, near_term_q;
 
-    // The tap register is kept per channel for the same reason.
+    // Each multiplier has its own tap register, kept per channel for the same
+    // reason, and its product is registered twice as in the mixer.
     (* keep *)
-    always_ff @(posedge clk) tap <= $signed(tap_value[b]);
+    always_ff @(posedge clk) begin
+      tap_i <= $signed(tap_value[b]);
+      tap_q <= $signed(tap_value[b]);
+    end
 
     always_ff @(posedge clk) begin
-      pair_i    <= 18'($signed(newer_word[33:17])) + 18'($signed(older_word[33:17]));
-      pair_q    <= 18'($signed(newer_word[16:0])) + 18'($signed(older_word[16:0]));
-      term_i[b] <= 35'(pair_i * tap);
-      term_q[b] <= 35'(pair_q * tap);
+      pair_i      <= 18'($signed(newer_word[33:17])) + 18'($signed(older_word[33:17]));
+      pair_q      <= 18'($signed(newer_word[16:0])) + 18'($signed(older_word[16:0]));
+      near_term_i <= 35'(pair_i * tap_i);
+      near_term_q <= 35'(pair_q * tap_q);
+      term_i[b]   <= near_term_i;
+      term_q[b]   <= near_term_q;
     end
   end
 
