@@ -24,13 +24,13 @@ module fft_cmul #(
   logic [35:0]        v_in;
   logic signed [17:0] cos_in, sin_in;
   logic signed [17:0] v_i, v_q;
-  logic [3:0]         last_pass_d;
+  logic [2:0]         last_pass_d;
 
   always_ff @(posedge clk) begin
     v_in        <= v;
     cos_in      <= tw_cos;
     sin_in      <= tw_sin;
-    last_pass_d <= {last_pass_d[2:0], last_pass};
+    last_pass_d <= {last_pass_d[1:0], last_pass};
   end
 
   assign v_i = v_in[35:18];
@@ -65,7 +65,6 @@ module fft_cmul #(
     // adder of its own.
     logic signed [35:0] prod_ac, prod_bd, prod_ad, prod_bc;
     logic signed [36:0] sum_re, sum_im;
-    logic signed [19:0] round_re, round_im;
     logic signed [20:0] upper_re, upper_im;
     logic [18:0]        result_i, result_q;
 
@@ -82,14 +81,8 @@ module fft_cmul #(
     // Round half up at bit 17 as an increment of the upper bits.
     assign upper_re = sum_re[36:16] + 21'sd1;
     assign upper_im = sum_im[36:16] + 21'sd1;
-
-    always_ff @(posedge clk) begin
-      round_re <= upper_re[20:1];
-      round_im <= upper_im[20:1];
-    end
-
-    assign result_i = saturate(round_re, last_pass_d[3]);
-    assign result_q = saturate(round_im, last_pass_d[3]);
+    assign result_i = saturate(upper_re[20:1], last_pass_d[2]);
+    assign result_q = saturate(upper_im[20:1], last_pass_d[2]);
 
     always_ff @(posedge clk) begin
       out      <= {result_i[17:0], result_q[17:0]};
@@ -102,7 +95,7 @@ module fft_cmul #(
 
     localparam logic signed [18:0] OUT_ROUND = 19'sd1 <<< (OUT_SHIFT - 1);
 
-    logic [35:0]        v_1, v_2, v_3;
+    logic [35:0]        v_1, v_2;
     logic signed [18:0] last_i, last_q;
     logic signed [19:0] last_shift_i, last_shift_q;
     logic [18:0]        conv_i, conv_q;
@@ -110,9 +103,8 @@ module fft_cmul #(
     always_ff @(posedge clk) begin
       v_1          <= v_in;
       v_2          <= v_1;
-      v_3          <= v_2;
-      last_i       <= $signed(v_1[35:18]) + OUT_ROUND;
-      last_q       <= $signed(v_1[17:0]) + OUT_ROUND;
+      last_i       <= $signed(v_in[35:18]) + OUT_ROUND;
+      last_q       <= $signed(v_in[17:0]) + OUT_ROUND;
       last_shift_i <= 20'(last_i >>> OUT_SHIFT);
       last_shift_q <= 20'(last_q >>> OUT_SHIFT);
     end
@@ -121,11 +113,11 @@ module fft_cmul #(
     assign conv_q = saturate(last_shift_q, 1'b1);
 
     always_ff @(posedge clk) begin
-      if (last_pass_d[3]) begin
+      if (last_pass_d[2]) begin
         out      <= {conv_i[17:0], conv_q[17:0]};
         overflow <= conv_i[18] | conv_q[18];
       end else begin
-        out      <= v_3;
+        out      <= v_2;
         overflow <= 1'b0;
       end
     end

@@ -38,8 +38,9 @@ module fft_engine
   localparam int EDGE_DATA   = 3;                    // bank and buffer data registered
   localparam int EDGE_POINTS = EDGE_DATA + 2;        // butterfly inputs
   localparam int EDGE_V      = EDGE_POINTS + 3;      // butterfly outputs
-  localparam int EDGE_OUT    = EDGE_V + 5;           // multiplier and conversion outputs
-  localparam int WRITE_EDGE  = EDGE_OUT + 2;
+  localparam int EDGE_OUT    = EDGE_V + 4;           // multiplier and conversion outputs
+  localparam int WRITE_EDGE  = EDGE_OUT + 1;
+  localparam int LAST_EDGE   = EDGE_OUT + 2;          // symbol done
   localparam int PASS_GAP    = WRITE_EDGE - 2;
   localparam int LAST_PASS   = 4;
 
@@ -187,20 +188,20 @@ module fft_engine
   assign issue_swizzle = base_bank[1:0];
 
   // One array per field, indexed by the edges since issue.
-  logic       beat_valid   [1:WRITE_EDGE];
-  logic [2:0] beat_pass    [1:WRITE_EDGE];
-  logic [6:0] beat_pair    [1:WRITE_EDGE];
-  logic       beat_parity  [1:WRITE_EDGE];
-  logic [1:0] beat_channel [1:WRITE_EDGE];
-  logic [1:0] beat_swizzle [1:WRITE_EDGE];
+  logic       beat_valid   [1:LAST_EDGE];
+  logic [2:0] beat_pass    [1:LAST_EDGE];
+  logic [6:0] beat_pair    [1:LAST_EDGE];
+  logic       beat_parity  [1:LAST_EDGE];
+  logic [1:0] beat_channel [1:LAST_EDGE];
+  logic [1:0] beat_swizzle [1:LAST_EDGE];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int edge_index = 1; edge_index <= WRITE_EDGE; edge_index++)
+      for (int edge_index = 1; edge_index <= LAST_EDGE; edge_index++)
         beat_valid[edge_index] <= 1'b0;
     end else begin
       beat_valid[1] <= issue_valid;
-      for (int edge_index = 2; edge_index <= WRITE_EDGE; edge_index++)
+      for (int edge_index = 2; edge_index <= LAST_EDGE; edge_index++)
         beat_valid[edge_index] <= beat_valid[edge_index - 1];
     end
   end
@@ -211,7 +212,7 @@ module fft_engine
     beat_parity[1]  <= parity;
     beat_channel[1] <= channel;
     beat_swizzle[1] <= issue_swizzle;
-    for (int edge_index = 2; edge_index <= WRITE_EDGE; edge_index++) begin
+    for (int edge_index = 2; edge_index <= LAST_EDGE; edge_index++) begin
       beat_pass[edge_index]    <= beat_pass[edge_index - 1];
       beat_pair[edge_index]    <= beat_pair[edge_index - 1];
       beat_parity[edge_index]  <= beat_parity[edge_index - 1];
@@ -355,13 +356,13 @@ module fft_engine
   logic             last_pass;
   logic [35:0]      point_out [8];
   logic [7:0]       point_overflow;
-  logic [1:0]       butterfly_overflow_d [5];
+  logic [1:0]       butterfly_overflow_d [4];
 
   assign last_pass = (beat_pass[EDGE_V] == 3'(LAST_PASS));
 
   always_ff @(posedge clk) begin
     butterfly_overflow_d[0] <= butterfly_overflow;
-    for (int stage = 1; stage < 5; stage++)
+    for (int stage = 1; stage < 4; stage++)
       butterfly_overflow_d[stage] <= butterfly_overflow_d[stage - 1];
   end
 
@@ -398,29 +399,32 @@ module fft_engine
   // ---- Write crossbar -------------------------------------------------------
 
   // Inverse of the read mapping of passes 0 to 3: point {x2, x1, x0^x2} goes to
-  // bank {x2, x1, x0} ^ swizzle, applied as two swap ranks. The second rank
-  // feeds the bank inputs without a register.
-  logic [7:0][35:0] write_swap;
+  // bank {x2, x1, x0} ^ swizzle. The crossbar feeds the bank inputs without a
+  // register, so the address and enable are taken one edge early.
+  logic [2:0]       write_swizzle;
   logic             beat_overflow;
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 8; bank++)
-      write_swap[bank] <= point_out[{bank[2], bank[1], bank[0] ^ bank[2] ^ beat_swizzle[EDGE_OUT][0]}];
-    work_wr_addr  <= work_addresses(beat_pass[EDGE_OUT], beat_pair[EDGE_OUT]);
-    beat_overflow <= beat_valid[EDGE_OUT] &&
-                     ((|point_overflow) || (|butterfly_overflow_d[4]));
-  end
+  assign write_swizzle = {1'b0, beat_swizzle[EDGE_OUT]};
 
   always_comb begin
-    for (int bank = 0; bank < 8; bank++)
-      work_wr_data[bank] = write_swap[3'(bank) ^ {1'b0, beat_swizzle[EDGE_OUT + 1][1], 1'b0}];
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [2:0] swapped;
+      swapped            = 3'(bank) ^ {1'b0, write_swizzle[1], 1'b0};
+      work_wr_data[bank] = point_out[{swapped[2], swapped[1], swapped[0] ^ swapped[2] ^ write_swizzle[0]}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    work_wr_addr  <= work_addresses(beat_pass[EDGE_OUT - 1], beat_pair[EDGE_OUT - 1]);
+    beat_overflow <= beat_valid[EDGE_OUT] &&
+                     ((|point_overflow) || (|butterfly_overflow_d[3]));
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       work_wr_en <= '0;
     else
-      work_wr_en <= {8{beat_valid[EDGE_OUT] && (beat_pass[EDGE_OUT] != 3'(LAST_PASS))}};
+      work_wr_en <= {8{beat_valid[EDGE_OUT - 1] && (beat_pass[EDGE_OUT - 1] != 3'(LAST_PASS))}};
   end
 
   // ---- Unload buffer writes -------------------------------------------------
@@ -638,13 +642,13 @@ module fft_engine
         read_banks[point] = read_index[2:0] + {read_index[9:8], 1'b0};
       else
         read_banks[point] = work_bank(read_index);
-      if (beat_pass[EDGE_OUT + 1] == 3'(LAST_PASS))
+      if (beat_pass[EDGE_OUT] == 3'(LAST_PASS))
         write_banks[point] = 3'(point);
       else
-        write_banks[point] = work_bank(position(beat_pass[EDGE_OUT + 1], beat_pair[EDGE_OUT + 1], 3'(point)));
+        write_banks[point] = work_bank(position(beat_pass[EDGE_OUT], beat_pair[EDGE_OUT], 3'(point)));
     end
     read_conflicts  = issue_valid ? count_conflicts(read_banks) : 0;
-    write_conflicts = beat_valid[EDGE_OUT + 1] ? count_conflicts(write_banks) : 0;
+    write_conflicts = beat_valid[EDGE_OUT] ? count_conflicts(write_banks) : 0;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -656,7 +660,7 @@ module fft_engine
         else $error("fft_engine: read bank conflict in pass %0d pair %0d", pass, pair);
       assert (write_conflicts == 0)
         else $error("fft_engine: write bank conflict in pass %0d pair %0d",
-                    beat_pass[EDGE_OUT + 1], beat_pair[EDGE_OUT + 1]);
+                    beat_pass[EDGE_OUT], beat_pair[EDGE_OUT]);
     end
   end
 `endif

@@ -22,16 +22,16 @@ The engine meets 136 MHz on all three seeds, as the following table shows.
 
 | Seed | Fmax (MHz) | Limiting path |
 |---|---|---|
-| 1 | 151.47 | twiddle operand register through a MULT18X18D into its product register |
-| 2 | 149.14 | pass counter through the request take into the queue |
-| 3 | 150.92 | data operand register through a MULT18X18D into its product register |
+| 1 | 150.69 | product sum through the rounding and saturation into the overflow register |
+| 2 | 152.14 | pass counter through the request take into the queue's group push |
+| 3 | 142.29 | pass counter through the request take into the queue's group store |
 
 The resources, from the nextpnr utilization report, are listed below against the plan's ceilings and the area targets of the placement.
 
 | Resource | Used | Limit |
 |---|---|---|
-| LUT4 (including both halves of each CCU2C) | 7,366 | 7,500 (estimate 7,000) |
-| FF | 6,470 | 7,000 |
+| LUT4 (including both halves of each CCU2C) | 7,384 | 7,500 (estimate 7,000) |
+| FF | 5,852 | 7,000 |
 | LUT RAM slices | 163 | |
 | EBR (8 working, 8 unload, 6 twiddle) | 22 | 22 |
 | MULT18X18D | 24 | 24 |
@@ -39,9 +39,9 @@ The resources, from the nextpnr utilization report, are listed below against the
 The last lines of the reports were:
 
 ```
-Info: Max frequency for clock 'clk': 151.47 MHz (PASS at 136.00 MHz)
-Info: Max frequency for clock 'clk': 149.14 MHz (PASS at 136.00 MHz)
-Info: Max frequency for clock 'clk': 150.92 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 150.69 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 152.14 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 142.29 MHz (PASS at 136.00 MHz)
 ```
 
 ## 3 Timing Closure
@@ -72,6 +72,7 @@ The first placement of variant A could not be legalized with 95% of the flip-flo
 | Before | 9,071 | 9,557 | 156.27 | 150.90 | 153.23 |
 | Channel OR, shorter read and write paths, last-pass rounding in the multiplier | 7,603 | 6,812 | 147.47 | 155.93 | 148.65 |
 | Rounding constant added to x0 | 7,366 | 6,470 | 151.47 | 149.14 | 150.92 |
+| Multiplier rounding and write crossbar without their registers | 7,384 | 5,852 | 150.69 | 152.14 | 142.29 |
 
 The engine selected one channel's buffer data with a registered 4:1 multiplexer. A window unit drives zero unless it was read two cycles earlier, and the engine reads one channel at a time, so the core now passes the OR of the channels' data and the engine only registers it. The OR costs 288 LUT4 in `ashcroft_core`, which the figures above do not include. The unit testbench drives zero for a channel that was not read and fails when two channels are read in one cycle.
 
@@ -81,19 +82,19 @@ In the last pass the six twiddle multipliers had a separate bypass with its own 
 
 The butterfly added its rounding constant in a rank of its own. Every output of the radix-4 butterfly contains x0 once with a plus sign, so the constant is now added to x0 in front of the first adder rank. That replaces sixteen 21-bit adders and their registers by four 19-bit adders. The sums stay exact while FFT_SHIFT is at most 2, and elaboration fails otherwise.
 
-Seed 2 is now limited by the request take again, with 5.23 ns of its 6.71 ns in routing. Seeds 1 and 3 are limited by the multiplier, as before, with 3.46 ns of logic and 3.15 ns of routing.
+After that step seed 2 was limited by the request take again, with 5.23 ns of its 6.71 ns in routing, and seeds 1 and 3 by the multiplier, as before. The margin was then spent on two more registers. The rounding increment and the saturation of each twiddle product now share one cycle, and the write crossbar drives the bank inputs straight from the conversion outputs, with the bank address and enable taken one edge early. Together with the matching bypass stage of the two points without a multiplier, that removes 618 flip-flops. The new rounding path limits seed 1 at 6.64 ns, 2.75 ns of it logic. Seeds 2 and 3 are limited by the request take, whose path is unchanged and spends up to 5.37 ns in routing.
 
 One further attempt was dropped. The four request stores of the queue take 108 of the 163 LUT RAM slices, because each holds four entries of 16. A single store written one held completion a cycle would save about 80 slices, but the unit case `mixed` completes the same channel two cycles apart, which overwrote a held entry before it was written. The window units never complete a channel's symbols closer than 4,192 cycles, but the queue keeps its own store per channel so that it does not depend on that.
 
 ## 5 Cycle Budget
 
-A symbol holds the engine for five passes of 128 beats and four gaps between passes. The gap is the pipeline depth from read address to bank write, because a pass reads what the previous pass wrote. The area work removed three stages from that depth. The unit testbench measured the following with four symbols completing on one cycle, three symbol periods in a row, and no stalls on the bin stream.
+A symbol holds the engine for five passes of 128 beats and four gaps between passes. The gap is the pipeline depth from read address to bank write, because a pass reads what the previous pass wrote. The area work removed five stages from that depth. The unit testbench measured the following with four symbols completing on one cycle, three symbol periods in a row, and no stalls on the bin stream.
 
 | Figure | Measured | Limit |
 |---|---|---|
-| Compute time per symbol (`fft_cycles_last`) | 707 cycles | 1,048 (target 900) |
-| Worst request to last bin (`fft_backlog_max`) | 3,272 cycles | 4,192 |
+| Compute time per symbol (`fft_cycles_last`) | 698 cycles | 1,048 (target 900) |
+| Worst request to last bin (`fft_backlog_max`) | 3,239 cycles | 4,192 |
 
 ## 6 Open Points
 
-The engine has not been placed inside the full core yet, so its margin there is unchecked, and hold paths were not examined out of context. The remaining LUT4 are mostly the read crossbar (about 1,600), the write swap ranks (576), the butterfly and multiplier adders and the LUT RAM of the request stores.
+The engine has not been placed inside the full core yet, so its margin there is unchecked, and hold paths were not examined out of context. The remaining LUT4 are mostly the read crossbar (about 1,600), the write crossbar (about 600), the butterfly and multiplier adders and the LUT RAM of the request stores. The request take from the pass counter into the queue is the path with the least margin on two of three seeds.
