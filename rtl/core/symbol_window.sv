@@ -114,8 +114,8 @@ module symbol_window
   logic [7:0]         taper_row;
   logic [5:0]         prefix_index, taper_index;
 
-  // Samples arrive at least three cycles apart, so one register holds a
-  // sample until the twice-delayed valid.
+  // Samples arrive at least three cycles apart. One register holds a sample
+  // until the twice-delayed valid.
   always_ff @(posedge clk) begin
     if (z_valid) begin
       z2_i <= z_i;
@@ -315,8 +315,8 @@ module symbol_window
   always_ff @(posedge clk)
     stage_first <= {stage_first[STAGES-1:1], hold_first};
 
-  // Issues are at least four cycles apart, so values needed up to stage 3
-  // are loaded once at the issue instead of travelling down the pipeline.
+  // Issues are at least four cycles apart. Values needed up to stage 3 are
+  // loaded once at the issue instead of travelling down the pipeline.
   logic [35:0]        issue_sample;
   logic               issue_taper;
   logic [16:0]        issue_weight;
@@ -438,8 +438,8 @@ module symbol_window
 
   // ---- Symbol buffer --------------------------------------------------------
 
-  // Body samples are written in order, so the write side counts them itself
-  // and keeps its own slot pointer, which moves on with the completion pulse.
+  // Body samples are written in order. The write side counts them itself and
+  // keeps its own slot pointer, which moves on with the completion pulse.
   logic [2:0] write_bank;
   logic [8:0] write_address;
   logic [9:0] write_index, write_count;
