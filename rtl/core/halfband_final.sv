@@ -4,14 +4,16 @@
 //==============================================================================
 
 module halfband_final #(
-  parameter int                          LEN   = 111,
-  parameter int                          SHIFT = 17,
-  parameter logic signed [LEN-1:0][31:0] TAPS  = '0
+  parameter int                          LEN        = 111,
+  parameter int                          SHIFT      = 17,
+  parameter logic signed [LEN-1:0][31:0] TAPS       = '0,
+  parameter int                          LABEL_BITS = 8
 ) (
   input  logic                clk,
   input  logic                rst,
   input  logic                in_valid,
-  input  logic [45:0]         in_label,
+  input  logic [LABEL_BITS-1:0] in_label,
+  input  logic [44:0]         label_base,
   input  logic                in_slip,
   input  logic signed [17:0]  in_i,
   input  logic signed [17:0]  in_q,
@@ -44,12 +46,14 @@ module halfband_final #(
 
   // Slips can bring two outputs closer than four cycles, so inputs wait here
   // and the engine catches up in the gaps that the opposite slips leave. The
-  // input is registered so that the RAM write enable comes straight from a flop.
-  logic [82:0] queue [DEPTH];
-  logic [4:0]  write_pointer, read_pointer;
-  logic        input_valid, queue_empty, queue_full, load_head;
-  logic [82:0] input_word;
-  logic [82:0] head;
+  // input valid and word must come straight from flops, which keeps the RAM
+  // write enable off any logic.
+  localparam int WORD = LABEL_BITS + 37;
+
+  logic [WORD-1:0] queue [DEPTH];
+  logic [4:0]      write_pointer, read_pointer;
+  logic            queue_empty, queue_full, load_head;
+  logic [WORD-1:0] head;
   logic        head_valid, head_trigger;
   logic        pop;
 
@@ -59,9 +63,8 @@ module halfband_final #(
   assign head_trigger = !head[36];
 
   always_ff @(posedge clk) begin
-    input_word <= {in_slip, in_label, in_i, in_q};
-    if (input_valid) queue[write_pointer[3:0]] <= input_word;
-    if (load_head)   head <= queue[read_pointer[3:0]];
+    if (in_valid)  queue[write_pointer[3:0]] <= {in_slip, in_label, in_i, in_q};
+    if (load_head) head <= queue[read_pointer[3:0]];
   end
 
   // ---- Engine control -------------------------------------------------------
@@ -69,7 +72,6 @@ module halfband_final #(
   logic        running;
   logic [1:0]  phase;
   logic        run_end, start;
-  logic [45:0] run_label;
   logic        slip_pending;
   logic        clearing;
 
@@ -90,7 +92,6 @@ module halfband_final #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      input_valid    <= 1'b0;
       write_pointer  <= '0;
       read_pointer   <= '0;
       head_valid     <= 1'b0;
@@ -98,9 +99,8 @@ module halfband_final #(
       phase          <= '0;
       queue_overflow <= 1'b0;
     end else begin
-      input_valid <= in_valid;
-      if (input_valid && !queue_full) write_pointer <= write_pointer + 5'd1;
-      if (input_valid && queue_full)  queue_overflow <= 1'b1;
+      if (in_valid && !queue_full) write_pointer <= write_pointer + 5'd1;
+      if (in_valid && queue_full)  queue_overflow <= 1'b1;
       if (load_head) read_pointer <= read_pointer + 5'd1;
       head_valid <= load_head || (head_valid && !pop);
 
@@ -117,7 +117,7 @@ module halfband_final #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst)        slip_pending <= 1'b0;
     else if (start) slip_pending <= 1'b0;
-    else if (pop)   slip_pending <= slip_pending || head[82];
+    else if (pop)   slip_pending <= slip_pending || head[WORD-1];
   end
 
   // Label, slip mark and centre sample of a run wait in a four-entry record
@@ -130,8 +130,6 @@ module halfband_final #(
     else if (start) run_index <= run_index + 2'd1;
   end
 
-  always_ff @(posedge clk)
-    if (start) run_label <= {slip_pending || head[82], head[81:37]};
 
   // ---- Sample store ---------------------------------------------------------
 
@@ -300,13 +298,15 @@ module halfband_final #(
   // ---- Run record -----------------------------------------------------------
 
   (* ram_style = "distributed" *) logic [35:0] centre_record [4];
-  (* ram_style = "distributed" *) logic [45:0] label_record [4];
+  (* ram_style = "distributed" *) logic [LABEL_BITS-1:0] label_record [4];
 
+  // The label goes in as the run starts, into the entry that the run index
+  // is about to point at.
   always_ff @(posedge clk) begin
-    if (running && phase == 2'd0) begin
+    if (start)
+      label_record[run_index + 2'd1] <= {slip_pending || head[WORD-1], head[WORD-2:37]};
+    if (running && phase == 2'd0)
       centre_record[run_index] <= ring_read[run_centre[RING_BITS-1:4]];
-      label_record[run_index]  <= run_label;
-    end
   end
 
   // ---- Stage tags -----------------------------------------------------------
@@ -348,9 +348,21 @@ module halfband_final #(
 
   localparam logic [MULTS-1:0][TAP_ENTRIES-1:0][17:0] BANK_TAPS = bank_taps();
 
+  // Products and sums are kept at the widths that the largest side tap needs
+  function automatic longint side_tap_magnitude();
+    longint largest = 0;
+    for (int i = 0; i < LEN; i++)
+      if (i != CENTRE && (tap(i) < 0 ? -longint'(tap(i)) : longint'(tap(i))) > largest)
+        largest = tap(i) < 0 ? -longint'(tap(i)) : longint'(tap(i));
+    return largest;
+  endfunction
+
+  localparam int COEF_BITS    = $clog2(side_tap_magnitude() + 1) + 1;
+  localparam int PRODUCT_BITS = 18 + COEF_BITS - 1;
+
   logic signed [1:0][MULTS-1:0][17:0] fold_high;
   logic        [1:0][MULTS-1:0]       fold_low;
-  logic signed [1:0][MULTS-1:0][17:0] coefficient;
+  logic signed [1:0][MULTS-1:0][COEF_BITS-1:0] coefficient;
 
   for (genvar j = 0; j < MULTS; j++) begin : g_fold
     logic signed [18:0] sum_i, sum_q;
@@ -363,21 +375,21 @@ module halfband_final #(
       fold_low[0][j]  <= sum_i[0];
       fold_high[1][j] <= sum_q[18:1];
       fold_low[1][j]  <= sum_q[0];
-      coefficient[0][j] <= BANK_TAPS[j][{phase_2, bank_2}];
-      coefficient[1][j] <= BANK_TAPS[j][{phase_2, bank_2}];
+      coefficient[0][j] <= COEF_BITS'(BANK_TAPS[j][{phase_2, bank_2}]);
+      coefficient[1][j] <= COEF_BITS'(BANK_TAPS[j][{phase_2, bank_2}]);
     end
   end
 
   // ---- Multipliers ----------------------------------------------------------
 
-  logic signed [1:0][MULTS-1:0][35:0] product;
-  logic signed [1:0][MULTS-1:0][17:0] correction;
+  logic signed [1:0][MULTS-1:0][PRODUCT_BITS-1:0] product;
+  logic signed [1:0][MULTS-1:0][COEF_BITS-1:0]    correction;
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_mult
     for (genvar j = 0; j < MULTS; j++) begin : g_mult
       always_ff @(posedge clk) begin
         product[r][j]    <= $signed(fold_high[r][j]) * $signed(coefficient[r][j]);
-        correction[r][j] <= fold_low[r][j] ? coefficient[r][j] : 18'sd0;
+        correction[r][j] <= fold_low[r][j] ? coefficient[r][j] : '0;
       end
     end
   end
@@ -408,13 +420,23 @@ module halfband_final #(
       assign correction_term[r][j] = FIX_WIDTH'($signed(correction[r][j]));
     end
 
-    halfband_tree #(.COUNT(MULTS), .WIDTH(ACC_WIDTH), .LEVELS(TREE)) u_products (
+    halfband_tree #(
+      .COUNT      (MULTS),
+      .WIDTH      (ACC_WIDTH),
+      .LEVELS     (TREE),
+      .LEAF_WIDTH ({MULTS{8'(PRODUCT_BITS)}})
+    ) u_products (
       .clk   (clk),
       .terms (product_term[r]),
       .total (product_sum[r])
     );
 
-    halfband_tree #(.COUNT(MULTS), .WIDTH(FIX_WIDTH), .LEVELS(TREE)) u_corrections (
+    halfband_tree #(
+      .COUNT      (MULTS),
+      .WIDTH      (FIX_WIDTH),
+      .LEVELS     (TREE),
+      .LEAF_WIDTH ({MULTS{8'(COEF_BITS)}})
+    ) u_corrections (
       .clk   (clk),
       .terms (correction_term[r]),
       .total (correction_sum[r])
@@ -472,8 +494,18 @@ module halfband_final #(
   endfunction
 
   logic signed [ACC_WIDTH-SHIFT-1:0] rounded_i, rounded_q;
-  logic [45:0]                       label_round;
   logic                              round_valid;
+  logic [LABEL_BITS-1:0]             round_label;
+
+  // Only the low label bits travel with the samples. The output label is the
+  // one at or below label_base, a recent input count, that ends in them.
+  localparam int LOW = LABEL_BITS - 1;
+
+  logic [LOW-1:0]  label_low;
+  logic [44-LOW:0] label_high;
+
+  assign label_low  = round_label[LOW-1:0];
+  assign label_high = label_base[44:LOW] - (44-LOW+1)'(label_low > label_base[LOW-1:0]);
   logic [18:0]                       result_i, result_q;
 
   always_ff @(posedge clk) begin
@@ -482,7 +514,7 @@ module halfband_final #(
                    + (ACC_WIDTH-SHIFT)'(accumulator[0][SHIFT-1]);
       rounded_q   <= accumulator[1][ACC_WIDTH-1:SHIFT]
                    + (ACC_WIDTH-SHIFT)'(accumulator[1][SHIFT-1]);
-      label_round <= label_record[index_tag[STAGES]];
+      round_label <= label_record[index_tag[STAGES]];
     end
   end
 
@@ -493,8 +525,8 @@ module halfband_final #(
     if (round_valid) begin
       out_i     <= result_i[17:0];
       out_q     <= result_q[17:0];
-      out_label <= label_round[44:0];
-      out_slip  <= label_round[45];
+      out_label <= {label_high, label_low};
+      out_slip  <= round_label[LABEL_BITS-1];
     end
   end
 

@@ -45,30 +45,37 @@ module halfband_fixed #(
   endfunction
 
   // Source s < PAIRS is the folded pair (s, LEN-1-s), source PAIRS the centre.
-  function automatic int term_count(input int sign);
+  // Terms are taken in order of their shift, except that the first added term
+  // leads, since the tree root takes the sign of its first leaf.
+  function automatic int term_total();
     int count = 0;
     for (int s = 0; s <= PAIRS; s++)
       for (int b = 0; b < MAX_BITS; b++)
-        if (csd_digit(tap(s), b) == sign) count++;
+        if (csd_digit(tap(s), b) != 0) count++;
     return count;
   endfunction
 
-  function automatic int term_code(input int sign, input int index);
+  function automatic int term_code(input int index);
     int count = 0;
-    for (int s = 0; s <= PAIRS; s++)
-      for (int b = 0; b < MAX_BITS; b++)
-        if (csd_digit(tap(s), b) == sign) begin
-          if (count == index) return s * 64 + b;
+    int lead  = -1;
+    for (int b = 0; b < MAX_BITS && lead < 0; b++)
+      for (int s = 0; s <= PAIRS && lead < 0; s++)
+        if (csd_digit(tap(s), b) == 1) lead = s * 64 + b;
+    if (index == 0) return lead;
+    for (int b = 0; b < MAX_BITS; b++)
+      for (int s = 0; s <= PAIRS; s++)
+        if (csd_digit(tap(s), b) != 0 && s * 64 + b != lead) begin
           count++;
+          if (count == index) return s * 64 + b;
         end
     return 0;
   endfunction
 
-  function automatic longint weight(input int sign);
+  function automatic longint weight();
     longint total = 0;
     for (int s = 0; s <= PAIRS; s++)
       for (int b = 0; b < MAX_BITS; b++)
-        if (csd_digit(tap(s), b) == sign) total += longint'(1) << b;
+        if (csd_digit(tap(s), b) != 0) total += longint'(1) << b;
     return total;
   endfunction
 
@@ -78,14 +85,24 @@ module halfband_fixed #(
     return 1'b1;
   endfunction
 
-  localparam int POS_TERMS = term_count(1);
-  localparam int NEG_TERMS = term_count(-1);
-  localparam int POS_COUNT = (POS_TERMS > 0) ? POS_TERMS : 1;
-  localparam int NEG_COUNT = (NEG_TERMS > 0) ? NEG_TERMS : 1;
-  localparam int LEVELS    = $clog2((POS_COUNT > NEG_COUNT) ? POS_COUNT : NEG_COUNT);
-  localparam longint MAX_WEIGHT = (weight(1) > weight(-1)) ? weight(1) : weight(-1);
-  localparam int WIDTH     = 21 + $clog2(MAX_WEIGHT + 1);
-  localparam int LATENCY   = LEVELS + 3;
+  localparam int TERMS   = term_total();
+  localparam int LEVELS  = $clog2(TERMS);
+  localparam int WIDTH   = 21 + $clog2(weight() + 1);
+  localparam int LATENCY = LEVELS + 2;
+
+  function automatic logic [TERMS-1:0] term_signs();
+    logic [TERMS-1:0] signs = '0;
+    for (int t = 0; t < TERMS; t++)
+      signs[t] = csd_digit(tap(term_code(t) / 64), term_code(t) % 64) < 0;
+    return signs;
+  endfunction
+
+  function automatic logic [TERMS-1:0][7:0] term_widths();
+    logic [TERMS-1:0][7:0] widths = '0;
+    for (int t = 0; t < TERMS; t++)
+      widths[t] = 8'(19 + term_code(t) % 64);
+    return widths;
+  endfunction
 
   if (LEN % 2 == 0 || !symmetric()) begin : g_check
     $error("halfband_fixed: taps must be odd in length and symmetric");
@@ -101,40 +118,26 @@ module halfband_fixed #(
     folded[PAIRS] <= 19'($signed(window[PAIRS]));
   end
 
-  // ---- Shifted terms and trees ----------------------------------------------
+  // ---- Shifted terms and tree -----------------------------------------------
 
-  logic signed [POS_COUNT-1:0][WIDTH-1:0] pos_terms;
-  logic signed [NEG_COUNT-1:0][WIDTH-1:0] neg_terms;
-  logic signed [WIDTH-1:0]                pos_total, neg_total;
+  logic signed [TERMS-1:0][WIDTH-1:0] terms;
+  logic signed [WIDTH-1:0]            total;
 
-  for (genvar t = 0; t < POS_COUNT; t++) begin : g_pos
-    if (t < POS_TERMS) begin : g_term
-      localparam int CODE = term_code(1, t);
-      assign pos_terms[t] = WIDTH'($signed(folded[CODE / 64])) <<< (CODE % 64);
-    end else begin : g_zero
-      assign pos_terms[t] = '0;
-    end
+  for (genvar t = 0; t < TERMS; t++) begin : g_term
+    localparam int CODE = term_code(t);
+    assign terms[t] = WIDTH'($signed(folded[CODE / 64])) <<< (CODE % 64);
   end
 
-  for (genvar t = 0; t < NEG_COUNT; t++) begin : g_neg
-    if (t < NEG_TERMS) begin : g_term
-      localparam int CODE = term_code(-1, t);
-      assign neg_terms[t] = WIDTH'($signed(folded[CODE / 64])) <<< (CODE % 64);
-    end else begin : g_zero
-      assign neg_terms[t] = '0;
-    end
-  end
-
-  halfband_tree #(.COUNT(POS_COUNT), .WIDTH(WIDTH), .LEVELS(LEVELS)) u_pos (
+  halfband_tree #(
+    .COUNT      (TERMS),
+    .WIDTH      (WIDTH),
+    .LEVELS     (LEVELS),
+    .NEGATE     (term_signs()),
+    .LEAF_WIDTH (term_widths())
+  ) u_tree (
     .clk   (clk),
-    .terms (pos_terms),
-    .total (pos_total)
-  );
-
-  halfband_tree #(.COUNT(NEG_COUNT), .WIDTH(WIDTH), .LEVELS(LEVELS)) u_neg (
-    .clk   (clk),
-    .terms (neg_terms),
-    .total (neg_total)
+    .terms (terms),
+    .total (total)
   );
 
   // ---- Valid and side band --------------------------------------------------
@@ -157,12 +160,9 @@ module halfband_fixed #(
 
   // ---- Round and saturate ---------------------------------------------------
 
-  logic signed [WIDTH-1:0]       difference;
   logic signed [WIDTH-SHIFT-1:0] rounded;
 
-  always_ff @(posedge clk) difference <= pos_total - neg_total;
-
-  assign rounded = difference[WIDTH-1:SHIFT] + (WIDTH-SHIFT)'(difference[SHIFT-1]);
+  assign rounded = total[WIDTH-1:SHIFT] + (WIDTH-SHIFT)'(total[SHIFT-1]);
 
   always_ff @(posedge clk) begin
     if (rounded > 131071)       out_data <= 18'sh1FFFF;

@@ -15,9 +15,9 @@ module nco_octant (
   input  logic [12:0]        count,
   input  logic [12:0]        step,
   output logic signed [17:0] cos0,
-  output logic signed [17:0] sin0,
+  output logic signed [17:0] minus_sin0,
   output logic signed [17:0] cos1,
-  output logic signed [17:0] sin1
+  output logic signed [17:0] minus_sin1
 );
 
   localparam logic signed [17:0] D45 = 18'sd92681;
@@ -108,6 +108,8 @@ module nco_octant (
 
   // ---- Swap and sign by octant ----------------------------------------------
 
+  // The sine leaves negated, as the mixer's Q rail wants it.
+
   function automatic logic signed [35:0] fold(input logic [2:0] octant, input logic diagonal,
                                               input logic [17:0] cos_read,
                                               input logic [17:0] sin_read);
@@ -117,13 +119,13 @@ module nco_octant (
     cos_value = (octant[0] ^ octant[1]) ? s : c;
     sin_value = (octant[0] ^ octant[1]) ? c : s;
     if (octant[2] ^ octant[1]) cos_value = -cos_value;
-    if (octant[2])             sin_value = -sin_value;
+    if (!octant[2])            sin_value = -sin_value;
     return {cos_value, sin_value};
   endfunction
 
   always_ff @(posedge clk) begin
-    {cos0, sin0} <= fold(octant_a3, diagonal_a3, cos_word_a, sin_word_a);
-    {cos1, sin1} <= fold(octant_b3, diagonal_b3, cos_word_b, sin_word_b);
+    {cos0, minus_sin0} <= fold(octant_a3, diagonal_a3, cos_word_a, sin_word_a);
+    {cos1, minus_sin1} <= fold(octant_b3, diagonal_b3, cos_word_b, sin_word_b);
   end
 
 endmodule

@@ -23,6 +23,12 @@ module ofdma_channelizer
 
   localparam int NCO_LATENCY = 7;
 
+  // Side bands carry count bits 1 to LABEL_TOP and the slip mark. The HB3
+  // output rebuilds the full label from the expected count, which stays less
+  // than 2**(LABEL_TOP + 1) samples ahead of any sample inside the filters.
+  localparam int LABEL_TOP = 9;
+  localparam int SIDE      = LABEL_TOP + 1;
+
   // ---- Input register -------------------------------------------------------
 
   // A count that does not follow the previous one by two marks a slip, which
@@ -54,22 +60,22 @@ module ofdma_channelizer
 
   // ---- NCO ------------------------------------------------------------------
 
-  logic signed [17:0] cos0, sin0, cos1, sin1;
+  logic signed [17:0] cos0, minus_sin0, cos1, minus_sin1;
 
   nco_octant u_nco (
-    .clk   (clk),
-    .count (in_count[12:0]),
-    .step  (in_step),
-    .cos0  (cos0),
-    .sin0  (sin0),
-    .cos1  (cos1),
-    .sin1  (sin1)
+    .clk        (clk),
+    .count      (in_count[12:0]),
+    .step       (in_step),
+    .cos0       (cos0),
+    .minus_sin0 (minus_sin0),
+    .cos1       (cos1),
+    .minus_sin1 (minus_sin1)
   );
 
-  // Count and slip mark are delayed to the mixer output, three stages past the NCO
+  // Count and slip mark are delayed to the mixer output, two stages past the NCO
   logic [NCO_LATENCY-1:0] valid_delay;
   logic [23:0]            sample_delay;
-  logic [47:0]            y_side;
+  logic [SIDE-1:0]        y_side;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) valid_delay <= '0;
@@ -83,34 +89,26 @@ module ofdma_channelizer
     .out_data (sample_delay)
   );
 
-  halfband_delay #(.WIDTH(48), .DEPTH(NCO_LATENCY + 3)) u_side_delay (
+  halfband_delay #(.WIDTH(SIDE), .DEPTH(NCO_LATENCY + 2)) u_side_delay (
     .clk      (clk),
     .rst      (rst),
-    .in_data  ({in_count[47:1], in_slip}),
+    .in_data  ({in_count[LABEL_TOP:1], in_slip}),
     .out_data (y_side)
   );
 
   // ---- Mixer ----------------------------------------------------------------
 
-  logic               mix_valid_1, mix_valid_2, y_valid;
-  logic signed [11:0] mix_x0, mix_x1;
-  logic signed [17:0] mix_cos0, mix_nsin0, mix_cos1, mix_nsin1;
+  logic               mix_valid, y_valid;
   logic signed [29:0] product_i0, product_q0, product_i1, product_q1;
   logic signed [17:0] y0_i, y0_q, y1_i, y1_q;
   logic               mix_saturated;
 
+  // The multipliers take the delay line and NCO output registers directly
   always_ff @(posedge clk) begin
-    mix_x0      <= sample_delay[11:0];
-    mix_x1      <= sample_delay[23:12];
-    mix_cos0    <= cos0;
-    mix_nsin0   <= -sin0;
-    mix_cos1    <= cos1;
-    mix_nsin1   <= -sin1;
-
-    product_i0  <= mix_x0 * mix_cos0;
-    product_q0  <= mix_x0 * mix_nsin0;
-    product_i1  <= mix_x1 * mix_cos1;
-    product_q1  <= mix_x1 * mix_nsin1;
+    product_i0 <= $signed(sample_delay[11:0])  * cos0;
+    product_q0 <= $signed(sample_delay[11:0])  * minus_sin0;
+    product_i1 <= $signed(sample_delay[23:12]) * cos1;
+    product_q1 <= $signed(sample_delay[23:12]) * minus_sin1;
   end
 
   function automatic logic [18:0] mix_round(input logic signed [29:0] product);
@@ -137,15 +135,13 @@ module ofdma_channelizer
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      mix_valid_1   <= 1'b0;
-      mix_valid_2   <= 1'b0;
+      mix_valid     <= 1'b0;
       y_valid       <= 1'b0;
       mix_saturated <= 1'b0;
     end else begin
-      mix_valid_1   <= valid_delay[NCO_LATENCY-1];
-      mix_valid_2   <= mix_valid_1;
-      y_valid       <= mix_valid_2;
-      mix_saturated <= mix_valid_2
+      mix_valid     <= valid_delay[NCO_LATENCY-1];
+      y_valid       <= mix_valid;
+      mix_saturated <= mix_valid
                     && (round_i0[18] || round_q0[18] || round_i1[18] || round_q1[18]);
     end
   end
@@ -156,7 +152,7 @@ module ofdma_channelizer
   // output and sample 1 only enters the history.
   logic signed [H1_LEN-2:0][17:0] history1_i, history1_q;
   logic                           u_valid;
-  logic [47:0]                    u_side;
+  logic [SIDE-1:0]                u_side;
   logic signed [17:0]             u_i, u_q;
   logic                           hb1_saturated_i, hb1_saturated_q;
 
@@ -174,7 +170,7 @@ module ofdma_channelizer
     .LEN        (H1_LEN),
     .SHIFT      (H1_SHIFT),
     .TAPS       (H1_TAPS),
-    .SIDE_WIDTH (48)
+    .SIDE_WIDTH (SIDE)
   ) u_hb1_i (
     .clk           (clk),
     .rst           (rst),
@@ -209,7 +205,7 @@ module ofdma_channelizer
   logic signed [H2_LEN-2:0][17:0] history2_i, history2_q;
   logic                           hb2_trigger, hb2_slip, slip_pending;
   logic                           v_valid;
-  logic [46:0]                    v_side;
+  logic [SIDE-2:0]                v_side;
   logic signed [17:0]             v_i, v_q;
   logic                           hb2_saturated_i, hb2_saturated_q;
 
@@ -233,12 +229,12 @@ module ofdma_channelizer
     .LEN        (H2_LEN),
     .SHIFT      (H2_SHIFT),
     .TAPS       (H2_TAPS),
-    .SIDE_WIDTH (47)
+    .SIDE_WIDTH (SIDE - 1)
   ) u_hb2_i (
     .clk           (clk),
     .rst           (rst),
     .in_valid      (hb2_trigger),
-    .in_side       ({u_side[47:2], hb2_slip}),
+    .in_side       ({u_side[SIDE-1:2], hb2_slip}),
     .window        ({history2_i, u_i}),
     .out_valid     (v_valid),
     .out_side      (v_side),
@@ -268,14 +264,16 @@ module ofdma_channelizer
   logic hb3_saturated, hb3_overflow;
 
   halfband_final #(
-    .LEN   (H3_LEN),
-    .SHIFT (H3_SHIFT),
-    .TAPS  (H3_TAPS)
+    .LEN        (H3_LEN),
+    .SHIFT      (H3_SHIFT),
+    .TAPS       (H3_TAPS),
+    .LABEL_BITS (SIDE - 2)
   ) u_hb3 (
     .clk            (clk),
     .rst            (rst),
     .in_valid       (v_valid),
-    .in_label       (v_side[46:1]),
+    .in_label       (v_side[SIDE-2:1]),
+    .label_base     (expected_count[47:3]),
     .in_slip        (v_side[0]),
     .in_i           (v_i),
     .in_q           (v_q),

@@ -13,6 +13,7 @@ module tb_halfband_final;
   logic               rst = 1'b1;
   logic               in_valid = 1'b0;
   logic [45:0]        in_label = '0;
+  logic [44:0]        label_base = '0;
   logic               in_slip = 1'b0;
   logic signed [17:0] in_i = '0, in_q = '0;
   logic               out_valid, out_slip, out_saturated, queue_overflow;
@@ -22,7 +23,12 @@ module tb_halfband_final;
 
   always #5 clk = ~clk;
 
-  halfband_final #(.LEN(H3_LEN), .SHIFT(H3_SHIFT), .TAPS(H3_TAPS)) dut (.*);
+  // The channelizer passes the expected count as the label base; here it is
+  // the newest input label in output units.
+  halfband_final #(.LEN(H3_LEN), .SHIFT(H3_SHIFT), .TAPS(H3_TAPS), .LABEL_BITS(8)) dut (
+    .in_label (in_label[7:0]),
+    .*
+  );
 
   integer out_file;
 
@@ -55,6 +61,7 @@ module tb_halfband_final;
         if (code != 3) $fatal(1, "line %0d: bad sample line", lines);
         in_valid = 1'b1;
         in_label = label;
+        label_base = label[45:1];
         in_i     = value_i;
         in_q     = value_q;
       end else if (text.substr(0, 0) != "i") begin
