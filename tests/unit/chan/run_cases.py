@@ -285,6 +285,30 @@ def final_halfband_case(seed, taps):
     return lines, inputs
 
 
+def final_halfband_slip_case(seed, taps):
+    """Labels that skip and repeat, with inputs back to back and in gaps."""
+    rng = np.random.default_rng(seed + 3)
+    lines = []
+    inputs = []
+    label = 2 * int(rng.integers(0, 1 << 20))
+    for _ in range(2400):
+        value_i = int(rng.integers(-65536, 65536))
+        value_q = int(rng.integers(-65536, 65536))
+        inputs.append((label, value_i, value_q))
+        lines.append("v %012x %05x %05x" % (label, value_i & 0x3FFFF, value_q & 0x3FFFF))
+        draw = rng.random()
+        if draw < 0.15:
+            gap = 0
+        elif draw < 0.25:
+            gap = int(rng.integers(2, 6))
+        else:
+            gap = 1
+        lines.extend(["i"] * gap)
+        draw = rng.random()
+        label += 2 if draw < 0.05 else 0 if draw < 0.10 else 1
+    return lines, inputs
+
+
 def final_halfband_expected(inputs, taps):
     labels = np.array([item[0] for item in inputs], dtype=np.int64)
     results = []
@@ -639,6 +663,19 @@ def main():
     except (RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
         failures, summary = [str(error)], ""
     report("hb3_bound", failures, summary)
+    failed += bool(failures)
+
+    stim = os.path.join(args.work, "final_halfband_slips.stim")
+    log = os.path.join(args.work, "final_halfband_slips.log")
+    lines, inputs = final_halfband_slip_case(args.seed, taps)
+    with open(stim, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    try:
+        simulate(args.final, stim, log)
+        failures, summary = compare_final_halfband(log, inputs, taps)
+    except (RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
+        failures, summary = [str(error)], ""
+    report("hb3_slips", failures, summary)
     failed += bool(failures)
 
     for name, case in window_cases(args.seed).items():
