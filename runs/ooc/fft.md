@@ -65,7 +65,7 @@ With the control paths out of the way, the multiplier became the limit. A MULT18
 
 ## 4 Area
 
-The first placement of variant A could not be legalized with 95% of the flip-flops in use, and the engine held 9,557 flip-flops and 9,071 LUT4. Most of them were pipeline registers and multiplexers of the 288-bit point path. The following table gives the figures after each step that was kept.
+The first placement of variant A could not be legalized with 95% of the flip-flops in use, and the engine held 9,557 flip-flops and 9,071 LUT4. Most of them were pipeline registers and multiplexers of the 288-bit point path. Each step that was kept passed the unit testbench bit-exact, `make lint` and the top-level short case `coincident_short`. The following table gives the figures after each of them.
 
 | Step | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
 |---|---|---|---|---|---|
@@ -84,7 +84,9 @@ The butterfly added its rounding constant in a rank of its own. Every output of 
 
 After that step seed 2 was limited by the request take again, with 5.23 ns of its 6.71 ns in routing, and seeds 1 and 3 by the multiplier, as before. The margin was then spent on two more registers. The rounding increment and the saturation of each twiddle product now share one cycle, and the write crossbar drives the bank inputs straight from the conversion outputs, with the bank address and enable taken one edge early. Together with the matching bypass stage of the two points without a multiplier, that removes 618 flip-flops. The new rounding path limits seed 1 at 6.64 ns, 2.75 ns of it logic. Seeds 2 and 3 are limited by the request take, whose path is unchanged and spends up to 5.37 ns in routing.
 
-One further attempt was dropped. The four request stores of the queue take 108 of the 163 LUT RAM slices, because each holds four entries of 16. A single store written one held completion a cycle would save about 80 slices, but the unit case `mixed` completes the same channel two cycles apart, which overwrote a held entry before it was written. The window units never complete a channel's symbols closer than 4,192 cycles, but the queue keeps its own store per channel so that it does not depend on that.
+Two further attempts were dropped. Computing the second adder rank of the butterfly and its saturation in one cycle saved 318 flip-flops but cost 334 LUT4, which put the engine over 7,500, and all three seeds fell to between 138.27 and 140.98 MHz.
+
+The four request stores of the queue take 108 of the 163 LUT RAM slices, because each holds four entries of 16. A single store, written with one held completion a cycle, would save about 80 slices. The unit case `mixed` completes the same channel two cycles apart, and that overwrote a held entry before it was written. The window units never complete a channel's symbols closer than 4,192 cycles apart, but the queue keeps its own store per channel so that it does not depend on that.
 
 ## 5 Cycle Budget
 
