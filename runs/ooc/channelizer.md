@@ -75,7 +75,7 @@ Both units are over their LUT estimates. In the channelizer the HB3 engine takes
 
 ## 5 Window Unit Area
 
-The first placement of variant A could not be legalized with 95% of the flip-flops in use. Each of the four window units held 2,158 LUT4 and 1,746 flip-flops, against limits of 1,600 LUT4 and 1,300 flip-flops per copy for that placement. The unit was rebuilt with the commands of section 1 and the folder `build/fft2`, on seeds 1, 2 and 3. Each step that was kept passed the window cases of the unit testbench bit-exact, `make lint` and the top-level short case `coincident_short`. The following table gives the figures after each step.
+The first placement of variant A could not be legalized with 95% of the flip-flops in use. Each of the four window units held 2,158 LUT4 and 1,746 flip-flops, against limits of 1,600 LUT4 and 1,300 flip-flops per copy for that placement. The unit was rebuilt with the commands of section 1 and the folder `build/fft2`, on seeds 1, 2 and 3. Every committed state passed the window cases of the unit testbench bit-exact, `make lint` and the top-level short case `coincident_short`. The following table gives the figures after each step, of which the fourth was only placed and then corrected by the fifth.
 
 | Step | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
 |---|---|---|---|---|---|
