@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import importlib.util
 import os
 import subprocess
 import sys
@@ -12,12 +13,19 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-sys.path.insert(0, os.path.join(ROOT, "tests"))
 
 
-def ci_runs():
-    """The case list of the CI's top-level tests, so both stay the same."""
-    import test_top
+def ci_runs(commit, build):
+    """The case list of the commit's top-level tests, so both stay the same."""
+    source = subprocess.run(["git", "show", f"{commit}:tests/test_top.py"], cwd=ROOT,
+                            capture_output=True, text=True, check=True).stdout
+    path = os.path.join(build, f"test_top_{commit[:12]}.py")
+    with open(path, "w") as handle:
+        handle.write(source)
+    spec = importlib.util.spec_from_file_location("test_top", path)
+    test_top = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(test_top)
+
     runs = [(f"{case}-{variant}", [case, "--variant", variant]) for case, variant in test_top.CASES]
     for domain, stop_us in test_top.RESETS:
         label = f"reset_{domain}" + ("_adc_loss" if stop_us else "")
@@ -48,7 +56,7 @@ def run_one(label, arguments, build, commit, timeout):
 
 
 def run_cases(build, commit, jobs, timeout):
-    runs = ci_runs()
+    runs = ci_runs(commit, build)
 
     # The first run of each variant builds its simulator, and the others reuse it
     first = {}
@@ -123,8 +131,14 @@ def main():
 
     # ---- Runs
     if not data:
+        # One commit for every run, even if the branch moves meanwhile
+        resolved = subprocess.run(["git", "rev-parse", args.commit], cwd=ROOT, capture_output=True, text=True)
+        if resolved.returncode != 0:
+            sys.exit(f"coverage_report: unknown revision {args.commit}")
+        commit = resolved.stdout.strip()
+        print(f"commit {commit[:12]}")
         start = time.time()
-        results = run_cases(build, args.commit, args.jobs, args.timeout)
+        results = run_cases(build, commit, args.jobs, args.timeout)
         print(f"{'Run':34s} {'Checks':28s} {'Time':>6s}")
         for label, ok, summary, path, seconds in results:
             print(f"{label:34s} {summary:28s} {seconds:5.0f}s")

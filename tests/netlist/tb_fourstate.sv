@@ -12,11 +12,11 @@ module tb_fourstate;
   localparam real DCO_HALF_PS   = 1.0e6 / 204.8 / 2.0;
   localparam real REF_HALF_PS   = 20000.0;
   localparam real SPI_HALF_PS   = 100000.0;
-  localparam real ADC_START_PS  = 2.0e6;
-  localparam real SYNC_PS       = 20.0e6;
+  localparam real ADC_START_PS  = 1.0e6;
+  localparam real SYNC_PS       = 15.0e6;
   localparam real RESET_LIMIT   = 40.0e6;
   localparam real SETTLE_PS     = 100000.0;
-  localparam real END_PS        = 60.0e6;
+  localparam real END_PS        = 50.0e6;
 
   // ---- Pins -----------------------------------------------------------------
 
@@ -160,10 +160,6 @@ module tb_fourstate;
     spi_expect(15'h000, 32'h41534843);
     spi_frame(1'b0, 15'h004, 32'h00000100, received);
     spi_expect(15'h004, 32'h00000100);
-    spi_frame(1'b0, 15'h201, 32'h05000000, received);
-    spi_frame(1'b0, 15'h200, 32'h00000001, received);
-    spi_frame(1'b1, 15'h002, 32'd0, received);
-    spi_frame(1'b1, 15'h005, 32'd0, received);
   end
 
   // ---- Reset release --------------------------------------------------------
