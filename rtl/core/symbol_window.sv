@@ -43,10 +43,11 @@ module symbol_window
   logic         label_seen;
   logic         hit, match, passed, slot_free, start;
   logic         front_behind;
+  logic [44:0]  next_start;
   logic [2:0]   write_pointer, release_pointer;
   logic         done_pending;
 
-  assign desc_ready    = !rst && !front_valid && !z_valid;
+  assign desc_ready    = !rst && !front_valid;
   assign slot_free     = (write_pointer - release_pointer) < 3'd4;
   assign passed        = front_valid && !front_taken && enable && label_seen && front_behind;
   assign match         = front_valid && !front_taken && enable && hit;
@@ -80,17 +81,16 @@ module symbol_window
     end
   end
 
-  // The passed test is registered from the new start or the new label, which
-  // keeps the 45-bit comparator out of the start path. A descriptor is not
-  // taken in a cycle with a sample, so the two never change together.
+  // The passed test is registered from the next start and the last label,
+  // which keeps the 45-bit comparator out of the start path. It sees a new
+  // label a cycle late, which can only delay a drop, as the next sample is at
+  // least three cycles away.
+  assign next_start = (desc_valid && desc_ready) ? desc_data.start : front.start;
+
   always_ff @(posedge clk) begin
-    if (desc_valid && desc_ready) begin
-      front        <= desc_data;
-      front_behind <= desc_data.start <= last_label;
-    end else if (z_valid) begin
-      front_behind <= front.start <= z_label;
-    end
-    if (z_valid) last_label <= z_label;
+    if (desc_valid && desc_ready) front <= desc_data;
+    if (z_valid)                  last_label <= z_label;
+    front_behind <= next_start <= last_label;
   end
 
   // ---- Symbol in progress ---------------------------------------------------
