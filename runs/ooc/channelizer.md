@@ -84,12 +84,13 @@ The first placement of variant A could not be legalized with 95% of the flip-flo
 | Half taper tables, one descriptor copy, issue-time registers | 1,724 | 1,252 | 153.54 | | |
 | Shared derotation adder, position from -Ncp, passed test from the new value | 1,582 | 1,206 | 137.23 | 148.02 | 140.81 |
 | Tail offset and taper row registered at the start | 1,580 | 1,223 | 161.55 | 160.21 | 160.88 |
+| Passed test against the last label, descriptor port as before | 1,596 | 1,223 | 158.73 | 166.20 | 157.18 |
 
 The resources of one copy are now as follows.
 
 | Resource | Used | Limit |
 |---|---|---|
-| LUT4 (including CCU2C halves and LUT RAM) | 1,580 | 1,600 (estimate 1,400) |
+| LUT4 (including CCU2C halves and LUT RAM) | 1,596 | 1,600 (estimate 1,400) |
 | FF | 1,223 | 1,300 |
 | LUT RAM slices | 36 | |
 | EBR | 8 | 8 |
@@ -98,9 +99,9 @@ The resources of one copy are now as follows.
 The last lines of the three reports were:
 
 ```
-Info: Max frequency for clock 'clk': 161.55 MHz (PASS at 136.00 MHz)
-Info: Max frequency for clock 'clk': 160.21 MHz (PASS at 136.00 MHz)
-Info: Max frequency for clock 'clk': 160.88 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 158.73 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 166.20 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 157.18 MHz (PASS at 136.00 MHz)
 ```
 
 The symbol buffer is written and read in one process, so yosys added a read-during-write bypass to every bank, with a register of the write data, an address compare and 36 multiplexers. The FFT reads only slots that are complete and not yet released, and the unit writes only the slot it fills, so no word is ever read while it is written. The banks now carry `no_rw_check`, which removed 288 LUT4 of multiplexers and about 100 flip-flops.
@@ -111,8 +112,8 @@ The front descriptor was copied into a second register at the start, and its fie
 
 Samples arrive at least three cycles apart and are issued at least four apart, so the sample, the taper weight and the odd bits of the difference are loaded once and held, instead of being shifted down the pipeline. Body samples are written in order, so the write side counts its own index and restarts it on a first-sample flag. The I and Q sums of the derotation are formed a cycle apart, so one adder with the inversion inside its carry chain and one rounding serve both. The position now runs from -Ncp, so its sign marks the prefix and its low bits are the body index, and the prefix and taper tests compare short fields.
 
-The passed test was computed on next-state values through two 45-bit multiplexers. It is now updated from the new start when a descriptor is taken and from the new label when a sample arrives. A descriptor is not taken in a cycle that carries a sample, so the two never change together.
+The passed test was computed on next-state values through two 45-bit multiplexers, one for the start and one for the label. The fourth step updated it from the new start or from the new label and refused a descriptor in a cycle that carried a sample, which made the descriptor ready depend on the channelizer's valid within the cycle. The last step restores the ready and compares the next start with the last label instead. The test then sees a new label one cycle late. The label match of a symbol start is unaffected, because the next sample is at least three cycles away, and a descriptor that has passed is dropped one cycle later than before. That costs 16 LUT4 against the fifth step and saves one multiplexer against the original.
 
-After the fourth step seed 1 fell to 137.23 MHz. The path ran from the roll-off register through the negation of the tail offset and the signed compare into the write enable of the prefix store, with 2.62 ns of logic and 4.66 ns of routing. The tail offset and the first taper row are now registered at the start, which costs 17 flip-flops. All three seeds now end in the taper address through the table into the weight register, with about 1.8 ns of logic and 4.4 ns of routing.
+After the fourth step seed 1 fell to 137.23 MHz. The path ran from the roll-off register through the negation of the tail offset and the signed compare into the write enable of the prefix store, with 2.62 ns of logic and 4.66 ns of routing. The tail offset and the first taper row are now registered at the start, which costs 17 flip-flops. After the last step the three seeds end in the derotation rounding, a multiplier and the passed compare, with at most 6.36 ns of path.
 
-Two changes are visible at the ports. The descriptor port refuses a transfer in a cycle that carries a sample, and it stays closed for up to about 15 cycles after a start while the previous completion pulse is pending. The window testbench (all five cases) and the top-level short case pass with both. The unit has not been placed inside the full core, and no hold analysis applies out of context.
+Two changes are visible at the ports. After a start the descriptor port stays closed for up to about 15 cycles while the previous completion pulse is pending, and a passed descriptor is dropped one cycle later. The window testbench (all five cases) and the top-level short case pass with both. The unit has not been placed inside the full core, and no hold analysis applies out of context.
