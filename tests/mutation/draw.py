@@ -84,6 +84,8 @@ CONSTRAINT_OPERATORS = {
 
 CHECKS = [
     ("rtl/core/fft_", "bash tests/unit/fft/run.sh"),
+    ("rtl/core/atdma_", "bash tests/unit/atdma/run.sh"),
+    ("rtl/core/ashcroft_core", "python3 tests/run_case.py coincident_short"),
     ("rtl/core/", "bash tests/unit/chan/run.sh"),
     ("rtl/shell/framer", "bash tests/unit/framer/run.sh"),
     ("rtl/shell/outbuf", "bash tests/unit/framer/run.sh"),
