@@ -117,3 +117,47 @@ The passed test was computed on next-state values through two 45-bit multiplexer
 After the fourth step seed 1 fell to 137.23 MHz. The path ran from the roll-off register through the negation of the tail offset and the signed compare into the write enable of the prefix store, with 2.62 ns of logic and 4.66 ns of routing. The tail offset and the first taper row are now registered at the start, which costs 17 flip-flops. After the last step the three seeds end in the derotation rounding, a multiplier and the passed compare, with at most 6.36 ns of path.
 
 Two changes are visible at the ports. After a start the descriptor port stays closed for up to about 15 cycles while the previous completion pulse is pending, and a passed descriptor is dropped one cycle later. The window testbench (all five cases) and the top-level short case pass with both. The unit has not been placed inside the full core, and no hold analysis applies out of context.
+
+## 6 Channelizer Flip-Flops
+
+Variant A could not be legalized with 79,400 flip-flops in use, and each of the four channelizers held 11,442 of them. The budget per copy for that placement is 5,000 flip-flops at no more LUT4 than before (6,795), with 136 MHz out of context and the same 18 MULT18X18D and 2 EBR. The unit was rebuilt with the commands of section 1, the folder `build/chan2` and seeds 1, 2 and 3. Every state in the table below passed the channelizer cases of the unit testbench bit-exact, and every committed state also passed `make lint`. The baseline was placed again for this table, and seed 1 now reports 130.57 MHz where section 2 gives 156.57 MHz, while seeds 2 and 3 repeat the figures of section 2.
+
+The following table gives one copy after each step. LUT4 includes both halves of every CCU2C and the four LUTs and the write port of every distributed RAM, and LUT RAM counts TRELLIS_DPR16X4 cells.
+
+| Step | FF | LUT4 | LUT RAM | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|---|---|
+| Before | 11,442 | 6,795 | 84 | 130.57 | 159.59 | 165.40 |
+| HB3 delay line in banked LUT RAM | 8,000 | 7,045 | 246 | 150.24 | 155.98 | 151.77 |
+| One register each side of the HB3 multipliers | 6,638 | 7,053 | 246 | 146.20 | 153.02 | 143.64 |
+| Mixer fed from the NCO, HB3 label copies removed | 6,451 | 7,008 | 246 | 147.12 | 154.85 | 147.91 |
+| Low label bits only through the filters | 6,228 | 6,816 | 200 | 134.57 | 142.43 | 138.48 |
+| One signed tree per HB1 and HB2 rail, label bits registered | 5,861 | 6,764 | 200 | 138.73 | 148.08 | 156.13 |
+| HB3 b operand unregistered, queue input register removed, exact product widths | 5,500 | 6,779 | 200 | 137.72 | 138.06 | 135.19 |
+| HB3 b operand registered again (kept) | 5,765 | 6,730 | 200 | 149.93 | 142.98 | 151.56 |
+| HB3 centre read from its record without a register (not kept) | 5,729 | 6,756 | 200 | 144.26 | 133.33 | 147.25 |
+
+The kept state ends its seed 2 path in an HB3 tap register through a multiplier into its product register, with 3.46 ns of logic and 3.53 ns of routing. The last lines of the three reports were:
+
+```
+Info: Max frequency for clock 'clk': 149.93 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 142.98 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 151.56 MHz (PASS at 136.00 MHz)
+```
+
+### 6.1 HB3 Sample Store
+
+The 112-sample delay line of HB3 is now a circular store in LUT RAM. Sample address n is held as row n / 14, bank (n / 2) mod 7 and parity n mod 2, so every bank is one 16 x 36 RAM. In phase p the seven a-side taps of a run read seven consecutive half-addresses of the trigger's parity, which fall in seven different banks, and the seven b-side taps do the same. Every sample is therefore written to an a copy and a b copy of its bank, and each copy gives one read per bank and cycle. Bank k serves pair (bank - k) mod 7 of the trigger, so its multiplier takes the tap from a 28-entry table indexed by phase and trigger bank. The b sample of that pair sits in bank (2 bank + 1 - k) mod 7, which a mirrored wiring and a three-stage rotator deliver. Both parities are stored because slips change which samples a trigger's taps fall on. The centre tap reads a separate 64-entry ring, and the store is cleared for sixteen cycles after a reset, since the filter starts from zero state.
+
+The b read, the rotator and a register take one cycle, and the a read goes straight into the fold adder a cycle later. Taking the b register out as well saved 252 flip-flops, but seed 3 then ended at 135.19 MHz on the path from a read address through the RAM, the rotator and the fold adder, so that register stays. The second register on each side of the HB3 multipliers, added in section 3, was removed again. The multipliers still meet 136 MHz on all three seeds with one tap register shared by the I and Q multipliers of a lane.
+
+### 6.2 Labels, Trees and Mixer
+
+The side bands carried the full 48-bit count through the NCO, HB1, HB2 and the HB3 queue. They now carry count bits 1 to 9 and the slip mark. The HB3 output takes the label at or below the expected input count whose low seven bits match, which is exact while a sample leaves the filters less than 1,024 ADC samples after the count has passed it. The longest channelizer latency in the unit cases is 43 cycles, about 86 samples. The compare first ran from the label record through the 38-bit decrement in one cycle and cost seed 1 its margin (134.57 MHz), so the record is read into a register first.
+
+Each HB1 and HB2 rail had a positive and a negative CSD tree, each with pass-through registers, and a subtraction stage. One tree now holds every term, each node takes the sign of its first leaf and adds or subtracts the other, and every node is built one bit wider than its wider child. The trees of HB1 and HB2 fell from 1,468 to 1,096 flip-flops and the filters lost one cycle of latency.
+
+The mixer multipliers take the NCO output registers and the sample delay register directly, and the NCO returns the negated sine. The HB3 queue is written from the HB2 output registers without a register of its own, and its label and the output label are no longer copied between the record and the output.
+
+### 6.3 Open Points
+
+The kept state holds 5,765 flip-flops per copy and misses the 5,000 budget by 765. The largest remaining groups are the HB3 products and their tree (970), the HB1 and HB2 sample histories (864), the HB1 and HB2 trees and folds (1,472), the HB3 fold and b-operand registers (504) and the HB3 fold corrections (480). Every further cut that was found trades LUT4 for flip-flops at about one for one, because synthesis merges an unregistered pair of adders into a carry-save sum in LUTs, and the LUT4 budget leaves 65 to spare. The shared tap register is the most fragile path, as the last row shows, and in the full core it may need a copy per multiplier (about 110 flip-flops). The unit has not been placed inside the full core, and no hold analysis applies out of context.
