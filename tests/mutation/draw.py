@@ -19,7 +19,7 @@ import sys
 from pathlib import Path
 
 TABLE = Path(__file__).with_name("mutants.csv")
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "state"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "state", "note"]
 
 # ---- Fault operators -------------------------------------------------------------
 
@@ -126,6 +126,9 @@ def main():
     args = parser.parse_args()
 
     rows = list(csv.DictReader(TABLE.open())) if TABLE.exists() else []
+    for row in rows:
+        row.setdefault("note", "")
+        row["note"] = row["note"] or ""
     taken = {(row["file"], row["line"]) for row in rows}
 
     rtl_files = sorted(str(p) for p in Path("rtl").rglob("*.sv")
@@ -146,7 +149,8 @@ def main():
             line, operator, original, mutated = generator.choice(choices)
             rows.append({"id": f"M{number:02d}", "file": path, "line": str(line),
                          "operator": operator, "original": original.strip(),
-                         "mutated": mutated.strip(), "check": check_for(path), "state": "drawn"})
+                         "mutated": mutated.strip(), "check": check_for(path), "state": "drawn",
+                         "note": ""})
             taken.add((path, str(line)))
             break
         else:
