@@ -49,7 +49,7 @@ module atdma_timebase
 );
 
   // A matched-filter job starts this many cycles after its comb request.
-  localparam int JOB_DELAY = 9;
+  localparam int JOB_DELAY = 8;
 
   logic [JOB_DELAY:1] job_pipe;
 
@@ -435,11 +435,19 @@ module atdma_timebase
   assign comb_second_half = chain_2;
   assign comb_result      = final_3;
 
+  logic [1:0][3:0]  newer_read_address_early;
+  logic [1:0][3:0]  older_read_address_early;
+  logic [1:0][17:0] tap_value_early;
+  logic             accumulate_early;
+  logic             accumulate_first_early;
+  logic             output_load_early;
+
   // ---- Matched filter input -------------------------------------------------
 
   // The rounded CIC output is written four cycles after its final read, into
-  // the newer store of its parity. A job starts a fixed nine cycles after the
-  // request, which is exactly when the output of a primed comb is readable.
+  // the newer store of its parity. A job starts a fixed eight cycles after the
+  // request, and its reads arrive exactly when the output of a primed comb is
+  // readable.
   logic [4:0] sample_index;
   logic       filter_write;
 
@@ -544,36 +552,52 @@ module atdma_timebase
 
   always_comb begin
     if (flushing) begin
-      newer_read_address = {2{4'(flush_count - 5'd1)}};
-      older_read_address = '0;
+      newer_read_address_early = {2{4'(flush_count - 5'd1)}};
+      older_read_address_early = '0;
       copy_now           = {2{flush_count != 5'd0 && flush_count <= 5'd16}};
     end else if (job_parity == 1'b0) begin
-      newer_read_address = {newer_odd_age, newer_even_age};
-      older_read_address = {older_odd_age, older_even_age};
+      newer_read_address_early = {newer_odd_age, newer_even_age};
+      older_read_address_early = {older_odd_age, older_even_age};
       copy_now           = {job_read && job_step >= 4'd7, job_read && job_step >= 4'd8};
     end else begin
-      newer_read_address = {newer_even_age, newer_odd_age};
-      older_read_address = {older_even_age, older_odd_age};
+      newer_read_address_early = {newer_even_age, newer_odd_age};
+      older_read_address_early = {older_even_age, older_odd_age};
       copy_now           = {job_read && job_step >= 4'd8, job_read && job_step >= 4'd7};
     end
   end
 
   // The copy path writes the newer store's read register into the older store
   // one cycle after the read, at the same address.
+  logic [1:0]      older_write_early;
+  logic [1:0][3:0] older_write_address_early;
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) older_write <= '0;
-    else     older_write <= copy_now;
+    if (rst) older_write_early <= '0;
+    else     older_write_early <= copy_now;
   end
 
-  always_ff @(posedge clk) older_write_address <= newer_read_address;
+  always_ff @(posedge clk) older_write_address_early <= newer_read_address_early;
 
-  // Newer stores take each CIC output at its index.
-  logic [4:0] write_sample;
+  // Newer stores take each CIC output at its index. These two leave from flops computed on next-state values, without the
+  // extra cycle of the other store controls: a primed CIC output must be
+  // written before the next output replaces the rounding register.
+  logic [4:0] next_sample_index;
+  logic [4:0] next_flush_count;
 
-  assign write_sample        = sample_index;
-  assign newer_write         = flushing ? 2'b11 :
-                               {filter_write && write_sample[0], filter_write && !write_sample[0]};
-  assign newer_write_address = flushing ? flush_count[3:0] : write_sample[4:1];
+  assign next_sample_index = filter_write ? sample_index + 5'd1 : sample_index;
+  assign next_flush_count  = flushing ? flush_count + 5'd1 : flush_count;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      newer_write         <= 2'b11;
+      newer_write_address <= '0;
+    end else if (next_flush_count != 5'd18) begin
+      newer_write         <= 2'b11;
+      newer_write_address <= next_flush_count[3:0];
+    end else begin
+      newer_write         <= {final_3 && next_sample_index[0], final_3 && !next_sample_index[0]};
+      newer_write_address <= next_sample_index[4:1];
+    end
+  end
 
   // ---- Multiply-accumulate control ------------------------------------------
 
@@ -588,7 +612,7 @@ module atdma_timebase
   logic [6:1] last_pipe;
   logic [31:0] tick_last, tick_out;
   logic [1:0][17:0] tap_early;
-  logic        strobe;
+  logic        strobe_early, strobe;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -605,25 +629,53 @@ module atdma_timebase
   always_ff @(posedge clk) begin
     tap_early <= (job_parity == 1'b0) ? {tap_of(tap_odd_age), tap_of(tap_even_age)}
                                       : {tap_of(tap_even_age), tap_of(tap_odd_age)};
-    tap_value <= tap_early;
+    tap_value_early <= tap_early;
     if (job_read && job_step == 4'd9) tick_last <= job_tick;
     if (strobe) tick_out <= tick_last;
   end
 
-  assign accumulate       = read_pipe[5];
-  assign accumulate_first = first_pipe[5];
-  assign output_load      = last_pipe[6];
+  assign accumulate_early       = read_pipe[5];
+  assign accumulate_first_early = first_pipe[5];
+  assign output_load_early      = last_pipe[6];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      strobe    <= 1'b0;
-      out_valid <= 1'b0;
+      strobe_early <= 1'b0;
+      strobe       <= 1'b0;
+      out_valid    <= 1'b0;
     end else begin
-      strobe    <= last_pipe[6];
-      out_valid <= strobe;
+      strobe_early <= last_pipe[6];
+      strobe       <= strobe_early;
+      out_valid    <= strobe;
     end
   end
 
   assign out_tick = tick_out;
+
+  // ---- Matched filter control register ---------------------------------------
+
+  // The read addresses and strobes leave through one more register, so the
+  // route to the ten channel control registers starts at a flop.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      newer_read_address  <= '0;
+      older_read_address  <= '0;
+      older_write         <= '0;
+      older_write_address <= '0;
+      tap_value           <= '0;
+      accumulate          <= 1'b0;
+      accumulate_first    <= 1'b0;
+      output_load         <= 1'b0;
+    end else begin
+      newer_read_address  <= newer_read_address_early;
+      older_read_address  <= older_read_address_early;
+      older_write         <= older_write_early;
+      older_write_address <= older_write_address_early;
+      tap_value           <= tap_value_early;
+      accumulate          <= accumulate_early;
+      accumulate_first    <= accumulate_first_early;
+      output_load         <= output_load_early;
+    end
+  end
 
 endmodule
