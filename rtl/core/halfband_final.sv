@@ -54,8 +54,8 @@ module halfband_final #(
   logic [4:0]      write_pointer, read_pointer;
   logic            queue_empty, queue_full, load_head;
   logic [WORD-1:0] head;
-  logic        head_valid, head_trigger;
-  logic        pop;
+  logic            head_valid, head_trigger;
+  logic            pop;
 
   assign queue_empty  = (write_pointer == read_pointer);
   assign queue_full   = (write_pointer - read_pointer) == 5'(DEPTH);
@@ -130,7 +130,6 @@ module halfband_final #(
     else if (start) run_index <= run_index + 2'd1;
   end
 
-
   // ---- Sample store ---------------------------------------------------------
 
   // The last LEN + 1 samples sit in LUT RAM, banked so that the seven a-side and
@@ -139,8 +138,8 @@ module halfband_final #(
   // n mod 2. Every sample goes to an a copy and a b copy of its bank and to
   // the centre ring. After a reset all banks are cleared for sixteen cycles,
   // which gives the zero state that the filter starts from.
-  localparam int RING_BITS   = $clog2(CENTRE + 2);
-  localparam int RING_BANKS  = (2 ** RING_BITS + 15) / 16;
+  localparam int RING_BITS  = $clog2(CENTRE + 2);
+  localparam int RING_BANKS = (2 ** RING_BITS + 15) / 16;
 
   if (RING_BITS < 4) begin : g_ring_check
     $error("halfband_final: centre ring shorter than one LUT RAM");
@@ -192,7 +191,7 @@ module halfband_final #(
   end
 
   always_ff @(posedge clk) begin
-    store_data <= clearing ? 36'd0 : head[35:0];
+    store_data  <= clearing ? 36'd0 : head[35:0];
     store_entry <= clearing ? clear_count[3:0] : {write_row, write_parity};
     store_ring  <= clearing ? RING_BITS'(clear_count[3:0]) : ring_pointer;
     for (int k = 0; k < MULTS; k++)
@@ -333,8 +332,7 @@ module halfband_final #(
 
   // ---- Fold and split -------------------------------------------------------
 
-  // A folded pair needs 19 bits, so the multiplier takes its upper 18 bits and
-  // the dropped bit adds the tap once more outside the multiplier.
+  // Tap table per multiplier, by phase and trigger bank
   localparam int TAP_ENTRIES = PHASES << BANK_BITS;
 
   function automatic logic [MULTS-1:0][TAP_ENTRIES-1:0][17:0] bank_taps();
@@ -360,8 +358,10 @@ module halfband_final #(
   localparam int COEF_BITS    = $clog2(side_tap_magnitude() + 1) + 1;
   localparam int PRODUCT_BITS = 18 + COEF_BITS - 1;
 
-  logic signed [1:0][MULTS-1:0][17:0] fold_high;
-  logic        [1:0][MULTS-1:0]       fold_low;
+  // A folded pair needs 19 bits, so the multiplier takes its upper 18 bits and
+  // the dropped bit adds the tap once more outside the multiplier.
+  logic signed [1:0][MULTS-1:0][17:0]          fold_high;
+  logic        [1:0][MULTS-1:0]                fold_low;
   logic signed [1:0][MULTS-1:0][COEF_BITS-1:0] coefficient;
 
   for (genvar j = 0; j < MULTS; j++) begin : g_fold
@@ -371,10 +371,10 @@ module halfband_final #(
     assign sum_q = 19'($signed(read_a[j][17:0]))  + 19'($signed(operand_b[j][17:0]));
 
     always_ff @(posedge clk) begin
-      fold_high[0][j] <= sum_i[18:1];
-      fold_low[0][j]  <= sum_i[0];
-      fold_high[1][j] <= sum_q[18:1];
-      fold_low[1][j]  <= sum_q[0];
+      fold_high[0][j]   <= sum_i[18:1];
+      fold_low[0][j]    <= sum_i[0];
+      fold_high[1][j]   <= sum_q[18:1];
+      fold_low[1][j]    <= sum_q[0];
       coefficient[0][j] <= COEF_BITS'(BANK_TAPS[j][{phase_2, bank_2}]);
       coefficient[1][j] <= COEF_BITS'(BANK_TAPS[j][{phase_2, bank_2}]);
     end
