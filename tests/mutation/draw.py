@@ -39,6 +39,8 @@ def swap_plus_minus(text):
 
 
 def constant_off_by_one(text):
+    if re.match(r"\s*(input|output|inout|logic|wire|reg|localparam|parameter)\b", text):
+        return None
     match = re.search(r"(?<![\w'.])(\d+)(?![\w'.])", text)
     if not match or "'" in text[max(0, match.start() - 3):match.start()]:
         return None
@@ -92,6 +94,7 @@ CHECKS = [
     ("rtl/shell/cdc_", "bash tests/unit/framer/run.sh"),
     ("rtl/shell/adc_", "bash tests/unit/shellio/run.sh"),
     ("rtl/shell/clock_", "bash tests/unit/shellio/run.sh"),
+    ("rtl/shell/reset_", "bash tests/unit/shellio/run.sh"),
     ("rtl/shell/link_", "bash tests/unit/shellio/run.sh"),
     ("rtl/shell/", "bash tests/unit/shellctl/run.sh"),
     ("constraints/", "python3 flow/check_constraints.py constraints/ashcroft.lpf"),
