@@ -58,9 +58,11 @@ def main():
         out = run_netlist.synthesize(top, args.variant, build_dir, stages)
         if out is None:
             return stages.finish()
-    netlist = os.path.join(out, "netlist.v")
-    if not stages.result("netlist", os.path.isfile(netlist), netlist):
+    # The simulation copy with its wrappers, as the Verilator run uses it
+    wrapped, detail = run_netlist.write_wrappers(out, args.variant)
+    if not stages.result("netlist wrappers", wrapped is not None, detail or out):
         return stages.finish()
+    netlist, wrapper, _ = wrapped
     if args.plant:
         netlist = plant_fault(netlist, out)
         if not stages.result("planted fault", netlist is not None, "frame lane gearbox D1 tied to X"):
@@ -72,14 +74,17 @@ def main():
     os.makedirs(run_dir, exist_ok=True)
     image = os.path.join(run_dir, "sim.vvp")
     cells = run_netlist.ECP5_CELLS
-    files = (sorted(glob.glob(os.path.join(top, "sim", "ecp5", "*.sv")))
+    num_ofdma, num_atdma = run_netlist.run_case.VARIANTS[args.variant]
+    files = ([os.path.join(top, "rtl", "ashcroft_pkg.sv")]
+             + sorted(glob.glob(os.path.join(top, "sim", "ecp5", "*.sv")))
              + [os.path.join(cells, "common_sim.vh"), os.path.join(cells, "ccu2c_sim.vh"),
                 os.path.join(HERE, "models", "DP16KD.v"), os.path.join(HERE, "models", "MULT18X18D.v"),
-                netlist, os.path.join(HERE, "tb_fourstate.sv")])
+                netlist, wrapper, os.path.join(HERE, "tb_fourstate.sv")])
     missing = [f for f in files if not os.path.isfile(f)]
     if not stages.result("sources", not missing, f"missing {missing}" if missing else f"{len(files)} files"):
         return stages.finish()
-    command = ["iverilog", "-g2012", "-s", "tb_fourstate", f"-I{cells}", "-o", image] + files
+    command = ["iverilog", "-g2012", "-s", "tb_fourstate", f"-Ptb_fourstate.NUM_OFDMA={num_ofdma}",
+               f"-Ptb_fourstate.NUM_ATDMA={num_atdma}", f"-I{cells}", "-o", image] + files
     start = time.time()
     with open(os.path.join(run_dir, "compile.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)

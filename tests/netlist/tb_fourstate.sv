@@ -5,7 +5,10 @@
 
 `timescale 1ps/1ps
 
-module tb_fourstate;
+module tb_fourstate #(
+  parameter int NUM_OFDMA = 4,
+  parameter int NUM_ATDMA = 4
+);
 
   // ---- Run settings ---------------------------------------------------------
 
@@ -39,7 +42,10 @@ module tb_fourstate;
   wire [1:0]  sdram_dqm;
   wire [15:0] sdram_dq;
 
-  ashcroft_top dut (
+  ashcroft_top #(
+    .NUM_OFDMA (NUM_OFDMA),
+    .NUM_ATDMA (NUM_ATDMA)
+  ) dut (
     .adc_dco     (adc_dco),
     .adc_fco     (adc_fco),
     .adc_data    (adc_data),
