@@ -298,13 +298,14 @@ def pick_ebr(device, strip, need, taken):
     return [[name, x, y] for _, name, x, y in candidates[:need]]
 
 
-def enclosed_dsp(device, rects):
-    """Multiplier sites inside a strip's bounding box, which stay with the core."""
+def enclosed(device, rects, kind, taken=()):
+    """Sites of a kind inside a strip's bounding box but not in the strip."""
     x0 = min(r[0] for r in rects)
     y0 = min(r[1] for r in rects)
     x1 = max(r[2] for r in rects)
     y1 = max(r[3] for r in rects)
-    return sum(1 for _, x, y in device.hard["MULT18X18D"] if x0 <= x <= x1 and y0 <= y <= y1)
+    return sum(1 for name, x, y in device.hard[kind]
+               if x0 <= x <= x1 and y0 <= y <= y1 and name not in taken)
 
 
 def build_floorplan(device, demand, fill=FILL_TARGET, chain_columns=None):
@@ -361,7 +362,8 @@ def build_floorplan(device, demand, fill=FILL_TARGET, chain_columns=None):
             "sites": {kind: sites[kind] for kind in LOGIC_TYPES + ("DP16KD", "MULT18X18D")},
             "demand": {kind: need[kind] for kind in LOGIC_TYPES + ("DP16KD", "MULT18X18D")},
             "chain_columns": chain_columns.get(strip["name"], 0),
-            "enclosed_multipliers": enclosed_dsp(device, rects),
+            "enclosed_multipliers": enclosed(device, rects, "MULT18X18D"),
+            "enclosed_ebr": enclosed(device, rects, "DP16KD", {name for name, _, _ in ebr}),
         })
 
     total = device.totals()
@@ -395,10 +397,11 @@ def print_table(strips, core, total, core_demand, defaulted):
             line += f"   core needs {core_demand[kind]:>6} ({core_demand[kind] / max(core[kind], 1):.0%})"
         print(line)
     print(f"  {'slices':<13} {core['TRELLIS_COMB'] // 2:>6} of {total['TRELLIS_COMB'] // 2:>6}")
-    enclosed = {s["name"]: s["enclosed_multipliers"] for s in strips if s["enclosed_multipliers"]}
-    if enclosed:
-        print("Multiplier sites inside a strip's bounding box (kept by the core): "
-              + ", ".join(f"{name} {count}" for name, count in enclosed.items()))
+    for key, label in (("enclosed_multipliers", "Multiplier"), ("enclosed_ebr", "EBR")):
+        counts = {s["name"]: s[key] for s in strips if s[key]}
+        if counts:
+            print(f"{label} sites inside a strip's bounding box (kept by the core): "
+                  + ", ".join(f"{name} {count}" for name, count in counts.items()))
     if defaulted:
         print(f"Shell-level cells placed in the {DEFAULT_STRIP} strip by default: "
               + ", ".join(f"{stem} {count}" for stem, count in sorted(defaulted.items())))

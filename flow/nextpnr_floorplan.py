@@ -168,7 +168,6 @@ for group in members.values():
         cell = fabric[name]
         if cell.bel is not None and name.startswith(shell_prefix) and region_of_bel(str(cell.bel)) == CORE:
             shell_in_core.append(f"{name} at {cell.bel}")
-    for name in group:
         owner_of[name] = owner
         if not name.startswith("$") and named_owner(name) != owner:
             pulled[(named_owner(name), owner)] += 1
