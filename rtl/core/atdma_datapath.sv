@@ -245,38 +245,57 @@ module atdma_datapath
     return negate ? -18'(sample) : 18'(sample);
   endfunction
 
+  // The samples are registered per channel, so that the shared timebase
+  // drives ten registers rather than ten sets of negators and multiplexers.
+  logic signed [11:0] sample0, sample1;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sample0 <= mix_sample0;
+    sample1 <= mix_sample1;
+  end
+
   logic signed [17:0] operand_a_i0, operand_a_q0, operand_a_i1, operand_a_q1;
   logic signed [17:0] operand_b_i0, operand_b_q0, operand_b_i1, operand_b_q1;
 
   always_ff @(posedge clk) begin
-    if (reload_operands) begin
-      operand_a_i0 <= {2'b00, reload_operand};
-      operand_b_i0 <= {2'b00, reload_stage[2] ? step[31:16] : step[15:0]};
-    end else begin
-      operand_a_i0 <= signed_sample(octant0_c[2] ^ octant0_c[1], mix_sample0);
-      operand_b_i0 <= table_value(octant0_c[0] ^ octant0_c[1], diagonal0_c, cos_word0, sin_word0);
-    end
-    operand_a_q0 <= signed_sample(!octant0_c[2], mix_sample0);
+    operand_a_i0 <= signed_sample(octant0_c[2] ^ octant0_c[1], sample0);
+    operand_b_i0 <= table_value(octant0_c[0] ^ octant0_c[1], diagonal0_c, cos_word0, sin_word0);
+    operand_a_q0 <= signed_sample(!octant0_c[2], sample0);
     operand_b_q0 <= table_value(octant0_c[0] ^ octant0_c[1], diagonal0_c, sin_word0, cos_word0);
-    operand_a_i1 <= signed_sample(octant1_c[2] ^ octant1_c[1], mix_sample1);
+    operand_a_i1 <= signed_sample(octant1_c[2] ^ octant1_c[1], sample1);
     operand_b_i1 <= table_value(octant1_c[0] ^ octant1_c[1], diagonal1_c, cos_word1, sin_word1);
-    operand_a_q1 <= signed_sample(!octant1_c[2], mix_sample1);
+    operand_a_q1 <= signed_sample(!octant1_c[2], sample1);
     operand_b_q1 <= table_value(octant1_c[0] ^ octant1_c[1], diagonal1_c, sin_word1, cos_word1);
   end
 
   // ---- Mixer products -------------------------------------------------------
 
-  // Each product is registered twice: the multiplier sites are far from the
-  // integrators, so the first register can sit at the multiplier and the
-  // second at its load.
+  // Operands and products are registered twice: the multiplier sites are far
+  // from the tables and the integrators, so one register can sit at the
+  // multiplier and the other at the logic. The reload operands enter at the
+  // last operand register, which keeps the reload timing.
+  logic signed [17:0] input_a_i0, input_a_q0, input_a_i1, input_a_q1;
+  logic signed [17:0] input_b_i0, input_b_q0, input_b_i1, input_b_q1;
   logic signed [31:0] near_i0, near_q0, near_i1, near_q1;
   logic signed [31:0] product_i0, product_q0, product_i1, product_q1;
 
   always_ff @(posedge clk) begin
-    near_i0    <= operand_a_i0 * operand_b_i0;
-    near_q0    <= operand_a_q0 * operand_b_q0;
-    near_i1    <= operand_a_i1 * operand_b_i1;
-    near_q1    <= operand_a_q1 * operand_b_q1;
+    if (reload_operands) begin
+      input_a_i0 <= {2'b00, reload_operand};
+      input_b_i0 <= {2'b00, reload_stage[2] ? step[31:16] : step[15:0]};
+    end else begin
+      input_a_i0 <= operand_a_i0;
+      input_b_i0 <= operand_b_i0;
+    end
+    {input_a_q0, input_b_q0} <= {operand_a_q0, operand_b_q0};
+    {input_a_i1, input_b_i1} <= {operand_a_i1, operand_b_i1};
+    {input_a_q1, input_b_q1} <= {operand_a_q1, operand_b_q1};
+
+    near_i0    <= input_a_i0 * input_b_i0;
+    near_q0    <= input_a_q0 * input_b_q0;
+    near_i1    <= input_a_i1 * input_b_i1;
+    near_q1    <= input_a_q1 * input_b_q1;
     product_i0 <= near_i0;
     product_q0 <= near_q0;
     product_i1 <= near_i1;
@@ -440,10 +459,12 @@ module atdma_datapath
     end
 
     logic signed [17:0] pair_i, pair_q, tap_i, tap_q;
+    logic signed [17:0] input_pair_i, input_pair_q, input_tap_i, input_tap_q;
     logic signed [34:0] near_term_i, near_term_q;
 
     // Each multiplier has its own tap register, kept per channel for the same
-    // reason, and its product is registered twice as in the mixer.
+    // reason, and its operands and product are registered twice as in the
+    // mixer.
     (* keep *)
     always_ff @(posedge clk) begin
       tap_i <= $signed(tap_value[b]);
@@ -453,8 +474,12 @@ module atdma_datapath
     always_ff @(posedge clk) begin
       pair_i      <= 18'($signed(newer_word[33:17])) + 18'($signed(older_word[33:17]));
       pair_q      <= 18'($signed(newer_word[16:0])) + 18'($signed(older_word[16:0]));
-      near_term_i <= 35'(pair_i * tap_i);
-      near_term_q <= 35'(pair_q * tap_q);
+      input_pair_i <= pair_i;
+      input_pair_q <= pair_q;
+      input_tap_i  <= tap_i;
+      input_tap_q  <= tap_q;
+      near_term_i  <= 35'(input_pair_i * input_tap_i);
+      near_term_q  <= 35'(input_pair_q * input_tap_q);
       term_i[b]   <= near_term_i;
       term_q[b]   <= near_term_q;
     end

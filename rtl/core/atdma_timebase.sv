@@ -203,18 +203,18 @@ module atdma_timebase
 
   // Stage numbers count cycles after the input register, for the controls as
   // they leave here. Each channel registers them once more, so its phase
-  // accumulator works at stage 9 and its mixer products appear at stage 16.
-  localparam int MIX_STAGE = 13;
+  // accumulator works at stage 9 and its mixer products appear at stage 17.
+  localparam int MIX_STAGE = 12;
 
-  // The sample delay is a 16-entry LUT RAM read 12 entries behind its write
-  // pointer, plus the read register. It includes the cycle of the control
-  // register in each channel.
+  // The sample delay is a 16-entry LUT RAM read 11 entries behind its write
+  // pointer, plus the read register. Each channel registers the samples once
+  // more.
   logic [23:0]                sample_delay [16];
   logic [3:0]                 delay_pointer;
   logic [23:0]                sample_mix;
   logic [7:1][1:0]            step_pipe;
-  logic [19:1]                valid_pipe;
-  logic [19:5]                cic_pipe, fir_pipe;
+  logic [20:1]                valid_pipe;
+  logic [20:5]                cic_pipe, fir_pipe;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) delay_pointer <= '0;
@@ -236,14 +236,14 @@ module atdma_timebase
       fir_pipe   <= '0;
     end else begin
       step_pipe  <= {step_pipe[6:1], step_1};
-      valid_pipe <= {valid_pipe[18:1], valid_0};
-      cic_pipe   <= {cic_pipe[18:5], valid_pipe[4] && (residue_4 == 5'd0 || residue_4 == 5'd10)};
-      fir_pipe   <= {fir_pipe[18:5], valid_pipe[4] && residue_4 == 5'd0};
+      valid_pipe <= {valid_pipe[19:1], valid_0};
+      cic_pipe   <= {cic_pipe[19:5], valid_pipe[4] && (residue_4 == 5'd0 || residue_4 == 5'd10)};
+      fir_pipe   <= {fir_pipe[19:5], valid_pipe[4] && residue_4 == 5'd0};
     end
   end
 
   assign phase_step = step_pipe[6];
-  assign integrate  = valid_pipe[18:15];
+  assign integrate  = valid_pipe[19:16];
 
   // ---- Integrator history ---------------------------------------------------
 
@@ -257,7 +257,7 @@ module atdma_timebase
   logic [5:0] since_output;
   logic       output_seen;
 
-  assign history_write         = valid_pipe[19];
+  assign history_write         = valid_pipe[20];
   assign history_write_address = history_index;
 
   logic       request;
@@ -268,7 +268,7 @@ module atdma_timebase
 
   // Ticks of the matched-filter outputs wait in a queue from the tick stage to
   // their job. At most three are in flight (a repeated count and a forward
-  // slip within 19 cycles), and every entry starts exactly one job.
+  // slip within 20 cycles), and every entry starts exactly one job.
   logic [31:0] tick_queue [4];
   logic [1:0]  tick_write, tick_read;
 
@@ -294,11 +294,11 @@ module atdma_timebase
       output_seen   <= 1'b0;
       request       <= 1'b0;
     end else begin
-      request <= valid_pipe[19] && cic_pipe[19];
-      if (valid_pipe[19]) begin
+      request <= valid_pipe[20] && cic_pipe[20];
+      if (valid_pipe[20]) begin
         history_index <= history_index + 5'd1;
         if (valid_seen != 6'd63) valid_seen <= valid_seen + 6'd1;
-        if (cic_pipe[19]) begin
+        if (cic_pipe[20]) begin
           since_output <= 6'd1;
           output_seen  <= 1'b1;
         end else if (since_output != 6'd63) begin
@@ -310,7 +310,7 @@ module atdma_timebase
 
   always_ff @(posedge clk) begin
     request_regular <= output_seen ? (since_output == 6'd5) : (valid_seen < 6'd5);
-    request_fir     <= fir_pipe[19];
+    request_fir     <= fir_pipe[20];
     request_index   <= history_index;
     request_seen    <= valid_seen;
   end
@@ -601,15 +601,15 @@ module atdma_timebase
 
   // ---- Multiply-accumulate control ------------------------------------------
 
-  // Read register at +1, pre-add and tap at +2, products at +3 and +4, parity
-  // sum at +5, accumulator at +6.
+  // Read register at +1, pre-add and tap at +2, multiplier operands at +3,
+  // products at +4 and +5, parity sum at +6, accumulator at +7.
   function automatic logic [17:0] tap_of(input logic [4:0] age);
     if (age == 5'd19) return 18'($signed(ATDMA_FIR_TAPS[19]) >>> 1);
     return 18'($signed(ATDMA_FIR_TAPS[age]));
   endfunction
 
-  logic [5:1] read_pipe, first_pipe;
-  logic [6:1] last_pipe;
+  logic [6:1] read_pipe, first_pipe;
+  logic [7:1] last_pipe;
   logic [31:0] tick_last, tick_out;
   logic [1:0][17:0] tap_early;
   logic        strobe_early, strobe;
@@ -620,9 +620,9 @@ module atdma_timebase
       first_pipe <= '0;
       last_pipe  <= '0;
     end else begin
-      read_pipe  <= {read_pipe[4:1], job_read};
-      first_pipe <= {first_pipe[4:1], job_read && job_step == 4'd0};
-      last_pipe  <= {last_pipe[5:1], job_read && job_step == 4'd9};
+      read_pipe  <= {read_pipe[5:1], job_read};
+      first_pipe <= {first_pipe[5:1], job_read && job_step == 4'd0};
+      last_pipe  <= {last_pipe[6:1], job_read && job_step == 4'd9};
     end
   end
 
@@ -634,9 +634,9 @@ module atdma_timebase
     if (strobe) tick_out <= tick_last;
   end
 
-  assign accumulate_early       = read_pipe[5];
-  assign accumulate_first_early = first_pipe[5];
-  assign output_load_early      = last_pipe[6];
+  assign accumulate_early       = read_pipe[6];
+  assign accumulate_first_early = first_pipe[6];
+  assign output_load_early      = last_pipe[7];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -644,7 +644,7 @@ module atdma_timebase
       strobe       <= 1'b0;
       out_valid    <= 1'b0;
     end else begin
-      strobe_early <= last_pipe[6];
+      strobe_early <= last_pipe[7];
       strobe       <= strobe_early;
       out_valid    <= strobe;
     end
