@@ -112,7 +112,7 @@ FULL_RUNS := $(foreach v,$(VARIANTS),$(foreach s,$(SEEDS),$(PNR)/$(v)/seed$(s)/t
 # nextpnr's exit status is kept, and the timing check reads the report either way.
 $(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF)
 	@mkdir -p $(PNR)/$*
-	$(NEXTPNR) --json $< --lpf $(LPF) --placer static \
+	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --router router2 \
 	  --seed $(subst seed,,$(lastword $(subst /, ,$*))) \
 	  --report $(PNR)/$*/report.json --write $(PNR)/$*/routed.json \
 	  --textcfg $(PNR)/$*/top.config -l $(PNR)/$*/nextpnr.log; \
