@@ -41,8 +41,8 @@ recorded with their runs.
        sides and the tracker publishes again.
      - Control-shell unit test (sample soft reset inside a symbol and across
        boundaries). Top-level clock-loss cases, each with a stop inside a
-       symbol. A top-level case with prefix changes followed by a clock loss:
-       not yet written.
+       symbol. Top-level case with prefix changes on two channels followed by a
+       20 µs clock stop, every later symbol bit-exact.
    * - R2
      - The DCO stops for 0.45 µs. With a 0.5 µs loss window nothing is flagged,
        the sample count trails the master by 92 samples (4.6 output samples),
@@ -88,7 +88,8 @@ recorded with their runs.
        steps of 2 samples, marked in the frame and symbol headers and reported
        to the model.
      - Shell I/O unit test (drift of the ADC clock). Top-level case at
-       100 ppm drift. A long locked run with zero slips: not yet written.
+       100 ppm drift. Top-level cases of 40 symbols a channel on locked clocks,
+       which require zero slips.
    * - R6
      - A channel at 30.0 MHz (``m = 1200``) with prefix 24 rotates by 45° per
        symbol, and one at 40.0 MHz by 180°. A gain estimate from known symbols
