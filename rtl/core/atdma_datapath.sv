@@ -314,7 +314,9 @@ module atdma_datapath
   // ---- CIC integrators ------------------------------------------------------
 
   // Rounding by 11 is folded into the first integrator: the mixer output is
-  // (p >>> 11) + p[10], and p[10] enters as the carry of the adder.
+  // (p >>> 11) + p[10], and p[10] enters as the carry of the adder. The 18-bit
+  // saturation of the mixer output is left out, because 2048 * 131071 rounds
+  // to 131071 and never reaches it.
   function automatic logic [31:0] add_rounded(input logic [31:0] base,
                                               input logic signed [31:0] product);
     logic [32:0] sum;
