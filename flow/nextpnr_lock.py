@@ -119,6 +119,7 @@ def partner_bel(bel):
 
 
 constant_bels = {entry["cell"]: entry["bel"] for entry in lock.get("constant_pairs", [])}
+locked_names = {name for name, _ in targets}
 completed = 0
 constants = 0
 ambiguous = []
@@ -133,10 +134,18 @@ for name, bel in targets:
         if str(driver.type) != "TRELLIS_COMB" or str(net.driver.port) != "F" or driver.bel is not None:
             continue
         if driver.name.startswith("$PACKER_"):
-            if name not in constant_bels:
+            # Without a record from the source, a constant that feeds exactly one
+            # locked flip-flop is taken to be packed with it.
+            locked_users = [user.cell for user in net_users(net)
+                            if str(user.port) == "DI" and user.cell.name in locked_names]
+            if name in constant_bels:
+                constant_bel = constant_bels[name]
+            elif len(locked_users) == 1 and ctx.checkBelAvail(partner_bel(bel)):
+                constant_bel = partner_bel(bel)
+            else:
                 constants += 1
                 continue
-            pending = [(driver, constant_bels[name])]
+            pending = [(driver, constant_bel)]
             for other, other_bel in pending:
                 if other.bel is None:
                     if not ctx.checkBelAvail(other_bel):
@@ -182,4 +191,4 @@ if invalid:
 print(f"nextpnr_lock: {len(bound) - completed} shell cells bound from {lock_path} "
       f"({len(lock['anchored'])} packer-made carry cells found through their anchors), "
       f"{already} already at their locked BEL, {completed} packed core partners bound beside them, "
-      f"{constants} locked flip-flops fed by a constant LUT that was not beside them in the source")
+      f"{constants} locked flip-flops fed by a constant LUT left free")
