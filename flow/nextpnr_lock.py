@@ -146,16 +146,8 @@ for name, bel in targets:
                 constants += 1
                 continue
             pending = [(driver, constant_bel)]
-            for other, other_bel in pending:
-                if other.bel is None:
-                    if not ctx.checkBelAvail(other_bel):
-                        problems.append(f"{other.name}, packed with {name}, cannot take {other_bel}")
-                        continue
-                    ctx.bindBel(other_bel, other, STRENGTH_USER)
-                    bound.append(other_bel)
-                    completed += 1
-            continue
-        pending = [(driver, partner_bel(bel))]
+        else:
+            pending = [(driver, partner_bel(bel))]
     elif kind == "TRELLIS_COMB":
         net = port_net(cell, "F")
         if net is None:
