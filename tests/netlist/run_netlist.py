@@ -42,9 +42,11 @@ class Stages:
 
 
 def digest_files(paths, extra):
+    """Content hash that names each file by its last two path parts, so the same
+    sources in another export or checkout give the same hash."""
     digest = hashlib.sha256()
     for path in paths:
-        digest.update(os.path.relpath(path).encode())
+        digest.update("/".join(path.split(os.sep)[-2:]).encode())
         with open(path, "rb") as handle:
             digest.update(hashlib.sha256(handle.read()).digest())
     digest.update(extra.encode())
@@ -187,7 +189,9 @@ def build(top, out, files, variant, build_dir, jobs, stages):
     flags[flags.index("-CFLAGS") + 1] = "-O1"
     flags += [f"-GNUM_OFDMA={num_ofdma}", f"-GNUM_ATDMA={num_atdma}", f"-I{ECP5_CELLS}", "-Wno-MULTIDRIVEN",
               "--output-split", "20000", "--output-split-cfuncs", "2000", "--output-groups", "96"]
-    stamp = digest_files(files, " ".join(flags) + tool_version(["verilator", "--version"]))
+    # The job count changes the build time, not the model, so it stays out of the hash
+    settings = [f for n, f in enumerate(flags) if f != "-j" and (n == 0 or flags[n - 1] != "-j")]
+    stamp = digest_files(files, " ".join(settings) + tool_version(["verilator", "--version"]))
     object_dir = os.path.join(build_dir, f"obj_{variant}_{stamp}")
     binary = os.path.join(object_dir, "tb_sim")
     if os.path.isfile(binary):
