@@ -41,6 +41,23 @@ module ashcroft_core #(
 
   import ashcroft_pkg::*;
 
+  // ---- Reset replicas ---------------------------------------------------------------
+
+  // Each unit gets its own copy of the sample reset, asserted at once and
+  // released one cycle after the root, so no single net fans out to every
+  // flip-flop of the core. Every copy releases on the same edge.
+  localparam int RESET_COPIES = NUM_OFDMA * 2 + 2;
+
+  (* keep *) logic [RESET_COPIES-1:0] rst_copy;
+
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_reset
+    reset_replica u_replica (
+      .clk       (clk_sample),
+      .rst_in    (rst_sample),
+      .rst_out   (rst_copy[copy])
+    );
+  end
+
   // ---- OFDMA channels -------------------------------------------------------------
 
   logic [NUM_OFDMA-1:0]                 sym_done;
@@ -61,7 +78,7 @@ module ashcroft_core #(
 
     ofdma_channelizer u_channelizer (
       .clk         (clk_sample),
-      .rst         (rst_sample),
+      .rst         (rst_copy[2 * channel]),
       .adc_valid   (adc_valid),
       .adc_count   (adc_count),
       .adc_sample0 (adc_sample0),
@@ -77,7 +94,7 @@ module ashcroft_core #(
 
     symbol_window u_window (
       .clk          (clk_sample),
-      .rst          (rst_sample),
+      .rst          (rst_copy[2 * channel + 1]),
       .enable       (ofdma_enable[channel]),
       .z_valid      (z_valid),
       .z_label      (z_label),
@@ -121,7 +138,7 @@ module ashcroft_core #(
     .NUM_CH (NUM_OFDMA)
   ) u_fft (
     .clk                (clk_sample),
-    .rst                (rst_sample),
+    .rst                (rst_copy[2 * NUM_OFDMA]),
     .sym_done           (sym_done),
     .sym_info           (sym_info),
     .sym_release        (sym_release),
@@ -162,7 +179,7 @@ module ashcroft_core #(
     .NUM_ATDMA (NUM_ATDMA)
   ) u_atdma (
     .clk            (clk_sample),
-    .rst            (rst_sample),
+    .rst            (rst_copy[2 * NUM_OFDMA + 1]),
     .adc_valid      (adc_valid),
     .adc_count      (adc_count),
     .adc_sample0    (adc_sample0),
