@@ -34,6 +34,30 @@ def plant_fault(netlist, out):
     return path
 
 
+def stub_core(netlist, out):
+    """Shell and top of the netlist with a core whose outputs are tied low. Icarus
+    elaborates the shell in about a minute, and the whole netlist in over 45."""
+    with open(netlist) as handle:
+        text = handle.read()
+    modules = {}
+    for name in ("ashcroft_shell", "ashcroft_top", "ashcroft_core_gates"):
+        match = re.search(rf"^module {name}\b.*?^endmodule", text, re.S | re.M)
+        if match is None:
+            return None
+        modules[name] = match.group(0)
+    ports = re.findall(r"^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?(\w+);", modules["ashcroft_core_gates"], re.M)
+    lines = ["module ashcroft_core (" + ", ".join(name for _, _, name in ports) + ");"]
+    for direction, msb, name in ports:
+        lines.append(f"  {direction} " + (f"[{msb}:0] " if msb else "") + f"{name};")
+        if direction == "output":
+            lines.append(f"  assign {name} = '0;")
+    lines.append("endmodule")
+    path = os.path.join(out, os.path.basename(netlist).replace(".v", "_core_stub.v"))
+    with open(path, "w") as handle:
+        handle.write("\n".join([modules["ashcroft_shell"], modules["ashcroft_top"]] + lines) + "\n")
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state netlist run, fails on unknown control outputs")
     parser.add_argument("--variant", default="A", choices=sorted(run_netlist.run_case.VARIANTS))
@@ -41,6 +65,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "netlist"))
     parser.add_argument("--netlist", help="use this synthesis folder instead of synthesizing")
     parser.add_argument("--plant", action="store_true", help="run a copy with an X on the frame lane")
+    parser.add_argument("--core-stub", action="store_true", help="replace the core by outputs tied low")
     parser.add_argument("--timeout", type=float, default=1800.0, help="simulation limit in seconds")
     args = parser.parse_args()
 
@@ -67,9 +92,13 @@ def main():
         netlist = plant_fault(netlist, out)
         if not stages.result("planted fault", netlist is not None, "frame lane gearbox D1 tied to X"):
             return stages.finish()
+    if args.core_stub:
+        netlist = stub_core(netlist, out)
+        if not stages.result("core stub", netlist is not None, "core outputs tied low"):
+            return stages.finish()
 
     # ---- Compile
-    label = "fourstate_planted" if args.plant else "fourstate"
+    label = "fourstate" + ("_planted" if args.plant else "") + ("_core_stub" if args.core_stub else "")
     run_dir = os.path.join(build_dir, "runs", f"{label}_{args.variant}")
     os.makedirs(run_dir, exist_ok=True)
     image = os.path.join(run_dir, "sim.vvp")
@@ -79,7 +108,7 @@ def main():
              + sorted(glob.glob(os.path.join(top, "sim", "ecp5", "*.sv")))
              + [os.path.join(cells, "common_sim.vh"), os.path.join(cells, "ccu2c_sim.vh"),
                 os.path.join(HERE, "models", "DP16KD.v"), os.path.join(HERE, "models", "MULT18X18D.v"),
-                netlist, wrapper, os.path.join(HERE, "tb_fourstate.sv")])
+                netlist] + ([] if args.core_stub else [wrapper]) + [os.path.join(HERE, "tb_fourstate.sv")])
     missing = [f for f in files if not os.path.isfile(f)]
     if not stages.result("sources", not missing, f"missing {missing}" if missing else f"{len(files)} files"):
         return stages.finish()
