@@ -62,21 +62,22 @@ sim:
 
 # ---- Synthesis: shell once, core per variant, netlist-level link --------------------
 
-SHELL_SYNTH := synth_ecp5 -nowidelut -top ashcroft_shell
-CORE_SYNTH  := synth_ecp5 -nowidelut -top ashcroft_core
+SLANG_READ  := read_slang --keep-hierarchy
+SHELL_SYNTH := synth_ecp5 -nowidelut -noflatten -top ashcroft_shell
+CORE_SYNTH  := synth_ecp5 -nowidelut -noflatten -top ashcroft_core
 
 $(SYN)/shell.stamp: FORCE
-	@flow/content_stamp.sh $@ "$(SHELL_SYNTH)" $(SHELL_SRC) $(ROM_FILES)
+	@flow/content_stamp.sh $@ "$(SLANG_READ) $(SHELL_SYNTH)" $(SHELL_SRC) $(ROM_FILES)
 
 $(SYN)/shell.json: $(SYN)/shell.stamp
-	$(YOSYS) -l $(SYN)/shell.log -p "read_slang --top ashcroft_shell $(ECP5_CELLS) $(SHELL_SRC); \
+	$(YOSYS) -l $(SYN)/shell.log -p "$(SLANG_READ) --top ashcroft_shell $(ECP5_CELLS) $(SHELL_SRC); \
 	  $(SHELL_SYNTH); write_json $@"
 
 $(SYN)/core_%.stamp: FORCE
-	@flow/content_stamp.sh $@ "$(CORE_SYNTH) $(OFDMA_$*) $(ATDMA_$*)" $(CORE_SRC) $(ROM_FILES)
+	@flow/content_stamp.sh $@ "$(SLANG_READ) $(CORE_SYNTH) $(OFDMA_$*) $(ATDMA_$*)" $(CORE_SRC) $(ROM_FILES)
 
 $(SYN)/core_%.json: $(SYN)/core_%.stamp
-	$(YOSYS) -l $(SYN)/core_$*.log -p "read_slang --top ashcroft_core \
+	$(YOSYS) -l $(SYN)/core_$*.log -p "$(SLANG_READ) --top ashcroft_core \
 	  -G NUM_OFDMA=$(OFDMA_$*) -G NUM_ATDMA=$(ATDMA_$*) $(CORE_SRC); \
 	  $(CORE_SYNTH); write_json $@"
 
