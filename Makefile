@@ -51,7 +51,7 @@ lint:
 # ---- Tests -------------------------------------------------------------------------
 
 model-test:
-	PYTHONPATH=model python3 -m pytest -q tests/model tests/tb_selftest
+	PYTHONPATH=model python3 -m pytest -q tests/model tests/tb_selftest tests/flow
 
 unit:
 	@for script in $(sort $(wildcard tests/unit/*/run.sh)); do \
