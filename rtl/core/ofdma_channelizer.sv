@@ -77,6 +77,20 @@ module ofdma_channelizer
   logic [23:0]            sample_delay;
   logic [SIDE-1:0]        y_side;
 
+  // ---- Reset copies ---------------------------------------------------------
+
+  // Each filter stage gets its own copy of the reset, so the copy that a stage
+  // also reads as data stays next to it. All copies release on the same edge.
+  logic [6:0] rst_local;
+
+  for (genvar stage = 0; stage < 7; stage++) begin : g_reset
+    reset_replica u_replica (
+      .clk     (clk),
+      .rst_in  (rst),
+      .rst_out (rst_local[stage])
+    );
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) valid_delay <= '0;
     else     valid_delay <= {valid_delay[NCO_LATENCY-2:0], in_valid};
@@ -84,14 +98,14 @@ module ofdma_channelizer
 
   halfband_delay #(.WIDTH(24), .DEPTH(NCO_LATENCY)) u_sample_delay (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst_local[0]),
     .in_data  ({in_sample1, in_sample0}),
     .out_data (sample_delay)
   );
 
   halfband_delay #(.WIDTH(SIDE), .DEPTH(NCO_LATENCY + 2)) u_side_delay (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst_local[1]),
     .in_data  ({in_count[LABEL_TOP:1], in_slip}),
     .out_data (y_side)
   );
@@ -173,7 +187,7 @@ module ofdma_channelizer
     .SIDE_WIDTH (SIDE)
   ) u_hb1_i (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_local[2]),
     .in_valid      (y_valid),
     .in_side       (y_side),
     .window        ({history1_i, y0_i}),
@@ -190,7 +204,7 @@ module ofdma_channelizer
     .SIDE_WIDTH (1)
   ) u_hb1_q (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_local[3]),
     .in_valid      (y_valid),
     .in_side       (1'b0),
     .window        ({history1_q, y0_q}),
@@ -232,7 +246,7 @@ module ofdma_channelizer
     .SIDE_WIDTH (SIDE - 1)
   ) u_hb2_i (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_local[4]),
     .in_valid      (hb2_trigger),
     .in_side       ({u_side[SIDE-1:2], hb2_slip}),
     .window        ({history2_i, u_i}),
@@ -249,7 +263,7 @@ module ofdma_channelizer
     .SIDE_WIDTH (1)
   ) u_hb2_q (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_local[5]),
     .in_valid      (hb2_trigger),
     .in_side       (1'b0),
     .window        ({history2_q, u_q}),
@@ -270,7 +284,7 @@ module ofdma_channelizer
     .LABEL_BITS (SIDE - 2)
   ) u_hb3 (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_local[6]),
     .in_valid       (v_valid),
     .in_label       (v_side[SIDE-2:1]),
     .label_base     (expected_count[47:3]),
