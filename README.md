@@ -36,14 +36,14 @@ be a link to a cache folder.
 
 | Command | What it does | Time |
 |---|---|---|
-| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs `make ci` stage by stage | about 20 min |
+| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs `make ci` stage by stage | 9 min in a fresh clone of `df16566` |
 | `make ci` | lint, model tests, unit tests, short top-level cases, synthesis and packing of both variants, planted faults | |
 | `make lint` | constraint check and Verilator lint of both variants | 1 min |
 | `make model-test` | model and checker self-tests under pytest | 1 min |
 | `make unit` | every unit testbench (`tests/unit/*/run.sh`) | 5 min |
 | `make sim` | short top-level cases under Verilator, checked bit-exact against the model | 3 min |
 | `make synth` / `make pack` | shell synthesized once out of context, each variant's core, joined by port name, packed by nextpnr | 10 min |
-| `make full` | full-size place and route of both variants on four seeds side by side, timing, placement picture, bitstream | about 1 h |
+| `make full` | full-size place and route of both variants on four seeds side by side, timing, placement picture, bitstream | does not finish routing yet (known issue 1) |
 
 One case by hand: `python3 tests/run_case.py coincident_short --variant A`.
 The EVM run on the model: `PYTHONPATH=model python3 -m ashcroft_model.evm_run --budget`.
@@ -86,7 +86,7 @@ reason.
 |---|---|---|
 | 1 | Full-size placement and routing of either variant does not close. | See the full-size run records in `runs/pnr/`. The first placement could not be legalized with 82% of the flip-flops in use. After the flip-flop cuts (variant A at 62% flip-flops, 73% LUT4) the design places, but router2 still leaves 12,000 to 30,000 overused wires after 20 iterations and the overuse grows, so no bitstream, hold check or routed timing exists yet. |
 | 2 | The design is larger than the specification's estimates: variant A packs to about 61,000 LUT4 (estimate 45,300), variant B to about 57,000 (estimate 46,900). | The channelizer takes about 6,700 LUT4 against 3,200, the ATDMA channel about 2,400 against 1,800 and the symbol tracker about 2,500 against 2,000. This is the main cause of issue 1. |
-| 3 | The pre-route estimate of the sample clock is about 50 MHz against 102.4 MHz. | Synthesis merges identical valid and reset registers across the four channelizers, so single flip-flops drive up to 7,800 loads across the die. Per-unit reset replicas are in the RTL, and synthesis with the hierarchy kept removes the merging at a cost of about 4,000 LUT4; that build has not been routed yet. |
+| 3 | The sample clock does not reach 102.4 MHz even in a small build. | In the full design the placer estimates 51 to 69 MHz. Flattened synthesis merged identical valid and reset registers of separate units into nets of 2,600 to 7,800 loads; synthesis now keeps the hierarchy (estimate about 64 MHz, about 4,000 LUT4 more). A single-channel build that routes reached 94.4 MHz, limited by a reset read as data; with per-stage reset copies it reaches 99.1 MHz, now limited by routing inside the FFT butterfly (`runs/pnr/a-b-router2/README.md`). |
 | 4 | The capture unit and its SDRAM controller are not built. | The SDRAM pins are driven idle. Capture, trigger, readback and the refusal of readback during a capture are specified only. |
 | 5 | Variant A5 (a fifth ATDMA channel) is prepared as a parameter set but not simulated or closed. | It follows the first release. |
 | 6 | No shell placement lock is committed, and the shell locations of A and B have not been compared. | The lock is written from the first routed variant A, which does not exist yet (issue 1). The floorplan, lock and comparison scripts in `flow/` were exercised on variant B instead: a lock written from one placement of B held all 17,939 shell cells in place under another seed, and the comparison failed as it must on one moved cell. A lock only fits the shell netlist it was written from, so it must be written after the last change to the shell. |

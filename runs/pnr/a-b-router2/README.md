@@ -13,7 +13,7 @@ report or bitstream exists.
 | Flat | `848fcf3` | synthesis flattened by the SystemVerilog reader | A seeds 1 to 4, B seed 1, router2 |
 | Flat, router1 | `6a09ece` | as above | A seed 1, B seed 1 |
 | Hierarchical | `86b40b1` | shell and core synthesized with their hierarchy kept | A seeds 1 and 2, B seed 1, router2 |
-| Single channel | `86b40b1` | one OFDMA and one ATDMA channel, for diagnosis only | one run, routed |
+| Single channel | `86b40b1`, `6e5a576` | one OFDMA and one ATDMA channel, for diagnosis only | one run each, routed |
 
 The packed designs are given in the following table.
 
@@ -77,6 +77,19 @@ die. Keeping the hierarchy in synthesis removes that merging and raises the
 estimate from about 51 to 64 MHz, at a cost of about 4,000 LUT4. The reset that
 units read as data is the second cause, as the single-channel run shows.
 
+The same single-channel build after the channelizer's per-stage reset copies
+(`6e5a576`) routed in 171 s and moved the sample-clock path into the FFT
+butterfly's saturation, of which 7.0 of 10.1 ns are routing:
+
+| Clock, MHz | Before (`86b40b1`) | After (`6e5a576`) |
+|---|---|---|
+| Sample (102.4) | 94.38 | 99.05 |
+| Link (120) | 121.02 | 105.39 |
+| Control (50) | 68.45 | 70.21 |
+
+The link clock's new limit is a route of 5.34 ns inside the output buffer's
+word packer, so it depends on placement rather than logic depth.
+
 ## 4 Fixes
 
 The following changes are in the repository:
@@ -97,3 +110,11 @@ hook, which routed variant B in an earlier experiment.
 No run produced a routed full-size netlist, so routed timing, hold, the
 crossing delays, the bitstream and the shell comparison between variants are
 all unchecked.
+
+## 6 Pictures
+
+`single-channel-placement.png` shows the routed single-channel build at
+`6e5a576` (shell orange, core blue, darker tiles hold EBRs and multipliers).
+Without the floorplan hook the placer puts the shell in the middle of the die,
+away from its banks. `variant-a-placement.png` shows a placement of variant A
+at `86b40b1` (seed 1, not routed).
