@@ -50,6 +50,11 @@ A seed 4:  iter=6  overused=24265   iter=11 overused=24315   iter=14 overused=29
 B seed 1:  iter=5  overused=20440   iter=10 overused=14732   iter=13 overused=15874
 ```
 
+The hierarchical builds fared no better (A seed 1 at 30,367 overused wires in
+iteration 16, B seed 1 at 26,197 in iteration 18), nor did the analytic placer
+with its density capped at 0.7 (`--placer heap --placer-heap-beta 0.7`, flat
+variant A, 34,315 in iteration 9).
+
 The single-channel build (29% of the flip-flops) routed in 169 s of router2
 and reported:
 
