@@ -922,7 +922,9 @@ coincident symbols is then unloaded about ``4 * 700 + 480 = 3,280`` cycles
 after the requests, against 4,192. These are derived estimates. The measured
 compute cycles per symbol (``FFT_CYCLES[15:0]``, target 900) and the worst
 time from completion to unloaded (``FFT_CYCLES[31:16]``, limit 4,192) come
-from the coincident-boundary case at prefix 24 on four channels.
+from the coincident-boundary case at prefix 24 on four channels. The
+full-length run of that case at commit ``3942663`` measured 698 cycles a
+symbol and a worst time of 2,919 cycles (top-level run record).
 
 12.2 OFDMA Latency
 ------------------
@@ -948,7 +950,8 @@ The group delay of the channelizer is 243 ADC samples (1.19 µs) by the model,
 and the capture adds about 0.1 µs. In A5 the link drains a symbol in 7.04 µs against one
 FFT result every 6.8 µs, so the queue grows by under one symbol across the
 four. The measured figure comes from the checker's latency report on the
-coincident-boundary case.
+coincident-boundary case, which gave 34.6 µs in variant A at commit
+``3942663`` (top-level run record). Variant A5 has not been run.
 
 12.3 ATDMA Latency
 ------------------
