@@ -173,7 +173,30 @@ rows 22 and 82 and at the right end of rows 46 and 70, so the middle of rows 46
 and 70, between the multiplier rows, stays with the FFT and the symbol
 buffers.
 
-4.2 Shell Freeze
+4.2 Strips as Built
+-------------------
+
+``flow/floorplan.py`` derives the strips that the placement hook applies. It
+grows each strip from its edge until its logic is at most 70% full, so the
+strips are narrower than the planning table above. The strips written for
+variant A at commit ``6b624dc`` are given in the following table. The top
+strip is left without a region until the capture unit exists.
+
+.. table:: Strips applied by the placement hook, variant A
+
+   ======  =============================  ===============  ===============  =========
+   Strip   Rectangles (columns, rows)     Shell LUTs       Shell FFs        Shell EBR
+   ======  =============================  ===============  ===============  =========
+   adc     2-9, 11-33                     626 / 1,408      411 / 1,408      0
+   link    113-124, 11-57                 2,864 / 4,224    2,180 / 4,224    14 / 20
+   host    2-124, 84-93                   6,655 / 9,840    5,236 / 9,840    2 / 3
+   ======  =============================  ===============  ===============  =========
+
+The core then has 68,168 LUT and flip-flop sites, 185 EBR and all 156
+multipliers, and variant A fills 75% of its LUT sites and 70% of its
+flip-flop sites.
+
+4.3 Shell Freeze
 ----------------
 
 Region constraints keep every core cell out of the strips and every shell cell

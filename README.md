@@ -47,6 +47,9 @@ be a link to a cache folder.
 
 One case by hand: `python3 tests/run_case.py coincident_short --variant A`.
 The EVM run on the model: `PYTHONPATH=model python3 -m ashcroft_model.evm_run --budget`.
+The gate-level smoke case, the four-state run and the coverage report are
+described in `tests/netlist/README.rst`, and the floorplan, shell lock and
+shell comparison scripts in `flow/` are run as `doc/pinout.rst` describes.
 
 Tools: yosys with `read_slang`, nextpnr-ecp5 and ecppack with the Trellis
 database, Verilator 5, Icarus Verilog, Python 3 with NumPy and pytest.
