@@ -87,9 +87,9 @@ reason.
 
 | # | Known issue | Reason |
 |---|---|---|
-| 1 | Full-size placement and routing of either variant does not close. | See the full-size run records in `runs/pnr/`. The first placement could not be legalized with 82% of the flip-flops in use. After the flip-flop cuts (variant A at 62% flip-flops, 73% LUT4) the design places, but router2 still leaves 12,000 to 30,000 overused wires after 20 iterations and the overuse grows, so no bitstream, hold check or routed timing exists yet. |
+| 1 | Full-size placement and routing of either variant does not close. | See the full-size run records in `runs/pnr/`. The first placement could not be legalized with 82% of the flip-flops in use. After the flip-flop cuts (variant A at 62 to 66% flip-flops, 73 to 78% LUT4) the design places, with and without the floorplan hook, but router2 stalls at 12,000 to 30,000 overused wires, so no bitstream, hold check or routed timing exists yet. |
 | 2 | The design is larger than the specification's estimates: variant A packs to about 61,000 LUT4 (estimate 45,300), variant B to about 57,000 (estimate 46,900). | The channelizer takes about 6,700 LUT4 against 3,200, the ATDMA channel about 2,400 against 1,800 and the symbol tracker about 2,500 against 2,000. This is the main cause of issue 1. |
-| 3 | The sample clock does not reach 102.4 MHz even in a small build. | In the full design the placer estimates 51 to 69 MHz. Flattened synthesis merged identical valid and reset registers of separate units into nets of 2,600 to 7,800 loads; synthesis now keeps the hierarchy (estimate about 64 MHz, about 4,000 LUT4 more). A single-channel build that routes reached 94.4 MHz, limited by a reset read as data; with per-stage reset copies it reaches 99.1 MHz, now limited by routing inside the FFT butterfly (`runs/pnr/a-b-router2/README.md`). |
+| 3 | The sample clock does not reach 102.4 MHz even in a small build. | In the full design the placer estimates 51 to 69 MHz without the floorplan hook and 72 to 83 MHz with it. Flattened synthesis merged identical valid and reset registers of separate units into nets of 2,600 to 7,800 loads; synthesis now keeps the hierarchy (estimate about 64 MHz, about 4,000 LUT4 more). A single-channel build that routes reached 94.4 MHz, limited by a reset read as data; with per-stage reset copies it reaches 99.1 MHz, now limited by routing inside the FFT butterfly (`runs/pnr/a-b-router2/README.md`). |
 | 4 | The capture unit and its SDRAM controller are not built. | The SDRAM pins are driven idle. Capture, trigger, readback and the refusal of readback during a capture are specified only. |
 | 5 | Variant A5 (a fifth ATDMA channel) is prepared as a parameter set but not simulated or closed. | It follows the first release. |
 | 6 | No shell placement lock is committed, and the shell locations of A and B have not been compared. | The lock is written from the first routed variant A, which does not exist yet (issue 1). The floorplan, lock and comparison scripts in `flow/` were exercised on variant B instead: a lock written from one placement of B held all 17,939 shell cells in place under another seed, and the comparison failed as it must on one moved cell. A lock only fits the shell netlist it was written from, so it must be written after the last change to the shell. |

@@ -14,6 +14,7 @@ report or bitstream exists.
 | Flat, router1 | `6a09ece` | as above | A seed 1, B seed 1 |
 | Hierarchical | `86b40b1` | shell and core synthesized with their hierarchy kept | A seeds 1 and 2, B seed 1, router2 |
 | Single channel | `86b40b1`, `6e5a576` | one OFDMA and one ATDMA channel, for diagnosis only | one run each, routed |
+| Floorplanned | `6b624dc` | hierarchical, shell confined to edge strips | A and B seed 1, router2 |
 
 The packed designs are given in the following table.
 
@@ -95,6 +96,16 @@ butterfly's saturation, of which 7.0 of 10.1 ns are routing:
 The link clock's new limit is a route of 5.34 ns inside the output buffer's
 word packer, so it depends on placement rather than logic depth.
 
+Last, both variants at `6b624dc` were placed with the floorplan hook, which
+keeps the shell in edge strips beside its banks (`doc/pinout.rst`, section 4.2),
+and routed with router2. The floorplan raised the placer's estimates but did
+not make the design routable:
+
+| Variant, seed 1, floorplan | Sample (102.4) | Link (120) | Control (50) | Router2 |
+|---|---|---|---|---|
+| A | 83.2 | 103.4 | 59.5 | 18,484 to 19,101 overused wires in iterations 11 to 13 |
+| B | 71.7 | 108.3 | 55.5 | 17,730 to 18,225 in iterations 9 to 11 |
+
 ## 4 Fixes
 
 The following changes are in the repository:
@@ -103,12 +114,15 @@ The following changes are in the repository:
 - Each core unit takes its own reset copy (`986eb1d`), and each filter stage of
   the channelizer takes its own (`6e5a576`).
 - Full-size runs use router2.
+- The floorplan hook exists and raises the sample-clock estimate of variant A
+  from about 64 to 83 MHz; the Makefile's full-size target does not apply it
+  yet.
 
 Still needed, in order: fewer LUTs in the channelizer (it is about twice its
 estimate) and in the ATDMA channel, so that the design comes near the
 estimated 45,000 LUTs; registered unit boundaries on the buses that cross the
 die (ADC stream, descriptors, buffer read bus, bin stream); then the floorplan
-hook, which routed variant B in an earlier experiment.
+hook in the full-size target.
 
 ## 5 Not Checked
 
