@@ -110,10 +110,17 @@ mutation:
 VARIANTS ?= A B
 FULL_RUNS := $(foreach v,$(VARIANTS),$(foreach s,$(SEEDS),$(PNR)/$(v)/seed$(s)/timing.txt))
 
+# Shell strips come from variant A's netlist; the shell is the same in every variant.
+$(PNR)/regions.json: $(SYN)/top_A.json
+	@mkdir -p $(PNR)
+	python3 flow/floorplan.py --netlist $< --out $@ --sites $(PNR)/sites.json
+
 # nextpnr's exit status is kept, and the timing check reads the report either way.
-$(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF)
+$(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF) $(PNR)/regions.json
 	@mkdir -p $(PNR)/$*
+	FLOORPLAN_REGIONS=$(PNR)/regions.json \
 	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --router router2 \
+	  --pre-place flow/nextpnr_floorplan.py \
 	  --seed $(subst seed,,$(lastword $(subst /, ,$*))) \
 	  --report $(PNR)/$*/report.json --write $(PNR)/$*/routed.json \
 	  --textcfg $(PNR)/$*/top.config -l $(PNR)/$*/nextpnr.log; \

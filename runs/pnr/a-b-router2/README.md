@@ -114,15 +114,13 @@ The following changes are in the repository:
 - Each core unit takes its own reset copy (`986eb1d`), and each filter stage of
   the channelizer takes its own (`6e5a576`).
 - Full-size runs use router2.
-- The floorplan hook exists and raises the sample-clock estimate of variant A
-  from about 64 to 83 MHz; the Makefile's full-size target does not apply it
-  yet.
+- The floorplan hook raises the sample-clock estimate of variant A from about
+  64 to 83 MHz, and the Makefile's full-size target now applies it.
 
 Still needed, in order: fewer LUTs in the channelizer (it is about twice its
 estimate) and in the ATDMA channel, so that the design comes near the
 estimated 45,000 LUTs; registered unit boundaries on the buses that cross the
-die (ADC stream, descriptors, buffer read bus, bin stream); then the floorplan
-hook in the full-size target.
+die (ADC stream, descriptors, buffer read bus, bin stream).
 
 ## 5 Not Checked
 
