@@ -3,16 +3,40 @@
 # timing_check.py
 # Judge a routed design's clocks from nextpnr's report
 # ==============================================================================
-"""Prints every clock's achieved and required frequency and fails on any miss.
+"""Prints every clock's achieved and required frequency and the hold result.
 
-A report without a clock table, a log that shows nextpnr stopped early, or a clock
-without a constraint is a failure, never a pass.
+The routed timing is the last one that nextpnr logs, after "Routing complete".
+nextpnr prints a hold count only when it is not zero, so a routed log without
+that line has no hold violation. A log that shows no finished routing, a report
+without a clock table, or a clock without a constraint fails.
 """
 
 import argparse
 import json
 import re
 import sys
+
+
+def routed_section(log):
+    marker = log.rfind("Routing complete.")
+    if marker < 0:
+        return None
+    if "Program finished normally." not in log[marker:]:
+        return None
+    return log[marker:]
+
+
+def hold_violations(section):
+    counts = [int(count) for count in re.findall(r"(\d+) Hold/min time violations", section)]
+    worst = []
+    for match in re.finditer(r"Hold/min time violation for (?:clock|path) (.+?):\n", section):
+        worst.append(match.group(1))
+    return (counts[-1] if counts else 0), worst
+
+
+def crossings(section):
+    found = re.findall(r"Critical path report for cross-domain path '(.+?)' -> '(.+?)':", section)
+    return sorted(set(found))
 
 
 def main():
@@ -27,13 +51,15 @@ def main():
     except (OSError, ValueError) as error:
         sys.exit(f"timing_check: {error}")
 
+    section = routed_section(log)
+    if section is None:
+        print("timing_check: nextpnr did not finish routing, so no clock is judged")
+        sys.exit(1)
+
     fmax = report.get("fmax")
     if not fmax:
-        sys.exit("timing_check: report has no fmax section")
-    if "Program finished normally" not in log and "Info: Program finished" not in log:
-        routed = re.search(r"Routing complete|Router2 time", log)
-        if not routed:
-            print("timing_check: nextpnr did not finish routing")
+        print("timing_check: report has no fmax section")
+        sys.exit(1)
 
     failed = False
     print(f"{'clock':48s} {'achieved':>10s} {'required':>10s}  result")
@@ -47,6 +73,16 @@ def main():
         verdict = "met" if achieved >= required else "MISSED"
         failed |= achieved < required
         print(f"{clock:48s} {achieved:10.2f} {required:10.2f}  {verdict}")
+
+    count, paths = hold_violations(section)
+    print(f"hold violations after routing: {count}")
+    for path in paths:
+        print(f"  hold violation on {path}")
+    failed |= count > 0
+
+    print("cross-domain paths timed by nextpnr (not constrained by it):")
+    for start, end in crossings(section):
+        print(f"  {start} -> {end}")
     sys.exit(1 if failed else 0)
 
 
