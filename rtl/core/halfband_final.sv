@@ -30,7 +30,6 @@ module halfband_final #(
   localparam int PHASES    = 4;
   localparam int MULTS     = PAIRS / PHASES;
   localparam int CENTRE    = (LEN - 1) / 2;
-  localparam int BANK_BITS = $clog2(MULTS);
   localparam int TREE      = $clog2(MULTS);
   localparam int DEPTH     = 16;
 
@@ -73,16 +72,13 @@ module halfband_final #(
   logic [1:0]  phase;
   logic        run_end, start;
   logic        slip_pending;
-  logic        clearing;
 
   assign run_end = !running || (phase == 2'd3);
 
   always_comb begin
     pop   = 1'b0;
     start = 1'b0;
-    if (clearing) begin
-      pop   = 1'b0;
-    end else if (run_end) begin
+    if (run_end) begin
       pop   = head_valid;
       start = head_valid && head_trigger;
     end else if (phase == 2'd1) begin
@@ -120,9 +116,9 @@ module halfband_final #(
     else if (pop)   slip_pending <= slip_pending || head[WORD-1];
   end
 
-  // Label, slip mark and centre sample of a run wait in a four-entry record
-  // until the run's sum is rounded; runs start at least four cycles apart, so
-  // an entry is read long before it is written again.
+  // Label and slip mark of a run wait in a four-entry record until the run's
+  // sum is rounded; runs start at least four cycles apart, so an entry is
+  // read long before it is written again.
   logic [1:0] run_index;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -132,187 +128,96 @@ module halfband_final #(
 
   // ---- Sample store ---------------------------------------------------------
 
-  // The last LEN + 1 samples sit in LUT RAM, banked so that the seven a-side and
-  // the seven b-side reads of a phase each fall in seven different banks.
-  // Address n is kept as row n / (2 MULTS), bank (n / 2) mod MULTS and parity
-  // n mod 2. Every sample goes to an a copy and a b copy of its bank and to
-  // the centre ring. After a reset all banks are cleared for sixteen cycles,
-  // which gives the zero state that the filter starts from.
-  localparam int RING_BITS  = $clog2(CENTRE + 2);
-  localparam int RING_BANKS = (2 ** RING_BITS + 15) / 16;
+  // Every popped sample is written at the same address of fifteen block RAMs:
+  // an a copy and a b copy for each multiplier and one for the centre tap.
+  // The store is never cleared. Until the pointer first wraps after a reset,
+  // an address computed below zero holds no sample of this run and reads as
+  // zero, which gives the zero state that the filter starts from.
+  localparam int ADDRESS_BITS = $clog2(LEN + 3);
+  localparam int STORE_DEPTH  = 2 ** ADDRESS_BITS;
 
-  if (RING_BITS < 4) begin : g_ring_check
-    $error("halfband_final: centre ring shorter than one LUT RAM");
-  end
-
-  logic [4:0]            clear_count;
-  logic [2:0]            write_row;
-  logic [BANK_BITS-1:0]  write_bank;
-  logic                  write_parity;
-  logic [RING_BITS-1:0]  ring_pointer;
-
-  assign clearing = !clear_count[4];
+  logic [ADDRESS_BITS-1:0] store_pointer, run_pointer;
+  logic                    wrapped;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      clear_count  <= '0;
-      write_row    <= '0;
-      write_bank   <= '0;
-      write_parity <= 1'b0;
-      ring_pointer <= '0;
-    end else begin
-      if (clearing) clear_count <= clear_count + 5'd1;
-      if (pop) begin
-        write_parity <= !write_parity;
-        if (write_parity) begin
-          if (write_bank == BANK_BITS'(MULTS - 1)) begin
-            write_bank <= '0;
-            write_row  <= write_row + 3'd1;
-          end else begin
-            write_bank <= write_bank + BANK_BITS'(1);
-          end
-        end
-        ring_pointer <= ring_pointer + RING_BITS'(1);
-      end
+      store_pointer <= '0;
+      wrapped       <= 1'b0;
+    end else if (pop) begin
+      store_pointer <= store_pointer + ADDRESS_BITS'(1);
+      if (&store_pointer) wrapped <= 1'b1;
     end
   end
 
   // Store write, registered to keep the RAM write enables on flops
-  logic                  store_valid;
-  logic [35:0]           store_data;
-  logic [3:0]            store_entry;
-  logic [MULTS-1:0]      store_bank;
-  logic [RING_BITS-1:0]  store_ring;
-  logic [RING_BANKS-1:0] store_ring_bank;
+  logic                    store_valid;
+  logic [35:0]             store_data;
+  logic [ADDRESS_BITS-1:0] store_address;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) store_valid <= 1'b0;
-    else     store_valid <= pop || clearing;
+    else     store_valid <= pop;
   end
 
   always_ff @(posedge clk) begin
-    store_data  <= clearing ? 36'd0 : head[35:0];
-    store_entry <= clearing ? clear_count[3:0] : {write_row, write_parity};
-    store_ring  <= clearing ? RING_BITS'(clear_count[3:0]) : ring_pointer;
-    for (int k = 0; k < MULTS; k++)
-      store_bank[k] <= clearing || (write_bank == BANK_BITS'(k));
-    for (int k = 0; k < RING_BANKS; k++)
-      store_ring_bank[k] <= clearing || (ring_pointer[RING_BITS-1:4] == (RING_BITS-4)'(k));
+    store_data    <= head[35:0];
+    store_address <= store_pointer;
+    if (start) run_pointer <= store_pointer;
   end
 
   // ---- Read addresses -------------------------------------------------------
 
-  // The trigger sample's address is taken when the run starts. In phase p,
-  // bank k serves pair (bank - k) mod MULTS of that phase on the a side.
-  logic [2:0]           run_row;
-  logic [BANK_BITS-1:0] run_bank;
-  logic                 run_parity;
-  logic [RING_BITS-1:0] run_centre;
+  // Multiplier k takes pair 4k + p in phase p, so its a sample is 8k + 2p and
+  // its b sample LEN - 1 - 8k - 2p inputs older than the trigger. Two signed
+  // bases step through the phases and each copy adds its own constant. The
+  // reads of phase p are made a cycle after the engine is in it, once the
+  // trigger has been written.
+  logic signed [ADDRESS_BITS:0] base_a, base_b;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      run_row    <= write_row;
-      run_bank   <= write_bank;
-      run_parity <= write_parity;
-      run_centre <= ring_pointer - RING_BITS'(CENTRE);
+    if (running && phase == 2'd0) begin
+      base_a <= (ADDRESS_BITS+1)'(run_pointer);
+      base_b <= (ADDRESS_BITS+1)'(run_pointer) - (ADDRESS_BITS+1)'(LEN - 1);
+    end else begin
+      base_a <= base_a - (ADDRESS_BITS+1)'(2);
+      base_b <= base_b + (ADDRESS_BITS+1)'(2);
     end
   end
 
-  // The b reads go through the rotation and a register, so the a reads are
-  // made a cycle later and go straight into the fold adders.
-  logic [MULTS-1:0][3:0]  address_a, address_b;
-  logic [BANK_BITS-1:0]   rotation;
-  logic [1:0]             phase_1, phase_2;
-  logic [BANK_BITS-1:0]   bank_1, bank_2;
-  logic [2:0]             row_1;
-  logic                   parity_1;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < MULTS; k++) begin
-      address_b[k] <= {3'(run_row + 3'(phase) + 3'(k <= int'(run_bank))), run_parity};
-      address_a[k] <= {3'(row_1 - 3'(phase_1) - 3'(k > int'(bank_1))), parity_1};
-    end
-    rotation <= BANK_BITS'((2 * int'(run_bank) + 1) % MULTS);
-    phase_1  <= phase;
-    bank_1   <= run_bank;
-    row_1    <= run_row;
-    parity_1 <= run_parity;
-    phase_2  <= phase_1;
-    bank_2   <= bank_1;
-  end
-
-  // ---- Banks ----------------------------------------------------------------
+  // ---- Side-tap copies ------------------------------------------------------
 
   logic [MULTS-1:0][35:0] read_a, read_b;
 
-  for (genvar k = 0; k < MULTS; k++) begin : g_bank
-    (* ram_style = "distributed" *) logic [35:0] copy_a [16];
-    (* ram_style = "distributed" *) logic [35:0] copy_b [16];
+  for (genvar k = 0; k < MULTS; k++) begin : g_lane
+    (* ram_style = "block", no_rw_check *) logic [35:0] copy_a [STORE_DEPTH];
+    (* ram_style = "block", no_rw_check *) logic [35:0] copy_b [STORE_DEPTH];
+
+    logic [ADDRESS_BITS:0] address_a, address_b;
+
+    assign address_a = {base_a[ADDRESS_BITS:3] - (ADDRESS_BITS-2)'(k), base_a[2:0]};
+    assign address_b = {base_b[ADDRESS_BITS:3] + (ADDRESS_BITS-2)'(k), base_b[2:0]};
 
     always_ff @(posedge clk) begin
-      if (store_valid && store_bank[k]) begin
-        copy_a[store_entry] <= store_data;
-        copy_b[store_entry] <= store_data;
+      if (store_valid) begin
+        copy_a[store_address] <= store_data;
+        copy_b[store_address] <= store_data;
       end
     end
 
-    assign read_a[k] = copy_a[address_a[k]];
-    assign read_b[k] = copy_b[address_b[k]];
-  end
-
-  // ---- Centre ring ----------------------------------------------------------
-
-  logic [RING_BANKS-1:0][35:0] ring_read;
-
-  for (genvar k = 0; k < RING_BANKS; k++) begin : g_ring
-    (* ram_style = "distributed" *) logic [35:0] ring [16];
-
-    always_ff @(posedge clk)
-      if (store_valid && store_ring_bank[k]) ring[store_ring[3:0]] <= store_data;
-
-    assign ring_read[k] = ring[run_centre[3:0]];
-  end
-
-  // ---- Operand rotation -----------------------------------------------------
-
-  // Multiplier k takes a-bank k, whose pair has its b sample in bank
-  // (2 bank + 1 - k) mod MULTS. The b reads are mirrored by wiring and then
-  // rotated by that amount in BANK_BITS mux stages.
-  logic [BANK_BITS:0][MULTS-1:0][35:0] rotate;
-  logic [MULTS-1:0][35:0]              operand_b;
-
-  for (genvar k = 0; k < MULTS; k++) begin : g_mirror
-    assign rotate[0][k] = read_b[(MULTS - k) % MULTS];
-  end
-
-  for (genvar s = 0; s < BANK_BITS; s++) begin : g_rotate
-    for (genvar k = 0; k < MULTS; k++) begin : g_lane
-      localparam int FROM = (k - (1 << s) % MULTS + MULTS) % MULTS;
-      assign rotate[s+1][k] = rotation[s] ? rotate[s][FROM] : rotate[s][k];
+    always_ff @(posedge clk) begin
+      if (address_a[ADDRESS_BITS] && !wrapped) read_a[k] <= '0;
+      else                                     read_a[k] <= copy_a[address_a[ADDRESS_BITS-1:0]];
+      if (address_b[ADDRESS_BITS] && !wrapped) read_b[k] <= '0;
+      else                                     read_b[k] <= copy_b[address_b[ADDRESS_BITS-1:0]];
     end
-  end
-
-  always_ff @(posedge clk) operand_b <= rotate[BANK_BITS];
-
-  // ---- Run record -----------------------------------------------------------
-
-  (* ram_style = "distributed" *) logic [35:0] centre_record [4];
-  (* ram_style = "distributed" *) logic [LABEL_BITS-1:0] label_record [4];
-
-  // The label goes in as the run starts, into the entry that the run index
-  // is about to point at.
-  always_ff @(posedge clk) begin
-    if (start)
-      label_record[run_index + 2'd1] <= {slip_pending || head[WORD-1], head[WORD-2:37]};
-    if (running && phase == 2'd0)
-      centre_record[run_index] <= ring_read[run_centre[RING_BITS-1:4]];
   end
 
   // ---- Stage tags -----------------------------------------------------------
 
   // Stage s holds the first and last phase flags of a run and its record
-  // index; folds are at stage 3, products at stage 4, tree sums at
-  // 4 + TREE, the combined sum one later, the accumulator one after that.
+  // index; reads are at stage 1, folds at stage 3, products at stage 4, tree
+  // sums at 4 + TREE, the combined sum one later, the accumulator one after
+  // that.
   localparam int STAGES = TREE + 6;
 
   logic [STAGES:1]      first_tag, last_tag;
@@ -330,21 +235,56 @@ module halfband_final #(
 
   always_ff @(posedge clk) index_tag <= {index_tag[STAGES-1:1], run_index};
 
+  // ---- Centre copy ----------------------------------------------------------
+
+  // The centre sample is read with the last phase and held at the RAM output
+  // until the accumulator takes it, at most four cycles later, before the
+  // next run reads again.
+  localparam int ACCUMULATE = TREE + 5;
+
+  if (ACCUMULATE < 6 || ACCUMULATE > 9) begin : g_centre_check
+    $error("halfband_final: centre read held too long");
+  end
+
+  (* ram_style = "block", no_rw_check *) logic [35:0] centre_copy [STORE_DEPTH];
+
+  logic [ADDRESS_BITS:0] centre_address;
+  logic [35:0]           centre_read, centre;
+
+  assign centre_address = base_a - (ADDRESS_BITS+1)'(CENTRE - 2 * (PHASES - 1));
+
+  always_ff @(posedge clk) begin
+    if (store_valid) centre_copy[store_address] <= store_data;
+    if (last_tag[1]) begin
+      if (centre_address[ADDRESS_BITS] && !wrapped) centre_read <= '0;
+      else centre_read <= centre_copy[centre_address[ADDRESS_BITS-1:0]];
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (first_tag[ACCUMULATE-1]) centre <= centre_read;
+
+  // ---- Run record -----------------------------------------------------------
+
+  (* ram_style = "distributed" *) logic [LABEL_BITS-1:0] label_record [4];
+
+  // The label goes in as the run starts, into the entry that the run index
+  // is about to point at.
+  always_ff @(posedge clk)
+    if (start) label_record[run_index + 2'd1] <= {slip_pending || head[WORD-1], head[WORD-2:37]};
+
   // ---- Fold and split -------------------------------------------------------
 
-  // Tap table per multiplier, by phase and trigger bank
-  localparam int TAP_ENTRIES = PHASES << BANK_BITS;
-
-  function automatic logic [MULTS-1:0][TAP_ENTRIES-1:0][17:0] bank_taps();
-    logic [MULTS-1:0][TAP_ENTRIES-1:0][17:0] table_value = '0;
+  // Tap table per multiplier, by phase
+  function automatic logic [MULTS-1:0][PHASES-1:0][17:0] lane_taps();
+    logic [MULTS-1:0][PHASES-1:0][17:0] table_value = '0;
     for (int k = 0; k < MULTS; k++)
       for (int p = 0; p < PHASES; p++)
-        for (int b = 0; b < MULTS; b++)
-          table_value[k][(p << BANK_BITS) + b] = tap(2 * (MULTS * p + (b - k + MULTS) % MULTS));
+        table_value[k][p] = tap(2 * (PHASES * k + p));
     return table_value;
   endfunction
 
-  localparam logic [MULTS-1:0][TAP_ENTRIES-1:0][17:0] BANK_TAPS = bank_taps();
+  localparam logic [MULTS-1:0][PHASES-1:0][17:0] LANE_TAPS = lane_taps();
 
   // Products and sums are kept at the widths that the largest side tap needs
   function automatic longint side_tap_magnitude();
@@ -358,6 +298,13 @@ module halfband_final #(
   localparam int COEF_BITS    = $clog2(side_tap_magnitude() + 1) + 1;
   localparam int PRODUCT_BITS = 18 + COEF_BITS - 1;
 
+  logic [1:0] phase_1, phase_2;
+
+  always_ff @(posedge clk) begin
+    phase_1 <= phase;
+    phase_2 <= phase_1;
+  end
+
   // A folded pair needs 19 bits, so the multiplier takes its upper 18 bits and
   // the dropped bit adds the tap once more outside the multiplier.
   logic signed [1:0][MULTS-1:0][17:0]          fold_high;
@@ -367,16 +314,16 @@ module halfband_final #(
   for (genvar j = 0; j < MULTS; j++) begin : g_fold
     logic signed [18:0] sum_i, sum_q;
 
-    assign sum_i = 19'($signed(read_a[j][35:18])) + 19'($signed(operand_b[j][35:18]));
-    assign sum_q = 19'($signed(read_a[j][17:0]))  + 19'($signed(operand_b[j][17:0]));
+    assign sum_i = 19'($signed(read_a[j][35:18])) + 19'($signed(read_b[j][35:18]));
+    assign sum_q = 19'($signed(read_a[j][17:0]))  + 19'($signed(read_b[j][17:0]));
 
     always_ff @(posedge clk) begin
       fold_high[0][j]   <= sum_i[18:1];
       fold_low[0][j]    <= sum_i[0];
       fold_high[1][j]   <= sum_q[18:1];
       fold_low[1][j]    <= sum_q[0];
-      coefficient[0][j] <= COEF_BITS'(BANK_TAPS[j][{phase_2, bank_2}]);
-      coefficient[1][j] <= COEF_BITS'(BANK_TAPS[j][{phase_2, bank_2}]);
+      coefficient[0][j] <= COEF_BITS'(LANE_TAPS[j][phase_2]);
+      coefficient[1][j] <= COEF_BITS'(LANE_TAPS[j][phase_2]);
     end
   end
 
@@ -468,12 +415,7 @@ module halfband_final #(
     return (value < 0) ? -total : total;
   endfunction
 
-  localparam int ACCUMULATE = TREE + 5;
-
   logic signed [1:0][ACC_WIDTH-1:0] accumulator;
-  logic [35:0]                      centre;
-
-  always_ff @(posedge clk) centre <= centre_record[index_tag[ACCUMULATE-1]];
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_acc
     logic signed [ACC_WIDTH-1:0] base;
