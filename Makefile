@@ -122,11 +122,13 @@ $(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF) $(PN
 	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --router router2 \
 	  --pre-place flow/nextpnr_floorplan.py \
 	  --seed $(subst seed,,$(lastword $(subst /, ,$*))) \
-	  --report $(PNR)/$*/report.json --write $(PNR)/$*/routed.json \
+	  --report $(PNR)/$*/report.json --detailed-timing-report --write $(PNR)/$*/routed.json \
 	  --textcfg $(PNR)/$*/top.config -l $(PNR)/$*/nextpnr.log; \
 	  echo $$? > $(PNR)/$*/nextpnr.status
 	python3 flow/timing_check.py $(PNR)/$*/report.json --log $(PNR)/$*/nextpnr.log \
 	  > $@ || true
+	python3 flow/crossing_check.py $(PNR)/$*/routed.json $(PNR)/$*/report.json \
+	  > $(PNR)/$*/crossings.txt; echo $$? > $(PNR)/$*/crossings.status
 	python3 flow/placement_png.py $(PNR)/$*/routed.json $(PNR)/$*/placement.png
 	ecppack --compress $(PNR)/$*/top.config $(PNR)/$*/top.bit
 
