@@ -67,7 +67,9 @@ LUTRAM_READ_MIN = 0.153
 #   strobe  the toggle or request that the data rows of its crossing follow
 #   data    worst data arrival minus best strobe arrival below the bound
 # A group in the capture pattern names an instance, so the four descriptor
-# FIFOs are measured one by one.
+# FIFOs are measured one by one. C19 and the crossings of the capture unit
+# have no row while that unit is not built, so any path of theirs fails as
+# unlisted.
 SHELL = r"u_shell\."
 TRACKER = SHELL + r"u_tracker\.g_crossing\[(\d+)\]\.descriptors\."
 QUEUE = SHELL + r"u_outbuf\.u_queue\."
