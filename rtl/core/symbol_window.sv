@@ -98,8 +98,7 @@ module symbol_window
   logic [5:0]   front_rolloff;
   logic         active;
   logic [10:0]  position;
-  logic [6:0]   taper_address;
-  logic [2:0]   rolloff_eighths;
+  logic [7:0]   taper_address;
   logic         slip_seen;
 
   always_comb begin
@@ -161,29 +160,21 @@ module symbol_window
     end
   end
 
-  // Half table for roll-off 8k starts at line 2k(k-1)
-  function automatic logic [6:0] taper_start(input logic [2:0] k);
+  // Table for roll-off 8k starts at line 4k(k-1)
+  function automatic logic [7:0] taper_start(input logic [2:0] k);
     case (k)
-      3'd2:    return 7'd4;
-      3'd3:    return 7'd12;
-      3'd4:    return 7'd24;
-      3'd5:    return 7'd40;
-      3'd6:    return 7'd60;
-      3'd7:    return 7'd84;
-      default: return 7'd0;
+      3'd2:    return 8'd8;
+      3'd3:    return 8'd24;
+      3'd4:    return 8'd48;
+      3'd5:    return 8'd80;
+      3'd6:    return 8'd120;
+      3'd7:    return 8'd168;
+      default: return 8'd0;
     endcase
   endfunction
 
-  // The address climbs through the first half of the taper, holds once, and
-  // walks back down for the mirrored second half.
-  logic taper_upper, taper_turn;
-
-  assign taper_upper = taper_index >= {1'b0, rolloff_eighths, 2'b00};
-  assign taper_turn  = taper_index == {1'b0, rolloff_eighths, 2'b00} - 6'd1;
-
   always_ff @(posedge clk) begin
     if (start) begin
-      rolloff_eighths <= front_rolloff[5:3];
       tail_offset     <= -9'(front_rolloff);
       taper_row       <= 8'd128 - 8'(front_rolloff[5:3]);
       position        <= -11'(front.ncp);
@@ -194,11 +185,8 @@ module symbol_window
       position <= position + 11'd1;
       if (in_prefix) prefix_index <= prefix_index + 6'd1;
       if (in_body && in_taper) begin
-        taper_index <= taper_index + 6'd1;
-        if (taper_upper)
-          taper_address <= taper_address - 7'd1;
-        else if (!taper_turn)
-          taper_address <= taper_address + 7'd1;
+        taper_index   <= taper_index + 6'd1;
+        taper_address <= taper_address + 8'd1;
       end
     end
   end
@@ -236,32 +224,21 @@ module symbol_window
 
   // ---- Prefix tail and taper tables -----------------------------------------
 
-  // Kept in LUT RAM, because the eight block RAMs of the unit are all buffer.
-  (* ram_style = "distributed" *) logic [35:0] prefix_store [64];
+  // Both tables are block RAM with a registered read. Their addresses only
+  // move on a sample, and samples are at least three cycles apart, so the
+  // word read in the cycle before a body sample belongs to that sample.
+  (* ram_style = "block", no_rw_check *) logic [35:0] prefix_store [64];
+  (* ram_style = "block" *)              logic [17:0] taper_table [224];
   logic [35:0] prefix_read;
-
-  always_ff @(posedge clk)
-    if (in_prefix) prefix_store[prefix_index] <= {z2_i, z2_q};
-
-  assign prefix_read = prefix_store[taper_index];
-
-  // Each taper is symmetric, R[Nrp-1-j] = 131072 - R[j], so only the first
-  // halves are kept, and they fit 16 bits.
-  logic [17:0]        taper_table [224];
-  logic [111:0][15:0] taper_half;
-  logic [15:0]        taper_read;
-  logic [16:0]        taper_weight;
+  logic [17:0] taper_read;
 
   initial $readmemh(`WINDOW_TAPER_HEX, taper_table);
 
-  for (genvar k = 1; k <= 7; k++) begin : g_taper
-    for (genvar j = 0; j < 4 * k; j++) begin : g_entry
-      assign taper_half[2 * k * (k - 1) + j] = taper_table[4 * k * (k - 1) + j][15:0];
-    end
+  always_ff @(posedge clk) begin
+    if (in_prefix) prefix_store[prefix_index] <= {z2_i, z2_q};
+    prefix_read <= prefix_store[taper_index];
+    taper_read  <= taper_table[taper_address];
   end
-
-  assign taper_read   = taper_half[taper_address];
-  assign taper_weight = (17'(taper_read) ^ {17{taper_upper}}) + 17'(taper_upper);
 
   // ---- Issue to the multiply frame ------------------------------------------
 
@@ -271,11 +248,14 @@ module symbol_window
   logic [1:0]         frame;
   logic               hold_valid, issue;
   logic signed [17:0] hold_i, hold_q;
+  logic signed [17:0] hold_prefix_i, hold_prefix_q;
   logic signed [18:0] hold_delta_i, hold_delta_q;
   logic [16:0]        hold_weight;
   logic               hold_taper, hold_first;
 
-  assign issue = hold_valid && (frame == 2'd0);
+  assign issue        = hold_valid && (frame == 2'd0);
+  assign hold_delta_i = 19'(hold_prefix_i) - 19'(hold_i);
+  assign hold_delta_q = 19'(hold_prefix_q) - 19'(hold_q);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -290,13 +270,13 @@ module symbol_window
 
   always_ff @(posedge clk) begin
     if (in_body) begin
-      hold_i       <= z2_i;
-      hold_q       <= z2_q;
-      hold_delta_i <= 19'($signed(prefix_read[35:18])) - 19'(z2_i);
-      hold_delta_q <= 19'($signed(prefix_read[17:0]))  - 19'(z2_q);
-      hold_weight  <= taper_weight;
-      hold_taper   <= in_taper;
-      hold_first   <= body_first;
+      hold_i        <= z2_i;
+      hold_q        <= z2_q;
+      hold_prefix_i <= prefix_read[35:18];
+      hold_prefix_q <= prefix_read[17:0];
+      hold_weight   <= taper_read[16:0];
+      hold_taper    <= in_taper;
+      hold_first    <= body_first;
     end
   end
 
@@ -369,10 +349,10 @@ module symbol_window
     weighted_q <= (37'(product1) <<< 1) + 37'(issue_odd[0] ? issue_weight : 17'd0);
   end
 
+  // In range exactly when the four top bits agree
   function automatic logic [18:0] saturate18(input logic signed [20:0] value);
-    if (value > 131071)       return {1'b1, 18'sh1FFFF};
-    else if (value < -131072) return {1'b1, 18'sh20000};
-    else                      return {1'b0, value[17:0]};
+    if (value[20:17] == 4'b0000 || value[20:17] == 4'b1111) return {1'b0, value[17:0]};
+    return value[20] ? {1'b1, 18'sh20000} : {1'b1, 18'sh1FFFF};
   endfunction
 
   logic signed [20:0] blend_i, blend_q;
