@@ -363,12 +363,15 @@ module atdma_datapath
 
   // ---- CIC comb -------------------------------------------------------------
 
-  logic [63:0] history [32];
-  logic [63:0] history_word;
+  // The history is block RAM. Entries from before a reset are masked at the
+  // register behind it.
+  (* ram_style = "block", no_rw_check *) logic [63:0] history [32];
+  logic [63:0] history_read, history_word;
 
   always_ff @(posedge clk) begin
     if (history_write) history[history_write_address] <= {even4_i, even4_q};
-    if (history_load)  history_word <= history_zero ? 64'd0 : history[history_read_address];
+    if (history_load)  history_read <= history[history_read_address];
+    history_word <= history_zero ? 64'd0 : history_read;
   end
 
   logic [31:0] comb1_i, comb1_q, comb2_i, comb2_q, comb3_i, comb3_q, comb4_i, comb4_q;
@@ -383,6 +386,7 @@ module atdma_datapath
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       {comb1_i, comb1_q, comb2_i, comb2_q, comb3_i, comb3_q, comb4_i, comb4_q} <= '0;
+      {comb_out_i, comb_out_q} <= '0;
     end else begin
       if (comb_first_half) begin
         comb1_i <= history_word[63:32];
@@ -391,10 +395,12 @@ module atdma_datapath
         comb2_q <= difference1_q;
       end
       if (comb_second_half) begin
-        comb3_i <= half_i;
-        comb3_q <= half_q;
-        comb4_i <= difference3_i;
-        comb4_q <= difference3_q;
+        comb3_i    <= half_i;
+        comb3_q    <= half_q;
+        comb4_i    <= difference3_i;
+        comb4_q    <= difference3_q;
+        comb_out_i <= difference3_i - comb4_i;
+        comb_out_q <= difference3_q - comb4_q;
       end
     end
   end
@@ -404,60 +410,53 @@ module atdma_datapath
       half_i <= difference1_i - comb2_i;
       half_q <= difference1_q - comb2_q;
     end
-    if (comb_second_half) begin
-      comb_out_i <= difference3_i - comb4_i;
-      comb_out_q <= difference3_q - comb4_q;
-    end
   end
 
   // ---- CIC output rounding --------------------------------------------------
 
-  function automatic logic [17:0] round_cic(input logic [31:0] value, output logic clipped);
-    logic signed [31:0] rounded;
-    rounded = ($signed(value) + 32'sd8192) >>> 14;
-    clipped = 1'b1;
-    if (rounded > 32'sd65535)  return 18'sd65535;
-    if (rounded < -32'sd65536) return -18'sd65536;
-    clipped = 1'b0;
-    return 18'(rounded);
+  // The rounded value has 18 bits, so it is out of range exactly when its top
+  // two bits differ.
+  function automatic logic [16:0] round_cic(input logic [31:0] value, output logic clipped);
+    logic [31:0] sum;
+    sum     = value + 32'd8192;
+    clipped = sum[31] ^ sum[30];
+    if (clipped) return sum[31] ? 17'h10000 : 17'h0FFFF;
+    return sum[30:14];
   endfunction
 
-  logic [16:0] cic_i, cic_q;
-  logic [17:0] cic_round_i, cic_round_q;
+  logic [16:0] cic_round_i, cic_round_q;
   logic        cic_clip_i, cic_clip_q;
+  logic [33:0] cic_word;
 
   always_comb begin
     cic_round_i = round_cic(comb_out_i, cic_clip_i);
     cic_round_q = round_cic(comb_out_q, cic_clip_q);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      cic_i <= '0;
-      cic_q <= '0;
-    end else if (comb_result) begin
-      cic_i <= cic_round_i[16:0];
-      cic_q <= cic_round_q[16:0];
-    end
-  end
+  // The rounded output goes straight into the newer store. The comb output is
+  // cleared by reset, so the store flush writes zeros.
+  assign cic_word = {cic_round_i, cic_round_q};
 
   // ---- Matched filter stores ------------------------------------------------
 
-  // Per parity a newer store (ages 0 to 19) and an older store (15 to 38).
-  // Samples enter the older store by the copy path while a job reads them.
+  // Per parity a newer store (ages 0 to 19) and an older store (15 to 38),
+  // each a block RAM with a register behind it. Samples enter the older store
+  // from the newer store's register by the copy path while a job reads them.
   logic signed [34:0] term_i [2];
   logic signed [34:0] term_q [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_parity
-    logic [33:0] newer_store [16];
-    logic [33:0] older_store [16];
-    logic [33:0] newer_word, older_word;
+    (* ram_style = "block", no_rw_check *) logic [33:0] newer_store [16];
+    (* ram_style = "block", no_rw_check *) logic [33:0] older_store [16];
+    logic [33:0] newer_read, older_read, newer_word, older_word;
 
     always_ff @(posedge clk) begin
-      if (newer_write[b]) newer_store[newer_write_address] <= {cic_i, cic_q};
+      if (newer_write[b]) newer_store[newer_write_address] <= cic_word;
       if (older_write[b]) older_store[older_write_address[b]] <= newer_word;
-      newer_word <= newer_store[newer_read_address[b]];
-      older_word <= older_store[older_read_address[b]];
+      newer_read <= newer_store[newer_read_address[b]];
+      older_read <= older_store[older_read_address[b]];
+      newer_word <= newer_read;
+      older_word <= older_read;
     end
 
     logic signed [17:0] pair_i, pair_q, tap_i, tap_q;
@@ -504,15 +503,14 @@ module atdma_datapath
     end
   end
 
+  // In range exactly when the four top bits of the 15-bit result agree
   function automatic logic [11:0] saturate12(input logic signed [37:0] value,
                                              output logic clipped);
-    logic signed [14:0] top;
-    top     = value[37:23];
-    clipped = 1'b1;
-    if (top > 15'sd2047)  return 12'h7FF;
-    if (top < -15'sd2048) return 12'h800;
-    clipped = 1'b0;
-    return top[11:0];
+    logic [3:0] top;
+    top     = value[37:34];
+    clipped = top != 4'b0000 && top != 4'b1111;
+    if (clipped) return top[3] ? 12'h800 : 12'h7FF;
+    return value[34:23];
   endfunction
 
   logic [11:0] out_i, out_q;

@@ -214,7 +214,7 @@ module atdma_timebase
   logic [23:0]                sample_mix;
   logic [7:1][1:0]            step_pipe;
   logic [20:1]                valid_pipe;
-  logic [20:5]                cic_pipe, fir_pipe;
+  logic [19:5]                cic_pipe, fir_pipe;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) delay_pointer <= '0;
@@ -237,8 +237,8 @@ module atdma_timebase
     end else begin
       step_pipe  <= {step_pipe[6:1], step_1};
       valid_pipe <= {valid_pipe[19:1], valid_0};
-      cic_pipe   <= {cic_pipe[19:5], valid_pipe[4] && (residue_4 == 5'd0 || residue_4 == 5'd10)};
-      fir_pipe   <= {fir_pipe[19:5], valid_pipe[4] && residue_4 == 5'd0};
+      cic_pipe   <= {cic_pipe[18:5], valid_pipe[4] && (residue_4 == 5'd0 || residue_4 == 5'd10)};
+      fir_pipe   <= {fir_pipe[18:5], valid_pipe[4] && residue_4 == 5'd0};
     end
   end
 
@@ -252,7 +252,11 @@ module atdma_timebase
   // valid cycles (a slip, a repeated count, the first after reset) primes the
   // comb with the history at 20, 15, 10 and 5 cycles back, read as zero where
   // that is before the reset.
-  logic [4:0] history_index;
+  //
+  // The sequencer works a stage ahead of the history writes, because the
+  // block RAM read and the register behind it take two cycles. The write
+  // index is the sequencer's index one cycle later.
+  logic [4:0] history_index, lookahead_index;
   logic [5:0] valid_seen;
   logic [5:0] since_output;
   logic       output_seen;
@@ -288,17 +292,19 @@ module atdma_timebase
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      history_index <= '0;
-      valid_seen    <= '0;
-      since_output  <= '0;
-      output_seen   <= 1'b0;
-      request       <= 1'b0;
+      history_index   <= '0;
+      lookahead_index <= '0;
+      valid_seen      <= '0;
+      since_output    <= '0;
+      output_seen     <= 1'b0;
+      request         <= 1'b0;
     end else begin
-      request <= valid_pipe[20] && cic_pipe[20];
-      if (valid_pipe[20]) begin
-        history_index <= history_index + 5'd1;
+      history_index <= lookahead_index;
+      request       <= valid_pipe[19] && cic_pipe[19];
+      if (valid_pipe[19]) begin
+        lookahead_index <= lookahead_index + 5'd1;
         if (valid_seen != 6'd63) valid_seen <= valid_seen + 6'd1;
-        if (cic_pipe[20]) begin
+        if (cic_pipe[19]) begin
           since_output <= 6'd1;
           output_seen  <= 1'b1;
         end else if (since_output != 6'd63) begin
@@ -310,8 +316,8 @@ module atdma_timebase
 
   always_ff @(posedge clk) begin
     request_regular <= output_seen ? (since_output == 6'd5) : (valid_seen < 6'd5);
-    request_fir     <= fir_pipe[20];
-    request_index   <= history_index;
+    request_fir     <= fir_pipe[19];
+    request_index   <= lookahead_index;
     request_seen    <= valid_seen;
   end
 
@@ -389,8 +395,9 @@ module atdma_timebase
   end
 
   // The read controls are registered so that the store address comes
-  // straight from a flop.
-  logic       read_now_0, read_final_0, read_zero_0;
+  // straight from a flop. The zero mask applies at the register behind the
+  // block RAM, a cycle after the read.
+  logic       read_now_0, read_final_0, read_zero_0, read_zero_1;
   logic [4:0] read_address_0;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -406,34 +413,39 @@ module atdma_timebase
   always_ff @(posedge clk) begin
     read_address_0 <= read_address;
     read_zero_0    <= read_zero;
+    read_zero_1    <= read_zero_0;
   end
 
   assign history_read_address = read_address_0;
   assign history_load         = read_now_0;
-  assign history_zero         = read_zero_0;
+  assign history_zero         = read_zero_1;
 
-  logic       final_1, final_2, final_3;
-  logic       chain_1, chain_2;
+  logic       final_1, final_2, final_3, final_4;
+  logic       chain_1, chain_2, chain_3;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       chain_1 <= 1'b0;
       chain_2 <= 1'b0;
+      chain_3 <= 1'b0;
       final_1 <= 1'b0;
       final_2 <= 1'b0;
       final_3 <= 1'b0;
+      final_4 <= 1'b0;
     end else begin
       chain_1 <= read_now_0;
       chain_2 <= chain_1;
+      chain_3 <= chain_2;
       final_1 <= read_final_0;
       final_2 <= final_1;
       final_3 <= final_2;
+      final_4 <= final_3;
     end
   end
 
-  assign comb_first_half  = chain_1;
-  assign comb_second_half = chain_2;
-  assign comb_result      = final_3;
+  assign comb_first_half  = chain_2;
+  assign comb_second_half = chain_3;
+  assign comb_result      = final_4;
 
   logic [1:0][3:0]  newer_read_address_early;
   logic [1:0][3:0]  older_read_address_early;
@@ -444,10 +456,10 @@ module atdma_timebase
 
   // ---- Matched filter input -------------------------------------------------
 
-  // The rounded CIC output is written four cycles after its final read, into
-  // the newer store of its parity. A job starts a fixed eight cycles after the
-  // request, and its reads arrive exactly when the output of a primed comb is
-  // readable.
+  // The CIC output is written into the newer store of its parity in the
+  // cycle that rounds it. A job starts a fixed eight cycles after the request,
+  // and its first read comes one cycle after the write of a primed comb's
+  // output.
   logic [4:0] sample_index;
   logic       filter_write;
 
@@ -566,20 +578,29 @@ module atdma_timebase
     end
   end
 
-  // The copy path writes the newer store's read register into the older store
-  // one cycle after the read, at the same address.
-  logic [1:0]      older_write_early;
-  logic [1:0][3:0] older_write_address_early;
+  // The copy path writes the register behind the newer store into the older
+  // store, two cycles after the block RAM read, at the same address.
+  logic [1:0]      copy_1, older_write_early;
+  logic [1:0][3:0] copy_address_1, older_write_address_early;
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) older_write_early <= '0;
-    else     older_write_early <= copy_now;
+    if (rst) begin
+      copy_1            <= '0;
+      older_write_early <= '0;
+    end else begin
+      copy_1            <= copy_now;
+      older_write_early <= copy_1;
+    end
   end
 
-  always_ff @(posedge clk) older_write_address_early <= newer_read_address_early;
+  always_ff @(posedge clk) begin
+    copy_address_1            <= newer_read_address_early;
+    older_write_address_early <= copy_address_1;
+  end
 
-  // Newer stores take each CIC output at its index. These two leave from flops computed on next-state values, without the
-  // extra cycle of the other store controls: a primed CIC output must be
-  // written before the next output replaces the rounding register.
+  // Newer stores take each CIC output at its index. These two controls leave
+  // from flops computed on next-state values, without the extra cycle of the
+  // other store controls, so that the write meets the rounding of its output.
   logic [4:0] next_sample_index;
   logic [4:0] next_flush_count;
 
@@ -601,17 +622,18 @@ module atdma_timebase
 
   // ---- Multiply-accumulate control ------------------------------------------
 
-  // Read register at +1, pre-add and tap at +2, multiplier operands at +3,
-  // products at +4 and +5, parity sum at +6, accumulator at +7.
+  // Block RAM read at +1, its register at +2, pre-add and tap at +3,
+  // multiplier operands at +4, products at +5 and +6, parity sum at +7,
+  // accumulator at +8.
   function automatic logic [17:0] tap_of(input logic [4:0] age);
     if (age == 5'd19) return 18'($signed(ATDMA_FIR_TAPS[19]) >>> 1);
     return 18'($signed(ATDMA_FIR_TAPS[age]));
   endfunction
 
-  logic [6:1] read_pipe, first_pipe;
-  logic [7:1] last_pipe;
+  logic [7:1] read_pipe, first_pipe;
+  logic [8:1] last_pipe;
   logic [31:0] tick_last, tick_out;
-  logic [1:0][17:0] tap_early;
+  logic [1:0][17:0] tap_early, tap_late;
   logic        strobe_early, strobe;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -620,23 +642,24 @@ module atdma_timebase
       first_pipe <= '0;
       last_pipe  <= '0;
     end else begin
-      read_pipe  <= {read_pipe[5:1], job_read};
-      first_pipe <= {first_pipe[5:1], job_read && job_step == 4'd0};
-      last_pipe  <= {last_pipe[6:1], job_read && job_step == 4'd9};
+      read_pipe  <= {read_pipe[6:1], job_read};
+      first_pipe <= {first_pipe[6:1], job_read && job_step == 4'd0};
+      last_pipe  <= {last_pipe[7:1], job_read && job_step == 4'd9};
     end
   end
 
   always_ff @(posedge clk) begin
     tap_early <= (job_parity == 1'b0) ? {tap_of(tap_odd_age), tap_of(tap_even_age)}
                                       : {tap_of(tap_even_age), tap_of(tap_odd_age)};
-    tap_value_early <= tap_early;
+    tap_late        <= tap_early;
+    tap_value_early <= tap_late;
     if (job_read && job_step == 4'd9) tick_last <= job_tick;
     if (strobe) tick_out <= tick_last;
   end
 
-  assign accumulate_early       = read_pipe[6];
-  assign accumulate_first_early = first_pipe[6];
-  assign output_load_early      = last_pipe[7];
+  assign accumulate_early       = read_pipe[7];
+  assign accumulate_first_early = first_pipe[7];
+  assign output_load_early      = last_pipe[8];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -644,7 +667,7 @@ module atdma_timebase
       strobe       <= 1'b0;
       out_valid    <= 1'b0;
     end else begin
-      strobe_early <= last_pipe[7];
+      strobe_early <= last_pipe[8];
       strobe       <= strobe_early;
       out_valid    <= strobe;
     end
