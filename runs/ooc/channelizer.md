@@ -7,7 +7,8 @@ Each unit was synthesized alone and placed and routed out of context on the LFE5
 ```
 yosys -p "read_slang --top ofdma_channelizer rtl/generated/ashcroft_coeffs_pkg.sv \
   rtl/core/nco_octant.sv rtl/core/halfband_tree.sv rtl/core/halfband_delay.sv \
-  rtl/core/halfband_fixed.sv rtl/core/halfband_final.sv rtl/core/ofdma_channelizer.sv; \
+  rtl/core/reset_replica.sv rtl/core/halfband_fixed.sv rtl/core/halfband_final.sv \
+  rtl/core/ofdma_channelizer.sv; \
   synth_ecp5 -nowidelut -top ofdma_channelizer -json build/chan/ooc/channelizer.json"
 yosys -p "read_slang --top symbol_window rtl/ashcroft_pkg.sv rtl/core/symbol_window.sv; \
   synth_ecp5 -nowidelut -top symbol_window -json build/chan/ooc/window.json"
@@ -161,3 +162,57 @@ The mixer multipliers take the NCO output registers and the sample delay registe
 ### 6.3 Open Points
 
 The kept state holds 5,765 flip-flops per copy and misses the 5,000 budget by 765. The largest remaining groups are the HB3 products and their tree (970), the HB1 and HB2 sample histories (864), the HB1 and HB2 trees and folds (1,472), the HB3 fold and b-operand registers (504) and the HB3 fold corrections (480). Every further cut that was found trades LUT4 for flip-flops at about one for one, because synthesis merges an unregistered pair of adders into a carry-save sum in LUTs, and the LUT4 budget leaves 65 to spare. The shared tap register is the most fragile path, as the last row shows, and in the full core it may need a copy per multiplier (about 110 flip-flops). The unit has not been placed inside the full core, and no hold analysis applies out of context.
+
+## 7 HB3 Sample Store in Block RAM
+
+Variant A does not route, and the HB3 sample store was the largest part of each channelizer. It held 185 TRELLIS_DPR16X4, each of which takes six LUT sites after packing (four RAM LUTs and two write-port LUTs), and a three-stage rotation of the 36-bit b operands on seven lanes. Variant A leaves more than 100 of the 208 DP16KD unused, so the store was moved into block RAM. The step had to save at least 1,500 LUT4-equivalents per copy, counted as LUT4 plus two per CCU2C plus six per TRELLIS_DPR16X4, with at most 16 more DP16KD and 136 MHz out of context on every seed. The unit was built with the commands of section 1 in the folder `build/hb3/ooc`, on seeds 1, 2 and 3. The command of section 1 now lists `reset_replica.sv`, which the channelizer has instantiated since its per-stage reset copies.
+
+### 7.1 Design
+
+Every popped sample is written at the same address of fifteen 128 x 36 memories. Multiplier k owns an a copy and a b copy, and in phase p it takes pair 4k + p, whose a sample is 8k + 2p and whose b sample 110 - 8k - 2p inputs older than the trigger. Each multiplier therefore reads at fixed ages, its tap comes from a four-entry table by phase, and no rotation is needed. Two signed base addresses step by two through the phases, and each copy adds its own multiple of eight to the upper address bits. The fifteenth memory serves the centre tap. It is read with the last phase at age 55, and the RAM output holds the sample until the accumulator takes it four cycles later, before the next run reads again. A 64-entry centre ring in LUT RAM would have cost 36 TRELLIS_DPR16X4, so the block RAM was chosen.
+
+Slips let a trigger fall on either parity of the arrival order, so every copy holds all inputs, not only those of the trigger's parity. A run reads ages up to 110 while at most two newer samples are written, so 128 entries are enough and a read never meets the write address. Yosys maps each copy to one DP16KD in 36-bit pseudo dual-port mode through `ram_style = "block"`, with `no_rw_check` because no word is read while it is written.
+
+The memories are not cleared after a reset. Until the write pointer first wraps, an address computed below zero holds no sample written since the reset, and its read is forced to zero. Yosys puts that mask on the synchronous output reset of the DP16KD (RSTB), so it costs no LUT per bit. The sixteen clearing cycles of the LUT RAM store, during which the queue did not drain, are gone. The input queue, its slip handling and the label record are unchanged, and the centre record is no longer needed.
+
+The a and b outputs go straight into the fold adders, without a fabric register, to keep the flip-flop count down. That path now ends seeds 1 and 3. It starts with the 4.26 ns clock-to-output of the DP16KD and leaves about 1.5 ns for routing.
+
+### 7.2 Results
+
+The following table gives one copy before the step (commit `1decec0`) and after it (commit `59efff5`). The cell counts come from the yosys statistics after `synth_ecp5 -nowidelut`, and the COMB and RAMW counts from the nextpnr utilization report, which is the same on the three seeds.
+
+| Resource | Before | After | Change |
+|---|---|---|---|
+| LUT4 | 2,019 | 805 | -1,214 |
+| CCU2C | 1,488 | 1,497 | +9 |
+| TRELLIS_DPR16X4 | 200 | 29 | -171 |
+| LUT4-equivalents | 6,195 | 3,973 | -2,222 |
+| TRELLIS_FF | 5,766 | 5,207 | -559 |
+| DP16KD | 2 | 17 | +15 |
+| MULT18X18D | 18 | 18 | 0 |
+| TRELLIS_COMB (nextpnr) | 6,753 | 4,555 | -2,198 |
+| TRELLIS_RAMW (nextpnr) | 200 | 29 | -171 |
+
+The timing on the three seeds is given below.
+
+| State | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Critical path |
+|---|---|---|---|---|
+| Before | 153.80 | 151.93 | 145.01 | HB3 tap register through a multiplier |
+| After  | 145.79 | 145.90 | 144.70 | DP16KD output into the fold adder (seeds 1 and 3), HB3 multiplier (seed 2) |
+
+The last lines of the three reports and the start of the seed 1 path were:
+
+```
+Info: Max frequency for clock 'clk': 145.79 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 145.90 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 144.70 MHz (PASS at 136.00 MHz)
+
+Info:   clk-to-q  4.26  4.26 Source u_hb3.g_lane[4].copy_a.0.0.DOB1
+Info:    routing  1.35  5.61 Net u_hb3.read_a[163] (105,70) -> (101,65)
+```
+
+The committed state passed the unit testbench (`bash tests/unit/chan/run.sh` with `CHAN_UNIT_WORK=build/hb3/unit`, every channelizer, HB3 and window case bit-exact), `make lint`, and four top-level cases on variant A: `coincident_short`, `prefix_change_loss_short`, `adc_loss_0p45us`, and `coincident_short` with a sample-domain soft reset. The testbench was also run on two faulty copies of the new file. Without the read mask on the b copies, `reset_midstream` fails at the first output after each reset. With the mask left on after the wrap, every channelizer case fails at output 64. Verilator starts the memories at zero, so only the cases with a reset in mid-stream exercise the mask.
+
+### 7.3 Open Points
+
+Each channelizer now takes 17 DP16KD instead of 2, so variant A needs 60 and variant B 30 more EBR than the resource table of the specification gives. The 14 lane memories of a channelizer must be placed near its fold adders and multipliers, and the block RAM output path has about 8 MHz of margin out of context. Neither has been checked inside the full core, and no hold analysis applies out of context. The unit still holds 5,207 flip-flops against the 5,000 budget of section 6.
