@@ -158,7 +158,7 @@ module atdma_datapath
   logic        reload_operands;
   logic [15:0] reload_low, reload_high;
 
-  assign reload_operands = |reload_stage[3:1];
+  assign reload_operands = launch || reload_stage[1] || reload_stage[2];
 
   // ---- Phase accumulator ----------------------------------------------------
 
@@ -258,9 +258,17 @@ module atdma_datapath
   logic signed [17:0] operand_a_i0, operand_a_q0, operand_a_i1, operand_a_q1;
   logic signed [17:0] operand_b_i0, operand_b_q0, operand_b_i1, operand_b_q1;
 
+  // The reload operands enter here rather than at the register by the
+  // multiplier, which then has a single source. The step input is the step
+  // register's next value.
   always_ff @(posedge clk) begin
-    operand_a_i0 <= signed_sample(octant0_c[2] ^ octant0_c[1], sample0);
-    operand_b_i0 <= table_value(octant0_c[0] ^ octant0_c[1], diagonal0_c, cos_word0, sin_word0);
+    if (reload_operands) begin
+      operand_a_i0 <= {2'b00, reload_operand};
+      operand_b_i0 <= {2'b00, reload_stage[1] ? nco_step[31:16] : nco_step[15:0]};
+    end else begin
+      operand_a_i0 <= signed_sample(octant0_c[2] ^ octant0_c[1], sample0);
+      operand_b_i0 <= table_value(octant0_c[0] ^ octant0_c[1], diagonal0_c, cos_word0, sin_word0);
+    end
     operand_a_q0 <= signed_sample(!octant0_c[2], sample0);
     operand_b_q0 <= table_value(octant0_c[0] ^ octant0_c[1], diagonal0_c, sin_word0, cos_word0);
     operand_a_i1 <= signed_sample(octant1_c[2] ^ octant1_c[1], sample1);
@@ -273,21 +281,14 @@ module atdma_datapath
 
   // Operands and products are registered twice: the multiplier sites are far
   // from the tables and the integrators, so one register can sit at the
-  // multiplier and the other at the logic. The reload operands enter at the
-  // last operand register, which keeps the reload timing.
+  // multiplier and the other at the logic.
   logic signed [17:0] input_a_i0, input_a_q0, input_a_i1, input_a_q1;
   logic signed [17:0] input_b_i0, input_b_q0, input_b_i1, input_b_q1;
   logic signed [31:0] near_i0, near_q0, near_i1, near_q1;
   logic signed [31:0] product_i0, product_q0, product_i1, product_q1;
 
   always_ff @(posedge clk) begin
-    if (reload_operands) begin
-      input_a_i0 <= {2'b00, reload_operand};
-      input_b_i0 <= {2'b00, reload_stage[2] ? step[31:16] : step[15:0]};
-    end else begin
-      input_a_i0 <= operand_a_i0;
-      input_b_i0 <= operand_b_i0;
-    end
+    {input_a_i0, input_b_i0} <= {operand_a_i0, operand_b_i0};
     {input_a_q0, input_b_q0} <= {operand_a_q0, operand_b_q0};
     {input_a_i1, input_b_i1} <= {operand_a_i1, operand_b_i1};
     {input_a_q1, input_b_q1} <= {operand_a_q1, operand_b_q1};

@@ -107,11 +107,13 @@ module atdma_timebase
   // A slot opens every third cycle, or at once on a jump, and presents the
   // count halves for the three partial products low-low, low-high, high-low.
   logic [1:0]  slot_phase;
-  logic [1:0]  slot_age;
-  logic [31:0] slot_count;
+  logic [1:0]  slot_age, next_slot_age;
+  logic [31:0] slot_count, next_slot_count;
 
-  assign reload_slot = jump_1 || slot_phase == 2'd0;
-  assign reload_all  = jump_1;
+  assign reload_slot     = jump_1 || slot_phase == 2'd0;
+  assign reload_all      = jump_1;
+  assign next_slot_age   = reload_slot ? 2'd1 : (slot_age == 2'd3 ? 2'd3 : slot_age + 2'd1);
+  assign next_slot_count = reload_slot ? count_1[31:0] : slot_count;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -119,7 +121,7 @@ module atdma_timebase
       slot_age   <= 2'd3;
     end else begin
       slot_phase <= reload_slot ? 2'd1 : (slot_phase == 2'd2 ? 2'd0 : slot_phase + 2'd1);
-      slot_age   <= reload_slot ? 2'd1 : (slot_age == 2'd3 ? 2'd3 : slot_age + 2'd1);
+      slot_age   <= next_slot_age;
     end
   end
 
@@ -127,8 +129,11 @@ module atdma_timebase
     if (reload_slot) slot_count <= count_1[31:0];
   end
 
+  // The operand leaves from a register of the next slot state, a cycle ahead
+  // of the slot registers, because the channel takes it at its first operand
+  // register.
   always_ff @(posedge clk) begin
-    reload_operand <= (slot_age == 2'd3) ? slot_count[31:16] : slot_count[15:0];
+    reload_operand <= (next_slot_age == 2'd3) ? next_slot_count[31:16] : next_slot_count[15:0];
   end
 
   // ---- Residue and tick -----------------------------------------------------
