@@ -22,7 +22,7 @@ Out of context, paths from and to the ports are not timed, so only register-to-r
 
 ## 2 Results
 
-Both units now meet 136 MHz on all three seeds, as the following table shows.
+The figures of this section and the next are those of commit `e836362`, with the comb history and the matched-filter stores in LUT RAM. Section 4 gives the figures with the stores in block RAM. At `e836362` both units met 136 MHz on all three seeds, as the following table shows.
 
 | Unit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
 |---|---|---|---|
@@ -74,8 +74,70 @@ With ten channels the 80 multipliers are spread over the multiplier rows, and th
 
 The filter store read addresses left the timebase from the address adders on the job state. They now leave from a register, with the taps and strobes delayed by the same cycle. A first version delayed the store writes as well and failed the slip cases of the unit test, because a primed CIC output must be written before the next output replaces the rounding register. The writes now leave from flops computed on next-state values and keep their timing.
 
-## 4 Open Points
+## 4 Filter Stores in Block RAM
 
-The unit is over the plan in flip-flops and LUTs. Per channel about 980 flip-flops and 1,000 LUTs are in the CIC (four dual-rate integrators of 32 bits per rail, the comb and its 32-entry history), and about 530 flip-flops are the second operand and product registers of the eight multipliers that closed timing in the bank. The internal input and output registers of the MULT18X18D would take those 530 flip-flops out of the fabric, but yosys does not pack them, and instantiating the primitive needs the ECP5 cell library in the core synthesis and a simulation model. Neither is done.
+The comb history (32 x 64 bits) and the four matched-filter stores (16 x 34 bits each) of every channel were distributed RAM, 68 TRELLIS_DPR16X4 cells a channel, and each such cell costs six LUT sites after packing. They are now block RAM with a registered read, one DP16KD for each filter store and two for the history, so a channel holds eight DP16KD with its two NCO tables. The figures below come from commit `52623f4`, with the commands of section 1 and the folder `build/mem/ooc2`.
 
-The bank has not been placed inside the full core or next to the frozen shell, so the margin there is unchecked. Out of context the ports are not timed and hold is not reported.
+### 4.1 Read Timing
+
+A DP16KD without its output register has a clock-to-output of 4.10 ns, which leaves no room for the comb subtraction or the pre-adder behind it at 136 MHz. Each store therefore reads a cycle earlier than the LUT RAM did, into its own output latch, and a fabric register behind it takes the place of the old read register. The word reaches the comb and the pre-adders in the same cycle as before.
+
+The comb sequencer in the timebase now works on stage 19 instead of stage 20, so the history read address and enable reach the channel a cycle earlier. The history write keeps its stage, and its index is the sequencer's index one cycle later. The comb strobes and the zero mask of the history leave the timebase one register later, and the mask now clears the fabric register behind the block RAM.
+
+The matched-filter job also starts a cycle earlier relative to its reads, because the request is a cycle earlier while the job still starts eight cycles after it. The taps, the accumulator strobes and the copy path into the older stores are delayed by one more register, so they keep their old timing. The CIC output is written into its newer store from the rounding logic in the cycle that rounds it, since a primed output would otherwise be written in the same cycle as the first read of its job. The rounding register is gone, and the comb output register is cleared by reset, so the store flush still writes zeros.
+
+The matched-filter sample of tick T still leaves 50 sample cycles after the input cycle of count 20T, which the unit testbench measures on every output.
+
+### 4.2 Read and Write Collisions
+
+A block RAM returns an undefined word when one port reads an address in the cycle in which the other writes it, where the LUT RAM returned the old word. With the new timing no word that is used is read from the history or an older store in the cycle of its write. A newer store can still be read in the cycle of its write when two count slips fall within about 30 sample cycles of each other. The job then reads its newest sample before it is written, in the old timing as well, and its output already differs from the model. The count slips at most once per timestamp snapshot, and snapshots are 0.5 µs (51 sample cycles) apart, so this does not arise in operation.
+
+### 4.3 Other Savings
+
+The saturation tests of the CIC output and of the filter output compared the rounded value against its limits. In the first build with block RAM stores synthesis built the CIC comparisons of every channel from carry chains (171 CCU2C in the bank against 9 before). Both tests now check whether the top bits of the value agree, which saved 311 CCU2C and 324 LUT4 in the bank of ten against that build.
+
+The first bank of ten with the stores in block RAM (commit `460edb5`) met 136 MHz on seed 2 only (128.19, 154.15 and 132.15 MHz). Seeds 1 and 3 ended in the phase-reload multiplier of the mixer, whose operand register by the multiplier also took the reload operands. Seed 1 had 2.34 ns of routing into the block and 2.00 ns out of it. The reload operands now enter at the first operand register, from a timebase register of the next slot state and from the step input, which is the next value of the step register. The register by the multiplier has a single source, and the reload keeps its timing exactly.
+
+### 4.4 Results
+
+Both units meet 136 MHz on all three seeds, as the following table shows against `e836362`. The bank of `e836362` was placed again with the same tools and repeated the figures of section 2, and the channelizer figures of `e836362` are those of section 2.
+
+| Unit | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|
+| `atdma_channelizer`, LUT RAM stores   | 166.33 | 175.84 | 166.06 |
+| `atdma_channelizer`, block RAM stores | 173.61 | 165.98 | 169.98 |
+| `atdma_bank`, LUT RAM stores          | 146.58 | 140.57 | 140.98 |
+| `atdma_bank`, block RAM stores        | 136.02 | 146.24 | 150.72 |
+
+The last lines of the bank reports were:
+
+```
+Info: Max frequency for clock 'clk': 136.02 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 146.24 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 150.72 MHz (PASS at 136.00 MHz)
+```
+
+Seed 1 ends in a history block RAM of channel 7 with 4.10 ns clock-to-output and 3.25 ns of routing to the register behind it, which was placed 43 columns away. Seed 2 ends in a channel's copy of the accumulator strobe into its accumulator, and seed 3 in a mixer multiplier between its two registers.
+
+The resources from the yosys statistics after `synth_ecp5 -nowidelut` are given in the following table. LUT-equivalents count LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. A channel of the bank is the bank total divided by ten.
+
+| Unit | Stores | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | LUT-equivalents |
+|---|---|---|---|---|---|---|---|
+| `atdma_channelizer`        | LUT RAM   |    911 |   731 |  82 |  3,685 |  2 |  2,865 |
+| `atdma_channelizer`        | block RAM |    880 |   731 |  14 |  3,706 |  8 |  2,426 |
+| `atdma_bank`, ten channels | LUT RAM   |  5,673 | 6,118 | 694 | 27,372 | 20 | 22,073 |
+| `atdma_bank`, ten channels | block RAM |  4,986 | 5,969 |  14 | 27,077 | 80 | 17,008 |
+| One channel of the bank    | LUT RAM   |    567 |   612 |  69 |  2,737 |  2 |  2,207 |
+| One channel of the bank    | block RAM |    499 |   597 |   1 |  2,708 |  8 |  1,701 |
+
+In the nextpnr utilization report of seed 1 the bank of ten holds 18,734 TRELLIS_COMB cells against 23,883 before, 1,873 a channel. That count is higher than the LUT-equivalents because the packer adds pass-through LUTs for flip-flops. The 14 LUT RAM cells left are the sample delay and the tick queue of the shared timebase.
+
+The unit testbench (`tests/unit/atdma/run.sh`) passes every case bit-exact with four and ten channels. The new RTL was also run side by side with the RTL of `e836362` on the unit cases of five seeds and on long runs with dense slips, count jumps, resets, idle cycles, enable and step changes, and every strobe, tick and sample matched cycle for cycle.
+
+## 5 Open Points
+
+A channel of the bank is now under the plan's 1,800 LUTs by the synthesis count (1,701 LUT-equivalents) but over it after packing (1,873 TRELLIS_COMB cells), and it is still over the plan in flip-flops. Per channel about 980 flip-flops are in the CIC (four dual-rate integrators of 32 bits per rail and the comb), and about 530 flip-flops are the second operand and product registers of the eight multipliers that closed timing in the bank. The internal input and output registers of the MULT18X18D would take those 530 flip-flops out of the fabric, but yosys does not pack them, and instantiating the primitive needs the ECP5 cell library in the core synthesis and a simulation model. Neither is done.
+
+Each channel now takes eight DP16KD instead of two, so variant B needs 60 more for its ten channels and variant A 24 more. Out of context the placer used EBR rows that the shell takes in the full design, and seed 1 passes by 0.02 MHz on a block RAM output, so the margin inside the core is unchecked.
+
+The bank has not been placed inside the full core or next to the frozen shell. Out of context the ports are not timed and hold is not reported.
