@@ -45,7 +45,7 @@ FINISHED = """\
 Info: Program finished normally.
 """
 
-# ---- Helpers -------------------------------------------------------------------
+# ---- Report and run ------------------------------------------------------------
 
 def report(clocks):
     return {"fmax": {name: {"achieved": achieved, "constraint": required}
