@@ -117,7 +117,7 @@ Info: Max frequency for clock 'clk': 146.24 MHz (PASS at 136.00 MHz)
 Info: Max frequency for clock 'clk': 150.72 MHz (PASS at 136.00 MHz)
 ```
 
-Seed 1 ends in a history block RAM of channel 7 with 4.10 ns clock-to-output and 3.25 ns of routing to the register behind it, which was placed 43 columns away. Seed 2 ends in a channel's copy of the accumulator strobe into its accumulator, and seed 3 in a mixer multiplier between its two registers.
+Seeds 4, 5 and 6 of the bank, placed for the spread only, gave 142.82, 151.33 and 142.27 MHz. Seed 1 ends in a history block RAM of channel 7 with 4.10 ns clock-to-output and 3.25 ns of routing to the register behind it, which was placed 43 columns away. Seed 2 ends in a channel's copy of the accumulator strobe into its accumulator, and seed 3 in a mixer multiplier between its two registers.
 
 The resources from the yosys statistics after `synth_ecp5 -nowidelut` are given in the following table. LUT-equivalents count LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. A channel of the bank is the bank total divided by ten.
 
@@ -138,6 +138,6 @@ The unit testbench (`tests/unit/atdma/run.sh`) passes every case bit-exact with 
 
 A channel of the bank is now under the plan's 1,800 LUTs by the synthesis count (1,701 LUT-equivalents) but over it after packing (1,873 TRELLIS_COMB cells), and it is still over the plan in flip-flops. Per channel about 980 flip-flops are in the CIC (four dual-rate integrators of 32 bits per rail and the comb), and about 530 flip-flops are the second operand and product registers of the eight multipliers that closed timing in the bank. The internal input and output registers of the MULT18X18D would take those 530 flip-flops out of the fabric, but yosys does not pack them, and instantiating the primitive needs the ECP5 cell library in the core synthesis and a simulation model. Neither is done.
 
-Each channel now takes eight DP16KD instead of two, so variant B needs 60 more for its ten channels and variant A 24 more. Out of context the placer used EBR rows that the shell takes in the full design, and seed 1 passes by 0.02 MHz on a block RAM output, so the margin inside the core is unchecked.
+Each channel now takes eight DP16KD instead of two, so variant B needs 60 more for its ten channels and variant A 24 more. Out of context the placer used EBR rows that the shell takes in the full design, and seed 1 passes by 0.02 MHz on a block RAM output while five other seeds keep 6 MHz or more, so the margin inside the core is unchecked.
 
 The bank has not been placed inside the full core or next to the frozen shell. Out of context the ports are not timed and hold is not reported.
