@@ -78,7 +78,7 @@ $(SYN)/core_%.stamp: FORCE
 
 $(SYN)/core_%.json: $(SYN)/core_%.stamp
 	$(YOSYS) -l $(SYN)/core_$*.log -p "$(SLANG_READ) --top ashcroft_core \
-	  -G NUM_OFDMA=$(OFDMA_$*) -G NUM_ATDMA=$(ATDMA_$*) $(CORE_SRC); \
+	  -G NUM_OFDMA=$(OFDMA_$*) -G NUM_ATDMA=$(ATDMA_$*) $(ECP5_CELLS) $(CORE_SRC); \
 	  $(CORE_SYNTH); write_json $@"
 
 $(SYN)/top_%.json: $(SYN)/shell.json $(SYN)/core_%.json flow/link_top.py

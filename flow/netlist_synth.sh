@@ -26,7 +26,7 @@ yosys -q -l "$out/shell.log" -p "read_slang --top ashcroft_shell \
 shell_job=$!
 
 yosys -q -l "$out/core.log" -p "read_slang --top ashcroft_core \
-  -G NUM_OFDMA=$ofdma -G NUM_ATDMA=$atdma $core_files; \
+  -G NUM_OFDMA=$ofdma -G NUM_ATDMA=$atdma /usr/local/share/yosys/ecp5/cells_bb.v $core_files; \
   synth_ecp5 -nowidelut -top ashcroft_core; write_json $out/core.json" &
 core_job=$!
 
