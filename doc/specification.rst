@@ -743,7 +743,8 @@ design. ``Tdst`` is the period of the destination clock.
    C7    sample, control     status counters, aligned,     four-phase handshake,      data skew to request below 1 Tdst
                              reset level                   2 flops                    (20 ns)
    C8    sample, link        OFDMA bins                    gray pointers, 2 flops,    pointer bit skew below 1 Tdst both
-                                                           reset handshake            ways (8.33 ns, 9.77 ns)
+                                                           reset handshake            ways (8.33 ns, 9.77 ns), RAM read
+                                                                                      below 1 Tdst (8.33 ns)
    C9    sample, link        ATDMA samples                 store of 64 ticks with a   RAM and tag paths below 2 ticks
                                                            tag per tick, read at      (195 ns)
                                                            least 2 ticks after it is
@@ -757,16 +758,27 @@ design. ``Tdst`` is the period of the destination clock.
    C14   control, reference  control soft reset request    toggle, 2 flops            none, single bit
    C15   control, memory     link and memory soft resets   request held 9 cycles,     none, single bit
          and link                                          reset synchronizer
-   C16   PLL lock, control   lock levels                   2 flops                    none, single bits
+   C16   PLL lock, control,  lock levels                   2 flops                    none, single bits
+         memory, reference
    C17   pins, control       ``spi_sclk``, ``spi_cs_n``,   2 flops each, sampled      ``spi_sclk`` to ``spi_mosi`` input
                              ``spi_mosi``                  together                   skew below 5 ns
    C18   pin, control        ``ts_sync``                   2 flops, rising edge       none, single bit
    C19   memory, memory      SDRAM read data from          same PLL, timed by         nextpnr timing, not a crossing
          read                the +90° clock                nextpnr
+   C20   reference,          power-on and control soft     reset synchronizer,        none, single bits
+         control, memory     reset pulse                   2 flops
+   C21   reference, link     link start after lock         reset synchronizer,        none, single bit
+                                                           2 flops
+   C22   control, sample;    input and output gearbox      released while the edge    none, the gearboxes are not
+         reference, link     resets                        clock is stopped           clocked when it changes
    ====  ==================  ============================  =========================  ====================================
 
 The gray-pointer bound keeps at most one pointer bit in flight, so the
-receiving side never sees a pointer that was not written. The edge clocks and
+receiving side never sees a pointer that was not written. The ATDMA sample
+store of C9 is a block RAM with one clock per port, so its crossing lies
+inside the RAM and only the tag reads are routed paths. Each bound is checked
+on the routed design by ``flow/crossing_check.py``, which also fails on any
+crossing path that this table does not list. The edge clocks and
 their divided clocks are related by CLKDIVF and are timed by nextpnr as
 ordinary paths. Capture crossings between the memory and control domains are
 added with the capture unit.

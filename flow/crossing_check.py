@@ -177,6 +177,10 @@ CROSSINGS = [
     ("C16", LOCK, "control", "lock levels",
      SHELL + r"u_clock_reset\.(link|mem)_pll", RESETS + r"sync_(?:ctrl|ctrl_core|link_lock|mem_lock)\.",
      "single", None),
+    ("C16", LOCK, "memory", "lock level",
+     SHELL + r"u_clock_reset\.mem_pll", RESETS + r"sync_mem\.", "single", None),
+    ("C16", LOCK, "reference", "lock level",
+     SHELL + r"u_clock_reset\.link_pll", RESETS + r"link_lock_sync", "single", None),
 
     ("C17", PIN, "control", "SPI clock and data",
      r"^spi_(sclk|mosi)$", SHELL + r"u_spi\.sync_pins\.", "skew", 5.0),
@@ -185,6 +189,20 @@ CROSSINGS = [
 
     ("C18", PIN, "control", "timestamp sync",
      r"^ts_sync$", SHELL + r"u_timestamp\.sync_pin\.", "single", None),
+
+    ("C20", "reference", "control", "power-on and soft reset",
+     RESETS + r"(por_active|ctrl_soft_active)", RESETS + r"sync_ctrl(_core)?\.", "single", None),
+    ("C20", "reference", "memory", "power-on reset",
+     RESETS + r"por_active", RESETS + r"sync_mem\.", "single", None),
+
+    ("C21", "reference", "link", "link start",
+     RESETS + r"link_ready", RESETS + r"sync_link\.", "single", None),
+
+    ("C22", "control", "sample", "input gearbox reset",
+     SHELL + r"u_clock_reset\.monitor\.gear_reset", r"^adc_(data\[\d+\]|fco)\$tr_io\$IOL$",
+     "single", None),
+    ("C22", "reference", "link", "output gearbox reset",
+     RESETS + r"link_gear_reset", r"^link_(data\[\d+\]|clk|frame)\$tr_io\$IOL$", "single", None),
 ]
 
 # ---- Netlist ----------------------------------------------------------------------

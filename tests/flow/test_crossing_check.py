@@ -112,11 +112,19 @@ class Design:
         self.connect(output, capture, "M")
         self.timing(output, "<async>", capture, "M", delay)
 
-    def lock(self, pll, capture):
+    def lock(self, pll, capture, domain="control"):
         if pll not in self.cells:
             self.cell(pll, "EHXPLLL", {}, {"LOCK": self.net(pll + "$lock")})
-        self.flop(capture, "control")
+        self.flop(capture, domain)
         self.connect(self.cells[pll]["connections"]["LOCK"][0], capture, "LSR")
+
+    def gearbox(self, launch, source, capture, target, delay):
+        bit = self.flop(launch, source)
+        if capture not in self.cells:
+            self.cell(capture, "IOLOGIC", {"CLK": self.clock_bits[target]}, {},
+                      {"MODE": "IDDRXN"})
+        self.connect(bit, capture, "LSR")
+        self.timing(bit, "posedge $glbnet$" + CLOCKS[source], capture, "LSR", delay)
 
     def write(self, folder, detailed=True):
         netlist = {"creator": "test", "modules": {"top": {
@@ -232,6 +240,20 @@ def listed_design():
     design.pin("spi_mosi", "u_shell.u_spi.sync_pins.stage" + FF + "_1", 4.49)
     design.pin("spi_cs_n", "u_shell.u_spi.sync_pins.stage" + FF + "_2", 3.36)
     design.pin("ts_sync", "u_shell.u_timestamp.sync_pin.stage" + FF, 2.29)
+    design.lock("u_shell.u_clock_reset.mem_pll", RESETS + "sync_mem.chain" + FF + "_1", "memory")
+    design.lock("u_shell.u_clock_reset.link_pll", RESETS + "link_lock_sync" + FF, "reference")
+
+    # C20 to C22
+    path(RESETS + "por_active" + FF, "reference", RESETS + "sync_ctrl.chain" + FF + "_1",
+         "control", 3.30, "LSR")
+    path(RESETS + "por_active" + FF, "reference", RESETS + "sync_mem.chain" + FF + "_2",
+         "memory", 2.95, "LSR")
+    path(RESETS + "link_ready" + FF, "reference", RESETS + "sync_link.chain" + FF + "_1",
+         "link", 2.40, "LSR")
+    design.gearbox("u_shell.u_clock_reset.monitor.gear_reset" + FF, "control",
+                   "adc_data[0]$tr_io$IOL", "sample", 1.95)
+    design.gearbox(RESETS + "link_gear_reset" + FF, "reference", "link_data[0]$tr_io$IOL",
+                   "link", 4.09)
     return design
 
 
