@@ -49,7 +49,8 @@ def main():
         report = json.load(open(args.report))
         log = open(args.log).read()
     except (OSError, ValueError) as error:
-        sys.exit(f"timing_check: {error}")
+        print(f"timing_check: {error}")
+        sys.exit(1)
 
     section = routed_section(log)
     if section is None:
