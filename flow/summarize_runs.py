@@ -3,17 +3,27 @@
 # summarize_runs.py
 # Tabulate full-size runs across variants and seeds
 # ==============================================================================
-"""Prints one block per run: nextpnr status, every clock and the utilization.
+"""Prints one block per run: nextpnr status, every clock, the utilization, the
+hold count and the crossing check.
 
-Exits non-zero unless every run finished and met every clock. A run folder with a
-missing report or status counts as failed.
+Exits non-zero unless every run finished, met every clock, has no hold violation
+and passed the crossing check. A run folder with a missing report, status, timing
+summary or crossing result counts as failed.
 """
 
 import json
+import re
 import sys
 from pathlib import Path
 
 CELLS = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO"]
+
+
+def timing_text(folder):
+    try:
+        return (folder / "timing.txt").read_text()
+    except OSError:
+        return ""
 
 
 def main():
@@ -37,6 +47,15 @@ def main():
         usage = report.get("utilization", {})
         print("   " + "  ".join(f"{cell} {usage[cell]['used']}/{usage[cell]['available']}"
                                 for cell in CELLS if cell in usage))
+        hold = re.search(r"hold violations after routing: (\d+)", timing_text(folder))
+        print(f"   hold violations: {hold.group(1) if hold else 'not reported'}")
+        met &= bool(hold) and hold.group(1) == "0"
+        try:
+            crossings = int((folder / "crossings.status").read_text().strip())
+        except (OSError, ValueError):
+            crossings = None
+        print(f"   crossing check: {'passed' if crossings == 0 else 'failed or missing'}")
+        met &= crossings == 0
         failures += 0 if met and report.get("fmax") else 1
     print(f"runs: {len(sys.argv) - 1 - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)
