@@ -307,9 +307,9 @@ module halfband_final #(
 
   // A folded pair needs 19 bits, so the multiplier takes its upper 18 bits and
   // the dropped bit adds the tap once more outside the multiplier.
-  logic signed [1:0][MULTS-1:0][17:0]          fold_high;
-  logic        [1:0][MULTS-1:0]                fold_low;
-  logic signed [1:0][MULTS-1:0][COEF_BITS-1:0] coefficient;
+  logic signed [1:0][MULTS-1:0][17:0]     fold_high;
+  logic        [1:0][MULTS-1:0]           fold_low;
+  logic signed [MULTS-1:0][COEF_BITS-1:0] coefficient;
 
   for (genvar j = 0; j < MULTS; j++) begin : g_fold
     logic signed [18:0] sum_i, sum_q;
@@ -318,26 +318,44 @@ module halfband_final #(
     assign sum_q = 19'($signed(read_a[j][17:0]))  + 19'($signed(read_b[j][17:0]));
 
     always_ff @(posedge clk) begin
-      fold_high[0][j]   <= sum_i[18:1];
-      fold_low[0][j]    <= sum_i[0];
-      fold_high[1][j]   <= sum_q[18:1];
-      fold_low[1][j]    <= sum_q[0];
-      coefficient[0][j] <= COEF_BITS'(LANE_TAPS[j][phase_2]);
-      coefficient[1][j] <= COEF_BITS'(LANE_TAPS[j][phase_2]);
+      fold_high[0][j] <= sum_i[18:1];
+      fold_low[0][j]  <= sum_i[0];
+      fold_high[1][j] <= sum_q[18:1];
+      fold_low[1][j]  <= sum_q[0];
+      coefficient[j]  <= COEF_BITS'(LANE_TAPS[j][phase_2]);
     end
   end
 
   // ---- Multipliers ----------------------------------------------------------
 
+  // The products are held in the DSP output registers. The fold registers stay
+  // in the fabric next to the block RAMs, because the path from a RAM output
+  // through the fold adder cannot also reach a DSP input within the cycle. The
+  // tap register feeds the correction as well.
   logic signed [1:0][MULTS-1:0][PRODUCT_BITS-1:0] product;
   logic signed [1:0][MULTS-1:0][COEF_BITS-1:0]    correction;
 
   for (genvar r = 0; r < 2; r++) begin : g_rail_mult
     for (genvar j = 0; j < MULTS; j++) begin : g_mult
-      always_ff @(posedge clk) begin
-        product[r][j]    <= $signed(fold_high[r][j]) * $signed(coefficient[r][j]);
-        correction[r][j] <= fold_low[r][j] ? coefficient[r][j] : '0;
-      end
+      dsp_multiply #(
+        .A_WIDTH           (18),
+        .B_WIDTH           (COEF_BITS),
+        .P_WIDTH           (PRODUCT_BITS),
+        .INPUT_REGISTER    (1'b0),
+        .PIPELINE_REGISTER (1'b0),
+        .OUTPUT_REGISTER   (1'b1)
+      ) u_multiply (
+        .clk             (clk),
+        .enable_input    (1'b0),
+        .enable_pipeline (1'b0),
+        .enable_output   (1'b1),
+        .a               (fold_high[r][j]),
+        .b               (coefficient[j]),
+        .p               (product[r][j])
+      );
+
+      always_ff @(posedge clk)
+        correction[r][j] <= fold_low[r][j] ? coefficient[j] : '0;
     end
   end
 

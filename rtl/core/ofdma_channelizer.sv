@@ -117,13 +117,40 @@ module ofdma_channelizer
   logic signed [17:0] y0_i, y0_q, y1_i, y1_q;
   logic               mix_saturated;
 
-  // The multipliers take the delay line and NCO output registers directly
-  always_ff @(posedge clk) begin
-    product_i0 <= $signed(sample_delay[11:0])  * cos0;
-    product_q0 <= $signed(sample_delay[11:0])  * minus_sin0;
-    product_i1 <= $signed(sample_delay[23:12]) * cos1;
-    product_q1 <= $signed(sample_delay[23:12]) * minus_sin1;
+  // The products are held in the DSP output registers. The operands come
+  // straight from the output registers of the NCO and the sample delay line,
+  // which stay in the fabric because each sample register feeds two multipliers.
+  logic [3:0][11:0] mix_sample;
+  logic [3:0][17:0] mix_phase;
+  logic [3:0][29:0] mix_product;
+
+  assign mix_sample = {sample_delay[23:12], sample_delay[23:12],
+                       sample_delay[11:0], sample_delay[11:0]};
+  assign mix_phase  = {minus_sin1, cos1, minus_sin0, cos0};
+
+  for (genvar m = 0; m < 4; m++) begin : g_mixer
+    dsp_multiply #(
+      .A_WIDTH           (12),
+      .B_WIDTH           (18),
+      .P_WIDTH           (30),
+      .INPUT_REGISTER    (1'b0),
+      .PIPELINE_REGISTER (1'b0),
+      .OUTPUT_REGISTER   (1'b1)
+    ) u_multiply (
+      .clk             (clk),
+      .enable_input    (1'b0),
+      .enable_pipeline (1'b0),
+      .enable_output   (1'b1),
+      .a               (mix_sample[m]),
+      .b               (mix_phase[m]),
+      .p               (mix_product[m])
+    );
   end
+
+  assign product_i0 = mix_product[0];
+  assign product_q0 = mix_product[1];
+  assign product_i1 = mix_product[2];
+  assign product_q1 = mix_product[3];
 
   function automatic logic [18:0] mix_round(input logic signed [29:0] product);
     logic signed [18:0] rounded;

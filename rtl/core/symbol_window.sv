@@ -311,32 +311,57 @@ module symbol_window
     end
   end
 
-  // Two shared multipliers
+  // Two shared multipliers, operand and product registers in the DSP blocks
   logic signed [17:0] operand_a0, operand_b0, operand_a1, operand_b1;
   logic signed [35:0] product0, product1;
   logic signed [17:0] taper_i, taper_q;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (issue) begin
-      operand_a0 <= 18'($signed({1'b0, hold_weight}));
-      operand_b0 <= hold_delta_i[18:1];
-      operand_a1 <= 18'($signed({1'b0, hold_weight}));
-      operand_b1 <= hold_delta_q[18:1];
+      operand_a0 = 18'($signed({1'b0, hold_weight}));
+      operand_b0 = hold_delta_i[18:1];
+      operand_a1 = 18'($signed({1'b0, hold_weight}));
+      operand_b1 = hold_delta_q[18:1];
     end else if (stage_valid[5]) begin
-      operand_a0 <= taper_i;
-      operand_b0 <= rotation_cos;
-      operand_a1 <= taper_q;
-      operand_b1 <= rotation_sin;
+      operand_a0 = taper_i;
+      operand_b0 = rotation_cos;
+      operand_a1 = taper_q;
+      operand_b1 = rotation_sin;
     end else begin
-      operand_a0 <= taper_i;
-      operand_b0 <= rotation_sin;
-      operand_a1 <= taper_q;
-      operand_b1 <= rotation_cos;
+      operand_a0 = taper_i;
+      operand_b0 = rotation_sin;
+      operand_a1 = taper_q;
+      operand_b1 = rotation_cos;
     end
-
-    product0 <= operand_a0 * operand_b0;
-    product1 <= operand_a1 * operand_b1;
   end
+
+  dsp_multiply #(
+    .INPUT_REGISTER    (1'b1),
+    .PIPELINE_REGISTER (1'b0),
+    .OUTPUT_REGISTER   (1'b1)
+  ) u_multiply0 (
+    .clk             (clk),
+    .enable_input    (1'b1),
+    .enable_pipeline (1'b0),
+    .enable_output   (1'b1),
+    .a               (operand_a0),
+    .b               (operand_b0),
+    .p               (product0)
+  );
+
+  dsp_multiply #(
+    .INPUT_REGISTER    (1'b1),
+    .PIPELINE_REGISTER (1'b0),
+    .OUTPUT_REGISTER   (1'b1)
+  ) u_multiply1 (
+    .clk             (clk),
+    .enable_input    (1'b1),
+    .enable_pipeline (1'b0),
+    .enable_output   (1'b1),
+    .a               (operand_a1),
+    .b               (operand_b1),
+    .p               (product1)
+  );
 
   // ---- Taper ----------------------------------------------------------------
 
