@@ -16,44 +16,27 @@ module fft_cmul #(
   output logic               overflow
 );
 
-  // ---- Operand registers ----------------------------------------------------
+  // ---- Pass flag delay ------------------------------------------------------
 
-  // The inputs are registered once more here, so the registers in front of
-  // the multipliers have no logic before them and can sit next to the DSP
-  // sites. Routing into the multipliers set the clock before this stage.
-  logic [35:0]        v_in;
-  logic signed [17:0] cos_in, sin_in;
-  logic signed [17:0] v_i, v_q;
-  logic [2:0]         last_pass_d;
+  logic [2:0] last_pass_d;
 
-  always_ff @(posedge clk) begin
-    v_in        <= v;
-    cos_in      <= tw_cos;
-    sin_in      <= tw_sin;
+  always_ff @(posedge clk)
     last_pass_d <= {last_pass_d[1:0], last_pass};
-  end
-
-  assign v_i = v_in[35:18];
-  assign v_q = v_in[17:0];
 
   // ---- Saturation -----------------------------------------------------------
 
-  // Bit 18 of the result flags a saturation, bits 17:0 hold the value.
+  // Bit 18 of the result flags a saturation, bits 17:0 hold the value. The
+  // value is in range exactly when its bits above the target width agree
+  // with the sign, which keeps the test out of carry chains.
   function automatic logic [18:0] saturate(input logic signed [19:0] value, input logic narrow);
     if (narrow) begin
-      if (value > 20'sd32767)
-        return {1'b1, 18'h07FFF};
-      else if (value < -20'sd32768)
-        return {1'b1, 18'h38000};
-      else
-        return {1'b0, {2{value[15]}}, value[15:0]};
+      if (value[19:15] != {5{value[19]}})
+        return {1'b1, value[19] ? 18'h38000 : 18'h07FFF};
+      return {1'b0, {2{value[15]}}, value[15:0]};
     end
-    if (value > 20'sd131071)
-      return {1'b1, 18'h1FFFF};
-    else if (value < -20'sd131072)
-      return {1'b1, 18'h20000};
-    else
-      return {1'b0, value[17:0]};
+    if (value[19:17] != {3{value[19]}})
+      return {1'b1, value[19] ? 18'h20000 : 18'h1FFFF};
+    return {1'b0, value[17:0]};
   endfunction
 
   if (MULTIPLY) begin : g_mul
@@ -63,19 +46,37 @@ module fft_cmul #(
     // In the last pass the twiddle ROM supplies (2**(17 - OUT_SHIFT), 0), so
     // the multiplier performs the output rounding and the bypass needs no
     // adder of its own.
+    //
+    // The operand and product registers are those of the DSP blocks. Each
+    // block holds its own copy of the two operands it shares with another.
     logic signed [35:0] prod_ac, prod_bd, prod_ad, prod_bc;
     logic signed [36:0] sum_re, sum_im;
     logic signed [20:0] upper_re, upper_im;
     logic [18:0]        result_i, result_q;
 
-    always_ff @(posedge clk) begin
-      prod_ac <= v_i * cos_in;
-      prod_bd <= v_q * sin_in;
-      prod_ad <= v_i * sin_in;
-      prod_bc <= v_q * cos_in;
+    dsp_multiply u_mult_ac (
+      .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+      .a (v[35:18]), .b (tw_cos), .p (prod_ac)
+    );
 
-      sum_re  <= prod_ac - prod_bd;
-      sum_im  <= prod_ad + prod_bc;
+    dsp_multiply u_mult_bd (
+      .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+      .a (v[17:0]), .b (tw_sin), .p (prod_bd)
+    );
+
+    dsp_multiply u_mult_ad (
+      .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+      .a (v[35:18]), .b (tw_sin), .p (prod_ad)
+    );
+
+    dsp_multiply u_mult_bc (
+      .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+      .a (v[17:0]), .b (tw_cos), .p (prod_bc)
+    );
+
+    always_ff @(posedge clk) begin
+      sum_re <= prod_ac - prod_bd;
+      sum_im <= prod_ad + prod_bc;
     end
 
     // Round half up at bit 17 as an increment of the upper bits.
@@ -95,12 +96,13 @@ module fft_cmul #(
 
     localparam logic signed [18:0] OUT_ROUND = 19'sd1 <<< (OUT_SHIFT - 1);
 
-    logic [35:0]        v_1, v_2;
+    logic [35:0]        v_in, v_1, v_2;
     logic signed [18:0] last_i, last_q;
     logic signed [19:0] last_shift_i, last_shift_q;
     logic [18:0]        conv_i, conv_q;
 
     always_ff @(posedge clk) begin
+      v_in         <= v;
       v_1          <= v_in;
       v_2          <= v_1;
       last_i       <= $signed(v_in[35:18]) + OUT_ROUND;

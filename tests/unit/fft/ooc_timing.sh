@@ -21,7 +21,8 @@ done
 # ---- Synthesis ------------------------------------------------------------------
 
 rm -f "$out/fft.json"
-yosys -q -l "$out/yosys.log" -p "read_slang --top fft_engine rtl/ashcroft_pkg.sv \
+yosys -q -l "$out/yosys.log" -p "read_slang --top fft_engine \
+  /usr/local/share/yosys/ecp5/cells_bb.v rtl/ashcroft_pkg.sv rtl/core/dsp_multiply.sv \
   rtl/generated/ashcroft_coeffs_pkg.sv rtl/core/fft_ram.sv rtl/core/fft_twiddle.sv \
   rtl/core/fft_radix4.sv rtl/core/fft_cmul.sv rtl/core/fft_queue.sv rtl/core/fft_unload.sv \
   rtl/core/fft_engine.sv; synth_ecp5 -nowidelut -top fft_engine -json $out/fft.json" \
@@ -59,6 +60,10 @@ for seed in seeds:
           "  ".join(f"{cell} {usage[cell]['used']}" for cell in cells if cell in usage))
     if fmax < target:
         print(f"FAIL: seed {seed} below {target:.0f} MHz")
+        failed = True
+    multipliers = usage.get("MULT18X18D", {}).get("used")
+    if multipliers != 24:
+        print(f"FAIL: seed {seed} has {multipliers} MULT18X18D instead of 24")
         failed = True
 sys.exit(1 if failed else 0)
 PY

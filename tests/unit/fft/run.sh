@@ -21,7 +21,7 @@ mkdir -p "$out"
 
 verilator --binary --timing --assert --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_fft_engine -Mdir "$out/obj" -o tb_fft_engine \
-  rtl/ashcroft_pkg.sv rtl/generated/ashcroft_coeffs_pkg.sv rtl/core/fft_*.sv \
+  rtl/ashcroft_pkg.sv rtl/generated/ashcroft_coeffs_pkg.sv rtl/core/dsp_multiply.sv rtl/core/fft_*.sv \
   tests/unit/fft/tb_fft_engine.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; echo "FAIL: testbench build"; exit 1; }
 
