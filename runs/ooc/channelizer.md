@@ -5,12 +5,13 @@
 Each unit was synthesized alone and placed and routed out of context on the LFE5U-85F-8 in CABGA381, with a 136 MHz target on the sample clock. That is a third above the 102.4 MHz sample domain, so the units keep their margin once the core is full. The commands were run from the repository root, for `ofdma_channelizer` and `symbol_window` in turn, on seeds 1, 2 and 3:
 
 ```
-yosys -p "read_slang --top ofdma_channelizer rtl/generated/ashcroft_coeffs_pkg.sv \
-  rtl/core/nco_octant.sv rtl/core/halfband_tree.sv rtl/core/halfband_delay.sv \
-  rtl/core/reset_replica.sv rtl/core/halfband_fixed.sv rtl/core/halfband_final.sv \
-  rtl/core/ofdma_channelizer.sv; \
+yosys -p "read_slang --top ofdma_channelizer /usr/local/share/yosys/ecp5/cells_bb.v \
+  rtl/generated/ashcroft_coeffs_pkg.sv rtl/core/nco_octant.sv rtl/core/halfband_tree.sv \
+  rtl/core/halfband_delay.sv rtl/core/reset_replica.sv rtl/core/halfband_fixed.sv \
+  rtl/core/dsp_multiply.sv rtl/core/halfband_final.sv rtl/core/ofdma_channelizer.sv; \
   synth_ecp5 -nowidelut -top ofdma_channelizer -json build/chan/ooc/channelizer.json"
-yosys -p "read_slang --top symbol_window rtl/ashcroft_pkg.sv rtl/core/symbol_window.sv; \
+yosys -p "read_slang --top symbol_window /usr/local/share/yosys/ecp5/cells_bb.v \
+  rtl/ashcroft_pkg.sv rtl/core/dsp_multiply.sv rtl/core/symbol_window.sv; \
   synth_ecp5 -nowidelut -top symbol_window -json build/chan/ooc/window.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
   --freq 136 --seed 1 --json build/chan/ooc/channelizer.json \
@@ -216,3 +217,83 @@ The committed state passed the unit testbench (`bash tests/unit/chan/run.sh` wit
 ### 7.3 Open Points
 
 Each channelizer now takes 17 DP16KD instead of 2, so variant A needs 60 and variant B 30 more EBR than the resource table of the specification gives. The 14 lane memories of a channelizer must be placed near its fold adders and multipliers, and the block RAM output path has about 8 MHz of margin out of context. Neither has been checked inside the full core, and no hold analysis applies out of context. The unit still holds 5,207 flip-flops against the 5,000 budget of section 6.
+
+## 8 Multiplier Registers in the DSP Blocks
+
+Variants A and B place but do not route, and the congestion of the router sits on the nets into and out of the multipliers. Synthesis maps every `*` to a combinational MULT18X18D, so every operand and product register of these units was a fabric flip-flop beside the DSP row. The multipliers now use `dsp_multiply`, which keeps those registers inside the block. A register was moved only where it fed nothing but its multiplier or was fed by nothing but the product, and no register had an enable or a reset to carry over. The outputs of both units keep their values and cycles. The units were built with the commands of section 1 in the folder `build/dsp1`, on seeds 1, 2 and 3, and the commands now read `cells_bb.v` and `dsp_multiply.sv`.
+
+### 8.1 Design
+
+The registers of each multiplier group now sit as the following table shows.
+
+| Multipliers | Count | Operand registers | Product register |
+|---|---|---|---|
+| Mixer | 4 | fabric (NCO and sample delay outputs) | DSP output register |
+| HB3 | 14 | fabric (fold and tap) | DSP output register |
+| Window taper and derotation | 2 | DSP input registers | DSP output register |
+
+In the window unit the operand registers were loaded on every cycle from the issue multiplexer and fed only the multipliers, and the products are read only by the taper and derotation adders. The multiplexer now drives the DSP inputs directly.
+
+The mixer operands are the output registers of the NCO fold and of the sample delay line, which sit in their own modules, and each sample register feeds two multipliers, so they stay in the fabric. Only bits 10 to 29 of a mixer product reach the rounding, so the fabric held 20 flip-flops of each product and 80 leave with the move.
+
+The HB3 fold and tap registers were first moved into the DSP input registers as well, with a second copy of the tap kept in the fabric for the fold correction. All three seeds then failed (116.89, 115.42 and 105.61 MHz). The path runs from a lane memory through the fold adder into the DSP, and it needs 2 to 3 ns of routing because the lane memories and the multiplier rows are far apart. The seed 3 path was:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_hb3.g_lane[4].copy_b.0.0.DOB6
+Info:    routing  2.92  9.43 Net u_hb3.fold_sum[93] (110,81) -> (83,58)
+Info:                          Sink u_hb3.g_rail_mult[0].g_mult[4].u_multiply.u_mult.A16
+Info: 5.23 ns logic, 4.24 ns routing
+```
+
+The fold registers therefore stay in the fabric next to the memories. `dsp_multiply` registers both operands or neither, so the tap register stays in the fabric too, where it also feeds the correction. The tap register is now declared once per lane, which synthesis had already merged for the I and Q multipliers.
+
+### 8.2 Results
+
+The following table gives one copy of each unit before the step (commit `a42ad55`) and after it (commit `6ca7580`). The cell counts come from the yosys statistics after `synth_ecp5 -nowidelut`, and TRELLIS_COMB from the nextpnr utilization report of seed 1.
+
+| Resource | Channelizer before | Channelizer after | Window before | Window after |
+|---|---|---|---|---|
+| TRELLIS_FF | 5,207 | 4,651 | 1,213 | 1,069 |
+| LUT4 | 805 | 800 | 524 | 530 |
+| CCU2C | 1,497 | 1,497 | 176 | 176 |
+| TRELLIS_DPR16X4 | 29 | 29 | 0 | 0 |
+| DP16KD | 17 | 17 | 10 | 10 |
+| MULT18X18D | 18 | 18 | 2 | 2 |
+| TRELLIS_COMB (nextpnr) | 4,555 | 4,550 | 958 | 964 |
+
+Of the 556 flip-flops that leave each channelizer, 476 are the HB3 products (14 products of 34 bits) and 80 the mixer products. The final half-band synthesized alone with the package taps falls from 2,087 to 1,611 flip-flops at 230 LUT4. The window unit loses 72 operand and 72 product flip-flops.
+
+The timing on the three seeds is given below.
+
+| Unit | State | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | Critical path |
+|---|---|---|---|---|---|
+| `ofdma_channelizer` | Before | 145.79 | 145.90 | 144.70 | DP16KD output into the fold adder |
+| `ofdma_channelizer` | HB3 fold and tap in the DSP (not kept) | 116.89 | 115.42 | 105.61 | fold adder into a DSP input |
+| `ofdma_channelizer` | After | 144.59 | 146.16 | 150.81 | DP16KD output into the fold adder |
+| `symbol_window` | Before | 160.28 | 165.45 | 162.00 | passed compare |
+| `symbol_window` | After | 174.06 | 164.23 | 172.27 | taper saturation (seed 1), passed compare |
+
+The last lines of the six reports after the step were:
+
+```
+Info: Max frequency for clock 'clk': 144.59 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 146.16 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 150.81 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 174.06 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 164.23 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 172.27 MHz (PASS at 136.00 MHz)
+```
+
+No critical path of the kept state starts or ends at a multiplier.
+
+### 8.3 Verification
+
+The committed state passed the unit testbench (`bash tests/unit/chan/run.sh` with `CHAN_UNIT_WORK=build/dsp1/unit`) with every channelizer, HB3 and window case bit-exact, and its summary lines, latencies of 39 to 43 cycles included, are identical to those of the state before. A copy of the final half-band with the DSP pipeline register switched on, one cycle too many, failed all eleven channelizer and HB3 cases.
+
+The synthesized netlists of both units were run through the channelizer and window cases in Verilator with the yosys logic models and the project's DP16KD and MULT18X18D models, and every case passed. The MULT18X18D model now covers the input, pipeline and output registers with their clock and enable selections. It agreed with the Verilator model of `dsp_multiply` on 4,000 cycles of random operands and enables for every register, sign and width choice, both through `dsp_multiply` in Icarus and through its yosys netlist in Icarus and Verilator. Copies of the model with the output register on the pipeline enable, or without the sign extension of B, failed that comparison, and the window netlist failed its five cases on a copy whose output register ignores its enable.
+
+### 8.4 Open Points
+
+The DP16KD model stops on an output reset, and the HB3 lane memories have used the synchronous output reset for their read mask since section 7. The channelizer netlist passed only with a copy of the model that clears the 36-bit read on RSTB, so the gate-level run of the whole design will stop at the first HB3 memory until the model covers that reset.
+
+The mixer operand registers can move only if the NCO hands out its fold unregistered and each sample register is duplicated into two multipliers. The HB3 fold registers could move if the 4.26 ns clock-to-output of the lane memories came off the path, for example with the DP16KD output register and the reads made a cycle earlier. Neither was tried. The units have not been placed inside the full core, and no hold analysis applies out of context.
