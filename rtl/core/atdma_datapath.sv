@@ -279,24 +279,35 @@ module atdma_datapath
 
   // ---- Mixer products -------------------------------------------------------
 
-  // Operands and products are registered twice: the multiplier sites are far
-  // from the tables and the integrators, so one register can sit at the
-  // multiplier and the other at the logic.
-  logic signed [17:0] input_a_i0, input_a_q0, input_a_i1, input_a_q1;
-  logic signed [17:0] input_b_i0, input_b_q0, input_b_i1, input_b_q1;
+  // Operands and products are registered twice, because the multiplier sites
+  // are far from the tables and the integrators. The second operand and the
+  // first product register are those of the DSP block. The second product
+  // register stays in the fabric, because the route from a DSP output to the
+  // integrator adders alone took 4.3 ns.
   logic signed [31:0] near_i0, near_q0, near_i1, near_q1;
   logic signed [31:0] product_i0, product_q0, product_i1, product_q1;
 
-  always_ff @(posedge clk) begin
-    {input_a_i0, input_b_i0} <= {operand_a_i0, operand_b_i0};
-    {input_a_q0, input_b_q0} <= {operand_a_q0, operand_b_q0};
-    {input_a_i1, input_b_i1} <= {operand_a_i1, operand_b_i1};
-    {input_a_q1, input_b_q1} <= {operand_a_q1, operand_b_q1};
+  dsp_multiply #(.P_WIDTH (32)) u_mult_i0 (
+    .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+    .a (operand_a_i0), .b (operand_b_i0), .p (near_i0)
+  );
 
-    near_i0    <= input_a_i0 * input_b_i0;
-    near_q0    <= input_a_q0 * input_b_q0;
-    near_i1    <= input_a_i1 * input_b_i1;
-    near_q1    <= input_a_q1 * input_b_q1;
+  dsp_multiply #(.P_WIDTH (32)) u_mult_q0 (
+    .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+    .a (operand_a_q0), .b (operand_b_q0), .p (near_q0)
+  );
+
+  dsp_multiply #(.P_WIDTH (32)) u_mult_i1 (
+    .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+    .a (operand_a_i1), .b (operand_b_i1), .p (near_i1)
+  );
+
+  dsp_multiply #(.P_WIDTH (32)) u_mult_q1 (
+    .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+    .a (operand_a_q1), .b (operand_b_q1), .p (near_q1)
+  );
+
+  always_ff @(posedge clk) begin
     product_i0 <= near_i0;
     product_q0 <= near_q0;
     product_i1 <= near_i1;
@@ -461,12 +472,10 @@ module atdma_datapath
     end
 
     logic signed [17:0] pair_i, pair_q, tap_i, tap_q;
-    logic signed [17:0] input_pair_i, input_pair_q, input_tap_i, input_tap_q;
-    logic signed [34:0] near_term_i, near_term_q;
 
     // Each multiplier has its own tap register, kept per channel for the same
-    // reason, and its operands and product are registered twice as in the
-    // mixer.
+    // reason. The second operand and both product registers are those of the
+    // DSP block, since only one adder follows them.
     (* keep *)
     always_ff @(posedge clk) begin
       tap_i <= $signed(tap_value[b]);
@@ -474,17 +483,25 @@ module atdma_datapath
     end
 
     always_ff @(posedge clk) begin
-      pair_i      <= 18'($signed(newer_word[33:17])) + 18'($signed(older_word[33:17]));
-      pair_q      <= 18'($signed(newer_word[16:0])) + 18'($signed(older_word[16:0]));
-      input_pair_i <= pair_i;
-      input_pair_q <= pair_q;
-      input_tap_i  <= tap_i;
-      input_tap_q  <= tap_q;
-      near_term_i  <= 35'(input_pair_i * input_tap_i);
-      near_term_q  <= 35'(input_pair_q * input_tap_q);
-      term_i[b]   <= near_term_i;
-      term_q[b]   <= near_term_q;
+      pair_i <= 18'($signed(newer_word[33:17])) + 18'($signed(older_word[33:17]));
+      pair_q <= 18'($signed(newer_word[16:0])) + 18'($signed(older_word[16:0]));
     end
+
+    dsp_multiply #(
+      .P_WIDTH           (35),
+      .PIPELINE_REGISTER (1'b1)
+    ) u_mult_i (
+      .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+      .a (pair_i), .b (tap_i), .p (term_i[b])
+    );
+
+    dsp_multiply #(
+      .P_WIDTH           (35),
+      .PIPELINE_REGISTER (1'b1)
+    ) u_mult_q (
+      .clk (clk), .enable_input (1'b1), .enable_pipeline (1'b1), .enable_output (1'b1),
+      .a (pair_q), .b (tap_q), .p (term_q[b])
+    );
   end
 
   // ---- Accumulate and round -------------------------------------------------
