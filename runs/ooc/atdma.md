@@ -5,11 +5,13 @@
 `atdma_channelizer` (one channel with its own timebase) and `atdma_bank` with ten channels on one shared timebase were each synthesized alone and placed and routed out of context on the LFE5U-85F-8 in CABGA381, with a 136 MHz target on the sample clock, on seeds 1, 2 and 3. The commands were run from the repository root:
 
 ```
-yosys -p "read_slang --top atdma_channelizer rtl/generated/ashcroft_coeffs_pkg.sv \
+yosys -p "read_slang --top atdma_channelizer /usr/local/share/yosys/ecp5/cells_bb.v \
+  rtl/generated/ashcroft_coeffs_pkg.sv rtl/core/dsp_multiply.sv \
   rtl/core/atdma_timebase.sv rtl/core/atdma_datapath.sv rtl/core/atdma_channelizer.sv \
   rtl/core/atdma_bank.sv; \
   synth_ecp5 -nowidelut -top atdma_channelizer -json build/atdma/ooc/atdma_channelizer.json"
-yosys -p "read_slang --top atdma_bank -G NUM_ATDMA=10 rtl/generated/ashcroft_coeffs_pkg.sv \
+yosys -p "read_slang --top atdma_bank -G NUM_ATDMA=10 /usr/local/share/yosys/ecp5/cells_bb.v \
+  rtl/generated/ashcroft_coeffs_pkg.sv rtl/core/dsp_multiply.sv \
   rtl/core/atdma_timebase.sv rtl/core/atdma_datapath.sv rtl/core/atdma_channelizer.sv \
   rtl/core/atdma_bank.sv; \
   synth_ecp5 -nowidelut -top atdma_bank -json build/atdma/ooc/atdma_bank10.json"
@@ -18,7 +20,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
   --report build/atdma/ooc/bank_s1.json --log build/atdma/ooc/bank_s1.log
 ```
 
-Out of context, paths from and to the ports are not timed, so only register-to-register paths inside the unit count.
+The ECP5 cell declarations and `dsp_multiply` are read for the registered MULT18X18D instances of section 5. The runs of sections 2 to 4 read neither. Out of context, paths from and to the ports are not timed, so only register-to-register paths inside the unit count.
 
 ## 2 Results
 
@@ -134,10 +136,64 @@ In the nextpnr utilization report of seed 1 the bank of ten holds 18,734 TRELLIS
 
 The unit testbench (`tests/unit/atdma/run.sh`) passes every case bit-exact with four and ten channels. The new RTL was also run side by side with the RTL of `e836362` on the unit cases of five seeds and on long runs with dense slips, count jumps, resets, idle cycles, enable and step changes, and every strobe, tick and sample matched cycle for cycle.
 
-## 5 Open Points
+## 5 Multiplier Registers in the DSP Blocks
 
-A channel of the bank is now under the plan's 1,800 LUTs by the synthesis count (1,701 LUT-equivalents) but over it after packing (1,873 TRELLIS_COMB cells), and it is still over the plan in flip-flops. Per channel about 980 flip-flops are in the CIC (four dual-rate integrators of 32 bits per rail and the comb), and about 530 flip-flops are the second operand and product registers of the eight multipliers that closed timing in the bank. The internal input and output registers of the MULT18X18D would take those 530 flip-flops out of the fabric, but yosys does not pack them, and instantiating the primitive needs the ECP5 cell library in the core synthesis and a simulation model. Neither is done.
+Each channel has eight multipliers: four in the mixer and two per parity in the matched filter. All were inferred with `*`, so synthesis mapped them to MULT18X18D without registers, and both operand registers and both product registers of each stayed in the fabric. They are now `dsp_multiply` instances. The register by the multiplier on the operand side is the input register of the block in all eight. The first operand register stays in the fabric, because the octant negation, the table selection, the reload operands and the filter pre-adder sit in front of it. The tap registers stay too, since they carry the keep attribute that holds them per channel. The latency from the input cycle of sample 20T to the strobe of tick T stays 50 cycles, and the phase reload still reads the first product of the first mixer multiplier (`near_i0`) at reload stages 3 to 5.
 
-Each channel now takes eight DP16KD instead of two, so variant B needs 60 more for its ten channels and variant A 24 more. Out of context the placer used EBR rows that the shell takes in the full design, and seed 1 passes by 0.02 MHz on a block RAM output while five other seeds keep 6 MHz or more, so the margin inside the core is unchecked.
+The figures below come from commit `29edb81`, with the commands of section 1 and the folder `build/dsp2`.
+
+### 5.1 Timing
+
+The first build also placed the second product register of the mixer multipliers q0, i1 and q1 in the DSP pipeline and output registers, and kept it in the fabric only for i0, whose first product the phase reload reads. The bank of ten then missed the target on seeds 1 and 3 (126.77, 143.64 and 127.44 MHz). Both ended at a DSP output of the mixer. On seed 1 the output of channel 2 at column 36 reached the first integrator at column 101 with 4.29 ns of routing, ahead of its two chained 32-bit adders, 7.89 ns in all:
+
+```
+clk-to-q  0.58  0.58 Source g_channel[2].g_used.u_datapath.u_mult_q0.u_mult.P13
+routing   4.29  4.87 Net g_channel[2].g_used.u_datapath.product_q0[13] (36,58) -> (101,72)
+setup     0.00  7.89 Source g_channel[2].g_used.u_datapath.stage1_even_q_CCU2C_S0_A0_TRELLIS_FF_Q.DI
+```
+
+The four mixer multipliers therefore keep their second product register in the fabric, and only the first is in the output register of the block. The matched filter has a single 36-bit adder behind its products, so both of its product registers are the pipeline and output registers of the block. The following table gives the results.
+
+| Unit | Mixer products | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|---|
+| `atdma_channelizer`, fabric registers (`52623f4`) | fabric | 173.61 | 165.98 | 169.98 |
+| `atdma_channelizer`, DSP registers (`29edb81`)    | one in the DSP | 169.49 | 167.48 | 167.76 |
+| `atdma_bank`, fabric registers (`52623f4`)        | fabric | 136.02 | 146.24 | 150.72 |
+| `atdma_bank`, first build                         | both in the DSP except i0 | 126.77 | 143.64 | 127.44 |
+| `atdma_bank`, DSP registers (`29edb81`)           | one in the DSP | 159.13 | 141.08 | 160.28 |
+
+The last lines of the bank reports were:
+
+```
+Info: Max frequency for clock 'clk': 159.13 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 141.08 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 160.28 MHz (PASS at 136.00 MHz)
+```
+
+Seeds 1 and 2 of the bank end in a history block RAM with 4.26 ns clock-to-output and 2.02 and 2.83 ns of routing to the register behind it. Seed 3 ends in the sample negation into a mixer operand register, 6.24 ns. No critical path starts or ends at a DSP block.
+
+### 5.2 Area
+
+The resources from the yosys statistics after `synth_ecp5 -nowidelut` are given in the following table. LUT-equivalents count LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, as in section 4, and a channel of the bank is the bank total divided by ten.
+
+| Unit | Registers | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | LUT-equivalents |
+|---|---|---|---|---|---|---|---|---|
+| `atdma_channelizer`        | fabric (`52623f4`) |    880 |   731 | 14 |  3,706 |  8 |  8 |  2,426 |
+| `atdma_channelizer`        | DSP (`29edb81`)    |    875 |   731 | 14 |  3,044 |  8 |  8 |  2,421 |
+| `atdma_bank`, ten channels | fabric (`52623f4`) |  4,986 | 5,969 | 14 | 27,077 | 80 | 80 | 17,008 |
+| `atdma_bank`, ten channels | first build        |  5,000 | 5,969 | 14 | 19,797 | 80 | 80 | 17,022 |
+| `atdma_bank`, ten channels | DSP (`29edb81`)    |  4,996 | 5,969 | 14 | 20,457 | 80 | 80 | 17,018 |
+| One channel of the bank    | fabric (`52623f4`) |    499 |   597 |  1 |  2,708 |  8 |  8 |  1,701 |
+| One channel of the bank    | DSP (`29edb81`)    |    500 |   597 |  1 |  2,046 |  8 |  8 |  1,702 |
+
+Each channel holds 662 fewer flip-flops. In the nextpnr utilization report of seed 1 the bank holds 18,744 TRELLIS_COMB cells and 20,457 TRELLIS_FF.
+
+The unit testbench (`tests/unit/atdma/run.sh`, run in a copy of the tree under `build/dsp2`) passes every case bit-exact with four and ten channels, including the step changes and count jumps that use the phase reload, and it measures the 50-cycle latency on every output.
+
+## 6 Open Points
+
+A channel of the bank is under the plan's 1,800 LUTs by the synthesis count (1,702 LUT-equivalents) but over it after packing (1,874 TRELLIS_COMB cells), and with 2,046 flip-flops it is still over the plan in flip-flops. Per channel about 980 flip-flops are in the CIC (four dual-rate integrators of 32 bits per rail and the comb), and 128 are the second mixer product registers that section 5 keeps in the fabric.
+
+Each channel now takes eight DP16KD instead of two, so variant B needs 60 more for its ten channels and variant A 24 more. Out of context the placer used EBR rows that the shell takes in the full design, so the margin inside the core is unchecked. The history block RAM output is the worst path of two of three seeds.
 
 The bank has not been placed inside the full core or next to the frozen shell. Out of context the ports are not timed and hold is not reported.

@@ -5,7 +5,8 @@
 The engine `fft_engine` (four channels) was synthesized alone and placed and routed out of context on the LFE5U-85F-8 in CABGA381, with a 136 MHz target on its clock. That is a third above the 102.4 MHz sample domain, which the engine must still meet inside a full core. The run was made from the repository root with `FFT_BUILD=build/fft2 bash tests/unit/fft/ooc_timing.sh`, which runs the following commands, the three seeds side by side:
 
 ```
-yosys -p "read_slang --top fft_engine rtl/ashcroft_pkg.sv rtl/generated/ashcroft_coeffs_pkg.sv \
+yosys -p "read_slang --top fft_engine /usr/local/share/yosys/ecp5/cells_bb.v \
+  rtl/ashcroft_pkg.sv rtl/core/dsp_multiply.sv rtl/generated/ashcroft_coeffs_pkg.sv \
   rtl/core/fft_ram.sv rtl/core/fft_twiddle.sv rtl/core/fft_radix4.sv rtl/core/fft_cmul.sv \
   rtl/core/fft_queue.sv rtl/core/fft_unload.sv rtl/core/fft_engine.sv; \
   synth_ecp5 -nowidelut -top fft_engine -json build/fft2/ooc/fft.json"
@@ -14,11 +15,11 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
   --report build/fft2/ooc/report_s1.json --log build/fft2/ooc/nextpnr_s1.log
 ```
 
-`FFT_BUILD` selects the build folder and defaults to `build/fft`. The script fails when a seed has no report or misses 136 MHz. Out of context, paths from and to the ports are not timed. Only register-to-register paths inside the engine count.
+`FFT_BUILD` selects the build folder and defaults to `build/fft`. The ECP5 cell declarations are read for the MULT18X18D instances of `dsp_multiply`, which the runs of sections 2 to 5 did not yet use. The script fails when a seed has no report, misses 136 MHz or holds a number of MULT18X18D other than 24. Out of context, paths from and to the ports are not timed. Only register-to-register paths inside the engine count.
 
 ## 2 Results
 
-The engine meets 136 MHz on all three seeds, as the following table shows.
+The figures of this section and of sections 3 to 5 are those of commit `6e0759d`, with every multiplier register in the fabric. Section 6 gives the figures with the registers inside the DSP blocks. At `6e0759d` the engine met 136 MHz on all three seeds, as the following table shows.
 
 | Seed | Fmax (MHz) | Limiting path |
 |---|---|---|
@@ -97,6 +98,48 @@ A symbol holds the engine for five passes of 128 beats and four gaps between pas
 | Compute time per symbol (`fft_cycles_last`) | 698 cycles | 1,048 (target 900) |
 | Worst request to last bin (`fft_backlog_max`) | 3,239 cycles | 4,192 |
 
-## 6 Open Points
+## 6 Multiplier Registers in the DSP Blocks
 
-The engine has not been placed inside the full core yet, so its margin there is unchecked, and hold paths were not examined out of context. The remaining LUT4 are mostly the read crossbar (about 1,600), the write crossbar (about 600), the butterfly and multiplier adders and the LUT RAM of the request stores. The request take from the pass counter into the queue is the path with the least margin on two of three seeds.
+The twiddle multipliers were inferred with `*`, so synthesis mapped each to a MULT18X18D without its registers and kept the operand and product registers in the fabric next to the DSP rows. Each complex multiplier held 216 such flip-flops: the point and both twiddle factors (72 bits) and four 36-bit products. The multipliers are now `dsp_multiply` instances with the input and output registers of the block enabled and the pipeline register bypassed. The point and the twiddle factors enter the input registers straight from the butterfly output register and the twiddle ROM, and each block holds its own copy of the two operands it shares with another. The products leave from the output registers into the fabric adders. The latency of the stage is unchanged, and so is every output of the engine, bit for bit and cycle for cycle.
+
+The figures below come from commit `574fdb0`, built with `FFT_BUILD=build/dsp2/fft bash tests/unit/fft/ooc_timing.sh`.
+
+### 6.1 Timing
+
+The first build with the registers in the DSP blocks missed the target on all three seeds (123.46, 130.99 and 128.77 MHz). Every seed ended in the rounding and saturation of a twiddle product, the path that had limited seed 1 at 6.64 ns before. In that build yosys made the saturation bounds into carry-chain comparisons behind the rounding increment, so the path ran through three chains and took 8.10 ns. The saturation now tests whether the bits above the target width agree with the sign, which is equivalent to the bound comparisons and maps to LUTs. The same test serves the 16-bit bound of the last pass and the bypass points. The engine then met 136 MHz on all three seeds, as the following table shows.
+
+| Registers | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+|---|---|---|---|
+| Fabric (`6e0759d`)                                | 150.69 | 152.14 | 142.29 |
+| DSP blocks, bound comparisons                     | 123.46 | 130.99 | 128.77 |
+| DSP blocks, sign-bit saturation (`574fdb0`)       | 138.50 | 144.01 | 146.13 |
+
+The last lines of the reports were:
+
+```
+Info: Max frequency for clock 'clk': 138.50 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 144.01 MHz (PASS at 136.00 MHz)
+Info: Max frequency for clock 'clk': 146.13 MHz (PASS at 136.00 MHz)
+```
+
+Seeds 1 and 2 end in a twiddle ROM output running into a DSP input register. The DP16KD has no output register and takes 4.10 to 4.26 ns from clock to output, and routing adds 3.08 ns on seed 1 (from column 64 to column 105) and 2.64 ns on seed 2. Before, the ROM drove a fabric operand register that the placer could put anywhere. Seed 3 ends in the rounding and saturation of a twiddle product at 6.84 ns. No critical path starts at a DSP output, and the paths into the DSP inputs meet the target, so every multiplier keeps both of its registers inside the block.
+
+### 6.2 Area
+
+The resources from the yosys statistics after `synth_ecp5 -nowidelut` are given in the following table. The TRELLIS_COMB count is that of the nextpnr utilization report of seed 1.
+
+| Registers | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|
+| Fabric (`6e0759d`)                          | 4,292 | 876 | 163 | 5,852 | 22 | 24 | 7,384 |
+| DSP blocks, bound comparisons               | 4,303 | 914 | 163 | 4,556 | 22 | 24 | 7,491 |
+| DSP blocks, sign-bit saturation (`574fdb0`) | 4,158 | 846 | 163 | 4,556 | 22 | 24 | 7,142 |
+
+The 1,296 flip-flops removed are exactly the 216 operand and product bits of each of the six complex multipliers. The sign-bit saturation saves 134 LUT4 and 30 CCU2C against the fabric build.
+
+The unit testbench (`FFT_BUILD=build/dsp2/fft bash tests/unit/fft/run.sh`) passes all three cases bit-exact, and the measured compute time (698 cycles a symbol) and worst backlog (3,239 cycles) of section 5 are unchanged.
+
+## 7 Open Points
+
+The engine has not been placed inside the full core yet, so its margin there is unchecked, and hold paths were not examined out of context. The remaining LUT4 are mostly the read crossbar (about 1,600), the write crossbar (about 600), the butterfly and multiplier adders and the LUT RAM of the request stores.
+
+The twiddle ROM now drives the DSP inputs directly and limits two of three seeds, with 0.13 and 0.41 ns of slack. If that path fails inside the full core, the DP16KD output register (REGMODE OUTREG) or a fabric register in front of the DSP, with the twiddle exponent taken one edge earlier, can restore the margin. Neither is needed out of context.
