@@ -223,9 +223,9 @@ module DP16KD (
         if (ada[0]) rows[row_a][8:0]  <= dia[8:0];
         if (ada[1]) rows[row_a][17:9] <= dia[17:9];
       end
-      if (!WEA || WRITEMODE_A == "READBEFOREWRITE")
+      if (!RSTA && (!WEA || WRITEMODE_A == "READBEFOREWRITE"))
         read_a <= rows[row_a];
-      else if (WRITEMODE_A == "WRITETHROUGH")
+      else if (!RSTA && WRITEMODE_A == "WRITETHROUGH")
         read_a <= {ada[1] ? dia[17:9] : rows[row_a][17:9], ada[0] ? dia[8:0] : rows[row_a][8:0]};
     end
   end
@@ -236,19 +236,29 @@ module DP16KD (
   wire [9:0] row_b_wide = {adb[13:5], 1'b0};
 
   always @(posedge clock_b) begin
-    if (CEB && wide) begin
+    if (wide && RSTB) begin
+      read_wide <= 36'd0;
+    end else if (CEB && wide) begin
       read_wide <= {rows[row_b_wide + 1], rows[row_b_wide]};
     end else if (CEB) begin
       if (WEB) begin
         if (adb[0]) rows[row_b][8:0]  <= dib[8:0];
         if (adb[1]) rows[row_b][17:9] <= dib[17:9];
       end
-      if (!WEB || WRITEMODE_B == "READBEFOREWRITE")
+      if (!RSTB && (!WEB || WRITEMODE_B == "READBEFOREWRITE"))
         read_b <= rows[row_b];
-      else if (WRITEMODE_B == "WRITETHROUGH")
+      else if (!RSTB && WRITEMODE_B == "WRITETHROUGH")
         read_b <= {adb[1] ? dib[17:9] : rows[row_b][17:9], adb[0] ? dib[8:0] : rows[row_b][8:0]};
     end
   end
+
+  // The output resets are synchronous and not gated by the clock enables, as
+  // the synthesis library maps them (RESETMODE SYNC).
+  always @(posedge clock_a)
+    if (RSTA && !wide) read_a <= 18'd0;
+
+  always @(posedge clock_b)
+    if (RSTB && !wide) read_b <= 18'd0;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
           DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = wide ? read_wide[17:0] : read_a;
@@ -269,8 +279,9 @@ module DP16KD (
   end
 
   always @(RSTA or RSTB or CSA2 or CSA1 or CSA0 or CSB2 or CSB1 or CSB0) begin
-    if (RSTA === 1'b1 || RSTB === 1'b1)
-      $fatal(1, "DP16KD %m: output reset is not modelled");
+    if ((RSTA === 1'b1 || RSTB === 1'b1) && RESETMODE != "SYNC")
+      $fatal(1, "DP16KD %m: asynchronous output reset is not modelled");
+
     if ({CSA2, CSA1, CSA0, CSB2, CSB1, CSB0} !== 6'b000000 && $time > 0)
       $fatal(1, "DP16KD %m: chip select is not modelled");
   end
