@@ -253,6 +253,15 @@ stopband starts at 13.6 MHz, so that no alias lands on an active subcarrier.
 It has 28 symmetric pairs and a centre per I and Q. One output is due every
 four cycles, so the 56 pair products need 14 multipliers.
 
+Every HB3 input is written to 15 block RAMs of 128 x 36 bits: an a copy and a
+b copy for each of the seven multipliers and one copy for the centre tap.
+Multiplier k takes pair ``4k + p`` in phase ``p``, so each copy is read at
+fixed ages and no operand is rotated. The block RAMs are never cleared. Until
+the write pointer first wraps after a reset, a read below address zero returns
+zero through the RAM's output reset, which gives the zero state that the filter
+starts from. The products of HB3 and of the mixer are held in the output
+registers of the DSP blocks.
+
 The channelizer output ``z[q]`` has 18-bit I and Q at label ``q = n / 8``, one
 sample every four cycles.
 
@@ -912,8 +921,37 @@ per variant are given in the following table against the device.
 
 The shell uses 12,700 LUTs, 50 EBR and no multiplier in every variant.
 Multipliers are the tightest resource, with 12 spare in variants B and A5.
-The figures achieved come from the synthesis and place-and-route runs of each
-variant and are recorded with those runs.
+
+The built units trade LUTs for block RAM. The HB3 history, the window's prefix
+store and taper table and the ATDMA channel's comb history and filter stores
+sit in block RAM instead of distributed RAM, because a 16 x 4 distributed RAM
+takes six LUT sites after packing. Operand and product registers of the
+multipliers sit inside the DSP blocks wherever timing allows. The following
+table gives the figures per copy from the synthesis of variant A at commit
+``f3c4fa5``, in LUT4 equivalents (LUT4 + 2 x CCU2C + 6 x distributed RAM),
+flip-flops, EBR and multipliers.
+
+.. table:: Resources per unit, as built
+
+   ==========================================  ======  ======  ===  ====
+   Unit                                        LUT4    FF      EBR  Mult
+                                               equiv.
+   ==========================================  ======  ======  ===  ====
+   OFDMA channelizer                           4,459   5,195   17   18
+   Prefix strip, window, symbol buffer         885     1,069   10   2
+   Shared FFT                                  7,998   4,634   22   24
+   ATDMA channel                               1,626   1,937   8    8
+   ATDMA timebase, shared by the channels      795     1,114   0    0
+   Core glue and reset copies                  365     74      0    0
+   Shell                                       10,145  7,827   16   0
+   ==========================================  ======  ======  ===  ====
+
+Variant A then comes to about 47,200 LUT4 equivalents against the 45,300
+estimated, and variant B to about 46,300 against 46,900. EBR use rises to 178
+of 208 in variant A and 172 in variant B, against 120 and 112 estimated, and
+the core needs 162 and 156 of the 185 EBR sites that the shell strips leave
+it. Variant A5 needs about 186 EBR. nextpnr's packed counts and the figures of
+the placed designs are recorded with the full-size runs.
 
 12 Derived Budgets
 ==================
