@@ -43,6 +43,12 @@ channels matched on all 95 symbols, with a worst backlog of 1,823 cycles and a
 worst latency of 28.3 µs. A two-channel full-length case for variant B was not
 run.
 
+The three variant A cases were run again at commit `4f51c9a`, after the final
+half-band, the window and the ATDMA channel moved their stores into block RAM
+and the multiplier registers into the DSP blocks. The command was the same with
+`--build build/full_head`. Every bin matched again, and the symbol counts, FFT
+cycles, backlogs and latencies were the same as in the table above.
+
 ## 3 Short Cases
 
 The short cases of `tests/test_top.py` (coincident, prefix change, prefix
