@@ -43,7 +43,7 @@ be a link to a cache folder.
 | `make unit` | every unit testbench (`tests/unit/*/run.sh`) | 5 min |
 | `make sim` | short top-level cases under Verilator, checked bit-exact against the model | 3 min |
 | `make synth` / `make pack` | shell synthesized once out of context, each variant's core, joined by port name, packed by nextpnr | 10 min |
-| `make full` | full-size place and route of both variants on four seeds side by side, timing, placement picture, bitstream | does not finish routing yet (known issue 1) |
+| `make full` | full-size place and route of both variants on four seeds side by side, then the timing and hold check, the crossing check, the placement picture and the bitstream | does not finish routing yet (known issue 1) |
 
 One case by hand: `python3 tests/run_case.py coincident_short --variant A`.
 The EVM run on the model: `PYTHONPATH=model python3 -m ashcroft_model.evm_run --budget`.
@@ -56,27 +56,29 @@ database, Verilator 5, Icarus Verilog, Python 3 with NumPy and pytest.
 
 ## Status
 
-The figures below come from commit `3942663` unless a row names another run.
-Each figure names the run record that holds it.
+The figures below come from commit `4f51c9a` (the RTL of `f3c4fa5`) unless a
+row names another run. Each figure names the run record that holds it.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| OFDMA bins bit-exact at the link pins, four channels | 529 symbols in three full-length cases, every bin | `runs/sim/README.md` |
+| OFDMA bins bit-exact at the link pins, four channels | 529 symbols in three full-length cases, every bin, at `3942663` and again at `4f51c9a` | `runs/sim/README.md` |
 | Coincident boundaries, prefix changes, sliding prefixes for 40 symbols | all pass | `runs/sim/README.md` |
 | FFT cycles a symbol (target 900, limit 1,048) | 698 | `runs/sim/README.md` |
 | Worst FFT backlog, four coincident symbols (limit 4,192 cycles) | 2,919 cycles | `runs/sim/README.md` |
 | FFT bank port used twice in one cycle | never, in every case | `runs/sim/README.md` |
 | OFDMA latency, last sample at the pins to last bin at the pins (limit 100 µs) | 34.6 µs worst | `runs/sim/README.md` |
 | ATDMA samples against the model, slot of tick T + 8 on every channel | every sample | `runs/sim/README.md` |
+| Variant B at full length, two OFDMA and ten ATDMA channels | 93 symbols bit-exact, 206,755 ATDMA samples, worst backlog 1,775 cycles, worst latency 27.8 µs, at `f4422bc` | `runs/sim/README.md` |
 | ADC clock loss flagged at the link (limit 2 µs) | 0.45 to 0.96 µs | short cases, `runs/sim/README.md` |
 | Reception back after the clock returns (limit 1 ms) | within 117 µs | short cases, `runs/sim/README.md` |
 | EVM of recovered 1024-QAM subcarriers, neighbour 10 dB stronger (limit -45 dB) | -54.1 dB worst mean, -47.1 dB worst subcarrier | `runs/evm/README.md` |
-| Units alone at 136 MHz, a third over 102.4 MHz | FFT 142 to 152 MHz, channelizer 143 to 152 MHz, window 157 to 166 MHz, ATDMA bank of ten 141 to 147 MHz, framer 179 to 187 MHz at 160 MHz | `runs/ooc/` |
+| Units alone at 136 MHz, a third over 102.4 MHz | FFT 138.5 to 146.1 MHz, channelizer 144.6 to 150.8 MHz, window 164.2 to 174.1 MHz, ATDMA bank of ten 141.1 to 160.3 MHz, framer 179 to 187 MHz at 160 MHz | `runs/ooc/` |
+| Size near the estimates (45,300 and 46,900 LUTs) | about 47,200 LUT4 equivalents for A and 46,300 for B in synthesis at `f3c4fa5`; nextpnr packs them into 51,341 and 49,416 LUT sites | specification, section 11; `runs/pnr/a-b-size-cuts/` |
 | Link load, headers and slots counted (limit 90%) | A 72.5%, B 72.7%, A5 76.3% measured on the framer | `tests/unit/framer` |
 | Line coverage of the RTL by the short cases (bar 90%) | 92.3% at commit `a2ddd25` | `tests/netlist/README.rst` |
-| Smoke case on the synthesized netlist | passes bit-exact at commit `51c72a1` | `tests/netlist/README.rst` |
+| Smoke case on the synthesized netlist | passes bit-exact at `4f51c9a` (920 s) | `tests/netlist/README.rst` |
 | Every port on its planned ball and I/O standard | 68 port bits | `flow/check_constraints.py`, `tools/pinplan.py --placed` |
 | Planted faults caught by the checks | 4 live rows of 6, 2 equivalent | `tests/mutation/mutants.csv` |
 
@@ -87,17 +89,18 @@ reason.
 
 | # | Known issue | Reason |
 |---|---|---|
-| 1 | Full-size placement and routing of either variant does not close. | See the full-size run records in `runs/pnr/`. The first placement could not be legalized with 82% of the flip-flops in use. After the flip-flop cuts (variant A at 62 to 66% flip-flops, 73 to 78% LUT4) the design places, with and without the floorplan hook, but router2 stalls at 12,000 to 30,000 overused wires, so no bitstream, hold check or routed timing exists yet. |
-| 2 | The design is larger than the specification's estimates: variant A packs to about 61,000 LUT4 (estimate 45,300), variant B to about 57,000 (estimate 46,900). | The channelizer takes about 6,700 LUT4 against 3,200, the ATDMA channel about 2,400 against 1,800 and the symbol tracker about 2,500 against 2,000. This is the main cause of issue 1. |
-| 3 | The sample clock does not reach 102.4 MHz even in a small build. | In the full design the placer estimates 51 to 69 MHz without the floorplan hook and 72 to 83 MHz with it. Flattened synthesis merged identical valid and reset registers of separate units into nets of 2,600 to 7,800 loads; synthesis now keeps the hierarchy (estimate about 64 MHz, about 4,000 LUT4 more). A single-channel build that routes reached 94.4 MHz, limited by a reset read as data; with per-stage reset copies it reaches 99.1 MHz, now limited by routing inside the FFT butterfly (`runs/pnr/a-b-router2/README.md`). |
+| 1 | Full-size placement and routing of either variant does not close, so no bitstream, routed timing, hold result or shell comparison exists for them. | Both variants place, but router2 stalls at 6,000 to 16,000 overused wires on every seed and setting tried, and router1 leaves most arcs unrouted. Cutting variant A from 65,181 to 51,341 LUTs and from 55,491 to 46,453 flip-flops did not change the stall. The heat maps put the overuse in and beside the shell strips. A single-channel build routes with the strips in 151 router iterations and without them in 93. The run records are `runs/pnr/a-b-size-cuts/` and the two before it. |
+| 2 | Block RAM use is far above the estimates: 178 EBR in variant A and 172 in variant B against 112 and 104, and about 186 in A5. | The final half-band history (15 EBR a channel), the window stores and the ATDMA stores moved from distributed RAM into block RAM to cut LUTs. The core needs 162 of the 185 EBR sites that the strips leave it in variant A. |
+| 3 | The sample clock does not reach 102.4 MHz in any placed full-size build. | The placer estimates 54 to 87 MHz after placement (78, 87 and 76 MHz for variant A at `f3c4fa5`). No routed figure exists (issue 1). A single-channel build at `f3c4fa5` routes without the strips and reaches 92.7 MHz on the sample clock and 118.4 MHz on the link clock, with no hold violation (`runs/pnr/a-b-size-cuts/`). |
 | 4 | The capture unit and its SDRAM controller are not built. | The SDRAM pins are driven idle. Capture, trigger, readback and the refusal of readback during a capture are specified only. |
 | 5 | Variant A5 (a fifth ATDMA channel) is prepared as a parameter set but not simulated or closed. | It follows the first release. |
-| 6 | No shell placement lock is committed, and the shell locations of A and B have not been compared. | The lock is written from the first routed variant A, which does not exist yet (issue 1). The floorplan, lock and comparison scripts in `flow/` were exercised on variant B instead: a lock written from one placement of B held all 17,939 shell cells in place under another seed, and the comparison failed as it must on one moved cell. A lock only fits the shell netlist it was written from, so it must be written after the last change to the shell. |
-| 7 | Hold timing is not checked. | nextpnr's ECP5 timing report has no hold analysis; no other hold check exists yet. |
-| 8 | The routed delays of the clock crossings are not bounded by a check. | The crossings and their bounds are listed in the specification, but no routed design exists and nextpnr has no max-delay constraint, so a script over the routed timing is still to be written. |
-| 9 | The four-state Icarus run covers the shell only. | Icarus did not finish compiling the whole 110,000-cell netlist in 52 minutes. Icarus 13 cannot read the packed-array parameters of the coefficient package, so the RTL itself cannot run there either. |
-| 10 | The gate-level smoke case is not in CI. | Built from nothing it takes about 19 minutes. It is run by hand with `python3 tests/netlist/run_netlist.py`. |
+| 6 | No shell placement lock is committed, and the shell locations of A and B have not been compared. | The lock is written from the first routed variant A, which does not exist yet (issue 1). The lock and comparison scripts were exercised on variant B placements. |
+| 7 | Hold timing of the full design is unchecked. | `flow/timing_check.py` reads the hold count of nextpnr's analysis from the routed log and fails on any violation, but no full-size design has routed. nextpnr models no clock-network skew on this device, so its hold check covers the data paths only. |
+| 8 | The routed crossing delays of the full design are unchecked. | `flow/crossing_check.py` passes on the routed single-channel build at `f3c4fa5`, with every crossing listed and within its bound; the full-size rule runs it, but no full-size design has routed. |
+| 9 | The four-state Icarus run covers the shell only. | Icarus did not finish compiling the whole netlist in 52 minutes. Icarus 13 cannot read the packed-array parameters of the coefficient package, so the RTL itself cannot run there either. |
+| 10 | The gate-level smoke case is not in CI. | It takes about 15 to 19 minutes. It is run by hand with `python3 tests/netlist/run_netlist.py`. |
 | 11 | Saturation in the channelizer and window units is not reported. | Their overflow outputs are left open in the core; only FFT saturation reaches the symbol header and the overflow counter. |
 | 12 | A forward count slip onto a tick drops the ATDMA sample of the tick before it, which the model still produces. | The ATDMA filter needs ten cycles an output. No short case hits it; a drift case that does would fail the ATDMA comparison. |
 | 13 | The model treats a wrap of the 48-bit sample count as a slip, the RTL does not. | The wrap happens after about 16 days of counting; no case reaches it. |
-| 14 | A two-channel full-length case for variant B has not been run. | Variant B runs the short cases and a four-channel case reduced to its two channels. |
+| 14 | An ATDMA filter store read in the same cycle as it is written returns an undefined word. | Block RAM gives no defined read-during-write result. It can only happen when two count slips fall within about 30 sample cycles, and slips are at least one snapshot (51 cycles) apart, so it is excluded by reasoning, not by a test. |
+| 15 | The FFT's twiddle ROM output feeds a multiplier input with 0.13 to 0.41 ns of slack out of context. | The ROM has no output register in use; the fix is the DP16KD output register with the read a cycle earlier. |
