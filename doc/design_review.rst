@@ -173,3 +173,61 @@ recorded with their runs.
      - Control-shell unit test (control soft reset in mid-traffic with
        trackers running). Top-level control soft reset in mid-traffic, every
        later symbol checked bit-exact.
+
+2 Review of the Size Cuts
+=========================
+
+The moves of the final half-band, window and ATDMA stores into block RAM and of
+the multiplier registers into the DSP blocks changed the plan's RAM budgets, so
+they were reviewed the same way by a reader who had no part in them. The
+findings are listed in the following table. None of them is fixed yet, and each
+is listed among the known issues of the README.
+
+.. list-table:: Findings on the size cuts
+   :header-rows: 1
+   :widths: 5 31 7 31 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The sample clock drifts by 100 ppm in one direction for 24 ms, so a
+       count slip of the same sign comes about every 98 µs. Each slip adds a
+       final half-band run, the engine has no spare cycle to catch up, and its
+       input queue fills. After about 119 slips the queue overflows and every
+       OFDMA channel sends wrong bins without a flag, because the channelizer
+       overflow output is left open. The design before the size cuts behaves
+       the same.
+     - high
+     - Compute at most one output per two inputs in arrival order, dropping a
+       trigger that follows a trigger with no input between, in the model and
+       the RTL alike, or give the engine spare capacity. Connect the
+       channelizer overflow to a status register in either case.
+     - Not covered yet. A channelizer unit case with 240 slips of each sign
+       fails today. A top-level 100 ppm run of at least 15 ms in each
+       direction is needed.
+   * - R15
+     - Variant A5 is closed in a shell that holds the capture unit at its
+       estimate of 16 EBR. The strips then leave the core 162 EBR sites, and
+       A5 needs 170.
+     - high
+     - Size the capture buffer now (8 EBR or fewer keeps A5 within 98% of the
+       core's sites), reserve shell EBR sites at their exact count rather than
+       at the logic fill factor, and make the floorplan script fail when any
+       variant's core EBR need exceeds the sites left.
+     - Not covered yet. The floorplan script run on a shell netlist that
+       holds the capture unit or a stub of its EBR, then A5 placed with the
+       frozen shell.
+   * - R16
+     - The ATDMA timing budget of section 12.3 takes the filter pipeline and
+       the crossing as 350 ns. The unit test measures the filter alone at 50
+       cycles (488 ns), so the margin left for the store write, the capture
+       and the crossing is about 157 ns, not 295 ns.
+     - low
+     - Derive section 12.3 from the measured latency and the framer's read
+       time.
+     - Not covered yet. The top-level checker should report the least
+       write-to-read distance in ticks over every ATDMA sample. The short and
+       full-length cases pass the slot check today.

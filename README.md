@@ -104,3 +104,6 @@ reason.
 | 13 | The model treats a wrap of the 48-bit sample count as a slip, the RTL does not. | The wrap happens after about 16 days of counting; no case reaches it. |
 | 14 | An ATDMA filter store read in the same cycle as it is written returns an undefined word. | Block RAM gives no defined read-during-write result. It can only happen when two count slips fall within about 30 sample cycles, and slips are at least one snapshot (51 cycles) apart, so it is excluded by reasoning, not by a test. |
 | 15 | The FFT's twiddle ROM output feeds a multiplier input with 0.13 to 0.41 ns of slack out of context. | The ROM has no output register in use; the fix is the DP16KD output register with the read a cycle earlier. |
+| 16 | Under sustained drift of one sign the final half-band's input queue overflows after about 119 count slips (about 12 ms at 100 ppm), and every OFDMA channel then sends wrong bins without a flag. | Each slip adds a run and the engine has no spare cycle; the design before the size cuts does the same. Found by review (design review R14), not fixed; the drift case in CI is under 1 ms long. |
+| 17 | Variant A5 will not fit its EBR once the capture unit is built at its 16-EBR estimate: the core keeps 162 sites and A5 needs 170. | Design review R15. The capture unit is not built (issue 4); its buffer size and an EBR check per variant in the floorplan script are open. |
+| 18 | The ATDMA timing budget of the specification (section 12.3) assumes a 350 ns filter pipeline; the filter alone measures 488 ns. | Design review R16. The slot checks pass in every case, but the least write-to-read distance in ticks is not reported by the checker. |
