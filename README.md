@@ -36,7 +36,7 @@ be a link to a cache folder.
 
 | Command | What it does | Time |
 |---|---|---|
-| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs `make ci` stage by stage | 8 min 21 s in a fresh clone of `750b956` |
+| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs `make ci` stage by stage | 8 min 22 s in a fresh clone of `f927a99` |
 | `make ci` | lint, model tests, unit tests, short top-level cases, synthesis and packing of both variants, planted faults | |
 | `make lint` | constraint check and Verilator lint of both variants | 1 min |
 | `make model-test` | model and checker self-tests under pytest | 1 min |

@@ -67,11 +67,14 @@ was clear that it was not converging, so no routed full-size netlist exists.
 | `f3c4fa5` | A | strips, `--router2-alt-weights` | 15,131 (20) | 15,131 (20) |
 | `f3c4fa5` | A | strips, multiplier and EBR sites inside a strip's box left unused | 14,821 (11) | 14,821 (11) |
 | `f3c4fa5` | A | trackers and configuration receivers free in the core | 23,152 (8) | 23,218 (9) |
+| `f3c4fa5` | A | analytic placer, no strips | 25,640 (7) | 25,708 (8) |
 | `f3c4fa5` | B | strips | 6,181 (17) | 7,445 (22) |
 | `f3c4fa5` | B | trackers and configuration receivers free in the core | 11,807 (13) | 11,807 (13) |
 
-The analytic placer found no legal placement, with the strips at its default
-density or without them at a density of 0.7:
+The analytic placer (`--placer heap`) placed variant A at `f3c4fa5` only
+without the strips and at its default density. With the strips at its default
+density, or at a density of 0.7 with or without them, it found no legal
+placement:
 
 ```
 ERROR: Unable to find legal placement for cell 'u_shell.u_regfile.ts_sync_value_TRELLIS_FF_Q_31'
