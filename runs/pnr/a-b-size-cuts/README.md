@@ -71,10 +71,10 @@ was clear that it was not converging, so no routed full-size netlist exists.
 | `f3c4fa5` | B | strips | 6,181 (17) | 7,445 (22) |
 | `f3c4fa5` | B | trackers and configuration receivers free in the core | 11,807 (13) | 11,807 (13) |
 
-The analytic placer (`--placer heap`) placed variant A at `f3c4fa5` only
-without the strips and at its default density. With the strips at its default
-density, or at a density of 0.7 with or without them, it found no legal
-placement:
+The analytic placer (`--placer heap`) found no legal placement of variant A
+at `390336c` with the strips at its default density, or at a density of 0.7
+with or without them. At `f3c4fa5` it placed the design without the strips at
+its default density, and router2 stalled as the table shows. The failures read:
 
 ```
 ERROR: Unable to find legal placement for cell 'u_shell.u_regfile.ts_sync_value_TRELLIS_FF_Q_31'
