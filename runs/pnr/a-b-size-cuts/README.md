@@ -112,8 +112,7 @@ The router2 heat maps (`--router2-heatmap`) place the overuse as follows.
   configuration receivers share ten rows.
 - A single-channel build of `f3c4fa5` (one OFDMA and one ATDMA channel, 31%
   of the LUTs and 26% of the flip-flops) routes both ways. With the committed
-  strips router2 needs 151 iterations, and the last wires to clear lie in the
-  host strip. Without them it needs 93. With the trackers and configuration
+  strips router2 needs 151 iterations, without them 93. With the trackers and configuration
   receivers placed freely in the core it had not converged after 130
   iterations (109 overused wires) and was stopped.
 
@@ -141,11 +140,11 @@ The total size is not the only cause. Variant A came down from 56,456 to 51,341
 LUTs and from 53,319 to 46,453 flip-flops between `59efff5` and `f3c4fa5`, and
 router2 stalled at about the same overuse. The strips concentrate part of it:
 in the full design the overuse sits in and beside them, and even the
-single-channel build needs 60% more router iterations and loses 10 MHz on the
-sample clock and 28 MHz on the link clock with them. Without the strips the
+single-channel build, on seed 1, needs 60% more router iterations and loses
+10 MHz on the sample clock and 28 MHz on the link clock with them. Without the strips the
 shell mixes into the middle of the full design and the overuse is two to three
 times higher, so the strips are not simply to be dropped. Freeing the trackers
-and configuration receivers moved their congestion into the core.
+and configuration receivers raised the overuse of the full design.
 
 The remaining levers are a shell floorplan that gives the control units a
 compact area instead of a ten-row strip along the whole bottom edge, further
