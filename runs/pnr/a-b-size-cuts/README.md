@@ -41,7 +41,7 @@ FLOORPLAN_REGIONS=build/pnr/regions.json nextpnr-ecp5 --85k --package CABGA381 -
 
 The single-channel build came from `make OFDMA_S=1 ATDMA_S=1 build/syn/top_S.json`.
 The strip variants of the table (fill 0.45, a top strip, the freed units, the
-unused enclosed sites) were made with edited copies of `flow/floorplan.py` and
+unused enclosed sites, the ATDMA bank's region) were made with edited copies of `flow/floorplan.py` and
 `flow/nextpnr_floorplan.py` that are not committed, because none of them
 helped. The overuse is the count of overused wires
 that router2 reports after each iteration. Each run was stopped by hand once it
@@ -68,6 +68,7 @@ was clear that it was not converging, so no routed full-size netlist exists.
 | `f3c4fa5` | A | strips, multiplier and EBR sites inside a strip's box left unused | 14,821 (11) | 14,821 (11) |
 | `f3c4fa5` | A | trackers and configuration receivers free in the core | 23,152 (8) | 23,218 (9) |
 | `f3c4fa5` | A | analytic placer, no strips | 25,640 (7) | 25,708 (8) |
+| `f3c4fa5` | A | strips, ATDMA bank kept to columns 0 to 64 | 22,757 (7) | 22,757 (7) |
 | `f3c4fa5` | B | strips | 6,181 (17) | 7,445 (22) |
 | `f3c4fa5` | B | trackers and configuration receivers free in the core | 11,807 (13) | 11,807 (13) |
 
