@@ -115,13 +115,27 @@ $(PNR)/regions.json: $(SYN)/top_A.json
 	@mkdir -p $(PNR)
 	python3 flow/floorplan.py --netlist $< --out $@ --sites $(PNR)/sites.json
 
-# nextpnr's exit status is kept, and the timing check reads the report either way.
+# Router2 settings that no command-line option reaches, passed in the netlist:
+# a wider search box around each net and a slower rise of the congestion cost
+# (runs/pnr/a-hard-block-map).
+ROUTER2_SETTINGS := router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.3
+
+# Placement and routing are separate nextpnr runs, so the placed netlist gives
+# the placement picture even when routing does not finish. nextpnr's exit status
+# is kept, and the timing check reads the report either way.
 $(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF) $(PNR)/regions.json
 	@mkdir -p $(PNR)/$*
-	FLOORPLAN_REGIONS=$(PNR)/regions.json \
-	$(NEXTPNR) --json $< --lpf $(LPF) --placer static --router router2 \
+	python3 flow/hard_blocks.py --netlist $< --regions $(PNR)/regions.json --sites $(PNR)/sites.json \
+	  --out $(PNR)/$*/hard.json
+	python3 flow/nextpnr_settings.py $< $(PNR)/$*/netlist.json $(ROUTER2_SETTINGS)
+	FLOORPLAN_REGIONS=$(PNR)/regions.json HARD_BLOCKS=$(PNR)/$*/hard.json \
+	$(NEXTPNR) --json $(PNR)/$*/netlist.json --lpf $(LPF) --placer static --no-route \
 	  --pre-place flow/nextpnr_floorplan.py \
 	  --seed $(subst seed,,$(lastword $(subst /, ,$*))) \
+	  --write $(PNR)/$*/placed.json -l $(PNR)/$*/place.log; \
+	  echo $$? > $(PNR)/$*/place.status
+	python3 flow/placement_png.py $(PNR)/$*/placed.json $(PNR)/$*/placement.png
+	$(NEXTPNR) --json $(PNR)/$*/placed.json --lpf $(LPF) --no-pack --no-place --router router2 \
 	  --report $(PNR)/$*/report.json --detailed-timing-report --write $(PNR)/$*/routed.json \
 	  --textcfg $(PNR)/$*/top.config -l $(PNR)/$*/nextpnr.log; \
 	  echo $$? > $(PNR)/$*/nextpnr.status
@@ -129,7 +143,6 @@ $(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF) $(PN
 	  > $@ || true
 	python3 flow/crossing_check.py $(PNR)/$*/routed.json $(PNR)/$*/report.json \
 	  > $(PNR)/$*/crossings.txt; echo $$? > $(PNR)/$*/crossings.status
-	python3 flow/placement_png.py $(PNR)/$*/routed.json $(PNR)/$*/placement.png
 	ecppack --compress $(PNR)/$*/top.config $(PNR)/$*/top.bit
 
 full:

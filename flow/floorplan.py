@@ -30,13 +30,19 @@ MAX_SIDE_DEPTH = 24
 # because the timestamp master and the trackers exchange single-cycle paths. The
 # top strip is kept for the SDRAM controller and capture, and a strip without
 # cells gets no region.
+#
+# A strip's own fill target, where it has one, sets its depth. The link and host
+# strips are filled to 55% only: at 70% the router found no way through them or
+# past them (runs/pnr/a-hard-block-map). The host strip is a block in the
+# bottom-left corner, 22 rows deep, instead of ten rows along the whole bottom
+# edge, which kept the trackers and the register file a die's width apart.
 
 STRIPS = [
     {"name": "adc", "edge": "left", "span": [11, 33], "units": ["u_adc_capture"]},
-    {"name": "link", "edge": "right", "span": [11, 57],
+    {"name": "link", "edge": "right", "span": [11, 57], "fill": 0.55,
      "units": ["u_framer", "u_outbuf", "u_atdma_buffer", "u_link_tx"]},
     {"name": "top", "edge": "top", "span": [2, 124], "units": []},
-    {"name": "host", "edge": "bottom", "span": [2, 124],
+    {"name": "host", "edge": "bottom", "span": [2, 72], "fill": 0.55,
      "units": ["u_spi", "u_regfile", "u_status", "u_tracker", "u_config", "u_clock_reset", "u_timestamp"]},
 ]
 
@@ -324,14 +330,15 @@ def build_floorplan(device, demand, fill=FILL_TARGET, chain_columns=None):
         while True:
             depth += 1
             if depth > limit:
-                raise FloorplanError(f"strip {strip['name']} cannot reach {fill:.0%} fill and "
+                raise FloorplanError(f"strip {strip['name']} cannot reach {strip.get('fill', fill):.0%} fill and "
                                      f"{chain_columns.get(strip['name'], 1)} columns for its longest carry "
                                      f"chain within {limit} "
                                      f"{'columns' if strip['edge'] in ('left', 'right') else 'rows'}")
             columns, rows = strip_extent(device, strip, depth)
             rects = rectangles(columns, rows)
             sites = logic_sites(device, rects)
-            if fits(sites, need, fill) and len(columns) >= chain_columns.get(strip["name"], 1):
+            strip_fill = strip.get("fill", fill)
+            if fits(sites, need, strip_fill) and len(columns) >= chain_columns.get(strip["name"], 1):
                 break
 
         tiles = {(x, y) for x0, y0, x1, y1 in rects for x in range(x0, x1 + 1)

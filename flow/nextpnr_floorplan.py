@@ -225,3 +225,30 @@ if pulled:
           + ", ".join(f"{count} from {source} to {owner}" for (source, owner), count in sorted(pulled.items())))
 if overfull:
     fail("regions over capacity: " + ", ".join(overfull))
+
+# ---- Hard blocks ----------------------------------------------------------------------------
+# HARD_BLOCKS names the site table of flow/hard_blocks.py for this variant; each
+# listed multiplier and block RAM goes to its site before placement starts.
+
+hard_path = os.environ.get("HARD_BLOCKS")
+if hard_path:
+    if not os.path.exists(hard_path):
+        fail(f"hard-block table {hard_path} not found; run flow/hard_blocks.py first")
+    hard_sites = json.load(open(hard_path))["sites"]
+    core_bels = region_bels[CORE]
+    bad = []
+    for name, site in hard_sites.items():
+        cell = fabric.get(name)
+        if cell is None:
+            bad.append(f"{name} is not a cell of this netlist")
+        elif site not in core_bels:
+            bad.append(f"{name} is given {site}, which is not a core site")
+        elif str(ctx.getBelType(site)) != str(cell.type):
+            bad.append(f"{name} is a {cell.type} and {site} a {ctx.getBelType(site)}")
+    if len(set(hard_sites.values())) != len(hard_sites):
+        bad.append("two cells are given one site")
+    if bad:
+        fail("hard-block table does not fit: " + "; ".join(bad[:4]))
+    for name, site in hard_sites.items():
+        fabric[name].setAttr("BEL", site)
+    print(f"nextpnr_floorplan: {len(hard_sites)} multipliers and block RAMs bound from {hard_path}")

@@ -29,9 +29,14 @@ endmodule
 
 module ashcroft_core(input clk, input [7:0] a, output reg [7:0] y);
   reg [23:0] sum;
+  reg [17:0] left, right;
+  reg [35:0] product;
   always @(posedge clk) begin
     sum <= sum + {16'd0, a};
-    y <= sum[23:16];
+    left <= {left[9:0], a};
+    right <= {a, right[17:8]};
+    product <= left * right;
+    y <= sum[23:16] ^ product[35:28] ^ product[7:0];
   end
 endmodule
 
@@ -63,8 +68,10 @@ def work(tmp_path_factory):
     return folder
 
 
-def place(folder, name, seed, lock=None):
+def place(folder, name, seed, lock=None, hard=None):
     env = dict(os.environ, FLOORPLAN_REGIONS=str(folder / "regions.json"))
+    if hard:
+        env["HARD_BLOCKS"] = str(hard)
     hooks = []
     if lock:
         env["SHELL_LOCK"] = str(lock)
@@ -153,3 +160,30 @@ def test_lock_outside_the_strip_fails(work):
     result, _ = place(work, "bad_strip_run", 1, lock=work / "bad_strip.json")
     assert result.returncode != 0
     assert "outside their region" in result.stdout + result.stderr
+
+
+def multiplier(folder):
+    module = json.load(open(folder / "top.json"))["modules"]["ashcroft_top"]
+    names = [name for name, cell in module["cells"].items() if cell["type"] == "MULT18X18D"]
+    assert len(names) == 1, names
+    return names[0]
+
+
+def test_hard_block_table_binds_the_multiplier(work):
+    name = multiplier(work)
+    (work / "hard.json").write_text(json.dumps({"sites": {name: "X58/Y34/MULT18_0"}}))
+    result, placed = place(work, "hard", 1, hard=work / "hard.json")
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    assert "1 multipliers and block RAMs bound" in result.stdout
+    assert bels(placed)[name] == "X58/Y34/MULT18_0"
+
+
+@pytest.mark.parametrize("site, message", [("X58/Y34/MULT18_0", "not a cell of this netlist"),
+                                           ("X60/Y40/SLICEA.K0", "a MULT18X18D and")])
+def test_hard_block_table_that_does_not_fit_fails(work, site, message):
+    name = multiplier(work)
+    sites = {name + "_absent": site} if "netlist" in message else {name: site}
+    (work / "hard_bad.json").write_text(json.dumps({"sites": sites}))
+    result, _ = place(work, "hard_bad", 1, hard=work / "hard_bad.json")
+    assert result.returncode != 0
+    assert message in result.stdout + result.stderr
