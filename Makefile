@@ -118,7 +118,7 @@ $(PNR)/regions.json: $(SYN)/top_A.json
 # Router2 settings that no command-line option reaches, passed in the netlist:
 # a wider search box around each net and a slower rise of the congestion cost
 # (runs/pnr/a-hard-block-map).
-ROUTER2_SETTINGS := router2/bbMargin/x=8 router2/bbMargin/y=8 router2/currCongWeightMult=1.3
+ROUTER2_SETTINGS := router2/bbMargin/x=12 router2/bbMargin/y=12 router2/currCongWeightMult=1.2
 
 # Placement and routing are separate nextpnr runs, so the placed netlist gives
 # the placement picture even when routing does not finish. nextpnr's exit status

@@ -36,27 +36,26 @@ UNITS = [
 # on the right from the right edge inwards, each in the order listed. "fft:12"
 # takes the next twelve cells of the unit; the rest follow in a later row.
 #
-#   rows  2-21   ATDMA channels 0-3 on the right (multipliers row 10, RAMs row 22),
-#                front ends of OFDMA channels 0 and 1 on the left
+#   rows  2-33   front ends of all four OFDMA channels on the left, beside the
+#                ADC strip (mixers row 10, oscillator tables row 22); ATDMA
+#                channels 0-3 on the right (multipliers row 10, RAMs row 22)
 #   rows 35-45   final half-bands of OFDMA channels 0 and 1 (row 34, row 46)
 #   rows 47-69   FFT on the right (row 58, rows 46 and 70)
 #   rows 59-69   final half-bands of OFDMA channels 2 and 3 (row 58, row 70)
-#   rows 71-83   window banks on the right (row 82), bank by bank with the
-#                channels side by side, so that the four channels' read data
-#                meet where the banks are; the prefix stores and taper tables
-#                in row 70
+#   rows 71-83   window banks right of the host strip (rows 70 and 82), bank by
+#                bank with the channels side by side, so that the four channels'
+#                read data meet where the banks are; the prefix stores and taper
+#                tables in row 82 under the host strip
 # Variant B has no final half-bands for channels 2 and 3 and six more ATDMA
 # channels, which take the sites those half-bands leave.
 PLAN = [
-    ("MULT18X18D", 10, ["mix_0", "mix_1", "atd_9"], ["atd_0", "atd_1", "atd_2", "atd_3"]),
-    ("DP16KD", 22, ["nco_0", "nco_1"], ["atd_0", "atd_1", "atd_2", "atd_3"]),
-    ("MULT18X18D", 34, ["hb3_0", "hb3_1", "mix_2", "mix_3", "win_0", "win_1", "win_2", "win_3",
-                        "atd_7", "atd_8"], []),
+    ("MULT18X18D", 10, ["mix_0", "mix_1", "mix_2", "mix_3", "atd_9"], ["atd_0", "atd_1", "atd_2", "atd_3"]),
+    ("DP16KD", 22, ["nco_0", "nco_1", "nco_2", "nco_3"], ["atd_0", "atd_1", "atd_2", "atd_3"]),
+    ("MULT18X18D", 34, ["hb3_0", "hb3_1", "win_0", "win_1", "win_2", "win_3", "atd_7", "atd_8"], []),
     ("DP16KD", 46, ["hb3_0", "hb3_1"], ["fft:12"]),
     ("MULT18X18D", 58, ["hb3_2", "hb3_3", "atd_4", "atd_5", "atd_6"], ["fft"]),
-    ("DP16KD", 70, ["hb3_2", "hb3_3", "atd_4", "atd_5", "atd_6", "atd_7"],
-     ["win_0", "win_1", "win_2", "win_3", "fft"]),
-    ("DP16KD", 82, ["nco_2", "nco_3"], ["atd_8", "atd_9", "win_bank"]),
+    ("DP16KD", 70, ["hb3_2", "hb3_3", "atd_4", "atd_5", "atd_6"], ["win_bank:12", "fft"]),
+    ("DP16KD", 82, ["win_0", "win_1", "win_2", "win_3"], ["atd_7", "atd_8", "atd_9", "win_bank"]),
 ]
 
 HARD_TYPES = ("MULT18X18D", "DP16KD")
