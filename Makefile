@@ -115,14 +115,18 @@ $(PNR)/regions.json: $(SYN)/top_A.json
 	@mkdir -p $(PNR)
 	python3 flow/floorplan.py --netlist $< --out $@ --sites $(PNR)/sites.json
 
-# Router2 settings that no command-line option reaches, passed in the netlist:
-# a wider search box around each net and a slower rise of the congestion cost
-# (runs/pnr/a-hard-block-map).
-ROUTER2_SETTINGS := router2/bbMargin/x=12 router2/bbMargin/y=12 router2/currCongWeightMult=1.2
+# Router settings passed in the netlist: a wider search box around each net and
+# a slower rise of the congestion cost, which no command-line option reaches
+# (runs/pnr/a-hard-block-map). The router is named there too, because the
+# settings stored in a placed netlist outrank nextpnr's command line when it
+# reads that netlist back.
+ROUTER2_SETTINGS := router=router2 router2/bbMargin/x=12 router2/bbMargin/y=12 router2/currCongWeightMult=1.2
 
 # Placement and routing are separate nextpnr runs, so the placed netlist gives
-# the placement picture even when routing does not finish. nextpnr's exit status
-# is kept, and the timing check reads the report either way.
+# the placement picture even when routing does not finish. The routing run
+# takes its clock constraints from the placement log (flow/nextpnr_clocks.py),
+# because a netlist read back unpacked keeps none. nextpnr's exit status is
+# kept, and the timing check reads the report either way.
 $(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF) $(PNR)/regions.json
 	@mkdir -p $(PNR)/$*
 	python3 flow/hard_blocks.py --netlist $< --regions $(PNR)/regions.json --sites $(PNR)/sites.json \
@@ -135,7 +139,9 @@ $(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF) $(PN
 	  --write $(PNR)/$*/placed.json -l $(PNR)/$*/place.log; \
 	  echo $$? > $(PNR)/$*/place.status
 	python3 flow/placement_png.py $(PNR)/$*/placed.json $(PNR)/$*/placement.png
+	CLOCKS_FROM=$(PNR)/$*/place.log \
 	$(NEXTPNR) --json $(PNR)/$*/placed.json --lpf $(LPF) --no-pack --no-place --router router2 \
+	  --pre-route flow/nextpnr_clocks.py \
 	  --report $(PNR)/$*/report.json --detailed-timing-report --write $(PNR)/$*/routed.json \
 	  --textcfg $(PNR)/$*/top.config -l $(PNR)/$*/nextpnr.log; \
 	  echo $$? > $(PNR)/$*/nextpnr.status
