@@ -122,6 +122,10 @@ $(PNR)/regions.json: $(SYN)/top_A.json
 # reads that netlist back.
 ROUTER2_SETTINGS := router=router2 router2/bbMargin/x=12 router2/bbMargin/y=12 router2/currCongWeightMult=1.2
 
+# The specification's clocks; the timing check fails a clock constrained lower.
+CLOCK_REQUIREMENTS := --require clk_sample=102.4 --require clk_link=120 --require clk_ctrl=50 \
+  --require clk_mem=125 --require ref_clk=25
+
 # Placement and routing are separate nextpnr runs, so the placed netlist gives
 # the placement picture even when routing does not finish. The routing run
 # takes its clock constraints from the placement log (flow/nextpnr_clocks.py),
@@ -146,7 +150,7 @@ $(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF) $(PN
 	  --textcfg $(PNR)/$*/top.config -l $(PNR)/$*/nextpnr.log; \
 	  echo $$? > $(PNR)/$*/nextpnr.status
 	python3 flow/timing_check.py $(PNR)/$*/report.json --log $(PNR)/$*/nextpnr.log \
-	  > $@ || true
+	  $(CLOCK_REQUIREMENTS) > $@ || true
 	python3 flow/crossing_check.py $(PNR)/$*/routed.json $(PNR)/$*/report.json \
 	  > $(PNR)/$*/crossings.txt; echo $$? > $(PNR)/$*/crossings.status
 	ecppack --compress $(PNR)/$*/top.config $(PNR)/$*/top.bit

@@ -24,12 +24,9 @@ for line in open(log_path, errors="replace"):
 if not targets:
     raise SystemExit(f"nextpnr_clocks: no clock constraint found in {log_path}")
 
-missing = []
-for name, mhz in sorted(targets.items()):
-    try:
-        ctx.addClock(name, mhz)
-    except Exception:  # nextpnr raises when the net does not exist
-        missing.append(name)
+missing = sorted(name for name in targets if name not in ctx.nets)
 if missing:
     raise SystemExit(f"nextpnr_clocks: clocks of {log_path} missing from this design: {missing}")
+for name, mhz in sorted(targets.items()):
+    ctx.addClock(name, mhz)
 print("nextpnr_clocks: " + ", ".join(f"{name} {mhz:.2f} MHz" for name, mhz in sorted(targets.items())))

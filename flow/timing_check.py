@@ -8,7 +8,10 @@
 The routed timing is the last one that nextpnr logs, after "Routing complete".
 nextpnr prints a hold count only when it is not zero, so a routed log without
 that line has no hold violation. A log that shows no finished routing, a report
-without a clock table, or a clock without a constraint fails.
+without a clock table, or a clock without a constraint fails. Each --require
+names a clock (a part of its net name) and the specification's frequency: the
+clock must be in the report with a constraint of at least that frequency, so
+that a design timed against nextpnr's 12 MHz default can never pass.
 """
 
 import argparse
@@ -43,6 +46,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--log", required=True)
+    parser.add_argument("--require", action="append", default=[], metavar="CLOCK=MHZ",
+                        help="a clock that must be constrained to at least MHZ")
     args = parser.parse_args()
 
     try:
@@ -74,6 +79,27 @@ def main():
         verdict = "met" if achieved >= required else "MISSED"
         failed |= achieved < required
         print(f"{clock:48s} {achieved:10.2f} {required:10.2f}  {verdict}")
+
+    for item in args.require:
+        name, sep, value = item.partition("=")
+        try:
+            floor = float(value) if sep and name else None
+        except ValueError:
+            floor = None
+        if floor is None:
+            print(f"timing_check: --require {item} is not CLOCK=MHZ")
+            failed = True
+            continue
+        matches = [clock for clock in fmax if name in clock]
+        if len(matches) != 1:
+            print(f"timing_check: required clock {name} matches {len(matches)} clocks of the report")
+            failed = True
+            continue
+        required = fmax[matches[0]].get("constraint") or 0.0
+        if required < floor - 0.05:
+            print(f"timing_check: {matches[0]} is constrained to {required:.2f} MHz, "
+                  f"the specification asks {floor:.2f} MHz")
+            failed = True
 
     count, paths = hold_violations(section)
     print(f"hold violations after routing: {count}")

@@ -187,3 +187,36 @@ def test_hard_block_table_that_does_not_fit_fails(work, site, message):
     result, _ = place(work, "hard_bad", 1, hard=work / "hard_bad.json")
     assert result.returncode != 0
     assert message in result.stdout + result.stderr
+
+
+def route(folder, name, placed, clocks_from):
+    env = dict(os.environ, CLOCKS_FROM=str(clocks_from))
+    log = folder / f"{name}.log"
+    result = tool(*NEXTPNR, "--json", str(placed), "--no-pack", "--no-place", "--router", "router2",
+                  "--pre-route", os.path.join(FLOW, "nextpnr_clocks.py"), "-l", str(log), env=env)
+    return result, log
+
+
+def test_routing_run_gets_the_clock_constraint_back(work):
+    result, placed = place(work, "for_route", 1)
+    assert result.returncode == 0
+    module = next(iter(json.load(open(placed))["modules"].values()))
+    clock = next(name for name in module["netnames"] if name.startswith("$glbnet$"))
+    (work / "clocks.log").write_text(f"Info: Max frequency for clock '{clock}': 300.00 MHz (PASS at 80.00 MHz)\n")
+    result, log = route(work, "routed_with_clock", placed, work / "clocks.log")
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    assert "nextpnr_clocks: " + clock + " 80.00 MHz" in result.stdout
+    assert "at 80.00 MHz)" in log.read_text()
+
+
+@pytest.mark.parametrize("text, message", [
+    ("Info: Max frequency for clock 'absent_clock': 300.00 MHz (PASS at 80.00 MHz)\n", "missing from this design"),
+    ("Info: nothing here\n", "no clock constraint found"),
+])
+def test_clock_log_that_does_not_fit_fails(work, text, message):
+    result, placed = place(work, "for_route_bad", 1)
+    assert result.returncode == 0
+    (work / "clocks_bad.log").write_text(text)
+    result, _ = route(work, "routed_bad", placed, work / "clocks_bad.log")
+    assert result.returncode != 0
+    assert message in result.stdout + result.stderr

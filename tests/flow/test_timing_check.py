@@ -56,12 +56,12 @@ def report(clocks):
 MET = {SAMPLE: (104.2, 102.4), LINK: (131.0, 120.0)}
 
 
-def run(tmp_path, log_text, report_data):
+def run(tmp_path, log_text, report_data, extra=()):
     report_path = tmp_path / "report.json"
     log_path = tmp_path / "nextpnr.log"
     report_path.write_text(json.dumps(report_data))
     log_path.write_text(log_text)
-    result = subprocess.run([sys.executable, SCRIPT, str(report_path), "--log", str(log_path)],
+    result = subprocess.run([sys.executable, SCRIPT, str(report_path), "--log", str(log_path), *extra],
                             capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -126,3 +126,33 @@ def test_missing_report_fails(tmp_path):
     result = subprocess.run([sys.executable, SCRIPT, str(tmp_path / "absent.json"),
                              "--log", str(log_path)], capture_output=True, text=True, timeout=60)
     assert result.returncode != 0
+
+
+# ---- Required constraints ------------------------------------------------------
+
+REQUIRE = ("--require", "clk_sample=102.4", "--require", "clk_link=120")
+
+
+def test_required_clocks_at_their_frequency_pass(tmp_path):
+    code, output = run(tmp_path, PLACED + ROUTED + FINISHED, report(MET), REQUIRE)
+    assert code == 0, output
+
+
+def test_clock_timed_against_the_default_fails(tmp_path):
+    clocks = dict(MET)
+    clocks[SAMPLE] = (73.0, 12.0)
+    code, output = run(tmp_path, PLACED + ROUTED + FINISHED, report(clocks), REQUIRE)
+    assert code != 0, output
+    assert "constrained to 12.00 MHz, the specification asks 102.40 MHz" in output
+
+
+def test_required_clock_missing_from_the_report_fails(tmp_path):
+    code, output = run(tmp_path, PLACED + ROUTED + FINISHED, report(MET),
+                       ("--require", "clk_ctrl=50"))
+    assert code != 0, output
+    assert "matches 0 clocks" in output
+
+
+def test_malformed_requirement_fails(tmp_path):
+    code, output = run(tmp_path, PLACED + ROUTED + FINISHED, report(MET), ("--require", "clk_sample"))
+    assert code != 0, output
