@@ -177,9 +177,13 @@ buffers.
 -------------------
 
 ``flow/floorplan.py`` derives the strips that the placement hook applies. It
-grows each strip from its edge until its logic is at most 70% full, so the
-strips are narrower than the planning table above. The strips written for
-variant A at commit ``6b624dc`` are given in the following table. The top
+grows each strip from its edge until its logic is at most as full as the
+strip's fill target: 70% for the ADC strip, 55% for the link and host strips.
+The host strip is a block in the bottom-left corner, columns 2 to 72, rather
+than ten rows along the whole bottom edge, and the link strip grows to 15
+columns. At 70% and along the whole edge the router found no way through or
+past the two strips (``runs/pnr/a-hard-block-map/``). The strips written for
+variant A at commit ``582b005`` are given in the following table. The top
 strip is left without a region until the capture unit exists.
 
 .. table:: Strips applied by the placement hook, variant A
@@ -188,15 +192,46 @@ strip is left without a region until the capture unit exists.
    Strip   Rectangles (columns, rows)     Shell LUTs       Shell FFs        Shell EBR
    ======  =============================  ===============  ===============  =========
    adc     2-9, 11-33                     626 / 1,408      411 / 1,408      0
-   link    113-124, 11-57                 2,864 / 4,224    2,180 / 4,224    14 / 20
-   host    2-124, 84-93                   6,655 / 9,840    5,236 / 9,840    2 / 3
+   link    110-124, 11-57                 2,864 / 5,280    2,180 / 5,280    14 / 20
+   host    2-72, 71-93                    6,655 / 12,496   5,236 / 12,496   2 / 3
    ======  =============================  ===============  ===============  =========
 
-The core then has 68,168 LUT and flip-flop sites, 185 EBR and all 156
-multipliers, and variant A fills 75% of its LUT sites and 70% of its
-flip-flop sites.
+The rectangles leave out the multiplier and EBR rows they cross. The core then
+has 64,456 LUT and flip-flop sites, 185 EBR and all 156 multipliers, and
+variant A fills 63% of its LUT sites (packed) and 60% of its flip-flop sites.
 
-4.3 Shell Freeze
+4.3 Core Multipliers and Block RAMs
+-----------------------------------
+
+``flow/hard_blocks.py`` binds every multiplier and block RAM of the core to a
+site before placement, by a map of the multiplier rows (10, 34, 58) and EBR
+rows (22, 46, 70, 82). Each unit takes neighbouring sites in one multiplier row
+and the EBR row next to it, in lane order, and the placer gathers the unit's
+fabric between them. Left to itself the placer scattered each unit's blocks
+over several rows, so nearly half of all wire lay in nets longer than 20
+tiles.
+
+.. table:: Row map, variant A
+
+   ===========================  =====================  ========================  =====================
+   Units                        Multipliers            EBR                       Fabric between
+   ===========================  =====================  ========================  =====================
+   OFDMA mixers, oscillators    row 10, left           row 22, left              rows 2-33, left
+   ATDMA channels 0-3           row 10, right          row 22, right             rows 2-21, right
+   Final half-bands 0 and 1     row 34, left           row 46, left              rows 35-45
+   Window taper multipliers     row 34, after them     (prefix and taper EBR
+                                                       row 82 under the host
+                                                       strip)
+   Final half-bands 2 and 3     row 58, left           row 70, left              rows 59-69
+   FFT                          row 58, right          rows 46 and 70, right     rows 47-69, right
+   Window banks                 --                     rows 70 and 82, right     rows 71-93, right
+   ===========================  =====================  ========================  =====================
+
+The window banks sit bank by bank with the four channels side by side, so the
+read data of the four channels meet where the banks are. Variant B's extra
+ATDMA channels take the sites that A's final half-bands 2 and 3 use.
+
+4.4 Shell Freeze
 ----------------
 
 Region constraints keep every core cell out of the strips and every shell cell

@@ -43,7 +43,7 @@ be a link to a cache folder.
 | `make unit` | every unit testbench (`tests/unit/*/run.sh`) | 5 min |
 | `make sim` | short top-level cases under Verilator, checked bit-exact against the model | 3 min |
 | `make synth` / `make pack` | shell synthesized once out of context, each variant's core, joined by port name, packed by nextpnr | 10 min |
-| `make full` | full-size place and route of both variants on four seeds side by side, then the timing and hold check, the crossing check, the placement picture and the bitstream | does not finish routing yet (known issue 1) |
+| `make full` | full-size place and route of both variants on four seeds side by side, then the timing and hold check, the crossing check, the placement picture and the bitstream; one run alone is `make build/pnr/A/seed1/timing.txt` | variant A, seed 1: 17.6 min after synthesis at `582b005` (`runs/pnr/a-hard-block-map/`) |
 
 One case by hand: `python3 tests/run_case.py coincident_short --variant A`.
 The EVM run on the model: `PYTHONPATH=model python3 -m ashcroft_model.evm_run --budget`.
@@ -57,7 +57,9 @@ database, Verilator 5, Icarus Verilog, Python 3 with NumPy and pytest.
 ## Status
 
 The figures below come from commit `4f51c9a` (the RTL of `f3c4fa5`) unless a
-row names another run. Each figure names the run record that holds it.
+row names another run; the place-and-route figures come from the full-size
+rule at `582b005` on the same RTL. Each figure names the run record that holds
+it.
 
 ### Met
 
@@ -75,6 +77,10 @@ row names another run. Each figure names the run record that holds it.
 | Reception back after the clock returns (limit 1 ms) | within 117 µs | short cases, `runs/sim/README.md` |
 | EVM of recovered 1024-QAM subcarriers, neighbour 10 dB stronger (limit -45 dB) | -54.1 dB worst mean, -47.1 dB worst subcarrier | `runs/evm/README.md` |
 | Units alone at 136 MHz, a third over 102.4 MHz | FFT 138.5 to 146.1 MHz, channelizer 144.6 to 150.8 MHz, window 164.2 to 174.1 MHz, ATDMA bank of ten 141.1 to 160.3 MHz, framer 179 to 187 MHz at 160 MHz | `runs/ooc/` |
+| Variant A placed and routed at full size, bitstream written | router2 converges in 86 iterations with `--placer static` on seed 1; 51,341 LUT sites (61%), 46,453 flip-flops (55%), 178 EBR, 136 multipliers, at `582b005` | `runs/pnr/a-hard-block-map/` |
+| Control, reference and memory clocks of variant A, routed (50, 25 and 125 MHz) | 60.43, 262.33 and 1,375.52 MHz at `582b005` | `runs/pnr/a-hard-block-map/` |
+| Hold after routing, variant A | no violation reported by nextpnr at `582b005` | `runs/pnr/a-hard-block-map/` |
+| Every clock-domain crossing of variant A within its bound, routed | C1 to C22, 47 rows, all pass, at `582b005` | `runs/pnr/a-hard-block-map/` |
 | Size near the estimates (45,300 and 46,900 LUTs) | about 47,200 LUT4 equivalents for A and 46,300 for B in synthesis at `f3c4fa5`; nextpnr packs them into 51,341 and 49,416 LUT sites | specification, section 11; `runs/pnr/a-b-size-cuts/` |
 | Link load, headers and slots counted (limit 90%) | A 72.5%, B 72.7%, A5 76.3% measured on the framer | `tests/unit/framer` |
 | Line coverage of the RTL by the short cases (bar 90%) | 92.3% at commit `a2ddd25` | `tests/netlist/README.rst` |
@@ -89,14 +95,14 @@ reason.
 
 | # | Known issue | Reason |
 |---|---|---|
-| 1 | Full-size placement and routing of either variant does not close, so no bitstream, routed timing, hold result or shell comparison exists for them. | Both variants place, but router2 stalls at 6,000 to 16,000 overused wires on every seed and setting tried, and router1 leaves most arcs unrouted. Cutting variant A from 65,181 to 51,341 LUTs and from 55,491 to 46,453 flip-flops did not change the stall. The heat maps put the overuse in and beside the shell strips. A single-channel build routes with the strips in 151 router iterations and without them in 93. The run records are `runs/pnr/a-b-size-cuts/` and the two before it. |
+| 1 | Variant B has not been placed and routed at full size, so it has no routed timing, hold or crossing result and no bitstream. | Variant A routes with the row map of the multipliers and block RAMs, the compact shell strips and the router settings of `runs/pnr/a-hard-block-map/`; variant B was not run with that flow. The map places B's extra ATDMA channels where A's third and fourth final half-bands sit, which no run has tried. |
 | 2 | Block RAM use is far above the estimates: 178 EBR in variant A and 172 in variant B against 112 and 104, and about 186 in A5. | The final half-band history (15 EBR a channel), the window stores and the ATDMA stores moved from distributed RAM into block RAM to cut LUTs. The core needs 162 of the 185 EBR sites that the strips leave it in variant A. |
-| 3 | The sample clock does not reach 102.4 MHz in any placed full-size build. | The placer estimates 54 to 87 MHz after placement (78, 87 and 76 MHz for variant A at `f3c4fa5`). No routed figure exists (issue 1). A single-channel build at `f3c4fa5` routes without the strips and reaches 92.7 MHz on the sample clock and 118.4 MHz on the link clock, with no hold violation (`runs/pnr/a-b-size-cuts/`). |
+| 3 | Variant A misses two clocks after routing: the sample clock reaches 79.59 MHz of 102.4 MHz and the link clock 110.68 MHz of 120 MHz (`582b005`). | The sample clock's worst path starts at a reset replica placed 39 columns and 28 rows from the window it resets, where the window's enable logic reads the reset as data (4.06 ns of route). The link clock's worst path spends 5.8 ns on routes of two or three tiles inside the congested link strip. Each unit alone meets 136 MHz (`runs/ooc/`). The next steps are a reset copy inside each window registered next to its loads, and a wider link strip. |
 | 4 | The capture unit and its SDRAM controller are not built. | The SDRAM pins are driven idle. Capture, trigger, readback and the refusal of readback during a capture are specified only. |
 | 5 | Variant A5 (a fifth ATDMA channel) is prepared as a parameter set but not simulated or closed. | It follows the first release. |
-| 6 | No shell placement lock is committed, and the shell locations of A and B have not been compared. | The lock is written from the first routed variant A, which does not exist yet (issue 1). The lock and comparison scripts were exercised on variant B placements. |
-| 7 | Hold timing of the full design is unchecked. | `flow/timing_check.py` reads the hold count of nextpnr's analysis from the routed log and fails on any violation, but no full-size design has routed. nextpnr models no clock-network skew on this device, so its hold check covers the data paths only. |
-| 8 | The routed crossing delays of the full design are unchecked. | `flow/crossing_check.py` passes on the routed single-channel build at `f3c4fa5`, with every crossing listed and within its bound; the full-size rule runs it, but no full-size design has routed. |
+| 6 | No shell placement lock is committed, and the shell locations of A and B have not been compared. | The lock is written from the first routed variant A, which now exists (`582b005`); the lock has not been written from it, and variant B has not been placed with it (issue 1). The lock and comparison scripts were exercised on variant B placements and in `tests/flow`. |
+| 7 | Hold timing of variant B is unchecked, and on either variant nextpnr's hold check covers the data paths only. | Variant A shows no hold violation after routing. nextpnr models no clock-network skew on this device. |
+| 8 | The routed crossing delays of variant B are unchecked. | `flow/crossing_check.py` passes on the routed variant A (`582b005`) and on the routed single-channel build of `f3c4fa5`; variant B has not routed (issue 1). |
 | 9 | The four-state Icarus run covers the shell only. | Icarus did not finish compiling the whole netlist in 52 minutes. Icarus 13 cannot read the packed-array parameters of the coefficient package, so the RTL itself cannot run there either. |
 | 10 | The gate-level smoke case is not in CI. | It takes about 15 to 19 minutes. It is run by hand with `python3 tests/netlist/run_netlist.py`. |
 | 11 | Saturation in the channelizer and window units is not reported. | Their overflow outputs are left open in the core; only FFT saturation reaches the symbol header and the overflow counter. |
@@ -107,3 +113,5 @@ reason.
 | 16 | Under sustained drift of one sign the final half-band's input queue overflows after about 119 count slips (about 12 ms at 100 ppm), and every OFDMA channel then sends wrong bins without a flag. | Each slip adds a run and the engine has no spare cycle; the design before the size cuts does the same. Found by review (design review R14), not fixed; the drift case in CI is under 1 ms long. |
 | 17 | Variant A5 will not fit its EBR once the capture unit is built at its 16-EBR estimate: the core keeps 162 sites and A5 needs 170. | Design review R15. The capture unit is not built (issue 4); its buffer size and an EBR check per variant in the floorplan script are open. |
 | 18 | The ATDMA timing budget of the specification (section 12.3) assumes a 350 ns filter pipeline; the filter alone measures 488 ns. | Design review R16. The slot checks pass in every case, but the least write-to-read distance in ticks is not reported by the checker. |
+| 19 | Static placement is not reproducible between runs of identical inputs. | One run of the full-size rule at `9c56122` printed an initial density penalty of 0.814322 and ended at a wirelength of 610,480, where the other placement of those inputs printed 0.000062 and ended at 556,257; the cause lies inside nextpnr and was not found. The two runs at `582b005` agreed. A rerun of the rule can therefore place, and route, differently. |
+| 20 | The full-size rule binds every core multiplier and block RAM by a fixed map of this device's rows, written for variants A and B. | A unit the map does not name is left to the placer; a variant with other units, such as A5, needs its own rows checked. `flow/hard_blocks.py` fails when a row is asked for more sites than it has. |
