@@ -32,7 +32,7 @@ ATDMA_A5 := 5
 .SECONDEXPANSION:
 .SECONDARY:
 
-.PHONY: all ci lint model-test unit sim synth pack mutation full ooc clean FORCE
+.PHONY: all ci lint model-test unit sim synth pack mutation full shell-lock ooc clean FORCE
 all: ci
 
 ci: lint model-test unit sim synth pack mutation
@@ -126,6 +126,11 @@ ROUTER2_SETTINGS := router=router2 router2/bbMargin/x=12 router2/bbMargin/y=12 r
 CLOCK_REQUIREMENTS := --require clk_sample=102.4 --require clk_link=120 --require clk_ctrl=50 \
   --require clk_mem=125 --require ref_clk=25
 
+# The shell placement lock, written from the first routed variant A by
+# `make shell-lock`; every full-size placement applies it once it exists.
+SHELL_LOCK := constraints/shell_lock.json
+LOCK_HOOK  := $(if $(wildcard $(SHELL_LOCK)),--pre-place flow/nextpnr_lock.py)
+
 # Placement and routing are separate nextpnr runs, so the placed netlist gives
 # the placement picture even when routing does not finish. The routing run
 # takes its clock constraints from the placement log (flow/nextpnr_clocks.py),
@@ -136,9 +141,9 @@ $(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF) $(PN
 	python3 flow/hard_blocks.py --netlist $< --regions $(PNR)/regions.json --sites $(PNR)/sites.json \
 	  --out $(PNR)/$*/hard.json
 	python3 flow/nextpnr_settings.py $< $(PNR)/$*/netlist.json $(ROUTER2_SETTINGS)
-	FLOORPLAN_REGIONS=$(PNR)/regions.json HARD_BLOCKS=$(PNR)/$*/hard.json \
+	FLOORPLAN_REGIONS=$(PNR)/regions.json HARD_BLOCKS=$(PNR)/$*/hard.json SHELL_LOCK=$(SHELL_LOCK) \
 	$(NEXTPNR) --json $(PNR)/$*/netlist.json --lpf $(LPF) --placer static --no-route \
-	  --pre-place flow/nextpnr_floorplan.py \
+	  $(LOCK_HOOK) --pre-place flow/nextpnr_floorplan.py \
 	  --seed $(subst seed,,$(lastword $(subst /, ,$*))) \
 	  --write $(PNR)/$*/placed.json -l $(PNR)/$*/place.log; \
 	  echo $$? > $(PNR)/$*/place.status
@@ -154,6 +159,9 @@ $(PNR)/%/timing.txt: $(SYN)/top_$$(firstword $$(subst /, ,$$*)).json $(LPF) $(PN
 	python3 flow/crossing_check.py $(PNR)/$*/routed.json $(PNR)/$*/report.json \
 	  > $(PNR)/$*/crossings.txt; echo $$? > $(PNR)/$*/crossings.status
 	ecppack --compress $(PNR)/$*/top.config $(PNR)/$*/top.bit
+
+shell-lock:
+	python3 flow/shell_lock.py write $(PNR)/A/seed1/routed.json $(SHELL_LOCK)
 
 full:
 	$(MAKE) synth
