@@ -239,5 +239,11 @@ inside them. The first placed and routed build of variant A fixes the shell.
 A committed script then writes the location of every shell cell to a lock file,
 and every later build of every variant applies it. At the release a script
 compares the shell cell locations of both routed variants and fails on any
-difference. These runs have not been made yet. Their records will carry the
-site counts actually used.
+difference. The lock (``constraints/shell_lock.json``, written by ``make
+shell-lock``) comes from the routed variant A of commit ``582b005`` and holds
+18,698 shell cells; the full-size rule applies it whenever it exists. A locked
+variant A, placed and routed again at ``da4a90c``, has every shell cell at its
+locked site. Under the lock variant B does not route: the packer feeds at
+least one register-file flip-flop through its slice's direct LUT input in B
+and through general routing in A, and the lock holds sites, not those pairs. The comparison of the two variants is open
+(``runs/pnr/a-hard-block-map/``).

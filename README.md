@@ -58,7 +58,7 @@ database, Verilator 5, Icarus Verilog, Python 3 with NumPy and pytest.
 
 The figures below come from commit `4f51c9a` (the RTL of `f3c4fa5`) unless a
 row names another run; the place-and-route figures come from the full-size
-rule at `582b005` on the same RTL. Each figure names the run record that holds
+rule at `582b005` and, with the shell lock, at `da4a90c`, on the same RTL. Each figure names the run record that holds
 it.
 
 ### Met
@@ -80,7 +80,8 @@ it.
 | Variant A placed and routed at full size, bitstream written | router2 converges in 86 iterations with `--placer static` on seed 1; 51,341 LUT sites (61%), 46,453 flip-flops (55%), 178 EBR, 136 multipliers, at `582b005` | `runs/pnr/a-hard-block-map/` |
 | Control, reference and memory clocks of variant A, routed (50, 25 and 125 MHz) | 60.43, 262.33 and 1,375.52 MHz at `582b005` | `runs/pnr/a-hard-block-map/` |
 | Hold after routing, variant A | no violation reported by nextpnr at `582b005` | `runs/pnr/a-hard-block-map/` |
-| Every clock-domain crossing of variant A within its bound, routed | C1 to C22, 47 rows, all pass, at `582b005` | `runs/pnr/a-hard-block-map/` |
+| Every clock-domain crossing of variant A within its bound, routed | C1 to C22, 47 rows, all pass, at `582b005` and again with the shell lock at `da4a90c` | `runs/pnr/a-hard-block-map/` |
+| Shell placement locked and identical between routed builds | all 18,698 shell cells at the same site in the routed variant A of `582b005` and the locked one of `da4a90c` (`flow/compare_shell.py`) | `runs/pnr/a-hard-block-map/` |
 | Size near the estimates (45,300 and 46,900 LUTs) | about 47,200 LUT4 equivalents for A and 46,300 for B in synthesis at `f3c4fa5`; nextpnr packs them into 51,341 and 49,416 LUT sites | specification, section 11; `runs/pnr/a-b-size-cuts/` |
 | Link load, headers and slots counted (limit 90%) | A 72.5%, B 72.7%, A5 76.3% measured on the framer | `tests/unit/framer` |
 | Line coverage of the RTL by the short cases (bar 90%) | 92.3% at commit `a2ddd25` | `tests/netlist/README.rst` |
@@ -95,12 +96,12 @@ reason.
 
 | # | Known issue | Reason |
 |---|---|---|
-| 1 | Variant B has not been placed and routed at full size, so it has no routed timing, hold or crossing result and no bitstream. | Variant A routes with the row map of the multipliers and block RAMs, the compact shell strips and the router settings of `runs/pnr/a-hard-block-map/`; variant B was not run with that flow. The map places B's extra ATDMA channels where A's third and fourth final half-bands sit, which no run has tried. |
+| 1 | Variant B has not been placed and routed at full size, so it has no routed timing, hold or crossing result and no bitstream. | Without the shell lock router2 stalls on variant B at 1,671 overused wires at best (`fe12ea9`). With the lock (`da4a90c`) routing stops at once on a register-file flip-flop that the packer feeds through its slice's direct LUT input in B but through general routing in A, so at the locked sites no wire reaches it (issue 6). Record: `runs/pnr/a-hard-block-map/`. |
 | 2 | Block RAM use is far above the estimates: 178 EBR in variant A and 172 in variant B against 112 and 104, and about 186 in A5. | The final half-band history (15 EBR a channel), the window stores and the ATDMA stores moved from distributed RAM into block RAM to cut LUTs. The core needs 162 of the 185 EBR sites that the strips leave it in variant A. |
-| 3 | Variant A misses two clocks after routing: the sample clock reaches 79.59 MHz of 102.4 MHz and the link clock 110.68 MHz of 120 MHz (`582b005`). | The sample clock's worst path starts at a reset replica placed 39 columns and 28 rows from the window it resets, where the window's enable logic reads the reset as data (4.06 ns of route). The link clock's worst path spends 5.8 ns on routes of two or three tiles inside the congested link strip. Each unit alone meets 136 MHz (`runs/ooc/`). The next steps are a reset copy inside each window registered next to its loads, and a wider link strip. |
+| 3 | Variant A misses two clocks after routing: the sample clock reaches 79.59 MHz of 102.4 MHz and the link clock 110.68 MHz of 120 MHz in the first routed build (`582b005`), and 67.35 and 101.92 MHz with the shell lock applied (`da4a90c`). | In the first build the sample clock's worst path starts at a reset replica placed 39 columns and 28 rows from the window it resets, where the window's enable logic reads the reset as data (4.06 ns of route); with the lock it is an 8.40 ns detour of a channelizer label net around congestion. The link clock's worst paths spend 5 to 6 ns on routes of a few tiles inside the congested link strip. Each unit alone meets 136 MHz (`runs/ooc/`). Next steps: a reset copy inside each window next to its loads, a wider link strip, and less wire in the final half-bands and the FFT. |
 | 4 | The capture unit and its SDRAM controller are not built. | The SDRAM pins are driven idle. Capture, trigger, readback and the refusal of readback during a capture are specified only. |
 | 5 | Variant A5 (a fifth ATDMA channel) is prepared as a parameter set but not simulated or closed. | It follows the first release. |
-| 6 | No shell placement lock is committed, and the shell locations of A and B have not been compared. | The lock is written from the first routed variant A, which now exists (`582b005`); the lock has not been written from it, and variant B has not been placed with it (issue 1). The lock and comparison scripts were exercised on variant B placements and in `tests/flow`. |
+| 6 | The shell lock does not yet fit variant B, and the shell locations of A and B have not been compared. | The lock is committed (`constraints/shell_lock.json`, from the routed variant A of `582b005`) and a locked variant A routes with every shell cell in place (`da4a90c`). It holds cell sites but not nextpnr's LUT and flip-flop pairs, and the packer feeds at least one register-file flip-flop differently in variant B, which makes B unroutable under the lock (issue 1). |
 | 7 | Hold timing of variant B is unchecked, and on either variant nextpnr's hold check covers the data paths only. | Variant A shows no hold violation after routing. nextpnr models no clock-network skew on this device. |
 | 8 | The routed crossing delays of variant B are unchecked. | `flow/crossing_check.py` passes on the routed variant A (`582b005`) and on the routed single-channel build of `f3c4fa5`; variant B has not routed (issue 1). |
 | 9 | The four-state Icarus run covers the shell only. | Icarus did not finish compiling the whole netlist in 52 minutes. Icarus 13 cannot read the packed-array parameters of the coefficient package, so the RTL itself cannot run there either. |

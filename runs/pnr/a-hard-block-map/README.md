@@ -136,7 +136,7 @@ placement with the same row map and strips.
 
 ## 4 Runs
 
-All runs below used the synthesized netlist of the RTL at `f3c4fa5`, nextpnr-ecp5
+All runs below used the synthesized netlists of the RTL at `f3c4fa5`, nextpnr-ecp5
 0.11.1, `--placer static`, seed 1 unless stated, and router2. Rows marked
 "experiment" were made with uncommitted copies of the hooks in a scratch
 folder, routed from the written placement with the settings given; the last
@@ -164,23 +164,76 @@ router2 reported and the iteration; a run stopped by hand is not converged.
 | committed map of `5153c95`, committed strips (experiment) | margin 12, rise 1.2, no clock constraints | 0 (90) | routed |
 | same placement (experiment) | margin 12, rise 1.2, clocks from the placement log | 0 (116) | routed: sample 78.33 MHz, link 104.94 MHz |
 | committed rule at `582b005` | margin 12, rise 1.2, clocks from the placement log | 0 (86) | routed, section 1 |
+| committed rule at `582b005`, second worktree | same | 0 (86) | routed, same timing |
+| committed rule at `da4a90c`, shell lock applied | same | 0 (194) | routed, section 5 |
+| variant B, committed rule at `fe12ea9`, no lock | same | 1,671 (27) | 2,504 (41), stopped |
 
 The `--parallel-refine` option gave a placement identical to the default's.
 A router2 run on a placed netlist that keeps its stored settings ran router1
 instead (the stored `router` setting outranks `--router`); the rule now stores
 `router=router2` in the netlist.
 
-## 5 Not Checked
+## 5 Second Run, Shell Lock and Variant B
 
-- Variant B was not placed and routed with this flow in this record.
-- No shell lock was written from this run and the shell placements of A and
-  B have not been compared.
-- The bitstream was written but not loaded into a device; no silicon result
+A second invocation of the rule at `582b005`, in another worktree, placed the
+design identically (same wirelength, 551,638) and routed it in the same 86
+iterations, with the same timing table.
+
+The shell lock was then written from the routed netlist of section 1
+(`make shell-lock`, `constraints/shell_lock.json`: 18,338 named shell cells and
+360 packer-made carry cells), and the rule applies it whenever it exists
+(`da4a90c`). Variant A placed again with the lock at `da4a90c` routed in 194
+iterations (531 s of router time):
+
+| Clock | Achieved (MHz) | Required (MHz) | Result |
+|---|---|---|---|
+| Sample | 67.35 | 102.43 | missed |
+| Link | 101.92 | 120.03 | missed |
+| Control | 65.01 | 50.00 | met |
+| Reference | 262.33 | 25.00 | met |
+| Memory | 1,375.52 | 125.00 | met |
+
+No hold violation, every crossing within its bound, and `flow/compare_shell.py`
+on the two routed netlists of variant A:
+
+```
+compare_shell: PASS, all 18698 shell cells at the same location
+```
+
+The locked placement moved the core (wirelength 545,641) and the sample clock
+lost 12 MHz: its worst path now has an 8.40 ns route over 4 columns and 7 rows
+from `u_core.g_ofdma[3].u_channelizer.expected_count` to the final
+half-band's label logic, a detour around congestion.
+
+Variant B without the lock (`fe12ea9`) placed at a wirelength of 569,711 and
+router2 stalled: least 1,671 overused wires at iteration 27, 2,504 at
+iteration 41, where it was stopped.
+
+Variant B with the lock (`da4a90c`) placed (wirelength 570,045) but its
+routing stopped at once:
+
+```
+ERROR: Failed to route arc 4.0 of net 'u_shell.u_regfile.ofdma_prefix_TRELLIS_FF_Q_DI[4]',
+from X30/Y84/F0_SLICE to X29/Y83/DI0_SLICE.
+```
+
+The lock puts each shell flip-flop and each shell LUT back where variant A had
+it. In variant A the packer gave this register-file flip-flop
+(`ofdma_prefix_TRELLIS_FF_Q_14`) its data through general routing (its `M`
+input, `SD=0`); in variant B it gave it the same net on the slice's direct LUT
+input (`DI`, `SD=1`), which only the LUT of the same slice can drive, and the
+lock had put that LUT one tile away. The shell netlist is the same in both
+variants; the packer's choice differs. The lock holds sites, not the packer's
+LUT and flip-flop pairs, and variant B has no routed build (README known issues 1 and 6).
+
+## 6 Not Checked
+
+- The bitstreams were written but not loaded into a device; no silicon result
   exists.
 - nextpnr models no clock-network skew on this device, so its hold check
   covers the data paths only.
 
-## 6 Picture
+## 7 Picture
 
 `variant-a-placement.png` shows the placement of the run of section 1, drawn
 by `flow/placement_png.py` from the placed netlist (shell orange, core blue,
