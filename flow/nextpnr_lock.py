@@ -176,6 +176,26 @@ if ambiguous:
     fail(f"{len(ambiguous)} locked LUTs drive several free flip-flops, so their packed partner "
          f"is unknown, e.g. {ambiguous[:4]}")
 
+# ---- Direct inputs -------------------------------------------------------------------------
+# A flip-flop that the packer feeds on DI takes its data straight from the LUT of
+# its own slice, so a lock that puts that LUT anywhere else leaves no wire to it.
+# The packer can make that choice differently in another variant.
+
+split = []
+for name, bel in targets:
+    cell = cells[name]
+    if str(cell.type) != "TRELLIS_FF":
+        continue
+    net = port_net(cell, "DI")
+    if net is None or net.driver.cell is None or str(net.driver.port) != "F":
+        continue
+    driver = net.driver.cell
+    if driver.bel is not None and str(driver.bel) != partner_bel(bel):
+        split.append(f"{name} at {bel} takes DI from {driver.name} at {driver.bel}")
+if split:
+    fail(f"{len(split)} locked flip-flops take their direct input from a LUT the lock puts "
+         f"elsewhere, e.g. {split[:2]}")
+
 invalid = sorted({bel for bel in bound if not ctx.isBelLocationValid(bel, False)})
 if invalid:
     fail(f"{len(invalid)} locked BELs are not legal together, e.g. {invalid[:4]}")

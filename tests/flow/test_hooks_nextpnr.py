@@ -155,7 +155,12 @@ def test_lock_outside_the_strip_fails(work):
     lock = json.load(open(work / "lock.json"))
     entry = next(entry for entry in lock["cells"]
                  if entry["cell"].startswith("u_shell.u_framer.") and ".FF" in entry["bel"])
-    entry["bel"] = "X60/Y40/SLICEA.FF0"
+    # The LUT beside it moves along, so that only the region is wrong.
+    partner = entry["bel"].replace(".FF", ".K")
+    for other in lock["cells"]:
+        if other["bel"] == partner:
+            other["bel"] = "X60/Y40/SLICEA.K" + entry["bel"][-1]
+    entry["bel"] = "X60/Y40/SLICEA.FF" + entry["bel"][-1]
     (work / "bad_strip.json").write_text(json.dumps(lock))
     result, _ = place(work, "bad_strip_run", 1, lock=work / "bad_strip.json")
     assert result.returncode != 0
@@ -220,3 +225,25 @@ def test_clock_log_that_does_not_fit_fails(work, text, message):
     result, _ = route(work, "routed_bad", placed, work / "clocks_bad.log")
     assert result.returncode != 0
     assert message in result.stdout + result.stderr
+
+
+def test_lock_that_splits_a_direct_input_pair_fails(work):
+    lock = json.load(open(work / "lock.json"))
+    bel_of = {entry["cell"]: entry["bel"] for entry in lock["cells"]}
+    by_bel = {bel: cell for cell, bel in bel_of.items()}
+    pair = None
+    for cell, bel in bel_of.items():
+        site, _, element = bel.rpartition(".")
+        if element.startswith("FF") and f"{site}.K{element[2:]}" in by_bel:
+            pair = (cell, by_bel[f"{site}.K{element[2:]}"], site)
+            break
+    assert pair, "no locked flip-flop sits beside a locked LUT"
+    _, lut, site = pair
+    other = next(entry for entry in lock["cells"]
+                 if ".K" in entry["bel"] and not entry["bel"].startswith(site + ".") and entry["cell"] != lut)
+    mine = next(entry for entry in lock["cells"] if entry["cell"] == lut)
+    mine["bel"], other["bel"] = other["bel"], mine["bel"]
+    (work / "bad_pair.json").write_text(json.dumps(lock))
+    result, _ = place(work, "bad_pair_run", 1, lock=work / "bad_pair.json")
+    assert result.returncode != 0
+    assert "take their direct input from a LUT the lock puts elsewhere" in result.stdout + result.stderr

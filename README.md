@@ -101,7 +101,7 @@ reason.
 | 3 | Variant A misses two clocks after routing: the sample clock reaches 79.59 MHz of 102.4 MHz and the link clock 110.68 MHz of 120 MHz in the first routed build (`582b005`), and 67.35 and 101.92 MHz with the shell lock applied (`da4a90c`). | In the first build the sample clock's worst path starts at a reset replica placed 39 columns and 28 rows from the window it resets, where the window's enable logic reads the reset as data (4.06 ns of route); with the lock it is an 8.40 ns detour of a channelizer label net around congestion. The link clock's worst paths spend 5 to 6 ns on routes of a few tiles inside the congested link strip. Each unit alone meets 136 MHz (`runs/ooc/`). Next steps: a reset copy inside each window next to its loads, a wider link strip, and less wire in the final half-bands and the FFT. |
 | 4 | The capture unit and its SDRAM controller are not built. | The SDRAM pins are driven idle. Capture, trigger, readback and the refusal of readback during a capture are specified only. |
 | 5 | Variant A5 (a fifth ATDMA channel) is prepared as a parameter set but not simulated or closed. | It follows the first release. |
-| 6 | The shell lock does not yet fit variant B, and the shell locations of A and B have not been compared. | The lock is committed (`constraints/shell_lock.json`, from the routed variant A of `582b005`) and a locked variant A routes with every shell cell in place (`da4a90c`). It holds cell sites but not nextpnr's LUT and flip-flop pairs, and the packer feeds at least one register-file flip-flop differently in variant B, which makes B unroutable under the lock (issue 1). |
+| 6 | The shell lock does not yet fit variant B, and the shell locations of A and B have not been compared. | The lock is committed (`constraints/shell_lock.json`, from the routed variant A of `582b005`) and a locked variant A routes with every shell cell in place (`da4a90c`). It holds cell sites but not nextpnr's LUT and flip-flop pairs, and the packer feeds at least one register-file flip-flop differently in variant B, which makes B unroutable under the lock (issue 1). The lock hook now stops such a placement at once; on variant B it names 16 register-file flip-flops. |
 | 7 | Hold timing of variant B is unchecked, and on either variant nextpnr's hold check covers the data paths only. | Variant A shows no hold violation after routing. nextpnr models no clock-network skew on this device. |
 | 8 | The routed crossing delays of variant B are unchecked. | `flow/crossing_check.py` passes on the routed variant A (`582b005`) and on the routed single-channel build of `f3c4fa5`; variant B has not routed (issue 1). |
 | 9 | The four-state Icarus run covers the shell only. | Icarus did not finish compiling the whole netlist in 52 minutes. Icarus 13 cannot read the packed-array parameters of the coefficient package, so the RTL itself cannot run there either. |

@@ -225,6 +225,10 @@ input (`DI`, `SD=1`), which only the LUT of the same slice can drive, and the
 lock had put that LUT one tile away. The shell netlist is the same in both
 variants; the packer's choice differs. The lock holds sites, not the packer's
 LUT and flip-flop pairs, and variant B has no routed build (README known issues 1 and 6).
+`flow/nextpnr_lock.py` now checks every locked flip-flop fed on its direct
+input and stops the placement when the lock puts the feeding LUT elsewhere; on
+variant B's netlist it names 16 such register-file flip-flops, on variant A's
+none.
 
 ## 6 Not Checked
 
