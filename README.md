@@ -36,7 +36,7 @@ be a link to a cache folder.
 
 | Command | What it does | Time |
 |---|---|---|
-| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs `make ci` stage by stage | 8 min 22 s in a fresh clone of `f927a99` |
+| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs `make ci` stage by stage | 8 min 33 s in a fresh clone of `e6bc3c8` |
 | `make ci` | lint, model tests, unit tests, short top-level cases, synthesis and packing of both variants, planted faults | |
 | `make lint` | constraint check and Verilator lint of both variants | 1 min |
 | `make model-test` | model and checker self-tests under pytest | 1 min |
@@ -58,8 +58,8 @@ database, Verilator 5, Icarus Verilog, Python 3 with NumPy and pytest.
 
 The figures below come from commit `4f51c9a` (the RTL of `f3c4fa5`) unless a
 row names another run; the place-and-route figures come from the full-size
-rule at `582b005` and, with the shell lock, at `da4a90c`, on the same RTL. Each figure names the run record that holds
-it.
+rule at `582b005` and, with the shell lock, at `da4a90c`, on the same RTL.
+Each figure names the run record that holds it.
 
 ### Met
 
