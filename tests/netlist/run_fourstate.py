@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--netlist", help="use this synthesis folder instead of synthesizing")
     parser.add_argument("--plant", action="store_true", help="run a copy with an X on the frame lane")
     parser.add_argument("--core-stub", action="store_true", help="replace the core by outputs tied low")
+    parser.add_argument("--end-us", type=int, default=130,
+                        help="end of the run in microseconds; the SDRAM initialization must fall inside it")
     parser.add_argument("--timeout", type=float, default=1800.0, help="simulation limit in seconds")
     args = parser.parse_args()
 
@@ -108,12 +110,14 @@ def main():
              + sorted(glob.glob(os.path.join(top, "sim", "ecp5", "*.sv")))
              + [os.path.join(cells, "common_sim.vh"), os.path.join(cells, "ccu2c_sim.vh"),
                 os.path.join(HERE, "models", "DP16KD.v"), os.path.join(HERE, "models", "MULT18X18D.v"),
+                os.path.join(HERE, "models", "TBUF.v"),
                 netlist] + ([] if args.core_stub else [wrapper]) + [os.path.join(HERE, "tb_fourstate.sv")])
     missing = [f for f in files if not os.path.isfile(f)]
     if not stages.result("sources", not missing, f"missing {missing}" if missing else f"{len(files)} files"):
         return stages.finish()
     command = ["iverilog", "-g2012", "-s", "tb_fourstate", f"-Ptb_fourstate.NUM_OFDMA={num_ofdma}",
-               f"-Ptb_fourstate.NUM_ATDMA={num_atdma}", f"-I{cells}", "-o", image] + files
+               f"-Ptb_fourstate.NUM_ATDMA={num_atdma}",
+               f"-Ptb_fourstate.END_US={args.end_us}", f"-I{cells}", "-o", image] + files
     start = time.time()
     with open(os.path.join(run_dir, "compile.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
@@ -140,7 +144,7 @@ def main():
     summary = next((l for l in lines if l.startswith("RESULT ")), None)
     fields = dict(zip(summary.split()[1::2], summary.split()[2::2])) if summary else {}
     clean = (exit_ok and fields.get("errors") == "0" and int(fields.get("checks", "0")) > 0)
-    stages.result("unknown control outputs after reset", clean,
+    stages.result("unknown control outputs after reset, SDRAM initialization seen", clean,
                   f"{detail}, " + (summary[7:] if summary else "no RESULT line") + f", log {log_path}")
     return stages.finish()
 

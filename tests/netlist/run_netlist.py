@@ -280,7 +280,7 @@ def main():
     # includes hold the logic, flip-flop, carry and LUT RAM models.
     files = (run_case.source_files([os.path.join(top, "rtl", "ashcroft_pkg.sv"), os.path.join(top, "sim", "ecp5")])
              + [os.path.join(ECP5_CELLS, "common_sim.vh"), os.path.join(ECP5_CELLS, "ccu2c_sim.vh"),
-                os.path.join(MODELS, "DP16KD.v"), os.path.join(MODELS, "MULT18X18D.v"),
+                os.path.join(MODELS, "DP16KD.v"), os.path.join(MODELS, "MULT18X18D.v"), os.path.join(MODELS, "TBUF.v"),
                 sim_netlist, wrapper]
              + run_case.testbench_files(top))
     binary = build(top, out, files, args.variant, build_dir, args.jobs, stages)

@@ -7,7 +7,9 @@
 
 module tb_fourstate #(
   parameter int NUM_OFDMA = 4,
-  parameter int NUM_ATDMA = 4
+  parameter int NUM_ATDMA = 4,
+  // The SDRAM power-up wait of 12,500 memory cycles (100 us) ends inside the run
+  parameter int END_US    = 130
 );
 
   // ---- Run settings ---------------------------------------------------------
@@ -19,7 +21,7 @@ module tb_fourstate #(
   localparam real SYNC_PS       = 15.0e6;
   localparam real RESET_LIMIT   = 40.0e6;
   localparam real SETTLE_PS     = 100000.0;
-  localparam real END_PS        = 50.0e6;
+  localparam real END_PS        = END_US * 1.0e6;
 
   // ---- Pins -----------------------------------------------------------------
 
@@ -205,6 +207,25 @@ module tb_fourstate #(
     end
   end
 
+  // ---- SDRAM initialization ------------------------------------------------
+
+  // Commands on the rising SDRAM clock: the run must reach the end of the
+  // power-up wait, or it has not seen the sequencer's later states.
+  integer precharges = 0;
+  integer refreshes  = 0;
+  integer mode_loads = 0;
+
+  always @(posedge sdram_clk) begin
+    if (watching && sdram_cs_n === 1'b0) begin
+      case ({sdram_ras_n, sdram_cas_n, sdram_we_n})
+        3'b010:  precharges = precharges + 1;
+        3'b001:  refreshes  = refreshes + 1;
+        3'b000:  mode_loads = mode_loads + 1;
+        default: ;
+      endcase
+    end
+  end
+
   // ---- End of run -----------------------------------------------------------
 
   initial begin
@@ -214,8 +235,13 @@ module tb_fourstate #(
       $display("ERROR: %0d of 2 SPI reads matched", spi_reads_ok);
       errors = errors + 1;
     end
-    $display("RESULT errors %0d checks %0d release_us %0.3f end_us %0.3f",
-             errors, checked, release_ps / 1.0e6, $realtime / 1.0e6);
+    if (precharges < 1 || refreshes < 2 || mode_loads != 1) begin
+      $display("ERROR: SDRAM initialization not seen: %0d PRECHARGE, %0d AUTO REFRESH, %0d LOAD MODE REGISTER",
+               precharges, refreshes, mode_loads);
+      errors = errors + 1;
+    end
+    $display("RESULT errors %0d checks %0d release_us %0.3f end_us %0.3f precharges %0d refreshes %0d mode_loads %0d",
+             errors, checked, release_ps / 1.0e6, $realtime / 1.0e6, precharges, refreshes, mode_loads);
     if (errors != 0) $fatal(1, "unknown control output or failed access");
     $finish;
   end
