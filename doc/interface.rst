@@ -202,7 +202,7 @@ are listed in the following table by offset.
    0x2     ANCHOR_LO       31:0   0      RW      ``Q_0[31:0]``                                      next rising edge of enable
    0x3     ANCHOR_HI       12:0   0      RW      ``Q_0[44:32]``, only bits 33:32 used               next rising edge of enable
    0x4     PREFIX          7:0    24     RW      ``Ncp`` of symbol 0, clamped to 24..160            next rising edge of enable
-   0x5     ROLLOFF         5:0    0      RW      ``Nrp``, bits 2:0 ignored                          next published descriptor
+   0x5     ROLLOFF         5:0    0      RW      ``Nrp``, bits 2:0 ignored and read 0               next published descriptor
    0x6     BINS            9:0    0x220  RW      ``bin_start``, signed (reset -480)                 next published descriptor
    \       \               26:16  960    RW      ``bin_count``, clamped to 2..960, made even
    0x7     CHANGE_SYMBOL   31:0   0      RW      ``k'`` of the next prefix change                   next write of CHANGE_PREFIX

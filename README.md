@@ -84,10 +84,10 @@ cases run in CI on every landing.
 | ATDMA filter store never read and written at one address in one cycle | assertion in every unit and top-level run | `tests/unit/atdma` |
 | EVM of recovered 1024-QAM subcarriers, neighbour 10 dB stronger (limit -45 dB) | -54.1 dB worst mean, -47.1 dB worst subcarrier | `runs/evm/README.md` |
 | Capture unit and SDRAM controller | an OFDMA channel in A and an ATDMA channel in B captured around a trigger and read back over SPI, every word equal to the model's channel output, tick included; readback and capture refused each way; memory reset in mid-capture with a start in the first cycle after it; ring wrap at the top of the 32 MiB (unit test); no SDRAM timing or command rule broken; 4 full-length and 4 short cases at nominal, fast and slow pad delays, 24 runs, at `6607d39`; the 4 full-length cases again at nominal delays at `538961e` and `543fbc3` | `runs/sim/README.md`, sections 5 and 11; `tests/unit/capture` |
-| SDRAM initialization from any start value of the sequencer | INHIBIT with CKE high for 12,500 cycles, then PRECHARGE ALL, two AUTO REFRESH and LOAD MODE REGISTER, and known pins from the third clock edge, in a four-state run with the state unknown and with each of its 8 values, and in two-state runs from 8 random start seeds and each of the 8 values; the controller of `764a66f` fails three of them | `tests/unit/sdram_init` |
-| `ATDMA_MISSED` counts each missing sample of an enabled channel | +1,790 read over SPI and +1,790 derived from the link after a 6 µs ADC clock stop in variant B with ten channels (`atdma_missed_b`), +48 and +48 across a sample soft reset in variant A; the framer of `764a66f` reads 900 and 28 | short cases, `tests/unit/framer` |
-| Configuration written while the sample clock is stopped, in its restart, or before its first edge | ATDMA and OFDMA NCO and ATDMA enable writes during six stops in A and B (`crossing_stop_write`), NCO writes held into the restart after a moved `ts_sync` (`crossing_restart_write`), channels enabled before the first ADC edge (`crossing_first_start`): no crossing-check message, and the channels use the written values after the restart; the check of `764a66f` fires in each | short cases |
-| The full-size verdict holds every check | a run timed against nextpnr's 12 MHz default, a missing or failed timing, crossing or bitstream status each fail the run and `make full`; with the Makefile and summary of `764a66f`, 9 of these 11 tests fail (the other two check the crossing status, which was read before) | `tests/flow` |
+| SDRAM initialization from any start value of the sequencer | INHIBIT with CKE high for 12,500 cycles, then PRECHARGE ALL, two AUTO REFRESH and LOAD MODE REGISTER, and known pins from the third clock edge, in a four-state run with the state unknown and with each of its 8 values, and in two-state runs from 8 random start seeds and each of the 8 values | `tests/unit/sdram_init` |
+| `ATDMA_MISSED` counts each missing sample of an enabled channel | +1,790 read over SPI and +1,790 derived from the link after a 6 µs ADC clock stop in variant B with ten channels (`atdma_missed_b`), +48 and +48 across a sample soft reset in variant A | short cases, `tests/unit/framer` |
+| Configuration written while the sample clock is stopped, in its restart, or before its first edge | ATDMA and OFDMA NCO and ATDMA enable writes during six stops in A and B (`crossing_stop_write`), NCO writes held into the restart after a moved `ts_sync` (`crossing_restart_write`), channels enabled before the first ADC edge (`crossing_first_start`): no crossing-check message, and the channels use the written values after the restart | short cases |
+| The full-size verdict holds every check | a run timed against nextpnr's 12 MHz default, a missing or failed timing, crossing or bitstream status each fail the run and `make full` (11 tests) | `tests/flow` |
 | Units alone a third over their clocks, except the ATDMA bank on one seed (known issue 4) | FFT 167.9 to 170.4 MHz (`36f78e9`); channelizer 136.8 to 150.1 MHz and window 144.3 to 149.5 MHz at `543fbc3` (136 MHz targets); framer 179 to 187 MHz (160 MHz target); capture unit 170.4 to 187.7 MHz memory, 150.1 to 162.6 MHz sample, 133.6 to 146.2 MHz control at `cff7b2b` (167, 136 and 67 MHz targets) | `runs/ooc/` |
 | Every core fits the multiplier and block RAM sites the shell strips leave it | A 162, B 156, A5 170 of 192 block RAM sites; 136, 144, 144 of 156 multipliers, at `ce59b7d` and, under the lock, at `543fbc3` | `runs/fit/README.md`; `make fit` in CI |
 | Variants A and B placed and routed under one shell lock, every shell cell at the same site | `flow/compare_shell.py` PASS on all 24,962 shell cells of the routed A and B of seed 1 at `04bc96f`, `538961e` and `543fbc3` | `runs/pnr/ab-one-lock/` |
