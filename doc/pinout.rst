@@ -199,7 +199,8 @@ A strip takes exactly as many EBR sites as its shell has block RAMs. Once the
 shell lock exists, those are the sites where the lock holds them, so a locked
 block RAM never lands outside its strip. Without a lock they are the free
 sites nearest the strip's edge. The fill target applies to logic only. The
-strips applied by the full-size rule at commit ``04bc96f`` are given in the
+strips applied by the full-size rule at commit ``cd61ce8``, under the lock of
+``6757c0a``, are given in the
 following table. They are the same for every variant.
 
 .. table:: Strips applied by the placement hook
@@ -208,9 +209,9 @@ following table. They are the same for every variant.
    Strip   Rectangles (columns, rows)           Shell LUTs       Shell FFs        Shell EBR
    ======  ===================================  ===============  ===============  =========
    adc     2-9, 11-33                           734 / 1,408      412 / 1,408      0
-   link    110-124, 11-57                       2,885 / 5,280    2,189 / 5,280    14 / 14
-   top     14-77, 2-9                           2,397 / 4,096    2,843 / 4,096    0
-   host    2-72, 72-93                          7,087 / 11,928   5,368 / 11,928   2 / 2
+   link    110-124, 11-57                       2,869 / 5,280    2,189 / 5,280    14 / 14
+   top     14-77, 2-9                           2,393 / 4,096    2,843 / 4,096    0
+   host    2-72, 72-93                          7,088 / 11,928   5,368 / 11,928   2 / 2
    ======  ===================================  ===============  ===============  =========
 
 The rectangles leave out the multiplier and EBR rows they cross. The core then

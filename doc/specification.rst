@@ -1505,7 +1505,7 @@ multipliers sit inside the DSP blocks wherever timing allows.
 
 The figures below are counted per unit in the linked netlist of each variant
 by ``flow/utilization.py --netlist``, which ``make fit`` runs after ``make
-synth``. They come from commit ``543fbc3``. LUT4 equivalents are LUT4 + 2 x
+synth``. They come from commit ``cd61ce8``, whose design is that of ``6757c0a``. LUT4 equivalents are LUT4 + 2 x
 CCU2C + 6 x distributed RAM. The following table gives them per copy.
 
 .. table:: Resources per unit, as built
@@ -1525,8 +1525,8 @@ CCU2C + 6 x distributed RAM. The following table gives them per copy.
    Capture select, variant A5                  234     676     0    0     0 / 0 / 1
    Core glue and reset copies, A and A5        369     148     0    0     1 / 0 / 1
    Core glue and reset copies, B               306     115     0    0     0 / 1 / 0
-   Capture and SDRAM controller (shell)        2,397   2,839   0    0     1 / 1 / 1
-   Rest of the shell                           10,706  7,976   16   0     1 / 1 / 1
+   Capture and SDRAM controller (shell)        2,393   2,839   0    0     1 / 1 / 1
+   Rest of the shell                           10,691  7,976   16   0     1 / 1 / 1
    ==========================================  ======  ======  ===  ====  ===========
 
 The channelizer copies differ by a few LUTs and the table gives the largest.
@@ -1545,15 +1545,15 @@ variant are given in the following table.
    Variant  LUT4      FF      EBR (of 208)  Mult (of 156)  Core EBR  Core Mult
             equiv.
    =======  ========  ======  ============  =============  ========  =========
-   A        51,094    51,813  178           136            162       136
-   B        49,172    49,881  172           144            156       144
-   A5       52,714    53,777  186           144            170       144
+   A        51,075    51,813  178           136            162       136
+   B        49,153    49,881  172           144            156       144
+   A5       52,695    53,777  186           144            170       144
    =======  ========  ======  ============  =============  ========  =========
 
 Variants A and A5 exceed their LUT estimates (45,300 and 47,100) by 13% and
 12%, and variant B its estimate (46,900) by 5%. The figures of the packed and
 placed designs are recorded with the full-size runs
-(``runs/pnr/ab-one-lock/``).
+(``runs/pnr/ab-relock/``).
 
 11.3 Core Sites
 ---------------

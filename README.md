@@ -44,7 +44,7 @@ be a link to a cache folder.
 | `make sim` | short top-level cases under Verilator, four at a time, checked bit-exact against the model | 7 min (30 cases at `16af05b`) |
 | `make synth` / `make pack` | shell synthesized once out of context, each variant's core (A, B, A5), joined by port name, packed by nextpnr | 10 min |
 | `make fit` | resources per unit and the check that each variant's core fits the multiplier and block RAM sites that the shell strips leave it | 1 min |
-| `make full` | full-size place and route of variants A and B on four seeds side by side under the shell lock, with the timing and hold check, the crossing check, the placement picture and the bitstream of each, variant A5 placed under the lock, and the shell comparison of the routed A and B and the placed A5 on the committed seed; it fails if any check of any run or either comparison fails or is missing. One run alone is `make build/pnr/A/seed1/timing.txt`, one placement `make build/pnr/A5/seed1/placed.json`. After a change of a few shell units, `LOCK_RELEASE` names them for a placement that holds the rest of the shell, from which `make shell-lock` writes the new lock (`doc/pinout.rst`, section 4.4) | 33 min with synthesis at `538961e` on 15 cores (`runs/pnr/ab-one-lock/`) |
+| `make full` | full-size place and route of variants A and B on four seeds side by side under the shell lock, with the timing and hold check, the crossing check, the placement picture and the bitstream of each, variant A5 placed under the lock, and the shell comparison of the routed A and B and the placed A5 on the committed seed; it fails if any check of any run or either comparison fails or is missing. One run alone is `make build/pnr/A/seed1/timing.txt`, one placement `make build/pnr/A5/seed1/placed.json`. After a change of a few shell units, `LOCK_RELEASE` names them for a placement that holds the rest of the shell, from which `make shell-lock` writes the new lock (`doc/pinout.rst`, section 4.4) | 42 min 24 s with synthesis at `6757c0a` on 15 cores, beside a CI run for part of it (`runs/pnr/ab-relock/`) |
 
 One case by hand: `python3 tests/run_case.py coincident_short --variant A`.
 The EVM run on the model: `PYTHONPATH=model python3 -m ashcroft_model.evm_run --budget`.
@@ -58,23 +58,38 @@ database, Verilator 5, Icarus Verilog, Python 3 with NumPy and pytest.
 ## Status
 
 Each figure names the commit and the run record that hold it. The design
-and flow of this release are those of `543fbc3`, with the shell lock of
-`04bc96f`; later commits change documents, records and the order of the CI stages only. The full-length
-cases were run at the commits named in `runs/sim/README.md`, and the short
-cases run in CI on every landing.
+and flow of this release are those of `6757c0a`, with the shell lock written
+at `6757c0a` from a placement of variant A at `f3d3608` (`doc/pinout.rst`,
+section 4.4); later commits change documents, records and the scripts and
+testbench of the netlist runs only. `make full` was run at `6757c0a`
+(`runs/pnr/ab-relock/`), and every full-length case was run on its design
+(`runs/sim/README.md`, section 12); the short cases, unit tests, synthesis,
+packing and the core fit run in CI on every landing.
+
+Not run again on the shell of `6757c0a`, whose SDRAM controller and framer
+changed: the out-of-context unit runs (`runs/ooc/`, commits named in the
+table), the SDRAM pad delay corners at full length (section 5 of the
+simulation record, at `6607d39`; their short cases run in CI), the
+repeatability run of the static placement (`538961e`), the line coverage
+(`a2ddd25`), the gate-level smoke case (known issue 16) and the EVM, which is
+measured on the model.
+
+The main open item: neither variant meets every clock on the committed seed
+and on one other seed (known issue 1); variant B meets every clock on one
+seed of four, variant A on none.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| OFDMA bins bit-exact at the link pins, four channels | 529 symbols in three full-length cases, every bin, at `3942663`, `4f51c9a`, `538961e` and `543fbc3` | `runs/sim/README.md` |
+| OFDMA bins bit-exact at the link pins, four channels | 529 symbols in three full-length cases, every bin, at `3942663`, `4f51c9a`, `538961e`, `543fbc3` and `6757c0a` | `runs/sim/README.md` |
 | Coincident boundaries, prefix changes, sliding prefixes for 40 symbols | all pass | `runs/sim/README.md` |
 | FFT cycles a symbol (target 900, limit 1,048) | 698 | `runs/sim/README.md` |
 | Worst FFT backlog, four coincident symbols (limit 4,192 cycles) | 2,919 cycles | `runs/sim/README.md` |
 | FFT bank port used twice in one cycle | never, in every case | `runs/sim/README.md` |
 | OFDMA latency, last sample at the pins to last bin at the pins (limit 100 µs) | 34.6 µs worst; 37.6 µs under 100 ppm drift | `runs/sim/README.md` |
-| Variant B at full length, two OFDMA and ten ATDMA channels | 93 symbols bit-exact, 206,755 ATDMA samples, worst backlog 1,775 cycles, worst latency 27.8 µs, at `f4422bc` | `runs/sim/README.md` |
-| Sustained drift of 100 ppm, either sign (design review R14) | 258 slips in each of `drift_long_fast` and `drift_long_slow`, every OFDMA bin and ATDMA sample bit-exact, every scheduled symbol sent (2,324 each), at `9efc731`, and again at `538961e` and `543fbc3` | `runs/sim/README.md`, section 4 |
+| Variant B at full length, two OFDMA and ten ATDMA channels | 93 symbols bit-exact, 206,524 ATDMA samples compared, worst backlog 1,775 cycles, worst latency 27.8 µs, at `6757c0a` | `runs/sim/README.md` |
+| Sustained drift of 100 ppm, either sign (design review R14) | 258 slips in each of `drift_long_fast` and `drift_long_slow`, every OFDMA bin and ATDMA sample bit-exact, every scheduled symbol sent (2,324 each), at `9efc731`, and again at `538961e`, `543fbc3` and `6757c0a` | `runs/sim/README.md`, section 4 |
 | ATDMA latency fixed: sample of tick T in the slot of tick T + 10, equal on every channel, in A, B and A5, across every restart | D = 10 found from the samples on every channel and segment; least read margin 2.2 ticks (limit 0.1) at `cc4b09f`, derived worst case 172 ns | specification, section 12.3; `runs/sim/README.md`, section 6 |
 | ADC clock loss flagged at the link (limit 2 µs) | 0.45 to 0.96 µs | short cases, `runs/sim/README.md` |
 | Reception back after the clock returns (limit 1 ms) | within 117 µs | short cases, `runs/sim/README.md` |
@@ -83,18 +98,18 @@ cases run in CI on every landing.
 | Model and RTL agree at the 48-bit count wrap | unit test with the count preset 3,000 cycles before the wrap | `tests/unit/wrap` |
 | ATDMA filter store never read and written at one address in one cycle | assertion in every unit and top-level run | `tests/unit/atdma` |
 | EVM of recovered 1024-QAM subcarriers, neighbour 10 dB stronger (limit -45 dB) | -54.1 dB worst mean, -47.1 dB worst subcarrier | `runs/evm/README.md` |
-| Capture unit and SDRAM controller | an OFDMA channel in A and an ATDMA channel in B captured around a trigger and read back over SPI, every word equal to the model's channel output, tick included; readback and capture refused each way; memory reset in mid-capture with a start in the first cycle after it; ring wrap at the top of the 32 MiB (unit test); no SDRAM timing or command rule broken; 4 full-length and 4 short cases at nominal, fast and slow pad delays, 24 runs, at `6607d39`; the 4 full-length cases again at nominal delays at `538961e` and `543fbc3` | `runs/sim/README.md`, sections 5 and 11; `tests/unit/capture` |
+| Capture unit and SDRAM controller | an OFDMA channel in A and an ATDMA channel in B captured around a trigger and read back over SPI, every word equal to the model's channel output, tick included; readback and capture refused each way; memory reset in mid-capture with a start in the first cycle after it; ring wrap at the top of the 32 MiB (unit test); no SDRAM timing or command rule broken; 4 full-length and 4 short cases at nominal, fast and slow pad delays, 24 runs, at `6607d39`; the 4 full-length cases again at nominal delays at `538961e`, `543fbc3` and `6757c0a` | `runs/sim/README.md`, sections 5, 11 and 12; `tests/unit/capture` |
 | SDRAM initialization from any start value of the sequencer | INHIBIT with CKE high for 12,500 cycles, then PRECHARGE ALL, two AUTO REFRESH and LOAD MODE REGISTER, and known pins from the third clock edge, in a four-state run with the state unknown and with each of its 8 values, and in two-state runs from 8 random start seeds and each of the 8 values | `tests/unit/sdram_init` |
 | `ATDMA_MISSED` counts each missing sample of an enabled channel | +1,790 read over SPI and +1,790 derived from the link after a 6 µs ADC clock stop in variant B with ten channels (`atdma_missed_b`), +48 and +48 across a sample soft reset in variant A | short cases, `tests/unit/framer` |
 | Configuration written while the sample clock is stopped, in its restart, or before its first edge | ATDMA and OFDMA NCO and ATDMA enable writes during six stops in A and B (`crossing_stop_write`), NCO writes held into the restart after a moved `ts_sync` (`crossing_restart_write`), channels enabled before the first ADC edge (`crossing_first_start`): no crossing-check message, and the channels use the written values after the restart | short cases |
 | The full-size verdict holds every check | a run timed against nextpnr's 12 MHz default, a missing or failed timing, crossing or bitstream status each fail the run and `make full` (11 tests) | `tests/flow` |
 | Units alone a third over their clocks, except the ATDMA bank on one seed (known issue 4) | FFT 167.9 to 170.4 MHz (`36f78e9`); channelizer 136.8 to 150.1 MHz and window 144.3 to 149.5 MHz at `543fbc3` (136 MHz targets); framer 179 to 187 MHz (160 MHz target); capture unit 170.4 to 187.7 MHz memory, 150.1 to 162.6 MHz sample, 133.6 to 146.2 MHz control at `cff7b2b` (167, 136 and 67 MHz targets) | `runs/ooc/` |
-| Every core fits the multiplier and block RAM sites the shell strips leave it | A 162, B 156, A5 170 of 192 block RAM sites; 136, 144, 144 of 156 multipliers, at `ce59b7d` and, under the lock, at `543fbc3` | `runs/fit/README.md`; `make fit` in CI |
-| Variants A and B placed and routed under one shell lock, every shell cell at the same site | `flow/compare_shell.py` PASS on all 24,962 shell cells of the routed A and B of seed 1 at `04bc96f`, `538961e` and `543fbc3` | `runs/pnr/ab-one-lock/` |
-| Variant A5 placed under the same lock | every shell cell at the site of the routed B (`flow/compare_shell.py` PASS) at `04bc96f`, `538961e` and `543fbc3` | `runs/pnr/ab-one-lock/` |
-| Hold after routing | no violation in any routed run of A or B | `runs/pnr/ab-one-lock/` and the earlier records |
-| Routed crossing check, the capture unit's crossings included | every row within its bound in every locked run of A and B, 24 runs | `runs/pnr/ab-one-lock/` |
-| Variant B meets every clock under the shell lock | at `543fbc3` on seeds 2 and 3: sample 103.05 and 103.26 MHz (102.4), link 143.80 and 121.49 (120), memory with the read capture 138.41 and 145.65 (125), control 52.46 and 56.11 (50), reference 290.87 and 291.21 (25); also at `04bc96f` on seeds 1, 3 and 4 and at `538961e` on seed 1; bitstreams written | `runs/pnr/ab-one-lock/` |
+| Every core fits the multiplier and block RAM sites the shell strips leave it | A 162, B 156, A5 170 of 192 block RAM sites; 136, 144, 144 of 156 multipliers, under the lock of `6757c0a`, at `cd61ce8` | `runs/fit/README.md`; `make fit` in CI |
+| Variants A and B placed and routed under one shell lock, every shell cell at the same site | `flow/compare_shell.py` PASS on all 24,947 shell cells of the routed A and B of seed 1 at `6757c0a` | `runs/pnr/ab-relock/` |
+| Variant A5 placed under the same lock | every shell cell at the site of the routed B (`flow/compare_shell.py` PASS) at `6757c0a` | `runs/pnr/ab-relock/` |
+| Hold after routing | no violation in any of the 8 routed runs of A and B at `6757c0a` or the 4 of A at `f3d3608` | `runs/pnr/ab-relock/` |
+| Routed crossing check, the capture unit's crossings included | every row within its bound in the 8 routed runs at `6757c0a` (C30, SDRAM read data, 0.60 ns of 0.80; C3, descriptor RAM read, 7.83 ns of 9.77) and the 4 at `f3d3608` | `runs/pnr/ab-relock/` |
+| Variant B meets every clock under the shell lock on one seed of four | at `6757c0a` on seed 3: sample 104.85 MHz (102.4), link 133.05 (120), memory with the read capture 142.63 (125), control 54.54 (50), reference 291.21 (25); bitstreams of all 8 runs written. The committed seed 1 and a second seed are not met (known issue 1) | `runs/pnr/ab-relock/` |
 | Static placement and routing repeatable | two runs of the committed rule on variant B of seed 1 at `538961e` gave byte-identical placed and routed netlists and bitstreams | `runs/pnr/ab-one-lock/`, section 6 |
 | Link load, headers and slots counted (limit 90%) | A 72.5%, B 72.7%, A5 76.3% measured on the framer | `tests/unit/framer` |
 | Every port on its planned ball and I/O standard | 68 port bits | `flow/check_constraints.py`, `tools/pinplan.py --placed` |
@@ -107,12 +122,12 @@ reason.
 
 | # | Known issue | Reason |
 |---|---|---|
-| 1 | Variant A misses the sample clock on every seed: at `543fbc3` under the lock 97.04, 96.83, 93.50 and 90.12 MHz of 102.4 on seeds 1 to 4, best ever 98.17 MHz (`04bc96f`, seed 4); variant B meets it on seeds 2 and 3 but not on the committed seed 1 (99.30 MHz). So the closing condition, every clock of both variants on the committed seed and one other, is not met. | Three rounds of fixes, each from the failing endpoints of the routed runs: the sample reset copies in every strip (`runs/pnr/b-sample-reset/`), the window start copies and per-channel reset copies (`7a3c827`), and the endpoint-class fixes of `538961e` and `543fbc3` (capture select copies, window start tables, read enable and late-start table, half-band range tests, history reset copies). Failing sample-clock endpoints of A fell from 40 to 262 a run without the lock to 7 to 89 under it. The rest: the window's label compare from the channelizer, reset copies routed over 30 to 80 tiles (channelizer histories, FFT), and three shell paths (the configuration load enable of 584 loads, the tracker's boundary paths, the FFT to output buffer handshake), which need a shell change and a new lock (`runs/pnr/ab-one-lock/`). |
-| 2 | Under the lock the shell clocks still miss on some seeds: link 119.56 and 111.96 MHz (A, seeds 2 and 3, `538961e`), memory 122.01 MHz (A, seed 1, `538961e`), control 48.75 MHz (B, seed 2, `538961e`) and 48.51 MHz (A, seed 2, `543fbc3`). | The shell's cells are locked but its routes share the wires with the core's, so congestion moves them; the failing endpoints are detoured routes in the output buffer, framer and capture unit and the tracker's boundary paths (`runs/pnr/ab-one-lock/`, section 3). |
-| 3 | Variant A5 is placed under the lock but not routed, is simulated only by its short cases in CI (`atdma_five_short`, `coincident_short` and `adc_loss_5us` were run once), and is not closed. | It follows the first release. |
+| 1 | Neither variant meets every clock on the committed seed and one other, which the requirements ask. At `6757c0a` under the lock the sample clock of variant A reaches 98.12, 88.38, 100.97 and 85.79 MHz of 102.4 on seeds 1 to 4, so A meets it on no seed; variant B reaches 90.56, 100.76, 104.85 and 96.11 MHz and meets every clock on seed 3 only, its committed seed 1 at 90.56 MHz (`runs/pnr/ab-relock/`). | On B's seed 1, 8 of the 11 failing sample-clock endpoints are the configuration load enable of the shell's crossing (`toggle_sync`) driving 584 `atdma_nco_step` registers, 2 are detours in the ATDMA timebase and 1 is the FFT to output buffer handshake. On A's seed 1, 10 of 13 are detoured routes in the fourth channelizer (its history reset copy routed 67 tiles for 47 among them), 2 lie in the windows and 1 is the FFT to output buffer handshake. The shell paths (the load enable's fan-out, the output buffer handshake, the tracker's boundary paths) need a shell change and another lock, which were not made with the SDRAM and framer mends; the core paths need more reset copies and placement of the channelizer histories. The figures also move by several MHz from seed to seed (`runs/pnr/ab-relock/`, sections 2 and 3). |
+| 2 | Under the lock the link clock misses on two seeds of variant A: 117.41 and 119.09 MHz of 120 on seeds 2 and 3 at `6757c0a`. Memory, control and reference are met on all 8 runs (least 135.04, 51.99 and 266.74 MHz). | The failing link endpoints end in the output buffer's emit logic driving the link edge-clock stop. The shell's cells are locked but its routes share the wires with the core's, so congestion moves them (`runs/pnr/ab-relock/`, section 3). |
+| 3 | Variant A5 is placed under the lock (`6757c0a`) but not routed, is simulated only by its short cases in CI (`atdma_five_short`, `coincident_short` and `adc_loss_5us` were run once), and is not closed. | It follows the first release. |
 | 4 | The ATDMA bank of ten misses its 136 MHz out-of-context target on seed 2 at 135.78 MHz (147.38 and 141.66 MHz on seeds 1 and 3, `7a3c827`). | Its path lies in one channel's datapath, from a sample register through the operand negation to an operand register 58 columns apart, placed across the device out of context; in the full design the channel's blocks are bound to neighbouring sites. Not fixed (`runs/ooc/atdma.md`, section 8). |
 | 5 | The out-of-context channelizer runs do not measure its reset copies. | The flattened out-of-context synthesis merges the identical reset replicas into one flip-flop; the full-size rule keeps all eleven per channel (`runs/ooc/channelizer.md`, section 12). |
-| 6 | The variants are larger than the estimates: 51,094 LUT4 equivalents in A, 49,172 in B and 52,714 in A5 against 45,300, 46,900 and 47,100 (13%, 5% and 12% over), in synthesis at `543fbc3`. | The capture unit (2,400 LUT4 equivalents) and the timing copies added since the estimate; the per-unit figures are in specification section 11.2. Packed, A takes 55,768 LUT sites of 83,640 (`runs/pnr/ab-one-lock/`). |
+| 6 | The variants are larger than the estimates: 51,075 LUT4 equivalents in A, 49,153 in B and 52,695 in A5 against 45,300, 46,900 and 47,100 (13%, 5% and 12% over), in synthesis at `cd61ce8` (the design of `6757c0a`). | The capture unit (2,393 LUT4 equivalents) and the timing copies added since the estimate; the per-unit figures are in specification section 11.2. Packed, A takes 55,753 LUT sites of 83,640 at `6757c0a` (`runs/pnr/ab-relock/`). |
 | 7 | Block RAM use is far above the estimates: 178 EBR in variant A, 172 in B and 186 in A5 against 112, 104 and 122. | The final half-band history (15 EBR a channel), the window stores and the ATDMA stores sit in block RAM to save LUTs. Every core still fits the 192 sites the strips leave it (A 162, B 156, A5 170; `make fit`, `runs/fit/README.md`). |
 | 8 | Under 100 ppm of slow drift every count slip cuts one ATDMA output per channel, which is sent as zero and counted in `ATDMA_MISSED` (838 of 1,032,010 samples in `drift_long_slow`). | The ATDMA filter needs ten cycles an output, and after a forward slip the next tick arrives sooner. The rule is specified (section 5.5) and the model follows it, so the cases pass; the samples are still lost. |
 | 9 | A saturation mark shows where a half-band saturated, not how far the error spreads: one saturated sample feeds about 60 later samples, so the first samples of the next symbol can be affected without a mark. The derotation's saturation is never reached in any simulation. | Found by analysis of the mark rule (specification, section 3.8); the derotation case needs a crafted full-scale pattern that saturates the half-bands first. |
@@ -121,8 +136,8 @@ reason.
 | 12 | The top-level capture checker places samples in time with an error of up to about 0.8 µs, so its start check has 0.06 µs of margin (0.94 µs against 1.0 µs) where the unit test measures 0.13 µs. | The checker derives sample times from the pin time and the filter group delay. |
 | 13 | A window start more than 7 labels late, or one that misses tail samples of its fold, is covered only by the window unit test. | No top-level case produces it at 100 ppm, where a start is at most one label late. |
 | 14 | The register test does not check when writes take effect, checks only the upper bits of `TS_NOW` and `ATDMA_MISSED`, masks `CAPTURE_STATUS[9]`, never writes the capture start or sample soft-reset bits, samples the unlisted address space instead of covering it, and runs on variant A only in CI. | Those registers change on their own or start activity the case does not model. |
-| 15 | The four-state Icarus run covers the shell only. | Icarus did not finish compiling the whole netlist in 52 minutes, and it cannot read the packed-array parameters of the coefficient package. |
-| 16 | The gate-level smoke case and the line coverage were last run at `4f51c9a` (passed in 920 s) and `a2ddd25` (92.3%, bar 90%); neither has been run on the capture unit or the later changes, and neither is in CI. | The smoke case takes 15 to 19 minutes; `tests/netlist/README.rst` describes both. |
+| 15 | The four-state Icarus run covers the shell only, with the core's outputs tied low; it passes at `3ff1cc4` in A and B (no unknown control output from 0.1 µs after the resets' release to 130 µs, the SDRAM initialization commands seen), and its netlist flip-flops start at their reset values, so it cannot show a register that depends on an undeclared start value. | Icarus did not finish compiling the whole netlist in 52 minutes, and it cannot read the packed-array parameters of the coefficient package. The flip-flop model starts as the device does after configuration; the RTL four-state run of `tests/unit/sdram_init` covers the SDRAM controller's start values (`tests/netlist/README.rst`, section 4). |
+| 16 | The gate-level smoke case last passed at `4f51c9a` (920 s) and fails at `3ff1cc4` in its Verilator build; the line coverage was last run at `a2ddd25` (92.3%, bar 90%). Neither covers the capture unit or the later changes, and neither is in CI. | The top-level testbench now probes `u_shell.u_clock_reset` and `u_shell.u_atdma_buffer`, which the netlist copy hides; the smoke case was not repaired. It takes 15 to 19 minutes; `tests/netlist/README.rst` describes both. |
 | 17 | Hold is checked by nextpnr on data paths only. | nextpnr models no clock-network skew on this device. |
 | 18 | Static placement once gave a different result on identical inputs at `9c56122`. | Three later placements of A at `078f91e`, two runs at `582b005`, and two runs of variant B at `538961e` (byte-identical netlists and bitstreams) agreed, and the out-of-context runs of `7a3c827` gave the same figures on two machines; the earlier difference was not reproduced and its cause is unknown. |
 | 19 | The row maps of the hard blocks are written per variant for this device. | A variant with other units needs its own rows checked; `flow/hard_blocks.py` fails on an unknown channel count, a row asked for more sites than it has, or a core that needs more sites than the strips leave. |

@@ -38,6 +38,7 @@ The core's sites before and after the fix are given in the following table.
 | fill target, capture unit at 16 EBR (review R15) | computed | 162 | 162 | 156 | 170 (fails) |
 | exact count, locked sites | `0ab0fe9` | 192 | 162 | 156 | 170 |
 | exact count, capture unit of `ba7a49a` (no EBR) | `ce59b7d` | 192 | 162 | 156 | 170 |
+| exact count, lock of `6757c0a` | `cd61ce8` | 192 | 162 | 156 | 170 |
 
 Every core keeps all 156 multiplier sites. A5 needs 144 of them.
 

@@ -602,7 +602,43 @@ registers case reads every register of the interface specification over SPI;
 its figures are those of section 8. The SDRAM pad delay corners of section 5
 were not run again on these commits.
 
-## 12 Not Run
+## 12 Full-Length Cases Under the Rewritten Shell
+
+The SDRAM controller's power-up flags and the framer's `ATDMA_MISSED` count
+changed in the shell after `543fbc3` (`1ce06f9`, `8b87a5e`, `137bcfa`), and
+the checker gained the `ATDMA_MISSED`, disabled-slot and crossing checks
+(`9f59491`). Every full-length case was run again on the design of `6757c0a`,
+with the SDRAM model at nominal pad delays, eleven at a time on 15 cores, by
+the command of section 11 with `--commit 6757c0a`.
+
+| Case | Variant | Checks | FFT cycles a symbol | Worst backlog (cycles) | Worst latency (µs) | OFDMA symbols | ATDMA samples | Simulation |
+|---|---|---|---|---|---|---|---|---|
+| `coincident` | A | 31 passed, 0 failed | 698 | 2,919 | 34.6 | 172 | 74,955 | 26 s |
+| `prefix_change` | A | 32 passed, 0 failed | 698 | 2,535 | 31.4 | 175 | 41,041 | 31 s |
+| `mixed_prefixes_40` | A | 31 passed, 0 failed | 698 | 2,375 | 29.5 | 182 | 83,637 | 26 s |
+| `mixed_prefixes_40_b` | B | 32 passed, 0 failed | 698 | 1,775 | 27.8 | 93 | 206,524 | 20 s |
+| `drift_long_fast` | A | 31 passed, 0 failed | 698 | 3,099 | 37.6 | 2,324 | 1,032,109 | 238 s |
+| `drift_long_slow` | A | 31 passed, 0 failed | 698 | 3,099 | 37.6 | 2,324 | 1,031,917 | 230 s |
+| `capture_ofdma` | A | 38 passed, 0 failed | 698 | 1,187 | 18.9 | 1,061 | 476,323 | 391 s |
+| `capture_atdma_b` | B | 38 passed, 0 failed | 698 | 1,187 | 22.1 | 1,137 | 955,060 | 363 s |
+| `capture_refusals` | A | 48 passed, 0 failed | 698 | 1,027 | 15.2 | 1,121 | 478,023 | 394 s |
+| `capture_mem_reset` | A | 42 passed, 0 failed | 698 | 1,187 | 19.0 | 666 | 280,401 | 245 s |
+| `registers` | A | 13 passed, 0 failed | - | - | - | - | - | 106 s |
+
+Every case passed every check. Symbols, FFT cycles, backlogs and latencies
+equal those of section 11. Each case has one check more than in section 11
+(`disabled ATDMA slots carry zero`), and the ATDMA sample counts are 21 to
+211 lower. The checker of `6757c0a` with the model of `543fbc3`, run on the
+link words of `coincident` from this run, compares 75,040 samples, and with
+the model of `6757c0a` 74,955: since `9f59491` the model also leaves out the
+ticks whose inputs (counts 20t - 422 to 20t) meet the span of an enable
+change, about 21 ticks a channel and enable (85 in `coincident`, four
+channels). The link words decode to the same 91,454 samples with either
+checker. The SDRAM pad delay
+corners of section 5 were not run again at full length; their short cases run
+in CI.
+
+## 13 Not Run
 
 Variant A5 was built but not simulated. The EVM was measured on the model, not
 on the RTL's output, and the RTL matches the model bit for bit on these cases.
