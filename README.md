@@ -100,6 +100,7 @@ seed of four, variant A on none.
 | EVM of recovered 1024-QAM subcarriers, neighbour 10 dB stronger (limit -45 dB) | -54.1 dB worst mean, -47.1 dB worst subcarrier | `runs/evm/README.md` |
 | Capture unit and SDRAM controller | an OFDMA channel in A and an ATDMA channel in B captured around a trigger and read back over SPI, every word equal to the model's channel output, tick included; readback and capture refused each way; memory reset in mid-capture with a start in the first cycle after it; ring wrap at the top of the 32 MiB (unit test); no SDRAM timing or command rule broken; 4 full-length and 4 short cases at nominal, fast and slow pad delays, 24 runs, at `6607d39`; the 4 full-length cases again at nominal delays at `538961e`, `543fbc3` and `6757c0a` | `runs/sim/README.md`, sections 5, 11 and 12; `tests/unit/capture` |
 | SDRAM initialization from any start value of the sequencer | INHIBIT with CKE high for 12,500 cycles, then PRECHARGE ALL, two AUTO REFRESH and LOAD MODE REGISTER, and known pins from the third clock edge, in a four-state run with the state unknown and with each of its 8 values, and in two-state runs from 8 random start seeds and each of the 8 values | `tests/unit/sdram_init` |
+| No unknown control output after reset, four-state Icarus run of the shell netlist with the core's outputs tied low (known issue 15) | none in 115,895 samples of every control output, from 0.1 µs after the resets' release to 130 µs, with PRECHARGE ALL, 6 AUTO REFRESH and LOAD MODE REGISTER on the SDRAM pins, in A and B at `3ff1cc4`; a copy with an X planted on the frame lane fails, and so does a run that ends before the SDRAM initialization | `python3 tests/netlist/run_fourstate.py --core-stub`, `tests/netlist/README.rst` |
 | `ATDMA_MISSED` counts each missing sample of an enabled channel | +1,790 read over SPI and +1,790 derived from the link after a 6 µs ADC clock stop in variant B with ten channels (`atdma_missed_b`), +48 and +48 across a sample soft reset in variant A | short cases, `tests/unit/framer` |
 | Configuration written while the sample clock is stopped, in its restart, or before its first edge | ATDMA and OFDMA NCO and ATDMA enable writes during six stops in A and B (`crossing_stop_write`), NCO writes held into the restart after a moved `ts_sync` (`crossing_restart_write`), channels enabled before the first ADC edge (`crossing_first_start`): no crossing-check message, and the channels use the written values after the restart | short cases |
 | The full-size verdict holds every check | a run timed against nextpnr's 12 MHz default, a missing or failed timing, crossing or bitstream status each fail the run and `make full` (11 tests) | `tests/flow` |
