@@ -36,7 +36,7 @@ be a link to a cache folder.
 
 | Command | What it does | Time |
 |---|---|---|
-| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs the stages of `make ci`, with synthesis, the unit testbenches and the planted faults beside the short cases | 15 min 48 s in a fresh clone of `3652460` with an empty HOME ("ci: 6 passed, 0 failed") |
+| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs the stages of `make ci`, with synthesis, the unit testbenches and the planted faults beside the short cases | 9 min 46 s in a fresh clone of `fdec3b2` with an empty HOME on an otherwise idle machine ("ci: 6 passed, 0 failed"; 30 short cases in 3 min 10 s) |
 | `make ci` | lint, model tests, unit tests, short top-level cases, synthesis and packing of variants A, B and A5, the core fit check, planted faults | |
 | `make lint` | constraint check and Verilator lint of variants A, B and A5 | 1 min |
 | `make model-test` | model and checker self-tests under pytest | 1 min |
