@@ -1816,6 +1816,7 @@ def check_capture(report, model, args, case, spi_reads, timebase, status):
 
     # Refusals
     if plan.get("refusals"):
+        check_running_window(report, label, reads)
         rules = [
             ("capture running before the refusals", "running", STATUS_RUNNING, STATUS_RUNNING),
             ("readback refused during the capture", "readback_refused",
@@ -1852,6 +1853,26 @@ def check_capture(report, model, args, case, spi_reads, timebase, status):
 
 
 CONTROL_READBACK_BIT = 0x4
+
+RUNNING_WINDOW_TAGS = (("running_trigger_address", "CAPTURE_TRIGGER_ADDR"),
+                       ("running_start_address", "CAPTURE_START_ADDR"), ("running_length", "CAPTURE_LENGTH"),
+                       ("running_time_lo", "CAPTURE_TIME_LO"), ("running_time_hi", "CAPTURE_TIME_HI"))
+
+
+def check_running_window(report, label, reads):
+    """Window registers read between two status reads that both show the capture running."""
+    name = f"{label}: window registers read 0 while the capture runs"
+    problems = [f"{register} not read" for tag, register in RUNNING_WINDOW_TAGS if tag not in reads]
+    for tag in ("running", "readback_refused"):
+        if tag not in reads:
+            problems.append(f"status read {tag} missing")
+        elif not reads[tag] & STATUS_RUNNING:
+            problems.append(f"status read {tag} {reads[tag]:08x} shows no capture running")
+    values = ", ".join(f"{register} {reads[tag]:x}" for tag, register in RUNNING_WINDOW_TAGS if tag in reads)
+    wrong = [register for tag, register in RUNNING_WINDOW_TAGS if reads.get(tag, 0) != 0]
+    report.check(name, not problems and not wrong,
+                 "; ".join(problems + [values + (f", {len(wrong)} not 0" if wrong else "")
+                                       + " (interface, section 5.5)"]))
 
 
 # ---- Main --------------------------------------------------------------------

@@ -265,9 +265,13 @@ def plan_capture(capture, spi, timeline, channels, atdma):
         "abort": None,
     }
 
-    # Refusals while the capture runs
+    # Window reads and refusals while the capture runs
     if plan["refusals"]:
         spi.read(CAPTURE_STATUS, 0, 0, tag="running")
+        for address, tag in ((CAPTURE_TRIGGER_ADDR, "running_trigger_address"),
+                             (CAPTURE_START_ADDR, "running_start_address"), (CAPTURE_LENGTH, "running_length"),
+                             (CAPTURE_TIME_LO, "running_time_lo"), (CAPTURE_TIME_HI, "running_time_hi")):
+            spi.read(address, 0, 0, tag=tag)
         spi.write(CAPTURE_CONTROL, CONTROL_READBACK)
         spi.read(CAPTURE_STATUS, 0, 0, tag="readback_refused")
         spi.read(CAPTURE_CONTROL, 0, 0, tag="readback_bit_after_refusal")

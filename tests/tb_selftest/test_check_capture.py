@@ -49,15 +49,13 @@ def write_adc_log(path):
                                                  samples[index + 1] & 0xFFF))
 
 
-@pytest.fixture(scope="module")
-def capture(tmp_path_factory):
+def build_capture(folder, refusals):
     """A run in which the unit did exactly what section 10.1 asks."""
-    folder = tmp_path_factory.mktemp("capture")
     adc_log = str(folder / "adc_log.txt")
     write_adc_log(adc_log)
     case = {"ofdma": [{"channel": 1, "m": M}]}
     plan = {"kind": "ofdma", "channel": 1, "step": 8, "pre": PRE, "post": POST, "group_delay": GROUP_DELAY,
-            "refusals": False, "abort": None}
+            "refusals": refusals, "abort": None}
     args = Args()
     args.adc_log = adc_log
     stream = check_case.capture_stream(ashcroft_model, adc_log, case, plan)
@@ -79,6 +77,16 @@ def capture(tmp_path_factory):
         reads.append((dict(fields, index=len(reads), tag=tag, address=address), value))
 
     read("ready", 0x305, 0x200)
+    if refusals:
+        read("running", 0x305, 0x201)
+        for tag, address in (("running_trigger_address", 0x306), ("running_start_address", 0x307),
+                             ("running_length", 0x308), ("running_time_lo", 0x309), ("running_time_hi", 0x30A)):
+            read(tag, address, 0)
+        read("readback_refused", 0x305, 0x301)
+        read("readback_bit_after_refusal", 0x300, 0x0)
+        read("readback_refusal_cleared", 0x305, 0x201)
+        read("start_refused_running", 0x305, 0x281)
+        read("start_refusal_cleared", 0x305, 0x201)
     read("done", 0x305, 0x206)
     read("trigger_address", 0x306, earlier)
     read("start_address", 0x307, start)
@@ -87,6 +95,12 @@ def capture(tmp_path_factory):
     read("time_hi", 0x30A, time >> 32)
     read("overflows", 0x30D, 0)
     read("readback_on", 0x300, 0x4)
+    if refusals:
+        read("start_refused_readback", 0x305, 0x286)
+        read("readback_bit_after_start_refusal", 0x300, 0x4)
+        read("start_refusal_readback_cleared", 0x305, 0x206)
+        read("start_address_again", 0x307, start)
+        read("length_again", 0x308, length)
     for address in range(start - MARGIN, start + length + MARGIN):
         offset = address - start
         value = stream[time + 8 * offset] if 0 <= offset < length else 0x5A5A5A5A
@@ -95,6 +109,17 @@ def capture(tmp_path_factory):
     case["capture"] = plan
     spi_reads = [(1.0 * n, entry["address"], value) for n, (entry, value) in enumerate(reads)]
     return case, spi_reads, args
+
+
+@pytest.fixture(scope="module")
+def capture(tmp_path_factory):
+    return build_capture(tmp_path_factory.mktemp("capture"), refusals=False)
+
+
+@pytest.fixture(scope="module")
+def refused(tmp_path_factory):
+    """The same run with the refusals and the window reads while it runs."""
+    return build_capture(tmp_path_factory.mktemp("refused"), refusals=True)
 
 
 def judge(case, spi_reads, args):
@@ -167,3 +192,51 @@ def test_read_at_wrong_register(capture):
     damaged[3] = (damaged[3][0], 0x308, damaged[3][2])
     with pytest.raises(check_case.CheckError):
         judge(case, damaged, args)
+
+
+# ---- Refusals and the window while the capture runs ----------------------------
+
+RUNNING_WINDOW = "capture of OFDMA channel 1: window registers read 0 while the capture runs"
+
+
+def test_clean_refusals_pass(refused):
+    case, spi_reads, args = refused
+    failed, report = judge(case, spi_reads, args)
+    assert failed == []
+    assert RUNNING_WINDOW in [name for name, _, _ in report.results]
+
+
+def test_trigger_address_set_while_running(refused):
+    case, spi_reads, args = refused
+    failed, report = judge(case, replace(spi_reads, case, "running_trigger_address", lambda v: 0x7FFFFF), args)
+    assert failed == [RUNNING_WINDOW]
+    assert "CAPTURE_TRIGGER_ADDR 7fffff" in [detail for name, _, detail in report.results
+                                              if name == RUNNING_WINDOW][0]
+
+
+def test_length_kept_while_running(refused):
+    case, spi_reads, args = refused
+    failed, _ = judge(case, replace(spi_reads, case, "running_length", lambda v: POST), args)
+    assert failed == [RUNNING_WINDOW]
+
+
+def test_time_high_set_while_running(refused):
+    case, spi_reads, args = refused
+    failed, _ = judge(case, replace(spi_reads, case, "running_time_hi", lambda v: 0x1), args)
+    assert failed == [RUNNING_WINDOW]
+
+
+def test_window_reads_after_the_end(refused):
+    case, spi_reads, args = refused
+    ended = replace(spi_reads, case, "readback_refused", lambda v: v & ~0x1)
+    failed, _ = judge(case, ended, args)
+    assert RUNNING_WINDOW in failed
+
+
+def test_window_read_missing(refused):
+    case, spi_reads, args = refused
+    short = copy.deepcopy(case)
+    short["capture"]["reads"] = [entry for entry in short["capture"]["reads"] if entry["tag"] != "running_time_lo"]
+    failed, report = judge(short, spi_reads, args)
+    assert failed == [RUNNING_WINDOW]
+    assert "CAPTURE_TIME_LO not read" in [detail for name, _, detail in report.results if name == RUNNING_WINDOW][0]

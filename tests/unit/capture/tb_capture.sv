@@ -382,7 +382,28 @@ module tb_capture #(
     write_register(POST, 32'(post));
   endtask
 
-  task automatic start_capture();
+  task automatic expect_zero(input logic [14:0] address, input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    expect_value($sformatf("%s while the capture runs", what), value, 0);
+  endtask
+
+  // RUNNING rises only on an accepted start, so RUNNING on both sides of the
+  // reads places every one of them inside the running capture.
+  task automatic expect_window_cleared();
+    logic [31:0] status;
+    read_register(STATUS, status);
+    expect_bits("CAPTURE_STATUS before the window reads", status, RUNNING, RUNNING);
+    expect_zero(TRIGGER_ADDR, "CAPTURE_TRIGGER_ADDR");
+    expect_zero(START_ADDR, "CAPTURE_START_ADDR");
+    expect_zero(LENGTH, "CAPTURE_LENGTH");
+    expect_zero(TIME_LO, "CAPTURE_TIME_LO");
+    expect_zero(TIME_HI, "CAPTURE_TIME_HI");
+    read_register(STATUS, status);
+    expect_bits("CAPTURE_STATUS after the window reads", status, RUNNING, RUNNING);
+  endtask
+
+  task automatic start_capture(input bit window_reads = 1'b1);
     logic [31:0] status;
     wait_status(READY, READY, 400.0, "SDRAM ready", status);
     read_register(STATUS, status);
@@ -391,6 +412,7 @@ module tb_capture #(
     read_register(STATUS, status);
     expect_bits("CAPTURE_STATUS after the start", status, RUNNING | COMPLETED | ABORTED | START_REFUSED,
                 RUNNING);
+    if (window_reads) expect_window_cleared();
   endtask
 
   task automatic read_window(output window_t window);
@@ -566,7 +588,10 @@ module tb_capture #(
     logic [31:0] status;
     phase = "trigger already passed, POST 0";
     configure(1'b1, 5, 64'd10, 64, 0);
-    start_capture();
+
+    // The window reads are left out here, because a capture of one sample
+    // ends about 0.6 us after its start, before the reads are done
+    start_capture(1'b0);
     wait_status(RUNNING, 32'h0, 200.0, "the end of the capture", status);
     read_window(window);
     check_completed(window, 10, 64, 0);
@@ -662,6 +687,7 @@ module tb_capture #(
     read_register(STATUS, status);
     expect_bits("CAPTURE_STATUS after the write", status, RUNNING | COMPLETED | ABORTED | START_REFUSED,
                 RUNNING);
+    expect_window_cleared();
     wait_status(RUNNING, 32'h0, 500.0, "the end of the capture", status);
     read_window(window);
     check_completed(window, tick, 16, 16);
@@ -956,6 +982,7 @@ module tb_capture #(
       fail($sformatf("a start %0.2f ns after the release was refused", after_release / 1000.0));
     if (accepted) begin
       expect_bits("CAPTURE_STATUS after an accepted start", status, RUNNING | COMPLETED | ABORTED, RUNNING);
+      expect_window_cleared();
       wait_us(5.0);
       read_register(STATUS, status);
       expect_bits("CAPTURE_STATUS 5 us after the accepted start", status,
