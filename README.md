@@ -36,11 +36,11 @@ be a link to a cache folder.
 
 | Command | What it does | Time |
 |---|---|---|
-| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs the stages of `make ci`, with synthesis, the unit testbenches and the planted faults beside the short cases | 9 min 46 s in a fresh clone of `fdec3b2` with an empty HOME on an otherwise idle machine ("ci: 6 passed, 0 failed"; 30 short cases in 3 min 10 s) |
+| `.ci/run` | the CI entry point: checks the tools, installs the Python packages, then runs the stages of `make ci`, with synthesis, the unit testbenches and the planted faults beside the short cases | 11 min 53 s in a fresh clone of `966d44c` with an empty HOME, with a full-length case running beside it for about 9 minutes ("ci: 6 passed, 0 failed"; 30 short cases in 3 min 35 s); 9 min 46 s for `fdec3b2` on an otherwise idle machine |
 | `make ci` | lint, model tests, unit tests, short top-level cases, synthesis and packing of variants A, B and A5, the core fit check, planted faults | |
 | `make lint` | constraint check and Verilator lint of variants A, B and A5 | 1 min |
 | `make model-test` | model and checker self-tests under pytest | 1 min |
-| `make unit` | every unit testbench (`tests/unit/*/run.sh`) | 5 min |
+| `make unit` | every unit testbench (`tests/unit/*/run.sh`) | 9 min 34 s at `966d44c` |
 | `make sim` | short top-level cases under Verilator, four at a time, checked bit-exact against the model | 7 min (30 cases at `16af05b`) |
 | `make synth` / `make pack` | shell synthesized once out of context, each variant's core (A, B, A5), joined by port name, packed by nextpnr | 10 min |
 | `make fit` | resources per unit and the check that each variant's core fits the multiplier and block RAM sites that the shell strips leave it | 1 min |
@@ -60,8 +60,9 @@ database, Verilator 5, Icarus Verilog, Python 3 with NumPy and pytest.
 Each figure names the commit and the run record that hold it. The design
 and flow of this release are those of `6757c0a`, with the shell lock written
 at `6757c0a` from a placement of variant A at `f3d3608` (`doc/pinout.rst`,
-section 4.4); later commits change documents, records and the scripts and
-testbench of the netlist runs only. `make full` was run at `6757c0a`
+section 4.4); later commits change documents, records, the scripts and
+testbench of the netlist runs, the capture unit test and the case generator
+and checker only. `make full` was run at `6757c0a`
 (`runs/pnr/ab-relock/`), and every full-length case was run on its design
 (`runs/sim/README.md`, section 12); the short cases, unit tests, synthesis,
 packing and the core fit run in CI on every landing.
@@ -99,6 +100,7 @@ seed of four, variant A on none.
 | ATDMA filter store never read and written at one address in one cycle | assertion in every unit and top-level run | `tests/unit/atdma` |
 | EVM of recovered 1024-QAM subcarriers, neighbour 10 dB stronger (limit -45 dB) | -54.1 dB worst mean, -47.1 dB worst subcarrier | `runs/evm/README.md` |
 | Capture unit and SDRAM controller | an OFDMA channel in A and an ATDMA channel in B captured around a trigger and read back over SPI, every word equal to the model's channel output, tick included; readback and capture refused each way; memory reset in mid-capture with a start in the first cycle after it; ring wrap at the top of the 32 MiB (unit test); no SDRAM timing or command rule broken; 4 full-length and 4 short cases at nominal, fast and slow pad delays, 24 runs, at `6607d39`; the 4 full-length cases again at nominal delays at `538961e`, `543fbc3` and `6757c0a` | `runs/sim/README.md`, sections 5, 11 and 12; `tests/unit/capture` |
+| Capture window registers read 0 from an accepted start until the capture ends | unit test after every accepted start but the one-sample capture (`CAPTURE_POST` 0), which ends before the reads, most of them after a finished window; at the pins in `capture_refusals_short` and `capture_refusals`, at `966d44c`; a start that sets `CAPTURE_TRIGGER_ADDR` to all ones fails every unit run and the short case | `tests/unit/capture`, `runs/sim/README.md`, section 13 |
 | SDRAM initialization from any start value of the sequencer | INHIBIT with CKE high for 12,500 cycles, then PRECHARGE ALL, two AUTO REFRESH and LOAD MODE REGISTER, and known pins from the third clock edge, in a four-state run with the state unknown and with each of its 8 values, and in two-state runs from 8 random start seeds and each of the 8 values | `tests/unit/sdram_init` |
 | No unknown control output after reset, four-state Icarus run of the shell netlist with the core's outputs tied low (known issue 15) | none in 115,895 samples of every control output, from 0.1 µs after the resets' release to 130 µs, with PRECHARGE ALL, 6 AUTO REFRESH and LOAD MODE REGISTER on the SDRAM pins, in A and B at `3ff1cc4`; a copy with an X planted on the frame lane fails, and so does a run that ends before the SDRAM initialization | `python3 tests/netlist/run_fourstate.py --core-stub`, `tests/netlist/README.rst` |
 | `ATDMA_MISSED` counts each missing sample of an enabled channel | +1,790 read over SPI and +1,790 derived from the link after a 6 µs ADC clock stop in variant B with ten channels (`atdma_missed_b`), +48 and +48 across a sample soft reset in variant A | short cases, `tests/unit/framer` |

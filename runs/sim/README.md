@@ -638,7 +638,38 @@ checker. The SDRAM pad delay
 corners of section 5 were not run again at full length; their short cases run
 in CI.
 
-## 13 Not Run
+## 13 Window Registers While a Capture Runs
+
+The interface document (section 5.5) has the capture window registers read 0
+from an accepted start until the capture ends. At `966d44c` the capture unit
+test reads `CAPTURE_TRIGGER_ADDR`, `CAPTURE_START_ADDR`, `CAPTURE_LENGTH`,
+`CAPTURE_TIME_LO` and `CAPTURE_TIME_HI` after every accepted start, between
+two `CAPTURE_STATUS` reads that show the capture running. Most of those starts
+follow a finished window, so the reads also show that the old values are
+cleared. The one-sample capture with `CAPTURE_POST` 0 is left out, because it
+ends about 0.6 µs after its start, before the reads are done. The refusal
+cases read the same five registers at the pins after their first status read
+of the running capture.
+
+The check was run on `966d44c` and on a copy of it whose start sets the
+trigger address to all ones (`result_trigger_addr <= '1` at the accepted
+start in the capture registers), with the results in the following table.
+
+| Run | Design | Result |
+|---|---|---|
+| `bash tests/unit/capture/run.sh` | `966d44c` | 6 runs pass, 2,453 words read back (2,383 before, because the stop and reset phases now wait from a start that returns 0.6 µs later) |
+| `bash tests/unit/capture/run.sh` | trigger address set at the start | every one of the 6 runs fails on `CAPTURE_TRIGGER_ADDR while the capture runs is 8388607` |
+| `capture_refusals_short`, A | `966d44c` | 49 passed, 0 failed |
+| `capture_refusals_short`, A | trigger address set at the start | 47 passed, 1 failed: `CAPTURE_TRIGGER_ADDR 7fffff` while the capture runs |
+| `capture_refusals`, A, full length | `966d44c` | 49 passed, 0 failed, 1,121 symbols and 478,023 ATDMA samples bit-exact, FFT 698 cycles, backlog 1,027 cycles, latency 15.2 µs, 388 s |
+
+The planted run of the short case was made without `--commit` and has no
+export check, so it counts one check fewer. In the top-level cases the window
+registers already read 0 before the start, since it is the first capture after
+reset, so they show the start setting a value but not the clearing of an old
+one. The unit test covers the clearing.
+
+## 14 Not Run
 
 Variant A5 was built but not simulated. The EVM was measured on the model, not
 on the RTL's output, and the RTL matches the model bit for bit on these cases.
